@@ -1,0 +1,116 @@
+Bragg-line current extractor specification
+==========================================
+
+The Bragg-line current extractor turns the slow-time samples of one range cell of an HF ocean radar into surface-current records. For each range cell it receives four intervals of 1,024 sweeps from three antennas (two crossed loops and a monopole), windows and transforms each interval, and averages the three auto-spectra and three cross-spectra over the four intervals. It then finds the two first-order Bragg regions in the monopole spectrum, and for every Doppler bin inside them it solves a 3x3 MUSIC problem that gives one or two bearings. A record with the radial velocity and the bearings leaves on the east edge for each such bin, followed by a trailer at a fixed time.
+
+The ports, packets, registers and records are specified in the interface document (Bragg-line current extractor interface). This document specifies the units, their arithmetic, the memories, the schedule, the clocking and the floorplan. The reference model in ``model/`` follows it bit for bit.
+
+Data flow
+---------
+
+===========================  ========================================================  ==========================
+Unit (module)                Function                                                  Memories
+===========================  ========================================================  ==========================
+``bragg_ingest``             Packet parser, registers, table loads, readback, window   writes SPEC0..2, COS, PAT0..1; reads COS
+``bragg_fft``                In-place FFT of the three antennas, accumulation          SPEC0..2, COS, HOLD0..2
+``bragg_search``             First-order peak and region of each window                reads HOLD0
+``bragg_solver`` (x N)       Jacobi eigen-decomposition, source count, bearing scan    none (fed by the control unit)
+``bragg_control``            Range-cell sequence, slot schedule, solver feeding        reads HOLD0..2 and PAT0..1
+``bragg_output``             Records, velocity, trailer, readback                      none
+===========================  ========================================================  ==========================
+
+N is the parameter ``NUM_SOLVERS`` of the top module ``bragg`` (1 to 3, set to 2).
+
+A range cell is processed in two phases. In the transform phase each interval is ingested, transformed and accumulated before the next interval is accepted, because the spectrum buffers are single-port and are transformed in place. In the solve phase the search runs once, and the solvers take the bins of the two regions in lockstep slots of exactly 4,096 cycles, so that one read stream of the pattern table serves every solver.
+
+Number formats
+--------------
+
+==================  ===============================================================
+Quantity            Format
+==================  ===============================================================
+Sample, spectrum    signed 16-bit real and imaginary parts, stored {re, im} in 32 bits
+COS table word      {cos, sin}, signed Q1.15
+Window value        unsigned 15 bits, Q0.15
+Holding field       signed 21 bits; three fields a 64-bit word at [20:0], [41:21], [62:42]; bit 63 zero
+Pattern field       signed Q2.14, four fields a 64-bit word, upper field first
+==================  ===============================================================
+
+In the arithmetic below, ``>>>`` is an arithmetic shift right (rounding toward minus infinity), ``sat(n, x)`` limits x to the range of a signed n-bit number, and all intermediate values are exact integers unless a width is given.
+
+Units
+-----
+
+.. include:: units/ingest.rst
+.. include:: units/fft.rst
+.. include:: units/search.rst
+.. include:: units/solver.rst
+.. include:: units/control.rst
+.. include:: units/output.rst
+
+Memories
+--------
+
+===========  ================================  =============================================  =====================  ===========================
+Instance     Macro                             Contents                                       Written by             Read by
+===========  ================================  =============================================  =====================  ===========================
+SPEC0..2     RM_IHPSG13_1P_1024x32_c2_bm_bist  antenna samples, then spectrum, {re, im}       ingest, FFT            FFT
+COS          RM_IHPSG13_1P_256x32_c2_bm_bist   {cos, sin} of 2πk/1024, k = 0..255             ingest (table load)    ingest (window), FFT
+HOLD0        RM_IHPSG13_1P_512x64_c2_bm_bist   {P33, P22, P11}                                FFT (accumulation)     search, control
+HOLD1        RM_IHPSG13_1P_512x64_c2_bm_bist   {Re C23, Re C13, Re C12}                       FFT (accumulation)     control
+HOLD2        RM_IHPSG13_1P_512x64_c2_bm_bist   {Im C23, Im C13, Im C12}                       FFT (accumulation)     control
+PAT0         RM_IHPSG13_1P_512x64_c2_bm_bist   pattern products, bearing b at address b       ingest (table load)    control (broadcast)
+PAT1         RM_IHPSG13_1P_512x64_c2_bm_bist   pattern values, bearing b at address b         ingest (table load)    control (broadcast)
+===========  ================================  =============================================  =====================  ===========================
+
+In the holding words the first-named field is at [62:42] and the last at [20:0], so HOLD0 holds P11 at [20:0], P22 at [41:21] and P33 at [62:42]. Holding address a = 256 w + j holds bin (WINDOWw_START + j) mod 1,024 of window w.
+
+Each macro sits in a wrapper (``bragg_sram_1024x32``, ``bragg_sram_256x32``, ``bragg_sram_512x64``) that owns its pin registers: the request (enable, write, address, write data) is registered on the way in, and the read data is captured by a bare register at the macro's outputs, with no mux or enable in front of it. A request presented by a user in cycle t is registered at the edge that ends cycle t, performed by the macro at the next edge, and its read data is captured one edge later, so the user sees it in cycle t + 3 and it stays there until the next read. The wrappers tie the BIST port off, tie ``A_DLY`` high and ``A_BM`` to all ones.
+
+The users of one memory never access it in the same cycle, because the phases that use it are exclusive. Each user therefore drives its request signals to zero while it is not accessing a memory, and the top ORs the users' requests into the wrapper. An assertion in the top checks that two users never request one memory in the same cycle.
+
+Schedule
+--------
+
+Cycle 0 is the edge at which the last beat of an interval is accepted.
+
+========================================  ============================================
+Step                                      Cycles after the last beat
+========================================  ============================================
+FFT of the three antennas                 starts at 1, 10 stages x 512 butterflies x 4 cycles, plus turnaround
+Accumulation of 512 bins                  ends by 23,400; then ``s_axis_tready`` may rise (intervals 0 to 2)
+Search of both windows (interval 3)       ends by 35,000
+Slot s (interval 3)                       35,000 + 4,096 s to 35,000 + 4,096 s + 4,095
+Trailer                                   exactly L = 35,712 + 4,096 x ceil(256 / N)
+========================================  ============================================
+
+The regions hold at most 256 bins together (128 for each window), so at most ceil(256 / N) slots run. With N = 2 the last slot ends at cycle 559,287 and the trailer leaves at 560,000. The schedule is fixed, so that every record time depends only on the bins found and not on the data.
+
+Inside a slot, the timing is the same for every solver:
+
+==========================  ================================================================
+Slot cycle                  Event
+==========================  ================================================================
+0                           ``slot_start`` to every solver; ``bin_valid`` says whether it has a bin
+i + 3 (solver i)            ``hold_load`` for solver i, with its bin's three holding words
+2,048 + 4b + 3              ``pat_valid`` for bearing b (0 to 359), with the PAT0 and PAT1 words
+4,000 + i                   record of solver i, if it had a bin
+==========================  ================================================================
+
+A solver must have its projector ready by slot cycle 2,048 and its result by slot cycle 3,990.
+
+Clocks, reset and test
+----------------------
+
+One clock tree is built from the ``clk`` pin on the west edge. Each unit except control and output has its own clock gate (``bragg_clock_gate``, an sg13g2_slgcp_1 whose test enable is ``scan_en``), and each memory's pin registers have a gate of their own. A unit's gate is enabled by its own busy register or by the start request that wakes it, and a memory's gate is enabled while any user of that memory may access it. The gated trees are balanced with the ungated tree, and the nine SRAM clock pins are tapped about 0.8 ns early.
+
+``rst_n`` is registered by ``bragg_reset_sync`` (two flip-flops, asserted at once and released on the second edge) and drives every register's asynchronous reset, so recovery and removal are timed in ``func``. ``test_mode`` selects ``rst_n`` directly in place of the registered copy. The reset synchronizer is not scanned.
+
+Scan uses eight chains of mux-D flip-flops (sg13g2_sdfrbpq_1), swapped after the floorplan and stitched by location after global placement. The scan ports exist in the RTL, with the outputs tied low until the chains are stitched.
+
+========  ========  ===========================================================
+Mode      Clock     Period, constraints
+========  ========  ===========================================================
+``func``  ``clk``   9.765625 ns; west ports 3.9 ns, east outputs 4.9 ns, ``rst_n`` 4.0 ns
+``shift`` ``scan_clk``  40 ns on the same pin; every port 10 ns maximum, 0 ns minimum
+========  ========  ===========================================================

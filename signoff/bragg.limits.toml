@@ -1,0 +1,90 @@
+# Bragg-line current extractor, limits from the specification
+
+kind = "block"
+kit = "ihp-sg13g2"
+
+# about 31,000 placed cells with two solvers; a ceiling of twice that
+cells = 62000
+
+# corners
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+
+[limits]
+ir_drop_pct = 3
+
+# TopMetal2 belongs to the chip
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal1"
+
+# main clock, 102.4 MHz
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 9.765625
+uncertainty_ns = [0.05, 0.3]
+
+# scan shift, 25 MHz on the same pin
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.3]
+
+# west interface, from the corner-turn DMA
+[[timing.port]]
+name = ["s_axis_*"]
+modes = ["func"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# east interface, to the host packer across the die
+[[timing.port]]
+name = ["m_rec_*"]
+modes = ["func"]
+output_ns = [0.0, 4.9]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# reset
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# every other port in functional mode, the clock and scan pins among them
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# every port in scan shift, a quarter of the shift period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# throughput with two solvers, from the workload's worst range cell
+[[goal]]
+figure = "bench_range_cell_cycles"
+max = 660000
