@@ -1,0 +1,54 @@
+# Bragg-line current extractor
+
+TOP := bragg
+NUM_SOLVERS ?= 2
+THREADS ?= 4
+
+BUILD := build
+SYNTH_DIR ?= $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP)_synth.v
+EQUIV_DIR = $(shell realpath -m $(SYNTH_DIR))/equivalence
+PLACED_NETLIST ?= $(BUILD)/flow/placed.v
+EARLY_INPUT ?= $(SYNTH_NETLIST)
+
+DESIGN ?= design.json
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))" 2>/dev/null)
+FLOW_SDC := constraints/bragg.sdc
+
+# Slow corner views, memories last
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS := RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+
+.PHONY: all synth cells equivalence equivalence-placed early test
+all: synth
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# Synthesis and cell counts
+synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.txt
+
+cells: $(SYNTH_DIR)/cells.txt
+
+$(SYNTH_DIR)/cells.txt: $(SYNTH_NETLIST) scripts/cell_report.py
+	python3 scripts/cell_report.py $< --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --json $(SYNTH_DIR)/cells.json > $@.part
+	mv $@.part $@
+	cat $@
+
+# Equivalence check
+equivalence: $(EQUIV_DIR)/synth/verdict.txt
+
+equivalence-placed: $(EQUIV_DIR)/placed/verdict.txt
+
+# Constraints against the limits, before routing
+early: $(EARLY_INPUT)
+	signoff run signoff/$(TOP).toml --early $(EARLY_INPUT)
+
+# Bad inputs that the project's checks must refuse
+test:
+	python3 scripts/cell_report.py tests/cases/cell_report_unmapped.v; test $$? -eq 2
+	@echo "test: cell report refused the unmapped netlist"
