@@ -1,0 +1,428 @@
+// FFT butterfly and accumulation datapath
+
+module bragg_fft_datapath (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        transforming,
+    input  logic        accumulating,
+    input  logic [2:0]  phase,
+    input  logic        first,
+    input  logic        quadrant_operand,
+    input  logic        quadrant_lane,
+    input  logic        halve_round,
+    input  logic [4:0]  hold_shift,
+    input  logic [31:0] spec_rdata0,
+    input  logic [31:0] spec_rdata1,
+    input  logic [31:0] spec_rdata2,
+    input  logic [31:0] cos_rdata,
+    input  logic [63:0] hold_rdata0,
+    input  logic [63:0] hold_rdata1,
+    input  logic [63:0] hold_rdata2,
+    output logic [31:0] top_word0,
+    output logic [31:0] top_word1,
+    output logic [31:0] top_word2,
+    output logic [31:0] bottom_word0,
+    output logic [31:0] bottom_word1,
+    output logic [31:0] bottom_word2,
+    output logic        butterfly_saturated,
+    output logic [63:0] hold_word0,
+    output logic [63:0] hold_word1,
+    output logic [63:0] hold_word2,
+    output logic        bin_saturated
+);
+
+    logic [31:0] word1;
+    logic [31:0] word2;
+    logic [31:0] top2;
+
+    logic signed [15:0] x1r;
+    logic signed [15:0] x1i;
+    logic signed [15:0] x2r;
+    logic signed [15:0] x2i;
+    logic signed [15:0] x3r;
+    logic signed [15:0] x3i;
+    logic [31:0]        butterfly_word;
+    logic signed [15:0] first_part;
+    logic signed [15:0] second_part;
+
+    logic signed [15:0] left0_next;
+    logic signed [15:0] left1_next;
+    logic signed [15:0] left2_next;
+    logic signed [15:0] left3_next;
+    logic signed [15:0] right0_next;
+    logic signed [15:0] right1_next;
+    logic signed [15:0] right2_next;
+    logic signed [15:0] right3_next;
+    logic signed [15:0] left0;
+    logic signed [15:0] left1;
+    logic signed [15:0] left2;
+    logic signed [15:0] left3;
+    logic signed [15:0] right0;
+    logic signed [15:0] right1;
+    logic signed [15:0] right2;
+    logic signed [15:0] right3;
+    logic signed [31:0] product0;
+    logic signed [31:0] product1;
+    logic signed [31:0] product2;
+    logic signed [31:0] product3;
+
+    logic               negate1;
+    logic               negate2;
+    logic               negate3;
+    logic signed [32:0] round_constant;
+    logic [4:0]         lane_shift;
+    logic signed [32:0] lane0_sum;
+    logic signed [32:0] lane1_sum;
+    logic signed [32:0] lane0;
+    logic signed [32:0] lane1;
+
+    logic [31:0]        top_word;
+    logic signed [17:0] top_re;
+    logic signed [17:0] top_im;
+    logic signed [17:0] twiddled_re;
+    logic signed [17:0] twiddled_im;
+    logic signed [17:0] sum_top_re;
+    logic signed [17:0] sum_top_im;
+    logic signed [17:0] sum_bottom_re;
+    logic signed [17:0] sum_bottom_im;
+    logic [16:0]        round_top_re;
+    logic [16:0]        round_top_im;
+    logic [16:0]        round_bottom_re;
+    logic [16:0]        round_bottom_im;
+    logic [31:0]        rounded_top;
+    logic [31:0]        rounded_bottom;
+    logic               rounded_saturated;
+    logic [2:0]         antenna_saturated;
+
+    logic signed [20:0] old0;
+    logic signed [20:0] old1;
+    logic [21:0]        field0;
+    logic [21:0]        field1;
+    logic [20:0]        p11;
+    logic [20:0]        p22;
+    logic [20:0]        p33;
+    logic [20:0]        re12;
+    logic [20:0]        re13;
+    logic [20:0]        re23;
+    logic [20:0]        im12;
+    logic [20:0]        im13;
+    logic [20:0]        im23;
+
+    // Hold the SPEC1 and SPEC2 words that the read data no longer shows
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word1 <= '0;
+            word2 <= '0;
+            top2 <= '0;
+        end else begin
+            if (phase == 3'd3 || (transforming && phase == 3'd2)) begin
+                word1 <= spec_rdata1;
+            end
+            if (phase == 3'd3) begin
+                word2 <= spec_rdata2;
+            end
+            if (transforming && phase == 3'd2) begin
+                top2 <= spec_rdata2;
+            end
+        end
+    end
+
+    // Split the three antennas' words
+    assign x1r = spec_rdata0[31:16];
+    assign x1i = spec_rdata0[15:0];
+    assign x2r = word1[31:16];
+    assign x2i = word1[15:0];
+    assign x3r = word2[31:16];
+    assign x3i = word2[15:0];
+
+    // Take the bottom word of the antenna in turn, swapped in the second quadrant
+    assign butterfly_word = phase == 3'd3 ? spec_rdata0 : (phase == 3'd0 ? word1 : word2);
+    assign first_part = quadrant_operand ? butterfly_word[15:0] : butterfly_word[31:16];
+    assign second_part = quadrant_operand ? butterfly_word[31:16] : butterfly_word[15:0];
+
+    // Select the multiplier operands
+    always_comb begin
+        left0_next = cos_rdata[31:16];
+        right0_next = first_part;
+        left1_next = cos_rdata[15:0];
+        right1_next = second_part;
+        left2_next = cos_rdata[31:16];
+        right2_next = second_part;
+        left3_next = cos_rdata[15:0];
+        right3_next = first_part;
+        if (accumulating) begin
+            case (phase)
+                3'd0: begin
+                    left0_next = x3r;
+                    right0_next = x3r;
+                    left1_next = x3i;
+                    right1_next = x3i;
+                    left2_next = x2r;
+                    right2_next = x1r;
+                    left3_next = x2i;
+                    right3_next = x1i;
+                end
+                3'd1: begin
+                    left0_next = x2r;
+                    right0_next = x1i;
+                    left1_next = x2i;
+                    right1_next = x1r;
+                    left2_next = x3r;
+                    right2_next = x1r;
+                    left3_next = x3i;
+                    right3_next = x1i;
+                end
+                3'd2: begin
+                    left0_next = x3r;
+                    right0_next = x1i;
+                    left1_next = x3i;
+                    right1_next = x1r;
+                    left2_next = x3r;
+                    right2_next = x2r;
+                    left3_next = x3i;
+                    right3_next = x2i;
+                end
+                3'd3: begin
+                    left0_next = x3r;
+                    right0_next = x2i;
+                    left1_next = x3i;
+                    right1_next = x2r;
+                    left2_next = x3r;
+                    right2_next = x2r;
+                    left3_next = x3i;
+                    right3_next = x2i;
+                end
+                default: begin
+                    left0_next = x1r;
+                    right0_next = x1r;
+                    left1_next = x1i;
+                    right1_next = x1i;
+                    left2_next = x2r;
+                    right2_next = x2r;
+                    left3_next = x2i;
+                    right3_next = x2i;
+                end
+            endcase
+        end
+    end
+
+    // Register the operands and the products
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            left0 <= '0;
+            left1 <= '0;
+            left2 <= '0;
+            left3 <= '0;
+            right0 <= '0;
+            right1 <= '0;
+            right2 <= '0;
+            right3 <= '0;
+            product0 <= '0;
+            product1 <= '0;
+            product2 <= '0;
+            product3 <= '0;
+        end else begin
+            left0 <= left0_next;
+            left1 <= left1_next;
+            left2 <= left2_next;
+            left3 <= left3_next;
+            right0 <= right0_next;
+            right1 <= right1_next;
+            right2 <= right2_next;
+            right3 <= right3_next;
+            product0 <= left0 * right0;
+            product1 <= left1 * right1;
+            product2 <= left2 * right2;
+            product3 <= left3 * right3;
+        end
+    end
+
+    // Set the signs of the product pairs
+    assign negate1 = transforming ? quadrant_lane : !(phase == 3'd1 || phase == 3'd2);
+    assign negate2 = transforming && quadrant_lane;
+    assign negate3 = transforming;
+    assign round_constant = transforming ? 33'sd16384 : 33'sd0;
+    assign lane_shift = transforming ? 5'd15 : hold_shift;
+
+    // Sum each pair and scale it
+    assign lane0_sum = 33'(product0) + (negate1 ? -33'(product1) : 33'(product1)) + round_constant;
+    assign lane1_sum = (negate2 ? -33'(product2) : 33'(product2)) + (negate3 ? -33'(product3) : 33'(product3)) + round_constant;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lane0 <= '0;
+            lane1 <= '0;
+        end else begin
+            lane0 <= lane0_sum >>> lane_shift;
+            lane1 <= lane1_sum >>> lane_shift;
+        end
+    end
+
+    // Take the top word of the antenna in turn
+    assign top_word = phase == 3'd2 ? spec_rdata0 : (phase == 3'd3 ? word1 : top2);
+    assign top_re = 18'(signed'(top_word[31:16]));
+    assign top_im = 18'(signed'(top_word[15:0]));
+    assign twiddled_re = lane0[17:0];
+    assign twiddled_im = lane1[17:0];
+
+    // Add and subtract the twiddled bottom
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sum_top_re <= '0;
+            sum_top_im <= '0;
+            sum_bottom_re <= '0;
+            sum_bottom_im <= '0;
+        end else begin
+            sum_top_re <= top_re + twiddled_re;
+            sum_top_im <= top_im + twiddled_im;
+            sum_bottom_re <= top_re - twiddled_re;
+            sum_bottom_im <= top_im - twiddled_im;
+        end
+    end
+
+    // Halve and saturate the four sums
+    assign round_top_re = round_saturate(sum_top_re, halve_round);
+    assign round_top_im = round_saturate(sum_top_im, halve_round);
+    assign round_bottom_re = round_saturate(sum_bottom_re, halve_round);
+    assign round_bottom_im = round_saturate(sum_bottom_im, halve_round);
+    assign rounded_top = {round_top_re[15:0], round_top_im[15:0]};
+    assign rounded_bottom = {round_bottom_re[15:0], round_bottom_im[15:0]};
+    assign rounded_saturated = round_top_re[16] | round_top_im[16] | round_bottom_re[16] | round_bottom_im[16];
+
+    // Store the results of each antenna until they are written
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            top_word0 <= '0;
+            top_word1 <= '0;
+            top_word2 <= '0;
+            bottom_word0 <= '0;
+            bottom_word1 <= '0;
+            bottom_word2 <= '0;
+            antenna_saturated <= '0;
+        end else if (transforming) begin
+            if (phase == 3'd3) begin
+                top_word0 <= rounded_top;
+                bottom_word0 <= rounded_bottom;
+                antenna_saturated[0] <= rounded_saturated;
+            end
+            if (phase == 3'd0) begin
+                top_word1 <= rounded_top;
+                bottom_word1 <= rounded_bottom;
+                antenna_saturated[1] <= rounded_saturated;
+            end
+            if (phase == 3'd1) begin
+                top_word2 <= rounded_top;
+                bottom_word2 <= rounded_bottom;
+                antenna_saturated[2] <= rounded_saturated;
+            end
+        end
+    end
+
+    assign butterfly_saturated = |antenna_saturated;
+
+    // Pick the old fields of the lanes, none in the first interval
+    always_comb begin
+        old0 = hold_rdata2[62:42];
+        old1 = hold_rdata1[62:42];
+        case (phase)
+            3'd2: begin
+                old0 = hold_rdata0[20:0];
+                old1 = hold_rdata0[41:21];
+            end
+            3'd3: begin
+                old0 = hold_rdata0[62:42];
+                old1 = hold_rdata1[20:0];
+            end
+            3'd4: begin
+                old0 = hold_rdata2[20:0];
+                old1 = hold_rdata1[41:21];
+            end
+            3'd0: begin
+                old0 = hold_rdata2[41:21];
+            end
+            default: begin
+            end
+        endcase
+        if (first) begin
+            old0 = '0;
+            old1 = '0;
+        end
+    end
+
+    // Accumulate and saturate the lanes
+    assign field0 = accumulate(old0, lane0);
+    assign field1 = accumulate(old1, lane1);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            p11 <= '0;
+            p22 <= '0;
+            p33 <= '0;
+            re12 <= '0;
+            re13 <= '0;
+            re23 <= '0;
+            im12 <= '0;
+            im13 <= '0;
+            im23 <= '0;
+            bin_saturated <= 1'b0;
+        end else if (accumulating) begin
+            case (phase)
+                3'd2: begin
+                    p11 <= field0[20:0];
+                    p22 <= field1[20:0];
+                    bin_saturated <= field0[21] | field1[21];
+                end
+                3'd3: begin
+                    p33 <= field0[20:0];
+                    re12 <= field1[20:0];
+                    bin_saturated <= bin_saturated | field0[21] | field1[21];
+                end
+                3'd4: begin
+                    im12 <= field0[20:0];
+                    re13 <= field1[20:0];
+                    bin_saturated <= bin_saturated | field0[21] | field1[21];
+                end
+                3'd0: begin
+                    im13 <= field0[20:0];
+                    re23 <= field1[20:0];
+                    bin_saturated <= bin_saturated | field0[21] | field1[21];
+                end
+                default: begin
+                    im23 <= field0[20:0];
+                    bin_saturated <= bin_saturated | field0[21];
+                end
+            endcase
+        end
+    end
+
+    assign hold_word0 = {1'b0, p33, p22, p11};
+    assign hold_word1 = {1'b0, re23, re13, re12};
+    assign hold_word2 = {1'b0, im23, im13, im12};
+
+    // Halve with ties to even, then saturate; bit 16 flags saturation
+    function automatic logic [16:0] round_saturate(input logic signed [17:0] sum, input logic halve);
+        logic signed [17:0] rounded;
+        rounded = halve ? (sum + $signed({17'd0, sum[1]})) >>> 1 : sum;
+        if (rounded > 18'sd32767) begin
+            return {1'b1, 16'h7FFF};
+        end
+        if (rounded < -18'sd32768) begin
+            return {1'b1, 16'h8000};
+        end
+        return {1'b0, rounded[15:0]};
+    endfunction
+
+    // Add a lane to an old field and saturate; bit 21 flags saturation
+    function automatic logic [21:0] accumulate(input logic signed [20:0] old, input logic signed [32:0] lane);
+        logic signed [33:0] total;
+        total = 34'(old) + 34'(lane);
+        if (total > 34'sd1048575) begin
+            return {1'b1, 21'h0FFFFF};
+        end
+        if (total < -34'sd1048576) begin
+            return {1'b1, 21'h100000};
+        end
+        return {1'b0, total[20:0]};
+    endfunction
+
+endmodule
