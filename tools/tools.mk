@@ -25,10 +25,11 @@ $(SYNTH_NETLIST): $(DESIGN) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
 
 # Equivalence job, run in the real folder with its inputs one level below
 define equivalence_job
-	sed -e "s|@TOP@|$(TOP)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" \
+	sed -e "s|@TOP@|$(3)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" \
 		-e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" tools/eqcheck/$(2).yaml.in > $(1)/job.yaml
 	cd $(1) && start=$$(date +%s) && status=0 && { $(EQUIV_EXE) --config job.yaml > run.log 2>&1 || status=$$?; } && \
-		grep -h 'Verdict' run.log; echo "equivalence: exit $$status after $$(( $$(date +%s) - start )) s"; \
+		echo $$status > exit.txt && grep -h 'Verdict' run.log; \
+		echo "equivalence: exit $$status after $$(( $$(date +%s) - start )) s"; \
 		test $$status -eq 0 && grep -h 'Verdict' run.log > verdict.txt
 endef
 
@@ -38,7 +39,7 @@ $(EQUIV_DIR)/synth/verdict.txt: $(SYNTH_NETLIST) tools/eqcheck/synth.yaml.in
 	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(@D)/in/
 	cp $(SYNTH_NETLIST) $(@D)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
-	$(call equivalence_job,$(@D),synth)
+	$(call equivalence_job,$(@D),synth,$(TOP))
 
 # Placed netlist against the RTL, scan held off and the scan outputs taken off both
 $(EQUIV_DIR)/placed/verdict.txt: $(SYNTH_NETLIST) FORCE
@@ -48,6 +49,13 @@ $(EQUIV_DIR)/placed/verdict.txt: $(SYNTH_NETLIST) FORCE
 		--remove-port scan_out --findings $(@D)/reference.found -o $(@D)/in/reference.v $(RTL_FILES)
 	python3 scripts/drop_ports.py $(PLACED_NETLIST) $(@D)/in/netlist.v --top $(TOP) --port scan_out
 	cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
-	$(call equivalence_job,$(@D),placed)
+	$(call equivalence_job,$(@D),placed,$(TOP))
+
+# Small case of the same job, without hints
+$(EQUIV_DIR)/case/exit.txt: $(CASE_RTL) $(CASE_NETLIST) tools/eqcheck/synth.yaml.in FORCE
+	rm -rf $(@D) && mkdir -p $(@D)/in/stages
+	$(SYNTH_EXE) ref --top $(CASE_TOP) $(addprefix --lib ,$(SLOW_LIBS)) -o $(@D)/in/reference.v $(CASE_RTL)
+	cp $(CASE_NETLIST) $(@D)/in/netlist.v
+	-$(call equivalence_job,$(@D),synth,$(CASE_TOP))
 
 FORCE:
