@@ -49,6 +49,12 @@ early: $(EARLY_INPUT)
 	signoff run signoff/$(TOP).toml --early $(EARLY_INPUT)
 
 # Bad inputs that the project's checks must refuse
-test:
+CASE_TOP := counter
+CASE_RTL := tests/cases/equivalence_wrong_carry/counter.sv
+CASE_NETLIST := tests/cases/equivalence_wrong_carry/counter_netlist.v
+
+test: $(EQUIV_DIR)/case/exit.txt
 	python3 scripts/cell_report.py tests/cases/cell_report_unmapped.v; test $$? -eq 2
 	@echo "test: cell report refused the unmapped netlist"
+	test "$$(cat $<)" -eq 1
+	@echo "test: equivalence check refused the counter with an inverted carry"
