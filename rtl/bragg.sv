@@ -33,7 +33,6 @@ module bragg #(
     logic ingest_clock_enable;
     logic fft_clock_enable;
     logic search_clock_enable;
-    logic solver_clock_enable;
     logic spec_clock_enable;
     logic cos_clock_enable;
     logic hold_clock_enable;
@@ -43,10 +42,8 @@ module bragg #(
     logic       ingest_axis_ready;
     logic       ingest_open;
     logic       ingest_busy;
-    logic       cell_start;
     logic       interval_done;
     logic [1:0] interval_number;
-    logic       cell_abort;
     logic       cell_done;
     logic       table_flag;
     logic       readback_valid;
@@ -74,7 +71,6 @@ module bragg #(
     logic       hold_saturated;
     logic       search_start;
     logic       search_busy;
-    logic       search_done;
     logic [1:0] region_valid;
     logic [1:0] region_capped;
     logic [7:0] region_low0;
@@ -86,12 +82,9 @@ module bragg #(
     logic                       slot_start;
     logic [NUM_SOLVERS-1:0]     bin_valid;
     logic [NUM_SOLVERS-1:0]     hold_load;
-    logic [63:0]                hold_word0;
-    logic [63:0]                hold_word1;
-    logic [63:0]                hold_word2;
     logic                       pat_valid;
-    logic [63:0]                pat_word0;
-    logic [63:0]                pat_word1;
+    logic [NUM_SOLVERS-1:0]     solver_clock_enable;
+    logic [NUM_SOLVERS-1:0]     solver_busy;
     logic [NUM_SOLVERS-1:0]     result_valid;
     logic [2*NUM_SOLVERS-1:0]   result_sources;
     logic [9*NUM_SOLVERS-1:0]   result_bearing1;
@@ -233,10 +226,10 @@ module bragg #(
         .axis_ready(ingest_axis_ready),
         .ingest_open(ingest_open),
         .busy(ingest_busy),
-        .cell_start(cell_start),
+        .cell_start(),
         .interval_done(interval_done),
         .interval_number(interval_number),
-        .cell_abort(cell_abort),
+        .cell_abort(),
         .cell_done(cell_done),
         .cfg_fft_scale(cfg_fft_scale),
         .cfg_hold_shift(cfg_hold_shift),
@@ -318,7 +311,6 @@ module bragg #(
         .hold_req_addr(search_hold_req_addr),
         .hold_rdata0(hold_rdata0),
         .busy(search_busy),
-        .done(search_done),
         .region_valid(region_valid),
         .region_capped(region_capped),
         .region_low0(region_low0),
@@ -333,7 +325,7 @@ module bragg #(
 
         bragg_clock_gate u_solver_gate (
             .clk(clk),
-            .enable(solver_clock_enable),
+            .enable(solver_clock_enable[i]),
             .test_enable(scan_en),
             .gated_clock(solver_clock)
         );
@@ -344,13 +336,14 @@ module bragg #(
             .slot_start(slot_start),
             .bin_valid(bin_valid[i]),
             .hold_load(hold_load[i]),
-            .hold_word0(hold_word0),
-            .hold_word1(hold_word1),
-            .hold_word2(hold_word2),
+            .hold_word0(hold_rdata0),
+            .hold_word1(hold_rdata1),
+            .hold_word2(hold_rdata2),
             .pat_valid(pat_valid),
-            .pat_word0(pat_word0),
-            .pat_word1(pat_word1),
+            .pat_word0(pat_rdata0),
+            .pat_word1(pat_rdata1),
             .cfg_source_ratio(cfg_source_ratio),
+            .busy(solver_busy[i]),
             .result_valid(result_valid[i]),
             .result_sources(result_sources[2*i +: 2]),
             .result_bearing1(result_bearing1[9*i +: 9]),
@@ -364,10 +357,8 @@ module bragg #(
     ) u_control (
         .clk(clk),
         .rst_n(reset_n),
-        .cell_start(cell_start),
         .interval_done(interval_done),
         .interval_number(interval_number),
-        .cell_abort(cell_abort),
         .ingest_open(ingest_open),
         .cell_done(cell_done),
         .ingest_clock_enable(ingest_clock_enable),
@@ -379,7 +370,6 @@ module bragg #(
         .fft_done(fft_done),
         .search_start(search_start),
         .search_busy(search_busy),
-        .search_done(search_done),
         .region_valid(region_valid),
         .region_low0(region_low0),
         .region_high0(region_high0),
@@ -387,22 +377,13 @@ module bragg #(
         .region_high1(region_high1),
         .hold_req_en(control_hold_req_en),
         .hold_req_addr(control_hold_req_addr),
-        .hold_rdata0(hold_rdata0),
-        .hold_rdata1(hold_rdata1),
-        .hold_rdata2(hold_rdata2),
         .pat_req_en(control_pat_req_en),
         .pat_req_addr(control_pat_req_addr),
-        .pat_rdata0(pat_rdata0),
-        .pat_rdata1(pat_rdata1),
         .slot_start(slot_start),
         .bin_valid(bin_valid),
         .hold_load(hold_load),
-        .hold_word0(hold_word0),
-        .hold_word1(hold_word1),
-        .hold_word2(hold_word2),
         .pat_valid(pat_valid),
-        .pat_word0(pat_word0),
-        .pat_word1(pat_word1),
+        .solver_busy(solver_busy),
         .record_take(record_take),
         .record_solver(record_solver),
         .record_bin(record_bin),
