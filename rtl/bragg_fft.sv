@@ -74,7 +74,6 @@ module bragg_fft (
     logic        quadrant_operand;
     logic        quadrant_lane;
     logic        halve_operand;
-    logic        halve_lane;
     logic        halve_round;
 
     logic [9:0]  window_start;
@@ -86,16 +85,10 @@ module bragg_fft (
     logic        hold_read;
     logic        hold_write;
 
-    logic [31:0] top_word0;
-    logic [31:0] top_word1;
-    logic [31:0] top_word2;
-    logic [31:0] bottom_word0;
-    logic [31:0] bottom_word1;
-    logic [31:0] bottom_word2;
+    logic [63:0] result0;
+    logic [63:0] result1;
+    logic [63:0] result2;
     logic        butterfly_saturated;
-    logic [63:0] hold_word0;
-    logic [63:0] hold_word1;
-    logic [63:0] hold_word2;
     logic        bin_saturated;
 
     // Decode the mode
@@ -178,17 +171,15 @@ module bragg_fft (
             quadrant_operand <= 1'b0;
             quadrant_lane <= 1'b0;
             halve_operand <= 1'b0;
-            halve_lane <= 1'b0;
             halve_round <= 1'b0;
         end else if (transforming) begin
             if (phase == 3'd2) begin
                 quadrant_operand <= twiddle_index[8];
                 halve_operand <= |(cfg_fft_scale & span(read_stage));
-                halve_round <= halve_lane;
+                halve_round <= halve_operand;
             end
             if (phase == 3'd0) begin
                 quadrant_lane <= quadrant_operand;
-                halve_lane <= halve_operand;
             end
         end
     end
@@ -236,17 +227,17 @@ module bragg_fft (
     assign spec_req_en = spec_read | spec_write;
     assign spec_req_write = spec_write;
     assign spec_req_addr = spec_req_en ? spec_address : '0;
-    assign spec_req_wdata0 = spec_write ? (phase == 3'd2 ? top_word0 : bottom_word0) : '0;
-    assign spec_req_wdata1 = spec_write ? (phase == 3'd2 ? top_word1 : bottom_word1) : '0;
-    assign spec_req_wdata2 = spec_write ? (phase == 3'd2 ? top_word2 : bottom_word2) : '0;
+    assign spec_req_wdata0 = spec_write ? (phase == 3'd2 ? result0[63:32] : result0[31:0]) : '0;
+    assign spec_req_wdata1 = spec_write ? (phase == 3'd2 ? result1[63:32] : result1[31:0]) : '0;
+    assign spec_req_wdata2 = spec_write ? (phase == 3'd2 ? result2[63:32] : result2[31:0]) : '0;
     assign cos_req_en = transforming && phase == 3'd0 && read_valid;
     assign cos_req_addr = cos_req_en ? twiddle_index[7:0] : '0;
     assign hold_req_en = hold_read | hold_write;
     assign hold_req_write = hold_write;
     assign hold_req_addr = hold_read ? slot[8:0] : (hold_write ? write_slot[8:0] : '0);
-    assign hold_req_wdata0 = hold_write ? hold_word0 : '0;
-    assign hold_req_wdata1 = hold_write ? hold_word1 : '0;
-    assign hold_req_wdata2 = hold_write ? hold_word2 : '0;
+    assign hold_req_wdata0 = hold_write ? {1'b0, result0[62:0]} : '0;
+    assign hold_req_wdata1 = hold_write ? {1'b0, result1[62:0]} : '0;
+    assign hold_req_wdata2 = hold_write ? {1'b0, result2[62:0]} : '0;
 
     // Collect saturation from the results that are written
     always_ff @(posedge clk or negedge rst_n) begin
@@ -286,16 +277,10 @@ module bragg_fft (
         .hold_rdata0(hold_rdata0),
         .hold_rdata1(hold_rdata1),
         .hold_rdata2(hold_rdata2),
-        .top_word0(top_word0),
-        .top_word1(top_word1),
-        .top_word2(top_word2),
-        .bottom_word0(bottom_word0),
-        .bottom_word1(bottom_word1),
-        .bottom_word2(bottom_word2),
+        .result0(result0),
+        .result1(result1),
+        .result2(result2),
         .butterfly_saturated(butterfly_saturated),
-        .hold_word0(hold_word0),
-        .hold_word1(hold_word1),
-        .hold_word2(hold_word2),
         .bin_saturated(bin_saturated)
     );
 

@@ -18,16 +18,10 @@ module bragg_fft_datapath (
     input  logic [63:0] hold_rdata0,
     input  logic [63:0] hold_rdata1,
     input  logic [63:0] hold_rdata2,
-    output logic [31:0] top_word0,
-    output logic [31:0] top_word1,
-    output logic [31:0] top_word2,
-    output logic [31:0] bottom_word0,
-    output logic [31:0] bottom_word1,
-    output logic [31:0] bottom_word2,
+    output logic [63:0] result0,
+    output logic [63:0] result1,
+    output logic [63:0] result2,
     output logic        butterfly_saturated,
-    output logic [63:0] hold_word0,
-    output logic [63:0] hold_word1,
-    output logic [63:0] hold_word2,
     output logic        bin_saturated
 );
 
@@ -41,34 +35,42 @@ module bragg_fft_datapath (
     logic signed [15:0] x2i;
     logic signed [15:0] x3r;
     logic signed [15:0] x3i;
-    logic [31:0]        butterfly_word;
-    logic signed [15:0] first_part;
-    logic signed [15:0] second_part;
+    logic [31:0]        x_word;
+    logic [31:0]        y_word;
+    logic signed [15:0] xr;
+    logic signed [15:0] xi;
+    logic signed [15:0] yr;
+    logic signed [15:0] yi;
+    logic signed [16:0] x_sum;
+    logic signed [16:0] y_sum;
+    logic signed [16:0] y_difference;
+    logic               swap;
 
     logic signed [15:0] left0_next;
     logic signed [15:0] left1_next;
     logic signed [15:0] left2_next;
-    logic signed [15:0] left3_next;
-    logic signed [15:0] right0_next;
-    logic signed [15:0] right1_next;
-    logic signed [15:0] right2_next;
-    logic signed [15:0] right3_next;
+    logic signed [16:0] right0_next;
+    logic signed [16:0] right1_next;
+    logic signed [16:0] right2_next;
     logic signed [15:0] left0;
     logic signed [15:0] left1;
     logic signed [15:0] left2;
-    logic signed [15:0] left3;
-    logic signed [15:0] right0;
-    logic signed [15:0] right1;
-    logic signed [15:0] right2;
-    logic signed [15:0] right3;
-    logic signed [31:0] product0;
-    logic signed [31:0] product1;
-    logic signed [31:0] product2;
-    logic signed [31:0] product3;
+    logic signed [16:0] right0;
+    logic signed [16:0] right1;
+    logic signed [16:0] right2;
+    logic signed [32:0] product0;
+    logic signed [32:0] product1;
+    logic signed [32:0] product2;
+    logic signed [32:0] carry;
 
-    logic               negate1;
-    logic               negate2;
-    logic               negate3;
+    logic               square_lane;
+    logic               second_square_lane;
+    logic               negate_first;
+    logic               negate_lane0_second;
+    logic               negate_lane1_second;
+    logic signed [32:0] lane0_first;
+    logic signed [32:0] lane1_first;
+    logic signed [32:0] lane1_second;
     logic signed [32:0] round_constant;
     logic [4:0]         lane_shift;
     logic signed [32:0] lane0_sum;
@@ -98,15 +100,6 @@ module bragg_fft_datapath (
     logic signed [20:0] old1;
     logic [21:0]        field0;
     logic [21:0]        field1;
-    logic [20:0]        p11;
-    logic [20:0]        p22;
-    logic [20:0]        p33;
-    logic [20:0]        re12;
-    logic [20:0]        re13;
-    logic [20:0]        re23;
-    logic [20:0]        im12;
-    logic [20:0]        im13;
-    logic [20:0]        im23;
 
     // Hold the SPEC1 and SPEC2 words that the read data no longer shows
     always_ff @(posedge clk or negedge rst_n) begin
@@ -135,74 +128,50 @@ module bragg_fft_datapath (
     assign x3r = word2[31:16];
     assign x3i = word2[15:0];
 
-    // Take the bottom word of the antenna in turn, swapped in the second quadrant
-    assign butterfly_word = phase == 3'd3 ? spec_rdata0 : (phase == 3'd0 ? word1 : word2);
-    assign first_part = quadrant_operand ? butterfly_word[15:0] : butterfly_word[31:16];
-    assign second_part = quadrant_operand ? butterfly_word[31:16] : butterfly_word[15:0];
-
-    // Select the multiplier operands
+    // Pair the bottom word with the twiddle, or one antenna with another
     always_comb begin
-        left0_next = cos_rdata[31:16];
-        right0_next = first_part;
-        left1_next = cos_rdata[15:0];
-        right1_next = second_part;
-        left2_next = cos_rdata[31:16];
-        right2_next = second_part;
-        left3_next = cos_rdata[15:0];
-        right3_next = first_part;
         if (accumulating) begin
-            case (phase)
-                3'd0: begin
-                    left0_next = x3r;
-                    right0_next = x3r;
-                    left1_next = x3i;
-                    right1_next = x3i;
-                    left2_next = x2r;
-                    right2_next = x1r;
-                    left3_next = x2i;
-                    right3_next = x1i;
-                end
-                3'd1: begin
-                    left0_next = x2r;
-                    right0_next = x1i;
-                    left1_next = x2i;
-                    right1_next = x1r;
-                    left2_next = x3r;
-                    right2_next = x1r;
-                    left3_next = x3i;
-                    right3_next = x1i;
-                end
-                3'd2: begin
-                    left0_next = x3r;
-                    right0_next = x1i;
-                    left1_next = x3i;
-                    right1_next = x1r;
-                    left2_next = x3r;
-                    right2_next = x2r;
-                    left3_next = x3i;
-                    right3_next = x2i;
-                end
-                3'd3: begin
-                    left0_next = x3r;
-                    right0_next = x2i;
-                    left1_next = x3i;
-                    right1_next = x2r;
-                    left2_next = x3r;
-                    right2_next = x2r;
-                    left3_next = x3i;
-                    right3_next = x2i;
-                end
-                default: begin
-                    left0_next = x1r;
-                    right0_next = x1r;
-                    left1_next = x1i;
-                    right1_next = x1i;
-                    left2_next = x2r;
-                    right2_next = x2r;
-                    left3_next = x2i;
-                    right3_next = x2i;
-                end
-            endcase
+            x_word = phase == 3'd3 ? word1 : spec_rdata0;
+            y_word = phase == 3'd1 ? word1 : word2;
+        end else begin
+            x_word = phase == 3'd3 ? spec_rdata0 : (phase == 3'd0 ? word1 : word2);
+            y_word = cos_rdata;
+        end
+    end
+
+    // Form the sums for three products in place of four
+    assign xr = x_word[31:16];
+    assign xi = x_word[15:0];
+    assign yr = y_word[31:16];
+    assign yi = y_word[15:0];
+    assign x_sum = 17'(xr) + 17'(xi);
+    assign y_sum = 17'(yr) + 17'(yi);
+    assign y_difference = 17'(yr) - 17'(yi);
+    assign swap = transforming && quadrant_operand;
+
+    // Select the multiplier operands, squares in the first two cycles of a bin
+    always_comb begin
+        left0_next = swap ? yi : yr;
+        right0_next = x_sum;
+        left1_next = xi;
+        right1_next = swap ? y_sum : y_difference;
+        left2_next = xr;
+        right2_next = swap ? y_difference : y_sum;
+        if (accumulating && phase == 3'd4) begin
+            left0_next = x1r;
+            right0_next = 17'(x1r);
+            left1_next = x1i;
+            right1_next = 17'(x1i);
+            left2_next = x2r;
+            right2_next = 17'(x2r);
+        end
+        if (accumulating && phase == 3'd0) begin
+            left0_next = x2i;
+            right0_next = 17'(x2i);
+            left1_next = x3r;
+            right1_next = 17'(x3r);
+            left2_next = x3i;
+            right2_next = 17'(x3i);
         end
     end
 
@@ -212,41 +181,49 @@ module bragg_fft_datapath (
             left0 <= '0;
             left1 <= '0;
             left2 <= '0;
-            left3 <= '0;
             right0 <= '0;
             right1 <= '0;
             right2 <= '0;
-            right3 <= '0;
             product0 <= '0;
             product1 <= '0;
             product2 <= '0;
-            product3 <= '0;
         end else begin
             left0 <= left0_next;
             left1 <= left1_next;
             left2 <= left2_next;
-            left3 <= left3_next;
             right0 <= right0_next;
             right1 <= right1_next;
             right2 <= right2_next;
-            right3 <= right3_next;
             product0 <= left0 * right0;
             product1 <= left1 * right1;
             product2 <= left2 * right2;
-            product3 <= left3 * right3;
         end
     end
 
-    // Set the signs of the product pairs
-    assign negate1 = transforming ? quadrant_lane : !(phase == 3'd1 || phase == 3'd2);
-    assign negate2 = transforming && quadrant_lane;
-    assign negate3 = transforming;
+    // Keep the square that P22 takes from the first cycle
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            carry <= '0;
+        end else if (accumulating && phase == 3'd1) begin
+            carry <= product2;
+        end
+    end
+
+    // Set the terms and signs of the two lanes
+    assign square_lane = accumulating && (phase == 3'd1 || phase == 3'd2);
+    assign second_square_lane = accumulating && phase == 3'd2;
+    assign negate_first = transforming && quadrant_lane;
+    assign negate_lane0_second = transforming ? !quadrant_lane : !square_lane;
+    assign negate_lane1_second = !square_lane;
+    assign lane0_first = second_square_lane ? product2 : product0;
+    assign lane1_first = second_square_lane ? carry : product0;
+    assign lane1_second = second_square_lane ? product0 : product2;
     assign round_constant = transforming ? 33'sd16384 : 33'sd0;
     assign lane_shift = transforming ? 5'd15 : hold_shift;
 
-    // Sum each pair and scale it
-    assign lane0_sum = 33'(product0) + (negate1 ? -33'(product1) : 33'(product1)) + round_constant;
-    assign lane1_sum = (negate2 ? -33'(product2) : 33'(product2)) + (negate3 ? -33'(product3) : 33'(product3)) + round_constant;
+    // Sum each lane and scale it
+    assign lane0_sum = (negate_first ? -lane0_first : lane0_first) + (negate_lane0_second ? -product1 : product1) + round_constant;
+    assign lane1_sum = (negate_first ? -lane1_first : lane1_first) + (negate_lane1_second ? -lane1_second : lane1_second) + round_constant;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -289,56 +266,25 @@ module bragg_fft_datapath (
     assign rounded_bottom = {round_bottom_re[15:0], round_bottom_im[15:0]};
     assign rounded_saturated = round_top_re[16] | round_top_im[16] | round_bottom_re[16] | round_bottom_im[16];
 
-    // Store the results of each antenna until they are written
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            top_word0 <= '0;
-            top_word1 <= '0;
-            top_word2 <= '0;
-            bottom_word0 <= '0;
-            bottom_word1 <= '0;
-            bottom_word2 <= '0;
-            antenna_saturated <= '0;
-        end else if (transforming) begin
-            if (phase == 3'd3) begin
-                top_word0 <= rounded_top;
-                bottom_word0 <= rounded_bottom;
-                antenna_saturated[0] <= rounded_saturated;
-            end
-            if (phase == 3'd0) begin
-                top_word1 <= rounded_top;
-                bottom_word1 <= rounded_bottom;
-                antenna_saturated[1] <= rounded_saturated;
-            end
-            if (phase == 3'd1) begin
-                top_word2 <= rounded_top;
-                bottom_word2 <= rounded_bottom;
-                antenna_saturated[2] <= rounded_saturated;
-            end
-        end
-    end
-
-    assign butterfly_saturated = |antenna_saturated;
-
     // Pick the old fields of the lanes, none in the first interval
     always_comb begin
-        old0 = hold_rdata2[62:42];
-        old1 = hold_rdata1[62:42];
+        old0 = hold_rdata1[62:42];
+        old1 = hold_rdata2[62:42];
         case (phase)
             3'd2: begin
                 old0 = hold_rdata0[20:0];
-                old1 = hold_rdata0[41:21];
             end
             3'd3: begin
                 old0 = hold_rdata0[62:42];
-                old1 = hold_rdata1[20:0];
+                old1 = hold_rdata0[41:21];
             end
             3'd4: begin
-                old0 = hold_rdata2[20:0];
-                old1 = hold_rdata1[41:21];
+                old0 = hold_rdata1[20:0];
+                old1 = hold_rdata2[20:0];
             end
             3'd0: begin
-                old0 = hold_rdata2[41:21];
+                old0 = hold_rdata1[41:21];
+                old1 = hold_rdata2[41:21];
             end
             default: begin
             end
@@ -353,51 +299,58 @@ module bragg_fft_datapath (
     assign field0 = accumulate(old0, lane0);
     assign field1 = accumulate(old1, lane1);
 
+    // Store a butterfly's results for each antenna, or a bin's three holding words
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            p11 <= '0;
-            p22 <= '0;
-            p33 <= '0;
-            re12 <= '0;
-            re13 <= '0;
-            re23 <= '0;
-            im12 <= '0;
-            im13 <= '0;
-            im23 <= '0;
+            result0 <= '0;
+            result1 <= '0;
+            result2 <= '0;
+            antenna_saturated <= '0;
             bin_saturated <= 1'b0;
+        end else if (transforming) begin
+            if (phase == 3'd3) begin
+                result0 <= {rounded_top, rounded_bottom};
+                antenna_saturated[0] <= rounded_saturated;
+            end
+            if (phase == 3'd0) begin
+                result1 <= {rounded_top, rounded_bottom};
+                antenna_saturated[1] <= rounded_saturated;
+            end
+            if (phase == 3'd1) begin
+                result2 <= {rounded_top, rounded_bottom};
+                antenna_saturated[2] <= rounded_saturated;
+            end
         end else if (accumulating) begin
             case (phase)
                 3'd2: begin
-                    p11 <= field0[20:0];
-                    p22 <= field1[20:0];
-                    bin_saturated <= field0[21] | field1[21];
+                    result0[20:0] <= field0[20:0];
+                    bin_saturated <= field0[21];
                 end
                 3'd3: begin
-                    p33 <= field0[20:0];
-                    re12 <= field1[20:0];
+                    result0[62:42] <= field0[20:0];
+                    result0[41:21] <= field1[20:0];
                     bin_saturated <= bin_saturated | field0[21] | field1[21];
                 end
                 3'd4: begin
-                    im12 <= field0[20:0];
-                    re13 <= field1[20:0];
+                    result1[20:0] <= field0[20:0];
+                    result2[20:0] <= field1[20:0];
                     bin_saturated <= bin_saturated | field0[21] | field1[21];
                 end
                 3'd0: begin
-                    im13 <= field0[20:0];
-                    re23 <= field1[20:0];
+                    result1[41:21] <= field0[20:0];
+                    result2[41:21] <= field1[20:0];
                     bin_saturated <= bin_saturated | field0[21] | field1[21];
                 end
                 default: begin
-                    im23 <= field0[20:0];
-                    bin_saturated <= bin_saturated | field0[21];
+                    result1[62:42] <= field0[20:0];
+                    result2[62:42] <= field1[20:0];
+                    bin_saturated <= bin_saturated | field0[21] | field1[21];
                 end
             endcase
         end
     end
 
-    assign hold_word0 = {1'b0, p33, p22, p11};
-    assign hold_word1 = {1'b0, re23, re13, re12};
-    assign hold_word2 = {1'b0, im23, im13, im12};
+    assign butterfly_saturated = |antenna_saturated;
 
     // Halve with ties to even, then saturate; bit 16 flags saturation
     function automatic logic [16:0] round_saturate(input logic signed [17:0] sum, input logic halve);

@@ -1,7 +1,7 @@
 FFT and accumulation
 ~~~~~~~~~~~~~~~~~~~~
 
-``bragg_fft`` transforms the three spectrum buffers in place, in lockstep, with one radix-2 butterfly datapath, and then accumulates the auto- and cross-spectra of the 512 held bins into the holding buffers. One address serves the three spectrum buffers, and the three antennas take turns in one datapath of four 16x16 signed multipliers, whose inputs and outputs are registered. The accumulation uses the same multipliers.
+``bragg_fft`` transforms the three spectrum buffers in place, in lockstep, with one radix-2 butterfly datapath, and then accumulates the auto- and cross-spectra of the 512 held bins into the holding buffers. One address serves the three spectrum buffers, and the three antennas take turns in one datapath of three signed 16 by 17-bit multipliers, whose inputs and outputs are registered. The accumulation uses the same multipliers.
 
 .. list-table:: Ports of bragg_fft
    :header-rows: 1
@@ -109,6 +109,11 @@ Bit 63 of every holding word is written as 0. Any field that saturates sets the 
 
 Both flags are sticky over the range cell. A ``start`` with ``first_interval`` high clears them, and only results that are written to a buffer can set them.
 
+Datapath
+^^^^^^^^
+
+A complex product takes three real products. For x = a + jb and y = c + jd, the products k1 = c(a + b), k2 = b(c - d) and k3 = a(c + d) give k1 - k2 = ac + bd and k1 - k3 = bc - ad, the real and imaginary parts of x·conj(y). The butterfly takes x = B and y = C + jS, which gives t for m below 256. From 256 on it takes y = S - jC, for which x·conj(y) = -t, and folds the signs into the sums and into the choice of C + S or C - S, so that no operand is negated. A cross term takes x and y from two antennas, and the powers are summed from squares. Every product and sum is exact, so the results are those of the formulas above, bit for bit.
+
 Schedule
 ^^^^^^^^
 
@@ -146,19 +151,19 @@ T + 11   SPEC write B              (slot j + 2)
 
 The reads of a slot start before the two slots ahead of it have written their results. Within a stage no two butterflies share an address. At a stage boundary the first two butterflies of stage s + 1 read addresses 0, 1, 2h and 2h + 1, none above 513, while the last two butterflies of stage s write addresses of 766 and above, so the stages follow each other with no gap. Slots 5,120 and 5,121 only write.
 
-Slot n of the accumulation handles holding address n (n < 512) and writes the fields of slot n - 2. With U the first cycle of slot n, each pair of products enters the multipliers in the cycle shown and is summed into one value per lane, so that a lane's value v >>> sh is formed two cycles later and its field three cycles later:
+Slot n of the accumulation handles holding address n (n < 512) and writes the fields of slot n - 2. With U the first cycle of slot n, the products enter the multipliers in the cycles shown. Their values v >>> sh are formed two cycles later, and their fields three cycles later:
 
-=======  =============================  ===========  ===========
-Cycle    Memory request                 Lane 0       Lane 1
-=======  =============================  ===========  ===========
+=======  =============================  ====================  ====================
+Cycle    Memory request                 Products              Values
+=======  =============================  ====================  ====================
 U        SPEC read k
 U + 2    HOLD write of slot n - 2
-U + 4    HOLD read n (not interval 0)   P11          P22
-U + 5                                   P33          Re C12
-U + 6                                   Im C12       Re C13
-U + 7                                   Im C13       Re C23
-U + 8                                   Im C23
+U + 4    HOLD read n (not interval 0)   X1r², X1i², X2r²      P11
+U + 5                                   X2i², X3r², X3i²      P22, P33
+U + 6                                   X1 with X2            Re C12, Im C12
+U + 7                                   X1 with X3            Re C13, Im C13
+U + 8                                   X2 with X3            Re C23, Im C23
 U + 12   HOLD write n (slot n + 2)
-=======  =============================  ===========  ===========
+=======  =============================  ====================  ====================
 
-X1 is used straight from the SPEC0 read data in cycles U + 3 to U + 7, so every product with X1 enters by U + 7, and X2 and X3 are held from U + 4 to U + 8. The old fields are used straight from the HOLD read data in cycles U + 7 to U + 11. Slots 512 and 513 only write.
+X1 is used straight from the SPEC0 read data, which is valid in cycles U + 3 to U + 7, so every product with X1 enters by U + 7. X2 and X3 are held from U + 4 to U + 8, and X2r² is held for one cycle until P22 is summed. The old fields are used straight from the HOLD read data in cycles U + 7 to U + 11. Slots 512 and 513 only write.
