@@ -39,6 +39,7 @@ module bragg_output #(
     logic signed [16:0] difference;
 
     // Product stage
+    logic [15:0]        scale;
     logic               second_valid;
     logic [1:0]         second_solver;
     logic [9:0]         second_bin;
@@ -79,20 +80,22 @@ module bragg_output #(
         end
     end
 
-    // Scale it
+    // Scale it, with a local copy of VSCALE since the register file is across the die
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            scale <= '0;
             second_valid <= 1'b0;
             second_solver <= '0;
             second_bin <= '0;
             second_window <= 1'b0;
             product <= '0;
         end else begin
+            scale <= cfg_vscale;
             second_valid <= first_valid;
             second_solver <= first_solver;
             second_bin <= first_bin;
             second_window <= first_window;
-            product <= difference * $signed({1'b0, cfg_vscale});
+            product <= difference * $signed({1'b0, scale});
         end
     end
 
