@@ -355,27 +355,31 @@ module bragg_fft_datapath (
     // Halve with ties to even, then saturate; bit 16 flags saturation
     function automatic logic [16:0] round_saturate(input logic signed [17:0] sum, input logic halve);
         logic signed [17:0] rounded;
+        logic [16:0]        result;
         rounded = halve ? (sum + $signed({17'd0, sum[1]})) >>> 1 : sum;
         if (rounded > 18'sd32767) begin
-            return {1'b1, 16'h7FFF};
+            result = {1'b1, 16'h7FFF};
+        end else if (rounded < -18'sd32768) begin
+            result = {1'b1, 16'h8000};
+        end else begin
+            result = {1'b0, rounded[15:0]};
         end
-        if (rounded < -18'sd32768) begin
-            return {1'b1, 16'h8000};
-        end
-        return {1'b0, rounded[15:0]};
+        return result;
     endfunction
 
     // Add a lane to an old field and saturate; bit 21 flags saturation
     function automatic logic [21:0] accumulate(input logic signed [20:0] old, input logic signed [32:0] lane);
         logic signed [33:0] total;
+        logic [21:0]        result;
         total = 34'(old) + 34'(lane);
         if (total > 34'sd1048575) begin
-            return {1'b1, 21'h0FFFFF};
+            result = {1'b1, 21'h0FFFFF};
+        end else if (total < -34'sd1048576) begin
+            result = {1'b1, 21'h100000};
+        end else begin
+            result = {1'b0, total[20:0]};
         end
-        if (total < -34'sd1048576) begin
-            return {1'b1, 21'h100000};
-        end
-        return {1'b0, total[20:0]};
+        return result;
     endfunction
 
 endmodule
