@@ -339,7 +339,9 @@ module bragg_fft_tb;
             $fatal(1, "BENCH FAIL: no vectors in %s", vectors);
         end
 
-        // Reset for eight cycles
+        // Reset for eight cycles, from high so that the reset has an edge
+        rst_n = 1'b1;
+        #1;
         rst_n = 1'b0;
         repeat (8) next_cycle();
         rst_n = 1'b1;
