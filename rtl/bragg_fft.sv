@@ -42,7 +42,7 @@ module bragg_fft (
     localparam logic [2:0] ACCUMULATE = 3'd3;
     localparam logic [2:0] FINISH = 3'd4;
 
-    // The ingest presents its last SPEC write by cycle 3 after the last beat
+    // Wait 14 cycles after start, well after the ingest's last SPEC write in cycle 3
     localparam logic [12:0] WAIT_LAST = 13'd13;
     localparam logic [12:0] TRANSFORM_SLOTS = 13'd5120;
     localparam logic [12:0] TRANSFORM_LAST = 13'd5121;
@@ -142,7 +142,7 @@ module bragg_fft (
         end
     end
 
-    // Take the interval kind and clear the flags at a range cell's start
+    // Take the interval kind at start
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             first_q <= 1'b0;
@@ -151,7 +151,9 @@ module bragg_fft (
         end
     end
 
-    // Place the butterflies of the read slot and of the write slot
+    // Place the butterflies of the read slot and of the write slot. Writes trail the
+    // reads by two slots with no gap between stages, which is safe because the first
+    // two butterflies of a stage never read what the last two of the stage before write.
     assign write_slot = slot - 13'd2;
     assign read_valid = slot < TRANSFORM_SLOTS;
     assign write_valid = slot >= 13'd2;
