@@ -1,0 +1,75 @@
+# Bragg layout settings
+
+export DESIGN_NAME     = bragg
+export DESIGN_NICKNAME = bragg
+export PLATFORM        = ihp-sg13g2
+
+FLOW_SCRIPTS := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+
+# SRAM views
+# The platform lacks the 1024x32 and 256x32 views, so every macro and
+# corner is named from the PDK. Its fast view is characterized at -55 C.
+SRAM_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS = RM_IHPSG13_1P_1024x32_c2_bm_bist \
+               RM_IHPSG13_1P_256x32_c2_bm_bist \
+               RM_IHPSG13_1P_512x64_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export CORNERS = slow fast
+
+# Outline
+# The die is FLOORPLAN_ASPECT times as wide as tall, and the core holds the
+# synthesized cells and the macros at FLOORPLAN_UTILIZATION. The cell area
+# is measured from the netlist until it is frozen here at RTL freeze.
+export FLOORPLAN_UTILIZATION = 0.53
+export FLOORPLAN_ASPECT      = 1.6
+export FLOORPLAN_MARGIN      = 10
+export FLOORPLAN_CELL_AREA  ?=
+export PRE_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)outline.tcl
+
+# Scan swap, after the floorplan and ahead of the grid
+export SCAN_CHAINS       = 8
+export SCAN_FLOP         = sg13g2_sdfrbpq_1
+export SCAN_EXCLUDE      = u_reset_sync[./]
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)scan_swap.tcl
+
+# Macros
+# Halo is the keep-out around every macro. Channels between macros in a row
+# take repeaters only.
+export MACRO_HALO          = 10
+export MACRO_CHANNEL_MIN   = 40
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)macros.tcl
+export TAPCELL_TCL         = $(FLOW_SCRIPTS)rows.tcl
+export MACRO_PLACE_HALO    = $(MACRO_HALO) $(MACRO_HALO)
+
+# Tracks and layers
+export MAKE_TRACKS       = $(FLOW_SCRIPTS)tracks.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL     = $(FLOW_SCRIPTS)route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)route_layers.tcl
+
+# Power grid
+export PDN_TCL      = $(FLOW_SCRIPTS)grid.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)grid_check.tcl
+
+# Pins
+export IO_PLACER_H          = Metal3
+export IO_PLACER_V          = Metal2
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)pins.tcl
+
+# Placement
+export PLACE_DENSITY              = 0.55
+export GPL_TIMING_DRIVEN          = 0
+export GPL_ROUTABILITY_DRIVEN     = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL      = $(FLOW_SCRIPTS)constraint_check.tcl
+
+# Repair
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,11 @@
+# Signal layers
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Derate the lower layers for pin access
+# Metal2 and Metal3 carry the cell pins, so global routing leaves most of
+# their tracks to the detailed router.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15

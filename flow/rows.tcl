@@ -1,0 +1,3 @@
+# Rows around the macros
+
+cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)

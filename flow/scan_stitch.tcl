@@ -1,0 +1,110 @@
+# Scan chain stitching
+
+# Collect the scan flops at their first placement
+set block [ord::get_db_block]
+set db [ord::get_db]
+set flops {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] findMTerm SCD] eq "NULL" } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend flops [list $inst $x $y]
+}
+set chains $::env(SCAN_CHAINS)
+set total [llength $flops]
+if { $total < $chains } {
+  utl::error FLW 501 "Only $total scan flops for $chains chains."
+}
+
+# Tell whether a flop's output has a load other than a scan input
+proc has_load { inst } {
+  set net [[$inst findITerm Q] getNet]
+  if { $net eq "NULL" } {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD" } {
+      return 1
+    }
+  }
+  return [expr {[llength [$net getBTerms]] > 0}]
+}
+
+# Cut the flops into horizontal bands of equal count, one a chain
+# Each chain then snakes west to east through columns of its band, so it
+# starts near the scan inputs on the west edge and ends near the outputs.
+set column [expr {round(40.0 * [$block getDbUnitsPerMicron])}]
+set flops [lsort -integer -index 2 -decreasing $flops]
+set lengths {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $total / $chains}]
+  set last [expr {($chain + 1) * $total / $chains - 1}]
+  set band {}
+  foreach flop [lrange $flops $first $last] {
+    lassign $flop inst x y
+    set index [expr {$x / $column}]
+    set key [expr {$index % 2 ? -$y : $y}]
+    lappend band [list $inst $index $key]
+  }
+  set order {}
+  foreach flop [lsort -integer -index 1 [lsort -integer -index 2 $band]] {
+    lappend order [lindex $flop 0]
+  }
+
+  # End the chain on a flop that has a load of its own
+  set end [expr {[llength $order] - 1}]
+  while { $end >= 0 && ![has_load [lindex $order $end]] } {
+    incr end -1
+  }
+  if { $end < 0 } {
+    utl::error FLW 502 "Chain $chain has no flop with a load of its own."
+  }
+  set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
+
+  # Connect the chain from its input port through every flop
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach inst $order {
+    [$inst findITerm SCD] disconnect
+    [$inst findITerm SCD] connect $previous
+    set previous [[$inst findITerm Q] getNet]
+    if { $previous eq "NULL" } {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+      [$inst findITerm Q] connect $previous
+    }
+  }
+
+  # Drive the output port from the last flop through a buffer
+  # The port was tied low until now. It gets a net of its own, and a tie
+  # cell left without loads is removed.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net [$port getNet]
+  $port disconnect
+  set out_net [odb::dbNet_create $block "scan_out_chain_$chain"]
+  $port connect $out_net
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm X] connect $out_net
+  $buffer setLocation {*}[[lindex $order end] getLocation]
+  $buffer setPlacementStatus PLACED
+  if { $tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 } {
+    set loads 0
+    foreach iterm [$tie_net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    if { $loads == 0 } {
+      foreach iterm [$tie_net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $tie_net
+    }
+  }
+  lappend lengths [llength $order]
+}
+puts "Scan chains: $chains chains of $lengths flops"
+
+# Check the constraints with the chains in place
+source [file join [file dirname [info script]] checks.tcl]
+check_endpoints_constrained
