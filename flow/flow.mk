@@ -1,0 +1,104 @@
+# Layout flow through placement
+
+# Inputs and folders
+# PNR_EXE comes from the tools' make include. The constraints are the
+# layout's own, with the scan controls left free.
+FLOW_WORK    ?= $(CURDIR)/build/flow
+FLOW_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/bragg_synth.v)
+FLOW_SDC     ?= constraints/bragg.sdc
+FLOW_THREADS ?= 6
+FLOW_VIEWER  ?= openroad
+FLOW_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/bragg/base
+FLOW_LOGS     = $(FLOW_WORK)/logs/ihp-sg13g2/bragg/base
+FLOW_REPORTS  = $(FLOW_WORK)/reports/ihp-sg13g2/bragg/base
+FLOW_SOURCES  = $(wildcard $(CURDIR)/flow/*.tcl) $(CURDIR)/flow/config.mk
+
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
+	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
+	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+.PHONY: flow-place flow-global-place flow-check flow-test flow-test-stops flow-global-route flow-picture flow-times flow-clean
+
+# Take in the netlist and constraints
+# The flow's make rules skip synthesis only when its netlist is marked old,
+# and then they miss a changed netlist, so every later result is removed here.
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SOURCES)
+	@test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set"; exit 1; }
+	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS) $(FLOW_WORK)/objects
+	mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# Run to global placement
+flow-global-place: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_MAKE) $(FLOW_RESULTS)/3_3_place_gp.odb
+
+# Run through detailed placement and write the placed DEF and netlist
+flow-place: $(FLOW_WORK)/placed.def
+
+$(FLOW_WORK)/placed.def: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_MAKE) place
+	FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_DEF=$@ FLOW_NETLIST_OUT=$(FLOW_WORK)/placed.v \
+		$(PNR_EXE) -exit -no_init $(CURDIR)/flow/write_def.tcl
+
+# Hold the placed design to the floorplan and scan targets
+FLOORPLAN_CHECK = python3 $(CURDIR)/scripts/check_floorplan.py --config $(CURDIR)/flow/config.mk \
+	--lef-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef \
+	--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+flow-check: $(FLOW_WORK)/placed.def
+	$(FLOORPLAN_CHECK) --def $< --netlist $(FLOW_NETLIST)
+
+# Show the check refusing a rotated macro, a pin off its edge, TopMetal2
+# and a chain that ends on a flop without a load of its own
+FLOORPLAN_CASE = tests/cases/floorplan_rotated_macro
+
+flow-test:
+	mkdir -p $(FLOW_WORK)
+	status=0; $(FLOORPLAN_CHECK) --def $(FLOORPLAN_CASE)/placed.def --netlist $(FLOORPLAN_CASE)/netlist.v \
+		> $(FLOW_WORK)/floorplan_case.log || status=$$?; test $$status -eq 1
+	grep -q "^FAIL orientation: u_hold0.u_macro" $(FLOW_WORK)/floorplan_case.log
+	grep -q "^FAIL pins: clk" $(FLOW_WORK)/floorplan_case.log
+	grep -q "^FAIL layers: nothing on TopMetal2" $(FLOW_WORK)/floorplan_case.log
+	grep -q "^FAIL scan: chain 0 ends on chain_last, which has 0 other loads" $(FLOW_WORK)/floorplan_case.log
+	@echo "test: floorplan check refused the rotated macro, the stray pin, TopMetal2 and the bare chain end"
+
+# Show the flow stopping on a constraint that names nothing, an output
+# without a delay, macros that do not fit and SRAMs left off the grid
+FLOW_STOPS = $(CURDIR)/tests/cases/flow_stops
+
+define flow_stop
+	mkdir -p $(FLOW_WORK)/stops
+	status=0; $(MAKE) --no-print-directory -f $(CURDIR)/flow/flow.mk flow-global-place PNR_EXE=$(PNR_EXE) \
+		FLOW_NETLIST=$(FLOW_NETLIST) FLOW_WORK=$(FLOW_WORK)/stops/$(1) $(2) \
+		> $(FLOW_WORK)/stops/$(1).log 2>&1 || status=$$?; test $$status -ne 0
+	grep -m1 "$(3)" $(FLOW_WORK)/stops/$(1).log
+	@echo "test: the flow stopped on $(4)"
+endef
+
+flow-test-stops: $(FLOW_NETLIST)
+	$(call flow_stop,unmatched,FLOW_SDC=$(FLOW_STOPS)/unmatched_port.sdc,FLW-0101,a constraint that names nothing)
+	$(call flow_stop,unconstrained,FLOW_SDC=$(FLOW_STOPS)/open_outputs.sdc,FLW-0102,outputs without a delay)
+	$(call flow_stop,macros,FLOORPLAN_UTILIZATION=0.75,FLW-0203,macros that do not fit the core)
+	$(call flow_stop,supply,PDN_TCL=$(FLOW_STOPS)/grid_without_macro_grids.tcl,FLW-0302,SRAM supply pins without a via)
+
+# Route the placed design globally to read the congestion map (outside CI)
+flow-global-route: $(FLOW_WORK)/placed.def
+	FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_REPORT=$(FLOW_WORK)/congestion.rpt \
+		MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+		$(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) $(CURDIR)/flow/congestion.tcl \
+		| tee $(FLOW_WORK)/congestion.log
+
+# Draw the placed layout
+flow-picture: $(FLOW_WORK)/placed.def
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$(FLOW_WORK)/placed.png \
+		$(FLOW_VIEWER) -exit -no_init $(CURDIR)/flow/picture.tcl
+
+# Print the time of each stage
+flow-times:
+	$(FLOW_MAKE) elapsed
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_WORK)/placed.*
