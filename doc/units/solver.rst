@@ -30,6 +30,10 @@ Each ``bragg_solver`` takes one bin a slot. It eigen-decomposes the bin's 3x3 He
      - in
      - 8
      - Cell copy of SOURCE_RATIO
+   * - ``busy``
+     - out
+     - 1
+     - High while the solver has work in the slot (solver clock enable)
    * - ``result_valid``, ``result_sources``, ``result_bearing1``, ``result_bearing2``
      - out
      - 1, 2, 9, 9
@@ -37,6 +41,107 @@ Each ``bragg_solver`` takes one bin a slot. It eigen-decomposes the bin's 3x3 He
 
 The covariance is R11 = P11, R22 = P22, R33 = P33, R12 = Re C12 + j Im C12, R13 and R23 alike, and Rji = conj(Rij). The bearing scan evaluates, for every bearing b,
 
-Q(b) = M33 + |a1|² M11 + |a2|² M22 + 2 Re(a1* a2) Re M12 - 2 Im(a1* a2) Im M12 + 2 Re a1 Re M13 + 2 Im a1 Im M13 + 2 Re a2 Re M23 + 2 Im a2 Im M23,
+Q(b) = M33 + \|a1\|² M11 + \|a2\|² M22 + 2 Re(a1* a2) Re M12 - 2 Im(a1* a2) Im M12 + 2 Re a1 Re M13 + 2 Im a1 Im M13 + 2 Re a2 Re M23 + 2 Im a2 Im M23,
 
 which is a^H M a for a = (a1, a2, 1) and the noise projector M, with the eight pattern fields of PAT0 and PAT1. With one source the bearing is the smallest Q. With two sources the bearings are the two deepest circular local minima of Q. Two sources are chosen when 16 λ2 > SOURCE_RATIO λ3 for the sorted eigenvalues λ1 ≥ λ2 ≥ λ3.
+
+The rest of this section gives the arithmetic as integer steps, which the reference model (``model/bragg/solver.py``) follows bit for bit. In it, rnd(x) = (x + 2^15) >>> 16 and fac(x) = (x + 128) >>> 8. Every product and sum is exact before these two roundings.
+
+Number formats
+^^^^^^^^^^^^^^
+
+================================  ======  =====================================================
+Quantity                          Bits    Format
+================================  ======  =====================================================
+Covariance element (R unit)       24      signed integer, 2^(s+1) per holding-field LSB
+Eigenvector element               18      signed, 16 fraction bits (1.0 is 65,536)
+Rotation factor cφ, sφ, c, s      18      signed, 16 fraction bits
+CORDIC x, y                       28      signed, 8 per R unit in vectoring, 2^24 per 1.0 in rotation
+CORDIC angle z                    20      signed radians, 18 fraction bits
+Scan coefficient c1 to c8         24      signed, 16 fraction bits
+Scan value Q                      24      signed, 17 fraction bits
+================================  ======  =====================================================
+
+Loading and normalization
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+At ``hold_load`` the solver takes the nine signed 21-bit fields f of the three holding words. The shift s is the largest value from 0 to 20 for which every f·2^s still lies in -2^20 to 2^20 - 1, so that the field of largest magnitude has its top bit at bit 19. All nine fields take the same shift, and an all-zero bin takes s = 20. Each element of R is then f·2^(s+1) in R units, and V starts as the identity (65,536 on the diagonal, 0 elsewhere). Only the element above the diagonal is held for each pair, Rpq with p < q.
+
+The shift changes neither the bearings nor the source count, because both depend only on the ratios of the elements.
+
+CORDIC
+^^^^^^
+
+The CORDIC runs 16 micro-rotations i = 0 to 15 on (x, y, z), one a cycle. A micro-rotation turns counterclockwise when y < 0 in vectoring mode or z ≥ 0 in rotation mode:
+
+- counterclockwise: x ← x - (y >>> i), y ← y + (x >>> i), z ← z - A_i
+- clockwise: x ← x + (y >>> i), y ← y - (x >>> i), z ← z + A_i
+
+where both new values are formed from the old x and y. A_i = round(2^18 atan(2^-i)):
+
+====  =======  ====  ======  ====  =====  ====  =====
+i     A_i      i     A_i     i     A_i    i     A_i
+====  =======  ====  ======  ====  =====  ====  =====
+0     205,887  4     16,363  8     1,024  12    64
+1     121,542  5     8,189   9     512    13    32
+2     64,220   6     4,096   10    256    14    16
+3     32,599   7     2,048   11    128    15    8
+====  =======  ====  ======  ====  =====  ====  =====
+
+Vectoring from z = 0 leaves the angle of the start vector in z. Rotation from the start vector (XC, 0), with XC = 10,188,014 = round(2^24 / K) and K = 1.6467602578654548 the gain of 16 micro-rotations, leaves 2^24 (cos z, sin z) in (x, y), so the gain is taken out by the start value and costs no multiplier.
+
+Jacobi rotation
+^^^^^^^^^^^^^^^
+
+The decomposition runs five sweeps over the pairs (1,2), (1,3), (2,3), 15 rotations in all. For the pair (p, q), k is the third index, w = Rpq, and a = Rpp and b = Rqq are the values at the start of the rotation. A rotation is the phase step D, the identity with e^(-jφ) in position q, which makes Rpq real, followed by the real Givens rotation G with tan 2θ = 2 \|Rpq\| / (Rpp - Rqq), so R becomes G^T D^H R D G and V becomes V D G.
+
+1. Phase. Start from (x, y) = (8 Re w, 8 Im w), negated together when Re w < 0, so that the angle lies within ±π/2. Vectoring gives z1. Rotation from (XC, 0), or from (-XC, 0) when the start was negated, and z = z1 gives (x, y). Then cφ = fac(x) and sφ = fac(y).
+2. Phase applied. r = rnd(Re w·cφ + Im w·sφ) and ι = rnd(Im w·cφ - Re w·sφ). With t1 = rnd(b·cφ) and t2 = rnd(b·sφ), b' = rnd(t1·cφ + t2·sφ). The stored element e of the pair (k, q) becomes (rnd(Re e·cφ + Im e·sφ), rnd(Im e·cφ - Re e·sφ)) when k < q, and (rnd(Re e·cφ - Im e·sφ), rnd(Im e·cφ + Re e·sφ)) when k > q. Every element v of column q of V becomes (rnd(Re v·cφ + Im v·sφ), rnd(Im v·cφ - Re v·sφ)).
+3. Angle. Start from x0 = (2^16 a - 2^16 b) >>> 14, which is 4 (a - b), and y0 = 8 r, negated together when x0 < 0. Vectoring gives z3, which is 2θ. Rotation from (XC, 0) and z = z3 >>> 1 gives (x, y). Then c = fac(x) and s = fac(y).
+4. Pair rows. Ypp = rnd(c·a + s·r), Ypq = rnd(c·r + s·b'), Yqp = rnd(-s·a + c·r), Yqq = rnd(-s·r + c·b').
+5. Third row. With f the stored element of the pair (k, p) and g that of (k, q) after step 2, and σ = -1 for the pair (1,3) and +1 for the others, f becomes (rnd(c·Re f + s·Re g), rnd(c·Im f + σ s·Im g)) and g becomes (rnd(-s·Re f + c·Re g), rnd(-σ s·Im f + c·Im g)).
+6. Pair columns. Rpp = rnd(c·Ypp + s·Ypq), Rqq = rnd(-s·Yqp + c·Yqq) and Rpq = (rnd(-s·Ypp + c·Ypq), ι).
+7. Eigenvectors. In every row of V, with vp the element in column p and vq that in column q after step 2, vp becomes rnd(c·vp + s·vq) and vq becomes rnd(-s·vp + c·vq), for the real and the imaginary part alike.
+
+Every element that a rotation changes is formed with the same rounded factors, and the residues of Rpq (ι and the real part of step 6) are kept rather than set to zero. A rotation is therefore a congruence by a scaled unitary matrix up to the roundings of single products, and each eigenvalue keeps an error of about one R unit plus 10^-4 of itself, even when it is 10^-4 of the largest. A Jacobi method that sets Rpq to zero, or that forms the diagonal from the CORDIC magnitude, gives the small eigenvalues an error of about 10^-5 of the largest instead, which is as large as the noise eigenvalues of a strong line.
+
+Source count and projector
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+After the 15 rotations the eigenvalues are d1 = R11, d2 = R22 and d3 = R33 in R units. They are ranked in descending order of value, with the lower index first among equal values, so that the ranking is strict. With i1, i2 and i3 the indices of λ1, λ2 and λ3, the bin has two sources when 16·d(i2) > SOURCE_RATIO·d(i3), both sides exact signed integers and SOURCE_RATIO unsigned. A bin whose λ2 and λ3 are both zero therefore has one source.
+
+The projector is formed from one eigenvector u, column i3 of V for two sources and column i1 for one source. With two sources M = u u^H. With one source M = I - u u^H, which is the sum of the two noise eigenvectors' v v^H because V is unitary. With σ = +1 and δ = 0 for two sources, σ = -1 and δ = 2^32 for one source, and u1, u2, u3 the rows of u, the eight coefficients are
+
+===========  ===================================================  ==========
+Coefficient  Value                                                Equals
+===========  ===================================================  ==========
+c1           (2^15 + δ + σ (Re u1·Re u1 + Im u1·Im u1)) >>> 16    M11
+c2           (2^15 + δ + σ (Re u2·Re u2 + Im u2·Im u2)) >>> 16    M22
+c3           (2^15 + σ (Re u1·Re u2 + Im u1·Im u2)) >>> 16        Re M12
+c4           (2^15 + σ (Re u1·Im u2 - Im u1·Re u2)) >>> 16        -Im M12
+c5           (2^15 + σ (Re u1·Re u3 + Im u1·Im u3)) >>> 16        Re M13
+c6           (2^15 + σ (Im u1·Re u3 - Re u1·Im u3)) >>> 16        Im M13
+c7           (2^15 + σ (Re u2·Re u3 + Im u2·Im u3)) >>> 16        Re M23
+c8           (2^15 + σ (Im u2·Re u3 - Re u2·Im u3)) >>> 16        Im M23
+===========  ===================================================  ==========
+
+each with 16 fraction bits. M33 is not formed, because it adds the same value to every Q(b) and changes no comparison.
+
+Bearing scan
+^^^^^^^^^^^^
+
+With p1 to p8 the signed fields of PAT0 and PAT1 in the order \|a1\|², \|a2\|², Re(a1* a2), Im(a1* a2), Re a1, Im a1, Re a2, Im a2 (each word's upper field first), the scan value of bearing b is
+
+Q(b) = (c1·p1 + c2·p2 + 2 (c3·p3 + c4·p4 + c5·p5 + c6·p6 + c7·p7 + c8·p8)) >>> 13,
+
+which is 2^17 (Q(b) - M33) rounded down. The bearings follow from the 360 values:
+
+- One source. bearing1 is the lowest b with the smallest Q(b), and bearing2 is 0.
+- Two sources. Bearing b is a local minimum when Q(b) < Q(b - 1) and Q(b) ≤ Q(b + 1), with the indices taken modulo 360. bearing1 and bearing2 are the two local minima of smallest Q, the lower b first among equal Q, bearing1 the first of them. If there are fewer than two local minima, the result is one source with bearing1 and bearing2 as above.
+
+``result_sources`` is 1 or 2.
+
+Ranges
+^^^^^^
+
+No width in the solver can overflow, for any holding words and any pattern table. After the shift every field lies in ±2^20, so the Frobenius norm of R is at most √15·2^21 R units. A rotation keeps that norm up to the magnitude of its factors, which differs from 1 by less than 3·10^-5 a factor, so every element of R and every intermediate Y stays below 7.8·2^20 < 2^23. A CORDIC start vector has a magnitude of at most 8 times the norm over √2, and with the gain K the values stay below 4.6·2^24 < 2^27. The angle z stays within the sum of the A_i, below 2^19. The eigenvector elements and rotation factors stay below 1.001·2^16, the coefficients below 1.002·2^16, and a sum of products below 2^41. With \|p\| ≤ 2^15, \|Q(b)\| < 15·2^18 < 2^22, so 2^23 - 1 can mark an empty minimum.
