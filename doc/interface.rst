@@ -181,23 +181,23 @@ Registers
 
 Addresses are 8 bits and registers 32 bits. Unused bits read as zero and are ignored on write. The registers marked "cell" are copied at the header of interval 0 and hold for that range cell.
 
-=======  ==============  ======  =============  ===========================================================
-Address  Name            Access  Reset          Function
-=======  ==============  ======  =============  ===========================================================
-0x00     ID              RO      0x4252_01NN    NN is NUM_SOLVERS
-0x01     FFT_SCALE       RW cell 0x3FF          [9:0] bit s set: FFT stage s halves its outputs
-0x02     HOLD_SHIFT      RW cell 8              [4:0] right shift of each product before accumulation
-0x03     WINDOW0_START   RW cell 665            [9:0] first bin of window 0 (256 bins, wrapping modulo 1,024)
-0x04     WINDOW1_START   RW cell 103            [9:0] first bin of window 1
-0x05     PEAK_MIN        RW cell 64             [20:0] least peak P33 for a region
-0x06     NULL_SHIFT      RW cell 4              [3:0] region edge threshold is peak >> NULL_SHIFT
-0x07     SOURCE_RATIO    RW cell 0x40           [7:0] two sources when 16 λ2 > SOURCE_RATIO λ3 (Q4.4)
-0x08     LINE0           RW cell 0xC6C0         [15:0] signed Bragg line position of window 0, 1/64 bin
-0x09     LINE1           RW cell 0x39C0         [15:0] signed Bragg line position of window 1, 1/64 bin
-0x0A     VSCALE          RW cell 0x1000         [15:0] velocity scale
-0x10     ERRORS          RO      0              [15:0] malformed packets and abandoned range cells, saturating
-0x11     CELLS           RO      0              [15:0] range cells completed (trailer sent), wrapping
-=======  ==============  ======  =============  ===========================================================
+=======  ==============  =======  =============  ===========================================================
+Address  Name            Access   Reset          Function
+=======  ==============  =======  =============  ===========================================================
+0x00     ID              RO       0x4252_01NN    NN is NUM_SOLVERS
+0x01     FFT_SCALE       RW cell  0x3FF          [9:0] bit s set: FFT stage s halves its outputs
+0x02     HOLD_SHIFT      RW cell  8              [4:0] right shift of each product before accumulation
+0x03     WINDOW0_START   RW cell  665            [9:0] first bin of window 0 (256 bins, wrapping modulo 1,024)
+0x04     WINDOW1_START   RW cell  103            [9:0] first bin of window 1
+0x05     PEAK_MIN        RW cell  64             [20:0] least peak P33 for a region (unsigned)
+0x06     NULL_SHIFT      RW cell  4              [3:0] region edge threshold is peak >> NULL_SHIFT
+0x07     SOURCE_RATIO    RW cell  0x40           [7:0] two sources when 16 λ2 > SOURCE_RATIO λ3 (Q4.4)
+0x08     LINE0           RW cell  0xC6C0         [15:0] signed Bragg line position of window 0, 1/64 bin
+0x09     LINE1           RW cell  0x39C0         [15:0] signed Bragg line position of window 1, 1/64 bin
+0x0A     VSCALE          RW cell  0x1000         [15:0] velocity scale
+0x10     ERRORS          RO       0              [15:0] malformed packets and abandoned range cells, saturating
+0x11     CELLS           RO       0              [15:0] range cells completed (trailer sent), wrapping
+=======  ==============  =======  =============  ===========================================================
 
 A write and a read of the same register cannot meet, because packets are executed one at a time in arrival order. A read that follows a write returns the written value.
 

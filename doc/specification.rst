@@ -77,7 +77,7 @@ Cycle 0 is the edge at which the last beat of an interval is accepted.
 ========================================  ============================================
 Step                                      Cycles after the last beat
 ========================================  ============================================
-FFT of the three antennas                 starts at 1, 10 stages x 512 butterflies x 4 cycles, plus turnaround
+FFT of the three antennas                 started at 1 (first request at 16), 10 stages x 512 butterflies x 4 cycles, plus turnaround
 Accumulation of 512 bins                  ends by 23,400; then ``s_axis_tready`` may rise (intervals 0 to 2)
 Search of both windows (interval 3)       ends by 35,000
 Slot s (interval 3)                       35,000 + 4,096 s to 35,000 + 4,096 s + 4,095
@@ -94,7 +94,7 @@ Slot cycle                  Event
 0                           ``slot_start`` to every solver; ``bin_valid`` says whether it has a bin
 i + 3 (solver i)            ``hold_load`` for solver i, with its bin's three holding words
 2,048 + 4b + 3              ``pat_valid`` for bearing b (0 to 359), with the PAT0 and PAT1 words
-4,000 + i                   record of solver i, if it had a bin
+3,998 + i                   record request for solver i, if it had a bin; transferred at edge 4,001 + i
 ==========================  ================================================================
 
 A solver must have its projector ready by slot cycle 2,048 and its result by slot cycle 3,990.
@@ -102,15 +102,15 @@ A solver must have its projector ready by slot cycle 2,048 and its result by slo
 Clocks, reset and test
 ----------------------
 
-One clock tree is built from the ``clk`` pin on the west edge. Each unit except control and output has its own clock gate (``bragg_clock_gate``, an sg13g2_slgcp_1 whose test enable is ``scan_en``), and each memory's pin registers have a gate of their own. A unit's gate is enabled by its own busy register or by the start request that wakes it, and a memory's gate is enabled while any user of that memory may access it. The gated trees are balanced with the ungated tree, and the nine SRAM clock pins are tapped about 0.8 ns early.
+One clock tree is built from the ``clk`` pin on the west edge. Each unit except control and output has its own clock gate (``bragg_clock_gate``, an sg13g2_slgcp_1 whose test enable is ``scan_en``), and each memory's pin registers have a gate of their own. A unit's gate is enabled by its own busy register or by the start request that wakes it, and a memory's gate is enabled while any user of that memory may access it. The exact enables are listed in the control section. The gated trees are balanced with the ungated tree, and the nine SRAM clock pins are tapped about 0.8 ns early.
 
 ``rst_n`` is registered by ``bragg_reset_sync`` (two flip-flops, asserted at once and released on the second edge) and drives every register's asynchronous reset, so recovery and removal are timed in ``func``. ``test_mode`` selects ``rst_n`` directly in place of the registered copy. The reset synchronizer is not scanned.
 
 Scan uses eight chains of mux-D flip-flops (sg13g2_sdfrbpq_1), swapped after the floorplan and stitched by location after global placement. The scan ports exist in the RTL, with the outputs tied low until the chains are stitched.
 
-========  ========  ===========================================================
-Mode      Clock     Period, constraints
-========  ========  ===========================================================
-``func``  ``clk``   9.765625 ns; west ports 3.9 ns, east outputs 4.9 ns, ``rst_n`` 4.0 ns
-``shift`` ``scan_clk``  40 ns on the same pin; every port 10 ns maximum, 0 ns minimum
-========  ========  ===========================================================
+==========  ============  ===========================================================
+Mode        Clock         Period, constraints
+==========  ============  ===========================================================
+``func``    ``clk``       9.765625 ns; west ports 3.9 ns, east outputs 4.9 ns, ``rst_n`` 4.0 ns
+``shift``   ``scan_clk``  40 ns on the same pin; every port 10 ns maximum, 0 ns minimum
+==========  ============  ===========================================================
