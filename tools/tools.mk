@@ -59,3 +59,7 @@ $(EQUIV_DIR)/case/exit.txt: $(CASE_RTL) $(CASE_NETLIST) tools/eqcheck/synth.yaml
 	-$(call equivalence_job,$(@D),synth,$(CASE_TOP))
 
 FORCE:
+
+# Unit and top-level testbench targets
+-include tools/bench.mk
+-include tools/unit_*.mk
