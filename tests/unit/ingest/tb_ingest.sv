@@ -62,6 +62,7 @@ module tb_ingest;
     int          failures = 0;
     int          cycle = 0;
     bit          stalls = 1'b0;
+    bit          closing = 1'b0;
     bit          beat_is_sample = 1'b0;
     int          spec_set = -1;
     int          spec_writes = 0;
@@ -167,6 +168,9 @@ module tb_ingest;
     // Watch the outputs in the middle of every cycle
     always @(negedge clk) begin
         if (rst_n && reset_n) begin
+            if (axis_ready && tvalid && (closing || !ingest_open)) begin
+                fail("beat accepted while the ingest is closed");
+            end
             if (axis_ready && ready_before) begin
                 fail("ready high in two consecutive cycles");
             end
@@ -261,7 +265,10 @@ module tb_ingest;
     // Send one beat, with a random gap ahead when stalls are on
     task automatic send(input logic [95:0] data, input logic last, input bit sample);
         int gap;
-        gap = stalls ? $urandom_range(0, 3) : 0;
+        gap = 0;
+        if (stalls) begin
+            gap = ($urandom_range(0, 7) == 0) ? 8 : $urandom_range(0, 3);
+        end
         repeat (gap) begin
             tvalid = 1'b0;
             @(negedge clk);
@@ -351,12 +358,23 @@ module tb_ingest;
         end
     endtask
 
-    // Close the ingest after an interval as control would
+    // Close the ingest after an interval as control would, late at times, with a read waiting behind the last beat
     task automatic close_after_interval(input int hold);
-        idle(1);
+        readback_expected.push_back({4'h3, 8'h00, 20'h0, register_value(0)});
+        tdata = header(2, 0, 0, 0, 0, 32'h0);
+        tlast = 1'b1;
+        tvalid = 1'b1;
+        closing = 1'b1;
+        idle(1 + $urandom_range(0, 4));
         ingest_open = 1'b0;
         idle(hold);
         ingest_open = 1'b1;
+        closing = 1'b0;
+        while (!axis_ready) begin
+            @(negedge clk);
+        end
+        @(negedge clk);
+        tvalid = 1'b0;
     endtask
 
     task automatic check_cell_copies();
