@@ -1,7 +1,7 @@
 # Ingest unit bench, run by Verilator
 
 UNIT_INGEST_DIR ?= build/unit_ingest
-SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+UNIT_INGEST_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 UNIT_INGEST_FILES := \
 	tests/unit/ingest/tb_ingest.sv \
@@ -12,8 +12,8 @@ UNIT_INGEST_FILES := \
 	rtl/bragg_sram_256x32.sv \
 	rtl/bragg_clock_gate.sv \
 	rtl/bragg_reset_sync.sv \
-	$(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+	$(UNIT_INGEST_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(UNIT_INGEST_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 .PHONY: unit-ingest
 unit-ingest:
