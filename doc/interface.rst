@@ -28,7 +28,7 @@ A beat is transferred on the rising edge of ``clk`` at which both ``s_axis_tvali
 Input packets
 -------------
 
-Every packet starts with a header beat and ends with the beat on which ``s_axis_tlast`` is high. A beat is a header when it carries both marker fields. The block accepts at most one beat every second cycle, whatever the packet type, so ``s_axis_tready`` is never high in two consecutive cycles.
+Every packet starts with a header beat and ends with the beat on which ``s_axis_tlast`` is high. A beat is a header when it carries both marker fields. The block accepts at most one beat every second cycle, whatever the packet type, so ``s_axis_tready`` is never high in two consecutive cycles. After the header of a sample interval the first sample beat is accepted no earlier than the fifth edge, because the window fetches its first cosine words in between.
 
 Header
 ~~~~~~
@@ -93,6 +93,7 @@ Every malformed packet is discarded through its last beat and counts one in regi
 
 - A first beat that is not a header (wrong marker in either field), or a header of type 4 to 15, or a table load for table 3.
 - A register packet with ``s_axis_tlast`` low on its header. Its write is not executed, its read not answered.
+- A sample interval header with ``s_axis_tlast`` high. It abandons the range cell in progress and starts nothing.
 - A register write to a read-only or unmapped address. Nothing is written.
 - A table load with ``s_axis_tlast`` high on its header (no data). Nothing is written.
 - A sample interval whose ``s_axis_tlast`` comes before its 1,024th sample beat (truncated), or is low on it (long). The range cell in progress is abandoned.
@@ -199,7 +200,7 @@ Address  Name            Access   Reset          Function
 0x11     CELLS           RO       0              [15:0] range cells completed (trailer sent), wrapping
 =======  ==============  =======  =============  ===========================================================
 
-A write and a read of the same register cannot meet, because packets are executed one at a time in arrival order. A read that follows a write returns the written value.
+A write and a read of the same register cannot meet, because packets are executed one at a time in arrival order. A read that follows a write returns the written value. A read of an unmapped address returns zero and is not an error.
 
 Reset
 -----
