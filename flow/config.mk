@@ -68,6 +68,7 @@ export GPL_TIMING_DRIVEN          = 0
 export GPL_ROUTABILITY_DRIVEN     = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL      = $(FLOW_SCRIPTS)constraint_check.tcl
+export POST_DETAIL_PLACE_TCL      = $(FLOW_SCRIPTS)placed_report.tcl
 
 # Repair
 export HOLD_SLACK_MARGIN = 0.1
