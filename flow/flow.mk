@@ -19,7 +19,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-place flow-global-place flow-check flow-test flow-test-stops flow-global-route flow-picture flow-times flow-clean
+.PHONY: flow-place flow-global-place flow-check flow-test flow-test-stops flow-global-route flow-route-check flow-picture flow-times flow-clean
 
 # Take in the netlist and constraints
 # The flow's make rules skip synthesis only when its netlist is marked old,
@@ -90,6 +90,13 @@ flow-global-route: $(FLOW_WORK)/placed.def
 		MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 		$(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) $(CURDIR)/flow/congestion.tcl \
 		| tee $(FLOW_WORK)/congestion.log
+
+# Route the placed design in full to see that the grid and pins route (outside CI)
+flow-route-check: $(FLOW_WORK)/placed.def
+	FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_REPORT=$(FLOW_WORK)/route_drc.rpt \
+		MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+		$(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) $(CURDIR)/flow/route_check.tcl \
+		| tee $(FLOW_WORK)/route_check.log
 
 # Draw the placed layout
 flow-picture: $(FLOW_WORK)/placed.def
