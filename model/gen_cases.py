@@ -33,6 +33,7 @@ FLAG_READ = 4
 FLAG_REFERENCE = 8
 
 RESET_CYCLES = 8
+SOURCE_RATIO = 0xA0
 INTERVAL_GAP = 23_400
 WATCHDOG_UNIT = 64
 
@@ -92,7 +93,7 @@ class Scene:
     level: float = 5000.0
     line_db: tuple = (0.0, -3.0)
     continuum_db: float = -26.0
-    noise: float = 2.0
+    noise: float = 150.0
     scale_db: float = 0.0
     discrete: tuple = ()
 
@@ -484,7 +485,7 @@ class Cases:
     def settings(self, scene, saturate=False):
         starts = windows_for(scene)
         fft_scale, hold_shift, hold = scale_for(self.trials(scene), starts, saturate)
-        values = dict(line_settings(scene, starts), FFT_SCALE=fft_scale, HOLD_SHIFT=hold_shift)
+        values = dict(line_settings(scene, starts), FFT_SCALE=fft_scale, HOLD_SHIFT=hold_shift, SOURCE_RATIO=SOURCE_RATIO)
         print(f"gen_cases:   {scene.name}: FFT_SCALE {fft_scale:03x} HOLD_SHIFT {values['HOLD_SHIFT']} "
               f"peaks {peaks(hold)}", flush=True)
         return Settings(values)
@@ -590,6 +591,8 @@ def configuration(cases):
         run.read("ERRORS")
     run.read("ID")
     run.read("CELLS")
+    for address in (0x0B, 0x12, 0xFF):
+        run.beat(top.header(top.TYPE_READ, address=address))
 
     # malformed packets, each followed by a read of ERRORS
     read_errors = top.header(top.TYPE_READ, address=ADDRESS["ERRORS"])

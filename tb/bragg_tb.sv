@@ -170,7 +170,8 @@ module bragg_tb;
         fail("beat accepted between the scheduled reset and its assertion");
       if (await_access) begin
         await_access = 1'b0;
-        $display("bench: first beat after reset accepted %0d cycles after rst_n rose", cycle - release_edge);
+        $display("bench: first beat after reset transferred at edge %0d after the last edge with rst_n low",
+                 cycle - release_edge);
       end
       if (cycle_flags[FlagCellStart]) begin
         cell_start_edge = cycle;

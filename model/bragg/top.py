@@ -295,7 +295,7 @@ class Block:
         for index, (window, offset, bin_number) in enumerate(entries):
             address = WINDOW_BINS * window + offset
             words = (hold0[address], hold1[address], hold2[address])
-            sources, first, second = solver.solve_bin(words, self.tables[TABLE_PAT0], self.tables[TABLE_PAT1],
+            sources, first, second = solver.solve_bin(*words, self.tables[TABLE_PAT0], self.tables[TABLE_PAT1],
                                                       settings["SOURCE_RATIO"])
             results.append((sources, first, second))
             line = settings["LINE0" if window == 0 else "LINE1"]
