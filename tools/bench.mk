@@ -49,7 +49,7 @@ bench-bad: $(BENCH_DIR)/obj/bench
 # Four-state runs, for unknown outputs after reset
 bench-4state:
 	@failed=0; for run in $(BENCH_RUNS); do \
-		$(SIM_EXE) sim --timescale 1ns/1ps --top $(BENCH_TOP) $(BENCH_MODELS) $(BENCH_CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+		$(SIM_EXE) sim -nospecify --timescale 1ns/1ps --top $(BENCH_TOP) $(BENCH_MODELS) $(BENCH_CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) \
 			+test=$$run $(BENCH_PERIOD) > $(BENCH_DIR)/$$run.4state.log 2>&1 || failed=1; \
 		tail -1 $(BENCH_DIR)/$$run.4state.log; \
 	done; exit $$failed
