@@ -64,7 +64,7 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)pins.tcl
 
 # Placement
 export PLACE_DENSITY              = 0.55
-export GPL_TIMING_DRIVEN          = 0
+export GPL_TIMING_DRIVEN          = 1
 export GPL_ROUTABILITY_DRIVEN     = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL      = $(FLOW_SCRIPTS)constraint_check.tcl

@@ -42,6 +42,8 @@ SCAN_EXCLUDE = re.compile(r"^u_reset_sync[./]")
 PLAIN_FLOPS = re.compile(r"^sg13g2_dfrbpq?_\d$")
 REPEATER = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
+INVERTER = re.compile(r"^sg13g2_inv_")
+SCAN_FLOPS = re.compile(r"^sg13g2_sdfrbpq?_\d$")
 
 
 class InputError(Exception):
@@ -385,23 +387,25 @@ def check_scan(design, masters, settings, report):
         for inst, pin in terminals:
             pin_net[(inst, pin)] = net
 
-    def loads(net, seen):
-        """Input pins and ports that a net reaches through buffers"""
+    def loads(net, seen, inverted=False):
+        """Input pins and ports that a net reaches through buffers and inverters, with the inversion"""
         found = []
-        if net in seen:
+        if net is None or net in seen:
             return found
         seen.add(net)
         for inst, pin in nets.get(net, []):
             if inst == "PIN":
-                found.append(("PIN", pin))
+                found.append(("PIN", pin, inverted))
                 continue
-            master = masters[components[inst]["master"]]
-            if master["pins"].get(pin) != "INPUT":
+            master = components[inst]["master"]
+            if masters[master]["pins"].get(pin) != "INPUT":
                 continue
-            if BUFFER.match(components[inst]["master"]) and pin == "A":
-                found.extend(loads(pin_net.get((inst, "X")), seen))
+            if BUFFER.match(master) and pin == "A":
+                found.extend(loads(pin_net.get((inst, "X")), seen, inverted))
+            elif INVERTER.match(master) and pin == "A":
+                found.extend(loads(pin_net.get((inst, "Y")), seen, not inverted))
             else:
-                found.append((inst, pin))
+                found.append((inst, pin, inverted))
         return found
 
     scan_flops = {name for name, c in components.items() if "SCD" in masters[c["master"]]["pins"]}
@@ -411,12 +415,13 @@ def check_scan(design, masters, settings, report):
     report.check("scan", len(plain) == len(excluded),
                  f"{len(scan_flops)} scan flops, {len(plain)} plain flops of which {len(excluded)} in the reset synchronizer")
     report.check("scan", not any(SCAN_EXCLUDE.match(name) for name in scan_flops), "no reset synchronizer flop is scanned")
-    wrong = [name for name in scan_flops if components[name]["master"] not in (SETTINGS["SCAN_FLOP"], "sg13g2_sdfrbp_1")]
+    wrong = [name for name in scan_flops if not SCAN_FLOPS.match(components[name]["master"])]
     report.check("scan", not wrong, f"{len(wrong)} scan flops of another kind")
 
-    enable = {(inst, pin) for inst, pin in loads(design["pins"]["scan_en"]["net"], set()) if pin == "SCE"}
-    report.check("scan", enable == {(name, "SCE") for name in scan_flops},
-                 f"scan_en reaches {len(enable)} of {len(scan_flops)} scan enables through buffers")
+    enable = {inst for inst, pin, inverted in loads(design["pins"]["scan_en"]["net"], set())
+              if pin == "SCE" and inst in scan_flops and not inverted}
+    report.check("scan", enable == scan_flops,
+                 f"scan_en reaches {len(enable)} of {len(scan_flops)} scan enables through buffers and inverter pairs")
 
     chains = int(settings.get("SCAN_CHAINS", "0"))
     covered = set()
@@ -431,15 +436,19 @@ def check_scan(design, masters, settings, report):
         ended = ""
         while True:
             reached = loads(net, set())
-            inputs = [inst for inst, pin in reached if pin == "SCD"]
+            inputs = [(inst, inverted) for inst, pin, inverted in reached if pin == "SCD"]
             if len(inputs) > 1:
                 ended = f"forks into {len(inputs)} scan inputs"
                 break
             if not inputs:
-                ports = [pin for inst, pin in reached if inst == "PIN"]
-                ended = f"ends on {ports[0] if ports else 'no port'}"
+                ports = {pin: inverted for inst, pin, inverted in reached if inst == "PIN"}
+                port = f"scan_out[{chain}]" if f"scan_out[{chain}]" in ports else next(iter(ports), "no port")
+                ended = f"ends on {port}" + (" inverted" if ports.get(port) else "")
                 break
-            flop = inputs[0]
+            flop, inverted = inputs[0]
+            if inverted:
+                ended = f"is inverted into {flop}"
+                break
             if flop in covered or flop in order:
                 ended = f"loops at {flop}"
                 break
@@ -449,7 +458,8 @@ def check_scan(design, masters, settings, report):
         lengths.append(len(order))
         report.check("scan", ended == f"ends on scan_out[{chain}]", f"chain {chain} of {len(order)} flops {ended}")
         if order:
-            others = [item for item in loads(pin_net.get((order[-1], "Q")), set()) if item != ("PIN", f"scan_out[{chain}]")]
+            others = [item for item in loads(pin_net.get((order[-1], "Q")), set())
+                      if item[:2] != ("PIN", f"scan_out[{chain}]")]
             report.check("scan", bool(others), f"chain {chain} ends on {order[-1]}, which has {len(others)} other loads")
     report.check("scan", covered == scan_flops, f"chains hold {len(covered)} of {len(scan_flops)} scan flops")
     if lengths:
