@@ -4,6 +4,7 @@ module counter (
     input  logic       clk,
     input  logic       rst_n,
     input  logic       enable,
+    input  logic       test_mode,
     output logic [1:0] count
 );
 

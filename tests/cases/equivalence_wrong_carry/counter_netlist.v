@@ -1,9 +1,10 @@
 // Counter netlist whose upper bit takes the carry inverted
 
-module counter (clk, rst_n, enable, count);
+module counter (clk, rst_n, enable, test_mode, count);
   input clk;
   input rst_n;
   input enable;
+  input test_mode;
   output [1:0] count;
   wire carry_n;
   wire next0;
