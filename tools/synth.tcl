@@ -54,16 +54,26 @@ report_cell_usage -flat > $out/cell_usage.txt
 report_estimate -path_count 4 > $out/estimate.txt
 report_checks -path_count 20 > $out/paths.txt
 
-# Report the worst path into each unit
+# Report the worst path into each unit, clock gates aside
 set units {}
 foreach cell [get_cells *] {
-    if {[regexp {^([^/]+)/} [get_full_name $cell] -> unit]} {
-        dict incr units $unit
+    if {[regexp {^([^/]+)/} [get_full_name $cell] -> unit] && ![string match *_gate $unit]} {
+        dict set units $unit 1
     }
 }
-report_checks -path_count 1 -format end > $out/unit_slack.txt
-report_checks -path_count 1 > $out/unit_paths.txt
+foreach report {unit_slack unit_paths} {
+    set handle [open $out/$report.txt w]
+    puts $handle "whole design"
+    close $handle
+}
+report_checks -path_count 1 -format end >> $out/unit_slack.txt
+report_checks -path_count 1 >> $out/unit_paths.txt
 foreach unit [lsort [dict keys $units]] {
+    foreach report {unit_slack unit_paths} {
+        set handle [open $out/$report.txt a]
+        puts $handle "unit $unit"
+        close $handle
+    }
     report_checks -to [get_cells $unit/*] -path_count 1 -format end >> $out/unit_slack.txt
     report_checks -to [get_cells $unit/*] -path_count 1 >> $out/unit_paths.txt
 }
