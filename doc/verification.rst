@@ -28,13 +28,13 @@ A run is selected with ``+test=NAME``. The testbench loads three files with ``$r
      - A range cell with a region in window 0 only. Between its intervals 2 and 3 every cell register is written (PEAK_MIN to its maximum, WINDOW0_START moved by 64 bins), and COS and part of PAT1 are loaded with their own contents. Its records follow the old settings and its trailer has the table flag. The next range cell takes the writes and has no region in either window, so it sends a trailer alone.
      - R2, one region and no region
    * - ``reset``
-     - Resets of 8 cycles during the FFT of interval 2 (the DMA then offers interval 3), after sample beat 500 (the rest of the packet and the later intervals follow), and in the solve phase 37,000 cycles after interval 3 (a register read waits at the input and is taken as soon as the block is out of reset). The registers are written again after each reset, and a complete range cell whose holding fields saturate follows.
+     - Resets of 8 cycles during the FFT of interval 2 (the DMA then offers interval 3), after sample beat 500 (the rest of the packet and the later intervals follow), and in the solve phase two cycles before the records of the third slot (the records of the first two slots must have left, the rest and the trailer must not come, and a register read waiting at the input is taken as soon as the block is out of reset). The registers are written again after each reset, and a complete range cell whose holding fields saturate follows.
      - R6, S1, reset rules of the interface document
    * - ``framing``
-     - A truncated interval 0, an interval header with ``s_axis_tlast`` high, a long interval 1 whose extra beats include a read header, intervals out of sequence with and without a range cell in progress, a truncated interval 3, an interval 0 that restarts a range cell, idle cycles inside sample packets, and then a complete range cell whose FFT saturates.
+     - A truncated interval 0, an interval header with ``s_axis_tlast`` high, a long interval 1 whose extra beats include a read header, intervals out of sequence with and without a range cell in progress, a truncated interval 3, an interval 0 that restarts a range cell, idle cycles inside sample packets, and then a complete range cell whose FFT saturates and whose velocities in window 0 saturate (LINE0 of 0x7FFF and VSCALE of 0xFFFF).
      - S1, framing rules of the interface document
    * - ``lines``
-     - Range cells with the lines at ±231 and ±261 bins and ordinary currents, so that the regions are not capped.
-     - R4
+     - A range cell with the lines at ±261 bins and ordinary currents, so that its regions are not capped, with NULL_SHIFT and PEAK_MIN changed. Then a range cell at 4.9 MHz with a 3 Hz sweep, whose lines at ±77 bins put both windows across bin 0, so that the held bins wrap modulo 1,024.
+     - R4, window wrapping
 
 Each trailer in every run is checked at its exact edge, and each range cell's records are checked in content and order, so the exact trailer time and the record format are covered wherever a range cell completes.

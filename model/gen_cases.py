@@ -316,8 +316,8 @@ class Run:
             raise RuntimeError(f"{self.name}: a reset would cut off a readback")
         edge = delay + 1
         for record in self.pending:
-            if abs(record.offset - edge) < 16:
-                raise RuntimeError(f"{self.name}: a reset at {delay} meets a record at {record.offset}")
+            if record.offset == edge:
+                raise RuntimeError(f"{self.name}: a reset at {delay} leaves the record at {record.offset} open")
         if self.pending:
             self.cycles -= output.trailer_cycle(self.block.num_solvers) - delay
         self.expected.extend(record for record in self.pending if record.offset < edge)
@@ -738,10 +738,10 @@ def reset(cases):
     run.interval(scene, 3, number=301)
     run.read("ERRORS")
 
-    # in the solve phase; a register read waits at the input
+    # in the solve phase, after the records of two slots and two cycles before those of the third
     run.configure(settings)
     run.cell(scene, 302)
-    run.reset(37_000)
+    run.reset(output.record_cycle(4, 2) - 2)
     run.read("ERRORS")
     run.read("CELLS")
     run.read("FFT_SCALE")
@@ -760,6 +760,7 @@ def framing(cases):
     run = cases.new_run("framing")
     scene = cases.scenes["wide_231"]
     settings = cases.settings(scene, saturate=True)
+    settings.values.update(LINE0=0x7FFF, VSCALE=0xFFFF)
     run.load_tables()
     run.configure(settings)
 
@@ -802,15 +803,21 @@ def framing(cases):
 
 def lines(cases):
     run = cases.new_run("lines")
-    near = cases.scene(Scene("lines_231", 41, current=gentle_current(0.0, 0.9, 20), level=5200))
-    far = cases.scene(Scene("lines_261", 42, carrier_hz=25e6, sweep_hz=2.0, current=gentle_current(0.15, 0.45, 40), level=5200))
+    far = cases.scene(Scene("lines_261", 42, carrier_hz=25e6, sweep_hz=2.0, current=gentle_current(0.15, 0.45, 40),
+                            level=5200))
+    near = cases.scene(Scene("lines_77", 43, sweep_hz=3.0, current=gentle_current(0.2, 0.7, 30), level=5200))
     run.load_tables()
-    for number, scene in ((500, near), (501, far)):
-        run.configure(cases.settings(scene))
+    for number, scene, extra in ((500, far, {"NULL_SHIFT": 5, "PEAK_MIN": 5000}), (501, near, {})):
+        settings = cases.settings(scene)
+        settings.values.update(extra)
+        run.configure(settings)
         run.cell(scene, number)
         result = last_cell(run)
         expect(all(region[0] for region in result.regions), f"{scene.name}: both windows need a region")
         check_bearings(cases, result, scene, 5)
+    start = result.settings["WINDOW1_START"]
+    expect(all(start + offset >= 1024 for window, offset, _ in result.entries if window == 1),
+           "lines_77: the region of window 1 must lie past the wrap of its window")
     run.finish()
 
 
