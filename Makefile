@@ -9,7 +9,7 @@ SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP)_synth.v
 EQUIV_DIR = $(shell realpath -m $(SYNTH_DIR))/equivalence
 PLACED_NETLIST ?= $(BUILD)/flow/placed.v
-EARLY_INPUT ?= $(SYNTH_NETLIST)
+EARLY_INPUT ?= $(CURDIR)/$(BUILD)/flow/placed.def
 
 DESIGN ?= design.json
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))" 2>/dev/null)
@@ -23,7 +23,7 @@ SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	$(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 
-.PHONY: all synth cells equivalence equivalence-placed early test
+.PHONY: all synth cells equivalence equivalence-placed place check-floorplan early test ci
 all: synth
 
 include tools/tools.mk
@@ -44,7 +44,12 @@ equivalence: $(EQUIV_DIR)/synth/verdict.txt
 
 equivalence-placed: $(EQUIV_DIR)/placed/verdict.txt
 
-# Constraints against the limits, before routing
+# Layout through placement, and its floorplan and scan targets
+place: flow-place
+
+check-floorplan: flow-check
+
+# Constraints against the limits on the placed design, or on EARLY_INPUT
 early: $(EARLY_INPUT)
 	signoff run signoff/$(TOP).toml --early $(EARLY_INPUT)
 
@@ -56,5 +61,12 @@ CASE_NETLIST := tests/cases/equivalence_wrong_carry/counter_netlist.v
 test: $(EQUIV_DIR)/case/exit.txt
 	python3 scripts/cell_report.py tests/cases/cell_report_unmapped.v; test $$? -eq 2
 	@echo "test: cell report refused the unmapped netlist"
-	test "$$(cat $<)" -eq 1
+	test "$$(cat $(EQUIV_DIR)/case/exit.txt)" -eq 1
 	@echo "test: equivalence check refused the counter with an inverted carry"
+ifneq ($(wildcard flow/flow.mk),)
+test: flow-test flow-test-stops
+endif
+
+# Steps of continuous integration
+ci:
+	bash scripts/ci_steps.sh
