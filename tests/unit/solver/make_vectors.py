@@ -1,0 +1,211 @@
+#!/usr/bin/env python3
+"""Vectors of the solver unit testbench, made by the reference model."""
+
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "model"))
+
+from bragg import solver  # noqa: E402
+from bragg.common import hold_word  # noqa: E402
+
+BEARINGS = solver.BEARINGS
+FULL = 1 << 20
+WORDS_PER_BIN = 16
+
+
+def q14(x):
+    return max(-32768, min(32767, round(x * 16384)))
+
+
+def pack(fields):
+    word = 0
+    for field in fields:
+        word = (word << 16) | (field & 0xFFFF)
+    return word
+
+
+def crossed_loops_table():
+    pat0, pat1 = [], []
+    for b in range(BEARINGS):
+        angle = math.radians(b)
+        a1, a2 = math.cos(angle), math.sin(angle)
+        pat0.append(pack([q14(a1 * a1), q14(a2 * a2), q14(a1 * a2), 0]))
+        pat1.append(pack([q14(a1), 0, q14(a2), 0]))
+    return pat0, pat1
+
+
+def measured_table(rng):
+    """Complex patterns with gain and phase errors, as a measured table has."""
+    pat0, pat1 = [], []
+    gains = [rng.uniform(0.8, 1.2) for _ in range(2)]
+    for b in range(BEARINGS):
+        angle = math.radians(b)
+        a1 = gains[0] * math.cos(angle) * complex(math.cos(0.2 * math.sin(angle)), math.sin(0.2 * math.sin(angle)))
+        a2 = gains[1] * math.sin(angle) * complex(math.cos(0.1), math.sin(0.1 * math.cos(angle)))
+        cross = a1.conjugate() * a2
+        pat0.append(pack([q14(abs(a1) ** 2), q14(abs(a2) ** 2), q14(cross.real), q14(cross.imag)]))
+        pat1.append(pack([q14(a1.real), q14(a1.imag), q14(a2.real), q14(a2.imag)]))
+    return pat0, pat1
+
+
+def random_table(rng):
+    return ([rng.getrandbits(64) for _ in range(BEARINGS)],
+            [rng.getrandbits(64) for _ in range(BEARINGS)])
+
+
+def shaped_table(first, second):
+    """Q follows |a1|² (field 1) or |a2|² (field 2) alone when u is a unit vector."""
+    return [pack([first[b], second[b], 0, 0]) for b in range(BEARINGS)], [0] * BEARINGS
+
+
+def profile(level, dips):
+    values = [level] * BEARINGS
+    for bearing, depth in dips:
+        values[bearing % BEARINGS] = depth
+    return values
+
+
+def shaped_tables():
+    """Sequences that exercise the local-minimum and tie rules."""
+    shapes = [
+        profile(100, [(359, 0), (0, 0)]),              # plateau across the wrap
+        profile(100, [(45, 0), (135, 0), (225, 0), (315, 0)]),
+        profile(100, [(0, 5), (180, 5)]),              # bearing 0 ties with 180
+        profile(100, []),                              # flat, no minimum
+        profile(100, [(200, 3)]),                      # one minimum
+        profile(100, [(100, 1), (101, 1), (102, 1), (300, 2)]),
+        profile(100, [(359, 4), (10, 4)]),             # 359 ties with 10
+        profile(100, [(1, 7), (0, 9), (250, 7)]),      # bearing 1 after a fall at 0
+    ]
+    tables = []
+    for shape in shapes:
+        tables.append(shaped_table(shape, [0] * BEARINGS))
+        tables.append(shaped_table([0] * BEARINGS, shape))
+    return tables
+
+
+def clip(x):
+    return max(-FULL, min(FULL - 1, int(round(x))))
+
+
+def words_of(fields):
+    p11, p22, p33, re12, re13, re23, im12, im13, im23 = (clip(f) for f in fields)
+    return (hold_word(p11, p22, p33), hold_word(re12, re13, re23), hold_word(im12, im13, im23))
+
+
+def source_bin(rng, count, scale, noise):
+    """Covariance of crossed-loop sources plus noise, as holding words."""
+    r = [[0j] * 3 for _ in range(3)]
+    for index in range(count):
+        angle = math.radians(rng.uniform(0, 360))
+        a = (math.cos(angle), math.sin(angle), 1.0)
+        power = 1.0 if index == 0 else rng.uniform(0.3, 1.0)
+        for i in range(3):
+            for j in range(3):
+                r[i][j] += power * a[i] * a[j]
+    for i in range(3):
+        r[i][i] += noise
+        for j in range(i + 1, 3):
+            e = complex(rng.gauss(0, noise), rng.gauss(0, noise))
+            r[i][j] += e
+            r[j][i] += e.conjugate()
+    peak = max(abs(r[i][j].real) for i in range(3) for j in range(3))
+    unit = scale / peak
+    return words_of([r[0][0].real * unit, r[1][1].real * unit, r[2][2].real * unit,
+                     r[0][1].real * unit, r[0][2].real * unit, r[1][2].real * unit,
+                     r[0][1].imag * unit, r[0][2].imag * unit, r[1][2].imag * unit])
+
+
+def structured_bins(rng, table_count, shaped_first):
+    """Edge bins: zero, extremes, single fields, equal eigenvalues and the shaped tables."""
+    bins = []
+    extremes = [0, -1, 1, FULL - 1, -FULL]
+    bins.append((words_of([0] * 9), 0, 0x40))
+    bins.append((words_of([-1] * 9), 1, 0x40))
+    bins.append((words_of([FULL - 1] * 9), 0, 0x40))
+    bins.append((words_of([-FULL] * 9), 1, 0x40))
+    bins.append((words_of([0, 0, 0] + [FULL - 1, -FULL, FULL - 1, -FULL, FULL - 1, -FULL]), 0, 0x10))
+    bins.append((words_of([-FULL, -FULL, -FULL] + [FULL - 1] * 6), 1, 0xFF))
+    for position in range(9):
+        fields = [0] * 9
+        fields[position] = rng.choice([FULL - 1, -FULL, 1, -1, 1000])
+        bins.append((words_of(fields), position % table_count, rng.randrange(256)))
+    for _ in range(12):
+        bins.append((words_of([rng.choice(extremes) for _ in range(9)]), rng.randrange(table_count), rng.randrange(256)))
+    for value in (1, 1000, FULL - 1):
+        bins.append((words_of([value, value, value, 0, 0, 0, 0, 0, 0]), 0, 0x40))
+        bins.append((words_of([value, value, value // 2 if value > 1 else 0, 0, 0, 0, 0, 0, 0]), 0, 0x00))
+    # Shaped tables: u is e1 for two sources (d1 smallest) and for one source (d1 largest)
+    for index in range(shaped_first, table_count, 2):
+        bins.append((words_of([10, 1000, 2000, 0, 0, 0, 0, 0, 0]), index, 0x40))
+        bins.append((words_of([2000, 10, 10, 0, 0, 0, 0, 0, 0]), index + 1, 0x40))
+    return bins
+
+
+def random_bins(rng, count, table_count):
+    bins = []
+    for index in range(count):
+        kind = index % 5
+        table = rng.randrange(3)
+        ratio = rng.choice([0x40, 0x40, 0x20, 0x80, rng.randrange(256)])
+        if kind == 0:
+            fields = [rng.randrange(-FULL, FULL) for _ in range(9)]
+            words = words_of(fields)
+            table = rng.randrange(table_count)
+        elif kind == 1:
+            bits = rng.randrange(1, 21)
+            words = words_of([rng.randrange(-(1 << bits), 1 << bits) for _ in range(9)])
+        else:
+            scale = (FULL - 1) * 10 ** rng.uniform(-5.5, 0)
+            words = source_bin(rng, 1 + index % 2, scale, 10 ** rng.uniform(-3, -1))
+        bins.append((words, table, ratio))
+    return bins
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder")
+    parser.add_argument("--bins", type=int, default=240)
+    parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--spoil", action="store_true", help="corrupt some expected results")
+    args = parser.parse_args()
+
+    rng = random.Random(args.seed)
+    tables = [crossed_loops_table(), measured_table(rng), random_table(rng)]
+    shaped_first = len(tables)
+    tables += shaped_tables()
+    bins = structured_bins(rng, len(tables), shaped_first) + random_bins(rng, args.bins, len(tables))
+
+    words = [len(tables), len(bins)]
+    for pat0, pat1 in tables:
+        words += pat0 + pat1
+    counts = [0, 0]
+    for index, ((hold0, hold1, hold2), table, ratio) in enumerate(bins):
+        pat0, pat1 = tables[table]
+        shift, eigenvalues, vectors = solver.decompose(hold0, hold1, hold2)
+        two, coefficients = solver.coefficients(eigenvalues, vectors, ratio)
+        sources, first, second = solver.solve_bin(hold0, hold1, hold2, pat0, pat1, ratio)
+        counts[sources - 1] += 1
+        if args.spoil and index % 50 == 7:
+            first = (first + 1) % BEARINGS
+        solver_index = index % 3
+        words += [hold0, hold1, hold2, (solver_index << 16) | (table << 8) | ratio,
+                  (sources << 32) | (first << 16) | second]
+        words += [value & 0xFFFFFF for value in eigenvalues]
+        words += [value & 0xFFFFFF for value in coefficients]
+    os.makedirs(args.folder, exist_ok=True)
+    path = os.path.join(args.folder, "solver_vectors.hex")
+    with open(path, "w") as handle:
+        handle.write("// generated by tests/unit/solver/make_vectors.py\n")
+        for word in words:
+            handle.write(f"{word:016x}\n")
+    print(f"make_vectors: {len(bins)} bins ({counts[0]} one source, {counts[1]} two), "
+          f"{len(tables)} tables, in {path}")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
