@@ -103,7 +103,7 @@ The decomposition runs five sweeps over the pairs (1,2), (1,3), (2,3), 15 rotati
 6. Pair columns. Rpp = rnd(c·Ypp + s·Ypq), Rqq = rnd(-s·Yqp + c·Yqq) and Rpq = (rnd(-s·Ypp + c·Ypq), ι).
 7. Eigenvectors. In every row of V, with vp the element in column p and vq that in column q after step 2, vp becomes rnd(c·vp + s·vq) and vq becomes rnd(-s·vp + c·vq), for the real and the imaginary part alike.
 
-Every element that a rotation changes is formed with the same rounded factors, and the residues of Rpq (ι and the real part of step 6) are kept rather than set to zero. A rotation is therefore a congruence by a scaled unitary matrix up to the roundings of single products, and each eigenvalue keeps an error of about one R unit plus 10^-4 of itself, even when it is 10^-4 of the largest. A Jacobi method that sets Rpq to zero, or that forms the diagonal from the CORDIC magnitude, gives the small eigenvalues an error of about 10^-5 of the largest instead, which is as large as the noise eigenvalues of a strong line.
+Every element that a rotation changes is formed with the same rounded factors, and the residues of Rpq (ι and the real part of step 6) are kept rather than set to zero. A rotation is therefore a congruence by a scaled unitary matrix up to the roundings of single products, so a small eigenvalue keeps its own relative accuracy. In the model's accuracy check every eigenvalue lies within 4 holding-field LSB (after the shift) plus 2·10^-4 of its value of a floating-point decomposition. A Jacobi method that sets Rpq to zero, or that forms the diagonal from the CORDIC magnitude, gives the small eigenvalues an error of about 10^-5 of the largest instead, which is as large as the noise eigenvalues of a strong line.
 
 Source count and projector
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -145,3 +145,26 @@ Ranges
 ^^^^^^
 
 No width in the solver can overflow, for any holding words and any pattern table. After the shift every field lies in ±2^20, so the Frobenius norm of R is at most √15·2^21 R units. A rotation keeps that norm up to the magnitude of its factors, which differs from 1 by less than 3·10^-5 a factor, so every element of R and every intermediate Y stays below 7.8·2^20 < 2^23. A CORDIC start vector has a magnitude of at most 8 times the norm over √2, and with the gain K the values stay below 4.6·2^24 < 2^27. The angle z stays within the sum of the A_i, below 2^19. The eigenvector elements and rotation factors stay below 1.001·2^16, the coefficients below 1.002·2^16, and a sum of products below 2^41. With \|p\| ≤ 2^15, \|Q(b)\| < 15·2^18 < 2^22, so 2^23 - 1 can mark an empty minimum.
+
+Datapath and timing
+^^^^^^^^^^^^^^^^^^^
+
+The solver has one CORDIC and two 24x18 multipliers. An operation takes two products with their signs and adds them to a base (0, 2^15, 2^32 + 2^15 or the previous sum), so that every formula above is one operation or, in the scan, four. Its operands are registered in the cycle it is issued, the products one cycle later and the sum one cycle after that, and the result is written at the end of the third cycle after the issue. A rotation is a fixed program of 98 cycles: the four CORDIC runs take 17 cycles each (a load and 16 micro-rotations), the phase products run beside the angle vectoring, and the row, column and eigenvector products follow the last run.
+
+With L = 3 + i the slot cycle of ``hold_load`` for solver i, the solver proceeds as follows:
+
+==============================  ==========================  ==============================================
+Step                            Slot cycles                 Content
+==============================  ==========================  ==============================================
+Start                           0                           ``slot_start`` clears the result; ``busy`` is high from cycle 1 if ``bin_valid``
+Load                            L                           The holding words are taken in this cycle only
+Normalization                   L + 1 to L + 20             One shift a cycle while the shifted fields still fit
+Sweeps                          L + 21 to L + 1,490         15 rotations of 98 cycles
+Source count and projector      L + 1,491 to L + 1,523      Coefficients in place from L + 1,524, at most 1,529
+Scan                            2,051 + 4b to 2,057 + 4b    Q(b) is formed 6 cycles after ``pat_valid``
+Wrap-around and result          3,494 to 3,496              ``result_valid`` and the result from 3,497, ``busy`` low from 3,497
+==============================  ==========================  ==============================================
+
+The pattern words are used in the cycle of ``pat_valid`` and the three cycles after it, so they must stay unchanged until the next ``pat_valid``, as the PAT read data does. ``cfg_source_ratio`` is read at L + 1,497. In a slot without a bin the solver stays idle after clearing its result, and it needs its clock only in the ``slot_start`` cycle. The projector is ready 519 cycles before the specification's limit of 2,048, and the result 493 cycles before its limit of 3,990.
+
+The unit testbench (``make unit-solver``) runs 289 bins drawn from the model, among them zero, extreme and single-field bins, equal eigenvalues, random full-scale fields, and pattern tables shaped to exercise each tie rule. It compares the eigenvalues, the coefficients and the result bit for bit, and resets the solver in the decomposition and in the scan.
