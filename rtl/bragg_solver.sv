@@ -154,7 +154,7 @@ module bragg_solver (
     logic signed [23:0] w_re;
     logic signed [23:0] w_im;
 
-    logic               scan_finish;
+    logic               scan_ending;
 
     // Rotation pair (1,2), (1,3), (2,3) and its third row
     assign column_p = (pair == 2'd2) ? 2'd1 : 2'd0;
@@ -314,18 +314,17 @@ module bragg_solver (
 
     assign a1 = a_source[a1_code];
     assign a2 = a_source[a2_code];
-    assign b1 = b1_source[b1_code];
-    assign b2 = b2_source[b2_code];
+    // Signs go with the narrow operand, ahead of its register
+    assign b1 = negate1 ? -b1_source[b1_code] : b1_source[b1_code];
+    assign b2 = negate2 ? -b2_source[b2_code] : b2_source[b2_code];
 
     bragg_solver_mac u_mac (
         .clk     (clk),
         .rst_n   (rst_n),
         .a1      (a1),
         .b1      (b1),
-        .negate1 (negate1),
         .a2      (a2),
         .b2      (b2),
-        .negate2 (negate2),
         .base    (base),
         .acc     (acc)
     );
@@ -501,7 +500,7 @@ module bragg_solver (
         .two             (two),
         .value_valid     (dest_acc == D_SCAN),
         .value           (acc[36:13]),
-        .finish          (scan_finish),
+        .ending          (scan_ending),
         .result_valid    (result_valid),
         .result_sources  (result_sources),
         .result_bearing1 (result_bearing1),
@@ -520,52 +519,43 @@ module bragg_solver (
         end else if (slot_start) begin
             state <= bin_valid ? LOAD : IDLE;
             busy <= bin_valid;
-        end else begin
-            case (state)
-                LOAD: begin
-                    if (hold_load) begin
-                        state <= NORMALIZE;
-                        step <= '0;
-                    end
+        end else if (state == LOAD) begin
+            if (hold_load) begin
+                state <= NORMALIZE;
+                step <= '0;
+            end
+        end else if (state == NORMALIZE) begin
+            step <= step + 7'd1;
+            if (step == NORMALIZE_LAST) begin
+                state <= ROTATE;
+                step <= '0;
+                pair <= '0;
+                sweep <= '0;
+            end
+        end else if (state == ROTATE) begin
+            step <= step + 7'd1;
+            if (step == ROTATE_LAST) begin
+                step <= '0;
+                pair <= (pair == 2'd2) ? 2'd0 : pair + 2'd1;
+                if (pair == 2'd2) begin
+                    sweep <= sweep + 3'd1;
                 end
-                NORMALIZE: begin
-                    step <= step + 7'd1;
-                    if (step == NORMALIZE_LAST) begin
-                        state <= ROTATE;
-                        step <= '0;
-                        pair <= '0;
-                        sweep <= '0;
-                    end
+                if ((pair == 2'd2) & (sweep == 3'd4)) begin
+                    state <= PROJECT;
                 end
-                ROTATE: begin
-                    step <= step + 7'd1;
-                    if (step == ROTATE_LAST) begin
-                        step <= '0;
-                        pair <= (pair == 2'd2) ? 2'd0 : pair + 2'd1;
-                        if (pair == 2'd2) begin
-                            sweep <= sweep + 3'd1;
-                        end
-                        if ((pair == 2'd2) & (sweep == 3'd4)) begin
-                            state <= PROJECT;
-                        end
-                    end
-                end
-                PROJECT: begin
-                    step <= step + 7'd1;
-                    if (step == PROJECT_LAST) begin
-                        state <= SCAN;
-                        quarter <= '0;
-                    end
-                end
-                SCAN: begin
-                    quarter <= (quarter != 2'd0 || pat_valid) ? quarter + 2'd1 : 2'd0;
-                    if (scan_finish) begin
-                        state <= IDLE;
-                        busy <= 1'b0;
-                    end
-                end
-                default: ;
-            endcase
+            end
+        end else if (state == PROJECT) begin
+            step <= step + 7'd1;
+            if (step == PROJECT_LAST) begin
+                state <= SCAN;
+                quarter <= '0;
+            end
+        end else if (state == SCAN) begin
+            quarter <= (quarter != 2'd0 || pat_valid) ? quarter + 2'd1 : 2'd0;
+            if (scan_ending) begin
+                state <= IDLE;
+                busy <= 1'b0;
+            end
         end
     end
 

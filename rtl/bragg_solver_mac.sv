@@ -5,10 +5,8 @@ module bragg_solver_mac (
     input  logic               rst_n,
     input  logic signed [23:0] a1,
     input  logic signed [17:0] b1,
-    input  logic               negate1,
     input  logic signed [23:0] a2,
     input  logic signed [17:0] b2,
-    input  logic               negate2,
     input  logic [1:0]         base,
     output logic signed [41:0] acc
 );
@@ -23,15 +21,11 @@ module bragg_solver_mac (
     logic signed [17:0] b1_in;
     logic signed [23:0] a2_in;
     logic signed [17:0] b2_in;
-    logic [1:0]         negate_in;
     logic [1:0]         base_in;
     logic signed [41:0] product1;
     logic signed [41:0] product2;
-    logic [1:0]         negate_product;
     logic [1:0]         base_product;
     logic signed [41:0] base_value;
-    logic signed [41:0] term1;
-    logic signed [41:0] term2;
 
     // Operand registers
     always_ff @(posedge clk or negedge rst_n) begin
@@ -40,14 +34,12 @@ module bragg_solver_mac (
             b1_in <= '0;
             a2_in <= '0;
             b2_in <= '0;
-            negate_in <= '0;
             base_in <= '0;
         end else begin
             a1_in <= a1;
             b1_in <= b1;
             a2_in <= a2;
             b2_in <= b2;
-            negate_in <= {negate2, negate1};
             base_in <= base;
         end
     end
@@ -57,12 +49,10 @@ module bragg_solver_mac (
         if (!rst_n) begin
             product1 <= '0;
             product2 <= '0;
-            negate_product <= '0;
             base_product <= '0;
         end else begin
             product1 <= a1_in * b1_in;
             product2 <= a2_in * b2_in;
-            negate_product <= negate_in;
             base_product <= base_in;
         end
     end
@@ -77,14 +67,11 @@ module bragg_solver_mac (
         endcase
     end
 
-    assign term1 = negate_product[0] ? -product1 : product1;
-    assign term2 = negate_product[1] ? -product2 : product2;
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             acc <= '0;
         end else begin
-            acc <= base_value + term1 + term2;
+            acc <= base_value + product1 + product2;
         end
     end
 

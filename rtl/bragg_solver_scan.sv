@@ -7,7 +7,7 @@ module bragg_solver_scan (
     input  logic               two,
     input  logic               value_valid,
     input  logic signed [23:0] value,
-    output logic               finish,
+    output logic               ending,
     output logic               result_valid,
     output logic [1:0]         result_sources,
     output logic [8:0]         result_bearing1,
@@ -61,7 +61,7 @@ module bragg_solver_scan (
     assign beats_best2 = at_first ? previous <= best2_value : previous < best2_value;
 
     assign two_found = two & (best2_value != EMPTY);
-    assign finish = phase == RESULT;
+    assign ending = at_first;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -129,23 +129,9 @@ module bragg_solver_scan (
     end
 
     // Result, held until the next slot
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            result_valid <= 1'b0;
-            result_sources <= '0;
-            result_bearing1 <= '0;
-            result_bearing2 <= '0;
-        end else if (clear) begin
-            result_valid <= 1'b0;
-            result_sources <= '0;
-            result_bearing1 <= '0;
-            result_bearing2 <= '0;
-        end else if (finish) begin
-            result_valid <= 1'b1;
-            result_sources <= two_found ? 2'd2 : 2'd1;
-            result_bearing1 <= two_found ? best1_bearing : lowest_bearing;
-            result_bearing2 <= two_found ? best2_bearing : 9'd0;
-        end
-    end
+    assign result_valid = phase == RESULT;
+    assign result_sources = !result_valid ? 2'd0 : (two_found ? 2'd2 : 2'd1);
+    assign result_bearing1 = !result_valid ? 9'd0 : (two_found ? best1_bearing : lowest_bearing);
+    assign result_bearing2 = (result_valid & two_found) ? best2_bearing : 9'd0;
 
 endmodule
