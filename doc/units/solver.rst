@@ -149,22 +149,22 @@ No width in the solver can overflow, for any holding words and any pattern table
 Datapath and timing
 ^^^^^^^^^^^^^^^^^^^
 
-The solver has one CORDIC and two 24x18 multipliers. An operation takes two products with their signs and adds them to a base (0, 2^15, 2^32 + 2^15 or the previous sum), so that every formula above is one operation or, in the scan, four. Its operands are registered in the cycle it is issued, the products one cycle later and the sum one cycle after that, and the result is written at the end of the third cycle after the issue. A rotation is a fixed program of 98 cycles: the four CORDIC runs take 17 cycles each (a load and 16 micro-rotations), the phase products run beside the angle vectoring, and the row, column and eigenvector products follow the last run.
+The solver has one CORDIC and two 24x18 multipliers. An operation takes two products, with the signs applied to their 18-bit factors, and adds them to a base (0, 2^15, 2^32 + 2^15 or the previous sum), so that every formula above is one operation or, in the scan, four. Its operands are registered in the cycle it is issued, the products one cycle later and the sum one cycle after that, and the result is written at the end of the third cycle after the issue. A rotation is a fixed program of 98 cycles: the four CORDIC runs take 17 cycles each (a load and 16 micro-rotations), the phase products run beside the angle vectoring, and the row, column and eigenvector products follow the last run.
 
 With L = 3 + i the slot cycle of ``hold_load`` for solver i, the solver proceeds as follows:
 
 ==============================  ==========================  ==============================================
 Step                            Slot cycles                 Content
 ==============================  ==========================  ==============================================
-Start                           0                           ``slot_start`` clears the result; ``busy`` is high from cycle 1 if ``bin_valid``
+Start                           0                           ``slot_start`` clears the result, and ``busy`` is high from cycle 1 if ``bin_valid``
 Load                            L                           The holding words are taken in this cycle only
 Normalization                   L + 1 to L + 20             One shift a cycle while the shifted fields still fit
 Sweeps                          L + 21 to L + 1,490         15 rotations of 98 cycles
 Source count and projector      L + 1,491 to L + 1,523      Coefficients in place from L + 1,524, at most 1,529
 Scan                            2,051 + 4b to 2,057 + 4b    Q(b) is formed 6 cycles after ``pat_valid``
-Wrap-around and result          3,494 to 3,496              ``result_valid`` and the result from 3,497, ``busy`` low from 3,497
+Wrap-around and result          3,494 to 3,495              ``result_valid``, the result and ``busy`` low from 3,496
 ==============================  ==========================  ==============================================
 
-The pattern words are used in the cycle of ``pat_valid`` and the three cycles after it, so they must stay unchanged until the next ``pat_valid``, as the PAT read data does. ``cfg_source_ratio`` is read at L + 1,497. In a slot without a bin the solver stays idle after clearing its result, and it needs its clock only in the ``slot_start`` cycle. The projector is ready 519 cycles before the specification's limit of 2,048, and the result 493 cycles before its limit of 3,990.
+The pattern words are used in the cycle of ``pat_valid`` and the three cycles after it, so they must stay unchanged until the next ``pat_valid``, as the PAT read data does. ``cfg_source_ratio`` is read at L + 1,497. In a slot without a bin the solver stays idle after clearing its result, and it needs its clock only in the ``slot_start`` cycle. The projector is ready 519 cycles before the specification's limit of 2,048, and the result 494 cycles before its limit of 3,990.
 
 The unit testbench (``make unit-solver``) runs 289 bins drawn from the model, among them zero, extreme and single-field bins, equal eigenvalues, random full-scale fields, and pattern tables shaped to exercise each tie rule. It compares the eigenvalues, the coefficients and the result bit for bit, and resets the solver in the decomposition and in the scan.
