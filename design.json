@@ -12,27 +12,61 @@
     "rtl/bragg_fft_datapath.sv",
     "rtl/bragg_fft.sv",
     "rtl/bragg_search.sv",
+    "rtl/bragg_solver_cordic.sv",
+    "rtl/bragg_solver_mac.sv",
+    "rtl/bragg_solver_scan.sv",
     "rtl/bragg_solver.sv",
     "rtl/bragg_control.sv",
     "rtl/bragg_output.sv",
     "rtl/bragg.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 9.765625, "target_ns": 9.765625}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 9.765625,
+      "target_ns": 9.765625
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "bragg_tb",
-    "files": ["tb/bragg_tb.sv"],
+    "files": [
+      "tb/bragg_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/bragg/top.py",
-  "macros": ["RM_IHPSG13_1P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_1024x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/bragg.sdc"]},
-  "goal": {"figure": "bench_range_cell_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/bragg.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_range_cell_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
