@@ -47,7 +47,7 @@ proc snap_to_grid { value step origin } {
 
 # Spread the north row over the core width
 # The first macro is flush west and the last flush east, and the channels
-# between them are equal. Every other row uses the same channel width.
+# between them are equal. The south row uses the same channel width.
 set used 0
 foreach inst $north {
   incr used [macro_width $inst]
@@ -81,10 +81,15 @@ set band_a [expr {$core_top - $north_height - $middle_top}]
 set band_b [expr {$middle_top - $middle_height - $south_top}]
 
 # Place the middle row: cosine table flush west, HOLD1 flush east
+# The spare width is split equally between the gap beside the cosine table
+# and the channel between HOLD0 and HOLD1, because the solvers take the
+# holding buffers' read data through both.
 set hold1_x [expr {$core_right - [macro_width [lindex $middle 2]]}]
-set hold0_x [snap_to_grid [expr {$hold1_x - $channel - [macro_width [lindex $middle 1]]}] $site_width $core_left]
+set middle_spare [expr {$core_width - [tcl::mathop::+ {*}[lmap inst $middle { macro_width $inst }]]}]
+set hold0_x [snap_to_grid [expr {$hold1_x - $middle_spare / 2 - [macro_width [lindex $middle 1]]}] $site_width $core_left]
 set gap [expr {$hold0_x - $core_left - [macro_width [lindex $middle 0]]}]
-if { $gap < $channel_min || $band_a <= 0 || $band_b <= 0 } {
+set middle_channel [expr {$hold1_x - $hold0_x - [macro_width [lindex $middle 1]]}]
+if { min($gap, $middle_channel) < $channel_min || $band_a <= 0 || $band_b <= 0 } {
   utl::error FLW 208 "The macro rows do not fit the core: gap $gap, bands $band_a and $band_b (database units)."
 }
 
@@ -155,7 +160,8 @@ foreach inst $planned {
 
 # Report the rows
 set um [expr {1.0 / $dbu}]
-puts [format "Macro channel %.2f um, middle gap %.2f um" [expr {$channel * $um}] [expr {$gap * $um}]]
+puts [format "Macro channel %.2f um, middle gap %.2f um and channel %.2f um" [expr {$channel * $um}] \
+  [expr {$gap * $um}] [expr {$middle_channel * $um}]]
 puts [format "Band A %.2f um, band B %.2f um" [expr {$band_a * $um}] [expr {$band_b * $um}]]
 foreach inst [concat $north $middle $south] {
   set box [$inst getBBox]
