@@ -290,15 +290,15 @@ class Run:
         base = self.memory.place(key, words)
         self.send_block(base, words, last, gap)
 
-    def send_block(self, base, words, last, gap=0):
+    def send_block(self, base, words, last, gap=0, pause=1):
         flags = 0
         for index, word in enumerate(words):
             flags = self.feed(word, last and index == len(words) - 1)
             if index != len(words) - 1 and flags & ~FLAG_LAST:
                 raise RuntimeError(f"{self.name}: an event inside a block of beats")
         if gap:
-            self.cycles += len(words) // gap
-        self.entry(KIND_BLOCK, flags, len(words), gap << 32 | base)
+            self.cycles += len(words) // gap * pause
+        self.entry(KIND_BLOCK, flags, len(words), pause << 48 | gap << 32 | base)
 
     def repeat(self, word, count, last=True):
         flags = 0
@@ -352,15 +352,14 @@ class Run:
         self.load(TABLE_PAT0, 400)
         self.load(TABLE_PAT1, 130)
 
-    def interval(self, scene, interval, number=0, header_interval=None, count=1024, last=True, first=0, gap=0):
+    def interval(self, scene, interval, number=0, count=1024, last=True, first=0, gap=0, pause=1):
         """Header and sample beats of one interval of a scene, or a part of it."""
         samples = self.scenes[scene.name]
         if first == 0:
-            announced = interval if header_interval is None else header_interval
-            self.beat(top.header(top.TYPE_SAMPLES, interval=announced, number=number), last=False)
+            self.beat(top.header(top.TYPE_SAMPLES, interval=interval, number=number), last=False)
         base = self.memory.place((scene.name, interval), interval_beats(samples, interval))
         words = self.memory.words[base + first:base + first + count]
-        self.send_block(base + first, words, last, gap)
+        self.send_block(base + first, words, last, gap, pause)
 
     def cell(self, scene, number, gap=0):
         for interval in range(4):
@@ -717,7 +716,7 @@ def reset(cases):
     run = cases.new_run("reset")
     scene = cases.scenes["strong_231"]
     settings = cases.settings(scene)
-    saturating = Settings(dict(settings.values, HOLD_SHIFT=settings["HOLD_SHIFT"] - 2))
+    saturating = Settings(dict(settings.values, HOLD_SHIFT=settings["HOLD_SHIFT"] - 3))
     run.load_tables()
     run.configure(settings)
 
@@ -792,7 +791,8 @@ def framing(cases):
     run.interval(scene, 0, number=406)
     run.read("ERRORS")
     for interval in range(1, 4):
-        run.interval(scene, interval, number=406 + interval * 1000, gap=3 if interval == 2 else 0)
+        run.interval(scene, interval, number=406 + interval * 1000, gap=3 if interval == 2 else 7,
+                     pause=1 if interval == 2 else 6)
     result = last_cell(run)
     expect(result.number == 406, "framing: the cell number comes from interval 0")
     expect(result.trailer >> 29 & 1 and not result.trailer >> 30 & 1, "framing: FFT saturation alone must be flagged")
@@ -805,7 +805,8 @@ def lines(cases):
     run = cases.new_run("lines")
     far = cases.scene(Scene("lines_261", 42, carrier_hz=25e6, sweep_hz=2.0, current=gentle_current(0.15, 0.45, 40),
                             level=5200))
-    near = cases.scene(Scene("lines_77", 43, sweep_hz=3.0, current=gentle_current(0.2, 0.7, 30), level=5200))
+    near = cases.scene(Scene("lines_77", 43, sweep_hz=3.0, sector=(-80, 100), current=gentle_current(0.2, 0.7, -50),
+                             level=5200))
     run.load_tables()
     for number, scene, extra in ((500, far, {"NULL_SHIFT": 5, "PEAK_MIN": 5000}), (501, near, {})):
         settings = cases.settings(scene)

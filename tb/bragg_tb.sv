@@ -278,9 +278,10 @@ module bragg_tb;
     int count = int'(entry[119:96]);
     int base = int'(entry[31:0]);
     int gap = int'(entry[47:32]);
+    int pause = int'(entry[63:48]);
     for (int i = 0; i < count; i++) begin
       if (gap != 0 && i % gap == gap - 1)
-        idle(1);
+        idle(pause == 0 ? 1 : pause);
       if (i == count - 1)
         send(beats[base + i], entry[120 + FlagLast], entry[123:120]);
       else
