@@ -1,0 +1,140 @@
+Late kit update
+===============
+
+After first sign-off the foundry's late release changes the kit in two ways. It bans the four-input NAND and NOR cells and the shortest delay gate, and it raises the lateral coupling capacitance on Metal2 to Metal5 by 15%, with the ground and crossover terms unchanged. The block takes both changes by an ECO on the frozen routed database. Before that ECO is written, the scripts in ``eco/`` derive the updated cell list, placement-stage RC and extraction rules from the installed kit, and a what-if run times the routed database with them.
+
+Updated views
+-------------
+
+``make eco-kit`` runs ``python3 eco/kit_update.py --out build/eco/kit``. The script reads the kit where the layout flow and sign-off read it and writes the updated views under ``build/eco/kit``. No kit file is copied into the repository.
+
+=======================  ==============================================================  ==========================================================
+File                     Contents                                                        Read from
+=======================  ==============================================================  ==========================================================
+``dont_use.txt``         Banned cells, one a line                                        standard-cell Liberty, slow, typical and fast
+``set_rc.tcl``           Placement-stage RC with scaled capacitance                      ``$FLOW_HOME/platforms/ihp-sg13g2/setRC.tcl``
+``rcx_patterns.rules``   Extraction rules with scaled lateral coupling                   ``$FLOW_HOME/platforms/ihp-sg13g2/rcx_patterns.rules``
+``kit_cells.tcl``        Banned cells, their replacements and the added stage delay      standard-cell Liberty
+``kit_update.json``      Every figure of this section                                    all of the above and the technology LEF
+=======================  ==============================================================  ==========================================================
+
+The script exits with code 2 and names the file and line when it meets anything it cannot read: a rules line of unknown form, a table row without four numbers, a table shorter than its header, a layer count that differs from the technology LEF, a missing minimum-spacing entry, an RC line other than ``set_layer_rc`` or ``set_wire_rc``, or a Liberty function that it cannot evaluate. ``make eco-test`` shows it refusing the two malformed rules files in ``tests/cases/eco_rules``.
+
+The extraction rules
+--------------------
+
+Sign-off extracts IHP designs with the layout flow's own OpenRCX rules, as ``signoff help timing`` states, and takes the slow corner at maximum and the fast corner at minimum RC, about 11% from nominal. The flow names them ``rcx_patterns.rules``, a link to ``IHP_rcx_patterns.rules``, which is the same file as the PDK's ``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``. It holds one density model. The PDK's nominal, minimum and maximum rules for Magic in the same folder are read by neither the layout flow nor sign-off, so they are not scaled.
+
+Each row of a capacitance table gives the spacing to the neighbouring wire (um), the coupling to that neighbour, the fringe capacitance to the planes and the resistance, all per um of wire and per side. A table named ``OVER n`` has layer n below the wire as a plane (0 is the substrate), ``UNDER m`` has layer m above, and ``OVER n UNDER m`` both. The extractor uses such a table wherever a wire crosses wires on those layers, so the fringe column holds the ground term and, where there are crossing layers, the crossover term.
+
+Coupling share
+--------------
+
+Each layer's share is taken at the minimum width and spacing of the technology LEF, 0.20 um and 0.21 um on Metal2 to Metal5, from the 0.21 um row of two tables of that width:
+
+- ``Metal n OVER n-1 UNDER n+1``, with both neighbouring layers as planes, gives the coupling Cc and the fringe Cf.
+- ``Metal n OVER 0``, over the substrate alone, gives the ground term Cg.
+
+The crossover term is Cf - Cg and the total is Cc + Cf. The share is Cc / (Cc + Cf), and the placement-stage scale is 1 + 0.15 x share. With a neighbour at 0.21 um on each side the share is the same, because both coupling and fringe are given per side. The figures below are printed by ``make eco-kit`` on the installed kit (capacitance in fF/um, rules line in brackets).
+
+=======  =====================  =============  ======  ======  =======  ======  =====  ======
+Layer    Coupling row           Ground row     Cc      Cg      Cf - Cg  Total   Share  Scale
+=======  =====================  =============  ======  ======  =======  ======  =====  ======
+Metal2   OVER 1 UNDER 3 (533)   OVER 0 (340)   0.1149  0.0162  0.0094   0.1405  0.818  1.1226
+Metal3   OVER 2 UNDER 4 (939)   OVER 0 (686)   0.1139  0.0153  0.0114   0.1406  0.810  1.1215
+Metal4   OVER 3 UNDER 5 (1348)  OVER 0 (1080)  0.1139  0.0165  0.0103   0.1407  0.809  1.1214
+Metal5   OVER 4 UNDER 6 (1728)  OVER 0 (1477)  0.1199  0.0160  0.0004   0.1364  0.879  1.1319
+=======  =====================  =============  ======  ======  =======  ======  =====  ======
+
+The share depends little on which table is taken. Over every table of a layer at 0.21 um it lies between 0.81 and 0.93, and a wire over the substrate alone has 0.876 to 0.885, so any choice gives a scale between 1.12 and 1.14. The kit's tables give Metal5 almost no crossover term.
+
+Placement-stage RC
+------------------
+
+``set_rc.tcl`` is the kit's file with the capacitance of Metal2 to Metal5 multiplied by the layer's scale. The ``set_wire_rc`` lines, which give the wire estimate during placement, average the routing layers in proportions that the kit does not state, so they take the largest of the four scales. Metal1, every resistance and the vias are unchanged.
+
+=======================  ==================  ===================  ======
+Line                     Kit (fF/um)         Updated (fF/um)      Scale
+=======================  ==================  ===================  ======
+Metal2                   0.16912             0.18986              1.1226
+Metal3                   0.18283             0.20505              1.1215
+Metal4                   0.16645             0.18666              1.1214
+Metal5                   0.08574             0.09705              1.1319
+``set_wire_rc -signal``  0.17307             0.19590              1.1319
+``set_wire_rc -clock``   0.14481             0.16391              1.1319
+=======================  ==================  ===================  ======
+
+An ECO script sources this file after reading the database. In the stock flow it replaces the kit's file through ``LAYER_PARASITICS_FILE``, except in the detailed placement step, which sources the platform's file by name.
+
+Extraction rules
+----------------
+
+In ``rcx_patterns.rules`` the coupling column of every ``OVER``, ``UNDER`` and ``OVER n UNDER m`` table of Metal2 to Metal5 is multiplied by 1.15, which changes 58 entries. The fringe column (ground and crossover), the resistance column, the ``DIAGUNDER`` tables (coupling to a wire diagonally below on another layer, all zero on these layers), the ``RESOVER`` tables and every table of Metal1, TopMetal1 and TopMetal2 are copied as they are. The first line, which the extractor takes as the title, names the script and the source file.
+
+Note that on Metal2 to Metal5 the kit's tables hold a coupling term only in their 0.21 um row. From 0.42 um on, the neighbour's coupling is part of the fringe column, and in between the extractor interpolates both columns. The updated rules therefore raise the coupling to a neighbour at 0.21 um by the full 15% and to one on the adjacent track (0.22 um on Metal2 and Metal4, 0.28 um on Metal3 and Metal5) by less, and they leave neighbours two or more tracks away unchanged. The update is understated for such wires, in the what-if and in any sign-off that uses these rules.
+
+The ECO's sign-off configuration ``bragg_eco`` is to name ``build/eco/kit/rcx_patterns.rules`` as the rules (``rcx``) of its slow and fast corners, so ``make eco-kit`` must run before it. Whether sign-off then still takes those corners at maximum and minimum RC is not yet checked.
+
+Banned cells
+------------
+
+The script finds the banned cells from the Liberty functions. A four-input NAND or NOR is a combinational cell with one output and four inputs whose truth table is 0 in exactly one row (NAND) or 1 in exactly one row (NOR), any input inverted. The kit holds exactly three: ``sg13g2_nand4_1``, ``sg13g2_nor4_1`` and ``sg13g2_nor4_2``. It has no variant with an inverted input. The delay cells are the buffers named ``dlygate``, ordered by their slower edge at the slow corner with 0.1 ns input slew, each driving one input of its own kind:
+
+==========================  ==========  ===========
+Cell                        Delay (ns)  Width (um)
+==========================  ==========  ===========
+``sg13g2_dlygate4sd1_1``    0.257       3.84
+``sg13g2_dlygate4sd2_1``    0.340       3.84
+``sg13g2_dlygate4sd3_1``    0.617       4.32
+==========================  ==========  ===========
+
+``sg13g2_dlygate4sd1_1`` is therefore banned, and each instance is replaced by ``sg13g2_dlygate4sd2_1``, which has the same width, so it is swapped in place and adds 0.083 ns. Each four-input gate is replaced by a two-level form that the script proves equal to it over all 16 input values:
+
+====================  =========================  =====================================  ==================
+Banned cell           First stage (A, B, C)      Second stage (first stage, D)          Added stage (ns)
+====================  =========================  =====================================  ==================
+``sg13g2_nand4_1``    ``sg13g2_nand3_1``         ``sg13g2_nand2b_1`` (A_N, B)           0.133
+``sg13g2_nor4_1``     ``sg13g2_nor3_1``          ``sg13g2_nor2b_1`` (B_N, A)            0.164
+``sg13g2_nor4_2``     ``sg13g2_nor3_1``          ``sg13g2_nor2b_2`` (B_N, A)            0.170
+====================  =========================  =====================================  ==================
+
+The added stage is the first stage driving the second stage's inverted input, at the slow corner with 0.1 ns input slew. The banned instance keeps its name and output net and becomes the second stage, and one first stage is added, so each four-input gate costs two changed instances and each delay cell one. The latest-arriving input goes on D, which passes through the second stage only. The ECO may change at most 5% of the standard-cell instances. They are counted as every instance of a cell with a signal output, so tie cells count and fill, decap and antenna cells do not.
+
+What-if run
+-----------
+
+``eco/whatif.tcl`` times a routed database with the kit's rules and with the updated ones. Run it after ``make eco-kit`` with
+
+.. code-block:: sh
+
+   make eco-whatif ECO_DEF=build/flow/final/bragg.def ECO_SDC=constraints/func.sdc
+
+(these two are the defaults). It runs in ``openroad``, whose extractor is the one that sign-off uses, once for each set of rules. Each run does the following:
+
+1. It reads the technology, cell and SRAM LEF, the routed DEF, and the slow and fast Liberty of the cells and SRAMs as the corners ``slow`` and ``fast``, and stops if the DEF holds no routed wire.
+2. It extracts with the given rules, writes the SPEF to ``build/eco/whatif`` and reads it at both corners.
+3. It reads the SDC after the parasitics, so that the port budgets count from the extracted clock tree, with propagated clocks, and stops if any net with a load has no parasitics.
+4. It reports the worst setup slack and its total at slow, and the worst hold slack and its total at fast, and writes the ten worst paths of each to ``LABEL_setup_slow.rpt`` and ``LABEL_hold_fast.rpt``.
+5. It counts the standard cells and the banned instances, prices their replacement against the budget, lists every banned instance with the setup slack at its output in ``LABEL_banned.txt``, and counts the four-input gates with less slack than the added stage.
+6. It swaps every ``sg13g2_dlygate4sd1_1`` for ``sg13g2_dlygate4sd2_1`` in the session, times the design again and reports the worst setup and hold slack through the swapped cells. The swap is not written back.
+
+The second run prints the change from the first and stops with an error if the updated rules added no capacitance. Both corners take the nominal extraction, whereas sign-off extracts the slow corner at maximum and the fast corner at minimum RC. The what-if therefore measures the change that the update brings, and the slack at sign-off comes from ``signoff run signoff/bragg_eco.toml --only timing`` with the updated rules. Only mode ``func`` is timed.
+
+Trial on a stand-in design
+--------------------------
+
+No routed database of the block exists yet, so the what-if has been run only on the flow's ``gcd`` example, routed under ``build/eco/gcd`` by the stock flow for ihp-sg13g2 with flat instance names (``OPENROAD_HIERARCHICAL=0``), because names that contain the hierarchy divider do not survive the DEF and SPEF round trip. The figures are from ``make -f eco/eco.mk eco-whatif`` with ``ECO_DEF`` and ``ECO_SDC`` set to that run's ``6_final.def`` and ``6_final.sdc`` and the cell views alone.
+
+================================  ==========  =============  ========
+Figure                            Kit rules   Updated rules  Change
+================================  ==========  =============  ========
+Extracted capacitance (pF)        1.581       1.648          +4.2%
+of which coupling (pF)            0.449       0.516          +15.0%
+Worst setup slack, slow (ns)      -0.937      -0.963         -0.026
+Total negative setup slack (ns)   -27.666     -28.611        -0.946
+Worst hold slack, fast (ns)       0.208       0.208          0.000
+================================  ==========  =============  ========
+
+The coupling rose by exactly 15% and the ground and crossover terms not at all, as intended. The design misses setup at the slow corner with both sets of rules because the example is built for the typical corner at 2.8 ns, so these figures show the method and say nothing about the block. Of 470 standard cells, 2 ``sg13g2_nand4_1`` and 8 ``sg13g2_nor4_1`` need 20 changes against a budget of 23, and 6 of those gates have less setup slack than the added stage. The example holds no delay gate of the banned kind. A second build with ``HOLD_SLACK_MARGIN=0.4`` placed eight ``sg13g2_dlygate4sd3_1``, and with a copy of ``kit_cells.tcl`` that named that cell as the one to swap, the swap ran and the hold slack through one of them fell from 0.510 to 0.390 ns. ``make eco-whatif-test`` was run on the same example and stopped as expected when the second run was given the kit's own rules.
+
+What is not done yet: the what-if on the block's routed database, the ECO itself, a sign-off run with the updated rules, and mode ``shift``.
