@@ -23,11 +23,12 @@ SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	$(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 
-.PHONY: all synth cells equivalence equivalence-placed place check-floorplan early test ci
+.PHONY: all synth cells cells-placed equivalence equivalence-placed place check-floorplan early test ci
 all: synth
 
 include tools/tools.mk
 -include flow/flow.mk
+-include eco/eco.mk
 
 # Synthesis and cell counts
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.txt
@@ -38,6 +39,10 @@ $(SYNTH_DIR)/cells.txt: $(SYNTH_NETLIST) scripts/cell_report.py
 	python3 scripts/cell_report.py $< --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --json $(SYNTH_DIR)/cells.json > $@.part
 	mv $@.part $@
 	cat $@
+
+cells-placed: $(EARLY_INPUT)
+	python3 scripts/cell_report.py $< --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --json $(SYNTH_DIR)/cells_placed.json \
+		| tee $(SYNTH_DIR)/cells_placed.txt
 
 # Equivalence check
 equivalence: $(EQUIV_DIR)/synth/verdict.txt
@@ -66,6 +71,7 @@ test: $(EQUIV_DIR)/case/exit.txt
 ifneq ($(wildcard flow/flow.mk),)
 test: flow-test flow-test-stops
 endif
+test: eco-test
 
 # Steps of continuous integration
 ci:
