@@ -42,7 +42,8 @@ $(SYNTH_DIR)/cells.txt: $(SYNTH_NETLIST) scripts/cell_report.py
 
 cells-placed: $(EARLY_INPUT)
 	python3 scripts/cell_report.py $< --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --json $(SYNTH_DIR)/cells_placed.json \
-		| tee $(SYNTH_DIR)/cells_placed.txt
+		> $(SYNTH_DIR)/cells_placed.txt
+	cat $(SYNTH_DIR)/cells_placed.txt
 
 # Equivalence check
 equivalence: $(EQUIV_DIR)/synth/verdict.txt
