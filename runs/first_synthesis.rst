@@ -87,5 +87,7 @@ Not checked
 
 Equivalence holds ``test_mode`` at 0, so the reset bypass of test mode is left
 to the scan shift simulation. The synthesis slacks rest on estimated wires and
-ideal clocks. The constraints were read again with propagated clocks but not
-yet after a real clock tree.
+ideal clocks. The layout constraints were read again after a trial clock tree
+on the placed design, and the port delays then counted from the register
+nearest the mean arrival (1.82 ns); that tree was not the flow's, and nothing
+was repaired after it.
