@@ -38,6 +38,8 @@ step ci-synthesis "synthesis and cell report" make synth cells
 step ci-place "flow through global placement" make place
 step ci-floorplan "floorplan and scan targets" make check-floorplan
 step ci-early "early sign-off on the placed design" make early
+step ci-scan "scan shift through every chain" make scan-shift scan-shift-test
+step ci-xcheck "four-state check of the outputs after reset" make xcheck xcheck-test
 step ci-equivalence "equivalence of the placed netlist" make equivalence-placed
 
 for name in "${failures[@]}"; do
