@@ -36,14 +36,12 @@ synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.txt
 cells: $(SYNTH_DIR)/cells.txt
 
 $(SYNTH_DIR)/cells.txt: $(SYNTH_NETLIST) scripts/cell_report.py
-	python3 scripts/cell_report.py $< --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --json $(SYNTH_DIR)/cells.json > $@.part
-	mv $@.part $@
-	cat $@
+	python3 scripts/cell_report.py $< --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --json $(SYNTH_DIR)/cells.json --check \
+		> $@.part; status=$$?; cat $@.part; test $$status -eq 0 && mv $@.part $@
 
 cells-placed: $(EARLY_INPUT)
-	python3 scripts/cell_report.py $< --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --json $(SYNTH_DIR)/cells_placed.json \
-		> $(SYNTH_DIR)/cells_placed.txt
-	cat $(SYNTH_DIR)/cells_placed.txt
+	python3 scripts/cell_report.py $< --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --json $(SYNTH_DIR)/cells_placed.json --check \
+		> $(SYNTH_DIR)/cells_placed.txt; status=$$?; cat $(SYNTH_DIR)/cells_placed.txt; exit $$status
 
 # Equivalence check
 equivalence: $(EQUIV_DIR)/synth/verdict.txt
@@ -67,6 +65,8 @@ CASE_NETLIST := tests/cases/equivalence_wrong_carry/counter_netlist.v
 test: $(EQUIV_DIR)/case/exit.txt
 	python3 scripts/cell_report.py tests/cases/cell_report_unmapped.v; test $$? -eq 2
 	@echo "test: cell report refused the unmapped netlist"
+	python3 scripts/cell_report.py tests/cases/cell_report_over_budget.v --check; test $$? -eq 1
+	@echo "test: cell report refused banned cells over the ECO budget"
 	test "$$(cat $(EQUIV_DIR)/case/exit.txt)" -eq 1
 	@echo "test: equivalence check refused the counter with an inverted carry"
 ifneq ($(wildcard flow/flow.mk),)
