@@ -82,6 +82,15 @@ After placement and repair the same paths lead and meet the clock: the worst
 is ``u_ingest.u_window.product2[30]`` at +0.86 ns, and the worst of all,
 +0.42 ns, is the recovery of the solvers' resets.
 
+Register matching
+-----------------
+
+The sign-off checks equiv and rtl were run on the placed design in place of
+the final layout, to see that the kept registers let the rtl check follow the
+netlist. Both passed, with scan enable and test mode at 0. The rtl check took
+286 s and notes that 354 of 17,094 compare points, bits of the solvers'
+products and CORDIC, rest on 20,000 random cycles rather than a proof.
+
 Not checked
 -----------
 
