@@ -177,15 +177,20 @@ def read_areas(paths):
     return areas
 
 
-def unit_of(path):
-    """Instance path up to its first u_ level, clock gates together, or top"""
+def unit_of(path, depth=1):
+    """Instance path down to its depth-th u_ level, clock gates together, or top"""
     parts = re.split(r"\.(?![^\[]*\])", path)
+    found = 0
+    unit = "top"
     for index, part in enumerate(parts[:-1]):
         if part.endswith("_gate"):
             return "clock gates"
         if part.startswith("u_"):
-            return ".".join(parts[:index + 1])
-    return "top"
+            unit = ".".join(parts[:index + 1])
+            found += 1
+            if found == depth:
+                break
+    return unit
 
 
 def classify(cell):
@@ -202,11 +207,11 @@ def classify(cell):
     return "logic"
 
 
-def count(leaves, areas):
+def count(leaves, areas, depth):
     units = {}
     for cell, path in leaves:
         kind = classify(cell)
-        row = units.setdefault(unit_of(path), {
+        row = units.setdefault(unit_of(path, depth), {
             "cells": 0, "logic": 0, "buffers": 0, "ties": 0, "registers": 0,
             "banned": 0, "macros": 0, "physical": 0, "cell_um2": 0.0, "macro_um2": 0.0})
         if areas and cell not in areas and kind != "physical":
@@ -242,6 +247,7 @@ def main():
     parser.add_argument("netlist", help="structural Verilog or DEF")
     parser.add_argument("--top", default="bragg")
     parser.add_argument("--lib", action="append", default=[], help="Liberty file for cell areas")
+    parser.add_argument("--depth", type=int, default=1, help="levels of u_ instances that a unit spans")
     parser.add_argument("--json", help="write the counts here")
     parser.add_argument("--check", action="store_true", help="fail when the banned cells could exceed the ECO budget")
     arguments = parser.parse_args()
@@ -253,7 +259,7 @@ def main():
         else:
             leaves = flatten(read_verilog(arguments.netlist), arguments.top)
         areas = read_areas(arguments.lib)
-        units = count(leaves, areas)
+        units = count(leaves, areas, arguments.depth)
     except (InputError, OSError, UnicodeDecodeError) as error:
         print(f"cell_report: FAIL {error}", file=sys.stderr)
         return 2
@@ -263,11 +269,12 @@ def main():
 
     columns = ("cells", "logic", "buffers", "ties", "registers", "banned", "macros", "cell_um2")
     total = {column: sum(row[column] for row in units.values()) for column in columns + ("physical", "macro_um2")}
-    print(f"{'unit':<24}" + "".join(f"{column:>11}" for column in columns))
+    width = max(24, max(len(name) for name in units) + 2)
+    print(f"{'unit':<{width}}" + "".join(f"{column:>11}" for column in columns))
     for name in sorted(units):
         row = units[name]
-        print(f"{name:<24}" + "".join(f"{row[column]:>11.0f}" for column in columns))
-    print(f"{'total':<24}" + "".join(f"{total[column]:>11.0f}" for column in columns))
+        print(f"{name:<{width}}" + "".join(f"{row[column]:>11.0f}" for column in columns))
+    print(f"{'total':<{width}}" + "".join(f"{total[column]:>11.0f}" for column in columns))
     print(f"macro area {total['macro_um2']:.0f} um2, physical cells {total['physical']}")
 
     eco = eco_budget(leaves, total["cells"])
