@@ -36,7 +36,11 @@ top, gates, reset sync   997     873     2          9                   8,973
 total                    41,981  39,933  4,992      361      28,000     589,007
 =======================  ======  ======  =========  =======  =========  ==============
 
-The solver is 1.74 times its planned size and the FFT 1.39 times. The cell
+The solver is 1.74 times its planned size and the FFT 1.39 times. Within each
+solver (``cell_report.py --depth 2``), the multiplier block ``u_mac`` holds
+about 5,820 cells and most of the banned gates, the sequencer and register file
+3,160, the CORDIC 1,450 and the bearing scan 900. The FFT's datapath holds
+8,189 of its cells, and the ingest's window 3,934. The cell
 area (0.589 mm2) is closer to the plan's 0.5 mm2 than the count, since most of
 the excess is small cells.
 
