@@ -96,6 +96,7 @@ class Scene:
     noise: float = 150.0
     scale_db: float = 0.0
     discrete: tuple = ()
+    targets: tuple = ()
 
     @property
     def wavelength(self):
@@ -156,6 +157,13 @@ def synthesize(scene, pattern):
                 bearings += list(sea)
                 weights += list(10 ** (line_db / 20) * taper / math.sqrt(2))
                 first_order += [True] * len(sea)
+
+        # hard targets, such as ships, on their own bins and bearings
+        for doppler, bearing, gain in scene.targets:
+            frequencies.append(doppler)
+            bearings.append(bearing)
+            weights.append(gain)
+            first_order.append(True)
 
         # second-order continuum, kept clear of the first-order regions
         gap = 4
@@ -806,7 +814,7 @@ def lines(cases):
     far = cases.scene(Scene("lines_261", 42, carrier_hz=25e6, sweep_hz=2.0, current=gentle_current(0.15, 0.45, 40),
                             level=5200))
     near = cases.scene(Scene("lines_77", 43, sweep_hz=3.0, sector=(-80, 100), current=gentle_current(0.2, 0.7, -50),
-                             level=5200))
+                             level=5200, targets=((76, 0, 2.0), (-80, 359, 2.0))))
     run.load_tables()
     for number, scene, extra in ((500, far, {"NULL_SHIFT": 5, "PEAK_MIN": 5000}), (501, near, {})):
         settings = cases.settings(scene)
@@ -816,6 +824,9 @@ def lines(cases):
         result = last_cell(run)
         expect(all(region[0] for region in result.regions), f"{scene.name}: both windows need a region")
         check_bearings(cases, result, scene, 5)
+    solvers = {index % 2 for index, (sources, first, second) in enumerate(result.results)
+               if sources == 2 and 0 in (first, second)}
+    expect(solvers == {0, 1}, "lines_77: each solver needs a bin with a minimum at bearing 0")
     start = result.settings["WINDOW1_START"]
     expect(all(start + offset >= 1024 for window, offset, _ in result.entries if window == 1),
            "lines_77: the region of window 1 must lie past the wrap of its window")
