@@ -51,7 +51,6 @@ export MAKE_TRACKS       = $(FLOW_SCRIPTS)tracks.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL     = $(FLOW_SCRIPTS)route_layers.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)route_layers.tcl
 
 # Power grid
 export PDN_TCL      = $(FLOW_SCRIPTS)grid.tcl
@@ -74,3 +73,28 @@ export POST_DETAIL_PLACE_TCL      = $(FLOW_SCRIPTS)placed_report.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# The cells' fanout limit of 8 binds the tree's leaves as well. Timing is
+# repaired in the post-tree hook, once the port budgets follow the tree.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 160
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)cts_sram_clocks.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)cts_repair.tcl
+
+# SRAM clock lead
+# The SRAM clock pins are fed ahead of the registers around them, because
+# their inputs need up to 1.05 ns of hold at the slow corner.
+export SRAM_CLOCK_LEAD = 0.8
+
+# Global route
+# Antennas are repaired with diodes once the routes are known.
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_SCRIPTS)grt_setup.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Detailed route and fill
+# Plain filler cells only, because the decap cells break rule M1.b.
+export DETAILED_ROUTE_END_ITERATION = 64
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -19,7 +19,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-place flow-global-place flow-check flow-test flow-test-stops flow-global-route flow-route-check flow-picture flow-times flow-clean
+.PHONY: flow-place flow-global-place flow-cts flow-grt flow-route flow-final flow-check flow-test flow-test-stops flow-global-route flow-route-check flow-picture flow-times flow-clean
 
 # Take in the netlist and constraints
 # The flow's make rules skip synthesis only when its netlist is marked old,
@@ -42,6 +42,30 @@ $(FLOW_WORK)/placed.def: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_MAKE) place
 	FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_DEF=$@ FLOW_NETLIST_OUT=$(FLOW_WORK)/placed.v \
 		$(PNR_EXE) -exit -no_init $(CURDIR)/flow/write_def.tcl
+
+# Build the clock tree and repair timing
+flow-cts: $(FLOW_WORK)/placed.def
+	$(FLOW_MAKE) cts
+
+# Route globally and repair on the routes' parasitics
+flow-grt: flow-cts
+	$(FLOW_MAKE) grt
+
+# Route in detail and fill the rows
+flow-route: flow-grt
+	$(FLOW_MAKE) route
+
+# Write the final DEF and the merged GDS where sign-off reads them
+FLOW_FINAL = $(FLOW_WORK)/final
+
+flow-final: flow-route
+	$(FLOW_MAKE) finish
+	mkdir -p $(FLOW_FINAL)
+	cp $(FLOW_RESULTS)/6_final.def $(FLOW_FINAL)/bragg.def
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_FINAL)/bragg.gds
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_FINAL)/bragg.v
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_FINAL)/bragg.def FLOW_IMAGE=$(FLOW_FINAL)/bragg.png \
+		$(FLOW_VIEWER) -exit -no_init $(CURDIR)/flow/picture.tcl
 
 # Hold the placed design to the floorplan and scan targets
 FLOORPLAN_CHECK = python3 $(CURDIR)/scripts/check_floorplan.py --config $(CURDIR)/flow/config.mk \
