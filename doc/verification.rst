@@ -38,3 +38,54 @@ A run is selected with ``+test=NAME``. The testbench loads three files with ``$r
      - R4, window wrapping
 
 Each trailer in every run is checked at its exact edge, and each range cell's records are checked in content and order, so the exact trailer time and the record format are covered wherever a range cell completes.
+
+Results
+-------
+
+The runs were made on the RTL with ``NUM_SOLVERS`` of 2 and the four solver files in the file list, built as the sign-off bench check builds it (Verilator, two states). The seconds are the simulator's processor time of each run in the sign-off bench check.
+
+=================  ==========  =======  =======  ============
+Run                Cycles      Records  Seconds  Result
+=================  ==========  =======  =======  ============
+``workload``       1,277,724   515      2.0      pass
+``configuration``  134,908     93       0.2      pass
+``range``          1,277,724   75       1.6      pass
+``between``        1,278,284   24       1.8      pass
+``reset``          855,621     72       1.2      pass
+``framing``        827,490     265      1.3      pass
+``lines``          1,277,724   190      1.7      pass
+=================  ==========  =======  =======  ============
+
+The seven runs take 9.9 seconds together. The workload prints ``FIGURE range_cell_cycles 637426``, against the specification's limit of 660,000 cycles. The framing run's range cell takes 639,180 cycles, because the input pauses inside its sample packets.
+
+With these runs, the sign-off coverage check (run alone with ``--only``) counted 99.8% of the RTL's lines and 99.4% of its branches, and the mutant check caught 29 of 30 mutants over all modules and 18 of 20 in control logic. The mutants that survive are ``test_mode`` stuck at 0 in the reset synchronizer, which no functional run can see because ``test_mode`` is held low, and the FFT clock enable and the ingest's busy term stuck at 1, which keep a clock running and change no output. The branches not reached are the ``test_mode`` arm of the reset synchronizer, a start of the FFT while it is busy, the search's step at offset 0, and one arm of the solver's state decode.
+
+The run named ``bad_record`` (the configuration stimulus with one record bit inverted) fails with ``record 5 is 3050000000000040 ..., expected 30500000000000c0``, which shows that the record comparison acts.
+
+Bearings of the cases
+~~~~~~~~~~~~~~~~~~~~~
+
+The generator compares the model's bearings with the simulated ones for the bins whose source count matches the simulation. In the model test of ``tests/model/``, a clean case with one source on every second bin recovers each of these 20 bearings within 3 degrees.
+
+==============  ====  =================  ===================================
+Range cell      Bins  Two-source bins    Median error, one-source bins
+==============  ====  =================  ===================================
+wide_231        256   37                 0.5 degrees over 177 bins
+wide_261        256   47                 0.5 degrees over 165 bins
+strong_231      56    44                 1.0 degrees over 12 bins
+weak_231        16    14                 2.0 degrees over 2 bins
+lines_261       156   56                 0.5 degrees over 100 bins
+==============  ====  =================  ===================================
+
+At the reset values of FFT_SCALE and HOLD_SHIFT the weak range cell holds a peak P33 of 0 in both windows, so it has no region at all. With its own settings (no FFT halving, a holding shift of 9) both regions are found.
+
+Not covered
+-----------
+
+- ``NUM_SOLVERS`` other than 2. The trailer edge and the bin record edges follow it, and the cases are generated for 2.
+- CELLS wrapping at 65,536 range cells.
+- Scan. ``scan_en``, ``test_mode`` and ``scan_in`` are held low, and the scan chains are checked by their own simulation.
+- A reset during a table load, during the accumulation, or in the cycle in which a record is on the port. The bin record that would leave in the first cycle after ``rst_n`` falls is left out of the cases, because the interface document guarantees ``m_rec_valid`` low only from the next edge.
+- Table words that no case reads back through a record, such as PAT0 and PAT1 above address 359.
+- The gap of at least five edges between a sample interval's header and its first sample beat, which no check measures directly.
+- Unknown values in sign-off. The assertion on the outputs acts only in four-state runs (``make bench-4state``), which the sign-off bench check does not make. All seven runs passed four-state on the simulator, each in under 6 seconds.
