@@ -60,6 +60,8 @@ The seven runs take 9.9 seconds together. The workload prints ``FIGURE range_cel
 
 With these runs, the sign-off coverage check (run alone with ``--only``) counted 99.8% of the RTL's lines and 99.4% of its branches, and the mutant check caught 29 of 30 mutants over all modules and 18 of 20 in control logic. The mutants that survive are ``test_mode`` stuck at 0 in the reset synchronizer, which no functional run can see because ``test_mode`` is held low, and the FFT clock enable and the ingest's busy term stuck at 1, which keep a clock running and change no output. The branches not reached are the ``test_mode`` arm of the reset synchronizer, a start of the FFT while it is busy, the search's step at offset 0, and one arm of the solver's state decode.
 
+The sign-off gate-level check, run alone on the synthesized netlist, passed all seven runs from three random start states and from all ones. One start takes about 83 seconds of processor time over the seven runs, the workload about 20 of them. The routed netlist did not exist yet, so the second half of that check was not run.
+
 The run named ``bad_record`` (the configuration stimulus with one record bit inverted) fails with ``record 5 is 3050000000000040 ..., expected 30500000000000c0``, which shows that the record comparison acts.
 
 Bearings of the cases
