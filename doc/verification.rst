@@ -8,7 +8,72 @@ Testbench
 
 A run is selected with ``+test=NAME``. The testbench loads three files with ``$readmemh``:
 
-=========.. list-table::
+==========================  ======================================================================
+File                        Contents
+==========================  ======================================================================
+``tests/cases/beats.hex``   Sample intervals of every simulated range cell and the table loads, shared by all runs
+``NAME.stim``               The run's stimulus: single beats, blocks of beats from ``beats.hex``, idle cycles, resets, repeated beats, and the watchdog limit
+``NAME.rec``                Every record that the run must produce, in order, with its exact edge where the specification fixes one
+==========================  ======================================================================
+
+Inputs change a quarter period after the rising edge. The testbench samples the ports at the falling edge and judges the cycle at the next rising edge, so the checks do not depend on the order in which the simulator evaluates the gated clocks. ``s_axis_tvalid`` is held high whenever a beat is waiting, which is the full input rate. A reset is scheduled a given number of edges after the last transfer, is held for 8 cycles, and leaves the next beat presented throughout, as the upstream DMA would.
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+==============================================  ===================================================================================
+Check                                           Rule
+==============================================  ===================================================================================
+Record content and order                        Every record equals the model's, and no record is missing or extra (256 cycles are watched after the last one)
+Trailer edge                                    The trailer is transferred exactly L = 560,000 edges after the last beat of interval 3
+Bin record edges                                Bin record e is transferred at 35,000 + 4,096 s + 4,001 + i after that beat, with e = 2 s + i
+Readback bound                                  Each readback leaves within 16 cycles of its read header, in the order of the reads
+One beat in two                                 ``s_axis_tready`` is never high in two consecutive cycles
+Reset gating of the input                       ``s_axis_tready`` is low in every cycle with ``rst_n`` low and in the two cycles after it rises, so no beat is transferred while the block is in reset
+Reset gating of the output                      ``m_rec_valid`` is low from the first edge that samples ``rst_n`` low until the internal reset releases
+Idle output                                     ``m_rec_data`` is zero in every cycle in which ``m_rec_valid`` is low
+Scheduled resets                                No beat is transferred between the scheduling of a reset and its assertion, which the model assumes
+Unknown values                                  No output is unknown after the first reset (an assertion, effective in four-state runs)
+Watchdog                                        The run ends within 1.25 times its expected length plus 20,000 cycles
+==============================================  ===================================================================================
+
+A run passes when its last line is ``BENCH PASS``. Each failure prints ``BENCH FAIL`` with the cycle, the record received and the record expected, decoded into fields, and the run stops after eight failures. The testbench prints a line at every range cell start, trailer and reset, and ``+trace`` adds every transfer and record.
+
+Block model and cases
+---------------------
+
+``model/bragg/top.py`` takes the transferred beats one at a time and a reset between any two of them. It parses packets and keeps the registers, ERRORS, CELLS and the tables as the interface document and the ingest section of the specification state, copies the cell registers at the header of interval 0, and passes each completed interval through the unit models (``ingest.window``, ``fft.fft``, ``fft.accumulate``). After interval 3 it runs ``search.search_window`` on both windows, ``solver.solve_bin`` on every bin of the regions, and packs the records with ``output``, together with the edge of each.
+
+``model/gen_cases.py`` writes every file in ``tests/cases/`` and checks that each run still shows what it is meant to show (for example, that both regions of the workload's range cells are capped). Run it with ``make cases`` after any change to the model. The files it writes are the same on every run. The simulated range cells contain:
+
+- first-order Bragg lines at ±231 bins (4.9 MHz carrier, 1 Hz sweep), ±261 bins (25 MHz, 2 Hz) or ±77 bins (4.9 MHz, 3 Hz), one echo per degree of a 180-degree sea sector, shifted by a radial current that varies with bearing, so that most Doppler bins see one bearing and some see two;
+- a second-order continuum 26 dB below the first order, kept clear of the first-order regions by four bins so that the regions end at nulls;
+- independent receiver noise on each antenna about 38 dB below the Bragg peaks, and Gaussian echo amplitudes with new phases in each interval;
+- in one range cell, two ship echoes at bearings 0 and 359.
+
+The antenna pattern is that of ideal crossed loops with a smooth distortion of a few percent in gain and a few degrees in phase, and the same pattern fills PAT0 and PAT1 (Q2.14). The COS table holds round(32,767 cos) and round(32,767 sin) of 2πk/1024. Every run loads the three tables first, each from a start address that makes it wrap, with nonzero data in the bits that the table ignores.
+
+FFT_SCALE and HOLD_SHIFT are chosen for each range cell from the model: the FFT keeps the halving of as few of its early stages as it can without saturating, and the holding shift is the smallest that does not saturate. SOURCE_RATIO is 0xA0 in every range cell.
+
+Running
+-------
+
+=====================  ====================================================================================
+Command                Action
+=====================  ====================================================================================
+``make bench``         Builds the testbench as the sign-off bench check does and runs every run of ``design.json``
+``make bench-bad``     Runs the configuration stimulus against a record file with one wrong bit, which must fail
+``make bench-4state``  Runs every run on the four-state simulator, where the unknown-value assertion acts
+``make cases``         Regenerates ``tests/cases/`` from the model
+``make model-test``    Runs the model tests in ``tests/model/``
+=====================  ====================================================================================
+
+The tool commands are in ``tools/bench.mk``.
+
+Runs
+----
+
+.. list-table::
    :header-rows: 1
    :widths: 14 66 20
 
