@@ -42,9 +42,16 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=configuration",
+      "+test=range",
+      "+test=between",
+      "+test=reset",
+      "+test=framing",
+      "+test=lines"
     ]
   },
   "spec": "doc/specification.rst",
