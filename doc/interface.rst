@@ -192,7 +192,7 @@ Address  Name            Access   Reset          Function
 0x04     WINDOW1_START   RW cell  103            [9:0] first bin of window 1
 0x05     PEAK_MIN        RW cell  64             [20:0] least peak P33 for a region (unsigned)
 0x06     NULL_SHIFT      RW cell  4              [3:0] region edge threshold is peak >> NULL_SHIFT
-0x07     SOURCE_RATIO    RW cell  0x40           [7:0] two sources when 16 λ2 > SOURCE_RATIO λ3 (Q4.4)
+0x07     SOURCE_RATIO    RW cell  0x40           [7:0] two sources when 16 λ2 > SOURCE_RATIO · max(λ3, λ1 >>> 12) (Q4.4)
 0x08     LINE0           RW cell  0xC6C0         [15:0] signed Bragg line position of window 0, 1/64 bin
 0x09     LINE1           RW cell  0x39C0         [15:0] signed Bragg line position of window 1, 1/64 bin
 0x0A     VSCALE          RW cell  0x1000         [15:0] velocity scale

@@ -43,7 +43,7 @@ The covariance is R11 = P11, R22 = P22, R33 = P33, R12 = Re C12 + j Im C12, R13 
 
 Q(b) = M33 + \|a1\|² M11 + \|a2\|² M22 + 2 Re(a1* a2) Re M12 - 2 Im(a1* a2) Im M12 + 2 Re a1 Re M13 + 2 Im a1 Im M13 + 2 Re a2 Re M23 + 2 Im a2 Im M23,
 
-which is a^H M a for a = (a1, a2, 1) and the noise projector M, with the eight pattern fields of PAT0 and PAT1. With one source the bearing is the smallest Q. With two sources the bearings are the two deepest circular local minima of Q. Two sources are chosen when 16 λ2 > SOURCE_RATIO λ3 for the sorted eigenvalues λ1 ≥ λ2 ≥ λ3.
+which is a^H M a for a = (a1, a2, 1) and the noise projector M, with the eight pattern fields of PAT0 and PAT1. With one source the bearing is the smallest Q. With two sources the bearings are the two deepest circular local minima of Q that lie more than 10 degrees apart. Two sources are chosen when 16 λ2 > SOURCE_RATIO · max(λ3, λ1 >>> 12) for the sorted eigenvalues λ1 ≥ λ2 ≥ λ3, so the second source must exceed the noise and also SOURCE_RATIO/65,536 of the first (about -30 dB at the reset value of 4.0).
 
 The rest of this section gives the arithmetic as integer steps, which the reference model (``model/bragg/solver.py``) follows bit for bit. In it, rnd(x) = (x + 2^15) >>> 16 and fac(x) = (x + 128) >>> 8. Every product and sum is exact before these two roundings.
 
@@ -108,7 +108,7 @@ Every element that a rotation changes is formed with the same rounded factors, a
 Source count and projector
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-After the 15 rotations the eigenvalues are d1 = R11, d2 = R22 and d3 = R33 in R units. They are ranked in descending order of value, with the lower index first among equal values, so that the ranking is strict. With i1, i2 and i3 the indices of λ1, λ2 and λ3, the bin has two sources when 16·d(i2) > SOURCE_RATIO·d(i3), both sides exact signed integers and SOURCE_RATIO unsigned. A bin whose λ2 and λ3 are both zero therefore has one source.
+After the 15 rotations the eigenvalues are d1 = R11, d2 = R22 and d3 = R33 in R units. They are ranked in descending order of value, with the lower index first among equal values, so that the ranking is strict. With i1, i2 and i3 the indices of λ1, λ2 and λ3, the bin has two sources when 16·d(i2) > SOURCE_RATIO·max(d(i3), d(i1) >>> 12), both sides exact signed integers and SOURCE_RATIO unsigned. A bin whose λ2 and λ3 are both zero therefore has one source. The term d(i1) >>> 12 matters when the receiver noise rounds to zero in the holding fields. λ3 is then zero or slightly negative, and without the term nearly every bin would report two sources.
 
 The projector is formed from one eigenvector u, column i3 of V for two sources and column i1 for one source. With two sources M = u u^H. With one source M = I - u u^H, which is the sum of the two noise eigenvectors' v v^H because V is unitary. With σ = +1 and δ = 0 for two sources, σ = -1 and δ = 2^32 for one source, and u1, u2, u3 the rows of u, the eight coefficients are
 
@@ -137,7 +137,14 @@ Q(b) = (c1·p1 + c2·p2 + 2 (c3·p3 + c4·p4 + c5·p5 + c6·p6 + c7·p7 + c8·p8
 which is 2^17 (Q(b) - M33) rounded down. The bearings follow from the 360 values:
 
 - One source. bearing1 is the lowest b with the smallest Q(b), and bearing2 is 0.
-- Two sources. Bearing b is a local minimum when Q(b) < Q(b - 1) and Q(b) ≤ Q(b + 1), with the indices taken modulo 360. bearing1 and bearing2 are the two local minima of smallest Q, the lower b first among equal Q, bearing1 the first of them. If there are fewer than two local minima, the result is one source with bearing1 and bearing2 as above.
+- Two sources. Bearing b is a local minimum when Q(b) < Q(b - 1) and Q(b) ≤ Q(b + 1), with the indices taken modulo 360. bearing1 and bearing2 are the two minima that the suppression below keeps, bearing1 the first in rank. If it keeps fewer than two, the result is one source with bearing1 and bearing2 as above.
+
+Suppression removes the ripple minima that the fixed-point scan leaves beside a true one. It works with the suppression distance S = 10 degrees and keeps at most two minima. Minimum a ranks before minimum c when Q(a) < Q(c), or when Q(a) = Q(c) and a < c. The distance of two bearings is min(\|a - c\|, 360 - \|a - c\|), so bearings 355 and 3 are 8 degrees apart. The local minima are taken one at a time in the order b = 1, 2, ..., 359, 0, because the test of bearing 359 needs Q(0) and that of bearing 0 needs Q(359). Each local minimum m is handled in two steps:
+
+1. If a kept minimum within S of m (distance ≤ S) ranks before m, m is dropped.
+2. Otherwise every kept minimum within S of m is removed, and m is inserted by rank. If three minima are then kept, the last is dropped.
+
+Kept minima are always more than S apart, so m can lie within S of both only near the wrap (for example m = 0 with minima kept at 352 and 9), and then both are removed and m is kept alone. A minimum that is dropped or removed is never taken back. Because bearing 0 is taken last, it ranks before a kept minimum of equal Q, whereas every other m ranks after one. Bearings 359 and 0 pass the same circular local-minimum test as the others before they reach suppression, so a flat minimum at 359 and 0 counts once, as 359.
 
 ``result_sources`` is 1 or 2.
 
@@ -160,11 +167,15 @@ Start                           0                           ``slot_start`` clear
 Load                            L                           The holding words are taken in this cycle only
 Normalization                   L + 1 to L + 20             One shift a cycle while the shifted fields still fit
 Sweeps                          L + 21 to L + 1,490         15 rotations of 98 cycles
-Source count and projector      L + 1,491 to L + 1,523      Coefficients in place from L + 1,524, at most 1,529
+Source count and projector      L + 1,491 to L + 1,527      Coefficients in place from L + 1,528, at most 1,533
 Scan                            2,051 + 4b to 2,057 + 4b    Q(b) is formed 6 cycles after ``pat_valid``
-Wrap-around and result          3,494 to 3,495              ``result_valid``, the result and ``busy`` low from 3,496
+Wrap-around and result          3,494 to 3,496              ``result_valid``, the result and ``busy`` low from 3,497
 ==============================  ==========================  ==============================================
 
-The pattern words are used in the cycle of ``pat_valid`` and the three cycles after it, so they must stay unchanged until the next ``pat_valid``, as the PAT read data does. ``cfg_source_ratio`` is read at L + 1,497. In a slot without a bin the solver stays idle after clearing its result, and it needs its clock only in the ``slot_start`` cycle. The projector is ready 519 cycles before the specification's limit of 2,048, and the result 494 cycles before its limit of 3,990.
+The pattern words are used in the cycle of ``pat_valid`` and the three cycles after it, so they must stay unchanged until the next ``pat_valid``, as the PAT read data does. ``cfg_source_ratio`` is read at L + 1,498 and L + 1,501. In a slot without a bin the solver stays idle after clearing its result, and it needs its clock only in the ``slot_start`` cycle. The projector is ready 515 cycles before the specification's limit of 2,048, and the result 493 cycles before its limit of 3,990.
+
+The source count takes three operations. The first forms 16·d(i1), whose bits [39:16] are d(i1) >>> 12. The other two test 16·d(i2) > SOURCE_RATIO·d(i3) and 16·d(i2) > SOURCE_RATIO·(d(i1) >>> 12), and the bin has two sources when both hold, which equals the rule because SOURCE_RATIO is never negative.
+
+The scan tests bearing b - 1 for a local minimum in the cycle in which Q(b) is formed, and applies suppression to it in the next cycle. Bearing 359 is tested at 3,494 and bearing 0 at 3,495, and the last suppression step is made at 3,496. Two local minima are at least two cycles apart, so one minimum at most is waiting for suppression.
 
 The unit testbench (``make unit-solver``) runs 289 bins drawn from the model, among them zero, extreme and single-field bins, equal eigenvalues, random full-scale fields, and pattern tables shaped to exercise each tie rule. It compares the eigenvalues, the coefficients and the result bit for bit, and resets the solver in the decomposition and in the scan.
