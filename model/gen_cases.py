@@ -814,7 +814,7 @@ def lines(cases):
     far = cases.scene(Scene("lines_261", 42, carrier_hz=25e6, sweep_hz=2.0, current=gentle_current(0.15, 0.45, 40),
                             level=5200))
     near = cases.scene(Scene("lines_77", 43, sweep_hz=3.0, sector=(-80, 100), current=gentle_current(0.2, 0.7, -50),
-                             level=5200, targets=((76, 0, 2.0), (-80, 359, 2.0))))
+                             level=5200, targets=((76, 0, 2.0), (-80, 359, 2.0), (-81, 0, 1.0), (-82, 0, 1.0))))
     run.load_tables()
     for number, scene, extra in ((500, far, {"NULL_SHIFT": 5, "PEAK_MIN": 5000}), (501, near, {})):
         settings = cases.settings(scene)

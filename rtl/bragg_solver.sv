@@ -29,7 +29,7 @@ module bragg_solver (
 
     localparam logic [6:0] NORMALIZE_LAST = 7'd19;
     localparam logic [6:0] ROTATE_LAST = 7'd97;
-    localparam logic [6:0] PROJECT_LAST = 7'd32;
+    localparam logic [6:0] PROJECT_LAST = 7'd36;
     localparam logic signed [27:0] UNIT_START = 28'sd10188014;
 
     // Operand codes: A 0-17 eigenvectors, 18-26 covariance, 27 temporary, 28 zero
@@ -57,6 +57,7 @@ module bragg_solver (
     localparam logic [5:0] D_LESS12 = 6'd17;
     localparam logic [5:0] D_TWO = 6'd18;
     localparam logic [5:0] D_SCAN = 6'd19;
+    localparam logic [5:0] D_FLOOR = 6'd20;
 
     localparam logic [1:0] ANGLE_CLEAR = 2'd0;
     localparam logic [1:0] ANGLE_KEEP = 2'd1;
@@ -244,24 +245,26 @@ module bragg_solver (
                 7'd0: issue = op(a_cov(4'd0), B_ONE, 1'b0, a_cov(4'd1), B_ONE, 1'b1, BASE_ZERO, D_LESS01);
                 7'd1: issue = op(a_cov(4'd0), B_ONE, 1'b0, a_cov(4'd2), B_ONE, 1'b1, BASE_ZERO, D_LESS02);
                 7'd2: issue = op(a_cov(4'd1), B_ONE, 1'b0, a_cov(4'd2), B_ONE, 1'b1, BASE_ZERO, D_LESS12);
-                7'd6: issue = op(a_cov(4'(rank_last)), B_RATIO, 1'b0, a_cov(4'(rank_middle)), B_RATIO, 1'b1, BASE_ZERO, D_TWO);
+                7'd6: issue = op(A_ZERO, B_ZERO, 1'b0, a_cov(4'(rank_first)), B_RATIO, 1'b0, BASE_ZERO, D_TEMP);
+                7'd7: issue = op(a_cov(4'(rank_last)), B_RATIO, 1'b0, a_cov(4'(rank_middle)), B_RATIO, 1'b1, BASE_ZERO, D_TWO);
+                7'd10: issue = op(A_TEMP, B_RATIO, 1'b0, a_cov(4'(rank_middle)), B_RATIO, 1'b1, BASE_ZERO, D_FLOOR);
                 // Rows 3 and 2 of u into the factor registers
-                7'd10: issue = op(a_vec(2'd2, column_u, 1'b0), B_ONE, 1'b0, A_ZERO, B_ZERO, 1'b0, BASE_HALF, D_FACTOR + 6'd0);
-                7'd11: issue = op(a_vec(2'd2, column_u, 1'b1), B_ONE, 1'b0, A_ZERO, B_ZERO, 1'b0, BASE_HALF, D_FACTOR + 6'd1);
-                7'd12: issue = op(a_vec(2'd1, column_u, 1'b0), B_ONE, 1'b0, A_ZERO, B_ZERO, 1'b0, BASE_HALF, D_FACTOR + 6'd2);
-                7'd13: issue = op(a_vec(2'd1, column_u, 1'b1), B_ONE, 1'b0, A_ZERO, B_ZERO, 1'b0, BASE_HALF, D_FACTOR + 6'd3);
+                7'd14: issue = op(a_vec(2'd2, column_u, 1'b0), B_ONE, 1'b0, A_ZERO, B_ZERO, 1'b0, BASE_HALF, D_FACTOR + 6'd0);
+                7'd15: issue = op(a_vec(2'd2, column_u, 1'b1), B_ONE, 1'b0, A_ZERO, B_ZERO, 1'b0, BASE_HALF, D_FACTOR + 6'd1);
+                7'd16: issue = op(a_vec(2'd1, column_u, 1'b0), B_ONE, 1'b0, A_ZERO, B_ZERO, 1'b0, BASE_HALF, D_FACTOR + 6'd2);
+                7'd17: issue = op(a_vec(2'd1, column_u, 1'b1), B_ONE, 1'b0, A_ZERO, B_ZERO, 1'b0, BASE_HALF, D_FACTOR + 6'd3);
                 // Coefficients c5 to c8, then c2 to c4
-                7'd17: issue = op(a_vec(2'd0, column_u, 1'b0), B_PHASE_COS, ~two, a_vec(2'd0, column_u, 1'b1), B_PHASE_SIN, ~two, BASE_HALF, d_cov(4'd4));
-                7'd18: issue = op(a_vec(2'd0, column_u, 1'b1), B_PHASE_COS, ~two, a_vec(2'd0, column_u, 1'b0), B_PHASE_SIN, two, BASE_HALF, d_cov(4'd5));
-                7'd19: issue = op(a_vec(2'd1, column_u, 1'b0), B_PHASE_COS, ~two, a_vec(2'd1, column_u, 1'b1), B_PHASE_SIN, ~two, BASE_HALF, d_cov(4'd6));
-                7'd20: issue = op(a_vec(2'd1, column_u, 1'b1), B_PHASE_COS, ~two, a_vec(2'd1, column_u, 1'b0), B_PHASE_SIN, two, BASE_HALF, d_cov(4'd7));
-                7'd21: issue = op(a_vec(2'd1, column_u, 1'b0), B_COS, ~two, a_vec(2'd1, column_u, 1'b1), B_SIN, ~two, two ? BASE_HALF : BASE_IDENTITY, d_cov(4'd1));
-                7'd22: issue = op(a_vec(2'd0, column_u, 1'b0), B_COS, ~two, a_vec(2'd0, column_u, 1'b1), B_SIN, ~two, BASE_HALF, d_cov(4'd2));
-                7'd23: issue = op(a_vec(2'd0, column_u, 1'b0), B_SIN, ~two, a_vec(2'd0, column_u, 1'b1), B_COS, two, BASE_HALF, d_cov(4'd3));
+                7'd21: issue = op(a_vec(2'd0, column_u, 1'b0), B_PHASE_COS, ~two, a_vec(2'd0, column_u, 1'b1), B_PHASE_SIN, ~two, BASE_HALF, d_cov(4'd4));
+                7'd22: issue = op(a_vec(2'd0, column_u, 1'b1), B_PHASE_COS, ~two, a_vec(2'd0, column_u, 1'b0), B_PHASE_SIN, two, BASE_HALF, d_cov(4'd5));
+                7'd23: issue = op(a_vec(2'd1, column_u, 1'b0), B_PHASE_COS, ~two, a_vec(2'd1, column_u, 1'b1), B_PHASE_SIN, ~two, BASE_HALF, d_cov(4'd6));
+                7'd24: issue = op(a_vec(2'd1, column_u, 1'b1), B_PHASE_COS, ~two, a_vec(2'd1, column_u, 1'b0), B_PHASE_SIN, two, BASE_HALF, d_cov(4'd7));
+                7'd25: issue = op(a_vec(2'd1, column_u, 1'b0), B_COS, ~two, a_vec(2'd1, column_u, 1'b1), B_SIN, ~two, two ? BASE_HALF : BASE_IDENTITY, d_cov(4'd1));
+                7'd26: issue = op(a_vec(2'd0, column_u, 1'b0), B_COS, ~two, a_vec(2'd0, column_u, 1'b1), B_SIN, ~two, BASE_HALF, d_cov(4'd2));
+                7'd27: issue = op(a_vec(2'd0, column_u, 1'b0), B_SIN, ~two, a_vec(2'd0, column_u, 1'b1), B_COS, two, BASE_HALF, d_cov(4'd3));
                 // Row 1 of u, then c1
-                7'd24: issue = op(a_vec(2'd0, column_u, 1'b0), B_ONE, 1'b0, A_ZERO, B_ZERO, 1'b0, BASE_HALF, D_FACTOR + 6'd0);
-                7'd25: issue = op(a_vec(2'd0, column_u, 1'b1), B_ONE, 1'b0, A_ZERO, B_ZERO, 1'b0, BASE_HALF, D_FACTOR + 6'd1);
-                7'd29: issue = op(a_vec(2'd0, column_u, 1'b0), B_PHASE_COS, ~two, a_vec(2'd0, column_u, 1'b1), B_PHASE_SIN, ~two, two ? BASE_HALF : BASE_IDENTITY, d_cov(4'd0));
+                7'd28: issue = op(a_vec(2'd0, column_u, 1'b0), B_ONE, 1'b0, A_ZERO, B_ZERO, 1'b0, BASE_HALF, D_FACTOR + 6'd0);
+                7'd29: issue = op(a_vec(2'd0, column_u, 1'b1), B_ONE, 1'b0, A_ZERO, B_ZERO, 1'b0, BASE_HALF, D_FACTOR + 6'd1);
+                7'd33: issue = op(a_vec(2'd0, column_u, 1'b0), B_PHASE_COS, ~two, a_vec(2'd0, column_u, 1'b1), B_PHASE_SIN, ~two, two ? BASE_HALF : BASE_IDENTITY, d_cov(4'd0));
                 default: ;
             endcase
         end else if (state == SCAN) begin
@@ -489,6 +492,9 @@ module bragg_solver (
             end
             if (dest_acc == D_TWO) begin
                 two <= acc[41];
+            end
+            if (dest_acc == D_FLOOR) begin
+                two <= two & acc[41];
             end
         end
     end

@@ -14,20 +14,28 @@ module bragg_solver_scan (
     output logic [8:0]         result_bearing2
 );
 
-    localparam logic [1:0] STREAM = 2'd0;
-    localparam logic [1:0] LAST = 2'd1;
-    localparam logic [1:0] FIRST = 2'd2;
-    localparam logic [1:0] RESULT = 2'd3;
+    localparam logic [2:0] STREAM = 3'd0;
+    localparam logic [2:0] LAST = 3'd1;
+    localparam logic [2:0] FIRST = 3'd2;
+    localparam logic [2:0] SETTLE = 3'd3;
+    localparam logic [2:0] RESULT = 3'd4;
     localparam logic signed [23:0] EMPTY = 24'sh7FFFFF;
+    localparam logic signed [9:0] SUPPRESSION = 10'sd10;
+    localparam logic signed [9:0] WRAP = 10'sd350;
 
-    logic [1:0]         phase;
+    logic [2:0]         phase;
     logic [8:0]         bearing;
     logic signed [23:0] previous;
     logic signed [23:0] first_value;
     logic               falling;
     logic               first_rises;
+    logic               held;
+    logic signed [23:0] held_value;
+    logic [8:0]         held_bearing;
+    logic               best1_kept;
     logic signed [23:0] best1_value;
     logic [8:0]         best1_bearing;
+    logic               best2_kept;
     logic signed [23:0] best2_value;
     logic [8:0]         best2_bearing;
     logic signed [23:0] lowest_value;
@@ -41,8 +49,16 @@ module bragg_solver_scan (
     logic               below_previous;
     logic               candidate;
     logic [8:0]         candidate_bearing;
+    logic               held_first;
+    logic signed [9:0]  apart1;
+    logic signed [9:0]  apart2;
+    logic               near1;
+    logic               near2;
     logic               beats_best1;
     logic               beats_best2;
+    logic               accept;
+    logic               take1;
+    logic               take2;
     logic               two_found;
 
     assign streaming = (phase == STREAM) & value_valid;
@@ -56,12 +72,24 @@ module bragg_solver_scan (
     assign candidate = at_first ? falling & first_rises : advance & (bearing >= 9'd2) & falling & ~below_previous;
     assign candidate_bearing = at_first ? 9'd0 : bearing - 9'd1;
 
-    // Bearing 0 comes last but ranks first among equal values
-    assign beats_best1 = at_first ? previous <= best1_value : previous < best1_value;
-    assign beats_best2 = at_first ? previous <= best2_value : previous < best2_value;
+    // Circular distance to each kept minimum
+    assign apart1 = signed'({1'b0, held_bearing}) - signed'({1'b0, best1_bearing});
+    assign apart2 = signed'({1'b0, held_bearing}) - signed'({1'b0, best2_bearing});
+    assign near1 = best1_kept & (((apart1 >= -SUPPRESSION) & (apart1 <= SUPPRESSION)) | (apart1 >= WRAP) | (apart1 <= -WRAP));
+    assign near2 = best2_kept & (((apart2 >= -SUPPRESSION) & (apart2 <= SUPPRESSION)) | (apart2 >= WRAP) | (apart2 <= -WRAP));
 
-    assign two_found = two & (best2_value != EMPTY);
-    assign ending = at_first;
+    // Bearing 0 comes last but ranks first among equal values
+    assign held_first = held_bearing == 9'd0;
+    assign beats_best1 = ~best1_kept | (signed'({held_value, ~held_first}) < signed'({best1_value, 1'b1}));
+    assign beats_best2 = ~best2_kept | (signed'({held_value, ~held_first}) < signed'({best2_value, 1'b1}));
+
+    // A nearby kept minimum that ranks first suppresses the held one
+    assign accept = held & ~(near1 & ~beats_best1) & ~(near2 & ~beats_best2);
+    assign take1 = accept & beats_best1;
+    assign take2 = accept & ~beats_best1 & beats_best2;
+
+    assign two_found = two & best2_kept;
+    assign ending = phase == SETTLE;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -93,33 +121,62 @@ module bragg_solver_scan (
                 phase <= FIRST;
             end
             if (at_first) begin
+                phase <= SETTLE;
+            end
+            if (phase == SETTLE) begin
                 phase <= RESULT;
             end
         end
     end
 
-    // Two deepest local minima and the first smallest value
+    // Local minimum waiting for suppression
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            best1_value <= EMPTY;
+            held <= 1'b0;
+            held_value <= '0;
+            held_bearing <= '0;
+        end else if (clear) begin
+            held <= 1'b0;
+        end else begin
+            held <= candidate;
+            if (candidate) begin
+                held_value <= previous;
+                held_bearing <= candidate_bearing;
+            end
+        end
+    end
+
+    // Two deepest minima apart by more than the suppression distance, and the first smallest value
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            best1_kept <= 1'b0;
+            best1_value <= '0;
             best1_bearing <= '0;
-            best2_value <= EMPTY;
+            best2_kept <= 1'b0;
+            best2_value <= '0;
             best2_bearing <= '0;
             lowest_value <= EMPTY;
             lowest_bearing <= '0;
         end else if (clear) begin
-            best1_value <= EMPTY;
-            best2_value <= EMPTY;
+            best1_kept <= 1'b0;
+            best2_kept <= 1'b0;
             lowest_value <= EMPTY;
         end else begin
-            if (candidate & beats_best1) begin
-                best1_value <= previous;
-                best1_bearing <= candidate_bearing;
+            if (take1) begin
+                best1_kept <= 1'b1;
+                best1_value <= held_value;
+                best1_bearing <= held_bearing;
+            end
+            if (take1 & ~near1) begin
+                best2_kept <= best1_kept;
                 best2_value <= best1_value;
                 best2_bearing <= best1_bearing;
-            end else if (candidate & beats_best2) begin
-                best2_value <= previous;
-                best2_bearing <= candidate_bearing;
+            end else if (take2) begin
+                best2_kept <= 1'b1;
+                best2_value <= held_value;
+                best2_bearing <= held_bearing;
+            end else if (take1) begin
+                best2_kept <= best2_kept & ~near2;
             end
             if (streaming & (value < lowest_value)) begin
                 lowest_value <= value;

@@ -178,4 +178,4 @@ The source count takes three operations. The first forms 16·d(i1), whose bits [
 
 The scan tests bearing b - 1 for a local minimum in the cycle in which Q(b) is formed, and applies suppression to it in the next cycle. Bearing 359 is tested at 3,494 and bearing 0 at 3,495, and the last suppression step is made at 3,496. Two local minima are at least two cycles apart, so one minimum at most is waiting for suppression.
 
-The unit testbench (``make unit-solver``) runs 289 bins drawn from the model, among them zero, extreme and single-field bins, equal eigenvalues, random full-scale fields, and pattern tables shaped to exercise each tie rule. It compares the eigenvalues, the coefficients and the result bit for bit, and resets the solver in the decomposition and in the scan.
+The unit testbench (``make unit-solver``) runs 325 bins drawn from the model, among them zero, extreme and single-field bins, equal eigenvalues, random full-scale fields, bins on either side of the source count's λ1 >>> 12 floor with λ3 zero and negative, and pattern tables shaped to exercise each tie and suppression rule (ripple minima 2 degrees apart, minima exactly 10 and 11 degrees apart, and minima across the wrap from 359 to 0). It compares the eigenvalues, the coefficients and the result bit for bit, and resets the solver in the decomposition and in the scan.

@@ -5,6 +5,8 @@ from bragg.common import hold_fields, wrap
 SWEEPS = 5
 PAIRS = ((0, 1), (0, 2), (1, 2))
 BEARINGS = 360
+SUPPRESSION = 10
+FLOOR_SHIFT = 12
 
 # CORDIC constants for 16 iterations
 ITERATIONS = 16
@@ -151,8 +153,10 @@ def order(eigenvalues):
 
 
 def two_sources(eigenvalues, source_ratio):
+    """Second source when 16 λ2 > SOURCE_RATIO max(λ3, λ1 >>> 12)."""
     first, middle, last = order(eigenvalues)
-    return 16 * eigenvalues[middle] > source_ratio * eigenvalues[last]
+    floor = max(eigenvalues[last], eigenvalues[first] >> FLOOR_SHIFT)
+    return 16 * eigenvalues[middle] > source_ratio * floor
 
 
 def coefficients(eigenvalues, vectors, source_ratio):
@@ -194,17 +198,38 @@ def scan_value(coefficients_list, pat0_word, pat1_word):
     return total >> 13
 
 
+def distance(first, second):
+    """Circular distance of two bearings."""
+    apart = abs(first - second)
+    return min(apart, BEARINGS - apart)
+
+
+def local_minimum(values, b):
+    return values[b] < values[b - 1] and values[b] <= values[(b + 1) % BEARINGS]
+
+
 def pick(values, two):
-    """Result (sources, bearing1, bearing2) from the 360 scan values."""
+    """Result (sources, bearing1, bearing2) from the 360 scan values.
+
+    Local minima are taken in the order 1 to 359, then 0. A minimum within
+    SUPPRESSION degrees of a kept one must rank before every such kept one,
+    which it then replaces, or it is dropped. Rank is by value, then bearing.
+    """
     smallest = min(range(BEARINGS), key=lambda b: (values[b], b))
     if not two:
         return 1, smallest, 0
-    minima = [b for b in range(BEARINGS)
-              if values[b] < values[b - 1] and values[b] <= values[(b + 1) % BEARINGS]]
-    if len(minima) < 2:
+    kept = []
+    for b in list(range(1, BEARINGS)) + [0]:
+        if not local_minimum(values, b):
+            continue
+        near = [k for k in kept if distance(b, k) <= SUPPRESSION]
+        if any((values[k], k) < (values[b], b) for k in near):
+            continue
+        kept = [k for k in kept if k not in near] + [b]
+        kept = sorted(kept, key=lambda k: (values[k], k))[:2]
+    if len(kept) < 2:
         return 1, smallest, 0
-    minima.sort(key=lambda b: (values[b], b))
-    return 2, minima[0], minima[1]
+    return 2, kept[0], kept[1]
 
 
 def solve_bin(hold0, hold1, hold2, pat0_table, pat1_table, source_ratio):

@@ -80,6 +80,21 @@ def shaped_tables():
         profile(100, [(100, 1), (101, 1), (102, 1), (300, 2)]),
         profile(100, [(359, 4), (10, 4)]),             # 359 ties with 10
         profile(100, [(1, 7), (0, 9), (250, 7)]),      # bearing 1 after a fall at 0
+        # Suppression within 10 degrees
+        profile(100, [(118, 20), (186, 5), (187, 50), (188, 3)]),  # deeper ripple 2 degrees on replaces
+        profile(100, [(118, 20), (186, 3), (188, 5)]),  # shallower ripple 2 degrees on is dropped
+        profile(100, [(100, 5), (110, 6), (200, 8)]),  # exactly 10 apart, dropped
+        profile(100, [(100, 5), (111, 6), (200, 8)]),  # 11 apart, both kept
+        profile(100, [(100, 6), (110, 5)]),            # 10 apart, replaced, one left
+        profile(100, [(170, 5), (180, 5), (190, 5)]),  # equal, 180 ranks after 170
+        profile(100, [(50, 2), (100, 6), (105, 5)]),   # replaces the second
+        profile(100, [(50, 4), (100, 6), (105, 3)]),   # replaces the second and ranks first
+        profile(100, [(50, 2), (100, 6), (105, 7)]),   # dropped beside the second
+        profile(100, [(3, 6), (355, 5), (180, 9)]),    # 8 apart across the wrap
+        profile(100, [(2, 5), (359, 4), (180, 8)]),    # 359 replaces 2
+        profile(100, [(9, 6), (180, 9), (352, 5), (0, 2)]),  # 0 within 10 of both kept ones
+        profile(100, [(5, 4), (0, 4), (200, 7)]),      # 0 ties with 5 and replaces it
+        profile(100, [(350, 4), (0, 4), (200, 7)]),    # 0 ties with 350, exactly 10 apart
     ]
     tables = []
     for shape in shapes:
@@ -146,6 +161,28 @@ def structured_bins(rng, table_count, shaped_first):
     return bins
 
 
+def floor_bins():
+    """Pairs of bins on either side of the λ1 >>> 12 floor of the source count, with λ3 zero and negative."""
+    bins = []
+    for third in (0, -3):
+        for ratio in (0x40, 0xA0):
+            below = None
+            for second in range(300, 4000):
+                words = words_of([1_000_000, second, third, 0, 0, 0, 0, 0, 0])
+                _, eigenvalues, _ = solver.decompose(*words)
+                if solver.two_sources(eigenvalues, ratio):
+                    break
+                below = (words, eigenvalues)
+            else:
+                raise RuntimeError("no floor crossing found")
+
+            # Check that the rule without the floor gave two sources below it
+            _, middle, last = solver.order(below[1])
+            assert 16 * below[1][middle] > ratio * below[1][last]
+            bins += [(below[0], 0, ratio), (words, 1, ratio)]
+    return bins
+
+
 def random_bins(rng, count, table_count):
     bins = []
     for index in range(count):
@@ -161,7 +198,8 @@ def random_bins(rng, count, table_count):
             words = words_of([rng.randrange(-(1 << bits), 1 << bits) for _ in range(9)])
         else:
             scale = (FULL - 1) * 10 ** rng.uniform(-5.5, 0)
-            words = source_bin(rng, 1 + index % 2, scale, 10 ** rng.uniform(-3, -1))
+            noise = 0 if index % 20 == 2 else 10 ** rng.uniform(-3, -1)
+            words = source_bin(rng, 1 + index % 2, scale, noise)
         bins.append((words, table, ratio))
     return bins
 
@@ -178,7 +216,7 @@ def main():
     tables = [crossed_loops_table(), measured_table(rng), random_table(rng)]
     shaped_first = len(tables)
     tables += shaped_tables()
-    bins = structured_bins(rng, len(tables), shaped_first) + random_bins(rng, args.bins, len(tables))
+    bins = structured_bins(rng, len(tables), shaped_first) + floor_bins() + random_bins(rng, args.bins, len(tables))
 
     words = [len(tables), len(bins)]
     for pat0, pat1 in tables:
