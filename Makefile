@@ -29,6 +29,7 @@ all: synth
 include tools/tools.mk
 -include flow/flow.mk
 -include eco/eco.mk
+-include flow/handoff.mk
 
 # Synthesis and cell counts
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.txt
