@@ -1,0 +1,13 @@
+# Hand-off check case: an output without a minimum delay
+create_clock -name clk -period 9.765625 [get_ports {clk}]
+set_input_delay 0.000000 -clock [get_clocks {clk}] -min -add_delay [get_ports {rst_n}]
+set_input_delay 4.000000 -clock [get_clocks {clk}] -max -add_delay [get_ports {rst_n}]
+set_input_delay 0.000000 -clock [get_clocks {clk}] -min -add_delay [get_ports {data_in[0]}]
+set_input_delay 3.900000 -clock [get_clocks {clk}] -max -add_delay [get_ports {data_in[0]}]
+set_input_delay 0.000000 -clock [get_clocks {clk}] -min -add_delay [get_ports {data_in[1]}]
+set_input_delay 3.900000 -clock [get_clocks {clk}] -max -add_delay [get_ports {data_in[1]}]
+set_output_delay 0.000000 -clock [get_clocks {clk}] -min -add_delay [get_ports {data_out[0]}]
+set_output_delay 4.900000 -clock [get_clocks {clk}] -max -add_delay [get_ports {data_out[0]}]
+set_output_delay 4.900000 -clock [get_clocks {clk}] -max -add_delay [get_ports {data_out[1]}]
+set_load -pin_load 0.010000 [get_ports {data_out[1]}]
+set_load -pin_load 0.010000 [get_ports {data_out[0]}]
