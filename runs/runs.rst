@@ -36,3 +36,63 @@ One row for each run of the layout flow that decided something. Slack figures ar
      - 42,329
      - 595,914
      - placement_middle_row
+   * - Clock tree, SRAM pins on the gate outputs
+     - clock tree, before repair
+     - -0.03
+     - not read
+     - -1.83
+     - not run
+     - not run
+     - 41,981 synthesized
+     - not read
+     - clock_tree_sram_lead
+   * - Clock tree, gate copies for the SRAMs
+     - clock tree, after repair
+     - +0.57
+     - 0
+     - +0.10
+     - not run
+     - not run
+     - 41,981 synthesized
+     - not read
+     - clock_tree_sram_lead
+   * - Global route, placement's adjustments
+     - global route
+     - +0.63
+     - 0
+     - +0.10
+     - 12 (adjusted capacity)
+     - not run
+     - 41,981 synthesized
+     - not read
+     - global_route_west_pins
+   * - Global route, Metal2 0.55
+     - global route
+     - +0.62
+     - 0
+     - not read
+     - 2 (adjusted capacity)
+     - not run
+     - 41,981 synthesized
+     - not read
+     - global_route_west_pins
+   * - Global route, Metal2 0.5 and Metal3 0.45
+     - sign-off
+     - +0.82
+     - 0
+     - +0.077
+     - 6 (adjusted capacity)
+     - 0
+     - 48,053 in the netlist
+     - 712,500
+     - first_signoff
+   * - Netlist of 42,436 cells, same settings
+     - sign-off
+     - +0.52
+     - 0
+     - +0.073
+     - 10 (adjusted capacity)
+     - 0
+     - 48,643 placed
+     - 722,432
+     - first_signoff
