@@ -24,11 +24,11 @@ export CORNERS = slow fast
 # Outline
 # The die is FLOORPLAN_ASPECT times as wide as tall, and the core holds the
 # synthesized cells and the macros at FLOORPLAN_UTILIZATION. The cell area
-# is measured from the netlist until it is frozen here at RTL freeze.
+# is frozen at the value measured from the netlist at RTL freeze.
 export FLOORPLAN_UTILIZATION = 0.53
 export FLOORPLAN_ASPECT      = 1.6
 export FLOORPLAN_MARGIN      = 10
-export FLOORPLAN_CELL_AREA  ?=
+export FLOORPLAN_CELL_AREA  ?= 597121
 export PRE_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)outline.tcl
 
 # Scan swap, after the floorplan and ahead of the grid
