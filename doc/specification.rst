@@ -114,3 +114,47 @@ Mode        Clock         Period, constraints
 ``func``    ``clk``       9.765625 ns; west ports 3.9 ns, east outputs 4.9 ns, ``rst_n`` 4.0 ns
 ``shift``   ``scan_clk``  40 ns on the same pin; every port 10 ns maximum, 0 ns minimum
 ==========  ============  ===========================================================
+
+Floorplan
+---------
+
+The outline follows from the RTL freeze netlist. Its cells measure 597,121 um² and the nine macros 1,220,549 um². At 53% utilization the core needs 3.43 mm², and with a die 1.6 times as wide as tall and margins of about 12 um the core is 2,346.72 x 1,459.08 um and the die 2,370.72 x 1,481.76 um (3.51 mm²). The margins are snapped to the site and row grid, and the x margin is widened so that the die, not only the core, keeps the ratio (1.59994).
+
+The nine SRAMs block Metal1 to Metal4 and have all their pins on the bottom edge of their LEF view, so they are placed in three rows with their pins toward two bands of logic. Macros are flipped (MX) but never rotated, sit flush with the core edge, and keep a 10 um halo.
+
+===========  ===========  ===========================================================  ==========
+Row          Orientation  West to east                                                 Pins face
+===========  ===========  ===========================================================  ==========
+North        R0           SPEC0, SPEC1, SPEC2, HOLD2, with channels of 103.68 um       band A
+Band A       logic        ingest (west), FFT and accumulation, search                  404.42 um tall
+Middle       MX           COS (flush west), gap of 180.48 um, HOLD0, channel of        band A
+                          180.64 um, HOLD1 (flush east)
+Band B       logic        solvers, control and output (east)                           335.52 um tall
+South        MX           PAT0, PAT1 toward the east, channel of 103.68 um             band B
+===========  ===========  ===========================================================  ==========
+
+The band heights are chosen so that both bands have the same free area. The plan first gave the middle row a gap of about 257 um and a channel of 104 um, but the solvers then pulled the holding buffers' read data through the narrow channel and global routing overflowed at its mouths, so the spare width of the row is split equally between the gap and the channel (runs record "Middle macro row at global placement"). The gap lies beside the clock pin's band on the west side. Channels are blocked to cells during placement and take only buffers.
+
+Inputs enter on the west edge beside band A (111 pins on Metal3) and records leave on the east edge beside band B (73 pins). Signals route on Metal2 to Metal5, and nothing goes above TopMetal1.
+
+The power grid has Metal1 rails and TopMetal1 straps 3.6 um wide at a pitch of 75.6 um, which are also the block's supply pins. Each SRAM has its own Metal5 grid placed by the instance's orientation, whose first pair of stripes lies in the band about 39 um deep at the pin edge where VDD! runs. The chip's TopMetal2 straps are assumed to cross the TopMetal1 pins every 100 um, which is where the IR analysis feeds the block.
+
+Sizes and margins
+-----------------
+
+=================================  ==================  =========================================
+Quantity                           Figure              Derivation
+=================================  ==================  =========================================
+Spectrum buffer read path          about 1.4 ns spare  9.77 ns less 7.55 ns read, 5% derate, 0.3 ns uncertainty, scan flip-flop setup
+SRAM clock lead                    about 0.8 ns        1.05 ns input hold less a register's clock-to-output
+Solver slot                        3,497 of 4,096      result and ``busy`` low at slot cycle 3,497 (solver section)
+Accumulation end                   23,072 of 23,400    FFT section
+Trailer latency L                  560,000             35,712 + 4,096 x 128 with two solvers
+Range cell                         637,426 cycles      testbench workload, against the limit of 660,000
+ECO budget                         5% of cells         about 2,100 changed instances for 42,400 synthesized cells
+=================================  ==================  =========================================
+
+RTL freeze
+----------
+
+The RTL is frozen with ``NUM_SOLVERS`` = 2 and the trailer latency L = 560,000. One solver would come nearest the planned 31,000 cells (30,605 synthesized), but it needs 256 slots of 4,096 cycles, over 1,000,000 cycles a range cell against the limit of 660,000, so two solvers are kept. The block synthesizes to 42,436 cells, about 1.4 times the estimate, mostly because the solver is 1.7 times its planned size (runs record "First synthesis of the full RTL"). Later RTL changes need a reason from a report, a review or a failing test.
