@@ -78,3 +78,17 @@ test: eco-test
 # Steps of continuous integration
 ci:
 	bash scripts/ci_steps.sh
+
+# Whole sign-off from a clean checkout: layout, own checks, views and the sign-off command
+SIGNOFF_JOBS ?= 6
+FINAL_NETLIST = $(BUILD)/flow/final/$(TOP).v
+
+.PHONY: signoff
+signoff:
+	$(MAKE) synth cells
+	$(MAKE) flow-final
+	$(MAKE) check-floorplan
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) xcheck-stitched SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) handoff
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS)
