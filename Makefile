@@ -92,3 +92,8 @@ signoff:
 	$(MAKE) xcheck-stitched SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) handoff
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS)
+
+# Small layout picture for the README, from the final layout's picture
+.PHONY: picture
+picture: $(BUILD)/flow/final/$(TOP).png
+	convert $< -resize 800x doc/images/bragg_layout.png
