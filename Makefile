@@ -96,4 +96,4 @@ signoff:
 # Small layout picture for the README, from the final layout's picture
 .PHONY: picture
 picture: $(BUILD)/flow/final/$(TOP).png
-	convert $< -resize 800x doc/images/bragg_layout.png
+	convert $< -resize 640x -colors 64 PNG8:doc/images/bragg_layout.png
