@@ -21,6 +21,12 @@ The netlist then changed with the solver's RTL, so the layout was rebuilt and th
 
 The registers without a partner exist only in the new RTL, so the rtl check had read the RTL before the change. Both checks were repeated on the same database once the files had settled (``--only rtl,gatesim``), and both passed, gatesim with 14 of 14 items and rtl with 7 of 7. The rtl check then also found the SRAM clock pins, fed by the copied clock gates, equal to the RTL.
 
+A third whole run on the same database, with the files unchanged throughout, passed every check::
+
+    SIGNOFF PASS bragg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The outline was frozen meanwhile at the measured cell area of 597,121 um2, and the flow rebuilt with the frozen setting gives the same DEF.
+
 ===============================  =========================  ===================
 Figure                           Netlist of 41,981          Netlist of 42,436
 ===============================  =========================  ===================
@@ -40,4 +46,4 @@ Utilization                      not read                   56.7%
 
 The IR drop is small because the block draws 16.9 mW with the workload's activity and sign-off feeds each TopMetal1 strap every 100 um. Each feed point in ``signoff/bragg.toml`` stands where a horizontal TopMetal2 strap of the chip would cross a block strap. The chip's straps are assumed at a pitch of 100 um for each rail, VDD at y = 50 + 100 k um and VSS at y = 100 + 100 k um. A coarser pitch at chip level raises the drop, which was not tried.
 
-The outline follows the measured cell area until it is frozen, so every new netlist moves the die and the macro rows by a few um. The DRC run left out the density rules. The final netlist carries 301 sg13g2_nand4_1, 88 sg13g2_nor4_1 and 1 sg13g2_nor4_2 (390 instances that the kit update bans), and no sg13g2_dlygate4sd1_1.
+The DRC run left out the density rules. The final netlist carries 301 sg13g2_nand4_1, 88 sg13g2_nor4_1 and 1 sg13g2_nor4_2 (390 instances that the kit update bans), and no sg13g2_dlygate4sd1_1.
