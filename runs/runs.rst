@@ -77,7 +77,7 @@ One row for each run of the layout flow that decided something. Slack figures ar
      - not read
      - global_route_west_pins
    * - Global route, Metal2 0.5 and Metal3 0.45
-     - sign-off
+     - sign-off, coverage and record failed
      - +0.82
      - 0
      - +0.077
@@ -87,7 +87,7 @@ One row for each run of the layout flow that decided something. Slack figures ar
      - 712,500
      - first_signoff
    * - Netlist of 42,436 cells, same settings
-     - sign-off
+     - sign-off, passed
      - +0.52
      - 0
      - +0.073
