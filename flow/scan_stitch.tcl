@@ -17,6 +17,20 @@ if { $total < $chains } {
   utl::error FLW 501 "Only $total scan flops for $chains chains."
 }
 
+# Tell whether a flop captures a macro's output
+proc captures_macro { inst } {
+  set net [[$inst findITerm D] getNet]
+  if { $net eq "NULL" } {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Tell whether a flop's output has a load other than a scan input
 proc has_load { inst } {
   set net [[$inst findITerm Q] getNet]
@@ -53,8 +67,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # End the chain on a flop that has a load of its own
+  # A memory's read capture register is passed over too. It holds the
+  # macro's output, which is unknown in simulation until the first read, and
+  # would show on scan_out in functional mode.
   set end [expr {[llength $order] - 1}]
-  while { $end >= 0 && ![has_load [lindex $order $end]] } {
+  while { $end >= 0 && (![has_load [lindex $order $end]] || [captures_macro [lindex $order $end]]) } {
     incr end -1
   }
   if { $end < 0 } {
