@@ -91,7 +91,7 @@ signoff:
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) xcheck-stitched SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) handoff
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Small layout picture for the README, from the final layout's picture
 .PHONY: picture
