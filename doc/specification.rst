@@ -102,7 +102,7 @@ A solver must have its projector ready by slot cycle 2,048 and its result by slo
 Clocks, reset and test
 ----------------------
 
-One clock tree is built from the ``clk`` pin on the west edge. Each unit except control and output has its own clock gate (``bragg_clock_gate``, an sg13g2_slgcp_1 whose test enable is ``scan_en``), and each memory's pin registers have a gate of their own. A unit's gate is enabled by its own busy register or by the start request that wakes it, and a memory's gate is enabled while any user of that memory may access it. The exact enables are listed in the control section. The gated trees are balanced with the ungated tree, and the nine SRAM clock pins are tapped about 0.8 ns early.
+One clock tree is built from the ``clk`` pin on the west edge. Each unit except control and output has its own clock gate (``bragg_clock_gate``, an sg13g2_slgcp_1 whose test enable is ``scan_en``), and each memory's pin registers have a gate of their own. A unit's gate is enabled by its own busy register or by the start request that wakes it, and a memory's gate is enabled while any user of that memory may access it. The exact enables are listed in the control section. The gated trees are balanced with the ungated tree. The nine SRAM clock pins are clocked about 0.8 ns ahead of the registers around them, so that their input hold is met without delay cells. The tree is built without the SRAM clock pins, and each memory group (SPEC, COS, HOLD, PAT) then gets a copy of its clock gate, with the same enable and test enable, fed from the tree net whose arrival gives the lead. The leads are 0.65 to 0.91 ns at the slow corner, the smallest at the SRAMs furthest from the clock pin (runs record "Early SRAM clocks after the clock tree").
 
 ``rst_n`` is registered by ``bragg_reset_sync`` (two flip-flops, asserted at once and released on the second edge) and drives every register's asynchronous reset, so recovery and removal are timed in ``func``. ``test_mode`` selects ``rst_n`` directly in place of the registered copy. The reset synchronizer is not scanned.
 
