@@ -16,7 +16,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - With a halving at every FFT stage, 16-bit spectra and 21-bit holding fields, a range cell whose Bragg line is 44 dB below full scale rounds its noise to zero, its region edges become runs of zeros and its bearings are arbitrary; at the top, C overflows before P.
      - serious
      - FFT_SCALE and HOLD_SHIFT are set for each range cell and copied at its first header; P and C share one signed 21-bit format; FFT and holding saturation set trailer flags.
-     - ``test=range`` (full-scale and weak range cell against the model)
+     - ``test=range``: a full-scale and a weak range cell, each with its own FFT_SCALE and HOLD_SHIFT, match the model; saturation flags in ``test=reset`` and ``test=framing``
    * - R2
      - A band-start write after interval 2 adds bin k+64 onto bin k for intervals 3 and 4; a COS load between intervals changes the window and twiddles in mid-average; neither is flagged.
      - serious
@@ -26,12 +26,12 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - HOLD0's pin registers serve the accumulation and the search and solvers, whose clock gates are never on together, so whichever owned them would let the other read stale data. SPEC and COS alike.
      - serious
      - A memory's pin registers belong to its wrapper, on a gate enabled while any user is active.
-     - ``test=workload`` on RTL and both netlists (gate-level simulation of sign-off); the gate enables among the mutants
+     - Every run on the RTL and on both netlists (sign-off gatesim, 14 of 14); mutants of the gate enables (two survive, stuck at 1, see the verification document)
    * - R4
      - At 4.9 MHz and a 1 Hz sweep the lines sit at about ±231 bins, so a 512-bin band around zero Doppler leaves 24 bins a region; at 25 MHz and 2 Hz (±261 bins) the lines do not fit at all.
      - serious
      - Two windows of 256 bins, each with its own start register, searched one at a time.
-     - ``test=lines``
+     - ``test=lines`` (lines at ±231 bins with wide regions, ±261 and ±77 bins)
    * - R5
      - Shift-mode port delays written as -min and -max 10 ns exceed the locked minimum and remove the output hold check.
      - serious
@@ -46,39 +46,39 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The 1024x32 buffer reads in 7.25 to 7.55 ns at the slow corner, leaving about 1.4 ns.
      - minor
      - Bare capture registers at the SPEC pins, inside the wrappers.
-     - SPEC read paths in the placed timing run (runs/)
+     - Sign-off timing of the final layout: SPEC read paths +2.24 to +2.28 ns at the slow corner (runs record "First routed database and sign-off")
    * - R8
      - Balanced SRAM clocks leave about 560 SRAM input pins 0.8 ns short of hold at the slow corner, about 1,100 delay cells.
      - minor
      - The SRAM clock pins are tapped about 0.8 ns early after the tree is built.
-     - Delay-cell count and SRAM hold slack after the clock tree and routing (runs/)
+     - 65 delay cells and SRAM input hold of +0.10 ns at the fast corner after the tree (runs record "Early SRAM clocks after the clock tree")
    * - R9
      - The middle-row gap is about 213 um wide, and at the east end it would send the clock on a 4.6 mm detour.
      - minor
      - The gap sits between COS and HOLD0, about 0.5 mm from the clock pin, holds repeaters only, and its width is stated in the floorplan.
-     - Global-route congestion map and clock latency of the first placed and routed runs
+     - Global route of the placed design (runs records "Middle macro row at global placement" and "Global route beside the west pins"); gap 180.48 um
    * - R10
      - VDD! of an SRAM runs only in a band about 39 um deep at its pin edge, so a uniform Metal5 grid can miss it.
      - minor
      - A macro grid for each SRAM with stripes placed by orientation.
-     - Unconnected-supply check of the CI flow; sign-off grid and macros checks
+     - Supply-pin check of the CI flow (bad input in ``tests/cases/flow_stops``); sign-off grid and macros checks pass
    * - R11
      - Each banned four-input NAND or NOR costs two or three changed instances, so about 520 of them use the whole 5% ECO budget.
      - minor
      - The banned count is printed at every synthesis and routed database against the budget; no cell is banned early.
-     - Cell report of CI; the ECO what-if run
+     - Cell report of every synthesis and placement in CI; ECO what-if on the routed database (runs record "Coupling what-if on the routed database"): 390 banned instances, 780 changes against about 2,430
    * - R12
      - A core of ratio 1.6 with equal margins gives a die of 1.586.
      - minor
      - The die is 1.6 times as wide as tall.
-     - Floorplan target check in CI
+     - Floorplan target check in CI (die 2,370.72 x 1,481.76 um, ratio 1.59994)
    * - R13
      - The flow's platform has no 1024x32 or 256x32 views, and the SRAMs' fast Liberty is at -55 C against -40 C for the cells.
      - minor
      - The PDK's SRAM views are named for every macro and corner; the documents note the -55 C view.
-     - CI flow; sign-off macros check
+     - CI flow with the PDK's views; sign-off macros and corners checks pass
    * - S1
      - After a reset in mid-traffic the DMA still holds the rest of a packet or the next interval, so the block takes interval 3 as the first of a new range cell, or parses a sample beat as a header, and mixes range cells from then on.
      - serious
      - Every header carries two 16-bit markers and its interval number; after reset a packet without a header is discarded through its last beat, sample intervals are discarded until an interval 0, and sequence and length errors abandon the range cell and count in ERRORS.
-     - ``test=reset`` and ``test=framing``
+     - ``test=reset`` (resets during the FFT of interval 2, at sample beat 500 and in the solve phase, each followed by resynchronization) and ``test=framing``
