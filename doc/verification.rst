@@ -134,15 +134,21 @@ Bearings of the cases
 
 The generator compares the model's bearings with the simulated ones for the bins whose source count matches the simulation. In the model test of ``tests/model/``, a clean case with one source on every second bin recovers each of these 20 bearings within 3 degrees.
 
-==============  ====  =================  ===================================
-Range cell      Bins  Two-source bins    Median error, one-source bins
-==============  ====  =================  ===================================
-wide_231        256   37                 0.5 degrees over 177 bins
-wide_261        256   47                 0.5 degrees over 165 bins
-strong_231      56    44                 1.0 degrees over 12 bins
-weak_231        16    14                 2.0 degrees over 2 bins
-lines_261       156   56                 0.5 degrees over 100 bins
-==============  ====  =================  ===================================
+The figures below are those that ``make cases`` printed for the committed cases, after the solver's minima suppression and source-count floor were added.
+
+==============  ====  ===============  ==========================  ==========================
+Range cell      Bins  Two-source bins  Median error, one source    Median error, two sources
+==============  ====  ===============  ==========================  ==========================
+wide_231        256   2                0.5 degrees over 208 bins   none matched
+wide_261        256   0                0.0 degrees over 204 bins   none matched
+strong_231      56    9                0.5 degrees over 47 bins    12.5 degrees over 4 bins
+weak_231        16    13               3.5 degrees over 3 bins     3.0 degrees over 10 bins
+one_region      19    6                1.0 degrees over 13 bins    4.0 degrees over 3 bins
+lines_261       156   3                0.5 degrees over 152 bins   6.0 degrees over 1 bin
+lines_77        32    17               1.0 degrees over 12 bins    16.8 degrees over 2 bins
+==============  ====  ===============  ==========================  ==========================
+
+The two-source bearings of the sea cases stay poor (12.5 and 16.8 degrees in the two range cells with the most matched bins), because their MUSIC curves are flat and the second echo is often shallower than ripple. Only the two deepest minima are kept while the scan streams, so a minimum that was dropped cannot return.
 
 At the reset values of FFT_SCALE and HOLD_SHIFT the weak range cell holds a peak P33 of 0 in both windows, so it has no region at all. With its own settings (no FFT halving, a holding shift of 9) both regions are found.
 
