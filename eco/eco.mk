@@ -20,7 +20,7 @@ ECO_SLOW_LIBS ?= $(ECO_KIT_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
 ECO_FAST_LIBS ?= $(ECO_KIT_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach macro,$(ECO_MACROS),$(ECO_SRAMS)/lib/$(macro)_fast_1p32V_m55C.lib)
 
-.PHONY: eco-kit eco-whatif eco-whatif-test eco-test
+.PHONY: eco-kit eco-whatif eco-whatif-test eco-test eco-run eco-final eco-count eco-count-test
 
 # Write the banned cells, the placement RC and the extraction rules of the update
 eco-kit: $(ECO_KIT)/kit_update.json
@@ -73,3 +73,66 @@ eco-test:
 	mkdir -p $(ECO_WORK)/cases
 	$(call eco_case,malformed_row,malformed_row.rules:16: expected 4 numbers,a rules row with three numbers)
 	$(call eco_case,short_table,short_table.rules:17: table Metal 2 OVER 0 width 0.3 ends after 2 of 3 rows,a table shorter than its header)
+
+# ECO on the frozen routed database
+# The run reads the frozen database and writes a flow variant of its own, so
+# build/flow is never written.
+ECO_FROZEN   ?= $(CURDIR)/build/flow/results/ihp-sg13g2/bragg/base
+ECO_START    ?= $(CURDIR)/build/flow/final/bragg.def
+ECO_RUN       = $(ECO_WORK)/run
+ECO_RESULTS   = $(ECO_RUN)/results/ihp-sg13g2/bragg/eco
+ECO_FINAL     = $(ECO_WORK)/final
+ECO_FILL     ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+ECO_RUN_THREADS ?= 4
+
+eco-run: $(ECO_RESULTS)/6_final.def
+
+$(ECO_RESULTS)/6_final.def: $(ECO_FROZEN)/6_final.odb $(CURDIR)/eco/eco.tcl $(ECO_KIT)/kit_update.json
+	@test -n "$(PNR_EXE)" || { echo "eco: PNR_EXE is not set"; exit 1; }
+	mkdir -p $(@D)
+	cp $(ECO_FROZEN)/6_final.sdc $(@D)/6_final.sdc
+	ECO_ODB=$< ECO_OUT=$(@D) ECO_SDC=$(ECO_FROZEN)/6_final.sdc ECO_KIT_CELLS=$(ECO_KIT)/kit_cells.tcl \
+		ECO_RC=$(ECO_KIT)/set_rc.tcl ECO_RULES=$(ECO_KIT)/rcx_patterns.rules ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" \
+		ECO_FILL_CELLS="$(ECO_FILL)" ECO_THREADS=$(ECO_RUN_THREADS) \
+		$(PNR_EXE) -exit -no_init -threads $(ECO_RUN_THREADS) $(CURDIR)/eco/eco.tcl > $(ECO_RUN)/eco.log 2>&1 \
+		|| { tail -30 $(ECO_RUN)/eco.log; exit 1; }
+	grep '^eco:' $(ECO_RUN)/eco.log
+
+# Merge the GDS, copy the views where sign-off reads them and count the changes
+ECO_GDS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(ECO_RUN) FLOW_VARIANT=eco
+
+eco-final: $(ECO_FINAL)/bragg.gds eco-count
+
+$(ECO_FINAL)/bragg.gds: $(ECO_RESULTS)/6_final.def
+	mkdir -p $(ECO_RUN)/logs/ihp-sg13g2/bragg/eco $(ECO_RUN)/reports/ihp-sg13g2/bragg/eco
+	$(ECO_GDS_MAKE) do-gds > $(ECO_RUN)/gds.log 2>&1 || { tail -30 $(ECO_RUN)/gds.log; exit 1; }
+	mkdir -p $(ECO_FINAL)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/bragg.def
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/bragg.v
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/bragg.gds
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(ECO_FINAL)/bragg.def FLOW_IMAGE=$(ECO_FINAL)/bragg.png \
+		openroad -exit -no_init $(CURDIR)/flow/picture.tcl > $(ECO_RUN)/picture.log 2>&1 \
+		|| { tail -10 $(ECO_RUN)/picture.log; exit 1; }
+
+# Count banned instances and changed cells against the budget
+ECO_COUNT = python3 $(CURDIR)/eco/eco_count.py --start $(ECO_START)
+
+eco-count:
+	$(ECO_COUNT) --result $(ECO_FINAL)/bragg.def
+
+# Show the count refusing banned cells and changes over the budget
+ECO_COUNT_CASES = $(CURDIR)/tests/cases/eco_count
+
+define eco_count_case
+	status=0; python3 $(CURDIR)/eco/eco_count.py --start $(1) --result $(2) > $(ECO_WORK)/cases/$(3).log 2>&1 \
+		|| status=$$?; test $$status -eq 1
+	grep "$(4)" $(ECO_WORK)/cases/$(3).log
+	@echo "test: the count refused $(5)"
+endef
+
+eco-count-test:
+	mkdir -p $(ECO_WORK)/cases
+	$(call eco_count_case,$(ECO_COUNT_CASES)/start.def,$(ECO_COUNT_CASES)/start.def,count_banned,eco_count: FAIL 1 banned instances remain,a result that keeps its banned gate)
+	$(call eco_count_case,$(ECO_COUNT_CASES)/start.def,$(ECO_COUNT_CASES)/over_budget.def,count_budget,eco_count: FAIL 3 changes exceed the budget of 1,a result with more changes than the budget)
+	$(call eco_count_case,$(ECO_START),$(ECO_START),count_frozen,eco_count: FAIL 390 banned instances remain,the frozen design itself)
