@@ -1,13 +1,15 @@
 Late kit update
 ===============
 
-These scripts take the foundry's late release into the block. They derive the banned cell list, the placement-stage RC and the extraction rules from the installed kit, and they time a routed database with them. The figures and their derivation are in the document "Late kit update".
+These scripts take the foundry's late release into the block. They derive the banned cell list, the placement-stage RC and the extraction rules from the installed kit, time a routed database with them, and apply the update by ECO on the frozen routed database. The figures and their derivation are in the document "Late kit update".
 
 ==================  ==========================================================================
 File                Contents
 ==================  ==========================================================================
 ``kit_update.py``   Reads the kit and writes the updated views under ``build/eco/kit``
 ``whatif.tcl``      Times a routed DEF with the kit's and the updated rules (OpenROAD)
+``eco.tcl``         Replaces the banned cells on the frozen routed database and routes the change
+``eco_count.py``    Counts banned instances and changed cells against the 5% budget
 ``eco.mk``          Make targets below
 ==================  ==========================================================================
 
@@ -18,6 +20,12 @@ Target                 Effect
 ``eco-whatif``         Runs ``whatif.tcl`` on ``ECO_DEF`` and ``ECO_SDC`` with both sets of rules
 ``eco-test``           Shows ``kit_update.py`` refusing the malformed rules in ``tests/cases/eco_rules``
 ``eco-whatif-test``    Shows ``whatif.tcl`` refusing updated rules that add no capacitance
+``eco-run``            Runs ``eco.tcl`` in the router on the frozen database, under ``build/eco/run``
+``eco-final``          Merges the GDS, writes ``build/eco/final/bragg.{def,v,gds,png}`` and runs ``eco-count``
+``eco-count``          Runs ``eco_count.py`` on the ECO's DEF against the frozen DEF
+``eco-count-test``     Shows ``eco_count.py`` refusing banned cells, too many changes and the frozen design
 =====================  ===============================================================================
+
+The ECO is signed off with ``signoff run signoff/bragg_eco.toml``, after ``make eco-kit eco-final``. ``eco-run`` only reads ``build/flow``, so the frozen database must have been built first with ``make flow-final``.
 
 The targets are defined in ``eco.mk``. Without the top Makefile, run them as ``make -f eco/eco.mk TARGET``.

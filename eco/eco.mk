@@ -20,7 +20,7 @@ ECO_SLOW_LIBS ?= $(ECO_KIT_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
 ECO_FAST_LIBS ?= $(ECO_KIT_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach macro,$(ECO_MACROS),$(ECO_SRAMS)/lib/$(macro)_fast_1p32V_m55C.lib)
 
-.PHONY: eco-kit eco-whatif eco-whatif-test eco-test eco-run eco-final eco-count eco-count-test
+.PHONY: eco-kit eco-whatif eco-whatif-test eco-test eco-run eco-final eco-count eco-count-cases eco-count-test
 
 # Write the banned cells, the placement RC and the extraction rules of the update
 eco-kit: $(ECO_KIT)/kit_update.json
@@ -69,7 +69,7 @@ define eco_case
 	@echo "test: the kit update refused $(3)"
 endef
 
-eco-test:
+eco-test: eco-count-cases
 	mkdir -p $(ECO_WORK)/cases
 	$(call eco_case,malformed_row,malformed_row.rules:16: expected 4 numbers,a rules row with three numbers)
 	$(call eco_case,short_table,short_table.rules:17: table Metal 2 OVER 0 width 0.3 ends after 2 of 3 rows,a table shorter than its header)
@@ -131,8 +131,11 @@ define eco_count_case
 	@echo "test: the count refused $(5)"
 endef
 
-eco-count-test:
+eco-count-cases:
 	mkdir -p $(ECO_WORK)/cases
 	$(call eco_count_case,$(ECO_COUNT_CASES)/start.def,$(ECO_COUNT_CASES)/start.def,count_banned,eco_count: FAIL 1 banned instances remain,a result that keeps its banned gate)
 	$(call eco_count_case,$(ECO_COUNT_CASES)/start.def,$(ECO_COUNT_CASES)/over_budget.def,count_budget,eco_count: FAIL 3 changes exceed the budget of 1,a result with more changes than the budget)
+
+# The frozen design needs its routed DEF, so this case stays out of eco-test.
+eco-count-test: eco-count-cases
 	$(call eco_count_case,$(ECO_START),$(ECO_START),count_frozen,eco_count: FAIL 390 banned instances remain,the frozen design itself)
