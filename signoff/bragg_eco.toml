@@ -9,8 +9,14 @@ def = "build/eco/final/bragg.def"
 gds = "build/eco/final/bragg.gds"
 
 # corners with the updated extraction rules
+# The update changes the metal, so the typical corner, which judges clock
+# slew and power, takes the updated rules too.
 [[corner]]
 name = "slow_1p08V_125C"
+rcx = "build/eco/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
 rcx = "build/eco/kit/rcx_patterns.rules"
 
 [[corner]]
