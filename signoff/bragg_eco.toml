@@ -58,12 +58,10 @@ reason = "rst_n is asserted asynchronously and released through the two-stage re
 # Each four-input gate becomes two gates, which the logic item does not
 # allow, so logic is left to the equivalence check. Every second stage stays
 # where its gate stood and only the new first stages are legalized, so no
-# start cell moves. Fill is taken out and placed again around them.
+# start cell moves.
 [frozen]
 start = "build/flow/final/bragg.def"
 keep = ["pins", "outline", "ports", "pin_order", "placement", "clock_tree"]
-except = ["FILLER_*"]
-reason = "filler cells are removed and placed again around the new first stages"
 
 # Supply feeds where the chip's TopMetal2 straps cross the block's TopMetal1
 # straps. The chip straps are assumed horizontal at a pitch of 100 um for
