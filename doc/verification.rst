@@ -34,6 +34,7 @@ Reset gating of the output                      ``m_rec_valid`` is low from the 
 Idle output                                     ``m_rec_data`` is zero in every cycle in which ``m_rec_valid`` is low
 Scheduled resets                                No beat is transferred between the scheduling of a reset and its assertion, which the model assumes
 Unknown values                                  No output is unknown after the first reset (an assertion, effective in four-state runs)
+Test-mode reset (``configuration`` run)          After its records, the run resets once in operation and once with ``test_mode`` high, and ``s_axis_tready`` must rise exactly two cycles earlier in test mode (the mutant check found the bypass untested)
 Watchdog                                        The run ends within 1.25 times its expected length plus 20,000 cycles
 ==============================================  ===================================================================================
 

@@ -129,7 +129,7 @@ module bragg_tb;
       fail("m_rec_valid high after an edge that sampled rst_n low");
     if (released_once && !m_rec_valid && m_rec_data != '0)
       fail($sformatf("m_rec_data is %h with m_rec_valid low", m_rec_data));
-    if (reset_seen && rst_n && cycle <= release_edge + 1 && s_axis_tready)
+    if (reset_seen && rst_n && !test_mode && cycle <= release_edge + 1 && s_axis_tready)
       fail($sformatf("s_axis_tready high %0d cycles after rst_n rose, before the internal reset released",
                      cycle - release_edge));
     if (reset_seen && rst_n && cycle <= release_edge + 2 && m_rec_valid)
@@ -241,6 +241,35 @@ module bragg_tb;
   task automatic next_cycle();
     @(posedge clk);
     #(period_ns / 4.0);
+  endtask
+
+  // Count the cycles from the release of a reset to the first ready
+  task automatic reset_to_ready(input logic bypass, output int cycles);
+    s_axis_tvalid = 1'b0;
+    test_mode = bypass;
+    rst_n = 1'b0;
+    repeat (8) next_cycle();
+    rst_n = 1'b1;
+    cycles = 0;
+    while (!s_axis_tready && cycles < 64) begin
+      next_cycle();
+      cycles++;
+    end
+    test_mode = 1'b0;
+    repeat (4) next_cycle();
+  endtask
+
+  // Check that test mode resets the registers from rst_n directly
+  // The two stages of the reset synchronizer are bypassed, so ready comes
+  // exactly two cycles earlier than after a reset in operation.
+  task automatic check_test_mode_reset();
+    int normal_cycles;
+    int bypass_cycles;
+    reset_to_ready(1'b0, normal_cycles);
+    reset_to_ready(1'b1, bypass_cycles);
+    $display("bench: ready %0d cycles after a reset in operation, %0d in test mode", normal_cycles, bypass_cycles);
+    if (normal_cycles >= 64 || bypass_cycles != normal_cycles - 2)
+      fail($sformatf("test mode reset: ready after %0d cycles, expected %0d", bypass_cycles, normal_cycles - 2));
   endtask
 
   // Present one beat and wait for its transfer
@@ -361,6 +390,8 @@ module bragg_tb;
     while (record_count < expected_count)
       next_cycle();
     repeat (256) next_cycle();
+    if (test_name == "configuration")
+      check_test_mode_reset();
     if (read_edges.size() != 0)
       fail($sformatf("%0d register reads were not answered", read_edges.size()));
     if (trailer_count != 0)
