@@ -132,20 +132,20 @@ The sign-off report ends::
     figures: bench_range_cell_cycles=6.3743e+05 synth_cells=42436 die_area_um2=3.5128e+06 core_area_um2=3.4241e+06 cell_area_um2=7.235e+05 wire_length_um=3.3189e+06 power_mw=17.225 period_ns=9.7656 setup_slack_ns=0.56865 hold_slack_ns=0.071224 timed_endpoints=31670 exceptions=4 excepted_endpoints=0
     SIGNOFF PASS bragg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-=================================  ================  =========================================
-Figure                             Value             Note
-=================================  ================  =========================================
-Setup WNS (ns)                     +0.569            func, slow corner; shift +18.7
-Hold WNS (ns)                      +0.071            func and shift, fast corner; +0.316 at slow
-Clock latency, skew (ns)           1.81, 0.113       slow corner
+=====================================  ================  =========================================
+Figure                             Value                 Note
+=====================================  ================  =========================================
+Setup WNS (ns)                     +0.569                func, slow corner; shift +18.7
+Hold WNS (ns)                      +0.071                func and shift, fast corner; +0.316 at slow
+Clock latency, skew (ns)           1.81, 0.113           slow corner
 Port skew (ns)                     0.073
-Clock slew (ps)                    53                typical corner, limit 150
-Power (mW)                         17.2              workload, typical corner; clock 4.5
-Static IR drop                     0.052%            0.62 mV, specification's limit 3%
-Placed cells                       48,621            utilization 56.8%
-Wire length (um)                   3,318,869         Metal2 to Metal5 only
+Clock slew (ps)                    53                    typical corner, limit 150
+Power (mW)                         17.2                  workload, typical corner; clock 4.5
+Static IR drop                     0.052%                0.62 mV, specification's limit 3%
+Placed cells                       48,621                utilization 56.8%
+Wire length (um)                   3,318,869             Metal2 to Metal5 only
 Coverage, lines and branches       99.8%, 99.4%
 Mutants caught                     29 of 30, 18 of 20
-=================================  ================  =========================================
+=====================================  ================  =========================================
 
-The three mutant survivors of this run were test_mode stuck at 0 in the reset synchronizer, and the FFT clock enable and the ingest's busy term stuck at 1. The first is caught since the configuration run checks a reset in test mode. The two enables only keep a clock running longer, which no port shows.
+The three mutant survivors of this run were test_mode     stuck at 0 in the reset synchronizer, and the FFT clock enable and the ingest's busy term stuck at 1. The first is caught since the configuration run checks a reset in test mode. The two enables only keep a clock running longer, which no port shows.
