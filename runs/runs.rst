@@ -96,3 +96,23 @@ One row for each run of the layout flow that decided something. Slack figures ar
      - 48,643 placed
      - 722,432
      - first_signoff
+   * - Scan chains ended away from memory capture registers, clean checkout of bb7b23c
+     - sign-off, passed
+     - +0.569
+     - 0
+     - +0.071
+     - 10 (adjusted capacity)
+     - 0
+     - 48,621 placed
+     - 723,503
+     - scan_chain_end, signoff_clean_checkout
+   * - Coupling what-if on that database (nominal RC)
+     - what-if timing
+     - +0.396 (from +0.422)
+     - 0
+     - -0.003 (unchanged)
+     - not run
+     - not run
+     - 48,576 standard cells
+     - not read
+     - eco_whatif
