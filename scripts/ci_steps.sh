@@ -32,7 +32,7 @@ step() {
     fi
 }
 
-step ci-signoff "lock, design, bench, coverage and mutants" signoff run signoff/bragg.toml --only "${SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}"
+step ci-signoff "lock, design, bench, coverage and mutants" signoff run signoff/bragg.toml -j 4 --only "${SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}"
 step ci-bad-inputs "checks refuse bad inputs" make test
 step ci-synthesis "synthesis and cell report" make synth cells
 step ci-place "flow through global placement" make place
