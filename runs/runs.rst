@@ -116,3 +116,13 @@ One row for each run of the layout flow that decided something. Slack figures ar
      - 48,576 standard cells
      - not read
      - eco_whatif
+   * - Kit-update ECO on that database, updated rules
+     - sign-off, frozen and record failed
+     - +0.572
+     - 0
+     - +0.076
+     - not read
+     - 0
+     - 49,011 placed
+     - 726,333
+     - eco_kit_update
