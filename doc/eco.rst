@@ -73,7 +73,7 @@ In ``rcx_patterns.rules`` the coupling column of every ``OVER``, ``UNDER`` and `
 
 Note that on Metal2 to Metal5 the kit's tables hold a coupling term only in their 0.21 um row. From 0.42 um on, the neighbour's coupling is part of the fringe column, and in between the extractor interpolates both columns. The updated rules therefore raise the coupling to a neighbour at 0.21 um by the full 15% and to one on the adjacent track (0.22 um on Metal2 and Metal4, 0.28 um on Metal3 and Metal5) by less, and they leave neighbours two or more tracks away unchanged. The update is understated for such wires, in the what-if and in any sign-off that uses these rules.
 
-The ECO's sign-off configuration ``bragg_eco`` is to name ``build/eco/kit/rcx_patterns.rules`` as the rules (``rcx``) of its slow and fast corners, so ``make eco-kit`` must run before it. Whether sign-off then still takes those corners at maximum and minimum RC is not yet checked.
+The ECO's sign-off configuration ``signoff/bragg_eco.toml`` names ``build/eco/kit/rcx_patterns.rules`` as the rules (``rcx``) of its slow, typical and fast corners, so ``make eco-kit`` must run before it. Sign-off extracts once with those rules and uses that extraction at every corner, as it does with the kit's rules for the frozen design, so neither is timed at maximum or minimum RC.
 
 Banned cells
 ------------
@@ -137,4 +137,18 @@ Worst hold slack, fast (ns)       0.208       0.208          0.000
 
 The coupling rose by exactly 15% and the ground and crossover terms not at all, as intended. The design misses setup at the slow corner with both sets of rules because the example is built for the typical corner at 2.8 ns, so these figures show the method and say nothing about the block. Of 470 standard cells, 2 ``sg13g2_nand4_1`` and 8 ``sg13g2_nor4_1`` need 20 changes against a budget of 23, and 6 of those gates have less setup slack than the added stage. The example holds no delay gate of the banned kind. A second build with ``HOLD_SLACK_MARGIN=0.4`` placed eight ``sg13g2_dlygate4sd3_1``, and with a copy of ``kit_cells.tcl`` that named that cell as the one to swap, the swap ran and the hold slack through one of them fell from 0.510 to 0.390 ns. ``make eco-whatif-test`` was run on the same example and stopped as expected when the second run was given the kit's own rules.
 
-What is not done yet: the what-if on the block's routed database, the ECO itself, a sign-off run with the updated rules, and mode ``shift``.
+The what-if on the block's routed database is recorded in the runs folder.
+
+ECO
+---
+
+``make eco-kit eco-final`` runs ``eco/eco.tcl`` in the router on the frozen ``6_final.odb`` and writes ``build/eco/final/bragg.{def,v,gds,png}``. It reads ``build/flow`` and never writes there. The script does the following:
+
+1. It reads the database, both corners and the database's SDC, removes the fill and starts the incremental global route.
+2. It sources the updated ``set_rc.tcl`` and sets the banned cells dont_use.
+3. It swaps each ``sg13g2_dlygate4sd1_1`` for ``sg13g2_dlygate4sd2_1`` in place, and it rebuilds each four-input gate as the two stages of the table above. The input with the least setup slack goes to the second stage, which keeps the gate's name, place and orientation. The first stage is added as the gate's name with ``_eco``.
+4. It repairs setup or hold only where the split made the worst slack negative and worse than before.
+5. It locks every cell that fits its old site, legalizes the rest, and unlocks them again.
+6. It removes the wires of every net on a new, resized or moved cell, ends the incremental global route, routes in detail, fills the rows and joins the supplies.
+
+``make eco-count`` then runs ``eco/eco_count.py``, which compares the ECO's DEF with the frozen DEF. It prints the added, removed and resized standard cells against the budget of 5% of the frozen design's standard cells, and the banned instances left, and it exits with 1 when either is over or a macro changed. ``make eco-count-test`` shows it refusing the cases in ``tests/cases/eco_count`` and the frozen DEF itself.
