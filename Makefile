@@ -79,7 +79,7 @@ test: eco-test
 ci:
 	bash scripts/ci_steps.sh
 
-# Whole sign-off from a clean checkout: layout, own checks, views and the sign-off command
+# Whole sign-off from a clean checkout: layout, own checks, views and the sign-off command, then the ECO
 SIGNOFF_JOBS ?= 6
 FINAL_NETLIST = $(BUILD)/flow/final/$(TOP).v
 
@@ -92,6 +92,10 @@ signoff:
 	$(MAKE) xcheck-stitched SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) handoff
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) eco-kit eco-final
+	$(MAKE) handoff HANDOFF_DEF=$(CURDIR)/$(BUILD)/eco/final/$(TOP).def HANDOFF_OUT=$(CURDIR)/$(BUILD)/handoff/eco \
+		HANDOFF_RULES=$(CURDIR)/$(BUILD)/eco/kit/rcx_patterns.rules
+	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Small layout picture for the README, from the final layout's picture
 .PHONY: picture

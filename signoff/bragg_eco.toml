@@ -63,6 +63,13 @@ reason = "rst_n is asserted asynchronously and released through the two-stage re
 start = "build/flow/final/bragg.def"
 keep = ["pins", "outline", "ports", "pin_order", "placement", "clock_tree"]
 
+# ECO budget: at most 5% of the frozen design's standard cells change
+# The frozen count is the ECO's placed cells less the added plus the removed.
+[[goal]]
+figure = "eco_changed_pct"
+value = "100.0 * (cells_added + cells_removed + cells_resized) / (placed_cells - cells_added + cells_removed)"
+max = 5.0
+
 # Supply feeds where the chip's TopMetal2 straps cross the block's TopMetal1
 # straps. The chip straps are assumed horizontal at a pitch of 100 um for
 # each rail, VDD at y = 50 + 100 k and VSS at y = 100 + 100 k.
