@@ -26,7 +26,7 @@ View                                Contents                                    
 ``pin_order.csv``                   Edge, layer and position of every pin                                ``scripts/pin_order.py``
 ==================================  ===================================================================  ==================
 
-For the ECO database you run the same target with its own layout, folder and extraction rules, for example ``make handoff HANDOFF_DEF=... HANDOFF_OUT=build/eco/handoff HANDOFF_RULES=build/eco/kit/rcx_patterns.rules``. The GDS and netlist are taken from beside the DEF under the same name.
+The ECO database of the late kit update has the same pins, outline and macros. ``make signoff`` writes its views into ``build/handoff/eco/`` with the same target, from ``build/eco/final/bragg.def`` and the updated extraction rules (``make handoff HANDOFF_DEF=build/eco/final/bragg.def HANDOFF_OUT=build/handoff/eco HANDOFF_RULES=build/eco/kit/rcx_patterns.rules``, with absolute paths). The GDS and netlist are taken from beside the DEF under the same name. The ECO script itself is ``eco/eco.tcl``, run by ``make eco-final``.
 
 Parasitics
 ~~~~~~~~~~
