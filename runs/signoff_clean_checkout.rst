@@ -58,3 +58,5 @@ Mutants caught                    29 of 30, 18 of 20
 ================================  ====================  ===========================================
 
 The three mutant survivors of this run were test_mode stuck at 0 in the reset synchronizer, and the FFT clock enable and the ingest's busy term stuck at 1. The first is caught since the configuration run checks a reset in test mode. The two enables only keep a clock running longer, which no port shows.
+
+The run was repeated in a fresh clone of commit 64e03ae, which adds the test-mode reset check to the testbench, without ``--record``. It ended ``SIGNOFF PASS bragg: 30 passed; not applicable: frozen, rebuilt, levels, faults``, the record check passing against the figures of the first run, with the same slack, area and power. The mutant check then caught 30 of 30 mutants over all modules and 18 of 20 in control logic, and the branches reached 99.5%. The two survivors are the FFT clock enable and a term of the ingest's busy, each stuck at 1. The run took 30 minutes.
