@@ -25,7 +25,7 @@ The split made no path worse at the ECO's own estimate, because the most critica
 Sign-off
 --------
 
-``signoff/bragg_eco.toml`` gives the slow, typical and fast corners the updated extraction rules. Sign-off then extracts each corner once with those rules (550.1 pF in all) and reports that one set of RC rules serves the slow and the fast corner. The frozen design's own sign-off does the same with the kit's rules (521.4 pF at every corner), so the two runs compare like with like.
+``signoff/bragg_eco.toml`` gives the slow, typical and fast corners the updated extraction rules. Sign-off then extracts with those rules (550.1 pF in all, against 521.4 pF with the kit's rules for the frozen design), so the two runs compare like with like.
 
 The whole sign-off ran on the ECO database (``signoff run signoff/bragg_eco.toml -j 4 --out build/eco/signoff``, 35 minutes). Every check that applies passed except two::
 
@@ -55,7 +55,7 @@ Unchecked
 ---------
 
 - The record check, which needs a whole run with ``--record``.
-- Sign-off extracts this kit once and uses that extraction at every corner, with the kit's rules and with the updated ones alike, so neither database was timed at maximum or minimum RC.
+- The slow, typical and fast parasitics files that sign-off writes are the same file for this kit, with the kit's rules and with the updated ones alike, while its corners check notes that maximum and minimum RC are the rules' capacitance times 1.12 and 0.88. How that scale enters the timing was not traced.
 - The updated rules raise only the coupling to a neighbour one track away, as the document "Late kit update" explains, so the update is understated for wider spacing.
 - No banned delay gate was present, so the swap to sg13g2_dlygate4sd2_1 in ``eco/eco.tcl`` has not run on this design. The timing repair branch of the script did not run either.
 - DRC density rules were left out, as in the frozen design's runs.
