@@ -54,8 +54,50 @@ The frozen figures come from ``signoff run signoff/bragg.toml --only slack`` on 
 Unchecked
 ---------
 
-- The record check, which needs a whole run with ``--record``.
 - The slow, typical and fast parasitics files that sign-off writes are the same file for this kit, with the kit's rules and with the updated ones alike, while its corners check notes that maximum and minimum RC are the rules' capacitance times 1.12 and 0.88. How that scale enters the timing was not traced.
 - The updated rules raise only the coupling to a neighbour one track away, as the document "Late kit update" explains, so the update is understated for wider spacing.
 - No banned delay gate was present, so the swap to sg13g2_dlygate4sd2_1 in ``eco/eco.tcl`` has not run on this design. The timing repair branch of the script did not run either.
 - DRC density rules were left out, as in the frozen design's runs.
+
+Recorded sign-off
+-----------------
+
+After the filler exception was removed and a goal of at most 5% changed cells was added to ``signoff/bragg_eco.toml`` (``eco_changed_pct``, the added, removed and resized cells over the frozen design's standard cells), the whole sign-off ran again with ``--record`` (``signoff run signoff/bragg_eco.toml -j 6 --record``, 27 minutes), and its figures went into ``runs/signoff.csv`` under ``bragg_eco``::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 7 s
+    PASS  placement    3 of 3 items passed, 26 s
+    PASS  structure    6 of 6 items passed, 34 s
+    PASS  bench        10 of 10 items passed, 34 s
+    PASS  antenna      1 of 1 items passed, 56 s
+    PASS  grid         7 of 7 items passed, 88 s
+    PASS  crossings    3 of 3 items passed, 89 s
+    PASS  parasitics   3 of 3 items passed, 136 s
+    PASS  electrical   19 of 19 items passed, 140 s
+    PASS  coverage     3 of 3 items passed, 140 s
+    PASS  corners      15 of 15 items passed, 147 s
+    PASS  slack        42 of 42 items passed, 149 s
+    PASS  frozen       6 of 6 items passed, 180 s
+    PASS  exceptions   3 of 3 items passed, 302 s
+    PASS  clocks       10 of 10 items passed, 302 s
+    PASS  constrained  19 of 19 items passed, 302 s
+    PASS  sdc          20 of 20 items passed, 302 s
+    PASS  macros       15 of 15 items passed, 393 s
+    PASS  routing      6 of 6 items passed, 413 s
+    PASS  power        3 of 3 items passed, 467 s
+    PASS  gatesim      14 of 14 items passed, 545 s
+    PASS  lvs          12 of 12 items passed, 596 s
+    PASS  ir           2 of 2 items passed, 697 s
+    PASS  equiv        6 of 6 items passed, 707 s
+    PASS  rtl          7 of 7 items passed, 974 s
+    PASS  mutants      2 of 2 items passed, 1135 s
+    PASS  drc          3 of 3 items passed, 1582 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bragg_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The goal reads 1.60% (780 changes over 48,576 frozen standard cells). This run was made in the working tree, not from a clean checkout.
