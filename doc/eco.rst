@@ -120,24 +120,10 @@ What-if run
 
 The second run prints the change from the first and stops with an error if the updated rules added no capacitance. Both corners take the nominal extraction, whereas sign-off extracts the slow corner at maximum and the fast corner at minimum RC. The what-if therefore measures the change that the update brings, and the slack at sign-off comes from ``signoff run signoff/bragg_eco.toml --only timing`` with the updated rules. Only mode ``func`` is timed.
 
-Trial on a stand-in design
---------------------------
+What-if on the block
+--------------------
 
-No routed database of the block exists yet, so the what-if has been run only on the flow's ``gcd`` example, routed under ``build/eco/gcd`` by the stock flow for ihp-sg13g2 with flat instance names (``OPENROAD_HIERARCHICAL=0``), because names that contain the hierarchy divider do not survive the DEF and SPEF round trip. The figures are from ``make -f eco/eco.mk eco-whatif`` with ``ECO_DEF`` and ``ECO_SDC`` set to that run's ``6_final.def`` and ``6_final.sdc`` and the cell views alone.
-
-================================  ==========  =============  ========
-Figure                            Kit rules   Updated rules  Change
-================================  ==========  =============  ========
-Extracted capacitance (pF)        1.581       1.648          +4.2%
-of which coupling (pF)            0.449       0.516          +15.0%
-Worst setup slack, slow (ns)      -0.937      -0.963         -0.026
-Total negative setup slack (ns)   -27.666     -28.611        -0.946
-Worst hold slack, fast (ns)       0.208       0.208          0.000
-================================  ==========  =============  ========
-
-The coupling rose by exactly 15% and the ground and crossover terms not at all, as intended. The design misses setup at the slow corner with both sets of rules because the example is built for the typical corner at 2.8 ns, so these figures show the method and say nothing about the block. Of 470 standard cells, 2 ``sg13g2_nand4_1`` and 8 ``sg13g2_nor4_1`` need 20 changes against a budget of 23, and 6 of those gates have less setup slack than the added stage. The example holds no delay gate of the banned kind. A second build with ``HOLD_SLACK_MARGIN=0.4`` placed eight ``sg13g2_dlygate4sd3_1``, and with a copy of ``kit_cells.tcl`` that named that cell as the one to swap, the swap ran and the hold slack through one of them fell from 0.510 to 0.390 ns. ``make eco-whatif-test`` was run on the same example and stopped as expected when the second run was given the kit's own rules.
-
-The what-if on the block's routed database is recorded in the runs folder.
+The what-if on the block's frozen routed database is recorded in the runs record "Coupling what-if on the routed database": the extracted capacitance rises by 5.3%, the worst setup slack falls by 26 ps and no path fails.
 
 ECO
 ---
