@@ -66,7 +66,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Each banned four-input NAND or NOR costs two or three changed instances, so about 520 of them use the whole 5% ECO budget.
      - minor
      - The banned count is printed at every synthesis and routed database against the budget; no cell is banned early.
-     - Cell report of every synthesis and placement in CI; ECO what-if on the routed database (runs record "Coupling what-if on the routed database"): 390 banned instances, 780 changes against about 2,430
+     - Cell report of every synthesis and placement in CI; ECO what-if on the routed database (runs record "Coupling what-if on the routed database"): 390 banned instances, 780 changes against about 2,430; the ECO then replaced all 390 with 780 changes and signed off (runs record "Kit update ECO on the frozen routed database")
    * - R12
      - A core of ratio 1.6 with equal margins gives a die of 1.586.
      - minor
