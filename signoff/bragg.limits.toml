@@ -88,3 +88,21 @@ load_ff = 10
 [[goal]]
 figure = "bench_range_cell_cycles"
 max = 660000
+
+# outline frozen at RTL freeze: 2,370.72 x 1,481.76 um, 1.6 times as wide
+# as tall, from 53% utilization of the freeze netlist's cells and the macros
+[[goal]]
+figure = "die_area_um2"
+min = 3512000
+max = 3513700
+
+# the trailer leaves exactly 560,000 cycles after the last input beat of its
+# range cell, frozen with two solvers; every run that ends a range cell prints
+# FIGURE trailer_latency_cycles, its range cell furthest from 560,000
+[[goal]]
+figure = "bench_min_trailer_latency_cycles"
+min = 560000
+
+[[goal]]
+figure = "bench_max_trailer_latency_cycles"
+max = 560000
