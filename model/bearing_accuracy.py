@@ -145,6 +145,7 @@ def analyse(scene, result, solved, rotation):
     """Per-cell figures over the bins whose source count the reference, the solver and the scene agree on."""
     rows = {1: {"truth": [], "fixed": [], "loss": []}, 2: {"truth": [], "fixed": [], "loss": []}}
     mismatches = 0
+    differing = []
     rule_differs = 0
     reference_right = 0
     fixed_right = 0
@@ -158,7 +159,9 @@ def analyse(scene, result, solved, rotation):
         rule_differs += solver.two_sources(eigenvalues, item.source_ratio) != reference_two
         truth = gen_cases.true_sources(scene, bin_number)
         two_truth += len(truth) == 2
-        mismatches += fixed[0] != reference[0]
+        if fixed[0] != reference[0]:
+            mismatches += 1
+            differing.append((bin_number, fixed, reference, truth))
         reference_right += reference[0] == len(truth)
         fixed_right += fixed[0] == len(truth)
         if len(truth) == 2:
@@ -168,7 +171,7 @@ def analyse(scene, result, solved, rotation):
         if fixed[0] == reference[0] == len(truth):
             rows[len(truth)]["truth"].append(truth_error(reference, truth))
             rows[len(truth)]["fixed"].append(truth_error(fixed, truth))
-    return SimpleNamespace(name=scene.name, bins=len(result.entries), two_truth=two_truth, mismatches=mismatches,
+    return SimpleNamespace(name=scene.name, bins=len(result.entries), two_truth=two_truth, mismatches=mismatches, differing=differing,
                            rule_differs=rule_differs, reference_right=reference_right, fixed_right=fixed_right, rows=rows,
                            ratio_db=10 * np.log10(np.median(ratios)) if ratios else None)
 
@@ -181,6 +184,11 @@ def print_tables(figures):
         ratio = "-" if cell.ratio_db is None else f"{cell.ratio_db:.1f}"
         print(f"  {cell.name:12} {cell.bins:5} {cell.two_truth:8} {cell.reference_right:9} {cell.fixed_right:11}"
               f" {cell.rule_differs:12} {cell.mismatches:14} {ratio:>8}")
+    for cell in figures:
+        for bin_number, fixed, reference, truth in cell.differing:
+            scene = ", ".join(f"{bearing:.1f}" for bearing in truth) or "none"
+            print(f"bearing_accuracy: count differs in {cell.name} bin {bin_number}: solver {fixed},"
+                  f" reference {reference}, scene {scene}")
     print("bearing_accuracy: errors in degrees, median and 90th percentile; 'matched' bins have the same count"
           " in the scene, the reference and the solver, 'agreed' bins in the reference and the solver")
     for sources in (1, 2):
