@@ -42,6 +42,8 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)scan_swap.tcl
 # take repeaters only.
 export MACRO_HALO          = 10
 export MACRO_CHANNEL_MIN   = 40
+export MACRO_MOUTH_DEPTH   = 100
+export MACRO_MOUTH_DENSITY = 35
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)macros.tcl
 export TAPCELL_TCL         = $(FLOW_SCRIPTS)rows.tcl
 export MACRO_PLACE_HALO    = $(MACRO_HALO) $(MACRO_HALO)
@@ -53,6 +55,12 @@ export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL     = $(FLOW_SCRIPTS)route_layers.tcl
 
 # Power grid
+# Metal5 straps 2 um wide, a pair every 20 rows, held to 10% of the
+# Metal5 tracks over the core (see the power grid section of the
+# specification).
+export GRID_M5_WIDTH = 2.0
+export GRID_M5_ROWS  = 20
+export GRID_M5_SHARE = 0.10
 export PDN_TCL      = $(FLOW_SCRIPTS)grid.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)grid_check.tcl
 

@@ -130,6 +130,41 @@ foreach row [list $north $middle $south] {
   }
 }
 
+# Thin the cells at both mouths of each opening in the middle row
+# Every wire between the bands crosses the middle row through the gap
+# beside the cosine table or the channel between HOLD0 and HOLD1, and
+# global routing overflowed at the mouths of both, where these wires meet
+# the pins of the cells placed there. Cells are held to MACRO_MOUTH_DENSITY
+# within MACRO_MOUTH_DEPTH of each mouth.
+set mouth_depth [expr {round($::env(MACRO_MOUTH_DEPTH) * $dbu)}]
+foreach left [lrange $middle 0 end-1] right [lrange $middle 1 end] {
+  set left_box [$left getBBox]
+  set right_box [$right getBBox]
+  set x_low [expr {[$left_box xMax] - $mouth_depth / 2}]
+  set x_high [expr {[$right_box xMin] + $mouth_depth / 2}]
+  set y_low [expr {min([$left_box yMin], [$right_box yMin])}]
+  set y_high [expr {max([$left_box yMax], [$right_box yMax])}]
+  foreach {bottom top} [list [expr {$y_high}] [expr {$y_high + $mouth_depth}] [expr {$y_low - $mouth_depth}] $y_low] {
+    create_blockage -region [lmap value [list $x_low $bottom $x_high $top] { expr {double($value) / $dbu} }] \
+      -max_density $::env(MACRO_MOUTH_DENSITY)
+  }
+}
+
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+
+# Keep routes out of the strip west of the cosine table
+# The cosine table sits flush with the west core edge, which leaves a strip
+# of about 12 um to the die edge. The input bus runs from the west pins
+# beside band A to the window south of the middle row, and global routing
+# took that strip as a short cut and overflowed there. The strip is blocked
+# for signals, so the bus crosses the middle row through the gap beside the
+# table.
+set cos_box [[lindex $middle 0] getBBox]
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [[$block getDieArea] xMin] \
+    [expr {[$cos_box yMin] - $halo}] [$cos_box xMin] [expr {[$cos_box yMax] + $halo}]
+}
+
 # Check that every macro is planned, inside the core and clear of the others
 set planned [concat $north $middle $south]
 set macros {}

@@ -38,6 +38,7 @@ UTILIZATION_TOLERANCE = 0.005
 ASPECT_TOLERANCE = 0.001
 SIGNAL_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+METAL5_WIDE_SPACING = 0.24
 SCAN_EXCLUDE = re.compile(r"^u_reset_sync[./]")
 PLAIN_FLOPS = re.compile(r"^sg13g2_dfrbpq?_\d$")
 REPEATER = re.compile(r"^sg13g2_(buf|inv|dlygate)")
@@ -183,9 +184,41 @@ def read_def(path):
         supply_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", statement))
     design["supply_layers"] = supply_layers
     vias = re.search(r"^\s*VIAS\s+\d+\s*;(.*?)^\s*END\s+VIAS", text, re.S | re.M)
+    design["scale"] = scale
+    design["supply_wiring"] = read_supply_wiring(found["SPECIALNETS"], vias.group(1) if vias else "", path)
     wiring = " ".join(found["PINS"] + found["NETS"] + found["SPECIALNETS"]) + (vias.group(1) if vias else "")
     design["chip_layers"] = set(re.findall(r"\b(TopMetal2|TopVia2)\b", wiring))
     return design
+
+
+def read_supply_wiring(statements, via_text, path):
+    """Straight supply wires and vias of each net, in DEF units"""
+    via_layers = {}
+    for match in re.finditer(r"-\s+(\S+)\s+(.*?);", via_text, re.S):
+        layers = re.search(r"\+\s+LAYERS\s+(\w+)\s+\w+\s+(\w+)", match.group(2))
+        if layers:
+            via_layers[match.group(1)] = (layers.group(1), layers.group(2))
+    wiring = {}
+    for statement in statements:
+        net = re.match(r"-\s+(\S+)", statement).group(1)
+        wires, vias = wiring.setdefault(net, ([], []))
+        for segment in re.split(r"\b(?:ROUTED|NEW)\b", statement)[1:]:
+            wire = re.match(r"\s*(\w+)\s+(\d+)(?:\s+\+\s+\w+\s+\w+)*\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)",
+                            segment)
+            via = re.match(r"\s*(\w+)\s+\d+(?:\s+\+\s+\w+\s+\w+)*\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)\s*$", segment.strip() + " ")
+            if wire:
+                layer, width, x1, y1, x2, y2 = wire.groups()
+                x2 = x1 if x2 == "*" else x2
+                y2 = y1 if y2 == "*" else y2
+                wires.append((layer, int(width), int(x1), int(y1), int(x2), int(y2)))
+            elif via:
+                name = via.group(4)
+                if name not in via_layers and not re.match(r"^via\d", name):
+                    raise InputError(f"{path}: supply via {name} is not defined")
+                vias.append((via_layers.get(name, (None, None)), int(via.group(2)), int(via.group(3))))
+            elif segment.strip():
+                raise InputError(f"{path}: cannot read supply wiring '{segment.strip()[:60]}' of {net}")
+    return wiring
 
 
 def read_netlist_area(path, masters):
@@ -378,6 +411,53 @@ def check_layers(design, report):
     report.check("layers", not design["chip_layers"], f"nothing on TopMetal2 ({sorted(design['chip_layers']) or 'none found'})")
 
 
+def check_grid(design, masters, settings, report):
+    """Core Metal5 straps of both nets, each joined to every TopMetal1 strap it crosses"""
+    print("Power grid")
+    scale = design["scale"]
+    halo = float(settings.get("MACRO_HALO", "0"))
+    keepouts = []
+    for component in design["components"].values():
+        if masters[component["master"]]["class"] == "BLOCK":
+            x_low, y_low, x_high, y_high = box(component, masters)
+            keepouts.append((x_low - halo, y_low - halo, x_high + halo, y_high + halo))
+    width = float(settings.get("GRID_M5_WIDTH", "0"))
+    share_limit = float(settings.get("GRID_M5_SHARE", "0"))
+    core = design["core"]
+    free_area = (core[2] - core[0]) * (core[3] - core[1]) - sum(
+        (k[2] - k[0]) * (k[3] - k[1]) for k in keepouts)
+    blocked_area = 0.0
+    for net in ("VDD", "VSS"):
+        wires, vias = design["supply_wiring"].get(net, ([], []))
+        straps = []
+        for layer, wire_width, x1, y1, x2, y2 in wires:
+            if layer != "Metal5" or y1 != y2 or abs(wire_width / scale - width) > 0.001:
+                continue
+            strap = (min(x1, x2) / scale, (y1 - wire_width / 2) / scale, max(x1, x2) / scale, (y1 + wire_width / 2) / scale)
+            if not any(overlaps(strap, keepout) for keepout in keepouts):
+                straps.append(strap)
+        report.check("grid", bool(straps), f"{net} has {len(straps)} core Metal5 straps {width} um wide")
+        uprights = [(x1 / scale, min(y1, y2) / scale, max(y1, y2) / scale) for layer, _, x1, y1, x2, y2 in wires
+                    if layer == "TopMetal1" and x1 == x2]
+        joins = {(round(x / scale, 3), round(y / scale, 3)) for (low, high), x, y in vias
+                 if low == "Metal5" and high == "TopMetal1"}
+        crossings = missing = 0
+        for strap in straps:
+            blocked_area += (strap[2] - strap[0]) * (strap[3] - strap[1] + 2 * METAL5_WIDE_SPACING)
+            centre = round((strap[1] + strap[3]) / 2, 3)
+            for x, y_low, y_high in uprights:
+                if strap[0] <= x <= strap[2] and y_low <= centre <= y_high:
+                    crossings += 1
+                    if (round(x, 3), centre) not in joins:
+                        missing += 1
+        report.check("grid", bool(straps) and missing == 0,
+                     f"{net} core Metal5 straps cross TopMetal1 straps {crossings} times, {missing} without a via")
+    share = blocked_area / free_area if free_area > 0 else 1.0
+    report.check("grid", blocked_area > 0 and share <= share_limit,
+                 f"core Metal5 straps take {100 * share:.1f}% of the Metal5 tracks outside the macros "
+                 f"(at most GRID_M5_SHARE {share_limit})")
+
+
 def check_scan(design, masters, settings, report):
     print("Scan chains")
     components = design["components"]
@@ -506,6 +586,7 @@ def main():
         else:
             report.check("pins", False, "not checked, since the macro rows are not as planned")
         check_layers(design, report)
+        check_grid(design, masters, settings, report)
         check_scan(design, masters, settings, report)
     except (InputError, OSError, KeyError, ValueError) as error:
         print(f"ERROR {error}")
