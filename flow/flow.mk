@@ -90,7 +90,8 @@ flow-test:
 	@echo "test: floorplan check refused the rotated macro, the stray pin, TopMetal2 and the bare chain end"
 
 # Show the flow stopping on a constraint that names nothing, an output
-# without a delay, macros that do not fit and SRAMs left off the grid
+# without a delay, macros that do not fit, SRAMs left off the grid and a
+# tie cell without a load
 FLOW_STOPS = $(CURDIR)/tests/cases/flow_stops
 
 define flow_stop
@@ -107,6 +108,7 @@ flow-test-stops: $(FLOW_NETLIST)
 	$(call flow_stop,unconstrained,FLOW_SDC=$(FLOW_STOPS)/open_outputs.sdc,FLW-0102,outputs without a delay)
 	$(call flow_stop,macros,FLOORPLAN_UTILIZATION=0.75,FLW-0203,macros that do not fit the core)
 	$(call flow_stop,supply,PDN_TCL=$(FLOW_STOPS)/grid_without_macro_grids.tcl,FLW-0302,SRAM supply pins without a via)
+	$(call flow_stop,tie,POST_GLOBAL_PLACE_SKIP_IO_TCL=$(FLOW_STOPS)/stray_tie.tcl,FLW-0103,a tie cell without a load)
 
 # Route the placed design globally to read the congestion map (outside CI)
 flow-global-route: $(FLOW_WORK)/placed.def

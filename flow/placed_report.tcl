@@ -14,3 +14,7 @@ sta::redirect_file_end
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
+
+# Check the ties after the repairs
+source [file join [file dirname [info script]] checks.tcl]
+check_tie_loads

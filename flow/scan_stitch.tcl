@@ -45,6 +45,44 @@ proc has_load { inst } {
   return [expr {[llength [$net getBTerms]] > 0}]
 }
 
+# Remove a net without loads, the cells that drive nothing else, and so on back
+# Nets are passed on by name, since one can go with an earlier branch.
+proc remove_unloaded { block name } {
+  set net [$block findNet $name]
+  if { $net eq "NULL" || [llength [$net getBTerms]] > 0 } {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      return
+    }
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isBlock] } {
+      return
+    }
+    foreach pin [$inst getITerms] {
+      if { [$pin isOutputSignal] && [$pin getNet] ne "NULL" && [$pin getNet] ne $net } {
+        return
+      }
+    }
+    lappend drivers $inst
+  }
+  set inputs {}
+  foreach inst $drivers {
+    foreach pin [$inst getITerms] {
+      if { [$pin isInputSignal] && [$pin getNet] ne "NULL" } {
+        lappend inputs [[$pin getNet] getName]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_unloaded $block $input
+  }
+}
+
 # Cut the flops into horizontal bands of equal count, one a chain
 # Each chain then snakes west to east through columns of its band, so it
 # starts near the scan inputs on the west edge and ends near the outputs.
@@ -92,8 +130,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # Drive the output port from the last flop through a buffer
-  # The port was tied low until now. It gets a net of its own, and a tie
-  # cell left without loads is removed.
+  # The port was tied low until now, through a buffer from synthesis and a
+  # tie cell that the floorplan gave that buffer alone. The port gets a net
+  # of its own, and the buffer and its tie are removed with the old net.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tie_net [$port getNet]
   $port disconnect
@@ -104,24 +143,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   [$buffer findITerm X] connect $out_net
   $buffer setLocation {*}[[lindex $order end] getLocation]
   $buffer setPlacementStatus PLACED
-  if { $tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 } {
-    set loads 0
-    foreach iterm [$tie_net getITerms] {
-      if { [$iterm isInputSignal] } {
-        incr loads
-      }
-    }
-    if { $loads == 0 } {
-      foreach iterm [$tie_net getITerms] {
-        odb::dbInst_destroy [$iterm getInst]
-      }
-      odb::dbNet_destroy $tie_net
-    }
+  if { $tie_net ne "NULL" } {
+    remove_unloaded $block [$tie_net getName]
   }
   lappend lengths [llength $order]
 }
 puts "Scan chains: $chains chains of $lengths flops"
 
-# Check the constraints with the chains in place
+# Check the constraints and ties with the chains in place
 source [file join [file dirname [info script]] checks.tcl]
 check_endpoints_constrained
+check_tie_loads
