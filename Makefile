@@ -23,7 +23,7 @@ SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	$(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 
-.PHONY: all synth cells cells-placed equivalence equivalence-placed place check-floorplan early test ci
+.PHONY: all synth cells cells-placed unit-size equivalence equivalence-placed place check-floorplan early test ci
 all: synth
 
 include tools/tools.mk
@@ -43,6 +43,11 @@ $(SYNTH_DIR)/cells.txt: $(SYNTH_NETLIST) scripts/cell_report.py
 cells-placed: $(EARLY_INPUT)
 	python3 scripts/cell_report.py $< --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --json $(SYNTH_DIR)/cells_placed.json --check \
 		> $(SYNTH_DIR)/cells_placed.txt; status=$$?; cat $(SYNTH_DIR)/cells_placed.txt; exit $$status
+
+# Synthesized and placed cells by unit, from the final layout's netlist
+unit-size:
+	python3 scripts/unit_size.py --synth $(SYNTH_NETLIST) --placed $(or $(UNIT_NETLIST),$(BUILD)/flow/final/$(TOP).v) \
+		$(addprefix --lib ,$(SLOW_LIBS))
 
 # Equivalence check
 equivalence: $(EQUIV_DIR)/synth/verdict.txt
@@ -68,6 +73,8 @@ test: $(EQUIV_DIR)/case/exit.txt
 	@echo "test: cell report refused the unmapped netlist"
 	python3 scripts/cell_report.py tests/cases/cell_report_over_budget.v --check; test $$? -eq 1
 	@echo "test: cell report refused banned cells over the ECO budget"
+	python3 scripts/tie_loads.py tests/cases/tie_unloaded.v; test $$? -eq 1
+	@echo "test: tie check refused the tie cell left without a load"
 	test "$$(cat $(EQUIV_DIR)/case/exit.txt)" -eq 1
 	@echo "test: equivalence check refused the counter with an inverted carry"
 ifneq ($(wildcard flow/flow.mk),)
@@ -87,12 +94,14 @@ FINAL_NETLIST = $(BUILD)/flow/final/$(TOP).v
 signoff:
 	$(MAKE) synth cells
 	$(MAKE) flow-final
+	python3 scripts/tie_loads.py $(FINAL_NETLIST)
 	$(MAKE) check-floorplan
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) xcheck-stitched SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) handoff
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) eco-kit eco-final
+	python3 scripts/tie_loads.py $(BUILD)/eco/final/$(TOP).v
 	$(MAKE) handoff HANDOFF_DEF=$(CURDIR)/$(BUILD)/eco/final/$(TOP).def HANDOFF_OUT=$(CURDIR)/$(BUILD)/handoff/eco \
 		HANDOFF_RULES=$(CURDIR)/$(BUILD)/eco/kit/rcx_patterns.rules
 	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

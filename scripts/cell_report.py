@@ -177,6 +177,113 @@ def read_areas(paths):
     return areas
 
 
+def read_directions(paths):
+    """{cell: {pin: direction}} of the Liberty files, buses by name"""
+    directions = {}
+    group = re.compile(r'\b(?:pin|bus)\s*\(\s*"?([\w$]+)"?\s*\)\s*\{\s*(?:[^{}]*?\bdirection\s*:\s*"?(\w+))?')
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for chunk in re.split(r"\bcell\s*\(", text)[1:]:
+            name = re.match(r'\s*"?([\w$]+)', chunk)
+            if name:
+                directions.setdefault(name.group(1), {pin: way for pin, way in group.findall(chunk) if way})
+    if paths and not directions:
+        raise InputError("no cell pins found in the Liberty files")
+    return directions
+
+
+def expand(words, ranges, where):
+    """Bits of a connection: a name, a bit or part select, a concatenation or a constant"""
+    if not words:
+        return []
+    if words[0] == "{":
+        if words[-1] != "}":
+            raise InputError(f"{where}: unclosed concatenation")
+        bits = []
+        part = []
+        depth = 0
+        for word in words[1:-1] + [","]:
+            if word == "," and depth == 0:
+                bits += expand(part, ranges, where)
+                part = []
+                continue
+            depth += word in "{[("
+            depth -= word in "}])"
+            part.append(word)
+        return bits
+    if re.match(r"\d*'", words[0]) or words[0].isdigit():
+        return []
+    name = words[0]
+    if len(words) == 1:
+        return [f"{name}[{index}]" for index in ranges[name]] if name in ranges else [name]
+    if len(words) == 4 and words[1] == "[" and words[3] == "]":
+        return [f"{name}[{words[2]}]"]
+    if len(words) == 6 and words[1] == "[" and words[3] == ":" and words[5] == "]":
+        return [f"{name}[{index}]" for index in span(words[2], words[4])]
+    raise InputError(f"{where}: cannot read connection '{' '.join(words)}'")
+
+
+def span(first, last):
+    first, last = int(first), int(last)
+    step = -1 if first > last else 1
+    return range(first, last + step, step)
+
+
+def read_pins(path):
+    """Instances of a flat netlist as (cell, name, [(pin, bits)]), port bits, and bits joined by assigns"""
+    with open(path) as handle:
+        tokens = tokenize(handle.read(), path)
+    ranges = {}
+    ports = set()
+    assigned = []
+    instances = []
+    modules = 0
+    for statement in statements(tokens):
+        words = [value for _, value, _ in statement]
+        where = f"{path}:{statement[0][2]}"
+        if words[0] in ("input", "output", "inout", "wire"):
+            names = words[1:-1]
+            if names and names[0] == "[":
+                ranges.update({name: span(names[1], names[3]) for name in names[5:] if name != ","})
+                names = names[5:]
+            if words[0] != "wire":
+                ports.update(bit for name in names if name != "," for bit in expand([name], ranges, where))
+        elif words[0] == "assign":
+            equal = words.index("=")
+            assigned.append(expand(words[1:equal], ranges, where) + expand(words[equal + 1:-1], ranges, where))
+        elif words[0] == "module":
+            modules += 1
+            if modules > 1:
+                raise InputError(f"{where}: more than one module; the netlist must be flat")
+        elif words[0] in ("endmodule", "supply0", "supply1"):
+            continue
+        elif len(words) >= 5 and words[2] == "(":
+            pins = []
+            index = 3
+            while index < len(words) - 2:
+                if words[index] != ".":
+                    raise InputError(f"{where}: instance {words[1]} has a connection by position")
+                depth = 0
+                end = index + 2
+                while True:
+                    depth += words[end] == "("
+                    depth -= words[end] == ")"
+                    if depth == 0:
+                        break
+                    end += 1
+                pins.append((words[index + 1], expand(words[index + 3:end], ranges, where)))
+                index = end + 1
+                if words[index] == ",":
+                    index += 1
+            instances.append((words[0], words[1], pins))
+        else:
+            raise InputError(f"{where}: cannot read statement '{' '.join(words[:6])}'")
+    if not instances:
+        raise InputError(f"{path}: no instance found")
+    return instances, ports, assigned
+
+
 def unit_of(path, depth=1):
     """Instance path down to its depth-th u_ level, clock gates together, or top"""
     parts = re.split(r"\.(?![^\[]*\])", path)
