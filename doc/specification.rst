@@ -133,11 +133,15 @@ Band B       logic        solvers, control and output (east)                    
 South        MX           PAT0, PAT1 toward the east, channel of 103.68 um             band B
 ===========  ===========  ===========================================================  ==========
 
-The band heights are chosen so that both bands have the same free area. The plan first gave the middle row a gap of about 257 um and a channel of 104 um, but the solvers then pulled the holding buffers' read data through the narrow channel and global routing overflowed at its mouths, so the spare width of the row is split equally between the gap and the channel (runs record "Middle macro row at global placement"). The gap lies beside the clock pin's band on the west side. Channels are blocked to cells during placement and take only buffers.
+The band heights are chosen so that both bands have the same free area. The plan first gave the middle row a gap of about 257 um and a channel of 104 um, but the solvers then pulled the holding buffers' read data through the narrow channel and global routing overflowed at its mouths, so the spare width of the row is split equally between the gap and the channel (runs record "Middle macro row at global placement"). The gap lies beside the clock pin's band on the west side. Channels are blocked to cells during placement and take only buffers. Every wire between the two bands crosses the middle row through the gap or the channel, so cells are held to 35% density within 100 um of each of their mouths, and the strip of about 12 um between the cosine table and the west die edge is blocked for signals (runs record "Metal5 straps in the gaps between rails").
 
 Inputs enter on the west edge beside band A (111 pins on Metal3) and records leave on the east edge beside band B (73 pins). Signals route on Metal2 to Metal5, and nothing goes above TopMetal1.
 
-The power grid has Metal1 rails and TopMetal1 straps 3.6 um wide at a pitch of 75.6 um, which are also the block's supply pins. Each SRAM has its own Metal5 grid placed by the instance's orientation, whose first pair of stripes lies in the band about 39 um deep at the pin edge where VDD! runs. The chip's TopMetal2 straps are assumed to cross the TopMetal1 pins every 100 um, which is where the IR analysis feeds the block.
+The power grid has Metal1 rails along the rows, Metal5 straps over the core logic and TopMetal1 straps 3.6 um wide at a pitch of 75.6 um, which are also the block's supply pins. The rails reach the TopMetal1 straps through a via stack at every crossing, and the Metal5 straps, 2.0 um wide, join every TopMetal1 strap of their net that they cross, so Metal5 and TopMetal1 form the mesh. Each SRAM has its own Metal5 grid placed by the instance's orientation, whose first pair of stripes lies in the band about 39 um deep at the pin edge where VDD! runs, and the core straps stop at the SRAMs' halos. The chip's TopMetal2 straps are assumed to cross the TopMetal1 pins every 100 um, which is where the IR analysis feeds the block.
+
+A Metal5 strap must never lie over a rail. The grid generator drops a rail's via stack wherever any grid shape on Metal2 to Metal5 overlaps it, of either net, so a strap over a rail cuts that rail off from TopMetal1. Each strap therefore sits in the middle of the 3.34 um gap between two rails: VSS above a VDD rail, and VDD one row higher. It keeps 0.58 um from the Metal5 pads of the neighbouring stacks, against a spacing of 0.24 um for wide Metal5.
+
+Over the logic, Metal5 and Metal3 are the horizontal layers, and Metal5 carries most of the long west-to-east wires, since it is the only signal layer above the SRAMs. The straps may take at most 10% of the Metal5 tracks outside the macros (``GRID_M5_SHARE``), counting each strap's width and its wide-metal spacing on both sides, 2.48 um, against the 0.42 um track pitch. Before the straps, global routing used 19% of the Metal5 resource that it sees, which excludes the 15% of each layer that it keeps back, so straps on 10% of the tracks still leave Metal5 more than three times its demand. One pair every 20 rows (75.6 um, the same pitch as TopMetal1) takes 6.6% by this count, and the floorplan check measures 6.0% once the straps are cut at the halos.
 
 Sizes and margins
 -----------------
@@ -157,4 +161,42 @@ ECO budget                         5% of cells         about 2,100 changed insta
 RTL freeze
 ----------
 
-The RTL is frozen with ``NUM_SOLVERS`` = 2 and the trailer latency L = 560,000. One solver would come nearest the planned 31,000 cells (30,605 synthesized), but it needs 256 slots of 4,096 cycles, over 1,000,000 cycles a range cell against the limit of 660,000, so two solvers are kept. The block synthesizes to 42,436 cells, about 1.4 times the estimate, mostly because the solver is 1.7 times its planned size (runs record "First synthesis of the full RTL"). Later RTL changes need a reason from a report, a review or a failing test.
+The RTL is frozen with ``NUM_SOLVERS`` = 2 and the trailer latency L = 560,000. One solver would come nearest the planned 31,000 cells (30,605 synthesized), but it needs 256 slots of 4,096 cycles, over 1,000,000 cycles a range cell against the limit of 660,000, so two solvers are kept. The freeze netlist sets the planned size below. Later RTL changes need a reason from a report, a review or a failing test.
+
+Planned size
+------------
+
+The planned size is that of the RTL freeze netlist with two solvers, the count that the range-cell limit needs: 42,436 synthesized and 48,576 placed standard cells, besides the nine SRAMs. It corrects the first estimate of about 28,000 synthesized and 31,000 placed cells, which was made unit by unit before the RTL was written. The block holds no logic added to reach a size, and no function was cut to come nearer the estimate.
+
+Each register is one cell, so the 5,066 registers are counted as they are. Most of the rest is arithmetic. A registered product, synthesized alone at the slow corner and the block's clock, takes about 1,000 cells at 16 x 16 bits and about 1,600 cells at 24 x 18 bits (a trial outside the build). The solver's two products alone therefore take about half of its first estimate of 6,500 cells. Layout adds 6,140 cells to the synthesized count: buffers from timing and hold repair, a tie cell for each SRAM pin that is tied off, and the clock tree.
+
+=========================  ========  ===========  =========  ======  ==========================================================
+Unit                       First     Synthesized  Registers  Placed  Main contributors
+                           estimate
+=========================  ========  ===========  =========  ======  ==========================================================
+Ingest                     4,500     5,241        690        5,735   window 3,918 with three 16 x 15-bit products, registers
+                                                                     and table loads 914, packet parser 409
+FFT and accumulation       6,000     8,423        687        8,853   datapath 8,266: three 16 x 17-bit products, butterfly
+                                                                     adders with rounding and saturation, accumulation of
+                                                                     six spectra into 21-bit fields
+Search                     1,500     857          120        939     peak and null comparisons in each window
+Solver 0                   6,500     11,546       1,168      12,219  multiplier block 5,817 (two 24 x 18-bit products into a
+                                                                     42-bit sum), sequencer and register file 3,168, CORDIC
+                                                                     1,459, bearing scan 1,102
+Solver 1                   6,500     11,563       1,168      12,210  as solver 0
+Control                    1,500     458          94         508     range-cell sequence, slot schedule, solver feeding
+Output                     1,000     1,640        143        1,773   velocity product (17 x 16 bits), record and readback
+                                                                     selection
+Memory wrappers (nine)     none      1,727        994        4,358   pin registers and read capture; after layout 1,484 tie
+                                                                     cells on tied SRAM pins and 1,213 buffers
+Request merge (top level)  none      966          0          872     ORs of the users' requests into each wrapper, and logic
+                                                                     that synthesis moved across unit borders
+Clock, reset and scan      none      15           2          1,101   nine clock gates and the reset synchronizer; after layout
+                                                                     1,071 clock tree cells and four SRAM clock gate copies
+Tie cells without a load   none      0            0          8       left on the scan outputs by the stitching of that run
+Total                      27,500    42,436       5,066      48,576
+=========================  ========  ===========  =========  ======  ==========================================================
+
+Units are found by instance name. Both netlists are flat and keep the path of each synthesized cell in its name (``g_solver[0].u_solver.u_mac._1234_``). Cells that layout adds have names of their own (``rebuffer12``, ``hold34``, ``clkbuf_leaf_5_clk``). A clock tree cell is counted with the clock, and any other added cell with the unit whose cells it drives, or whose cells drive it where it feeds only a port. The figures are printed by ``make unit-size`` (``scripts/unit_size.py``) from the synthesized netlist of RTL freeze and the routed netlist of the signed-off layout run at commit bb7b23c. The placed count leaves out 45 antenna diodes and the filler cells. The scan stitching now removes the eight tie cells without a load, so a new layout run has none.
+
+The placed count moves by a few percent between layout runs of the same netlist. A run with only those eight tie cells and their buffers removed before global placement built a different clock tree, and repair then left 49,983 cells (runs record "Tie cells without a load").

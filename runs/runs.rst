@@ -126,3 +126,23 @@ One row for each run of the layout flow that decided something. Slack figures ar
      - 49,011 placed
      - 726,333
      - eco_kit_update
+   * - Committed scripts again from the freeze netlist, three threads
+     - final netlist
+     - +0.387 (flow)
+     - not read
+     - not read
+     - not read
+     - 0 (router)
+     - 48,576 standard cells, the signed-off netlist
+     - 723,939 (slow Liberty)
+     - tie_cells
+   * - Stitching that removes the unloaded tie cells, same netlist
+     - final netlist
+     - +0.681 (flow)
+     - not read
+     - not read
+     - not read
+     - 0 (router)
+     - 49,983 standard cells
+     - 732,069 (slow Liberty)
+     - tie_cells
