@@ -8,6 +8,10 @@ module bragg_tb;
   localparam int ReadbackLimit = 16;
   localparam int ErrorLimit = 8;
 
+  // Trailer latency L of the instantiated solver count
+  localparam int NumSolvers = 2;
+  localparam longint TrailerLatency = 35_712 + 4_096 * ((256 + NumSolvers - 1) / NumSolvers);
+
   // Stimulus entry kinds
   localparam logic [3:0] KindBeat = 4'd0;
   localparam logic [3:0] KindBlock = 4'd1;
@@ -90,6 +94,8 @@ module bragg_tb;
   logic reference_valid = 1'b0;
   longint unsigned cell_start_edge = 0;
   longint unsigned worst_cell_cycles = 0;
+  longint worst_latency = 0;
+  int first_access_edge = 0;
   longint unsigned read_edges [$];
   logic await_access = 1'b0;
 
@@ -172,6 +178,9 @@ module bragg_tb;
         await_access = 1'b0;
         $display("bench: first beat after reset transferred at edge %0d after the last edge with rst_n low",
                  cycle - release_edge);
+        if (first_access_edge != 0 && cycle - release_edge != longint'(first_access_edge))
+          fail($sformatf("first beat after reset taken at edge %0d after the last edge with rst_n low, expected %0d",
+                         cycle - release_edge, first_access_edge));
       end
       if (cycle_flags[FlagCellStart]) begin
         cell_start_edge = cycle;
@@ -207,8 +216,8 @@ module bragg_tb;
       fail($sformatf("record %0d is %h (%s), expected %h (%s)", record_count, word, describe(word), entry[63:0],
                      describe(entry[63:0])));
 
-    // Exact edge after the last beat of interval 3
-    if (entry[84]) begin
+    // Exact edge of a bin record after the last beat of interval 3
+    if (entry[84] && entry[63:60] != 4'h2) begin
       offset = cycle - reference_edge;
       if (!reference_valid || offset != longint'(entry[83:64]))
         fail($sformatf("record %0d (%s) left %0d cycles after the last beat, expected %0d", record_count,
@@ -226,15 +235,36 @@ module bragg_tb;
         void'(read_edges.pop_front());
     end
 
-    // Trailer progress and cell length
+    // Trailer latency, cell length and progress
     if (word[63:60] == 4'h2) begin
+      check_latency();
       trailer_count++;
       if (cycle - cell_start_edge > worst_cell_cycles)
         worst_cell_cycles = cycle - cell_start_edge;
-      $display("bench: trailer %0d at cycle %0d, %0d records, range cell %0d cycles (%s)", trailer_count, cycle,
-               record_count + 1, cycle - cell_start_edge, describe(word));
+      $display("bench: trailer %0d at cycle %0d, %0d records, range cell %0d cycles, latency %0d cycles (%s)",
+               trailer_count, cycle, record_count + 1, cycle - cell_start_edge, cycle - reference_edge, describe(word));
     end
     record_count++;
+  endtask
+
+  function automatic longint distance_from_latency(input longint latency);
+    return latency > TrailerLatency ? latency - TrailerLatency : TrailerLatency - latency;
+  endfunction
+
+  // Check the trailer edge and keep the latency furthest from L
+  task automatic check_latency();
+    longint latency;
+    if (!reference_valid) begin
+      fail("trailer without a last beat of interval 3 before it");
+      return;
+    end
+    latency = longint'(cycle - reference_edge);
+    if (latency != TrailerLatency)
+      fail($sformatf("trailer left %0d cycles after the last beat of interval 3, expected exactly %0d", latency,
+                     TrailerLatency));
+    if (trailer_count == 0 || distance_from_latency(latency) > distance_from_latency(worst_latency))
+      worst_latency = latency;
+    reference_valid = 1'b0;
   endtask
 
   // Change inputs a quarter period after the rising edge, so that no gated clock sees them change at its edge
@@ -289,8 +319,9 @@ module bragg_tb;
   endtask
 
   // Drive rst_n low after the given number of edges and hold it for length cycles
-  task automatic schedule_reset(input int delay, input int length);
+  task automatic schedule_reset(input int delay, input int length, input int access_edge);
     reset_scheduled = 1'b1;
+    first_access_edge = access_edge;
     fork
       begin
         repeat (delay) next_cycle();
@@ -329,7 +360,7 @@ module bragg_tb;
         end
         KindBlock: send_block(entry);
         KindIdle: idle(int'(entry[119:96]));
-        KindReset: schedule_reset(int'(entry[119:96]), int'(entry[7:0]));
+        KindReset: schedule_reset(int'(entry[119:96]), int'(entry[7:0]), int'(entry[15:8]));
         KindRepeat:
           for (int i = 0; i < int'(entry[119:96]); i++)
             send(entry[95:0], entry[120 + FlagLast], entry[123:120]);
@@ -394,8 +425,10 @@ module bragg_tb;
       check_test_mode_reset();
     if (read_edges.size() != 0)
       fail($sformatf("%0d register reads were not answered", read_edges.size()));
-    if (trailer_count != 0)
+    if (trailer_count != 0) begin
       $display("FIGURE range_cell_cycles %0d", worst_cell_cycles);
+      $display("FIGURE trailer_latency_cycles %0d", worst_latency);
+    end
     $display("bench: %0d records, %0d trailers, %0d cycles", record_count, trailer_count, cycle);
     if (errors != 0)
       $display("BENCH FAIL test=%s: %0d errors", test_name, errors);
