@@ -2,6 +2,7 @@
 """Test cases of the top-level testbench."""
 
 import argparse
+import copy
 import math
 import sys
 from dataclasses import dataclass, field
@@ -33,6 +34,12 @@ FLAG_READ = 4
 FLAG_REFERENCE = 8
 
 RESET_CYCLES = 8
+ACCUMULATION_RESET = 21_800
+RECORD_RESET_ENTRY = 40
+
+# The beat that the DMA holds through a reset is transferred at edge 4 after the last edge with rst_n low, because
+# the internal reset releases at edge 2 and the parser's ready register can rise at edge 3.
+FIRST_ACCESS_EDGE = 4
 SOURCE_RATIO = 0xA0
 INTERVAL_GAP = 23_400
 WATCHDOG_UNIT = 64
@@ -215,6 +222,25 @@ def interval_beats(samples, interval):
     return [top.sample_beat(*(tuple(antenna) for antenna in sweep)) for sweep in sweeps]
 
 
+def cell_beats(samples, number):
+    """Every beat of a range cell, with its s_axis_tlast."""
+    beats = []
+    for interval in range(4):
+        beats.append((top.header(top.TYPE_SAMPLES, interval=interval, number=number), False))
+        words = interval_beats(samples, interval)
+        beats += [(word, index == len(words) - 1) for index, word in enumerate(words)]
+    return beats
+
+
+def records_with_table(block, table, contents, beats):
+    """Records of a range cell on a copy of the block whose table holds other contents."""
+    trial = copy.deepcopy(block)
+    trial.tables[table] = list(contents)
+    for word, last in beats:
+        trial.accept(word, last)
+    return trial.results[-1].records
+
+
 # Stimulus memories
 
 class BeatMemory:
@@ -259,6 +285,7 @@ class Run:
         self.pending = []
         self.cycles = 0
         self.last_read = False
+        self.first_access_edge = FIRST_ACCESS_EDGE
         self.tables = {TABLE_COS: cos_table()}
         self.tables[TABLE_PAT0], self.tables[TABLE_PAT1] = pattern_tables(pattern)
 
@@ -318,21 +345,24 @@ class Run:
         self.cycles += cycles
         self.entry(KIND_IDLE, 0, cycles)
 
-    def reset(self, delay):
-        """rst_n low for the minimum length, beginning delay edges after the last transfer."""
+    def reset(self, delay, keep_block=False, keep_record=False):
+        """rst_n low for the minimum length, beginning delay edges after the last transfer.
+
+        The record that is on the port in the cycle in which rst_n falls is lost with every later one, because
+        m_rec_valid is low from the first edge that samples rst_n low. keep_block and keep_record give a wrong
+        expectation on purpose, for showing that the testbench refuses it.
+        """
         if self.last_read and delay < 32:
             raise RuntimeError(f"{self.name}: a reset would cut off a readback")
-        edge = delay + 1
-        for record in self.pending:
-            if record.offset == edge:
-                raise RuntimeError(f"{self.name}: a reset at {delay} leaves the record at {record.offset} open")
+        edge = delay + 1 if not keep_record else delay + 2
         if self.pending:
             self.cycles -= output.trailer_cycle(self.block.num_solvers) - delay
         self.expected.extend(record for record in self.pending if record.offset < edge)
         self.pending = []
-        self.block.reset()
+        if not keep_block:
+            self.block.reset()
         self.cycles += delay + RESET_CYCLES + 4
-        self.entry(KIND_RESET, 0, delay, RESET_CYCLES)
+        self.entry(KIND_RESET, 0, delay, self.first_access_edge << 8 | RESET_CYCLES)
 
     def write(self, name, value, gap=0):
         self.beat(top.header(top.TYPE_WRITE, address=ADDRESS[name], data=value), gap=gap)
@@ -344,14 +374,18 @@ class Run:
         for name, value in settings.values.items():
             self.write(name, value)
 
-    def load(self, table, start, count=None, filler=0x5A5A_A5A5_C3C3_3C3C_0F0F_F0F0):
-        """Table load of count words from address start, wrapping; unused upper bits carry a filler."""
-        contents = self.tables[table]
+    def table_words(self, table, start, count=None, contents=None, filler=0x5A5A_A5A5_C3C3_3C3C_0F0F_F0F0):
+        """Data beats of count table words from address start, wrapping; unused upper bits carry a filler."""
+        contents = self.tables[table] if contents is None else contents
         depth = len(contents)
         count = depth if count is None else count
         width = 32 if table == TABLE_COS else 64
         noise = filler >> width << width & ((1 << 96) - 1)
-        words = [noise | contents[(start + j) % depth] for j in range(count)]
+        return [noise | contents[(start + j) % depth] for j in range(count)]
+
+    def load(self, table, start, count=None):
+        """Table load of count words from address start."""
+        words = self.table_words(table, start, count)
         self.beat(top.header(top.TYPE_TABLE, table=table, number=start), last=False)
         self.block_of(("table", table, start, count), words, True)
 
@@ -463,7 +497,8 @@ def windows_for(scene):
 
 
 class Cases:
-    def __init__(self):
+    def __init__(self, spoil=None):
+        self.spoil = spoil
         self.pattern = antenna_pattern()
         self.memory = BeatMemory()
         self.scenes = {}
@@ -722,6 +757,8 @@ def between(cases):
 
 def reset(cases):
     run = cases.new_run("reset")
+    if cases.spoil == "access":
+        run.first_access_edge = FIRST_ACCESS_EDGE - 1
     scene = cases.scenes["strong_231"]
     settings = cases.settings(scene)
     saturating = Settings(dict(settings.values, HOLD_SHIFT=settings["HOLD_SHIFT"] - 3))
@@ -758,6 +795,58 @@ def reset(cases):
     run.cell(scene, 303)
     result = last_cell(run)
     expect(result.trailer >> 30 & 1 and not result.trailer >> 29 & 1, "reset: hold saturation alone must be flagged")
+    run.read("CELLS")
+    run.read("ERRORS")
+
+    # during the accumulation of interval 1; the DMA still holds interval 2
+    run.configure(settings)
+    run.interval(scene, 0, number=304)
+    run.interval(scene, 1, number=304)
+    run.reset(ACCUMULATION_RESET, keep_block=cases.spoil == "accumulation")
+    run.interval(scene, 2, number=304)
+    run.interval(scene, 3, number=304)
+    run.read("ERRORS")
+    expect(cases.spoil or run.block.errors == 2, "reset: intervals 2 and 3 of the abandoned cell must be discarded")
+
+    # in the cycle in which a bin record of solver 0 is on the port; a table load waits at the input
+    run.configure(settings)
+    run.cell(scene, 305)
+    expect(len(last_cell(run).entries) > RECORD_RESET_ENTRY + 1, "reset: the record after the lost one must exist")
+    run.reset(output.record_cycle(RECORD_RESET_ENTRY, run.block.num_solvers) - 1,
+              keep_record=cases.spoil == "record")
+
+    # during a load of PAT1 with the pattern turned by 20 degrees, after half of its words
+    turned_pattern = [np.roll(loop, -20) for loop in cases.pattern]
+    turned = pattern_tables(turned_pattern)[1]
+    words = run.table_words(TABLE_PAT1, 0, 360, contents=turned)
+    base = run.memory.place(("turned table", TABLE_PAT1), words)
+    run.beat(top.header(top.TYPE_TABLE, table=TABLE_PAT1, number=0), last=False)
+    run.send_block(base, words[:180], False)
+
+    # let the last word reach its table before the reset, since a write in flight is not specified
+    run.idle(4)
+    run.reset(0)
+    if cases.spoil == "table":
+        run.block.tables[TABLE_PAT1][180:360] = turned[180:360]
+    run.send_block(base + 180, words[180:], True)
+    run.read("ERRORS")
+
+    # a range cell on the half-loaded table, which neither the old nor the whole new table gives
+    run.configure(settings)
+    before = copy.deepcopy(run.block)
+    run.cell(scene, 306)
+    records = last_cell(run).records
+    if not cases.spoil:
+        beats = cell_beats(run.scenes[scene.name], 306)
+        loaded = turned[:360] + run.tables[TABLE_PAT1][360:]
+        changed = []
+        for contents in (run.tables[TABLE_PAT1], loaded):
+            other = records_with_table(before, TABLE_PAT1, contents, beats)
+            changed.append(sum(1 for mine, theirs in zip(records, other) if mine != theirs))
+        expect(all(changed), "reset: the records must show how much of the table load landed")
+        cases.notes.append(f"reset: the half-loaded PAT1 changes {changed[0]} of {len(records)} records against the "
+                           f"old table and {changed[1]} against the whole new one")
+        print("gen_cases:   " + cases.notes[-1], flush=True)
     run.read("CELLS")
     run.read("ERRORS")
     run.finish()
@@ -843,6 +932,8 @@ def write_bad_record(runs, folder):
     run.expected[5] = top.Record(run.expected[5].word ^ 1 << 7, run.expected[5].offset)
 
 
+SPOILS = ("accumulation", "record", "table", "access")
+
 RUNS = {
     "workload": workload,
     "configuration": configuration,
@@ -857,9 +948,13 @@ RUNS = {
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=CASES)
+    parser.add_argument("--spoil", choices=SPOILS,
+                        help="give the reset run one wrong expectation, which the testbench must refuse")
     options = parser.parse_args()
+    if options.spoil and options.out.resolve() == CASES:
+        parser.error("spoiled cases are never written to tests/cases")
     options.out.mkdir(parents=True, exist_ok=True)
-    cases = Cases()
+    cases = Cases(options.spoil)
     for build in RUNS.values():
         build(cases)
     for run in cases.runs:
