@@ -74,3 +74,9 @@ sources.VSS = [
     ["TopMetal1", 25.6, 1300.0], ["TopMetal1", 101.2, 1300.0], ["TopMetal1", 176.8, 1300.0], ["TopMetal1", 252.4, 1300.0], ["TopMetal1", 328.0, 1300.0], ["TopMetal1", 403.6, 1300.0], ["TopMetal1", 479.2, 1300.0], ["TopMetal1", 554.8, 1300.0], ["TopMetal1", 630.4, 1300.0], ["TopMetal1", 706.0, 1300.0], ["TopMetal1", 781.6, 1300.0], ["TopMetal1", 857.2, 1300.0], ["TopMetal1", 932.8, 1300.0], ["TopMetal1", 1008.4, 1300.0], ["TopMetal1", 1084.0, 1300.0], ["TopMetal1", 1159.6, 1300.0], ["TopMetal1", 1235.2, 1300.0], ["TopMetal1", 1310.8, 1300.0], ["TopMetal1", 1386.4, 1300.0], ["TopMetal1", 1462.0, 1300.0], ["TopMetal1", 1537.6, 1300.0], ["TopMetal1", 1613.2, 1300.0], ["TopMetal1", 1688.8, 1300.0], ["TopMetal1", 1764.4, 1300.0], ["TopMetal1", 1840.0, 1300.0], ["TopMetal1", 1915.6, 1300.0], ["TopMetal1", 1991.2, 1300.0], ["TopMetal1", 2066.8, 1300.0], ["TopMetal1", 2142.4, 1300.0], ["TopMetal1", 2218.0, 1300.0], ["TopMetal1", 2293.6, 1300.0],
     ["TopMetal1", 25.6, 1400.0], ["TopMetal1", 101.2, 1400.0], ["TopMetal1", 176.8, 1400.0], ["TopMetal1", 252.4, 1400.0], ["TopMetal1", 328.0, 1400.0], ["TopMetal1", 403.6, 1400.0], ["TopMetal1", 479.2, 1400.0], ["TopMetal1", 554.8, 1400.0], ["TopMetal1", 630.4, 1400.0], ["TopMetal1", 706.0, 1400.0], ["TopMetal1", 781.6, 1400.0], ["TopMetal1", 857.2, 1400.0], ["TopMetal1", 932.8, 1400.0], ["TopMetal1", 1008.4, 1400.0], ["TopMetal1", 1084.0, 1400.0], ["TopMetal1", 1159.6, 1400.0], ["TopMetal1", 1235.2, 1400.0], ["TopMetal1", 1310.8, 1400.0], ["TopMetal1", 1386.4, 1400.0], ["TopMetal1", 1462.0, 1400.0], ["TopMetal1", 1537.6, 1400.0], ["TopMetal1", 1613.2, 1400.0], ["TopMetal1", 1688.8, 1400.0], ["TopMetal1", 1764.4, 1400.0], ["TopMetal1", 1840.0, 1400.0], ["TopMetal1", 1915.6, 1400.0], ["TopMetal1", 1991.2, 1400.0], ["TopMetal1", 2066.8, 1400.0], ["TopMetal1", 2142.4, 1400.0], ["TopMetal1", 2218.0, 1400.0], ["TopMetal1", 2293.6, 1400.0],
 ]
+
+# a trailer one cycle late must fail the testbench's latency check
+[[fault]]
+name = "trailer_late"
+patch = "tests/faults/trailer_late.patch"
+fails = "bench:run/test=workload"
