@@ -16,7 +16,7 @@ File                        Contents
 ``NAME.rec``                Every record that the run must produce, in order, with its exact edge where the specification fixes one
 ==========================  ======================================================================
 
-Inputs change a quarter period after the rising edge. The testbench samples the ports at the falling edge and judges the cycle at the next rising edge, so the checks do not depend on the order in which the simulator evaluates the gated clocks. ``s_axis_tvalid`` is held high whenever a beat is waiting, which is the full input rate. A reset is scheduled a given number of edges after the last transfer, is held for 8 cycles, and leaves the next beat presented throughout, as the upstream DMA would.
+Inputs change a quarter period after the rising edge. The testbench samples the ports at the falling edge and judges the cycle at the next rising edge, so the checks do not depend on the order in which the simulator evaluates the gated clocks. ``s_axis_tvalid`` is held high whenever a beat is waiting, which is the full input rate. A reset is scheduled a given number of edges after the last transfer, is held for 8 cycles, and leaves the next beat presented throughout, as the upstream DMA would. Its stimulus entry also gives the edge at which that beat must be transferred.
 
 Checks in every run
 ~~~~~~~~~~~~~~~~~~~
@@ -25,7 +25,8 @@ Checks in every run
 Check                                           Rule
 ==============================================  ===================================================================================
 Record content and order                        Every record equals the model's, and no record is missing or extra (256 cycles are watched after the last one)
-Trailer edge                                    The trailer is transferred exactly L = 560,000 edges after the last beat of interval 3
+Trailer edge                                    The trailer is transferred exactly L = 560,000 edges after the last beat of interval 3, with L computed in the testbench for two solvers
+Trailer latency figure                          Every run that ends a range cell prints ``FIGURE trailer_latency_cycles N``, the latency of its range cell furthest from L
 Bin record edges                                Bin record e is transferred at 35,000 + 4,096 s + 4,001 + i after that beat, with e = 2 s + i
 Readback bound                                  Each readback leaves within 16 cycles of its read header, in the order of the reads
 One beat in two                                 ``s_axis_tready`` is never high in two consecutive cycles
@@ -33,6 +34,7 @@ Reset gating of the input                       ``s_axis_tready`` is low in ever
 Reset gating of the output                      ``m_rec_valid`` is low from the first edge that samples ``rst_n`` low until the internal reset releases
 Idle output                                     ``m_rec_data`` is zero in every cycle in which ``m_rec_valid`` is low
 Scheduled resets                                No beat is transferred between the scheduling of a reset and its assertion, which the model assumes
+First access after a reset                      The beat held through a scheduled reset is transferred at edge 4 after the last edge with ``rst_n`` low, because the internal reset releases at edge 2 and the ready register rises at edge 3
 Unknown values                                  No output is unknown after the first reset (an assertion, effective in four-state runs)
 Test-mode reset (``configuration`` run)          After its records, the run resets once in operation and once with ``test_mode`` high, and ``s_axis_tready`` must rise exactly two cycles earlier in test mode (the mutant check found the bypass untested)
 Watchdog                                        The run ends within 1.25 times its expected length plus 20,000 cycles
@@ -44,6 +46,8 @@ Block model and cases
 ---------------------
 
 ``model/bragg/top.py`` takes the transferred beats one at a time and a reset between any two of them. It parses packets and keeps the registers, ERRORS, CELLS and the tables as the interface document and the ingest section of the specification state, copies the cell registers at the header of interval 0, and passes each completed interval through the unit models (``ingest.window``, ``fft.fft``, ``fft.accumulate``). After interval 3 it runs ``search.search_window`` on both windows, ``solver.solve_bin`` on every bin of the regions, and packs the records with ``output``, together with the edge of each.
+
+A reset clears the registers and the range cell in progress but not the tables. The record that is on the port in the cycle in which ``rst_n`` falls is lost together with every later one, because the interface document keeps ``m_rec_valid`` low from the first edge that samples ``rst_n`` low, and the specification asserts the internal reset at once.
 
 ``model/gen_cases.py`` writes every file in ``tests/cases/`` and checks that each run still shows what it is meant to show (for example, that both regions of the workload's range cells are capped). Run it with ``make cases`` after any change to the model. The files it writes are the same on every run. The simulated range cells contain:
 
@@ -68,6 +72,8 @@ Command                Action
 ``make cases``         Regenerates ``tests/cases/`` from the model
 ``make model-test``    Runs the model tests in ``tests/model/``
 =====================  ====================================================================================
+
+``python3 model/gen_cases.py --out DIR/tests/cases --spoil CASE`` writes the cases with one wrong expectation in the reset run, which the testbench must refuse when you run it from ``DIR``. The generator refuses to write spoiled cases into ``tests/cases/``.
 
 The tool commands are in ``tools/bench.mk``.
 
@@ -95,6 +101,8 @@ Runs
      - R2, one region and no region
    * - ``reset``
      - Resets of 8 cycles during the FFT of interval 2 (the DMA then offers interval 3), after sample beat 500 (the rest of the packet and the later intervals follow), and in the solve phase two cycles before the records of the third slot (the records of the first two slots must have left, the rest and the trailer must not come, and a register read waiting at the input is taken as soon as the block is out of reset). The registers are written again after each reset, and a complete range cell whose holding fields saturate follows.
+
+       Three more resets follow. The first comes 21,800 cycles after the last beat of interval 1, in the accumulation, and the DMA then offers intervals 2 and 3, which are discarded with two errors. The second falls in the cycle in which the bin record of slot 20, solver 0 is on the port, so that this record and the one of solver 1 behind it are lost, and the waiting packet is a load of PAT1 with the antenna pattern turned by 20 degrees. The third comes after 180 of its 360 words, and the rest of the load is discarded as one malformed packet. The DMA pauses for four cycles before this reset, so that the last word accepted is in its table. A last range cell runs on the half-loaded PAT1, which changes 56 of its 57 records against the old table and 15 against the whole new one.
      - R6, S1, reset rules of the interface document
    * - ``framing``
      - A truncated interval 0, an interval header with ``s_axis_tlast`` high, a long interval 1 whose extra beats include a read header, intervals out of sequence with and without a range cell in progress, a truncated interval 3, an interval 0 that restarts a range cell, idle cycles inside sample packets, and then a complete range cell whose FFT saturates and whose velocities in window 0 saturate (LINE0 of 0x7FFF and VSCALE of 0xFFFF).
@@ -113,22 +121,61 @@ The runs were made on the RTL with ``NUM_SOLVERS`` of 2 and the four solver file
 =================  ==========  =======  =======  ============
 Run                Cycles      Records  Seconds  Result
 =================  ==========  =======  =======  ============
-``workload``       1,277,724   515      2.0      pass
-``configuration``  134,908     93       0.2      pass
-``range``          1,277,724   75       1.6      pass
-``between``        1,278,284   24       1.8      pass
-``reset``          855,621     72       1.2      pass
-``framing``        827,490     265      1.3      pass
-``lines``          1,277,724   190      1.7      pass
+``workload``       1,277,724   515      2.5      pass
+``configuration``  134,936     93       0.3      pass
+``range``          1,277,724   75       1.9      pass
+``between``        1,278,284   24       1.9      pass
+``reset``          1,745,287   173      3.0      pass
+``framing``        827,490     265      1.9      pass
+``lines``          1,277,724   190      2.4      pass
 =================  ==========  =======  =======  ============
 
-The seven runs take 9.9 seconds together. The workload prints ``FIGURE range_cell_cycles 637426``, against the specification's limit of 660,000 cycles. The framing run's range cell takes 639,180 cycles, because the input pauses inside its sample packets.
+These figures come from ``signoff run signoff/bragg.toml --only design,bench,goals``, in which the design and bench checks passed. The seven runs take 13.8 seconds together. The workload prints ``FIGURE range_cell_cycles 637426``, against the specification's limit of 660,000 cycles. The framing run's range cell takes 639,180 cycles, because the input pauses inside its sample packets. The goals check computed the trailer latency goals and the range cell goal as passed, and reported an error for ``die_area_um2``, which needs a layout that this run does not read.
 
-With these runs, the sign-off coverage check (run alone with ``--only``) counted 99.8% of the RTL's lines and 99.4% of its branches, and the mutant check caught 29 of 30 mutants over all modules and 18 of 20 in control logic. The mutants that survive are ``test_mode`` stuck at 0 in the reset synchronizer, which no functional run can see because ``test_mode`` is held low, and the FFT clock enable and the ingest's busy term stuck at 1, which keep a clock running and change no output. The branches not reached are the ``test_mode`` arm of the reset synchronizer, a start of the FFT while it is busy, the search's step at offset 0, and one arm of the solver's state decode.
+Before the reset run gained its last three resets, the sign-off coverage check (run alone with ``--only``) counted 99.8% of the RTL's lines and 99.4% of its branches, and the mutant check caught 29 of 30 mutants over all modules and 18 of 20 in control logic. The mutants that survive are ``test_mode`` stuck at 0 in the reset synchronizer, which no functional run can see because ``test_mode`` is held low, and the FFT clock enable and the ingest's busy term stuck at 1, which keep a clock running and change no output. The branches not reached are the ``test_mode`` arm of the reset synchronizer, a start of the FFT while it is busy, the search's step at offset 0, and one arm of the solver's state decode.
 
-The sign-off gate-level check, run alone on the synthesized netlist, passed all seven runs from three random start states and from all ones. One start takes about 83 seconds of processor time over the seven runs, the workload about 20 of them. The routed netlist did not exist yet, so the second half of that check was not run.
+The sign-off gate-level check, run alone on the synthesized netlist, passed all seven runs from three random start states and from all ones. One start takes about 83 seconds of processor time over the seven runs, the workload about 20 of them. The routed netlist did not exist yet, so the second half of that check was not run. The coverage, mutant and gate-level checks were not run again after the last three resets were added.
 
 The run named ``bad_record`` (the configuration stimulus with one record bit inverted) fails with ``record 5 is 3050000000000040 ..., expected 30500000000000c0``, which shows that the record comparison acts.
+
+Trailer latency
+~~~~~~~~~~~~~~~
+
+The interface document fixes the trailer in exactly cycle L after the last beat of interval 3, so a different latency fails the run. The figure is kept for the goals in the specification's limits, which bound ``bench_min_trailer_latency_cycles`` and ``bench_max_trailer_latency_cycles`` to 560,000. Every run but ``configuration`` ends a range cell, and each prints ``FIGURE trailer_latency_cycles 560000``.
+
+The fault ``trailer_late`` in ``signoff/bragg.toml`` applies ``tests/faults/trailer_late.patch`` to a copy of the RTL, which moves the control unit's trailer position up by one, so that the trailer leaves at 560,001. The sign-off command does not accept the goals check as the one that catches a fault, so the fault names the workload run of the bench check. In ``signoff run signoff/bragg.toml --only bench,goals,faults`` the fault passed:
+
+.. code-block:: text
+
+   pass trailer_late: caught by bench:run/test=workload: BENCH FAIL test=workload cycle 640021:
+   trailer left 560001 cycles after the last beat of interval 3, expected exactly 560000
+
+=================  ==============================  ==============================
+Run                Figure on the RTL               Figure with the fault
+=================  ==============================  ==============================
+``workload``       560000                          560001
+``range``          560000                          560001
+``between``        560000                          560001
+``reset``          560000                          560001
+``framing``        560000                          560001
+``lines``          560000                          560001
+=================  ==============================  ==============================
+
+The runs with the fault fail, so the sign-off command takes no figure from them and the goals were not computed on the copy. The figures in the right column are the printed lines of the copy's logs.
+
+Resets against wrong expectations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the last three resets of the reset run, and the check of the first access after a reset, was seen to fail once on cases spoiled by the generator's ``--spoil`` option. The first failure of each is given below.
+
+================  ==================================================  ===================================================================
+Spoil             Wrong expectation                                   First failure
+================  ==================================================  ===================================================================
+``accumulation``  The reset in the accumulation keeps the range cell  ``record 72 is 3100000000000002 (readback addr=10 value=00000002), expected 1316ffb062800000 (bin w0 k=790 ...)``
+``record``        The record on the port as ``rst_n`` falls leaves    ``record 113 is 3100000000000001 (readback addr=10 value=00000001), expected 18f001024a000000 (bin w1 k=240 ...)``
+``table``         The words after the reset are written               ``record 114 is 1316ffb059800000 (... b1=179 b2=0), expected 1316ffb05b800000 (... b1=183 b2=0)``
+``access``        The first beat is transferred at edge 3             ``first beat after reset taken at edge 4 after the last edge with rst_n low, expected 3``
+================  ==================================================  ===================================================================
 
 Bearings of the cases
 ~~~~~~~~~~~~~~~~~~~~~
@@ -159,7 +206,8 @@ Not covered
 - ``NUM_SOLVERS`` other than 2. The trailer edge and the bin record edges follow it, and the cases are generated for 2.
 - CELLS wrapping at 65,536 range cells.
 - Scan. ``scan_en``, ``test_mode`` and ``scan_in`` are held low, and the scan chains are checked by their own simulation.
-- A reset during a table load, during the accumulation, or in the cycle in which a record is on the port. The bin record that would leave in the first cycle after ``rst_n`` falls is left out of the cases, because the interface document guarantees ``m_rec_valid`` low only from the next edge.
+- A reset within four edges of a table word's beat. The interface document does not say whether a word whose write is still in flight reaches its table, so the DMA pauses before the reset during the table load.
+- A reset in the cycle in which a trailer or a readback is on the port. Only a bin record is tested there.
 - Table words that no case reads back through a record, such as PAT0 and PAT1 above address 359.
 - The gap of at least five edges between a sample interval's header and its first sample beat, which no check measures directly.
-- Unknown values in sign-off. The assertion on the outputs acts only in four-state runs (``make bench-4state``), which the sign-off bench check does not make. All seven runs passed four-state on the simulator, each in under 6 seconds.
+- Unknown values in sign-off. The assertion on the outputs acts only in four-state runs (``make bench-4state``), which the sign-off bench check does not make. All seven runs passed four-state on the simulator after the last reset cases were added, each in under 9 seconds.
