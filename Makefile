@@ -30,6 +30,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include eco/eco.mk
 -include flow/handoff.mk
+-include model/model.mk
 
 # Synthesis and cell counts
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.txt

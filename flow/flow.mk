@@ -75,8 +75,9 @@ FLOORPLAN_CHECK = python3 $(CURDIR)/scripts/check_floorplan.py --config $(CURDIR
 flow-check: $(FLOW_WORK)/placed.def
 	$(FLOORPLAN_CHECK) --def $< --netlist $(FLOW_NETLIST)
 
-# Show the check refusing a rotated macro, a pin off its edge, TopMetal2
-# and a chain that ends on a flop without a load of its own
+# Show the check refusing a rotated macro, a pin off its edge, TopMetal2,
+# a chain that ends on a flop without a load of its own and a grid without
+# core Metal5 straps
 FLOORPLAN_CASE = tests/cases/floorplan_rotated_macro
 
 flow-test:
@@ -87,7 +88,8 @@ flow-test:
 	grep -q "^FAIL pins: clk" $(FLOW_WORK)/floorplan_case.log
 	grep -q "^FAIL layers: nothing on TopMetal2" $(FLOW_WORK)/floorplan_case.log
 	grep -q "^FAIL scan: chain 0 ends on chain_last, which has 0 other loads" $(FLOW_WORK)/floorplan_case.log
-	@echo "test: floorplan check refused the rotated macro, the stray pin, TopMetal2 and the bare chain end"
+	grep -q "^FAIL grid: VDD has 0 core Metal5 straps" $(FLOW_WORK)/floorplan_case.log
+	@echo "test: floorplan check refused the rotated macro, the stray pin, TopMetal2, the bare chain end and the grid without core Metal5 straps"
 
 # Show the flow stopping on a constraint that names nothing, an output
 # without a delay, macros that do not fit, SRAMs left off the grid and a

@@ -21,3 +21,5 @@ As above, without the Metal5 to TopMetal1 vias  36 channels
 In the last variant the rail next to the other net's strap still had no stack, 0.67 um away, while the rail next to a strap of its own net had one. The underlying cause is that Metal5 runs in the same direction as the rails, so a Metal5 strap can never take current from them. It can only tie the TopMetal1 straps together, and it blocks stacks wherever it lies. The grid therefore stays as the placement flow left it.
 
 The IR-drop check decides whether the grid is enough. The flow's own estimate after routing, with vectorless power (40.5 mW) and every TopMetal1 strap fed along its length, was 0.98% on VDD and 0.97% on VSS. The sign-off figure, with the workload's activity and feeds at a 100 um pitch, is in the first sign-off record.
+
+The conclusion above does not hold. The rails left open were those under the straps, whose stacks the generator drops because a strap overlaps them, and straps in the middle of the gaps between rails keep every stack (runs record "Metal5 straps in the gaps between rails").
