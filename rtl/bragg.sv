@@ -168,6 +168,11 @@ module bragg #(
         .gated_clock(ingest_clock)
     );
 
+    // Check that the ingest gate is closed once ingest_open has been low for three cycles, cell_done aside.
+    // Only the interval that lowered ingest_open can still be in the ingest, and it has left by then.
+    ingest_gate_closed: assert property (@(posedge clk) disable iff (!reset_n || scan_en || test_mode)
+        !(ingest_open || $past(ingest_open) || $past(ingest_open, 2) || cell_done) |-> !ingest_clock_enable);
+
     bragg_clock_gate u_fft_gate (
         .clk(clk),
         .enable(fft_clock_enable),
@@ -175,12 +180,20 @@ module bragg #(
         .gated_clock(fft_clock)
     );
 
+    // Check that the FFT gate is closed while the FFT is idle with no start
+    fft_gate_closed: assert property (@(posedge clk) disable iff (!reset_n || scan_en || test_mode)
+        !(fft_start || fft_busy) |-> !fft_clock_enable);
+
     bragg_clock_gate u_search_gate (
         .clk(clk),
         .enable(search_clock_enable),
         .test_enable(scan_en),
         .gated_clock(search_clock)
     );
+
+    // Check that the search gate is closed while the search is idle with no start
+    search_gate_closed: assert property (@(posedge clk) disable iff (!reset_n || scan_en || test_mode)
+        !(search_start || search_busy) |-> !search_clock_enable);
 
     // Memory clock gates
     bragg_clock_gate u_spec_gate (
@@ -190,12 +203,22 @@ module bragg #(
         .gated_clock(spec_clock)
     );
 
+    // Check that the SPEC gate is closed while the ingest and the FFT are idle
+    spec_gate_closed: assert property (@(posedge clk) disable iff (!reset_n || scan_en || test_mode)
+        !(ingest_open || $past(ingest_open) || $past(ingest_open, 2) || cell_done || fft_start || fft_busy)
+        |-> !spec_clock_enable);
+
     bragg_clock_gate u_cos_gate (
         .clk(clk),
         .enable(cos_clock_enable),
         .test_enable(scan_en),
         .gated_clock(cos_clock)
     );
+
+    // Check that the COS gate is closed while the ingest and the FFT are idle
+    cos_gate_closed: assert property (@(posedge clk) disable iff (!reset_n || scan_en || test_mode)
+        !(ingest_open || $past(ingest_open) || $past(ingest_open, 2) || cell_done || fft_start || fft_busy)
+        |-> !cos_clock_enable);
 
     bragg_clock_gate u_hold_gate (
         .clk(clk),
@@ -204,12 +227,26 @@ module bragg #(
         .gated_clock(hold_clock)
     );
 
+    // Check that the HOLD gate is closed while the FFT and the search are idle, outside slot cycles 0 to N + 1
+    hold_gate_closed: assert property (@(posedge clk) disable iff (!reset_n || scan_en || test_mode)
+        !(fft_start || fft_busy || search_start || search_busy
+          || slot_start || $past(slot_start) || $past(slot_start, 2)
+          || (NUM_SOLVERS > 1 && $past(slot_start, 3)) || (NUM_SOLVERS > 2 && $past(slot_start, 4)))
+        |-> !hold_clock_enable);
+
     bragg_clock_gate u_pat_gate (
         .clk(clk),
         .enable(pat_clock_enable),
         .test_enable(scan_en),
         .gated_clock(pat_clock)
     );
+
+    // Check that the PAT gate is closed while the ingest is idle, outside the pattern reads of a slot.
+    // Control reads PAT every fourth cycle, so a read in the last four cycles marks the slot's read stream.
+    pat_gate_closed: assert property (@(posedge clk) disable iff (!reset_n || scan_en || test_mode)
+        !(ingest_open || $past(ingest_open) || $past(ingest_open, 2) || cell_done
+          || control_pat_req_en || $past(control_pat_req_en) || $past(control_pat_req_en, 2) || $past(control_pat_req_en, 3))
+        |-> !pat_clock_enable);
 
     // West handshake, gated by the pin reset
     assign s_axis_tready = ingest_axis_ready & rst_n;
@@ -329,6 +366,10 @@ module bragg #(
             .test_enable(scan_en),
             .gated_clock(solver_clock)
         );
+
+        // Check that the solver gate is closed while the solver is idle with no slot start
+        solver_gate_closed: assert property (@(posedge clk) disable iff (!reset_n || scan_en || test_mode)
+            !(slot_start || solver_busy[i]) |-> !solver_clock_enable[i]);
 
         bragg_solver u_solver (
             .clk(solver_clock),
