@@ -132,9 +132,33 @@ Run                Cycles      Records  Seconds  Result
 
 These figures come from ``signoff run signoff/bragg.toml --only design,bench,goals``, in which the design and bench checks passed. The seven runs take 13.8 seconds together. The workload prints ``FIGURE range_cell_cycles 637426``, against the specification's limit of 660,000 cycles. The framing run's range cell takes 639,180 cycles, because the input pauses inside its sample packets. The goals check computed the trailer latency goals and the range cell goal as passed, and reported an error for ``die_area_um2``, which needs a layout that this run does not read.
 
-Before the reset run gained its last three resets, the sign-off coverage check (run alone with ``--only``) counted 99.8% of the RTL's lines and 99.4% of its branches, and the mutant check caught 29 of 30 mutants over all modules and 18 of 20 in control logic. The mutants that survive are ``test_mode`` stuck at 0 in the reset synchronizer, which no functional run can see because ``test_mode`` is held low, and the FFT clock enable and the ingest's busy term stuck at 1, which keep a clock running and change no output. The branches not reached are the ``test_mode`` arm of the reset synchronizer, a start of the FFT while it is busy, the search's step at offset 0, and one arm of the solver's state decode.
+With these runs, the sign-off coverage check counted 99.8% of the RTL's lines and 99.5% of its branches (1,176 of 1,178 and 624 of 627). The branches not reached are a start of the FFT while it is busy, the search's step at offset 0, and one arm of the solver's state decode.
 
-The sign-off gate-level check, run alone on the synthesized netlist, passed all seven runs from three random start states and from all ones. One start takes about 83 seconds of processor time over the seven runs, the workload about 20 of them. The routed netlist did not exist yet, so the second half of that check was not run. The coverage, mutant and gate-level checks were not run again after the last three resets were added.
+The mutant check caught 30 of 30 mutants over all modules and 18 of 20 in control logic. The two survivors are the FFT clock enable stuck at 1 and a term of the ingest's busy stuck at 1. Each keeps a clock running while its unit is idle, which changes no output, and the check's proof did not settle either within its time. These figures come from ``signoff run signoff/bragg.toml --only mutants -j 3`` (371 seconds) and ``--only design,bench,coverage -j 3`` on the RTL of commit aa343ce, and every check in both passed.
+
+Beside each clock gate, the top asserts that the gate is closed while everything it clocks is idle with no start pending, as the clock enables of the control section of the specification state. The ingest counts as idle once ``ingest_open`` has been low for three cycles and ``cell_done`` is low, because the interval that lowered ``ingest_open`` has then left the window pipeline. With two cycles the workload run fails. The HOLD gate may also be open in the N + 2 cycles from a ``slot_start``, and the PAT gate in the four cycles from a PAT read by control, which reads every fourth cycle. The assertions are held off while the internal reset is asserted and while ``scan_en`` or ``test_mode`` is high. Synthesis drops them, so the synthesized netlist and the equivalence reference are the same files with and without them (42,445 cells).
+
+The assertions catch both survivors in a simulation of the RTL. The mutant check does not see them, because it simulates a netlist read from the RTL without assertions, so the two survivors stay.
+
+Each assertion was seen to fail. In a copy of the RTL, one enable assignment at a time was set to 1 (for the ingest also the busy term, as survivor 109 sets it), and the workload run, built as ``make bench`` builds it, stopped on a failed assertion. The table names every assertion among the first 400 failures (``+verilator+error+limit+400``) and the time of the first.
+
+=======================================  ===============================================  =============
+Forced to 1                              Assertions failed                                First failure
+=======================================  ===============================================  =============
+``ingest_clock_enable``                  ``ingest_gate_closed``, ``pat_gate_closed``      45.4 us
+The ingest's busy term (survivor 109)    ``ingest_gate_closed``, ``pat_gate_closed``      45.4 us
+``fft_clock_enable`` (survivor 101)      ``fft_gate_closed``, ``hold_gate_closed``        0.1 us
+``search_clock_enable``                  ``search_gate_closed``, ``hold_gate_closed``     0.1 us
+``solver_clock_enable``                  ``solver_gate_closed`` of both solvers           0.1 us
+``spec_clock_enable``                    ``spec_gate_closed``, ``cos_gate_closed``        1,006.8 us
+``cos_clock_enable``                     ``cos_gate_closed``                              1,006.8 us
+``hold_clock_enable``                    ``hold_gate_closed``                             0.1 us
+``pat_clock_enable``                     ``pat_gate_closed``                              45.4 us
+=======================================  ===============================================  =============
+
+The SPEC and COS assertions can fail only in the solve phase, the first time that the ingest and the FFT are both idle. The seven runs also passed with the assertions on the four-state simulator, where the forced FFT enable fails as well.
+
+The sign-off gate-level check, run alone on the synthesized netlist, passed all seven runs from three random start states and from all ones. One start takes about 83 seconds of processor time over the seven runs, the workload about 20 of them. The routed netlist did not exist yet, so the second half of that check was not run. The gate-level check was not run again after the last three resets were added.
 
 The run named ``bad_record`` (the configuration stimulus with one record bit inverted) fails with ``record 5 is 3050000000000040 ..., expected 30500000000000c0``, which shows that the record comparison acts.
 
