@@ -220,9 +220,201 @@ lines_261       156   3                0.5 degrees over 152 bins   6.0 degrees o
 lines_77        32    17               1.0 degrees over 12 bins    16.8 degrees over 2 bins
 ==============  ====  ===============  ==========================  ==========================
 
-The two-source bearings of the sea cases stay poor (12.5 and 16.8 degrees in the two range cells with the most matched bins), because their MUSIC curves are flat and the second echo is often shallower than ripple. Only the two deepest minima are kept while the scan streams, so a minimum that was dropped cannot return.
+The two-source bearings of the sea cases stay poor (12.5 and 16.8 degrees in the two range cells with the most matched bins). The comparison with a double-precision MUSIC below shows that this is the error of the method on these covariances, not of the fixed point.
 
 At the reset values of FFT_SCALE and HOLD_SHIFT the weak range cell holds a peak P33 of 0 in both windows, so it has no region at all. With its own settings (no FFT halving, a holding shift of 9) both regions are found.
+
+Bearing accuracy
+~~~~~~~~~~~~~~~~
+
+The bearings of the sea cases are compared with a double-precision MUSIC that solves the same covariances, so that you can tell the error of the method on these covariances from the loss of the solver's fixed-point arithmetic. ``model/bearing_accuracy.py`` rebuilds every run with the block model and stops unless the result equals the files in ``tests/cases/``. For each bin of the seven range cells that the generator checks against their scenes, it keeps the three holding words and the PAT words that the solver model receives, and solves the bin again in double precision. The covariance is formed from the holding fields and decomposed by the eigenvalue routine of numpy. The source-count rule with SOURCE_RATIO and the λ1/4,096 floor, the projector, the scan of a^H M a over the 360 bearings of the loaded pattern table and the suppression of minima within 10 degrees are those of the solver section of the specification, without rounding.
+
+Three errors are formed in every bin:
+
+- The reference against the scene, which is the error of the method on that covariance.
+- The solver against the scene, which is the figure of the table in Bearings of the cases.
+- The solver against the reference, which is the loss of the fixed point.
+
+The first two are taken over the matched bins, in which the scene, the reference and the solver give the same number of sources, so that they compare bin for bin. The third is taken over the agreed bins, in which the reference and the solver give the same number. A two-source error is the larger of the two bearing errors under the better pairing, as in the generator. Medians and 90th percentiles are interpolated, so over one to three bins they only restate those bins.
+
+The figures are from ``python3 model/bearing_accuracy.py`` in an export of commit e2d4ffe, whose model and cases are those of commit 5e2423a. The run takes about 25 seconds and ends with ``bearing_accuracy: PASS``.
+
+.. list-table:: Source counts of the checked range cells
+   :header-rows: 1
+
+   * - Range cell
+     - Bins
+     - Two sources in the scene
+     - Count right, reference
+     - Count right, solver
+     - Count differs, solver and reference
+     - Median λ2/λ3 of the scene's two-source bins
+   * - wide_231
+     - 256
+     - 0
+     - 208
+     - 208
+     - 0
+     - none
+   * - wide_261
+     - 256
+     - 0
+     - 204
+     - 204
+     - 0
+     - none
+   * - strong_231
+     - 56
+     - 4
+     - 50
+     - 51
+     - 1
+     - 27.2 dB
+   * - weak_231
+     - 16
+     - 10
+     - 13
+     - 13
+     - 0
+     - 27.4 dB
+   * - one_region
+     - 19
+     - 3
+     - 17
+     - 16
+     - 1
+     - 28.1 dB
+   * - lines_261
+     - 156
+     - 1
+     - 154
+     - 153
+     - 1
+     - 28.5 dB
+   * - lines_77
+     - 32
+     - 4
+     - 16
+     - 14
+     - 2
+     - 20.3 dB
+
+.. list-table:: Bearing errors in degrees, median / 90th percentile
+   :header-rows: 1
+
+   * - Range cell
+     - Sources
+     - Matched bins
+     - Reference against scene
+     - Solver against scene
+     - Agreed bins
+     - Solver against reference
+   * - wide_231
+     - 1
+     - 208
+     - 0.5 / 1.0
+     - 0.5 / 1.0
+     - 254
+     - 0.0 / 0.0
+   * - wide_261
+     - 1
+     - 204
+     - 0.0 / 1.0
+     - 0.0 / 1.0
+     - 256
+     - 0.0 / 0.0
+   * - strong_231
+     - 1
+     - 47
+     - 0.5 / 2.0
+     - 0.5 / 2.2
+     - 47
+     - 0.0 / 0.4
+   * - weak_231
+     - 1
+     - 3
+     - 3.5 / 3.5
+     - 3.5 / 3.5
+     - 3
+     - 0.0 / 0.0
+   * - one_region
+     - 1
+     - 13
+     - 1.0 / 2.5
+     - 1.0 / 2.5
+     - 13
+     - 0.0 / 0.0
+   * - lines_261
+     - 1
+     - 152
+     - 0.5 / 1.5
+     - 0.5 / 1.0
+     - 153
+     - 0.0 / 0.8
+   * - lines_77
+     - 1
+     - 12
+     - 1.0 / 5.9
+     - 1.0 / 6.8
+     - 15
+     - 0.0 / 1.6
+   * - wide_231
+     - 2
+     - 0
+     - none
+     - none
+     - 2
+     - 0.5 / 0.9
+   * - strong_231
+     - 2
+     - 3
+     - 10.5 / 13.7
+     - 10.5 / 13.7
+     - 8
+     - 1.5 / 3.3
+   * - weak_231
+     - 2
+     - 10
+     - 2.8 / 5.2
+     - 3.0 / 5.2
+     - 13
+     - 0.0 / 1.0
+   * - one_region
+     - 2
+     - 3
+     - 5.0 / 8.2
+     - 4.0 / 7.2
+     - 5
+     - 1.0 / 2.2
+   * - lines_261
+     - 2
+     - 1
+     - 9.0 / 9.0
+     - 6.0 / 6.0
+     - 2
+     - 2.0 / 2.8
+   * - lines_77
+     - 2
+     - 2
+     - 16.5 / 17.7
+     - 16.8 / 17.8
+     - 15
+     - 1.0 / 2.0
+
+Single sources are placed by the reference and by the solver with the same median error, 0 to 1 degree (3.5 degrees in weak_231 over three bins), and the solver's median distance from the reference is 0 in every range cell.
+
+The two-source error is the method's and not the fixed point's. On the same bins the reference misses the scene by a median of 2.8 to 16.5 degrees and the solver by 3.0 to 16.8 degrees, and the solver lies within a median of 0 to 2.0 degrees of the reference. In the scene's two-source bins the median second eigenvalue is 20 to 28 dB above the noise eigenvalue, so receiver noise is unlikely to set the error. What remains lies in the covariance itself. It is averaged over four intervals only, and it holds echoes spread over several degrees and the leakage of neighbouring bins through the window. This comparison does not tell these causes apart.
+
+The count rule chooses the same number of sources in the solver and the reference in all 791 bins. The final count differs in 5 bins (0.6%). In each of them the rule chose two sources and the reference's scan has no second minimum more than 10 degrees from the first, whereas the solver's scan has one, 13 to 25 degrees away, so the solver reports a second bearing where the reference reports one. The scene has one source in 4 of these bins.
+
+``make bearing`` runs the same command and keeps its output in ``build/bearing/accuracy.log``. The run fails with exit status 1 when the reference's median one-source error over all matched bins exceeds 1 degree, because a reference that misplaces single sources says nothing about the solver. It fails with exit status 2 when it cannot compute, for example when a case file is missing or differs from what the model makes. With ``--rotate-pattern 20``, which turns the reference's pattern by 20 bearings, the run ends with ``FAIL reference one-source median error 20.0 degrees over 639 bins, limit 1.0``. With ``--cases`` pointing to an empty folder, it ends with ``FAIL cannot compute`` and the name of the first missing file.
+
+Weakness of the fixed point
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The fixed-point solver reports a spurious second bearing in 5 of the 791 checked bins (0.6%), from a scan minimum 13 to 25 degrees from the first that the double-precision scan does not have, and its two-source bearings differ from the reference by a median of up to 2.0 degrees (3.3 degrees at the 90th percentile in strong_231). It is listed for a later functional ECO, and the frozen RTL is unchanged.
+
+The comparison was run on the model only. The RTL is tied to the model bit for bit by the testbench runs above. The range cells of the ``reset`` and ``framing`` runs, which reuse the scenes with saturating settings, are not compared because the generator does not check them against their scenes. The reference uses the pattern as loaded in Q2.14, not the pattern before rounding.
 
 Not covered
 -----------
