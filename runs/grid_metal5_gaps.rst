@@ -51,3 +51,26 @@ Straps, west strip blocked, mouths thinned (kept)      8 tracks, 8 edges    4 tr
 =====================================================  ===================  =====================  ===================
 
 The kept run still starts detailed routing 4 tracks over the adjusted capacity on 4 gcell edges, one track each, at the north-east corner of the cosine table, north of HOLD0 and HOLD1 and south of HOLD1, all with free tracks. This is listed as open. The detailed router ended with no violation in every run above that reached it.
+
+Sign-off checks on the kept run
+-------------------------------
+
+The layout checks of sign-off were run on the kept layout alone (``--only`` placement, macros, grid, routing, antenna, power, ir, drc, lvs, parasitics, slack, clocks and electrical, in a copy of the configuration that names this run's DEF and GDS). All 13 passed::
+
+    PASS  drc          3 of 3 items passed, 1460 s
+    PASS  ir           2 of 2 items passed, 453 s
+    drop/VDD  0.026167 % (at most 3), 0.314 mV at clkbuf_7_19__f__1324_ (1663.66, 378.501)
+    drop/VSS  0.02425 % (at most 3), 0.291 mV at clkbuf_5_4_0__1324_ (1644.46, 381.493)
+
+==========================  =====================  ========================
+Figure                      Old grid (bb7b23c)     Core Metal5 straps (kept)
+==========================  =====================  ========================
+Static drop, worst rail     0.052%                 0.026%
+Setup slack (sign-off)      +0.569 ns              +0.393 ns
+Hold slack (sign-off)       +0.071 ns              +0.069 ns
+Power on the workload       17.2 mW                16.7 mW
+Kit DRC markers             0                      0
+Placed standard cells       48,621                 48,476
+==========================  =====================  ========================
+
+The functional, logic and timing-constraint checks were not part of this run. They are judged in the whole sign-off run of the rebuilt design.

@@ -146,3 +146,53 @@ One row for each run of the layout flow that decided something. Slack figures ar
      - 49,983 standard cells
      - 732,069 (slow Liberty)
      - tie_cells
+   * - Core Metal5 straps over rails of their own net
+     - grid, stopped (PDN-0179)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not reached
+     - not reached
+     - grid_metal5_gaps
+   * - Core Metal5 straps in the gaps between rails
+     - final netlist
+     - +0.69 (flow)
+     - not read
+     - not read
+     - 5 tracks on 4 edges after repair
+     - 0 (router)
+     - 49,837
+     - not read
+     - grid_metal5_gaps
+   * - Straps, ingest held to band A
+     - global route, failed
+     - not read
+     - not read
+     - not read
+     - 15% of the die over capacity
+     - not run
+     - not reached
+     - not reached
+     - grid_metal5_gaps
+   * - Straps, both edge strips blocked, mouths thinned
+     - final netlist
+     - not read
+     - not read
+     - not read
+     - 8 tracks on 8 edges after repair
+     - 0 (router)
+     - not read
+     - not read
+     - grid_metal5_gaps
+   * - Straps, west strip blocked, mouths thinned (kept)
+     - sign-off layout checks
+     - +0.393
+     - 0
+     - +0.069
+     - 4 tracks on 4 edges after repair
+     - 0
+     - 48,476
+     - 719,330
+     - grid_metal5_gaps
