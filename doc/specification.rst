@@ -137,7 +137,7 @@ The band heights are chosen so that both bands have the same free area. The plan
 
 Inputs enter on the west edge beside band A (111 pins on Metal3) and records leave on the east edge beside band B (73 pins). Signals route on Metal2 to Metal5, and nothing goes above TopMetal1.
 
-The power grid has Metal1 rails along the rows, Metal5 straps over the core logic and TopMetal1 straps 3.6 um wide at a pitch of 75.6 um, which are also the block's supply pins. The rails reach the TopMetal1 straps through a via stack at every crossing, and the Metal5 straps, 2.0 um wide, join every TopMetal1 strap of their net that they cross, so Metal5 and TopMetal1 form the mesh. Each SRAM has its own Metal5 grid placed by the instance's orientation, whose first pair of stripes lies in the band about 39 um deep at the pin edge where VDD! runs, and the core straps stop at the SRAMs' halos. The chip's TopMetal2 straps are assumed to cross the TopMetal1 pins every 100 um, which is where the IR analysis feeds the block.
+The power grid has Metal1 rails along the rows, Metal5 straps over the core logic and TopMetal1 straps 3.6 um wide at a pitch of 75.6 um, which are also the block's supply pins. The rails reach the TopMetal1 straps through a via stack at every crossing, three cuts wide so that most of the upright Metal2 and Metal4 tracks under a strap stay free for signals (three cuts allow 1.2 mA, against about 4 uA for an average stack), and the Metal5 straps, 2.0 um wide, join every TopMetal1 strap of their net that they cross, so Metal5 and TopMetal1 form the mesh. Each SRAM has its own Metal5 grid placed by the instance's orientation, whose first pair of stripes lies in the band about 39 um deep at the pin edge where VDD! runs, and the core straps stop at the SRAMs' halos. The chip's TopMetal2 straps are assumed to cross the TopMetal1 pins every 100 um, which is where the IR analysis feeds the block.
 
 A Metal5 strap must never lie over a rail. The grid generator drops a rail's via stack wherever any grid shape on Metal2 to Metal5 overlaps it, of either net, so a strap over a rail cuts that rail off from TopMetal1. Each strap therefore sits in the middle of the 3.34 um gap between two rails: VSS above a VDD rail, and VDD one row higher. It keeps 0.58 um from the Metal5 pads of the neighbouring stacks, against a spacing of 0.24 um for wide Metal5.
 

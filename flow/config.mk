@@ -61,6 +61,9 @@ export FASTROUTE_TCL     = $(FLOW_SCRIPTS)route_layers.tcl
 export GRID_M5_WIDTH = 2.0
 export GRID_M5_ROWS  = 20
 export GRID_M5_SHARE = 0.10
+# Rail stacks three cuts wide, so that each TopMetal1 strap leaves most of
+# the upright Metal2 and Metal4 tracks under it to signals.
+export GRID_STACK_COLUMNS = 3
 export PDN_TCL      = $(FLOW_SCRIPTS)grid.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)grid_check.tcl
 

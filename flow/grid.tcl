@@ -48,7 +48,12 @@ add_pdn_stripe -grid core -layer Metal5 -width $m5_width -spacing [expr {$row_he
   -pitch $m5_pitch -offset [expr {$row_offset + 1.5 * $row_height}]
 puts [format "Metal5 straps: %.2f um wide, every %.2f um, %.1f%% of the tracks" $m5_width $m5_pitch [expr {100 * $m5_share}]]
 
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Keep the rail stacks narrow
+# A stack as wide as its TopMetal1 strap covers seven upright tracks of
+# Metal2 and Metal4 at every rail, and global routing overflowed along the
+# straps. Three cuts allow 1.2 mA a stack, and the block draws about 14 mA
+# through some 3,600 stacks of each net.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $::env(GRID_STACK_COLUMNS)
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Build a grid over each SRAM

@@ -74,3 +74,25 @@ Placed standard cells       48,621                 48,476
 ==========================  =====================  ========================
 
 The functional, logic and timing-constraint checks were not part of this run. They are judged in the whole sign-off run of the rebuilt design.
+
+Narrow rail stacks
+------------------
+
+In the kept run the overflow left after repair lay in the columns under the TopMetal1 straps, where the global router counts fewer tracks. A rail's via stack was as wide as its strap, 3.57 um, and so took seven upright tracks of Metal2 and of Metal4 at every rail along the whole height of the core. The stacks were cut to three cuts (1.11 um wide, ``add_pdn_connect -max_columns``), which allow 1.2 mA a stack against about 4 uA for an average stack. All upright overflow went away::
+
+    Metal2          293021         71759           24.49%             0 /  0 /  0
+    Metal3          383068        129606           33.83%             1 /  0 /  4
+    Metal4          498025        112480           22.55%             0 /  0 /  0
+    Metal5          850401        169095           19.88%             0 /  0 /  0
+
+What is left is horizontal, at TopMetal1 columns next to HOLD1 and north of the channel. There the Metal3 and Metal5 pads of the stacks, on the rails' own tracks, each take three horizontal tracks. Moving the VDD straps half a pitch away from the VSS straps, so that no gcell holds both columns, doubled the columns and gave 11 edges after repair, so the pairs were kept.
+
+=====================================================  ===================  =====================  ===================
+Global route                                           First route          After repair           Setup slack (flow)
+=====================================================  ===================  =====================  ===================
+Kept run above, stacks as wide as the straps           8 tracks, 8 edges    4 tracks, 4 edges      +0.33 ns
+Stacks of three cuts (kept)                            4 tracks, 4 edges    3 tracks, 3 edges      +0.35 ns
+Stacks of three cuts, VDD straps half a pitch over     15 tracks, 15 edges  11 tracks, 11 edges    +0.20 ns
+=====================================================  ===================  =====================  ===================
+
+Detailed routing therefore still starts 3 tracks over the adjusted capacity on 3 gcell edges, each with free tracks, and this stays listed as open. The detailed router ended with no violation.
