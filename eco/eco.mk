@@ -2,22 +2,29 @@
 
 ECO_WORK    ?= $(CURDIR)/build/eco
 ECO_KIT      = $(ECO_WORK)/kit
+ECO_RULES    = $(ECO_KIT)/openrcx/IHP_rcx_patterns.rules
 ECO_DEF     ?= $(CURDIR)/build/flow/final/bragg.def
 ECO_SDC     ?= $(CURDIR)/constraints/func.sdc
 # The what-if runs in openroad, whose extractor is the one that sign-off uses. The
 # router's own extraction gave 16% more capacitance from the same rules.
 ECO_EXE     ?= openroad
 ECO_THREADS ?= 2
+# Sign-off takes IHP's rules at these factors of their capacitance at the slow
+# and fast corners, and the what-if does the same.
+ECO_SPREAD  ?= 1.12 0.88
 
 ECO_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
-ECO_KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+# Time the cells with the platform's Liberty, as the layout flow and sign-off
+# do. The PDK's own release of it is newer and gave up to 0.45 ns more delay on
+# a solver path at the slow corner.
+ECO_CELL_LIBS = $(ECO_PLATFORM)/lib
 ECO_SRAMS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 ECO_MACROS   = RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 ECO_LEFS    ?= $(ECO_PLATFORM)/lef/sg13g2_tech.lef $(ECO_PLATFORM)/lef/sg13g2_stdcell.lef \
 	$(foreach macro,$(ECO_MACROS),$(ECO_SRAMS)/lef/$(macro).lef)
-ECO_SLOW_LIBS ?= $(ECO_KIT_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
+ECO_SLOW_LIBS ?= $(ECO_CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach macro,$(ECO_MACROS),$(ECO_SRAMS)/lib/$(macro)_slow_1p08V_125C.lib)
-ECO_FAST_LIBS ?= $(ECO_KIT_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+ECO_FAST_LIBS ?= $(ECO_CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach macro,$(ECO_MACROS),$(ECO_SRAMS)/lib/$(macro)_fast_1p32V_m55C.lib)
 
 .PHONY: eco-kit eco-whatif eco-whatif-test eco-test eco-run eco-final eco-count eco-count-cases eco-count-test
@@ -33,7 +40,7 @@ $(ECO_KIT)/kit_update.json: $(CURDIR)/eco/kit_update.py
 # Time the routed design with the kit's rules and with the updated ones
 ECO_WHATIF = WHATIF_LEFS="$(ECO_LEFS)" WHATIF_DEF=$(ECO_DEF) WHATIF_SDC=$(ECO_SDC) \
 	WHATIF_SLOW_LIBS="$(ECO_SLOW_LIBS)" WHATIF_FAST_LIBS="$(ECO_FAST_LIBS)" \
-	WHATIF_KIT_CELLS=$(ECO_KIT)/kit_cells.tcl WHATIF_OUT=$(ECO_WORK)/whatif
+	WHATIF_KIT_CELLS=$(ECO_KIT)/kit_cells.tcl WHATIF_SPREAD="$(ECO_SPREAD)" WHATIF_OUT=$(ECO_WORK)/whatif
 
 eco-whatif: $(ECO_KIT)/kit_update.json
 	test -f $(ECO_DEF) || { echo "whatif: no routed DEF $(ECO_DEF)"; exit 1; }
@@ -42,7 +49,7 @@ eco-whatif: $(ECO_KIT)/kit_update.json
 		$(ECO_EXE) -exit -no_init -threads $(ECO_THREADS) $(CURDIR)/eco/whatif.tcl > $(ECO_WORK)/whatif/kit.log 2>&1 \
 		|| { tail -20 $(ECO_WORK)/whatif/kit.log; exit 1; }
 	grep '^whatif:' $(ECO_WORK)/whatif/kit.log
-	$(ECO_WHATIF) WHATIF_LABEL=scaled WHATIF_RULES=$(ECO_KIT)/rcx_patterns.rules \
+	$(ECO_WHATIF) WHATIF_LABEL=scaled WHATIF_RULES=$(ECO_RULES) \
 		WHATIF_BASELINE=$(ECO_WORK)/whatif/kit.txt \
 		$(ECO_EXE) -exit -no_init -threads $(ECO_THREADS) $(CURDIR)/eco/whatif.tcl > $(ECO_WORK)/whatif/scaled.log 2>&1 \
 		|| { tail -20 $(ECO_WORK)/whatif/scaled.log; exit 1; }
@@ -73,6 +80,7 @@ eco-test: eco-count-cases
 	mkdir -p $(ECO_WORK)/cases
 	$(call eco_case,malformed_row,malformed_row.rules:16: expected 4 numbers,a rules row with three numbers)
 	$(call eco_case,short_table,short_table.rules:17: table Metal 2 OVER 0 width 0.3 ends after 2 of 3 rows,a table shorter than its header)
+	$(call eco_case,coupling_gap,coupling_gap.rules:17: table Metal 2 OVER 0 width 0.2 has coupling at 1 um after a row without coupling at 0.5 um,coupling beyond a row that holds it in the fringe)
 
 # ECO on the frozen routed database
 # The run reads the frozen database and writes a flow variant of its own, so
@@ -92,7 +100,7 @@ $(ECO_RESULTS)/6_final.def: $(ECO_FROZEN)/6_final.odb $(CURDIR)/eco/eco.tcl $(EC
 	mkdir -p $(@D)
 	cp $(ECO_FROZEN)/6_final.sdc $(@D)/6_final.sdc
 	ECO_ODB=$< ECO_OUT=$(@D) ECO_SDC=$(ECO_FROZEN)/6_final.sdc ECO_KIT_CELLS=$(ECO_KIT)/kit_cells.tcl \
-		ECO_RC=$(ECO_KIT)/set_rc.tcl ECO_RULES=$(ECO_KIT)/rcx_patterns.rules ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" \
+		ECO_RC=$(ECO_KIT)/set_rc.tcl ECO_RULES=$(ECO_RULES) ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" \
 		ECO_FILL_CELLS="$(ECO_FILL)" ECO_THREADS=$(ECO_RUN_THREADS) \
 		$(PNR_EXE) -exit -no_init -threads $(ECO_RUN_THREADS) $(CURDIR)/eco/eco.tcl > $(ECO_RUN)/eco.log 2>&1 \
 		|| { tail -30 $(ECO_RUN)/eco.log; exit 1; }

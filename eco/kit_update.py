@@ -246,8 +246,21 @@ def coupling_shares(rules, layers):
                         coupled_spacings.add(round(sep, 6))
                     if abs(sep - spacing) < TOLERANCE_UM and cc + fr > 0:
                         spread.append(cc / (cc + fr))
+        lumped = {}
+        for label in ("between", "alone"):
+            table = entries[label][0]
+            row = next((row for row in table["rows"] if row["values"][1] == 0), None)
+            if row is None:
+                continue
+            lumped_fringe = row["values"][2]
+            lumped_ground = table["ground"]["fringe"]
+            lumped[label] = {"table": table["name"], "line": row["line"] + 1, "spacing_um": row["values"][0],
+                             "fringe": lumped_fringe, "ground": lumped_ground,
+                             "ground_spacing_um": table["ground"]["spacing_um"],
+                             "neighbour": lumped_fringe - lumped_ground,
+                             "updated": lumped_ground + (lumped_fringe - lumped_ground) * (1 + COUPLING_RISE)}
         shares[name] = {
-            "metal": metal, "width_um": width, "spacing_um": spacing,
+            "metal": metal, "width_um": width, "spacing_um": spacing, "lumped": lumped,
             "between": entries["between"][0]["name"], "between_line": entries["between"][1]["line"] + 1,
             "alone": entries["alone"][0]["name"], "alone_line": entries["alone"][1]["line"] + 1,
             "coupling": coupling, "ground": ground, "crossover": fringe - ground, "total": coupling + fringe,
@@ -260,26 +273,61 @@ def coupling_shares(rules, layers):
     return shares
 
 
+def scaled_metals(layers):
+    names = [layer["name"] for layer in layers]
+    missing = [name for name in SCALED_LAYERS if name not in names]
+    if missing:
+        raise InputError(f"layer {missing[0]} is not a routing layer of the technology LEF")
+    return {names.index(name) + 1: name for name in SCALED_LAYERS}
+
+
+def neighbour_fringe(rules, metals):
+    """Ground part of each coupled table of the scaled layers, below which the fringe column holds no coupling"""
+    for key, tables in rules["tables"].items():
+        if key[0] not in metals or key[1] not in COUPLED_FAMILIES:
+            continue
+        for table in tables:
+            rows = table["rows"]
+            for before, after in zip(rows, rows[1:]):
+                where = f"{rules['path']}:{after['line'] + 1}"
+                if after["values"][0] <= before["values"][0]:
+                    raise InputError(f"{where}: table {table['name']} does not rise in spacing")
+                # A coupled row after a lumped one leaves no rule for which fringe holds the neighbour.
+                if after["values"][1] > 0 and before["values"][1] == 0:
+                    raise InputError(f"{where}: table {table['name']} has coupling at {after['values'][0]:g} um "
+                                     f"after a row without coupling at {before['values'][0]:g} um")
+            lumped = [row for row in rows if row["values"][1] == 0]
+            if lumped:
+                ground = min(lumped, key=lambda row: row["values"][2])
+                table["ground"] = {"fringe": ground["values"][2], "spacing_um": ground["values"][0]}
+
+
 def scaled_rules(rules, shares, title):
-    """The rules text with the coupling column of the scaled layers raised; every other field as read"""
+    """The rules text with the lateral coupling of the scaled layers raised, from its own column or the fringe"""
     metals = {share["metal"] for share in shares.values()}
     lines = list(rules["lines"])
-    changed = 0
+    coupling_changed = 0
+    fringe_changed = 0
     for key, tables in rules["tables"].items():
         if key[0] not in metals or key[1] not in COUPLED_FAMILIES:
             continue
         for table in tables:
             for row in table["rows"]:
                 values = row["values"]
-                if values[1] == 0:
-                    continue
                 fields = lines[row["line"]].split()
-                fields[1] = f"{values[1] * (1 + COUPLING_RISE):g}"
+                if values[1] > 0:
+                    fields[1] = f"{values[1] * (1 + COUPLING_RISE):g}"
+                    coupling_changed += 1
+                elif values[2] > table["ground"]["fringe"]:
+                    ground = table["ground"]["fringe"]
+                    fields[2] = f"{ground + (values[2] - ground) * (1 + COUPLING_RISE):g}"
+                    fringe_changed += 1
+                else:
+                    continue
                 lines[row["line"]] = " ".join(fields)
-                changed += 1
     start = next(index for index, line in enumerate(lines) if line.strip())
     lines[start] = title
-    return "\n".join(lines), changed
+    return "\n".join(lines), coupling_changed, fringe_changed
 
 
 # Placement-stage RC
@@ -617,10 +665,12 @@ def main():
         layers = read_routing_layers(arguments.tech_lef)
         print(f"kit_update: reading {arguments.rules}", flush=True)
         rules = read_rules(os.path.realpath(arguments.rules) if arguments.rules else None)
+        neighbour_fringe(rules, scaled_metals(layers))
         shares = coupling_shares(rules, layers)
-        rules_text, rows_changed = scaled_rules(
+        rules_text, coupling_changed, fringe_changed = scaled_rules(
             rules, shares, f"Extraction Rules for OpenRCX, generated by {command} from {rules['path']} "
-            f"with lateral coupling on {', '.join(SCALED_LAYERS)} times {1 + COUPLING_RISE:g}")
+            f"with lateral coupling on {', '.join(SCALED_LAYERS)} times {1 + COUPLING_RISE:g}, "
+            "in the fringe beyond the coupled rows too")
         print(f"kit_update: reading {arguments.set_rc}", flush=True)
         set_rc_text, wire_scale = scaled_set_rc(
             arguments.set_rc, shares, f"# Generated by {command} from {arguments.set_rc}")
@@ -652,8 +702,16 @@ def main():
         print(f"{name}: share {share['share_min']:.3f} to {share['share_max']:.3f} over its tables at "
               f"{share['spacing_um']:g} um, {share['share_alone']:.3f} alone; coupling rows at "
               f"{', '.join(f'{value:g}' for value in share['coupled_spacings_um'])} um")
+    print(f"{'layer':8} {'spacing':>7} {'fringe':>10} {'ground':>10} {'neighbour':>10} {'updated':>10} {'rise':>6}"
+          "  table (pF/um)")
+    for name, share in shares.items():
+        for entry in share["lumped"].values():
+            print(f"{name:8} {entry['spacing_um']:7g} {entry['fringe']:10.4e} {entry['ground']:10.4e} "
+                  f"{entry['neighbour']:10.4e} {entry['updated']:10.4e} {entry['updated'] / entry['fringe'] - 1:6.1%}  "
+                  f"{entry['table']} line {entry['line']}, ground at {entry['ground_spacing_um']:g} um")
     print(f"set_wire_rc capacitance scale {wire_scale:.4f} (largest layer scale)")
-    print(f"rules: {rows_changed} coupling entries raised by {COUPLING_RISE:.0%}")
+    print(f"rules: {coupling_changed} coupling entries and {fringe_changed} fringe entries raised by "
+          f"{COUPLING_RISE:.0%} in their coupling part")
 
     # Cell figures
     named = set(NAMED_BANNED)
@@ -677,16 +735,20 @@ def main():
               f"(at {REFERENCE_SLEW_NS:g} ns input slew, driving {form['second']}.{form['second_inverted']})")
 
     # Write the updated views
-    os.makedirs(arguments.out, exist_ok=True)
+    # Sign-off applies its corner spread only to rules under the kit's file name,
+    # so the updated rules keep that name in a folder of their own.
+    rules_file = os.path.join("openrcx", os.path.basename(rules["path"]))
+    os.makedirs(os.path.join(arguments.out, "openrcx"), exist_ok=True)
     outputs = {
         "dont_use.txt": f"# Generated by {command} from {libraries[0]}\n" + "\n".join(banned) + "\n",
         "set_rc.tcl": set_rc_text,
-        "rcx_patterns.rules": rules_text,
+        rules_file: rules_text,
         "kit_cells.tcl": kit_cells_tcl(command, banned, replacements, delays, next_delay, stage_ns),
         "kit_update.json": json.dumps({
             "generated_by": command, "rules": rules["path"], "set_rc": arguments.set_rc,
             "tech_lef": arguments.tech_lef, "liberty": libraries, "coupling_rise": COUPLING_RISE,
-            "layers": shares, "wire_scale": wire_scale, "rules_entries_raised": rows_changed,
+            "layers": shares, "wire_scale": wire_scale, "rules_file": rules_file,
+            "coupling_entries_raised": coupling_changed, "fringe_entries_raised": fringe_changed,
             "banned": banned, "four_input": gates, "delay_cells": delays, "next_delay_cell": next_delay,
             "replacements": replacements, "first_stage_ns": stage_ns}, indent=2) + "\n",
     }

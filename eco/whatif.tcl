@@ -69,14 +69,36 @@ if {$routed == 0} {
     fail "[input WHATIF_DEF] holds no routed wire"
 }
 
-# Extract with the given rules and annotate both corners
-# Both corners take the same nominal parasitics, so the run compares rules and is not itself a sign-off figure.
+# Extract with the given rules
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
 set spef [file join $out $label.spef]
 write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+
+# Annotate each corner at its share of the nominal capacitance
+# The factors go on the SPEF's capacitance unit, as sign-off applies them.
+if {![info exists ::env(WHATIF_SPREAD)] || [llength $::env(WHATIF_SPREAD)] != 2} {
+    fail "WHATIF_SPREAD must give the slow and the fast capacitance factor"
+}
+set handle [open $spef]
+set nominal [read $handle]
+close $handle
+foreach corner {slow fast} factor $::env(WHATIF_SPREAD) {
+    if {![string is double -strict $factor] || $factor <= 0} {
+        fail "WHATIF_SPREAD holds $factor, which is no factor"
+    }
+    set scaled [file join $out ${label}_$corner.spef]
+    set handle [open $scaled w]
+    if {![regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $factor PF" text]} {
+        fail "$spef has no capacitance unit of 1 PF"
+    }
+    puts -nonewline $handle $text
+    close $handle
+    unset text
+    read_spef -corner $corner $scaled
+    puts "whatif: $corner corner at $factor times the nominal capacitance"
+}
+unset nominal
 
 # Sum the capacitance of every extracted net
 set total_pf 0.0
@@ -92,7 +114,7 @@ close $handle
 if {$nets == 0} {
     fail "$spef holds no net"
 }
-puts [format "whatif: %d nets, %.3f pF in all" $nets $total_pf]
+puts [format "whatif: %d nets, %.3f pF in all at nominal capacitance" $nets $total_pf]
 
 # Read the constraints after the parasitics, so that the port budgets see the extracted clock tree
 set ::clock_tree_built 1

@@ -10,18 +10,20 @@ gds = "build/eco/final/bragg.gds"
 
 # corners with the updated extraction rules
 # The update changes the metal, so the typical corner, which judges clock
-# slew and power, takes the updated rules too.
+# slew and power, takes the updated rules too. Sign-off spreads IHP's rules to
+# maximum and minimum RC only under the kit's file name, which the updated
+# rules keep in a folder of their own.
 [[corner]]
 name = "slow_1p08V_125C"
-rcx = "build/eco/kit/rcx_patterns.rules"
+rcx = "build/eco/kit/openrcx/IHP_rcx_patterns.rules"
 
 [[corner]]
 name = "typ_1p20V_25C"
-rcx = "build/eco/kit/rcx_patterns.rules"
+rcx = "build/eco/kit/openrcx/IHP_rcx_patterns.rules"
 
 [[corner]]
 name = "fast_1p32V_m40C"
-rcx = "build/eco/kit/rcx_patterns.rules"
+rcx = "build/eco/kit/openrcx/IHP_rcx_patterns.rules"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
