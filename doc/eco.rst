@@ -8,22 +8,22 @@ Updated views
 
 ``make eco-kit`` runs ``python3 eco/kit_update.py --out build/eco/kit``. The script reads the kit where the layout flow and sign-off read it and writes the updated views under ``build/eco/kit``. No kit file is copied into the repository.
 
-=======================  ==============================================================  ==========================================================
-File                     Contents                                                        Read from
-=======================  ==============================================================  ==========================================================
-``dont_use.txt``         Banned cells, one a line                                        standard-cell Liberty, slow, typical and fast
-``set_rc.tcl``           Placement-stage RC with scaled capacitance                      ``$FLOW_HOME/platforms/ihp-sg13g2/setRC.tcl``
-``rcx_patterns.rules``   Extraction rules with scaled lateral coupling                   ``$FLOW_HOME/platforms/ihp-sg13g2/rcx_patterns.rules``
-``kit_cells.tcl``        Banned cells, their replacements and the added stage delay      standard-cell Liberty
-``kit_update.json``      Every figure of this section                                    all of the above and the technology LEF
-=======================  ==============================================================  ==========================================================
+===================================  ==============================================================  ==========================================================
+File                                 Contents                                                        Read from
+===================================  ==============================================================  ==========================================================
+``dont_use.txt``                     Banned cells, one a line                                        standard-cell Liberty, slow, typical and fast
+``set_rc.tcl``                       Placement-stage RC with scaled capacitance                      ``$FLOW_HOME/platforms/ihp-sg13g2/setRC.tcl``
+``openrcx/IHP_rcx_patterns.rules``   Extraction rules with scaled lateral coupling                   ``$FLOW_HOME/platforms/ihp-sg13g2/rcx_patterns.rules``
+``kit_cells.tcl``                    Banned cells, their replacements and the added stage delay      standard-cell Liberty
+``kit_update.json``                  Every figure of this section                                    all of the above and the technology LEF
+===================================  ==============================================================  ==========================================================
 
-The script exits with code 2 and names the file and line when it meets anything it cannot read: a rules line of unknown form, a table row without four numbers, a table shorter than its header, a layer count that differs from the technology LEF, a missing minimum-spacing entry, an RC line other than ``set_layer_rc`` or ``set_wire_rc``, or a Liberty function that it cannot evaluate. ``make eco-test`` shows it refusing the two malformed rules files in ``tests/cases/eco_rules``.
+The script exits with code 2 and names the file and line when it meets anything it cannot read: a rules line of unknown form, a table row without four numbers, a table shorter than its header, a coupled table of Metal2 to Metal5 whose spacing does not rise or that has a coupling term after a row without one, a layer count that differs from the technology LEF, a missing minimum-spacing entry, an RC line other than ``set_layer_rc`` or ``set_wire_rc``, or a Liberty function that it cannot evaluate. ``make eco-test`` shows it refusing the three malformed rules files in ``tests/cases/eco_rules``.
 
 The extraction rules
 --------------------
 
-Sign-off extracts IHP designs with the layout flow's own OpenRCX rules, as ``signoff help timing`` states, and takes the slow corner at maximum and the fast corner at minimum RC, about 11% from nominal. The flow names them ``rcx_patterns.rules``, a link to ``IHP_rcx_patterns.rules``, which is the same file as the PDK's ``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``. It holds one density model. The PDK's nominal, minimum and maximum rules for Magic in the same folder are read by neither the layout flow nor sign-off, so they are not scaled.
+Sign-off extracts IHP designs with the layout flow's own OpenRCX rules, as ``signoff help timing`` states, and takes the slow corner at maximum and the fast corner at minimum RC, about 11% from nominal. The flow names them ``rcx_patterns.rules``, a link to ``IHP_rcx_patterns.rules``, which is the same file as the PDK's ``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``. It holds one density model, so sign-off extracts once and writes the slow corner's SPEF at 1.12 and the fast corner's at 0.88 times the extracted capacitance, with nominal resistance, on the ``*C_UNIT`` line (``*C_UNIT 1.12 PF``). It does so only for rules whose file is named ``IHP_rcx_patterns.rules``. Rules under any other name are taken as they are at every corner, so the updated rules keep the kit's file name in a folder of their own. The PDK's nominal, minimum and maximum rules for Magic in the same folder are read by neither the layout flow nor sign-off, so they are not scaled.
 
 Each row of a capacitance table gives the spacing to the neighbouring wire (um), the coupling to that neighbour, the fringe capacitance to the planes and the resistance, all per um of wire and per side. A table named ``OVER n`` has layer n below the wire as a plane (0 is the substrate), ``UNDER m`` has layer m above, and ``OVER n UNDER m`` both. The extractor uses such a table wherever a wire crosses wires on those layers, so the fringe column holds the ground term and, where there are crossing layers, the crossover term.
 
@@ -69,11 +69,34 @@ An ECO script sources this file after reading the database. In the stock flow it
 Extraction rules
 ----------------
 
-In ``rcx_patterns.rules`` the coupling column of every ``OVER``, ``UNDER`` and ``OVER n UNDER m`` table of Metal2 to Metal5 is multiplied by 1.15, which changes 58 entries. The fringe column (ground and crossover), the resistance column, the ``DIAGUNDER`` tables (coupling to a wire diagonally below on another layer, all zero on these layers), the ``RESOVER`` tables and every table of Metal1, TopMetal1 and TopMetal2 are copied as they are. The first line, which the extractor takes as the title, names the script and the source file.
+``openrcx/IHP_rcx_patterns.rules`` raises the lateral coupling of every ``OVER``, ``UNDER`` and ``OVER n UNDER m`` table of Metal2 to Metal5 by 15%. The ground and crossover terms, the resistance column, the ``DIAGUNDER`` tables (coupling to a wire diagonally below on another layer, all zero on these layers), the ``RESOVER`` tables and every table of Metal1, TopMetal1 and TopMetal2 are copied as they are. The first line, which the extractor takes as the title, names the script and the source file.
 
-Note that on Metal2 to Metal5 the kit's tables hold a coupling term only in their 0.21 um row. From 0.42 um on, the neighbour's coupling is part of the fringe column, and in between the extractor interpolates both columns. The updated rules therefore raise the coupling to a neighbour at 0.21 um by the full 15% and to one on the adjacent track (0.22 um on Metal2 and Metal4, 0.28 um on Metal3 and Metal5) by less, and they leave neighbours two or more tracks away unchanged. The update is understated for such wires, in the what-if and in any sign-off that uses these rules.
+On Metal2 to Metal5 the kit's tables hold a coupling term only in their 0.21 um row, and its value there is multiplied by 1.15 (58 entries). From 0.42 um on, the coupling column is zero and the fringe column Cf(d) holds the neighbour's coupling together with the ground and crossover terms, so it falls as the neighbour moves away. Its part that does not depend on the neighbour is taken as the smallest fringe value of those rows in the same table, Cg' = min Cf(d) for d of 0.42 um and more, which lies at 1.68 to 2.52 um. The rest is the neighbour's coupling, and only that part is raised:
 
-The ECO's sign-off configuration ``signoff/bragg_eco.toml`` names ``build/eco/kit/rcx_patterns.rules`` as the rules (``rcx``) of its slow, typical and fast corners, so ``make eco-kit`` must run before it. Sign-off extracts once with those rules and uses that extraction at every corner, as it does with the kit's rules for the frozen design, so neither is timed at maximum or minimum RC.
+.. code-block:: text
+
+   Cf'(d) = Cg' + 1.15 (Cf(d) - Cg')
+
+This changes 580 fringe entries. The 0.21 um row's fringe is the ground term of a wire shielded by its neighbour, and it is kept. A neighbour cannot raise a wire's ground term above that of a wire with no neighbour, so Cf(d) - Cg' is the smallest coupling that the table allows, and the update can still be understated for these wires, never overstated. Some tables rise again by up to 5.8% beyond their smallest value at 2.1 and 2.52 um, which is scatter of the kit's fit. That excess is raised too, by at most 0.0006 fF/um.
+
+At the first lumped row (0.42 um) the neighbour's part is 21% to 56% of the fringe over the tables of these layers. The rows of the two tables that give the coupling share are printed by ``make eco-kit`` (fF/um):
+
+=======  ================  ======  ======  =========  =======  ======
+Layer    Table             Cf      Cg'     Cf - Cg'   Updated  Rise
+=======  ================  ======  ======  =========  =======  ======
+Metal2   OVER 1 UNDER 3    0.0952  0.0746  0.0206     0.0983   3.2%
+Metal2   OVER 0            0.0843  0.0408  0.0435     0.0908   7.7%
+Metal3   OVER 2 UNDER 4    0.0946  0.0735  0.0211     0.0978   3.4%
+Metal3   OVER 0            0.0839  0.0390  0.0449     0.0907   8.0%
+Metal4   OVER 3 UNDER 5    0.0959  0.0758  0.0201     0.0989   3.1%
+Metal4   OVER 0            0.0838  0.0377  0.0460     0.0907   8.2%
+Metal5   OVER 4 UNDER 6    0.0888  0.0619  0.0268     0.0928   4.5%
+Metal5   OVER 0            0.0840  0.0372  0.0468     0.0910   8.4%
+=======  ================  ======  ======  =========  =======  ======
+
+Between 0.21 and 0.42 um the extractor interpolates both columns, so a neighbour on the adjacent track (0.22 um on Metal2 and Metal4, 0.28 um on Metal3 and Metal5) now gets the rise from both rows. Neighbours two or more tracks away get it from the fringe part alone.
+
+The ECO's sign-off configuration ``signoff/bragg_eco.toml`` names ``build/eco/kit/openrcx/IHP_rcx_patterns.rules`` as the rules (``rcx``) of its slow, typical and fast corners, so ``make eco-kit`` must run before it. Sign-off then extracts once and writes the three corners at 1.12, 1 and 0.88 times that capacitance, as it does with the kit's rules for the frozen design. Check the ``*C_UNIT`` lines of ``parasitics/*.spef`` in the run's folder after any change of the rules' path. The ECO's hand-off parasitics must take the same file at the same factors.
 
 Banned cells
 ------------
@@ -111,19 +134,35 @@ What-if run
 
 (these two are the defaults). It runs in ``openroad``, whose extractor is the one that sign-off uses, once for each set of rules. Each run does the following:
 
-1. It reads the technology, cell and SRAM LEF, the routed DEF, and the slow and fast Liberty of the cells and SRAMs as the corners ``slow`` and ``fast``, and stops if the DEF holds no routed wire.
-2. It extracts with the given rules, writes the SPEF to ``build/eco/whatif`` and reads it at both corners.
+1. It reads the technology, cell and SRAM LEF, the routed DEF, and the slow and fast Liberty of the cells and SRAMs as the corners ``slow`` and ``fast``, and stops if the DEF holds no routed wire. The cells' Liberty is the platform's, which the layout flow and sign-off read, not the PDK's newer release.
+2. It extracts with the given rules and writes the SPEF to ``build/eco/whatif``. It writes copies with the capacitance unit set to 1.12 and 0.88 (``ECO_SPREAD``) and reads them at the slow and fast corners, as sign-off does for IHP's rules.
 3. It reads the SDC after the parasitics, so that the port budgets count from the extracted clock tree, with propagated clocks, and stops if any net with a load has no parasitics.
 4. It reports the worst setup slack and its total at slow, and the worst hold slack and its total at fast, and writes the ten worst paths of each to ``LABEL_setup_slow.rpt`` and ``LABEL_hold_fast.rpt``.
 5. It counts the standard cells and the banned instances, prices their replacement against the budget, lists every banned instance with the setup slack at its output in ``LABEL_banned.txt``, and counts the four-input gates with less slack than the added stage.
 6. It swaps every ``sg13g2_dlygate4sd1_1`` for ``sg13g2_dlygate4sd2_1`` in the session, times the design again and reports the worst setup and hold slack through the swapped cells. The swap is not written back.
 
-The second run prints the change from the first and stops with an error if the updated rules added no capacitance. Both corners take the nominal extraction, whereas sign-off extracts the slow corner at maximum and the fast corner at minimum RC. The what-if therefore measures the change that the update brings, and the slack at sign-off comes from ``signoff run signoff/bragg_eco.toml --only timing`` with the updated rules. Only mode ``func`` is timed.
+The second run prints the change from the first and stops with an error if the updated rules added no capacitance. The capacitance that it prints is the nominal sum over every net. The slack at sign-off comes from ``signoff run signoff/bragg_eco.toml --only timing`` with the updated rules. Only mode ``func`` is timed.
 
 What-if on the block
 --------------------
 
-The what-if on the block's frozen routed database is recorded in the runs record "Coupling what-if on the routed database": the extracted capacitance rises by 5.3%, the worst setup slack falls by 26 ps and no path fails.
+The first what-if on the block's frozen routed database, with the coupling raised at minimum spacing only and nominal RC at both corners, is recorded in the runs record "Coupling what-if on the routed database". The runs record "ECO sign-off at corner RC" repeats it at 1.12 and 0.88 times the capacitance, on the frozen and on the ECO database, with three sets of rules. With the kit's rules the what-if gives exactly sign-off's slack of the frozen database. Capacitance is the nominal sum over every net, slack in ns:
+
+==========================================  ===============  ==========  ===========  ==========
+Rules                                       Capacitance      Setup WNS   Register to  Hold WNS
+                                            (pF)             slow        register     fast
+==========================================  ===============  ==========  ===========  ==========
+Frozen database, kit                        521.4            +0.569      +0.612       +0.071
+Frozen database, coupling at 0.21 um only   549.2 (+5.3%)    +0.219      +0.219       +0.071
+Frozen database, updated                    557.4 (+6.9%)    +0.131      +0.131       +0.071
+ECO database, kit                           522.2            +0.568      +0.705       +0.071
+ECO database, coupling at 0.21 um only      550.1 (+5.3%)    +0.568      +0.672       +0.071
+ECO database, updated                       558.3 (+6.9%)    +0.567      +0.647       +0.071
+==========================================  ===============  ==========  ===========  ==========
+
+On the frozen database the update would cost 0.48 ns on the path from ``g_solver[1].u_solver.two`` to ``u_mac.a1_in[1]``, whose four-input gates drive 50 to 60 fF of wire with slews of about 1 ns. The ECO splits three of them, and the path then has 1.28 ns of slack. The worst path between registers of the ECO database is in the CORDIC of solver 0 and holds no split gate. The updated rules take 25 ps from it beyond the coupling at minimum spacing. On the ECO database the worst setup path at the slow corner is the reset input to ``s_axis_tready`` with every set of rules, and it moves by 1 ps.
+
+To bound the fringe part from above, the what-if was run once more on the ECO database with rules that take the 0.21 um row's fringe as the ground term, which gives every lumped row the largest coupling that the table allows (a copy of the script changed for this run alone). The capacitance then rises to 582.4 pF (+11.5% over the kit's rules), and the slack is +0.553 ns at setup and +0.075 ns at hold, so the choice of the ground term cannot change a verdict.
 
 ECO
 ---
@@ -138,3 +177,21 @@ ECO
 6. It removes the wires of every net on a new, resized or moved cell, ends the incremental global route, routes in detail, fills the rows and joins the supplies.
 
 ``make eco-count`` then runs ``eco/eco_count.py``, which compares the ECO's DEF with the frozen DEF. It prints the added, removed and resized standard cells against the budget of 5% of the frozen design's standard cells, and the banned instances left, and it exits with 1 when either is over or a macro changed. ``make eco-count-test`` shows it refusing the cases in ``tests/cases/eco_count`` and the frozen DEF itself.
+
+Sign-off of the ECO
+-------------------
+
+Sign-off of the ECO database with the updated rules under the kit's file name writes ``*C_UNIT 1.12 PF``, ``1 PF`` and ``0.88 PF`` into its slow, typical and fast parasitics and gives 625.3, 558.3 and 491.3 pF of wire capacitance at these corners. Its slack is the what-if's (runs record "ECO sign-off at corner RC"):
+
+================================  =======================  =======================
+Figure (ns)                       Frozen, kit rules        ECO, updated rules
+================================  =======================  =======================
+Setup WNS, func, slow             +0.569                   +0.567
+Setup, register to register       +0.612                   +0.647
+Hold WNS, func, fast              +0.071                   +0.071
+Hold WNS, func, slow              +0.316                   +0.316
+Setup WNS, func, typical          +0.943                   +0.942
+================================  =======================  =======================
+
+The ECO's first sign-off named the updated rules ``rcx_patterns.rules``, so every corner was timed at nominal RC. Its +0.830 ns between registers against the frozen +0.612 ns was not like with like. The split took the frozen worst path, through three four-input gates, from +0.612 to +1.28 ns, so the CORDIC path of solver 0 became the worst. The updated rules take 0.06 ns from that path at corner RC, and nominal RC had given it about 0.16 ns back.
+

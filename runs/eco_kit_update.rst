@@ -25,7 +25,7 @@ The split made no path worse at the ECO's own estimate, because the most critica
 Sign-off
 --------
 
-``signoff/bragg_eco.toml`` gives the slow, typical and fast corners the updated extraction rules. Sign-off then extracts with those rules (550.1 pF in all, against 521.4 pF with the kit's rules for the frozen design), so the two runs compare like with like.
+``signoff/bragg_eco.toml`` gives the slow, typical and fast corners the updated extraction rules. Sign-off then extracts with those rules (550.1 pF in all, against 521.4 pF with the kit's rules for the frozen design). The rules were written as ``rcx_patterns.rules``, and sign-off spreads IHP's rules to maximum and minimum RC only under the kit's file name, so this run timed every corner at nominal RC while the frozen design's slow and fast corners are at 1.12 and 0.88 times it. The two runs therefore do not compare like with like. The runs record "ECO sign-off at corner RC" repeats the sign-off with the spread applied.
 
 The whole sign-off ran on the ECO database (``signoff run signoff/bragg_eco.toml -j 4 --out build/eco/signoff``, 35 minutes). Every check that applies passed except two::
 
@@ -38,7 +38,7 @@ The whole sign-off ran on the ECO database (``signoff run signoff/bragg_eco.toml
 The configuration of that run excepted the filler cells from the frozen placement, but sign-off does not count fill, so the exception matched nothing. It was removed, and ``--only frozen`` then passed 6 of 6 items with 390 cells added, 390 resized, none removed or moved and 2,354 nets rerouted. The record needs a run with ``--record``, which was not made. Equivalence with the synthesized netlist, the RTL check, gate simulation, LVS, DRC (density left out, as in the frozen design's runs), antennas, IR drop and both modes' timing passed on the ECO database.
 
 ================================  ====================  ====================
-Figure                            Frozen, kit rules     ECO, updated rules
+Figure                            Frozen, kit rules     ECO, updated, nominal
 ================================  ====================  ====================
 Setup WNS, func, slow (ns)        +0.569                +0.572
 Setup, register to register (ns)  +0.612                +0.830
@@ -49,13 +49,13 @@ Changed standard cells            0                     780 of 2,428
 Start cells moved                 0                     0
 ================================  ====================  ====================
 
-The frozen figures come from ``signoff run signoff/bragg.toml --only slack`` on the current frozen database. The worst setup path at the slow corner is the reset input to ``s_axis_tready`` in both, which the ECO does not touch. Between registers the worst setup slack rose by 0.22 ns. The frozen worst path (``g_solver[1].u_solver.two`` to ``u_mac.a1_in[1]``) was not traced to see which split gates lie on it. The ECO database's clock skew is 0.121 ns, its port skew 0.074 ns, its power 17.3 mW and its static IR drop 0.05%.
+The frozen figures come from ``signoff run signoff/bragg.toml --only slack`` on the current frozen database. The worst setup path at the slow corner is the reset input to ``s_axis_tready`` in both, which the ECO does not touch. Between registers the worst setup slack rose by 0.22 ns, mostly because this run's corners were at nominal RC. The frozen worst path (``g_solver[1].u_solver.two`` to ``u_mac.a1_in[1]``) runs through three of the split gates (traced in the runs record "ECO sign-off at corner RC"). The ECO database's clock skew is 0.121 ns, its port skew 0.074 ns, its power 17.3 mW and its static IR drop 0.05%.
 
 Unchecked
 ---------
 
-- The slow, typical and fast parasitics files that sign-off writes are the same file for this kit, with the kit's rules and with the updated ones alike, while its corners check notes that maximum and minimum RC are the rules' capacitance times 1.12 and 0.88. How that scale enters the timing was not traced.
-- The updated rules raise only the coupling to a neighbour one track away, as the document "Late kit update" explains, so the update is understated for wider spacing.
+- The parasitics files of this run are the same at every corner (``*C_UNIT 1 PF``), because the updated rules had another file name than the kit's. Those of the frozen design's sign-off carry 1.12, 1 and 0.88. The runs record "ECO sign-off at corner RC" traces this and repeats the run.
+- The updated rules of this run raise only the coupling to a neighbour one track away, so the update was understated for wider spacing. The rules now raise the neighbour's part of the fringe as well (same record).
 - No banned delay gate was present, so the swap to sg13g2_dlygate4sd2_1 in ``eco/eco.tcl`` has not run on this design. The timing repair branch of the script did not run either.
 - DRC density rules were left out, as in the frozen design's runs.
 

@@ -116,7 +116,7 @@ One row for each run of the layout flow that decided something. Slack figures ar
      - 48,576 standard cells
      - not read
      - eco_whatif
-   * - Kit-update ECO on that database, updated rules
+   * - Kit-update ECO on that database, updated rules, nominal RC at every corner
      - sign-off, frozen and record failed
      - +0.572
      - 0
@@ -196,3 +196,13 @@ One row for each run of the layout flow that decided something. Slack figures ar
      - 48,476
      - 719,330
      - grid_metal5_gaps
+   * - Kit-update ECO rebuilt on the signed-off frozen database, updated rules with the fringe part, corner RC
+     - sign-off, record failed
+     - +0.567
+     - 0
+     - +0.071
+     - not read
+     - 0
+     - 49,011 placed
+     - 726,333
+     - eco_corner_rc
