@@ -103,8 +103,7 @@ signoff:
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) eco-kit eco-final
 	python3 scripts/tie_loads.py $(BUILD)/eco/final/$(TOP).v
-	$(MAKE) handoff HANDOFF_DEF=$(CURDIR)/$(BUILD)/eco/final/$(TOP).def HANDOFF_OUT=$(CURDIR)/$(BUILD)/handoff/eco \
-		HANDOFF_RULES=$(CURDIR)/$(BUILD)/eco/kit/rcx_patterns.rules
+	$(MAKE) handoff-eco
 	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Small layout picture for the README, from the final layout's picture

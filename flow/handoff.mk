@@ -1,29 +1,27 @@
 # Hand-off views
 
 # Inputs and folders
-# The ECO database takes the same targets with HANDOFF_DEF, HANDOFF_OUT and
-# HANDOFF_RULES set to its own DEF, folder and extraction rules.
+# The ECO database takes the same targets through handoff-eco.
 HANDOFF_TOP      ?= $(or $(TOP),bragg)
 HANDOFF_DEF      ?= $(CURDIR)/build/flow/final/$(HANDOFF_TOP).def
 HANDOFF_GDS      ?= $(HANDOFF_DEF:.def=.gds)
 HANDOFF_NETLIST  ?= $(HANDOFF_DEF:.def=.v)
 HANDOFF_OUT      ?= $(CURDIR)/build/handoff
-HANDOFF_WORK     ?= $(patsubst %/,%,$(HANDOFF_OUT))work
-HANDOFF_MODE_SDC ?= $(CURDIR)/constraints/func.sdc
-HANDOFF_THREADS  ?= 4
+HANDOFF_WORK     ?= $(CURDIR)/build/handoffwork
+HANDOFF_THREADS  ?= 3
 
 # Sessions
-# Parasitics and constraints come from openroad, whose extractor and timer
-# sign-off runs. The router has no adjust_rc to scale a corner, its own
-# extraction gave 1.7% more capacitance from the same rules, and its copy of
-# the clock arrival helper chose another reference register for the port
-# budgets, which gave the ports 3 ps more hold slack at the fast corner.
+# The abstract, the timing models and the port timing that the models are
+# checked against come from the router. Parasitics and constraints come from
+# openroad, whose extractor and timer sign-off runs: the router's extraction
+# gave 1.7% more capacitance from the same rules, and its copy of the clock
+# arrival helper chose another reference register for the port budgets.
 HANDOFF_EXE      ?= $(PNR_EXE)
 HANDOFF_OPENROAD ?= openroad
 
 # Views of the kit
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
-HANDOFF_RULES   ?= $(HANDOFF_PLATFORM)/rcx_patterns.rules
+HANDOFF_RULES   ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 HANDOFF_CELLS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 HANDOFF_SRAMS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 HANDOFF_MACROS   = RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -31,12 +29,12 @@ HANDOFF_LEFS     = $(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef $(HANDOFF_PLATFORM)/l
 	$(foreach macro,$(HANDOFF_MACROS),$(HANDOFF_SRAMS)/lef/$(macro).lef)
 
 # Corners
-# Sign-off extracts the slow corner at 1.12 and the fast corner at 0.88
-# times the nominal capacitance of the rules, with nominal resistance.
-# The SRAMs' fast view is characterized at -55 C.
+# Sign-off extracts with nominal rules and writes the slow corner with a
+# capacitance unit of 1.12 pF and the fast one with 0.88 pF, at nominal
+# resistance. The SRAMs' fast view is characterized at -55 C.
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_SCALE_slow_1p08V_125C  = 1.12
-HANDOFF_SCALE_typ_1p20V_25C    = 1.0
+HANDOFF_SCALE_typ_1p20V_25C    = 1
 HANDOFF_SCALE_fast_1p32V_m40C  = 0.88
 HANDOFF_SRAM_slow_1p08V_125C   = slow_1p08V_125C
 HANDOFF_SRAM_typ_1p20V_25C     = typ_1p20V_25C
@@ -44,13 +42,24 @@ HANDOFF_SRAM_fast_1p32V_m40C   = fast_1p32V_m55C
 handoff_libs = $(HANDOFF_CELLS)/sg13g2_stdcell_$(1).lib \
 	$(foreach macro,$(HANDOFF_MACROS),$(HANDOFF_SRAMS)/lib/$(macro)_$(HANDOFF_SRAM_$(1)).lib)
 
-HANDOFF_VIEWS = $(HANDOFF_TOP).gds $(HANDOFF_TOP).v $(HANDOFF_TOP).lef $(HANDOFF_TOP).sdc pin_order.csv \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)_$(corner).spef $(HANDOFF_TOP)_$(corner).lib)
+# Modes
+HANDOFF_MODES     = func shift
+HANDOFF_SDC_func  = $(CURDIR)/constraints/func.sdc
+HANDOFF_SDC_shift = $(CURDIR)/constraints/shift.sdc
 
-HANDOFF_SESSION = HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_DEF=$(HANDOFF_DEF)
-HANDOFF_CHECK   = HANDOFF_TOP=$(HANDOFF_TOP) tclsh $(CURDIR)/flow/handoff_check.tcl
+# ECO scripts, with the kit update that writes what they read
+HANDOFF_ECO_FILES = $(sort $(wildcard $(CURDIR)/eco/*.tcl $(CURDIR)/eco/*.py $(CURDIR)/eco/*.mk $(CURDIR)/eco/*.rst))
 
-.PHONY: handoff handoff-test handoff-test-views
+HANDOFF_VIEWS = $(HANDOFF_TOP).gds $(HANDOFF_TOP).v $(HANDOFF_TOP).lef pin_order.csv \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)_$(mode).sdc) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)_$(corner).spef $(HANDOFF_TOP)_$(corner).lib) \
+	eco_scripts
+
+HANDOFF_SESSION = HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_TOP=$(HANDOFF_TOP)
+HANDOFF_CHECKER = $(CURDIR)/flow/handoff_check.tcl
+HANDOFF_CHECK   = HANDOFF_TOP=$(HANDOFF_TOP) tclsh $(HANDOFF_CHECKER)
+
+.PHONY: handoff handoff-eco handoff-test handoff-test-views
 
 # Run one step, note its tool and time, and check what it wrote
 # A view that fails its check is renamed to .failed, so that make builds it
@@ -58,72 +67,89 @@ HANDOFF_CHECK   = HANDOFF_TOP=$(HANDOFF_TOP) tclsh $(CURDIR)/flow/handoff_check.
 define handoff_step
 	@mkdir -p $(HANDOFF_OUT) $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/steps
 	@echo "handoff: writing $(notdir $@) with $(2)"
-	@rm -f $@ $@.failed
+	@rm -rf $@ $@.failed
 	@start=$$(date +%s.%N); \
 	( $(3) ) > $(HANDOFF_WORK)/logs/$(notdir $@).log 2>&1 || { tail -20 $(HANDOFF_WORK)/logs/$(notdir $@).log; exit 1; }; \
 	echo "$(2) $$(echo "$$(date +%s.%N) $$start" | awk '{printf "%.1f", $$1 - $$2}')" > $(HANDOFF_WORK)/steps/$(notdir $@).step
 	@$(HANDOFF_CHECK) $(1) $@ $(HANDOFF_NETLIST) $(4) > $(HANDOFF_WORK)/steps/$(notdir $@).check 2>&1; status=$$?; \
 	cat $(HANDOFF_WORK)/steps/$(notdir $@).check; \
-	if [ $$status -ne 0 ]; then test ! -f $@ || mv $@ $@.failed; exit 1; fi
+	if [ $$status -ne 0 ]; then test ! -e $@ || mv $@ $@.failed; exit 1; fi
 endef
 
 # Copy the layout and the netlist
-$(HANDOFF_OUT)/$(HANDOFF_TOP).gds: $(HANDOFF_GDS) $(HANDOFF_NETLIST)
-	$(call handoff_step,gds,cp,cp $< $@ && cmp $< $@)
+$(HANDOFF_OUT)/$(HANDOFF_TOP).gds: $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_CHECKER)
+	$(call handoff_step,gds,cp,cp $(HANDOFF_GDS) $@ && cmp $(HANDOFF_GDS) $@)
 
-$(HANDOFF_OUT)/$(HANDOFF_TOP).v: $(HANDOFF_NETLIST)
+$(HANDOFF_OUT)/$(HANDOFF_TOP).v: $(HANDOFF_NETLIST) $(HANDOFF_CHECKER)
 	$(call handoff_step,verilog,cp,cp $< $@)
 
-# Write the abstract
-$(HANDOFF_OUT)/$(HANDOFF_TOP).lef: $(HANDOFF_DEF) $(HANDOFF_NETLIST) $(CURDIR)/flow/handoff_lef.tcl
+# Write the abstract and hold it to the layout
+$(HANDOFF_OUT)/$(HANDOFF_TOP).lef: $(HANDOFF_DEF) $(HANDOFF_NETLIST) $(CURDIR)/flow/handoff_lef.tcl $(HANDOFF_CHECKER)
 	$(call handoff_step,lef,$(notdir $(HANDOFF_EXE)),$(HANDOFF_SESSION) HANDOFF_LEF=$@ \
-		$(HANDOFF_EXE) -exit -no_init -threads $(HANDOFF_THREADS) $(CURDIR)/flow/handoff_lef.tcl)
+		$(HANDOFF_EXE) -exit -no_init -threads $(HANDOFF_THREADS) $(CURDIR)/flow/handoff_lef.tcl,$(HANDOFF_DEF))
 
-# Extract each corner
-# The slow and fast corners are held to the nominal one by their scale.
-$(HANDOFF_OUT)/$(HANDOFF_TOP)_typ_1p20V_25C.spef: $(HANDOFF_DEF) $(HANDOFF_NETLIST) $(HANDOFF_RULES) $(CURDIR)/flow/handoff_spef.tcl
-	$(call handoff_step,spef,$(HANDOFF_OPENROAD),$(HANDOFF_SESSION) HANDOFF_RULES=$(HANDOFF_RULES) \
-		HANDOFF_CAP_SCALE=$(HANDOFF_SCALE_typ_1p20V_25C) HANDOFF_SPEF=$@ \
-		$(HANDOFF_OPENROAD) -exit -no_init -threads $(HANDOFF_THREADS) $(CURDIR)/flow/handoff_spef.tcl)
+# Extract once at nominal capacitance
+$(HANDOFF_WORK)/nominal.spef: $(HANDOFF_DEF) $(HANDOFF_NETLIST) $(HANDOFF_RULES) $(CURDIR)/flow/handoff_spef.tcl
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@echo "handoff: extracting $(notdir $(HANDOFF_DEF)) with $(HANDOFF_RULES)"
+	$(HANDOFF_SESSION) HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_SPEF=$@.part \
+		$(HANDOFF_OPENROAD) -exit -no_init -threads $(HANDOFF_THREADS) $(CURDIR)/flow/handoff_spef.tcl \
+		> $(HANDOFF_WORK)/logs/nominal.spef.log 2>&1 || { tail -20 $(HANDOFF_WORK)/logs/nominal.spef.log; exit 1; }
+	mv $@.part $@
 
-$(HANDOFF_OUT)/$(HANDOFF_TOP)_%.spef: $(HANDOFF_DEF) $(HANDOFF_NETLIST) $(HANDOFF_RULES) $(CURDIR)/flow/handoff_spef.tcl \
-		$(HANDOFF_OUT)/$(HANDOFF_TOP)_typ_1p20V_25C.spef
-	$(call handoff_step,spef,$(HANDOFF_OPENROAD),$(HANDOFF_SESSION) HANDOFF_RULES=$(HANDOFF_RULES) \
-		HANDOFF_CAP_SCALE=$(HANDOFF_SCALE_$*) HANDOFF_SPEF=$@ \
-		$(HANDOFF_OPENROAD) -exit -no_init -threads $(HANDOFF_THREADS) $(CURDIR)/flow/handoff_spef.tcl)
-	@$(HANDOFF_CHECK) scale $@ $(HANDOFF_NETLIST) $(HANDOFF_OUT)/$(HANDOFF_TOP)_typ_1p20V_25C.spef $(HANDOFF_SCALE_$*) \
-		>> $(HANDOFF_WORK)/steps/$(notdir $@).check || { tail -1 $(HANDOFF_WORK)/steps/$(notdir $@).check; mv $@ $@.failed; exit 1; }
-	@tail -1 $(HANDOFF_WORK)/steps/$(notdir $@).check
+# Give each corner its capacitance unit
+$(HANDOFF_OUT)/$(HANDOFF_TOP)_%.spef: $(HANDOFF_WORK)/nominal.spef $(HANDOFF_CHECKER)
+	$(call handoff_step,spef,awk,awk '!done && $$0 == "*C_UNIT 1 PF" {print "*C_UNIT $(HANDOFF_SCALE_$*) PF"; done = 1; next} {print}' \
+		$< > $@,$(HANDOFF_SCALE_$*) $(HANDOFF_DEF))
 
-# Write the constraints as signed off
+# Write each mode's constraints as signed off, and read them back
 # Sign-off picks the reference register of the port budgets at each corner
 # alone, and one file can hold one. It is taken at the fast corner, where
 # the ports' hold binds. The driving cell loses its library name, so that
 # the file reads at any corner.
 HANDOFF_SDC_CORNER ?= fast_1p32V_m40C
 
-$(HANDOFF_OUT)/$(HANDOFF_TOP).sdc: $(HANDOFF_DEF) $(HANDOFF_NETLIST) $(HANDOFF_MODE_SDC) \
-		$(HANDOFF_OUT)/$(HANDOFF_TOP)_$(HANDOFF_SDC_CORNER).spef $(CURDIR)/flow/handoff_sdc.tcl
+$(HANDOFF_OUT)/$(HANDOFF_TOP)_%.sdc: $(HANDOFF_DEF) $(HANDOFF_NETLIST) $(CURDIR)/constraints/%.sdc \
+		$(HANDOFF_OUT)/$(HANDOFF_TOP)_$(HANDOFF_SDC_CORNER).spef $(CURDIR)/flow/handoff_sdc.tcl $(CURDIR)/flow/handoff_sdc_read.tcl $(HANDOFF_CHECKER)
 	$(call handoff_step,sdc,$(HANDOFF_OPENROAD),$(HANDOFF_SESSION) \
 		HANDOFF_LIBS="$(call handoff_libs,$(HANDOFF_SDC_CORNER))" \
 		HANDOFF_SPEF=$(HANDOFF_OUT)/$(HANDOFF_TOP)_$(HANDOFF_SDC_CORNER).spef \
-		HANDOFF_MODE_SDC=$(HANDOFF_MODE_SDC) HANDOFF_SDC=$(HANDOFF_WORK)/written.sdc \
+		HANDOFF_MODE_SDC=$(HANDOFF_SDC_$*) HANDOFF_SDC=$(HANDOFF_WORK)/written_$*.sdc \
 		$(HANDOFF_OPENROAD) -exit -no_init -threads $(HANDOFF_THREADS) $(CURDIR)/flow/handoff_sdc.tcl && \
-		sed -e '/^set_driving_cell/s/ -library [^ ]*//' $(HANDOFF_WORK)/written.sdc > $@)
+		sed -e '/^set_driving_cell/s/ -library [^ ]*//' $(HANDOFF_WORK)/written_$*.sdc > $@ && \
+		{ $(HANDOFF_SESSION) HANDOFF_LIBS="$(call handoff_libs,$(HANDOFF_SDC_CORNER))" HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_SDC=$@ \
+		$(HANDOFF_OPENROAD) -exit -no_init $(CURDIR)/flow/handoff_sdc_read.tcl > $(HANDOFF_WORK)/logs/read_$*.log 2>&1 || true; },$(HANDOFF_WORK)/logs/read_$*.log)
 
 # Write each corner's timing model from the constraints without drivers
-$(HANDOFF_WORK)/model.sdc: $(HANDOFF_OUT)/$(HANDOFF_TOP).sdc
+# A driving cell, the clock's above all, would be counted into every arc.
+$(HANDOFF_WORK)/model.sdc: $(HANDOFF_OUT)/$(HANDOFF_TOP)_func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 $(HANDOFF_OUT)/$(HANDOFF_TOP)_%.lib: $(HANDOFF_DEF) $(HANDOFF_NETLIST) $(HANDOFF_WORK)/model.sdc $(HANDOFF_OUT)/$(HANDOFF_TOP)_%.spef \
-		$(CURDIR)/flow/handoff_lib.tcl
+		$(HANDOFF_WORK)/timing_%.txt $(CURDIR)/flow/handoff_lib.tcl $(HANDOFF_CHECKER)
 	$(call handoff_step,lib,$(notdir $(HANDOFF_EXE)),$(HANDOFF_SESSION) HANDOFF_CORNER=$* HANDOFF_LIBS="$(call handoff_libs,$*)" \
 		HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/model.sdc HANDOFF_SPEF=$(HANDOFF_OUT)/$(HANDOFF_TOP)_$*.spef HANDOFF_LIB=$@ \
-		$(HANDOFF_EXE) -exit -no_init -threads $(HANDOFF_THREADS) $(CURDIR)/flow/handoff_lib.tcl,$* $(HANDOFF_WORK)/model.sdc)
+		$(HANDOFF_EXE) -exit -no_init -threads $(HANDOFF_THREADS) $(CURDIR)/flow/handoff_lib.tcl,$* $(HANDOFF_WORK)/model.sdc $(HANDOFF_WORK)/timing_$*.txt)
+
+# Time the block's ports at each corner in a session like the model's
+$(HANDOFF_WORK)/timing_%.txt: $(HANDOFF_DEF) $(HANDOFF_NETLIST) $(HANDOFF_WORK)/model.sdc $(HANDOFF_OUT)/$(HANDOFF_TOP)_%.spef \
+		$(CURDIR)/flow/handoff_timing.tcl
+	@echo "handoff: timing the ports at $*"
+	$(HANDOFF_SESSION) HANDOFF_CORNER=$* HANDOFF_LIBS="$(call handoff_libs,$*)" \
+		HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/model.sdc HANDOFF_SPEF=$(HANDOFF_OUT)/$(HANDOFF_TOP)_$*.spef HANDOFF_TIMING=$@.part \
+		$(HANDOFF_EXE) -exit -no_init -threads $(HANDOFF_THREADS) $(CURDIR)/flow/handoff_timing.tcl \
+		> $(HANDOFF_WORK)/logs/timing_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/logs/timing_$*.log; exit 1; }
+	mv $@.part $@
+
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/timing_$(corner).txt)
 
 # Write the pin order
-$(HANDOFF_OUT)/pin_order.csv: $(HANDOFF_DEF) $(HANDOFF_NETLIST) $(CURDIR)/scripts/pin_order.py
+$(HANDOFF_OUT)/pin_order.csv: $(HANDOFF_DEF) $(HANDOFF_NETLIST) $(CURDIR)/scripts/pin_order.py $(HANDOFF_CHECKER)
 	$(call handoff_step,pins,python3,python3 $(CURDIR)/scripts/pin_order.py $(HANDOFF_DEF) --out $@)
+
+# Copy the ECO scripts
+$(HANDOFF_OUT)/eco_scripts: $(HANDOFF_ECO_FILES) $(HANDOFF_CHECKER)
+	$(call handoff_step,eco,cp,mkdir -p $@ && cp $(HANDOFF_ECO_FILES) $@/,$(CURDIR)/eco)
 
 # Build every view and list them with their tool, time and check
 handoff: $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_VIEWS))
@@ -132,39 +158,64 @@ handoff: $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_VIEWS))
 		read tool seconds < $(HANDOFF_WORK)/steps/$$view.step || exit 1; \
 		grep -q '^check: PASS' $(HANDOFF_WORK)/steps/$$view.check && ! grep -q '^check: FAIL' $(HANDOFF_WORK)/steps/$$view.check \
 			|| { echo "handoff: $$view has no passed check"; exit 1; }; \
-		printf '%-34s %10s  %-8s %7s  %s\n' $$view $$(stat -c %s $(HANDOFF_OUT)/$$view) $$tool $$seconds \
+		printf '%-34s %10s  %-8s %7s  %s\n' $$view $$(du -sb $(HANDOFF_OUT)/$$view | cut -f1) $$tool $$seconds \
 			"$$(grep -h '^check:' $(HANDOFF_WORK)/steps/$$view.check | sed 's/^check: //' | paste -sd ';' -)"; \
 	done >> $(HANDOFF_OUT)/views.txt
 	@cat $(HANDOFF_OUT)/views.txt
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_OUT) from $(HANDOFF_DEF)"
 
+# Views of the ECO database, with the updated extraction rules
+HANDOFF_ECO_DEF   ?= $(CURDIR)/build/eco/final/$(HANDOFF_TOP).def
+HANDOFF_ECO_RULES ?= $(CURDIR)/build/eco/kit/openrcx/IHP_rcx_patterns.rules
+
+handoff-eco:
+	$(MAKE) --no-print-directory handoff HANDOFF_DEF=$(HANDOFF_ECO_DEF) HANDOFF_RULES=$(HANDOFF_ECO_RULES) \
+		HANDOFF_OUT=$(CURDIR)/build/handoff/eco HANDOFF_WORK=$(CURDIR)/build/handoffwork/eco
+
 # Show every check refusing a bad view
 HANDOFF_CASES = $(CURDIR)/tests/cases/handoff
+HANDOFF_CASE_SESSION = HANDOFF_LEFS="$(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef $(HANDOFF_PLATFORM)/lef/sg13g2_stdcell.lef" \
+	HANDOFF_LIBS=$(HANDOFF_CELLS)/sg13g2_stdcell_slow_1p08V_125C.lib HANDOFF_NETLIST=$(HANDOFF_CASES)/netlist.v HANDOFF_TOP=bragg
 
 test: handoff-test
 
 define handoff_case
-	status=0; HANDOFF_TOP=bragg tclsh $(CURDIR)/flow/handoff_check.tcl $(2) $(HANDOFF_CASES)/$(3) $(HANDOFF_CASES)/netlist.v $(4) \
-		> $(HANDOFF_WORK)/cases/$(1).log 2>&1 || status=$$?; test $$status -eq $(5)
-	grep -F "$(6)" $(HANDOFF_WORK)/cases/$(1).log
+	status=0; HANDOFF_TOP=bragg tclsh $(CURDIR)/flow/handoff_check.tcl $(2) $(3) $(HANDOFF_CASES)/netlist.v $(4) \
+		> $(HANDOFF_WORK)/cases/$(1).log 2>&1 || status=$$?; cat $(HANDOFF_WORK)/cases/$(1).log; test $$status -eq $(5)
+	grep -qF "$(6)" $(HANDOFF_WORK)/cases/$(1).log
 	@echo "test: the $(2) check $(7)"
 endef
 
+handoff_comma := ,
+HANDOFF_CASE_TIMING = $(HANDOFF_CASES)/good.sdc $(HANDOFF_CASES)/timing_slow.txt
+
 handoff-test:
-	mkdir -p $(HANDOFF_WORK)/cases
-	$(call handoff_case,lef,lef,missing_pin.lef,,1,1 of 6 ports has no LEF pin (rst_n),refused a LEF without one pin)
-	$(call handoff_case,lib,lib,no_clock.lib,slow_1p08V_125C $(HANDOFF_CASES)/good.sdc,1,no pin is a clock,refused a Liberty without a clock pin)
-	$(call handoff_case,corner,lib,no_clock.lib,fast_1p32V_m40C $(HANDOFF_CASES)/good.sdc,1,nominal voltage 1.08 is not that of fast_1p32V_m40C,refused a Liberty of another corner)
-	$(call handoff_case,spef,spef,missing_net.spef,,1,1 net with a load is missing (n1),refused a SPEF without a loaded net)
-	$(call handoff_case,scale,scale,missing_net.spef,$(HANDOFF_CASES)/good.spef 1.12,1,times the nominal,refused parasitics at the wrong scale)
-	$(call handoff_case,sdc,sdc,open_output.sdc,,1,1 port has no set_output_delay -min (data_out[1]),refused an output without a minimum delay)
-	$(call handoff_case,pins,pins,off_edge.csv,,1,signal pin data_out[0] lies on no edge,refused a pin on no edge)
-	$(call handoff_case,gds,gds,netlist.v,,1,it does not begin with a GDS header record,refused a file that is no GDS)
-	$(call handoff_case,verilog,verilog,no_instances.v,,1,module bragg has no instances,refused a netlist without instances)
-	$(call handoff_case,empty,lef,empty.lef,,1,it is missing or empty,refused an empty view)
-	$(call handoff_case,unread,scale,good.spef,$(HANDOFF_CASES)/absent.spef 1.0,2,cannot check,refused a nominal SPEF that cannot be read)
-	$(call handoff_case,good_spef,spef,good.spef,,0,PASS spef good.spef: 7 nets,passed parasitics with an unloaded net alone missing)
-	$(call handoff_case,good_sdc,sdc,good.sdc,,0,PASS sdc good.sdc,passed complete constraints)
+	rm -rf $(HANDOFF_WORK)/cases && mkdir -p $(HANDOFF_WORK)/cases
+	$(call handoff_case,lef_pin,lef,$(HANDOFF_CASES)/missing_pin.lef,$(HANDOFF_CASES)/block.def,1,1 of 6 ports has no LEF pin (rst_n),refused an abstract without one pin)
+	$(call handoff_case,lef_moved,lef,$(HANDOFF_CASES)/moved_pin.lef,$(HANDOFF_CASES)/block.def,1,pin data_out[0] differs from the layout,refused an abstract with a pin off its place in the layout)
+	$(call handoff_case,lef_empty,lef,$(HANDOFF_CASES)/empty.lef,$(HANDOFF_CASES)/block.def,1,it is missing or empty,refused an empty view)
+	$(call handoff_case,lib_clock,lib,$(HANDOFF_CASES)/no_clock.lib,slow_1p08V_125C $(HANDOFF_CASE_TIMING),1,no pin is a clock,refused a Liberty without a clock pin)
+	$(call handoff_case,lib_corner,lib,$(HANDOFF_CASES)/good.lib,fast_1p32V_m40C $(HANDOFF_CASE_TIMING),1,nominal voltage 1.08 is not that of fast_1p32V_m40C,refused a Liberty of another corner)
+	$(call handoff_case,lib_arc,lib,$(HANDOFF_CASES)/no_hold.lib,slow_1p08V_125C $(HANDOFF_CASE_TIMING),1,input data_in[1] has no hold arc against clk,refused a Liberty without one hold arc)
+	$(call handoff_case,lib_setup,lib,$(HANDOFF_CASES)/shifted_setup.lib,slow_1p08V_125C $(HANDOFF_CASE_TIMING),1,setup of data_in[0] (rise) from clk is 0.30000 ns in the model,refused a Liberty with a setup 50 ps late)
+	$(call handoff_case,spef_net,spef,$(HANDOFF_CASES)/missing_net.spef,1 $(HANDOFF_CASES)/block.def,1,1 net with a load is missing (n1),refused a SPEF without a loaded net)
+	$(call handoff_case,spef_scale,spef,$(HANDOFF_CASES)/good.spef,1.12 $(HANDOFF_CASES)/block.def,1,its capacitance unit is 1.0 pF$(handoff_comma) not the corner's 1.12 pF,refused nominal parasitics as the slow corner's)
+	$(call handoff_case,spef_unread,spef,$(HANDOFF_CASES)/good.spef,1 $(HANDOFF_CASES)/absent.def,2,cannot check,refused parasitics whose layout cannot be read)
+	$(call handoff_case,sdc_output,sdc,$(HANDOFF_CASES)/open_output.sdc,,1,1 port has no set_output_delay -min (data_out[1]),refused an output without a minimum delay)
+	$(HANDOFF_CASE_SESSION) HANDOFF_SDC=$(HANDOFF_CASES)/unmatched.sdc \
+		$(HANDOFF_OPENROAD) -exit -no_init $(CURDIR)/flow/handoff_sdc_read.tcl > $(HANDOFF_WORK)/cases/read_unmatched.log 2>&1 || true
+	$(call handoff_case,sdc_name,sdc,$(HANDOFF_CASES)/unmatched.sdc,$(HANDOFF_WORK)/cases/read_unmatched.log,1,port 'data_out[2]' not found,refused constraints that name a port the netlist lacks)
+	$(call handoff_case,pins_edge,pins,$(HANDOFF_CASES)/off_edge.csv,,1,signal pin data_out[0] lies on no edge,refused a pin on no edge)
+	$(call handoff_case,gds_header,gds,$(HANDOFF_CASES)/netlist.v,,1,it does not begin with a GDS header record,refused a file that is no GDS)
+	$(call handoff_case,verilog_empty,verilog,$(HANDOFF_CASES)/no_instances.v,,1,module bragg has no instances,refused a netlist without instances)
+	mkdir -p $(HANDOFF_WORK)/cases/eco_scripts && cp $(filter-out %/whatif.tcl,$(HANDOFF_ECO_FILES)) $(HANDOFF_WORK)/cases/eco_scripts/
+	$(call handoff_case,eco_script,eco,$(HANDOFF_WORK)/cases/eco_scripts,$(CURDIR)/eco,1,1 script of eco is missing (whatif.tcl),refused the ECO scripts without one of them)
+	$(call handoff_case,good_lef,lef,$(HANDOFF_CASES)/good.lef,$(HANDOFF_CASES)/block.def,0,PASS lef good.lef,passed an abstract that matches its layout)
+	$(call handoff_case,good_lib,lib,$(HANDOFF_CASES)/good.lib,slow_1p08V_125C $(HANDOFF_CASE_TIMING),0,PASS lib good.lib,passed a Liberty that matches the block's timing)
+	$(call handoff_case,good_spef,spef,$(HANDOFF_CASES)/good.spef,1 $(HANDOFF_CASES)/block.def,0,7 nets as the layout routes,passed parasitics with an unloaded net alone missing)
+	$(HANDOFF_CASE_SESSION) HANDOFF_SDC=$(HANDOFF_CASES)/good.sdc \
+		$(HANDOFF_OPENROAD) -exit -no_init $(CURDIR)/flow/handoff_sdc_read.tcl > $(HANDOFF_WORK)/cases/read_good.log 2>&1 || true
+	$(call handoff_case,good_sdc,sdc,$(HANDOFF_CASES)/good.sdc,$(HANDOFF_WORK)/cases/read_good.log,0,no complaint,passed complete constraints that read back)
 	status=0; python3 $(CURDIR)/scripts/pin_order.py $(HANDOFF_CASES)/off_edge.def --out $(HANDOFF_WORK)/cases/off_edge.csv \
 		> $(HANDOFF_WORK)/cases/pin_order.log 2>&1 || status=$$?; test $$status -eq 1
 	grep -F "pin data_out[0] touches 0 edges" $(HANDOFF_WORK)/cases/pin_order.log
@@ -175,7 +226,7 @@ handoff-test-views: $(HANDOFF_OUT)/$(HANDOFF_TOP).lef
 	mkdir -p $(HANDOFF_WORK)/cases
 	awk '/^  PIN s_axis_tvalid$$/{skip=1} !skip{print} skip&&/^  END s_axis_tvalid$$/{skip=0}' $< > $(HANDOFF_WORK)/cases/cut_pin.lef
 	test $$(grep -c '^  PIN ' $(HANDOFF_WORK)/cases/cut_pin.lef) -eq $$(( $$(grep -c '^  PIN ' $<) - 1 ))
-	status=0; $(HANDOFF_CHECK) lef $(HANDOFF_WORK)/cases/cut_pin.lef $(HANDOFF_NETLIST) \
+	status=0; $(HANDOFF_CHECK) lef $(HANDOFF_WORK)/cases/cut_pin.lef $(HANDOFF_NETLIST) $(HANDOFF_DEF) \
 		> $(HANDOFF_WORK)/cases/cut_pin.log 2>&1 || status=$$?; test $$status -eq 1
 	grep -F "ports has no LEF pin (s_axis_tvalid)" $(HANDOFF_WORK)/cases/cut_pin.log
 	@echo "test: the abstract's check refused the built LEF without s_axis_tvalid"

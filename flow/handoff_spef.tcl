@@ -1,4 +1,4 @@
-# Corner parasitics
+# Parasitics at nominal capacitance
 
 # Read the routed design
 foreach lef $::env(HANDOFF_LEFS) {
@@ -19,17 +19,8 @@ if { $routed == 0 } {
 }
 puts "handoff: $routed routed nets"
 
-# Extract with the nominal rules
+# Extract with the rules at their nominal capacitance
+# Each corner's file is this one with the capacitance unit of that corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
-
-# Scale the capacitance to the corner
-# Ground and coupling capacitance both take the factor, and resistance
-# stays nominal, as in sign-off's slow and fast corners.
-set scale $::env(HANDOFF_CAP_SCALE)
-if { $scale != 1.0 } {
-  adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
-}
-puts "handoff: capacitance scaled by $scale"
-
 write_spef $::env(HANDOFF_SPEF)
