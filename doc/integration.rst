@@ -1,82 +1,67 @@
 Integration notes
 =================
 
-The block is a flat hard macro, ``bragg``, with one clock, one reset and no asynchronous inputs. These notes give what you need to place it in the receiver SoC and to close timing and power around it.
+The block is a flat hard macro, ``bragg``, with one clock, one reset and no asynchronous inputs. It comes as two databases with the same outline, pins and macros: the frozen database, which signed off first, and the ECO database of the late kit update. These notes give what you need to place either one in the receiver SoC and to close timing and power around it. Figures marked as from the hand-off run were read from ``make handoff`` and ``make handoff-eco`` at commit d153fd8, on the frozen and ECO databases that were in the working tree then, before the grid got Metal5 straps over the core.
 
 Views
 -----
 
-Once the layout flow has written its final layout (``make flow-final``, which leaves ``build/flow/final/bragg.def`` with the GDS and netlist beside it), ``make handoff`` builds the views from it into ``build/handoff/``. It does not run the flow itself, and it takes about two and a half minutes. Each view is checked as soon as it is written, and the target stops on the first view that is missing or fails its check. ``build/handoff/views.txt`` lists every view with its size, the program that wrote it, its time and its check.
+``make handoff`` builds the views of the frozen database from ``build/flow/final/bragg.{def,gds,v}`` into ``build/handoff/``, and ``make handoff-eco`` builds those of the ECO database from ``build/eco/final/bragg.{def,gds,v}`` into ``build/handoff/eco/``. Neither runs the layout flow. Run them after ``make flow-final`` and ``make eco-kit eco-final``, or let ``make signoff`` run all of it. A view is rebuilt whenever its layout, its script or its check changes, and each view is checked as soon as it is written. The target stops on the first view that is missing or fails its check, and ``views.txt`` in the output folder lists every view with its size, the program that wrote it, its time and its check. Work files (the nominal extraction, the model constraints, the port timing and the logs) go to ``build/handoffwork`` and ``build/handoffwork/eco``. Both targets took about a minute and a half.
 
-==================================  ===================================================================  ==================
-View                                Contents                                                             Written by
-==================================  ===================================================================  ==================
-``bragg.gds``                       Layout, with the SRAMs and cells merged from the PDK                 copy
-``bragg.v``                         Final netlist, with the scan chains stitched                         copy
-``bragg.lef``                       Abstract with the signal pins on Metal3, the VDD and VSS straps on   the router
-                                    TopMetal1, and obstructions over the whole die on Metal1 to
-                                    TopMetal1
-``bragg.sdc``                       Constraints of mode ``func`` as signed off, in one file              openroad
-``bragg_slow_1p08V_125C.lib``       Timing model for each corner, each written in a session of its own   the router
-``bragg_typ_1p20V_25C.lib``
-``bragg_fast_1p32V_m40C.lib``
-``bragg_slow_1p08V_125C.spef``      Parasitics for each corner                                           openroad
-``bragg_typ_1p20V_25C.spef``
-``bragg_fast_1p32V_m40C.spef``
-``pin_order.csv``                   Edge, layer and position of every pin                                ``scripts/pin_order.py``
-==================================  ===================================================================  ==================
+==============================  ============================================================  ===========================================
+View                            What it is                                                    What it rests on
+==============================  ============================================================  ===========================================
+``bragg.gds``                   Layout, with the SRAMs and cells merged from the PDK          The flow's GDS, copied
+``bragg.v``                     Final netlist, with the scan chains stitched                  The layout's netlist, copied
+``bragg.lef``                   Abstract: outline, signal pins, supply straps as pins, and    The routed DEF
+                                obstructions over the die on every layer in use
+``pin_order.csv``               Edge, layer and position of every pin                         The routed DEF
+``bragg_func.sdc``              Constraints of mode ``func``, in one file                     ``constraints/func.sdc`` on the extracted
+                                                                                              layout at the fast corner
+``bragg_shift.sdc``             Constraints of mode ``shift``, in one file                    ``constraints/shift.sdc``, the same way
+``bragg_CORNER.spef``           Parasitics of ``slow_1p08V_125C``, ``typ_1p20V_25C`` and      The routed DEF and the extraction rules
+                                ``fast_1p32V_m40C``                                           that sign-off uses for that database
+``bragg_CORNER.lib``            Timing model of mode ``func`` at each corner                  The routed DEF, that corner's Liberty and
+                                                                                              parasitics, and ``bragg_func.sdc``
+``eco_scripts/``                The ECO script and the kit update that writes what it reads   The files of ``eco/``, copied
+==============================  ============================================================  ===========================================
 
-The ECO database of the late kit update has the same pins, outline and macros. ``make signoff`` writes its views into ``build/handoff/eco/`` with the same target, from ``build/eco/final/bragg.def`` and the updated extraction rules (``make handoff HANDOFF_DEF=build/eco/final/bragg.def HANDOFF_OUT=build/handoff/eco HANDOFF_RULES=build/eco/kit/rcx_patterns.rules``, with absolute paths). The GDS and netlist are taken from beside the DEF under the same name. The ECO script itself is ``eco/eco.tcl``, run by ``make eco-final``.
+The abstract and the timing models are written by the router, the parasitics and the constraints by openroad, whose extractor and timer sign-off runs (the README in ``tools/`` says which program runs each step).
 
-Parasitics
-~~~~~~~~~~
+Outline and pins
+----------------
 
-The parasitics are extracted in openroad, as sign-off extracts them, with the layout flow's rules (``rcx_patterns.rules`` of the platform) and couplings under 0.1 fF grounded. The typical corner has the nominal capacitance of the rules. Sign-off takes the slow corner at 1.12 and the fast corner at 0.88 times that capacitance, so the slow and fast files have the ground and coupling capacitance scaled by these factors, with nominal resistance. The check holds their total to the factor within 0.1%.
+The die is 2,370.72 x 1,481.76 um, with its origin at the lower left corner. All 184 signal pins are 1 x 0.2 um shapes on Metal3 that touch the die edge. ``pin_order.csv`` has a title line, a header and one row a pin: order, pin, direction, edge, layer and position along the edge in um. The edges run west, north, east and south, each from its lower or left end, and the supply straps follow as edge ``face``, at the x of their centre.
 
-Every net of the netlist is in each file except 11 nets with one connection: the outputs of eight tie cells that drive nothing, and bit 63 of the read data of HOLD0, HOLD1 and HOLD2, which is always zero and unused.
+==============  =====  ===========================================================================  ========================
+Edge            Pins   Ports                                                                        Span (um, from the run)
+==============  =====  ===========================================================================  ========================
+West            111    ``clk``, ``rst_n``, ``s_axis_*``, ``scan_en``, ``test_mode``, ``scan_in``    y = 743.0 to 1120.1
+East            73     ``m_rec_valid``, ``m_rec_data``, ``scan_out``                                y = 216.7 to 523.7
+North, south    0
+==============  =====  ===========================================================================  ========================
 
-Timing models
-~~~~~~~~~~~~~
+The abstract obstructs the whole die on every layer that the layout uses, Metal1 to TopMetal1, so you reach the pins at the die edge and cross the block only on TopMetal2.
 
-Each model is written in a session that loads only its own corner, because with several corners loaded every model took the slow clock-to-output. The session reads the constraints of ``bragg.sdc`` without the ``set_driving_cell`` lines, so that no driver delay is counted into the arcs, and then that corner's parasitics. The models are of mode ``func``, so ``scan_en`` and ``test_mode`` have no arcs (they are held at 0). No model of scan shift is written. The clock pin ``clk`` carries the minimum and maximum insertion delay of the block's tree, which you balance the chip's tree against.
+Power
+-----
 
-The models carry no on-chip variation derate, so you apply the chip's own. As a spot check at a load of 10 fF, the fast model gives 1.228 ns (late) and 1.122 ns (early) from ``clk`` to ``m_rec_valid``, and flat timing of the layout gives 1.289 and 1.066 ns with its 5% derates, which is 1.228 and 1.122 ns without them. No other arc has been compared with flat timing. Note that each output pin declares the capacitance of its own wire inside the block (0.18 pF on ``m_rec_valid``), and the load tables start there.
+The supply pins ``VDD`` and ``VSS`` are the grid's top straps, which run north to south. Read them from the abstract, whose ``VDD`` and ``VSS`` pins hold exactly the straps of the layout on their layer, or from the LEF line of ``views.txt``, which gives their layer, count and pitch. In the hand-off run both databases had 31 ``VDD`` and 31 ``VSS`` straps on TopMetal1, 3.6 um wide at a pitch of 75.6 um for each rail and from y = 11.12 to 1,470.64 um. Straps of the grid on lower layers, such as Metal5 over the SRAMs and the core, lie inside the obstruction and are no pins.
 
-Constraints
-~~~~~~~~~~~
-
-``bragg.sdc`` is ``constraints/func.sdc`` as sign-off reads it, written out by ``write_sdc`` after the parasitics are loaded and the tree is marked built. It reads without the sign-off helpers. The port budgets count from a register near the mean clock arrival (``-reference_pin``, which OpenSTA reads), and sign-off picks that register at each corner alone. One file holds one such register, so it is the one of the fast corner, where hold at the ports binds. Read back on the final layout, the file gives the same worst setup and hold slack as ``constraints/func.sdc`` at the slow and fast corners, and 15 ps less hold slack at the typical corner. The driving cell is written without its library, so that the file reads at any corner.
-
-Pin order
-~~~~~~~~~
-
-``pin_order.csv`` has a title line, a header and one row a pin: order, pin, direction, edge, layer and position along the edge in um. The edges run west, north, east and south, each from its lower or left end, and the supply straps follow as edge ``face``, at the x of their centre. In the final layout 111 pins lie on the west edge from y = 743.0 to 1120.1 um and 73 on the east edge from y = 216.7 to 523.7 um, all on Metal3.
-
-Checks
-~~~~~~
-
-==============  ============================================================================================
-View            Check
-==============  ============================================================================================
-Every view      It exists and is not empty
-GDS             It begins with a GDS header, holds a structure ``bragg`` and equals the flow's GDS
-Netlist         Module ``bragg`` has ports and instances
-LEF             Macro ``bragg`` has a size, supply pins, obstructions, and signal pins equal to the netlist's ports
-Liberty         Cell ``bragg`` has pins equal to the netlist's ports and a clock pin, the nominal voltage and
-                temperature of its corner, and an arc at every port except those held by case analysis
-SPEF            Design ``bragg`` names every net of the netlist, except nets with one connection or none;
-                slow and fast are 1.12 and 0.88 times the typical capacitance
-SDC             It reads no other file, creates a clock on a port, and sets minimum and maximum delays on
-                every other port that no case analysis holds
-Pin order       Every signal pin lies on one edge, once, and the pins equal the netlist's ports
-==============  ============================================================================================
-
-A check that cannot read its input fails as well. ``make handoff-test`` shows each check refusing a bad view from ``tests/cases/handoff``, and ``make handoff-test-views`` shows the LEF check refusing the built abstract with one pin cut out.
+TopMetal2 belongs to the chip. You connect the chip's TopMetal2 straps across the block's straps with TopVia2 wherever they cross. Sign-off's static IR drop assumes horizontal TopMetal2 straps at a pitch of 100 um for each rail, ``VDD`` at y = 50 + 100k um and ``VSS`` at y = 100 + 100k um (k = 0, 1, ...), fed where they cross every strap of their rail: 15 rows of 31 feed points for ``VDD`` and 14 rows of 31 for ``VSS``. If your straps lie elsewhere or farther apart, the block's drop differs from the figure in the README. The specification's 3% of the supply is the block's share, and it comes out of the chip's own IR budget, because the drops of the two levels add.
 
 Clock and reset
 ---------------
 
-``clk`` is the only clock pin, on the west edge. In operation it carries 102.4 MHz, twice the receiver's 51.2 MHz ADC rate. In scan shift the chip's clock controller selects the 25 MHz tester clock onto the same pin, and ``scan_en`` and ``test_mode`` are held high. The block's own tree starts at the pin, so you balance the chip's tree to the pin and take the block's insertion delay from its timing model.
+``clk`` is the only clock pin, on the west edge. In operation it carries 102.4 MHz, twice the receiver's 51.2 MHz ADC rate. In scan shift the chip's clock controller selects the 25 MHz tester clock onto the same pin, and ``scan_en`` and ``test_mode`` are held high. The block's own tree starts at the pin, so you balance the chip's tree to the pin. Each timing model gives the tree's insertion delay on ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path``, the earliest and latest arrival at the block's registers and SRAM clock pins, without derates and for a clock slew of zero at the pin:
+
+======================  ===================  ===================
+Corner                  Frozen (ns)          ECO (ns)
+======================  ===================  ===================
+``slow_1p08V_125C``     0.693 to 1.874       0.700 to 1.898
+``typ_1p20V_25C``       0.452 to 1.230       0.457 to 1.245
+``fast_1p32V_m40C``     0.308 to 0.876       0.311 to 0.883
+======================  ===================  ===================
 
 ``rst_n`` may be asserted at any time and must stay low for at least 8 cycles. It is released through the block's own two-stage synchronizer, so you drive it from the chip's reset synchronizer in the ``clk`` domain with 4.0 ns of input delay, as the specification's budget gives.
 
@@ -97,9 +82,130 @@ Every port in ``shift``         10 ns         10 ns
 
 The minimum delay is 0 ns everywhere. ``s_axis_tready`` is the AND of a register and ``rst_n``, so it has a combinational path from ``rst_n``, and both budgets apply to it.
 
-Power
------
+The timing models give the same budgets as times at the pins, counted from the clock edge at ``clk``. The table gives the worst of each group of ports on the frozen database, for zero slew at every pin and 10 fF on every output. Setup and hold are the times before and after the clock edge within which a data pin must be stable, and a negative setup means that the pin may change after the edge. The ECO database's figures lie within 0.11 ns of these.
 
-The block's supply pins are its TopMetal1 straps (VDD and VSS), which run north to south. TopMetal2 belongs to the chip. You connect the chip's TopMetal2 straps across them, and the static IR drop figure of the block assumes feeds where the chip's TopMetal2 straps cross them, at the pitch given in the sign-off configuration. The drop within the block is at most the specification's 3% of the supply, and that share comes out of the chip's own IR budget, because the drops of the two levels add.
+==================================  ==============  ==============  ==============
+Arc                                 Slow (ns)       Typical (ns)    Fast (ns)
+==================================  ==============  ==============  ==============
+Setup, ``s_axis_tdata``             2.913           1.763           1.074
+Setup, ``s_axis_tlast``             2.468           1.493           0.908
+Setup, ``s_axis_tvalid``            2.196           1.321           0.799
+Setup (recovery), ``rst_n``         -0.458          -0.293          -0.196
+Setup, ``scan_in``                  -0.230          -0.196          -0.177
+Hold, ``s_axis_tdata``              1.368           0.903           0.648
+Hold, ``s_axis_tlast``              1.077           0.709           0.520
+Hold, ``s_axis_tvalid``             1.018           0.666           0.497
+Hold (removal), ``rst_n``           0.882           0.568           0.394
+Hold, ``scan_in``                   1.295           0.819           0.597
+Latest output, ``m_rec_data``       3.824           2.314           1.474
+Latest output, ``m_rec_valid``      2.932           1.813           1.189
+Latest output, ``s_axis_tready``    2.950           1.864           1.267
+Latest output, ``scan_out``         3.532           2.234           1.498
+Earliest output, ``m_rec_data``     2.418           1.492           0.988
+Earliest output, ``s_axis_tready``  2.676           1.681           1.137
+``rst_n`` to ``s_axis_tready``      0.910 to 0.933  0.571 to 0.582  0.383 to 0.396
+==================================  ==============  ==============  ==============
 
-Note that the SRAMs' fast Liberty is characterized at -55 C, while the standard cells' fast corner is at -40 C. The block's fast timing model uses the SRAM views as the PDK ships them.
+Timing models
+-------------
+
+Each corner's model is written in a session that loads only that corner's Liberty and parasitics, because with several corners loaded every model took the slow clock-to-output. The session reads ``bragg_func.sdc`` without its ``set_driving_cell`` lines, because the writer counts a driving cell, the clock's above all, into every arc. The tables therefore start at zero input slew and leave your own drivers to the table lookup. The models are of mode ``func``, so ``scan_en`` and ``test_mode`` have no arcs (they are held at 0), and no model of scan shift is written.
+
+The setup and hold arcs hold the block's 5% on-chip variation derates, as sign-off times them, and no clock uncertainty. The delay arcs (clock to output, ``rst_n`` to ``s_axis_tready``) and the clock tree arcs are nominal, so you apply the chip's own derates to them. Each output pin declares the capacitance of its own wire inside the block (0.232 pF on ``m_rec_valid`` at the slow corner), and the load tables start there. Your timer adds that capacitance to the load that it sees outside the block, as openroad does when it reads the model.
+
+The SRAMs' fast Liberty is characterized at -55 C, while the standard cells' fast corner is at -40 C. The fast model uses the SRAM views as the PDK ships them.
+
+Parasitics
+----------
+
+The parasitics are extracted as sign-off extracts them: in openroad, from the routed DEF, with the PDK's OpenRCX rules (``IHP_rcx_patterns.rules``) for the frozen database and the updated rules of the kit update (``build/eco/kit/openrcx/IHP_rcx_patterns.rules``) for the ECO database. The rules are nominal. Sign-off takes the slow corner at 1.12 and the fast corner at 0.88 times their capacitance, with nominal resistance, and writes that factor as the file's capacitance unit. The three files of a database are therefore one extraction whose ``*C_UNIT`` line reads ``1.12 PF``, ``1 PF`` and ``0.88 PF``. A reader that honours the unit, as openroad and the router do, sees the corner's capacitance. Check that yours does before you use the slow or fast file.
+
+Every net of the netlist is in each file except 11 nets with one connection: the outputs of eight tie cells that drive nothing, and bit 63 of the read data of HOLD0, HOLD1 and HOLD2, which is always zero and unused.
+
+Constraints
+-----------
+
+``bragg_func.sdc`` and ``bragg_shift.sdc`` are ``constraints/func.sdc`` and ``constraints/shift.sdc`` as sign-off reads them, written out by ``write_sdc`` after the fast corner's parasitics are loaded and the tree is marked built. They read without the sign-off helpers. The port budgets count from a register near the mean clock arrival (``-reference_pin``, which OpenSTA reads), and sign-off picks that register at each corner alone. One file holds one such register, so it is the one of the fast corner, where hold at the ports binds. The driving cell is written without its library, so that the files read at any corner. Both files name the clock port, the scan and test ports and the reference register of the final netlist, so use them with that netlist.
+
+Scan and test
+-------------
+
+The registers form eight scan chains of 633 mux-D flip-flops each, from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge. The chains are stitched by location, so their order follows the layout and is not listed. To shift, you hold ``scan_en`` and ``test_mode`` high and clock ``clk`` at up to 25 MHz. ``test_mode`` also hands every register's reset to ``rst_n`` directly, past the synchronizer, so that the tester controls reset. In operation you tie ``scan_en`` and ``test_mode`` low, and ``scan_out`` may stay open.
+
+ECO database
+------------
+
+The ECO takes the foundry's late release into the frozen routed database. It split each of the 390 four-input NAND and NOR gates into two gates (780 changed instances against a budget of 2,428, 5% of the frozen cells), left no banned cell, and routed the nets of the changed gates again. It kept the outline, the pins and their order, the macros, the placement of every other cell and the clock tree, so the abstract and the pin order of both databases are the same. The timing models, parasitics and constraints differ, because the cells and the extraction rules changed, so use the ECO database's own views with its layout. ``eco_scripts/`` holds the ECO script (``eco.tcl``), the kit update that derives the banned cells, placement RC and extraction rules from the installed PDK (``kit_update.py``), the count of changed cells (``eco_count.py``), the what-if timing (``whatif.tcl``) and their make targets and notes. The document "Late kit update" describes them.
+
+Checks
+------
+
+Each view is checked against the netlist and the layout before the target goes on:
+
+==============  ==========================================================================================
+View            Check
+==============  ==========================================================================================
+Every view      It exists and is not empty
+GDS             It begins with a GDS header, holds a structure ``bragg`` and equals the flow's GDS
+Netlist         Module ``bragg`` has ports and instances
+LEF             Its size is the die's. Its signal pins are the netlist's ports and the DEF's pins, each with
+                the DEF's direction, layer and shape, touching exactly one edge. Each supply pin shape covers
+                a strap of the DEF, and every strap of the DEF on the pins' layer lies under one
+Liberty         The corner's nominal voltage and temperature, pins equal to the netlist's ports, a clock pin,
+                setup and hold against ``clk`` on every input that no case analysis holds, a delay from
+                ``clk`` on every output, and every setup, hold, delay and insertion value within the margin
+                below of the block's own timing at that corner
+SPEF            Its capacitance unit is the corner's, it has as many nets as the DEF routes, and it names every
+                netlist net with a load
+SDC             It reads no other file, creates a clock on a port, sets minimum and maximum delays on every
+                other port that no case analysis holds, and reads back into the netlist without a warning
+Pin order       Every signal pin lies on one edge, once, and the pins equal the netlist's ports
+ECO scripts     Every file of ``eco/`` is there and unchanged, the Tcl scripts are complete and the Python parses
+==============  ==========================================================================================
+
+The block's own timing comes from a session of the same kind as the model's, with the same corner, constraints and parasitics loaded. It sets every port's delay and the clock uncertainty to zero, so that its slacks become setup and hold times at the pins, and it removes the derates for the delay arcs. A check that cannot read its input fails as well.
+
+Model margin
+~~~~~~~~~~~~
+
+A model value can differ from the block's timing for three reasons, and the check allows for each.
+
+1. Printing. Both sides print five decimals of a nanosecond, which adds at most 0.01 ps.
+2. Table interpolation. Every port is timed at zero slew, which is the first index of every table, so setup and hold are read at a table point. Delays are interpolated in load between the pin's own capacitance and the next index (0.36 pF at the slow corner). Linear interpolation at x between x0 and x1 is off by at most (x - x0)(x1 - x)/2 times the curvature, and the check takes the curvature from three neighbouring table points. It fails if that bound exceeds the margin. The largest bound in the hand-off run was 0.62 ps.
+3. Slew at the register. The writer looks up a register's setup and hold at the worse of the rising and falling slew at its data pin, where the timer uses the slew of the data edge. On the error counter register ``u_ingest.u_registers.errors[15]``, whose data pin sees 0.123 ns rising and 0.092 ns falling at the slow corner, the setup of ``s_axis_tdata[42]`` read 2.3875 ns in a model written without derates, 2.3783 ns in the block's timing and 2.3885 ns with that pin held at the worse slew. The check therefore times each input twice, once with every register data pin at the worse of its two slews, and accepts any value between the two.
+
+The first two give a margin of 1 ps on both sides. Beyond the two values of the third, the models still gave up to 4.3 ps (slow), 4.0 ps (typical) and 5.3 ps (fast) more setup on inputs into the same register on the frozen database, and up to 5.5 ps on the ECO database. Their delay arcs spread up to 3.1 ps wider than the block's timing, the latest later and the earliest earlier. Neither cause was traced. The check allows 10 ps more on the pessimistic side only (a larger setup or hold, a later latest or an earlier earliest output), so a model that is optimistic by more than 1 ps always fails. This allowance is a bound on what was seen, not a derivation, and a model that needs more fails until its cause is found.
+
+Bad views
+~~~~~~~~~
+
+``make handoff-test``, which ``make test`` and continuous integration run, shows each check refusing a bad view from ``tests/cases/handoff``:
+
+====================================================  ===============================================================================
+Bad view                                              Check's message
+====================================================  ===============================================================================
+LEF without the pin ``rst_n``                         1 of 6 ports has no LEF pin (rst_n)
+LEF with ``data_out[0]`` 1 um above its place         pin data_out[0] differs from the layout: Metal3 (39 9) (40 9.2) in the abstract
+                                                      where the layout has Metal3 (39 8) (40 8.2)
+Liberty without the hold arc of ``data_in[1]``        input data_in[1] has no hold arc against clk
+Liberty whose setup of ``data_in[0]`` is 50 ps late   setup of data_in[0] (rise) from clk is 0.30000 ns in the model and 0.25000 to
+                                                      0.25200 ns in the block's timing, outside 0.24900 to 0.26300 ns
+Liberty without a clock pin, or of another corner     no pin is a clock; nominal voltage 1.08 is not that of fast_1p32V_m40C
+SPEF with unit 1 pF given as the slow corner's        its capacitance unit is 1.0 pF, not the corner's 1.12 pF
+SPEF without a loaded net, or with no layout to read  1 net with a load is missing (n1); cannot check
+SDC that loads an output the netlist lacks            read back into the netlist, it gives 1 complaint: [WARNING STA-0366] port
+                                                      'data_out[2]' not found.
+SDC without a minimum output delay                    1 port has no set_output_delay -min (data_out[1])
+ECO scripts without ``whatif.tcl``                    1 script of eco is missing (whatif.tcl)
+====================================================  ===============================================================================
+
+It also refuses a pin order with a pin off the edges, a file that is no GDS and a netlist without instances, and passes the good abstract, model, parasitics and constraints of the same case. ``make handoff-test-views`` shows the LEF check refusing the built abstract with ``s_axis_tvalid`` cut out.
+
+Estimates
+---------
+
+These figures rest on assumptions rather than on the chip:
+
+- The IR drop assumes the feed points of the Power section. Other TopMetal2 straps give another drop.
+- The fast model uses the SRAMs' fast views at -55 C, not -40 C. No SRAM view of this kit is typical-only, and the SRAMs' timing comes from their Liberty, not from a layout of their cells.
+- The port budgets and insertion delays above assume zero slew at every pin and 10 fF on every output. Your own slews and loads move them along the models' tables.
