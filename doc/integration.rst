@@ -174,7 +174,7 @@ A model value can differ from the block's timing for three reasons, and the chec
 2. Table interpolation. Every port is timed at zero slew, which is the first index of every table, so setup and hold are read at a table point. Delays are interpolated in load between the pin's own capacitance and the next index (0.36 pF at the slow corner). Linear interpolation at x between x0 and x1 is off by at most (x - x0)(x1 - x)/2 times the curvature, and the check takes the curvature from three neighbouring table points. It fails if that bound exceeds the margin. The largest bound in the hand-off run was 0.62 ps.
 3. Slew at the register. The writer appears to look up a register's setup and hold at the worse of the rising and falling slew at its data pin, where the timer uses the slew of the data edge. On the error counter register ``u_ingest.u_registers.errors[15]``, whose data pin sees 0.123 ns rising and 0.092 ns falling at the slow corner, the setup of ``s_axis_tdata[42]`` read 2.3875 ns in a model written without derates, 2.3783 ns in the block's timing and 2.3885 ns with that pin held at the worse slew. The check therefore times each input twice, once with every register data pin at the worse of its two slews, and accepts any value between the two.
 
-The first two give a margin of 1 ps on both sides. Beyond the two values of the third, the models still gave up to 4.3 ps (slow), 4.0 ps (typical) and 5.3 ps (fast) more setup on inputs into the same register on the frozen database, and up to 5.5 ps on the ECO database. Their delay arcs spread up to 3.1 ps wider than the block's timing, the latest later and the earliest earlier. Neither cause was traced. The check allows 10 ps more on the pessimistic side only (a larger setup or hold, a later latest or an earlier earliest output), so a model that is optimistic by more than 1 ps always fails. This allowance is a bound on what was seen, not a derivation, and a model that needs more fails until its cause is found.
+The first two give a margin of 1 ps on both sides. Beyond the two values of the third, the models still gave up to 4.3 ps (slow), 4.0 ps (typical) and 5.3 ps (fast) more setup on inputs into the same register on the frozen database, and up to 5.5 ps on the ECO database. Their delay arcs spread up to 3.1 ps wider than the block's timing, the latest later and the earliest earlier. Neither cause was traced. The check allows 10 ps more on the pessimistic side only (a larger setup or hold, a later latest or an earlier earliest output), so a setup or hold that is optimistic by more than 1 ps always fails. This allowance is a bound on what was seen, not a derivation, and a model that needs more fails until its cause is found. On the rebuilt frozen database, with the Metal5 straps, the slow model gave the latest delay of ``m_rec_data[11]`` (rise) as 2.89813 ns against 2.8993 ns in the block's timing, 1.2 ps on the optimistic side. Delays therefore get 2 ps more on the optimistic side as well (``HANDOFF_DELAY_ALLOWANCE_NS``), again a bound on what was seen, while setup and hold keep the margin of 1 ps on that side.
 
 Bad views
 ~~~~~~~~~

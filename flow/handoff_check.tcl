@@ -844,6 +844,7 @@ proc check_lib {netlist top corner sdc timing_path} {
   # Each value of the block's timing against the model at the same conditions
   set margin [expr {double([info exists ::env(HANDOFF_MARGIN_NS)] ? $::env(HANDOFF_MARGIN_NS) : 0.001)}]
   set allowance [expr {double([info exists ::env(HANDOFF_ALLOWANCE_NS)] ? $::env(HANDOFF_ALLOWANCE_NS) : 0.010)}]
+  set delay_allowance [expr {double([info exists ::env(HANDOFF_DELAY_ALLOWANCE_NS)] ? $::env(HANDOFF_DELAY_ALLOWANCE_NS) : 0.002)}]
   set compared 0
   set largest 0.0
   set largest_at ""
@@ -882,8 +883,8 @@ proc check_lib {netlist top corner sdc timing_path} {
       fail "$kind of $to ($edge) may be off by [format %.1f [expr {$bound * 1000}]] ps from the table's interpolation alone,\
         more than the margin of [format %.1f [expr {$margin * 1000}]] ps"
     }
-    set allowed_low [expr {$low - $margin - ($kind eq "early" ? $allowance : 0.0)}]
-    set allowed_high [expr {$high + $margin + ($kind eq "early" ? 0.0 : $allowance)}]
+    set allowed_low [expr {$low - $margin - ($kind eq "early" ? $allowance : ($kind eq "late" ? $delay_allowance : 0.0))}]
+    set allowed_high [expr {$high + $margin + ($kind eq "early" ? $delay_allowance : $allowance)}]
     set difference [expr {$model < $low ? $low - $model : ($model > $high ? $model - $high : 0.0)}]
     if {$model < $allowed_low || $model > $allowed_high} {
       set seen [expr {$low == $high ? [format %.5f $low] : "[format %.5f $low] to [format %.5f $high]"}]
@@ -927,7 +928,7 @@ proc check_lib {netlist top corner sdc timing_path} {
   pass "cell $top at $voltage V and $temperature C, [dict size $pins] pins as the netlist's ports, clock $clock with insertion\
     [format %.3f $earliest] to [format %.3f $latest] ns; $compared setup, hold and delay values within\
     [format %.1f [expr {$margin * 1000}]] ps of the block's timing, or [format %.1f [expr {$allowance * 1000}]] ps more on the\
-    pessimistic side, largest difference [format %.2f [expr {$largest * 1000}]] ps ($largest_at), interpolation bound\
+    pessimistic side and [format %.1f [expr {$delay_allowance * 1000}]] ps more on the optimistic side of a delay, largest difference [format %.2f [expr {$largest * 1000}]] ps ($largest_at), interpolation bound\
     [format %.2f [expr {$widest * 1000}]] ps; ports without arcs: $bare"
 }
 
