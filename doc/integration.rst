@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The block is a flat hard macro, ``bragg``, with one clock, one reset and no asynchronous inputs. It comes as two databases with the same outline, pins and macros: the frozen database, which signed off first, and the ECO database of the late kit update. These notes give what you need to place either one in the receiver SoC and to close timing and power around it. Figures marked as from the hand-off run were read from ``make handoff`` and ``make handoff-eco`` at commit d153fd8, on the frozen and ECO databases that were in the working tree then, before the grid got Metal5 straps over the core.
+The block is a flat hard macro, ``bragg``, with one clock, one reset and no asynchronous inputs. It comes as two databases with the same outline, pins and macros: the frozen database, which signed off first, and the ECO database of the late kit update. These notes give what you need to place either one in the receiver SoC and to close timing and power around it. Figures marked as from the hand-off run were read from the views of a clean checkout's ``make signoff`` at commit 5c91a67, which built both databases and ran ``make handoff`` and ``make handoff-eco`` on them.
 
 Views
 -----
@@ -46,7 +46,7 @@ The abstract obstructs the whole die on every layer that the layout uses, Metal1
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are the grid's top straps, which run north to south. Read them from the abstract, whose ``VDD`` and ``VSS`` pins hold exactly the straps of the layout on their layer, or from the LEF line of ``views.txt``, which gives their layer, count and pitch. In the hand-off run both databases had 31 ``VDD`` and 31 ``VSS`` straps on TopMetal1, 3.6 um wide at a pitch of 75.6 um for each rail and from y = 11.12 to 1,470.64 um. Straps of the grid on lower layers, such as Metal5 over the SRAMs and the core, lie inside the obstruction and are no pins.
+The supply pins ``VDD`` and ``VSS`` are the grid's top straps, which run north to south. Read them from the abstract, whose ``VDD`` and ``VSS`` pins hold exactly the straps of the layout on their layer, or from the LEF line of ``views.txt``, which gives their layer, count and pitch. In the hand-off run both databases had 31 ``VDD`` and 31 ``VSS`` straps on TopMetal1, 3.6 um wide at a pitch of 75.6 um for each rail and from y = 11.12 to 1,470.64 um, except that 11 of the VSS straps reach down to 10.71 um or up to 1,471.05 um. Straps of the grid on lower layers lie inside the obstruction and are no pins. They include Metal5 over the SRAMs and over the core, where the straps are 2 um wide and come in pairs every 75.6 um, in the gaps between the rails.
 
 TopMetal2 belongs to the chip. You connect the chip's TopMetal2 straps across the block's straps with TopVia2 wherever they cross. Sign-off's static IR drop assumes horizontal TopMetal2 straps at a pitch of 100 um for each rail, ``VDD`` at y = 50 + 100k um and ``VSS`` at y = 100 + 100k um (k = 0, 1, ...), fed where they cross every strap of their rail: 15 rows of 31 feed points for ``VDD`` and 14 rows of 31 for ``VSS``. If your straps lie elsewhere or farther apart, the block's drop differs from the figure in the README. The specification's 3% of the supply is the block's share, and it comes out of the chip's own IR budget, because the drops of the two levels add.
 
@@ -58,9 +58,9 @@ Clock and reset
 ======================  ===================  ===================
 Corner                  Frozen (ns)          ECO (ns)
 ======================  ===================  ===================
-``slow_1p08V_125C``     0.693 to 1.874       0.700 to 1.898
-``typ_1p20V_25C``       0.452 to 1.230       0.457 to 1.245
-``fast_1p32V_m40C``     0.308 to 0.876       0.311 to 0.883
+``slow_1p08V_125C``     0.783 to 1.960       0.794 to 1.979
+``typ_1p20V_25C``       0.527 to 1.252       0.532 to 1.262
+``fast_1p32V_m40C``     0.361 to 0.876       0.365 to 0.883
 ======================  ===================  ===================
 
 ``rst_n`` may be asserted at any time and must stay low for at least 8 cycles. It is released through the block's own two-stage synchronizer, so you drive it from the chip's reset synchronizer in the ``clk`` domain with 4.0 ns of input delay, as the specification's budget gives.
@@ -82,28 +82,28 @@ Every port in ``shift``         10 ns         10 ns
 
 The minimum delay is 0 ns everywhere. ``s_axis_tready`` is the AND of a register and ``rst_n``, so it has a combinational path from ``rst_n``, and both budgets apply to it.
 
-The timing models give the same budgets as times at the pins, counted from the clock edge at ``clk``. The table gives the worst of each group of ports on the frozen database, for zero slew at every pin and 10 fF on every output. Setup and hold are the times before and after the clock edge within which a data pin must be stable, and a negative setup means that the pin may change after the edge. The ECO database's figures lie within 0.11 ns of these.
+The timing models give the same budgets as times at the pins, counted from the clock edge at ``clk``. The table gives the worst of each group of ports on the frozen database, for zero slew at every pin and 10 fF on every output. Setup and hold are the times before and after the clock edge within which a data pin must be stable, and a negative setup means that the pin may change after the edge. The ECO database's figures lie within 0.17 ns of these.
 
 ==================================  ==============  ==============  ==============
 Arc                                 Slow (ns)       Typical (ns)    Fast (ns)
 ==================================  ==============  ==============  ==============
-Setup, ``s_axis_tdata``             2.913           1.763           1.074
-Setup, ``s_axis_tlast``             2.468           1.493           0.908
-Setup, ``s_axis_tvalid``            2.196           1.321           0.799
-Setup (recovery), ``rst_n``         -0.458          -0.293          -0.196
-Setup, ``scan_in``                  -0.230          -0.196          -0.177
-Hold, ``s_axis_tdata``              1.368           0.903           0.648
-Hold, ``s_axis_tlast``              1.077           0.709           0.520
-Hold, ``s_axis_tvalid``             1.018           0.666           0.497
-Hold (removal), ``rst_n``           0.882           0.568           0.394
-Hold, ``scan_in``                   1.295           0.819           0.597
-Latest output, ``m_rec_data``       3.824           2.314           1.474
-Latest output, ``m_rec_valid``      2.932           1.813           1.189
-Latest output, ``s_axis_tready``    2.950           1.864           1.267
-Latest output, ``scan_out``         3.532           2.234           1.498
-Earliest output, ``m_rec_data``     2.418           1.492           0.988
-Earliest output, ``s_axis_tready``  2.676           1.681           1.137
-``rst_n`` to ``s_axis_tready``      0.910 to 0.933  0.571 to 0.582  0.383 to 0.396
+Setup, ``s_axis_tdata``             2.383           1.426           0.873
+Setup, ``s_axis_tlast``             1.979           1.202           0.741
+Setup, ``s_axis_tvalid``            2.085           1.288           0.810
+Setup (recovery), ``rst_n``         -0.568          -0.348          -0.220
+Setup, ``scan_in``                  0.200           0.043           -0.047
+Hold, ``s_axis_tdata``              1.490           0.971           0.671
+Hold, ``s_axis_tlast``              1.142           0.740           0.523
+Hold, ``s_axis_tvalid``             1.104           0.693           0.477
+Hold (removal), ``rst_n``           1.081           0.677           0.451
+Hold, ``scan_in``                   1.434           0.963           0.697
+Latest output, ``m_rec_data``       4.119           2.497           1.586
+Latest output, ``m_rec_valid``      2.937           1.831           1.218
+Latest output, ``s_axis_tready``    3.530           2.194           1.443
+Latest output, ``scan_out``         3.332           2.074           1.370
+Earliest output, ``m_rec_data``     2.465           1.530           1.024
+Earliest output, ``s_axis_tready``  3.203           1.971           1.298
+``rst_n`` to ``s_axis_tready``      0.942 to 0.969  0.591 to 0.605  0.396 to 0.411
 ==================================  ==============  ==============  ==============
 
 Timing models
@@ -111,7 +111,7 @@ Timing models
 
 Each corner's model is written in a session that loads only that corner's Liberty and parasitics, because with several corners loaded every model took the slow clock-to-output. The session reads ``bragg_func.sdc`` without its ``set_driving_cell`` lines, because the writer counts a driving cell, the clock's above all, into every arc. The tables therefore start at zero input slew and leave your own drivers to the table lookup. The models are of mode ``func``, so ``scan_en`` and ``test_mode`` have no arcs (they are held at 0), and no model of scan shift is written.
 
-The setup and hold arcs hold the block's 5% on-chip variation derates, as sign-off times them, and no clock uncertainty. The delay arcs (clock to output, ``rst_n`` to ``s_axis_tready``) and the clock tree arcs are nominal, so you apply the chip's own derates to them. Each output pin declares the capacitance of its own wire inside the block (0.232 pF on ``m_rec_valid`` at the slow corner), and the load tables start there. Your timer adds that capacitance to the load that it sees outside the block, as openroad does when it reads the model.
+The setup and hold arcs hold the block's 5% on-chip variation derates, as sign-off times them, and no clock uncertainty. The delay arcs (clock to output, ``rst_n`` to ``s_axis_tready``) and the clock tree arcs are nominal, so you apply the chip's own derates to them. Each output pin declares the capacitance of its own wire inside the block (0.259 pF on ``m_rec_valid`` at the slow corner), and the load tables start there. Your timer adds that capacitance to the load that it sees outside the block, as openroad does when it reads the model.
 
 The SRAMs' fast Liberty is characterized at -55 C, while the standard cells' fast corner is at -40 C. The fast model uses the SRAM views as the PDK ships them.
 
@@ -120,7 +120,7 @@ Parasitics
 
 The parasitics are extracted as sign-off extracts them: in openroad, from the routed DEF, with the PDK's OpenRCX rules (``IHP_rcx_patterns.rules``) for the frozen database and the updated rules of the kit update (``build/eco/kit/openrcx/IHP_rcx_patterns.rules``) for the ECO database. The rules are nominal. Sign-off takes the slow corner at 1.12 and the fast corner at 0.88 times their capacitance, with nominal resistance, and writes that factor as the file's capacitance unit. The three files of a database are therefore one extraction whose ``*C_UNIT`` line reads ``1.12 PF``, ``1 PF`` and ``0.88 PF``. A reader that honours the unit, as openroad and the router do, sees the corner's capacitance. Check that yours does before you use the slow or fast file.
 
-Every net of the netlist is in each file except 11 nets with one connection: the outputs of eight tie cells that drive nothing, and bit 63 of the read data of HOLD0, HOLD1 and HOLD2, which is always zero and unused.
+Every net of the netlist is in each file except 3 nets with one connection: bit 63 of the read data of HOLD0, HOLD1 and HOLD2, which is always zero and unused.
 
 Constraints
 -----------
@@ -135,7 +135,7 @@ The registers form eight scan chains of 633 mux-D flip-flops each, from ``scan_i
 ECO database
 ------------
 
-The ECO takes the foundry's late release into the frozen routed database. It split each of the 390 four-input NAND and NOR gates into two gates (780 changed instances against a budget of 2,428, 5% of the frozen cells), left no banned cell, and routed the nets of the changed gates again. It kept the outline, the pins and their order, the macros, the placement of every other cell and the clock tree, so the abstract and the pin order of both databases are the same. The timing models, parasitics and constraints differ, because the cells and the extraction rules changed, so use the ECO database's own views with its layout. ``eco_scripts/`` holds the ECO script (``eco.tcl``), the kit update that derives the banned cells, placement RC and extraction rules from the installed PDK (``kit_update.py``), the count of changed cells (``eco_count.py``), the what-if timing (``whatif.tcl``) and their make targets and notes. The document "Late kit update" describes them.
+The ECO takes the foundry's late release into the frozen routed database. It split each of the 397 four-input NAND and NOR gates into two gates (794 changed instances against a budget of 2,467, 5% of the frozen cells), left no banned cell, and routed the nets of the changed gates again. It kept the outline, the pins and their order, the macros, the placement of every other cell and the clock tree, so the abstract and the pin order of both databases are the same. The timing models, parasitics and constraints differ, because the cells and the extraction rules changed, so use the ECO database's own views with its layout. ``eco_scripts/`` holds the ECO script (``eco.tcl``), the kit update that derives the banned cells, placement RC and extraction rules from the installed PDK (``kit_update.py``), the count of changed cells (``eco_count.py``), the what-if timing (``whatif.tcl``) and their make targets and notes. The document "Late kit update" describes them.
 
 Checks
 ------
@@ -171,10 +171,10 @@ Model margin
 A model value can differ from the block's timing for three reasons, and the check allows for each.
 
 1. Printing. Both sides print five decimals of a nanosecond, which adds at most 0.01 ps.
-2. Table interpolation. Every port is timed at zero slew, which is the first index of every table, so setup and hold are read at a table point. Delays are interpolated in load between the pin's own capacitance and the next index (0.36 pF at the slow corner). Linear interpolation at x between x0 and x1 is off by at most (x - x0)(x1 - x)/2 times the curvature, and the check takes the curvature from three neighbouring table points. It fails if that bound exceeds the margin. The largest bound in the hand-off run was 0.62 ps.
+2. Table interpolation. Every port is timed at zero slew, which is the first index of every table, so setup and hold are read at a table point. Delays are interpolated in load between the pin's own capacitance and the next index (0.36 pF at the slow corner). Linear interpolation at x between x0 and x1 is off by at most (x - x0)(x1 - x)/2 times the curvature, and the check takes the curvature from three neighbouring table points. It fails if that bound exceeds the margin. The largest bound in the hand-off run was 0.63 ps.
 3. Slew at the register. The writer appears to look up a register's setup and hold at the worse of the rising and falling slew at its data pin, where the timer uses the slew of the data edge. On the error counter register ``u_ingest.u_registers.errors[15]``, whose data pin sees 0.123 ns rising and 0.092 ns falling at the slow corner, the setup of ``s_axis_tdata[42]`` read 2.3875 ns in a model written without derates, 2.3783 ns in the block's timing and 2.3885 ns with that pin held at the worse slew. The check therefore times each input twice, once with every register data pin at the worse of its two slews, and accepts any value between the two.
 
-The first two give a margin of 1 ps on both sides. Beyond the two values of the third, the models still gave up to 4.3 ps (slow), 4.0 ps (typical) and 5.3 ps (fast) more setup on inputs into the same register on the frozen database, and up to 5.5 ps on the ECO database. Their delay arcs spread up to 3.1 ps wider than the block's timing, the latest later and the earliest earlier. Neither cause was traced. The check allows 10 ps more on the pessimistic side only (a larger setup or hold, a later latest or an earlier earliest output), so a setup or hold that is optimistic by more than 1 ps always fails. This allowance is a bound on what was seen, not a derivation, and a model that needs more fails until its cause is found. On the rebuilt frozen database, with the Metal5 straps, the slow model gave the latest delay of ``m_rec_data[11]`` (rise) as 2.89813 ns against 2.8993 ns in the block's timing, 1.2 ps on the optimistic side. Delays therefore get 2 ps more on the optimistic side as well (``HANDOFF_DELAY_ALLOWANCE_NS``), again a bound on what was seen, while setup and hold keep the margin of 1 ps on that side.
+The first two give a margin of 1 ps on both sides. Beyond the two values of the third, the models still gave up to 4.6 ps (slow), 4.7 ps (typical) and 4.6 ps (fast) more setup on the frozen database, and up to 8.5 ps on the ECO database, on inputs into the same register or into ``u_ingest.u_registers.cfg_hold_shift[1]``. Their delay arcs spread up to 4.1 ps wider than the block's timing, the latest later and the earliest earlier. Neither cause was traced. The check allows 10 ps more on the pessimistic side only (a larger setup or hold, a later latest or an earlier earliest output), so a setup or hold that is optimistic by more than 1 ps always fails. This allowance is a bound on what was seen, not a derivation, and a model that needs more fails until its cause is found. In the hand-off run the slow model of the frozen database gave the latest delay of ``m_rec_data[11]`` (rise) as 2.89813 ns against 2.8993 ns in the block's timing, 1.2 ps on the optimistic side. Delays therefore get 2 ps more on the optimistic side as well (``HANDOFF_DELAY_ALLOWANCE_NS``), again a bound on what was seen, while setup and hold keep the margin of 1 ps on that side.
 
 Bad views
 ~~~~~~~~~
