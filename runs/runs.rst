@@ -206,3 +206,23 @@ One row for each run of the layout flow that decided something. Slack figures ar
      - 49,011 placed
      - 726,333
      - eco_corner_rc
+   * - make signoff from a clean checkout of 5c91a67, frozen database
+     - sign-off, SIGNOFF PASS
+     - +0.392
+     - 0
+     - +0.064
+     - 3 tracks on 3 edges after repair
+     - 0
+     - 49,393 placed
+     - 727,128
+     - signoff_closure
+   * - make signoff from a clean checkout of 5c91a67, ECO database
+     - sign-off, SIGNOFF PASS
+     - +0.280
+     - 0
+     - +0.069
+     - not routed again globally
+     - 0
+     - 49,790 placed
+     - 729,995
+     - signoff_closure
