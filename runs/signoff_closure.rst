@@ -55,4 +55,15 @@ Kit DRC markers                 0                    0                   0
 
 The setup margin of the frozen database fell by 0.18 ns from the earlier sign-off. Its worst path is now inside the ingest's window (``window_q[2]`` to ``product0[29]``) of the new placement. Why that path lost margin was not traced. The ECO split 397 four-input gates (the rebuilt netlist has seven more than the 390 of the earlier layout), left no banned cell and moved no cell of the frozen database. Its slack is 0.11 ns below the frozen one, which is the coupling rise at the slow corner's maximum RC: the ECO's wire capacitance at slow is 7.2% above the frozen database's.
 
+Release run
+-----------
+
+After the figures were committed, ``make signoff SIGNOFF_FLAGS=--release`` ran in a fresh clone of commit dce41b8 with an empty build folder. Both sign-off runs compared their figures with ``runs/signoff.csv``::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS bragg: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    SIGNOFF PASS bragg_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The run took 28 minutes, since a release of over 10,000 cells leaves the kit's extra DRC rules out.
+
 Not run: the project's equivalence check of the placed netlist (it runs in CI, and sign-off's own ``equiv`` and ``rtl`` checks passed on the final netlists).
