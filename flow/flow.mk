@@ -19,7 +19,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-place flow-global-place flow-cts flow-grt flow-route flow-final flow-check flow-test flow-test-stops flow-global-route flow-route-check flow-picture flow-times flow-clean
+.PHONY: flow-place flow-global-place flow-cts flow-grt flow-route flow-final flow-check flow-check-routed power-feeds power-feeds-test flow-test flow-test-stops flow-global-route flow-route-check flow-picture flow-times flow-clean
 
 # Take in the netlist and constraints
 # The flow's make rules skip synthesis only when its netlist is marked old,
@@ -67,20 +67,41 @@ flow-final: flow-route
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_FINAL)/bragg.def FLOW_IMAGE=$(FLOW_FINAL)/bragg.png \
 		$(FLOW_VIEWER) -exit -no_init $(CURDIR)/flow/picture.tcl
 
-# Hold the placed design to the floorplan and scan targets
-FLOORPLAN_CHECK = python3 $(CURDIR)/scripts/check_floorplan.py --config $(CURDIR)/flow/config.mk \
-	--lef-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef \
+# Hold the placed design to the floorplan and scan targets, and the supply
+# feed points of sign-off to its TopMetal1 straps
+FLOORPLAN_LEFS = --lef-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef \
+	--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+FLOORPLAN_CHECK = python3 $(CURDIR)/scripts/check_floorplan.py --config $(CURDIR)/flow/config.mk $(FLOORPLAN_LEFS)
+POWER_FEEDS = python3 $(CURDIR)/scripts/power_feeds.py --config $(CURDIR)/flow/config.mk \
+	--grid $(CURDIR)/flow/grid.tcl $(FLOORPLAN_LEFS)
+POWER_FEEDS_FILE = $(CURDIR)/signoff/bragg.feeds.toml
 
 flow-check: $(FLOW_WORK)/placed.def
 	$(FLOORPLAN_CHECK) --def $< --netlist $(FLOW_NETLIST)
+	$(POWER_FEEDS) --check $(POWER_FEEDS_FILE) --def $<
+
+# Hold the routed design to the same targets, its signal wiring included
+# The netlist stays the synthesized one, because it only gives the cell
+# area of the outline when the settings do not freeze it.
+FLOORPLAN_ROUTED ?= $(FLOW_FINAL)/bragg.def
+
+flow-check-routed:
+	$(FLOORPLAN_CHECK) --routed --def $(FLOORPLAN_ROUTED) --netlist $(FLOW_NETLIST)
+	$(POWER_FEEDS) --check $(POWER_FEEDS_FILE) --def $(FLOORPLAN_ROUTED)
+
+# Write the supply feed points that every sign-off configuration includes
+power-feeds:
+	$(POWER_FEEDS) --out $(POWER_FEEDS_FILE)
 
 # Show the check refusing a rotated macro, a pin off its edge, TopMetal2,
-# a chain that ends on a flop without a load of its own and a grid without
-# core Metal5 straps
+# a chain that ends on a flop without a load of its own, a grid without
+# core Metal5 straps, signal wires on Metal1 and TopMetal1, and a placed
+# layout given as routed
 FLOORPLAN_CASE = tests/cases/floorplan_rotated_macro
+FLOORPLAN_ROUTED_CASE = tests/cases/floorplan_routed_wiring.def
 
-flow-test:
+flow-test: power-feeds-test
 	mkdir -p $(FLOW_WORK)
 	status=0; $(FLOORPLAN_CHECK) --def $(FLOORPLAN_CASE)/placed.def --netlist $(FLOORPLAN_CASE)/netlist.v \
 		> $(FLOW_WORK)/floorplan_case.log || status=$$?; test $$status -eq 1
@@ -90,6 +111,27 @@ flow-test:
 	grep -q "^FAIL scan: chain 0 ends on chain_last, which has 0 other loads" $(FLOW_WORK)/floorplan_case.log
 	grep -q "^FAIL grid: VDD has 0 core Metal5 straps" $(FLOW_WORK)/floorplan_case.log
 	@echo "test: floorplan check refused the rotated macro, the stray pin, TopMetal2, the bare chain end and the grid without core Metal5 straps"
+	status=0; $(FLOORPLAN_CHECK) --routed --def $(FLOORPLAN_ROUTED_CASE) --netlist $(FLOORPLAN_CASE)/netlist.v \
+		> $(FLOW_WORK)/floorplan_routed_case.log || status=$$?; test $$status -eq 1
+	grep -q "^FAIL layers: signal wires and patches on \['Metal1'.*'TopMetal1'\]" $(FLOW_WORK)/floorplan_routed_case.log
+	grep -q "^FAIL layers: signal vias join .*'TopMetal1'\]" $(FLOW_WORK)/floorplan_routed_case.log
+	status=0; $(FLOORPLAN_CHECK) --routed --def $(FLOORPLAN_CASE)/placed.def --netlist $(FLOORPLAN_CASE)/netlist.v \
+		> $(FLOW_WORK)/floorplan_unrouted_case.log || status=$$?; test $$status -eq 1
+	grep -q "^FAIL layers: no signal wiring in a routed layout" $(FLOW_WORK)/floorplan_unrouted_case.log
+	@echo "test: floorplan check refused signal wires on Metal1 and TopMetal1, and a routed check of a placed layout"
+
+# Show the committed feed points current, and the feed check refusing a
+# file with the rails swapped and a layout with one VDD strap
+power-feeds-test:
+	mkdir -p $(FLOW_WORK)
+	$(POWER_FEEDS) --check $(POWER_FEEDS_FILE)
+	status=0; $(POWER_FEEDS) --check tests/cases/power_feeds_swapped.toml \
+		> $(FLOW_WORK)/power_feeds_case.log || status=$$?; test $$status -eq 1
+	grep -q "^FAIL feeds: tests/cases/power_feeds_swapped.toml is stale" $(FLOW_WORK)/power_feeds_case.log
+	status=0; $(POWER_FEEDS) --check $(POWER_FEEDS_FILE) --def $(FLOORPLAN_ROUTED_CASE) \
+		> $(FLOW_WORK)/power_feeds_layout_case.log || status=$$?; test $$status -eq 1
+	grep -q "^FAIL feeds: VDD has 1 TopMetal1 straps in the layout and 31 generated" $(FLOW_WORK)/power_feeds_layout_case.log
+	@echo "test: feed check refused the swapped rails and the layout with one VDD strap"
 
 # Show the flow stopping on a constraint that names nothing, an output
 # without a delay, macros that do not fit, SRAMs left off the grid and a

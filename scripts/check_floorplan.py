@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan targets of the placed design"""
+"""Floorplan and scan targets of a placed or routed design"""
 
 import argparse
 import re
@@ -37,6 +37,8 @@ SETTINGS = {
 UTILIZATION_TOLERANCE = 0.005
 ASPECT_TOLERANCE = 0.001
 SIGNAL_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
+PIN_LAYER = "Metal1"
+ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 SUPPLY_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 METAL5_WIDE_SPACING = 0.24
 SCAN_EXCLUDE = re.compile(r"^u_reset_sync[./]")
@@ -88,8 +90,24 @@ def read_lef(paths):
                 direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
                 pins[pin.group(1)] = direction.group(1) if direction else "INOUT"
             masters[name] = {"width": float(size.group(1)), "height": float(size.group(2)),
-                             "class": kind.group(1), "pins": pins}
+                             "class": kind.group(1), "pins": pins,
+                             "fill": bool(re.search(r"^\s*CLASS\s+CORE\s+SPACER\b", body, re.M))}
     return masters
+
+
+def read_lef_vias(paths):
+    """Routing layers of the technology, and the metals that each fixed via joins"""
+    routing = []
+    vias = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r"^LAYER\s+(\S+)(.*?)^END\s+\1\s*$", text, re.S | re.M):
+            if re.search(r"^\s*TYPE\s+ROUTING\s*;", match.group(2), re.M):
+                routing.append(match.group(1))
+        for match in re.finditer(r"^VIA\s+(\S+)(.*?)^\s*END\s+\1\s*$", text, re.S | re.M | re.I):
+            vias[match.group(1)] = re.findall(r"^\s*LAYER\s+(\S+)\s*;", match.group(2), re.M)
+    return routing, {name: [layer for layer in layers if layer in routing] for name, layers in vias.items()}
 
 
 def unescape(name):
@@ -108,7 +126,7 @@ def sections(text, path):
     return found
 
 
-def read_def(path):
+def read_def(path, technology=None):
     with open(path) as handle:
         text = handle.read()
     design = {}
@@ -166,29 +184,79 @@ def read_def(path):
         }
     design["pins"] = pins
 
+    vias = re.search(r"^\s*VIAS\s+\d+\s*;(.*?)^\s*END\s+VIAS", text, re.S | re.M)
     nets = {}
-    routed_layers = set()
+    wiring = []
     for statement in found["NETS"]:
         match = re.match(r"-\s+(\S+)(.*)$", statement, re.S)
         if not match:
             raise InputError(f"{path}: cannot read net '{statement[:60]}'")
-        head, _, wiring = match.group(2).partition("+")
+        head, plus, rest = match.group(2).partition("+")
         terminals = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
         nets[unescape(match.group(1))] = [(unescape(inst), unescape(pin)) for inst, pin in terminals]
-        routed_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", wiring))
+        wiring.append((match.group(1), plus + rest))
     design["nets"] = nets
-    design["routed_layers"] = routed_layers
+    design["signal_wiring"] = read_signal_wiring(wiring, vias.group(1) if vias else "", technology, path)
 
     supply_layers = set()
     for statement in found["SPECIALNETS"]:
         supply_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", statement))
     design["supply_layers"] = supply_layers
-    vias = re.search(r"^\s*VIAS\s+\d+\s*;(.*?)^\s*END\s+VIAS", text, re.S | re.M)
     design["scale"] = scale
     design["supply_wiring"] = read_supply_wiring(found["SPECIALNETS"], vias.group(1) if vias else "", path)
     wiring = " ".join(found["PINS"] + found["NETS"] + found["SPECIALNETS"]) + (vias.group(1) if vias else "")
     design["chip_layers"] = set(re.findall(r"\b(TopMetal2|TopVia2)\b", wiring))
     return design
+
+
+def read_signal_wiring(wiring, via_text, technology, path):
+    """Layers of the wires, patches and vias of the signal nets"""
+    found = {"wires": set(), "patches": set(), "vias": set(), "segments": 0}
+    if not any(re.search(r"\b(?:ROUTED|FIXED|COVER|NOSHIELD)\b", text) for _, text in wiring):
+        return found
+    if technology is None:
+        raise InputError(f"{path}: the nets are routed, and no technology LEF gives the vias")
+    routing, vias = technology
+    vias = dict(vias)
+    for match in re.finditer(r"-\s+(\S+)\s+(.*?);", via_text, re.S):
+        layers = re.search(r"\+\s+LAYERS\s+(\w+)\s+\w+\s+(\w+)", match.group(2))
+        shapes = re.findall(r"\+\s+(?:RECT|POLYGON)\s+(\w+)", match.group(2))
+        vias[match.group(1)] = list(layers.groups()) if layers else [layer for layer in shapes if layer in routing]
+
+    for net, text in wiring:
+        for segment in re.split(r"\b(?:ROUTED|FIXED|COVER|NOSHIELD|NEW)\b", text)[1:]:
+            tokens = re.findall(r"\([^)]*\)|[^\s()]+", segment.split("+")[0])
+            if not tokens or tokens[0] not in routing:
+                raise InputError(f"{path}: cannot read the wiring '{segment.strip()[:60]}' of {net}")
+            found["segments"] += 1
+            layer = tokens[0]
+            points = 0
+            index = 1
+            while index < len(tokens):
+                token = tokens[index]
+                if token == "TAPER" or token in ORIENTATIONS:
+                    index += 1
+                elif token in ("TAPERRULE", "STYLE", "MASK"):
+                    index += 2
+                elif token == "RECT":
+                    found["patches"].add(layer)
+                    index += 2
+                elif token == "VIRTUAL":
+                    points = 1
+                    index += 2
+                elif token.startswith("("):
+                    if points:
+                        found["wires"].add(layer)
+                    points += 1
+                    index += 1
+                else:
+                    metals = vias.get(token)
+                    if not metals or layer not in metals or len(metals) != 2:
+                        raise InputError(f"{path}: via {token} of {net} is not defined between {layer} and another metal")
+                    found["vias"].update(metals)
+                    layer = metals[1] if metals[0] == layer else metals[0]
+                    index += 1
+    return found
 
 
 def read_supply_wiring(statements, via_text, path):
@@ -286,10 +354,11 @@ def check_outline(design, masters, cell_area, settings, report):
 
     row_area = sum(row[3] * row[4] * site_height for row in design["rows"])
     placed_area = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"]
-                      for c in design["components"].values() if masters[c["master"]]["class"] != "BLOCK")
+                      for c in design["components"].values()
+                      if masters[c["master"]]["class"] != "BLOCK" and not masters[c["master"]]["fill"])
     density = float(settings.get("PLACE_DENSITY", "0"))
     report.check("utilization", placed_area / row_area <= density,
-                 f"placed cells {placed_area:.0f} um2 fill {placed_area / row_area:.3f} of the free rows "
+                 f"placed cells other than fill take {placed_area:.0f} um2, {placed_area / row_area:.3f} of the free rows "
                  f"(at most PLACE_DENSITY {density})")
 
 
@@ -399,10 +468,18 @@ def check_pins(design, report):
                  f"{west} west and {east} east ports of {len(signals)} checked")
 
 
-def check_layers(design, report):
+def check_layers(design, routed, report):
     print("Routing layers")
-    layers = design["routed_layers"]
-    report.check("layers", layers <= set(SIGNAL_LAYERS), f"signal wiring on {sorted(layers) or 'no layer yet'}")
+    wiring = design["signal_wiring"]
+    metal = wiring["wires"] | wiring["patches"]
+    if not wiring["segments"]:
+        report.check("layers", not routed, "no signal wiring" + (" in a routed layout" if routed else " before routing"))
+    else:
+        report.check("layers", metal <= set(SIGNAL_LAYERS),
+                     f"signal wires and patches on {sorted(metal)} in {wiring['segments']} segments "
+                     f"(target {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]})")
+        report.check("layers", wiring["vias"] <= set([PIN_LAYER] + SIGNAL_LAYERS),
+                     f"signal vias join {sorted(wiring['vias'])} (target {PIN_LAYER} pins to {SIGNAL_LAYERS[-1]})")
     layers = design["supply_layers"]
     report.check("layers", layers <= set(SUPPLY_LAYERS) and "TopMetal1" in layers,
                  f"supply wiring on {sorted(layers)}")
@@ -548,7 +625,8 @@ def check_scan(design, masters, settings, report):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
+    parser.add_argument("--routed", action="store_true", help="the DEF must hold the signal wiring")
     parser.add_argument("--config", required=True, help="flow settings (config.mk)")
     parser.add_argument("--lef", action="append", default=[], help="cell LEF, repeated")
     parser.add_argument("--lef-dir", help="folder of the SRAM LEF views")
@@ -565,8 +643,9 @@ def main():
                      sorted({master for _, members in MACRO_ROWS.values() for _, master in members})]
         print(f"Reading {len(lefs)} LEF files")
         masters = read_lef(lefs)
+        technology = read_lef_vias(lefs)
         print(f"Reading {args.def_file}")
-        design = read_def(args.def_file)
+        design = read_def(args.def_file, technology if technology[0] else None)
         unknown = {c["master"] for c in design["components"].values()} - set(masters)
         if unknown:
             raise InputError(f"masters without LEF: {', '.join(sorted(unknown))}")
@@ -585,7 +664,7 @@ def main():
             check_pins(design, report)
         else:
             report.check("pins", False, "not checked, since the macro rows are not as planned")
-        check_layers(design, report)
+        check_layers(design, args.routed, report)
         check_grid(design, masters, settings, report)
         check_scan(design, masters, settings, report)
     except (InputError, OSError, KeyError, ValueError) as error:
