@@ -37,6 +37,10 @@ RESET_CYCLES = 8
 ACCUMULATION_RESET = 21_800
 RECORD_RESET_ENTRY = 40
 
+# The ingest raises readback_valid in the cycle after the edge that accepts a read header, and the output unit
+# registers it, so the readback is transferred at edge 2 after that edge.
+READBACK_EDGE = 2
+
 # The beat that the DMA holds through a reset is transferred at edge 4 after the last edge with rst_n low, because
 # the internal reset releases at edge 2 and the parser's ready register can rise at edge 3.
 FIRST_ACCESS_EDGE = 4
@@ -285,6 +289,8 @@ class Run:
         self.pending = []
         self.cycles = 0
         self.last_read = False
+        self.read_entry = None
+        self.since_transfer = 0
         self.first_access_edge = FIRST_ACCESS_EDGE
         self.tables = {TABLE_COS: cos_table()}
         self.tables[TABLE_PAT0], self.tables[TABLE_PAT1] = pattern_tables(pattern)
@@ -309,6 +315,8 @@ class Run:
             self.cycles += INTERVAL_GAP
         self.cycles += 2
         self.last_read = "read" in outcome.events
+        self.read_entry = None
+        self.since_transfer = 0
         return flags
 
     def entry(self, kind, flags=0, argument=0, data=0):
@@ -320,6 +328,8 @@ class Run:
         flags = self.feed(word, last)
         self.cycles += gap
         self.entry(KIND_BEAT, flags, gap, word)
+        if flags & FLAG_READ:
+            self.read_entry = len(self.entries) - 1
 
     def block_of(self, key, words, last, gap=0):
         base = self.memory.place(key, words)
@@ -343,22 +353,34 @@ class Run:
 
     def idle(self, cycles):
         self.cycles += cycles
+        self.since_transfer += cycles
         self.entry(KIND_IDLE, 0, cycles)
 
     def reset(self, delay, keep_block=False, keep_record=False):
-        """rst_n low for the minimum length, beginning delay edges after the last transfer.
+        """rst_n low for the minimum length, beginning delay edges after the last transfer and any idle cycles.
 
         The record that is on the port in the cycle in which rst_n falls is lost with every later one, because
-        m_rec_valid is low from the first edge that samples rst_n low. keep_block and keep_record give a wrong
-        expectation on purpose, for showing that the testbench refuses it.
+        m_rec_valid is low from the first edge that samples rst_n low. This holds for bin records, the trailer and
+        a readback alike. keep_block and keep_record give a wrong expectation on purpose, for showing that the
+        testbench refuses it.
         """
-        if self.last_read and delay < 32:
-            raise RuntimeError(f"{self.name}: a reset would cut off a readback")
-        edge = delay + 1 if not keep_record else delay + 2
+        edge = self.since_transfer + delay + (2 if keep_record else 1)
         if self.pending:
-            self.cycles -= output.trailer_cycle(self.block.num_solvers) - delay
+            self.cycles -= output.trailer_cycle(self.block.num_solvers)
         self.expected.extend(record for record in self.pending if record.offset < edge)
         self.pending = []
+
+        # drop a readback that the reset cuts off, and the read flag that would make the testbench wait for it
+        if self.last_read and READBACK_EDGE >= edge:
+            if self.read_entry is None:
+                raise RuntimeError(f"{self.name}: a reset cuts off a readback of a read inside a block of beats")
+            if self.expected[-1].word >> 60 != output.TYPE_READBACK:
+                raise RuntimeError(f"{self.name}: the last expected record is not the readback of the last read")
+            kind, flags, argument, data = self.entries[self.read_entry]
+            self.entries[self.read_entry] = (kind, flags & ~FLAG_READ, argument, data)
+            self.expected.pop()
+        self.last_read = False
+        self.read_entry = None
         if not keep_block:
             self.block.reset()
         self.cycles += delay + RESET_CYCLES + 4
@@ -844,11 +866,27 @@ def reset(cases):
             other = records_with_table(before, TABLE_PAT1, contents, beats)
             changed.append(sum(1 for mine, theirs in zip(records, other) if mine != theirs))
         expect(all(changed), "reset: the records must show how much of the table load landed")
-        cases.notes.append(f"reset: the half-loaded PAT1 changes {changed[0]} of {len(records)} records against the "
-                           f"old table and {changed[1]} against the whole new one")
+        cases.notes.append(f"reset: the half-loaded PAT1 changes {changed[0]} of {len(records) - 1} bin records against "
+                           f"the old table and {changed[1]} against the whole new one")
         print("gen_cases:   " + cases.notes[-1], flush=True)
+
+    # in the cycle in which the trailer of that range cell is on the port; a read of CELLS waits at the input
+    expected_before = len(run.expected)
+    run.reset(output.trailer_cycle(run.block.num_solvers) - 1, keep_record=cases.spoil == "trailer")
+    delivered = [record.word for record in run.expected[expected_before:]]
+    expect(cases.spoil or delivered == records[:-1], "reset: every bin record must leave, and the trailer must not")
     run.read("CELLS")
     run.read("ERRORS")
+
+    # in the cycle in which the second of two readbacks is on the port; a read of VSCALE waits at the input
+    run.write("VSCALE", 0x1234)
+    run.read("VSCALE")
+    run.read("LINE0")
+    expected_before = len(run.expected)
+    run.reset(READBACK_EDGE - 1, keep_record=cases.spoil == "readback")
+    expect(cases.spoil or len(run.expected) == expected_before - 1, "reset: the readback of LINE0 must be lost")
+    run.read("VSCALE")
+    run.read("CELLS")
     run.finish()
 
 
@@ -932,7 +970,7 @@ def write_bad_record(runs, folder):
     run.expected[5] = top.Record(run.expected[5].word ^ 1 << 7, run.expected[5].offset)
 
 
-SPOILS = ("accumulation", "record", "table", "access")
+SPOILS = ("accumulation", "record", "table", "access", "trailer", "readback")
 
 RUNS = {
     "workload": workload,

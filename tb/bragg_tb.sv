@@ -325,6 +325,8 @@ module bragg_tb;
     fork
       begin
         repeat (delay) next_cycle();
+        if (m_rec_valid)
+          $display("bench: rst_n falls with record %h (%s) on the port", m_rec_data, describe(m_rec_data));
         rst_n = 1'b0;
         $display("bench: rst_n low after cycle %0d for %0d cycles", cycle, length);
         repeat (length) next_cycle();
@@ -381,18 +383,22 @@ module bragg_tb;
   initial begin
     string stim_file;
     string record_file;
+    string case_folder;
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("BENCH FAIL no +test=NAME given");
       $finish;
     end
     trace = $test$plusargs("trace");
-    stim_file = {"tests/cases/", test_name, ".stim"};
-    record_file = {"tests/cases/", test_name, ".rec"};
+    // A patched design brings its own cases
+    if (!$value$plusargs("cases=%s", case_folder))
+      case_folder = "tests/cases/";
+    stim_file = {case_folder, test_name, ".stim"};
+    record_file = {case_folder, test_name, ".rec"};
     for (int i = 0; i < StimDepth; i++)
       stimulus[i] = {KindEnd, 124'd0};
     for (int i = 0; i < RecordDepth; i++)
       expected[i] = {32'hFFFF_FFFF, 64'd0};
-    $readmemh("tests/cases/beats.hex", beats);
+    $readmemh({case_folder, "beats.hex"}, beats);
     $readmemh(stim_file, stimulus);
     $readmemh(record_file, expected);
     while (expected_count < RecordDepth && expected[expected_count][95:64] != 32'hFFFF_FFFF)

@@ -135,5 +135,28 @@ class Packets(unittest.TestCase):
         self.assertEqual(output.trailer_cycle(2), 560_000)
 
 
+class ReadbackAtReset(unittest.TestCase):
+    """A reset takes the readback that is on the port as rst_n falls, and only that one."""
+
+    def reads_then_reset(self, delay):
+        run = gen_cases.Cases().new_run("readback")
+        run.read("VSCALE")
+        run.read("LINE0")
+        run.reset(delay)
+        addresses = [record.word >> 52 & 0xFF for record in run.expected]
+        read_flags = [bool(flags & gen_cases.FLAG_READ) for kind, flags, _, _ in run.entries if kind == gen_cases.KIND_BEAT]
+        return addresses, read_flags
+
+    def test_readback_on_the_port_is_lost(self):
+        addresses, read_flags = self.reads_then_reset(gen_cases.READBACK_EDGE - 1)
+        self.assertEqual(addresses, [ADDRESS["VSCALE"]])
+        self.assertEqual(read_flags, [True, False])
+
+    def test_readback_that_has_left_is_kept(self):
+        addresses, read_flags = self.reads_then_reset(gen_cases.READBACK_EDGE)
+        self.assertEqual(addresses, [ADDRESS["VSCALE"], ADDRESS["LINE0"]])
+        self.assertEqual(read_flags, [True, True])
+
+
 if __name__ == "__main__":
     unittest.main()
