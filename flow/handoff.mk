@@ -230,3 +230,37 @@ handoff-test-views: $(HANDOFF_OUT)/$(HANDOFF_TOP).lef
 		> $(HANDOFF_WORK)/cases/cut_pin.log 2>&1 || status=$$?; test $$status -eq 1
 	grep -F "ports has no LEF pin (s_axis_tvalid)" $(HANDOFF_WORK)/cases/cut_pin.log
 	@echo "test: the abstract's check refused the built LEF without s_axis_tvalid"
+
+# Route a net from every signal pin of the abstract to the edge of a trial die
+# The block sits 302.4 um (90 times 3.36 um, the common pitch of the Metal1 to
+# Metal5 tracks) inside every edge, so that its pins stay on the die's tracks.
+# The router gets every layer that a chip has above Metal1.
+PIN_ACCESS_MARGIN  ?= 302.4
+PIN_ACCESS_LAYERS  ?= Metal2-TopMetal2
+PIN_ACCESS_THREADS ?= 4
+PIN_ACCESS_WORK    ?= $(HANDOFF_WORK)/pin_access
+
+define pin_access_trial
+	rm -rf $(2) && mkdir -p $(2)
+	@echo "pin access: routing $(1) in a trial die"
+	status=0; PIN_ACCESS_TECH_LEF=$(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef PIN_ACCESS_LEF=$(1) PIN_ACCESS_TOP=$(HANDOFF_TOP) \
+		PIN_ACCESS_MARGIN=$(3) PIN_ACCESS_LAYERS=$(PIN_ACCESS_LAYERS) PIN_ACCESS_WORK=$(2) \
+		$(HANDOFF_EXE) -exit -no_init -threads $(PIN_ACCESS_THREADS) $(CURDIR)/flow/handoff_pin_access.tcl \
+		> $(2)/trial.log 2>&1 || status=$$?; \
+	grep '^pin access:' $(2)/trial.log; test $$status -eq $(4) || { tail -20 $(2)/trial.log; exit 1; }
+endef
+
+.PHONY: handoff-pin-access handoff-pin-access-test
+
+handoff: handoff-pin-access
+
+handoff-pin-access: $(HANDOFF_OUT)/$(HANDOFF_TOP).lef
+	$(call pin_access_trial,$<,$(PIN_ACCESS_WORK),$(PIN_ACCESS_MARGIN),0)
+
+# Show the trial refusing an abstract with a pin under its obstruction
+test: handoff-pin-access-test
+
+handoff-pin-access-test:
+	$(call pin_access_trial,$(HANDOFF_CASES)/buried_pin.lef,$(HANDOFF_WORK)/pin_access_case,20.16,1)
+	grep -qF "pin access: not reached: data_in[1]" $(HANDOFF_WORK)/pin_access_case/trial.log
+	@echo "test: the pin access trial refused an abstract with data_in[1] under its obstruction"
