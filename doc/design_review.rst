@@ -82,3 +82,43 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - Every header carries two 16-bit markers and its interval number; after reset a packet without a header is discarded through its last beat, sample intervals are discarded until an interval 0, and sequence and length errors abandon the range cell and count in ERRORS.
      - ``test=reset`` (resets during the FFT of interval 2, at sample beat 500 and in the solve phase, each followed by resynchronization) and ``test=framing``
+
+Review of the two-source scan revision
+--------------------------------------
+
+The revision of the bearing scan for the functional ECO ``bragg_scan`` (solver section, Revision of the two-source scan) was reviewed before the RTL patch was finalized, by a reviewer who had no part in it and had the requirements, the solver specification and the model change. The reviewer worked clipping, flat and stepped curves, minima 10 and 11 degrees apart, the wrap from 359 to 0, SOURCE_RATIO 0 and 0xFF, one and two sources, and the schedule through the patched model, and found the five faults below. The draft that was reviewed reported a run of equal values at its last bearing and clipped each part of u^H a at ±2. The covering tests run on the patched design only: the solver unit testbench on the patched RTL (``make scan-unit``, 339 bins bit for bit against the patched model) and the bearing accuracy of the patched model (``make scan-bearing``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A run counted at its last bearing moves the minimum by up to the run's length, and suppression measures from there. In sea bin 951 of lines_77 the runs 20 to 22 and 30 to 33 become minima 22 and 33, 11 degrees apart, so the bin reports two sources where double precision has minima at 21 and 31, 10 apart, and one source.
+     - medium
+     - A run stands, ranks and is measured at its middle bearing, the earlier of two.
+     - ``make scan-bearing``: 0 of 791 bins differ in source count from double precision; unit vectors with runs 10 and 11 degrees from another minimum, a run of two and a run across the wrap
+   * - V2
+     - With two sources and one kept minimum, the result took the lowest bearing with the smallest Q, which on a flat bottom is not the kept minimum (sea bin 251 of strong_231: minimum at 96, result 95; a falling staircase: minimum 359, result 357).
+     - low
+     - One kept minimum is reported at its own bearing; the lowest smallest bearing is used only when none is kept.
+     - ``make scan-unit``: falling and rising staircases and a lower run inside a run, each with one kept minimum
+   * - V3
+     - Clipping each part at ±2 gives QMAX to one bearing and can make its unclipped neighbour a minimum (a built bin with \|u^H a\| passing 2.04 reports a second source at 284), and which bearings clip depends on the eigenvector's arbitrary phase.
+     - low
+     - No clip. The parts take 19 bits, which hold any PAT1 table, and Q stays below 2^23 - 1 (Ranges).
+     - Range derivation in the solver section; trial synthesis of the patched RTL
+   * - V4
+     - The revision left the released wrap rule, the test cycles of bearings 359 and 0 and the solver slot of 3,497 standing for the revised design.
+     - low
+     - The revision states the new wrap rule, the cycles 3,495 to 3,498 and the slot of 3,498 for ``bragg_scan``.
+     - ``make scan-unit`` reports the result at slot cycle 3,498
+   * - V5
+     - A part has five terms, four products and the third row of u with the rounding, and the multiply-accumulate operations carry no base for the third row, so the text's datapath could not form it.
+     - low
+     - An adder after the accumulator adds the third row's term and the rounding before the squarer; its timing was checked by trial synthesis.
+     - Trial synthesis of the patched RTL: clock met with 0.15 ns to spare by synthesis's estimate

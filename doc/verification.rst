@@ -40,14 +40,14 @@ Test-mode reset (``configuration`` run)          After its records, the run rese
 Watchdog                                        The run ends within 1.25 times its expected length plus 20,000 cycles
 ==============================================  ===================================================================================
 
-A run passes when its last line is ``BENCH PASS``. Each failure prints ``BENCH FAIL`` with the cycle, the record received and the record expected, decoded into fields, and the run stops after eight failures. The testbench prints a line at every range cell start, trailer and reset, and ``+trace`` adds every transfer and record.
+A run passes when its last line is ``BENCH PASS``. Each failure prints ``BENCH FAIL`` with the cycle, the record received and the record expected, decoded into fields, and the run stops after eight failures. The testbench prints a line at every range cell start, trailer and reset, and names the record that is on the port when ``rst_n`` falls. ``+trace`` adds every transfer and record.
 
 Block model and cases
 ---------------------
 
 ``model/bragg/top.py`` takes the transferred beats one at a time and a reset between any two of them. It parses packets and keeps the registers, ERRORS, CELLS and the tables as the interface document and the ingest section of the specification state, copies the cell registers at the header of interval 0, and passes each completed interval through the unit models (``ingest.window``, ``fft.fft``, ``fft.accumulate``). After interval 3 it runs ``search.search_window`` on both windows, ``solver.solve_bin`` on every bin of the regions, and packs the records with ``output``, together with the edge of each.
 
-A reset clears the registers and the range cell in progress but not the tables. The record that is on the port in the cycle in which ``rst_n`` falls is lost together with every later one, because the interface document keeps ``m_rec_valid`` low from the first edge that samples ``rst_n`` low, and the specification asserts the internal reset at once.
+A reset clears the registers and the range cell in progress but not the tables. The record that is on the port in the cycle in which ``rst_n`` falls is lost together with every later one, because the interface document keeps ``m_rec_valid`` low from the first edge that samples ``rst_n`` low, and the specification asserts the internal reset at once. This holds for a trailer and a readback as well. The generator places a readback at the second edge after its read header, as the output section of the specification gives. When a reset takes a readback, the generator also clears the read flag of that read in the stimulus, so that the testbench does not wait for its answer.
 
 ``model/gen_cases.py`` writes every file in ``tests/cases/`` and checks that each run still shows what it is meant to show (for example, that both regions of the workload's range cells are capped). Run it with ``make cases`` after any change to the model. The files it writes are the same on every run. The simulated range cells contain:
 
@@ -102,7 +102,9 @@ Runs
    * - ``reset``
      - Resets of 8 cycles during the FFT of interval 2 (the DMA then offers interval 3), after sample beat 500 (the rest of the packet and the later intervals follow), and in the solve phase two cycles before the records of the third slot (the records of the first two slots must have left, the rest and the trailer must not come, and a register read waiting at the input is taken as soon as the block is out of reset). The registers are written again after each reset, and a complete range cell whose holding fields saturate follows.
 
-       Three more resets follow. The first comes 21,800 cycles after the last beat of interval 1, in the accumulation, and the DMA then offers intervals 2 and 3, which are discarded with two errors. The second falls in the cycle in which the bin record of slot 20, solver 0 is on the port, so that this record and the one of solver 1 behind it are lost, and the waiting packet is a load of PAT1 with the antenna pattern turned by 20 degrees. The third comes after 180 of its 360 words, and the rest of the load is discarded as one malformed packet. The DMA pauses for four cycles before this reset, so that the last word accepted is in its table. A last range cell runs on the half-loaded PAT1, which changes 56 of its 57 records against the old table and 15 against the whole new one.
+       Three more resets follow. The first comes 21,800 cycles after the last beat of interval 1, in the accumulation, and the DMA then offers intervals 2 and 3, which are discarded with two errors. The second falls in the cycle in which the bin record of slot 20, solver 0 is on the port, so that this record and the one of solver 1 behind it are lost, and the waiting packet is a load of PAT1 with the antenna pattern turned by 20 degrees. The third comes after 180 of its 360 words, and the rest of the load is discarded as one malformed packet. The DMA pauses for four cycles before this reset, so that the last word accepted is in its table. A last range cell runs on the half-loaded PAT1, which changes all 56 of its bin records against the old table and 15 against the whole new one.
+
+       Two resets end the run. The first falls in the cycle in which the trailer of that last range cell is on the port, so that its 56 bin records leave and the trailer is lost. The read of CELLS that waits at the input is the first beat after the reset and reads zero. VSCALE is then written with 0x1234 and read, and LINE0 is read at the full rate behind it. The second reset falls in the cycle in which the readback of LINE0 is on the port, so that the readback of VSCALE leaves with 0x1234 and the one of LINE0 is lost. The read of VSCALE that waits at the input returns the reset value of 0x1000.
      - R6, S1, reset rules of the interface document
    * - ``framing``
      - A truncated interval 0, an interval header with ``s_axis_tlast`` high, a long interval 1 whose extra beats include a read header, intervals out of sequence with and without a range cell in progress, a truncated interval 3, an interval 0 that restarts a range cell, idle cycles inside sample packets, and then a complete range cell whose FFT saturates and whose velocities in window 0 saturate (LINE0 of 0x7FFF and VSCALE of 0xFFFF).
@@ -125,12 +127,12 @@ Run                Cycles      Records  Seconds  Result
 ``configuration``  134,936     93       0.3      pass
 ``range``          1,277,724   75       1.9      pass
 ``between``        1,278,284   24       1.9      pass
-``reset``          1,745,287   173      3.0      pass
+``reset``          1,745,317   175      3.7      pass
 ``framing``        827,490     265      1.9      pass
 ``lines``          1,277,724   190      2.4      pass
 =================  ==========  =======  =======  ============
 
-These figures come from ``signoff run signoff/bragg.toml --only design,bench,goals``, in which the design and bench checks passed. The seven runs take 13.8 seconds together. The workload prints ``FIGURE range_cell_cycles 637426``, against the specification's limit of 660,000 cycles. The framing run's range cell takes 639,180 cycles, because the input pauses inside its sample packets. The goals check computed the trailer latency goals and the range cell goal as passed, and reported an error for ``die_area_um2``, which needs a layout that this run does not read.
+These figures come from ``signoff run signoff/bragg.toml --only design,bench,goals``, in which the design and bench checks passed. The seven runs take 13.8 seconds together. The reset row is from ``signoff run signoff/bragg.toml --only bench``, run after the resets at the trailer and the readback were added, in which all seven runs passed in 13.9 seconds together. The workload prints ``FIGURE range_cell_cycles 637426``, against the specification's limit of 660,000 cycles. The framing run's range cell takes 639,180 cycles, because the input pauses inside its sample packets. The goals check computed the trailer latency goals and the range cell goal as passed, and reported an error for ``die_area_um2``, which needs a layout that this run does not read.
 
 With these runs, the sign-off coverage check counted 99.8% of the RTL's lines and 99.5% of its branches (1,176 of 1,178 and 624 of 627). The branches not reached are a start of the FFT while it is busy, the search's step at offset 0, and one arm of the solver's state decode.
 
@@ -158,7 +160,7 @@ The ingest's busy term (survivor 109)    ``ingest_gate_closed``, ``pat_gate_clos
 
 The SPEC and COS assertions can fail only in the solve phase, the first time that the ingest and the FFT are both idle. The seven runs also passed with the assertions on the four-state simulator, where the forced FFT enable fails as well.
 
-The sign-off gate-level check, run alone on the synthesized netlist, passed all seven runs from three random start states and from all ones. One start takes about 83 seconds of processor time over the seven runs, the workload about 20 of them. The routed netlist did not exist yet, so the second half of that check was not run. The gate-level check was not run again after the last three resets were added.
+The sign-off gate-level check, run alone on the synthesized netlist, passed all seven runs from three random start states and from all ones. One start takes about 83 seconds of processor time over the seven runs, the workload about 20 of them. The routed netlist did not exist yet, so the second half of that check was not run. The gate-level check was not run again after the last five resets were added.
 
 The run named ``bad_record`` (the configuration stimulus with one record bit inverted) fails with ``record 5 is 3050000000000040 ..., expected 30500000000000c0``, which shows that the record comparison acts.
 
@@ -190,7 +192,7 @@ The runs with the fault fail, so the sign-off command takes no figure from them 
 Resets against wrong expectations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each of the last three resets of the reset run, and the check of the first access after a reset, was seen to fail once on cases spoiled by the generator's ``--spoil`` option. The first failure of each is given below.
+Each of the last five resets of the reset run, and the check of the first access after a reset, was seen to fail once on cases spoiled by the generator's ``--spoil`` option. The first failure of each is given below. The first four were made again after the last two resets were added, with the same first failures.
 
 ================  ==================================================  ===================================================================
 Spoil             Wrong expectation                                   First failure
@@ -199,6 +201,8 @@ Spoil             Wrong expectation                                   First fail
 ``record``        The record on the port as ``rst_n`` falls leaves    ``record 113 is 3100000000000001 (readback addr=10 value=00000001), expected 18f001024a000000 (bin w1 k=240 ...)``
 ``table``         The words after the reset are written               ``record 114 is 1316ffb059800000 (... b1=179 b2=0), expected 1316ffb05b800000 (... b1=183 b2=0)``
 ``access``        The first beat is transferred at edge 3             ``first beat after reset taken at edge 4 after the last edge with rst_n low, expected 3``
+``trailer``       The trailer on the port as ``rst_n`` falls leaves   ``record 170 is 3110000000000000 (readback addr=11 value=00000000), expected 201321c000000000 (trailer cell=306 count=56 ...)``
+``readback``      The readback on the port as ``rst_n`` falls leaves  ``record 173 is 30a0000000001000 (readback addr=0a value=00001000), expected 308000000000c6c0 (readback addr=08 value=0000c6c0)``
 ================  ==================================================  ===================================================================
 
 Bearings of the cases
@@ -412,7 +416,11 @@ The count rule chooses the same number of sources in the solver and the referenc
 Weakness of the fixed point
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The fixed-point solver reports a spurious second bearing in 5 of the 791 checked bins (0.6%), from a scan minimum 13 to 25 degrees from the first that the double-precision scan does not have, and its two-source bearings differ from the reference by a median of up to 2.0 degrees (3.3 degrees at the 90th percentile in strong_231). It is listed for a later functional ECO, and the frozen RTL is unchanged.
+The fixed-point solver reports a spurious second bearing in 5 of the 791 checked bins (0.6%), from a scan minimum 13 to 25 degrees from the first that the double-precision scan does not have, and its two-source bearings differ from the reference by a median of up to 2.0 degrees (3.3 degrees at the 90th percentile in strong_231). The runs record "Bearing scan revision" traces both to the rounding of the PAT0 products. The released databases keep this behaviour.
+
+The functional ECO ``bragg_scan`` revises the two-source scan (solver section, Revision of the two-source scan). ``make scan-bearing`` runs the same comparison on the patched model, with the cases that the patched model makes in ``build/scan/src/tests/cases``. In its run for this record no bin's count differs from the reference's (from 5), no bin that agreed before differs, and the two-source loss has a median of 0.0 degrees in every range cell but lines_261 (0.5 over two bins) and a 90th percentile of at most 1.0 degree. The patched design stopped at the ECO size gate, so no database carries it.
+
+The patched design is tested in a copy (runs record "Bearing scan revision"). ``make scan-unit`` runs the solver unit testbench on the patched RTL against the patched model, 339 bins bit for bit, and ``make scan-rtl`` runs the sign-off command's bench, coverage and mutant checks on it with the patched cases: every run passes, coverage is 99.7% of lines and 99.4% of branches, and 28 of 30 and 17 of 20 mutants are caught. Three survivors in the revised scan are caught by the unit testbench, and one changes nothing. No gate-level run or equivalence check exists for the patched design, since its ECO stopped before layout.
 
 The comparison was run on the model only. The RTL is tied to the model bit for bit by the testbench runs above. The range cells of the ``reset`` and ``framing`` runs, which reuse the scenes with saturating settings, are not compared because the generator does not check them against their scenes. The reference uses the pattern as loaded in Q2.14, not the pattern before rounding.
 
@@ -423,7 +431,7 @@ Not covered
 - CELLS wrapping at 65,536 range cells.
 - Scan. ``scan_en``, ``test_mode`` and ``scan_in`` are held low, and the scan chains are checked by their own simulation.
 - A reset within four edges of a table word's beat. The interface document does not say whether a word whose write is still in flight reaches its table, so the DMA pauses before the reset during the table load.
-- A reset in the cycle in which a trailer or a readback is on the port. Only a bin record is tested there.
+- A record transferred at the last edge that samples ``rst_n`` high. In every reset case the cycle before the lost record has no record on the port.
 - Table words that no case reads back through a record, such as PAT0 and PAT1 above address 359.
 - The gap of at least five edges between a sample interval's header and its first sample beat, which no check measures directly.
-- Unknown values in sign-off. The assertion on the outputs acts only in four-state runs (``make bench-4state``), which the sign-off bench check does not make. All seven runs passed four-state on the simulator after the last reset cases were added, each in under 9 seconds.
+- Unknown values in sign-off. The assertion on the outputs acts only in four-state runs (``make bench-4state``), which the sign-off bench check does not make. All seven runs passed four-state on the simulator after the resets in the accumulation, at a bin record and in a table load were added, each in under 9 seconds. After the resets at the trailer and the readback, only the reset run was repeated four-state (``make bench-4state BENCH_RUNS=reset``), and it passed.

@@ -179,3 +179,45 @@ The source count takes three operations. The first forms 16·d(i1), whose bits [
 The scan tests bearing b - 1 for a local minimum in the cycle in which Q(b) is formed, and applies suppression to it in the next cycle. Bearing 359 is tested at 3,494 and bearing 0 at 3,495, and the last suppression step is made at 3,496. Two local minima are at least two cycles apart, so one minimum at most is waiting for suppression.
 
 The unit testbench (``make unit-solver``) runs 325 bins drawn from the model, among them zero, extreme and single-field bins, equal eigenvalues, random full-scale fields, bins on either side of the source count's λ1 >>> 12 floor with λ3 zero and negative, and pattern tables shaped to exercise each tie and suppression rule (ripple minima 2 degrees apart, minima exactly 10 and 11 degrees apart, and minima across the wrap from 359 to 0). It compares the eigenvalues, the coefficients and the result bit for bit, and resets the solver in the decomposition and in the scan.
+
+Revision of the two-source scan
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Everything above describes the solver of the released databases ``bragg`` and ``bragg_eco``. The functional ECO ``bragg_scan`` revises the bearing scan for two sources and leaves the decomposition, the source count, the one-source scan, the suppression distance and the slot schedule as they are. The patch is ``eco/scan/bragg_scan.patch``. The runs record "Bearing scan revision" gives the analysis behind it, and the ECO stopped at its size gate, so no database implements it yet.
+
+The released two-source scan forms Q(b) from the eight pattern fields. The four fields of PAT0 are products of the loop patterns, each rounded on its own to 2^-14, so their sum is not the squared magnitude of a rounded steering vector. The rounding adds up to about ±10 units of 2^-17 to each Q(b), a different amount at each bearing. Where the noise-subspace curve falls by less than that per degree, the ripple makes local minima that a double-precision MUSIC does not have, 13 to 25 degrees from the true one. The revision forms the two-source value from PAT1 alone, so that Q(b) is the squared magnitude of one rounded complex number.
+
+Scan value
+""""""""""
+
+With two sources, u = (u1, u2, u3) the column i3 of V, (r_i, m_i) the parts of u_i, and (Re a1, Im a1, Re a2, Im a2) the four fields of PAT1 at bearing b:
+
+- re = r1·Re a1 + m1·Im a1 + r2·Re a2 + m2·Im a2 + 2^14·r3
+- im = r1·Im a1 - m1·Re a1 + r2·Im a2 - m2·Re a2 - 2^14·m3
+- x = (re + 2^14) >>> 15 and y = (im + 2^14) >>> 15, the real and imaginary parts of u^H a with 15 fraction bits
+- Q(b) = ((x·x) >>> 12) + ((y·y) >>> 12)
+
+so Q(b) is \|u^H a\|² with 18 fraction bits, M33 included. PAT0 is still read but not used with two sources. No value is clipped. Every PAT1 field lies in [-2, 2), so \|a\|² ≤ 17, and the eigenvector's norm stays below 1.001 (Ranges), so \|x\| and \|y\| stay below 4.13·2^15 < 2^18 and Q(b) below 17.1·2^18 < 2^23 - 1, which still marks an empty minimum.
+
+Local minima
+""""""""""""
+
+The finer value leaves runs of equal values at the bottom of nulls and on slowly falling stretches of the curve, where the released test found a minimum at each step. A run of equal values Q(j) = ... = Q(k) is now one local minimum when the nearest different value before it and the nearest different value after it are both larger, taken circularly. A run that is only falling or only rising is none. The minimum stands at the middle of its run, bearing j + ((k - j) mod 360 >>> 1) taken modulo 360, which is the earlier of the two middle bearings of an even run. It is ranked, and its distance to other minima is measured, from that bearing. A run of one bearing is the released local minimum. The scan finds the minima in this order:
+
+1. A run ending at bearing k from 1 to 358, in the cycle in which Q(k + 1) is formed, when the values fell into the run and Q(k + 1) is larger. The run that holds bearing 0 is not judged here.
+2. A run ending at bearing 359, once Q(0) is known, by the same rule.
+3. The run that holds bearing 0, which may start before 359, when the values fell into it and the first different value after it is larger.
+
+Suppression keeps its steps. Minimum a ranks before minimum c when Q(a) < Q(c), or when Q(a) = Q(c) and a < c, with a and c the bearings that the minima stand at. A flat minimum at 359 and 0 now counts once, at 359, and a run of 356 to 3 at 359 as well. With two sources, when suppression keeps exactly one minimum, the result is one source at that minimum. When it keeps none (a curve with no different values), the result is one source at the lowest bearing with the smallest Q(b), as before. With one source, the result is still the lowest bearing with the smallest Q(b). On a curve with no two equal neighbours, the revised rules give the released minima and results.
+
+Datapath and timing
+"""""""""""""""""""
+
+The two parts of u^H a take the four cycles of a bearing in the two multipliers: the real part in the first two, with PAT1 taken as given, and the imaginary part in the last two, with the fields crossed and the second one negated. One adder after the accumulator adds 2^15·r3 (for re) or -2^15·m3 (for im), in the accumulator's units of 2^-31, and the rounding constant, and one squarer per solver squares each part in the cycle in which its sum is ready. The real part's square is held, and the imaginary part's square is added to it and registered as Q(b). Trial synthesis meets the clock with 0.15 ns to spare on this path, by synthesis's layout estimate. Q(b) is therefore formed 7 cycles after ``pat_valid`` instead of 6. With two sources, bearing 359 is tested at slot cycle 3,495, the run that holds bearing 0 at 3,496, and the last suppression step is made at 3,497, so ``result_valid``, the result and the fall of ``busy`` come at 3,498, 492 cycles before the specification's limit of 3,990. A one-source bin keeps the released cycles. Records are requested at slot cycle 3,998 + i as before, so every record time, the range cell and the trailer latency of 560,000 are unchanged, and no port, register address or memory changes. For ``bragg_scan`` the solver slot of Sizes and margins becomes 3,498 of 4,096.
+
+==================================  ======  =====================================================
+Quantity                            Bits    Format
+==================================  ======  =====================================================
+Parts x, y of u^H a                 19      signed, 15 fraction bits
+Two-source scan value Q             24      unsigned below 2^23, 18 fraction bits
+==================================  ======  =====================================================
