@@ -29,6 +29,7 @@ all: synth
 include tools/tools.mk
 -include flow/flow.mk
 -include eco/eco.mk
+-include eco/liberty.mk
 -include flow/handoff.mk
 -include model/model.mk
 -include eco/scan/scan.mk

@@ -117,6 +117,47 @@ The setup and hold arcs hold the block's 5% on-chip variation derates, as sign-o
 
 The SRAMs' fast Liberty is characterized at -55 C, while the standard cells' fast corner is at -40 C. The fast model uses the SRAM views as the PDK ships them.
 
+Liberty revisions
+-----------------
+
+Two releases of the standard-cell Liberty are installed. The PDK's, in ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``, is revision 0.1.4. The flow platform's copy, in ``$FLOW_HOME/platforms/ihp-sg13g2/lib``, is revision 0.1.3. The block is signed off with 0.1.3. The SRAMs' Liberty comes from the PDK at every step, except that sign-off reads the platform's copy of the 512x64 view, which has the same tables.
+
+======================================================  ========================  ========
+Step or view                                            Cell Liberty              Revision
+======================================================  ========================  ========
+Synthesis and its cell and area report                  PDK, slow                 0.1.4
+Equivalence check and scan shift simulation             PDK, cell functions only  0.1.4
+Layout flow, floorplan to final report                  Platform, slow and fast   0.1.3
+Kit update (banned cells, added stage delay)            PDK, slow and fast        0.1.4
+ECO script and coupling what-if                         Platform, slow and fast   0.1.3
+Sign-off timing of both databases                       Platform, three corners   0.1.3
+Timing models ``bragg_CORNER.lib``                      PDK, that corner          0.1.4
+Port timing that the models are checked with            PDK, that corner          0.1.4
+Constraints ``bragg_func.sdc`` and ``bragg_shift.sdc``  PDK, fast                 0.1.4
+======================================================  ========================  ========
+
+The two revisions differ mainly in the pin capacitance. Revision 0.1.4 gives each input pin a capacitance range where 0.1.3 gives one value, and the timer then loads the late paths more and the early paths less. A copy of 0.1.4 without the ranges times the frozen database as 0.1.3 does, to 0.1 ps. Every spread between early and late arrivals grows, which costs setup and hold at once. On the frozen database at the fast corner, for example, the clock at ``g_solver[1].u_solver.vec[16][2]`` arrives between 0.744 and 0.822 ns with 0.1.3 and between 0.696 and 0.900 ns with 0.1.4.
+
+Because the timing models and the constraints are written with 0.1.4, they do not rest on the signed-off timing. The difference in the models was not measured. The constraints name another reference register for the port budgets than sign-off's fast corner (``u_ingest.u_window.sample_q[92]`` where sign-off takes ``g_solver[1].u_solver.vec[16][2]``, and ``u_spec2.wdata_q[2]`` where sign-off takes ``g_solver[0].u_solver.u_cordic.x[23]`` on the ECO database). With 0.1.3 the two registers of the frozen database arrive within 0.7 ps of each other, so its budgets move by less than 1 ps. The pair of the ECO database was not timed.
+
+The table gives the worst slack of each database with sign-off's parasitics and each revision, in ns (runs record "Liberty revision what-if", on the databases of the release run of commit dce41b8). The runs with 0.1.3 equal sign-off's figures. Setup is at the slow corner and hold at the fast corner. In mode ``shift`` the setup slack is above 18.6 ns, and the hold slack is that of ``func``, on the same paths.
+
+==========  ========  ==============  ==============  ==============  ==============
+Database    Revision  Setup WNS       Setup TNS       Hold WNS        Hold TNS
+==========  ========  ==============  ==============  ==============  ==============
+Frozen      0.1.3     +0.392          0               +0.064          0
+Frozen      0.1.4     -0.033          -0.042          -0.053          -0.149
+ECO         0.1.3     +0.280          0               +0.069          0
+ECO         0.1.4     -0.145          -0.303          -0.049          -0.141
+==========  ========  ==============  ==============  ==============  ==============
+
+If you time the block's netlist with revision 0.1.4, or with any Liberty that gives these ranges, the block fails in both modes, and these are hand-off risks:
+
+- Setup at the slow corner fails by 0.033 ns on the frozen database and 0.145 ns on the ECO database, from ``u_ingest.u_window.window_q[2]`` to ``u_ingest.u_window.product0[29]`` and ``product0[30]`` (and ``product0[25]`` on the ECO database). On the frozen database the newer revision moves the launch clock 0.099 ns later and lengthens the data path by 0.348 ns.
+- Hold at the fast corner fails by 0.053 ns on the frozen database and 0.049 ns on the ECO database, on four endpoints each. They are the scan data pins of ``u_fft.u_datapath.product1[21]``, ``product1[24]`` and ``left1[6]`` from ``scan_in``, and ``u_ingest.u_window.sample_q[86]`` from ``s_axis_tdata[86]``. On the worst of them the capture clock arrives 0.080 ns later and the port budget's reference register 0.036 ns earlier.
+
+Time the block with the revision that your chip is signed off with. ``make -j 4 liberty-whatif LIBERTY_NAME=NAME`` repeats the comparison for the sign-off run ``build/signoff/NAME``, and you give ``LIBERTY_DEF`` for any database other than ``bragg`` and ``bragg_eco``.
+
 Parasitics
 ----------
 

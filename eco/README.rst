@@ -3,15 +3,18 @@ Late kit update
 
 These scripts take the foundry's late release into the block. They derive the banned cell list, the placement-stage RC and the extraction rules from the installed kit, time a routed database with them, and apply the update by ECO on the frozen routed database. The figures and their derivation are in the document "Late kit update".
 
-==================  ==========================================================================
-File                Contents
-==================  ==========================================================================
-``kit_update.py``   Reads the kit and writes the updated views under ``build/eco/kit``
-``whatif.tcl``      Times a routed DEF with the kit's and the updated rules (OpenROAD)
-``eco.tcl``         Replaces the banned cells on the frozen routed database and routes the change
-``eco_count.py``    Counts banned instances and changed cells against the 5% budget
-``eco.mk``          Make targets below
-==================  ==========================================================================
+========================  ==============================================================================
+File                      Contents
+========================  ==============================================================================
+``kit_update.py``         Reads the kit and writes the updated views under ``build/eco/kit``
+``whatif.tcl``            Times a routed DEF with the kit's and the updated rules (OpenROAD)
+``eco.tcl``               Replaces the banned cells on the frozen routed database and routes the change
+``eco_count.py``          Counts banned instances and changed cells against the 5% budget
+``eco.mk``                Make targets below
+``liberty_whatif.tcl``    Times a signed-off database with either release of the cell Liberty (OpenROAD)
+``liberty.mk``            Make targets of the Liberty what-if (integration notes, Liberty revisions)
+``scan/``                 The functional ECO ``bragg_scan``, below
+========================  ==============================================================================
 
 =====================  ===============================================================================
 Target                 Effect

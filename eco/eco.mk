@@ -15,8 +15,8 @@ ECO_SPREAD  ?= 1.12 0.88
 
 ECO_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 # Time the cells with the platform's Liberty, as the layout flow and sign-off
-# do. The PDK's own release of it is newer and gave up to 0.45 ns more delay on
-# a solver path at the slow corner.
+# do. The PDK's newer release gives each input pin a capacitance range, which
+# costs up to 0.56 ns of setup on a solver path at the slow corner.
 ECO_CELL_LIBS = $(ECO_PLATFORM)/lib
 ECO_SRAMS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 ECO_MACROS   = RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist

@@ -226,3 +226,33 @@ One row for each run of the layout flow that decided something. Slack figures ar
      - 49,790 placed
      - 729,995
      - signoff_closure
+   * - Liberty what-if, frozen database of bb7b23c, cells of revision 0.1.4 on sign-off's parasitics
+     - what-if timing
+     - +0.274 (from +0.569)
+     - 0
+     - -0.006 (from +0.071)
+     - not run
+     - not run
+     - 48,621 placed
+     - not read
+     - liberty_revision
+   * - Liberty what-if, frozen database of dce41b8, revision 0.1.4
+     - what-if timing
+     - -0.033 (from +0.392)
+     - -0.042
+     - -0.053 (from +0.064)
+     - not run
+     - not run
+     - 49,393 placed
+     - not read
+     - liberty_revision
+   * - Liberty what-if, ECO database of dce41b8, revision 0.1.4
+     - what-if timing
+     - -0.145 (from +0.280)
+     - -0.303
+     - -0.049 (from +0.069)
+     - not run
+     - not run
+     - 49,790 placed
+     - not read
+     - liberty_revision
