@@ -133,7 +133,7 @@ Band B       logic        solvers, control and output (east)                    
 South        MX           PAT0, PAT1 toward the east, channel of 103.68 um             band B
 ===========  ===========  ===========================================================  ==========
 
-The band heights are chosen so that both bands have the same free area. The plan first gave the middle row a gap of about 257 um and a channel of 104 um, but the solvers then pulled the holding buffers' read data through the narrow channel and global routing overflowed at its mouths, so the spare width of the row is split equally between the gap and the channel (runs record "Middle macro row at global placement"). The gap lies beside the clock pin's band on the west side. Channels are blocked to cells during placement and take only buffers. Every wire between the two bands crosses the middle row through the gap or the channel, so cells are held to 35% density within 100 um of each of their mouths, and the strip of about 12 um between the cosine table and the west die edge is blocked for signals (runs record "Metal5 straps in the gaps between rails").
+The band heights are chosen so that both bands have the same free area. The plan first gave the middle row a gap of about 257 um and a channel of 104 um, but the solvers then pulled the holding buffers' read data through the narrow channel and global routing overflowed at its mouths, so the spare width of the row is split equally between the gap and the channel (runs record "Middle macro row at global placement"). The gap lies beside the clock pin's band on the west side. Channels are blocked to cells during placement and take only buffers. Every wire between the two bands crosses the middle row through the gap or the channel, so a partial placement blockage of 35% is laid within 100 um of each of their mouths, and the strip of about 12 um between the cosine table and the west die edge is blocked for signals (runs record "Metal5 straps in the gaps between rails"). The routed databases of both releases hold no cell at all in these four areas, filler cells included, where 35% was meant, and the ingest window that sat over the north mouth of the gap spread around it (runs record "Ingest window path after the Metal5 straps"). The blockages are kept as they are in the released scripts.
 
 Inputs enter on the west edge beside band A (111 pins on Metal3) and records leave on the east edge beside band B (73 pins). Signals route on Metal2 to Metal5, and nothing goes above TopMetal1.
 

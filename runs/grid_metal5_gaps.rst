@@ -38,7 +38,7 @@ With the straps and nothing else changed, the first global route ended 12 tracks
 
 The edge ones come from the input bus. Its pins are beside band A, but the placer put the window of the ingest south of the middle row, under the cosine table (input buffers at y = 555 to 590 um, pins at y = 740 to 1,124 um), so the bus crosses the middle row. The wires nearest the west edge took the 12 um strip between the die edge and the cosine table, which holds about 20 upright tracks. Holding the ingest in band A with a region was tried once: 2,828 nets between the ingest and the logic south of the middle row then had to cross the row, and global routing failed with overflow on 15% of the die, so the region was dropped.
 
-The kept fix blocks the strip for signals, so the bus crosses through the 180 um gap beside the cosine table, and holds the cells to 35% density within 100 um of both mouths of the gap and of the channel, where the wires between the bands meet the pins of the cells placed there. Blocking the strip east of HOLD1 as well moved that traffic to the TopMetal1 columns beside HOLD1, where the via stacks take four of the 23 horizontal tracks of a gcell, and gave 8 edges after repair, so it was dropped.
+The kept fix blocks the strip for signals, so the bus crosses through the 180 um gap beside the cosine table, and lays partial placement blockages of 35% within 100 um of both mouths of the gap and of the channel, where the wires between the bands meet the pins of the cells placed there. A later reading of the routed database found these four areas empty of cells, not at 35% (runs record "Ingest window path after the Metal5 straps"). Blocking the strip east of HOLD1 as well moved that traffic to the TopMetal1 columns beside HOLD1, where the via stacks take four of the 23 horizontal tracks of a gcell, and gave 8 edges after repair, so it was dropped.
 
 =====================================================  ===================  =====================  ===================
 Global route (adjustments unchanged)                   First route          After repair           Setup slack (flow)
