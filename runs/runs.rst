@@ -256,3 +256,23 @@ One row for each run of the layout flow that decided something. Slack figures ar
      - 49,790 placed
      - not read
      - liberty_revision
+   * - Bearing scan revision, patched RTL synthesized for the size gate
+     - synthesis
+     - +0.15 (estimate)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 46,513 synthesized (+4,077)
+     - not read
+     - bearing_scan_revision
+   * - Release 1.1, fresh clone of 7d6958a, both databases
+     - sign-off
+     - +0.392, +0.280
+     - 0
+     - +0.064, +0.069
+     - as release 1.0
+     - 0
+     - 49,393 and 49,790 placed
+     - not read
+     - release_1_1
