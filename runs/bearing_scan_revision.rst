@@ -42,15 +42,15 @@ The review of the change found five faults (design review, V1 to V5). The one th
 
 Bearing accuracy of the patched model (``make scan-bearing``), against release 1.0:
 
-==========================================  ============  ==============
-Figure                                      Release 1.0   ``bragg_scan``
-==========================================  ============  ==============
-Bins whose count differs from the reference  5 of 791      0 of 791
-Bins that agreed and now differ              -             0
-Two-source loss, median of cell medians      0.0 to 2.0    0.0 to 0.5
-Two-source loss, 90th percentile, worst cell 3.3           1.0
-One-source loss, 90th percentile, worst cell 1.6           1.0
-==========================================  ============  ==============
+============================================  ===========  ==============
+Figure                                        Release 1.0  ``bragg_scan``
+============================================  ===========  ==============
+Bins whose count differs from the reference   5 of 791     0 of 791
+Bins that agreed and now differ               -            0
+Two-source loss, median of cell medians       0.0 to 2.0   0.0 to 0.5
+Two-source loss, 90th percentile, worst cell  3.3          1.0
+One-source loss, 90th percentile, worst cell  1.6          1.0
+============================================  ===========  ==============
 
 Loss is the solver's error against the reference in degrees, over the bins where both give the same count (verification document, Bearing accuracy, for the table by range cell).
 
