@@ -41,7 +41,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A registered reset leaves ``s_axis_tready`` high in the first cycles of a reset, so a beat is handshaken and lost.
      - minor
      - ``s_axis_tready`` is the AND of its register and ``rst_n`` beside the west pins; ``m_rec_valid`` has an asynchronous reset.
-     - ``test=reset`` (no handshake while ``rst_n`` is low, an access in the first cycle after reset)
+     - ``test=reset`` (no handshake while ``rst_n`` is low, a record delivered at the last edge before ``rst_n`` falls, an access in the first cycle after reset)
    * - R7
      - The 1024x32 buffer reads in 7.25 to 7.55 ns at the slow corner, leaving about 1.4 ns.
      - minor

@@ -207,6 +207,6 @@ Reset
 
 ``rst_n`` is active low and must be held low for at least 8 cycles of ``clk``. It clears every register of the block, abandons the range cell in progress without a trailer, and leaves the contents of the tables and buffers unchanged. While ``rst_n`` is low, ``s_axis_tready`` is low in the same cycle (it is the AND of a register and ``rst_n``), so no beat is accepted, and ``m_rec_valid`` is low from the first clock edge at which ``rst_n`` is sampled low. After ``rst_n`` rises, the internal reset is released on the second rising edge, and ``s_axis_tready`` can rise in the cycle after that. The first beat that is then transferred is parsed as a packet start.
 
-Every record whose transfer edge samples ``rst_n`` low is lost, whether it is a bin record, a trailer or a readback. A range cell stays in progress until its trailer has been transferred, so a reset that falls in the cycle in which the trailer is on the port ends the range cell without a trailer. A readback is transferred at the second edge after its read header (specification, Output). A read is therefore answered only if ``rst_n`` is still high at that edge, and a read that is not answered is not repeated after the reset.
+Every record whose transfer edge samples ``rst_n`` low is lost, whether it is a bin record, a trailer or a readback. A record transferred at the last edge that samples ``rst_n`` high is delivered, even when the next record is on the port in the cycle in which ``rst_n`` falls. A range cell stays in progress until its trailer has been transferred, so a reset that falls in the cycle in which the trailer is on the port ends the range cell without a trailer. A readback is transferred at the second edge after its read header (specification, Output). A read is therefore answered only if ``rst_n`` is still high at that edge, and a read that is not answered is not repeated after the reset.
 
 The block has one clock and one reset, so there is no reset of one domain alone. In scan test (``test_mode`` high) the registers take ``rst_n`` directly, so that the tester controls reset. The internal reset then releases with ``rst_n`` rather than on the second edge, and ``s_axis_tready`` rises exactly two cycles earlier than after a reset in operation.

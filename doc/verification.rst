@@ -104,7 +104,9 @@ Runs
 
        Three more resets follow. The first comes 21,800 cycles after the last beat of interval 1, in the accumulation, and the DMA then offers intervals 2 and 3, which are discarded with two errors. The second falls in the cycle in which the bin record of slot 20, solver 0 is on the port, so that this record and the one of solver 1 behind it are lost, and the waiting packet is a load of PAT1 with the antenna pattern turned by 20 degrees. The third comes after 180 of its 360 words, and the rest of the load is discarded as one malformed packet. The DMA pauses for four cycles before this reset, so that the last word accepted is in its table. A last range cell runs on the half-loaded PAT1, which changes all 56 of its bin records against the old table and 15 against the whole new one.
 
-       Two resets end the run. The first falls in the cycle in which the trailer of that last range cell is on the port, so that its 56 bin records leave and the trailer is lost. The read of CELLS that waits at the input is the first beat after the reset and reads zero. VSCALE is then written with 0x1234 and read, and LINE0 is read at the full rate behind it. The second reset falls in the cycle in which the readback of LINE0 is on the port, so that the readback of VSCALE leaves with 0x1234 and the one of LINE0 is lost. The read of VSCALE that waits at the input returns the reset value of 0x1000.
+       Two more resets follow. The first falls in the cycle in which the trailer of that last range cell is on the port, so that its 56 bin records leave and the trailer is lost. The read of CELLS that waits at the input is the first beat after the reset and reads zero. VSCALE is then written with 0x1234 and read, and LINE0 is read at the full rate behind it. The second reset falls in the cycle in which the readback of LINE0 is on the port, so that the readback of VSCALE leaves with 0x1234 and the one of LINE0 is lost. The read of VSCALE that waits at the input returns the reset value of 0x1000.
+
+       The last reset is placed one cycle later than the one at the bin record of slot 20. The registers are written again, a range cell runs into its solve phase, and ``rst_n`` falls in the cycle in which the bin record of slot 20, solver 1 is on the port. The record of solver 0 is transferred at the last edge that samples ``rst_n`` high, so it must leave at its exact edge, and the record of solver 1, every later record and the trailer are lost. The read of CELLS that waits at the input reads zero.
      - R6, S1, reset rules of the interface document
    * - ``framing``
      - A truncated interval 0, an interval header with ``s_axis_tlast`` high, a long interval 1 whose extra beats include a read header, intervals out of sequence with and without a range cell in progress, a truncated interval 3, an interval 0 that restarts a range cell, idle cycles inside sample packets, and then a complete range cell whose FFT saturates and whose velocities in window 0 saturate (LINE0 of 0x7FFF and VSCALE of 0xFFFF).
@@ -127,12 +129,12 @@ Run                Cycles      Records  Seconds  Result
 ``configuration``  134,936     93       0.3      pass
 ``range``          1,277,724   75       1.9      pass
 ``between``        1,278,284   24       1.9      pass
-``reset``          1,745,317   175      3.7      pass
+``reset``          1,943,694   217      3.5      pass
 ``framing``        827,490     265      1.9      pass
 ``lines``          1,277,724   190      2.4      pass
 =================  ==========  =======  =======  ============
 
-These figures come from ``signoff run signoff/bragg.toml --only design,bench,goals``, in which the design and bench checks passed. The seven runs take 13.8 seconds together. The reset row is from ``signoff run signoff/bragg.toml --only bench``, run after the resets at the trailer and the readback were added, in which all seven runs passed in 13.9 seconds together. The workload prints ``FIGURE range_cell_cycles 637426``, against the specification's limit of 660,000 cycles. The framing run's range cell takes 639,180 cycles, because the input pauses inside its sample packets. The goals check computed the trailer latency goals and the range cell goal as passed, and reported an error for ``die_area_um2``, which needs a layout that this run does not read.
+These figures come from ``signoff run signoff/bragg.toml --only design,bench,goals``, in which the design and bench checks passed. The seven runs take 13.8 seconds together. The reset row is from ``signoff run signoff/bragg.toml --only bench -j 2``, run after the reset at the last edge with ``rst_n`` high was added, in which all seven runs passed in 21.2 seconds together. The workload prints ``FIGURE range_cell_cycles 637426``, against the specification's limit of 660,000 cycles. The framing run's range cell takes 639,180 cycles, because the input pauses inside its sample packets. The goals check computed the trailer latency goals and the range cell goal as passed, and reported an error for ``die_area_um2``, which needs a layout that this run does not read.
 
 With these runs, the sign-off coverage check counted 99.8% of the RTL's lines and 99.5% of its branches (1,176 of 1,178 and 624 of 627). The branches not reached are a start of the FFT while it is busy, the search's step at offset 0, and one arm of the solver's state decode.
 
@@ -160,7 +162,7 @@ The ingest's busy term (survivor 109)    ``ingest_gate_closed``, ``pat_gate_clos
 
 The SPEC and COS assertions can fail only in the solve phase, the first time that the ingest and the FFT are both idle. The seven runs also passed with the assertions on the four-state simulator, where the forced FFT enable fails as well.
 
-The sign-off gate-level check, run alone on the synthesized netlist, passed all seven runs from three random start states and from all ones. One start takes about 83 seconds of processor time over the seven runs, the workload about 20 of them. The routed netlist did not exist yet, so the second half of that check was not run. The gate-level check was not run again after the last five resets were added.
+The sign-off gate-level check, run alone on the synthesized netlist, passed all seven runs from three random start states and from all ones. One start takes about 83 seconds of processor time over the seven runs, the workload about 20 of them. The routed netlist did not exist yet, so the second half of that check was not run. The gate-level check was not run again after the last six resets were added.
 
 The run named ``bad_record`` (the configuration stimulus with one record bit inverted) fails with ``record 5 is 3050000000000040 ..., expected 30500000000000c0``, which shows that the record comparison acts.
 
@@ -192,7 +194,7 @@ The runs with the fault fail, so the sign-off command takes no figure from them 
 Resets against wrong expectations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each of the last five resets of the reset run, and the check of the first access after a reset, was seen to fail once on cases spoiled by the generator's ``--spoil`` option. The first failure of each is given below. The first four were made again after the last two resets were added, with the same first failures.
+Each of the last six resets of the reset run, and the check of the first access after a reset, was seen to fail once on cases spoiled by the generator's ``--spoil`` option. The first failure of each is given below. The first six were made again after the reset at the last edge was added, with the same first failures.
 
 ================  ==================================================  ===================================================================
 Spoil             Wrong expectation                                   First failure
@@ -203,6 +205,8 @@ Spoil             Wrong expectation                                   First fail
 ``access``        The first beat is transferred at edge 3             ``first beat after reset taken at edge 4 after the last edge with rst_n low, expected 3``
 ``trailer``       The trailer on the port as ``rst_n`` falls leaves   ``record 170 is 3110000000000000 (readback addr=11 value=00000000), expected 201321c000000000 (trailer cell=306 count=56 ...)``
 ``readback``      The readback on the port as ``rst_n`` falls leaves  ``record 173 is 30a0000000001000 (readback addr=0a value=00001000), expected 308000000000c6c0 (readback addr=08 value=0000c6c0)``
+``last_edge``     The record at the last edge with ``rst_n`` high     ``record 215 is 18f0010247000000 (bin w1 k=240 ...), expected 3110000000000000 (readback addr=11 value=00000000)``
+                  is lost
 ================  ==================================================  ===================================================================
 
 Bearings of the cases
@@ -431,7 +435,6 @@ Not covered
 - CELLS wrapping at 65,536 range cells.
 - Scan. ``scan_en``, ``test_mode`` and ``scan_in`` are held low, and the scan chains are checked by their own simulation.
 - A reset within four edges of a table word's beat. The interface document does not say whether a word whose write is still in flight reaches its table, so the DMA pauses before the reset during the table load.
-- A record transferred at the last edge that samples ``rst_n`` high. In every reset case the cycle before the lost record has no record on the port.
 - Table words that no case reads back through a record, such as PAT0 and PAT1 above address 359.
 - The gap of at least five edges between a sample interval's header and its first sample beat, which no check measures directly.
-- Unknown values in sign-off. The assertion on the outputs acts only in four-state runs (``make bench-4state``), which the sign-off bench check does not make. All seven runs passed four-state on the simulator after the resets in the accumulation, at a bin record and in a table load were added, each in under 9 seconds. After the resets at the trailer and the readback, only the reset run was repeated four-state (``make bench-4state BENCH_RUNS=reset``), and it passed.
+- Unknown values in sign-off. The assertion on the outputs acts only in four-state runs (``make bench-4state``), which the sign-off bench check does not make. All seven runs passed four-state on the simulator after the resets in the accumulation, at a bin record and in a table load were added, each in under 9 seconds. After the resets at the trailer and the readback, and again after the reset at the last edge, only the reset run was repeated four-state (``make bench-4state BENCH_RUNS=reset``), and it passed.

@@ -356,15 +356,20 @@ class Run:
         self.since_transfer += cycles
         self.entry(KIND_IDLE, 0, cycles)
 
-    def reset(self, delay, keep_block=False, keep_record=False):
+    def reset(self, delay, keep_block=False, keep_record=False, drop_record=False):
         """rst_n low for the minimum length, beginning delay edges after the last transfer and any idle cycles.
 
         The record that is on the port in the cycle in which rst_n falls is lost with every later one, because
         m_rec_valid is low from the first edge that samples rst_n low. This holds for bin records, the trailer and
-        a readback alike. keep_block and keep_record give a wrong expectation on purpose, for showing that the
-        testbench refuses it.
+        a readback alike. A record transferred at the edge just before, the last to sample rst_n high, is delivered.
+        keep_block, keep_record and drop_record give a wrong expectation on purpose, for showing that the testbench
+        refuses it.
         """
-        edge = self.since_transfer + delay + (2 if keep_record else 1)
+        edge = self.since_transfer + delay + 1
+        if keep_record:
+            edge += 1
+        if drop_record:
+            edge -= 1
         if self.pending:
             self.cycles -= output.trailer_cycle(self.block.num_solvers)
         self.expected.extend(record for record in self.pending if record.offset < edge)
@@ -887,6 +892,18 @@ def reset(cases):
     expect(cases.spoil or len(run.expected) == expected_before - 1, "reset: the readback of LINE0 must be lost")
     run.read("VSCALE")
     run.read("CELLS")
+
+    # one cycle later than the reset at a bin record, so that record 40 leaves at the last edge with rst_n high
+    run.configure(settings)
+    run.cell(scene, 307)
+    records = last_cell(run).records
+    expected_before = len(run.expected)
+    run.reset(output.record_cycle(RECORD_RESET_ENTRY + 1, run.block.num_solvers) - 1,
+              drop_record=cases.spoil == "last_edge")
+    delivered = [record.word for record in run.expected[expected_before:]]
+    expect(cases.spoil or delivered == records[:RECORD_RESET_ENTRY + 1],
+           "reset: the record at the last edge with rst_n high must leave, and the one behind it must not")
+    run.read("CELLS")
     run.finish()
 
 
@@ -970,7 +987,7 @@ def write_bad_record(runs, folder):
     run.expected[5] = top.Record(run.expected[5].word ^ 1 << 7, run.expected[5].offset)
 
 
-SPOILS = ("accumulation", "record", "table", "access", "trailer", "readback")
+SPOILS = ("accumulation", "record", "table", "access", "trailer", "readback", "last_edge")
 
 RUNS = {
     "workload": workload,
