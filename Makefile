@@ -108,6 +108,8 @@ signoff:
 	$(MAKE) flow-check-routed FLOORPLAN_ROUTED=$(BUILD)/eco/final/$(TOP).def
 	$(MAKE) handoff-eco
 	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) -j 4 liberty-whatif LIBERTY_NAME=$(TOP)
+	$(MAKE) -j 4 liberty-whatif LIBERTY_NAME=$(TOP)_eco
 	$(MAKE) scan-unit scan-bearing scan-rtl
 	$(MAKE) scan-size || echo "signoff: bragg_scan is over its ECO size gate, as signoff/pending lists"
 

@@ -14,10 +14,13 @@ ECO_THREADS ?= 2
 ECO_SPREAD  ?= 1.12 0.88
 
 ECO_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
-# Time the cells with the platform's Liberty, as the layout flow and sign-off
-# do. The PDK's newer release gives each input pin a capacitance range, which
-# costs up to 0.56 ns of setup on a solver path at the slow corner.
-ECO_CELL_LIBS = $(ECO_PLATFORM)/lib
+# Time the cells with the PDK's cell Liberty, which the ECO database is signed
+# off with. Its revision gives each input pin a capacitance range, which the
+# platform's older copy, read by the frozen database's flow, does not.
+ECO_REVISION  = 0.1.4
+ECO_CELL_SOURCE ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+ECO_CELL_LIBS = $(ECO_KIT)/lib
+ECO_CORNERS   = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 ECO_SRAMS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 ECO_MACROS   = RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 ECO_LEFS    ?= $(ECO_PLATFORM)/lef/sg13g2_tech.lef $(ECO_PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -27,10 +30,15 @@ ECO_SLOW_LIBS ?= $(ECO_CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
 ECO_FAST_LIBS ?= $(ECO_CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach macro,$(ECO_MACROS),$(ECO_SRAMS)/lib/$(macro)_fast_1p32V_m55C.lib)
 
-.PHONY: eco-kit eco-whatif eco-whatif-test eco-test eco-run eco-final eco-count eco-count-cases eco-count-test
+.PHONY: eco-kit eco-cells eco-cells-test eco-whatif eco-whatif-test eco-test eco-run eco-final eco-count eco-count-cases eco-count-test
 
 # Write the banned cells, the placement RC and the extraction rules of the update
-eco-kit: $(ECO_KIT)/kit_update.json
+eco-kit: $(ECO_KIT)/kit_update.json eco-cells
+
+# Link the cell Liberty of every corner after checking its revision
+# It runs on every call, so that no step reads a file of another revision.
+eco-cells:
+	python3 $(CURDIR)/eco/cell_liberty.py --source $(ECO_CELL_SOURCE) --revision $(ECO_REVISION) --out $(ECO_CELL_LIBS) $(ECO_CORNERS)
 
 $(ECO_KIT)/kit_update.json: $(CURDIR)/eco/kit_update.py
 	mkdir -p $(ECO_KIT)
@@ -40,9 +48,10 @@ $(ECO_KIT)/kit_update.json: $(CURDIR)/eco/kit_update.py
 # Time the routed design with the kit's rules and with the updated ones
 ECO_WHATIF = WHATIF_LEFS="$(ECO_LEFS)" WHATIF_DEF=$(ECO_DEF) WHATIF_SDC=$(ECO_SDC) \
 	WHATIF_SLOW_LIBS="$(ECO_SLOW_LIBS)" WHATIF_FAST_LIBS="$(ECO_FAST_LIBS)" \
-	WHATIF_KIT_CELLS=$(ECO_KIT)/kit_cells.tcl WHATIF_SPREAD="$(ECO_SPREAD)" WHATIF_OUT=$(ECO_WORK)/whatif
+	WHATIF_KIT_CELLS=$(ECO_KIT)/kit_cells.tcl WHATIF_SPREAD="$(ECO_SPREAD)" WHATIF_OUT=$(ECO_WORK)/whatif \
+	WHATIF_REVISION=$(ECO_REVISION)
 
-eco-whatif: $(ECO_KIT)/kit_update.json
+eco-whatif: $(ECO_KIT)/kit_update.json | eco-cells
 	test -f $(ECO_DEF) || { echo "whatif: no routed DEF $(ECO_DEF)"; exit 1; }
 	mkdir -p $(ECO_WORK)/whatif
 	$(ECO_WHATIF) WHATIF_LABEL=kit WHATIF_RULES=$(ECO_PLATFORM)/rcx_patterns.rules \
@@ -56,7 +65,7 @@ eco-whatif: $(ECO_KIT)/kit_update.json
 	grep '^whatif:' $(ECO_WORK)/whatif/scaled.log
 
 # Show the what-if refusing updated rules that add nothing, here the kit's own
-eco-whatif-test: $(ECO_KIT)/kit_update.json
+eco-whatif-test: $(ECO_KIT)/kit_update.json | eco-cells
 	test -f $(ECO_WORK)/whatif/kit.txt || { echo "whatif: run eco-whatif first"; exit 1; }
 	mkdir -p $(ECO_WORK)/whatif_case
 	status=0; $(ECO_WHATIF) WHATIF_OUT=$(ECO_WORK)/whatif_case WHATIF_LABEL=unchanged \
@@ -65,6 +74,27 @@ eco-whatif-test: $(ECO_KIT)/kit_update.json
 		> $(ECO_WORK)/whatif_case/run.log 2>&1 || status=$$?; test $$status -eq 1
 	grep "whatif: FAIL the scaled rules added no capacitance" $(ECO_WORK)/whatif_case/run.log
 	@echo "test: the what-if refused rules that add no capacitance"
+
+# Show every step that reads the cell Liberty refusing the platform's older copy
+ECO_OLD_CELLS = $(ECO_PLATFORM)/lib
+
+eco-cells-test: $(ECO_KIT)/kit_update.json
+	mkdir -p $(ECO_WORK)/cases
+	status=0; python3 $(CURDIR)/eco/cell_liberty.py --source $(ECO_OLD_CELLS) --revision $(ECO_REVISION) \
+		--out $(ECO_WORK)/cases/lib $(ECO_CORNERS) > $(ECO_WORK)/cases/cells_link.log 2>&1 || status=$$?; test $$status -eq 1
+	grep "cell_liberty: FAIL .*sg13g2_stdcell_slow_1p08V_125C.lib is revision 0.1.3, not $(ECO_REVISION)" $(ECO_WORK)/cases/cells_link.log
+	@echo "test: the cell Liberty link refused revision 0.1.3"
+	@test -n "$(PNR_EXE)" || { echo "eco: PNR_EXE is not set"; exit 1; }
+	status=0; ECO_STAGE=split ECO_NAME=6_split ECO_OUT=$(ECO_WORK)/cases $(ECO_SESSION) \
+		ECO_SLOW_LIBS=$(ECO_OLD_CELLS)/sg13g2_stdcell_slow_1p08V_125C.lib ECO_FAST_LIBS=$(ECO_OLD_CELLS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+		$(PNR_EXE) -exit -no_init -threads 1 $(CURDIR)/eco/eco.tcl > $(ECO_WORK)/cases/cells_eco.log 2>&1 || status=$$?; test $$status -eq 1
+	grep "eco: FAIL .*sg13g2_stdcell_slow_1p08V_125C.lib is revision 0.1.3, not $(ECO_REVISION)" $(ECO_WORK)/cases/cells_eco.log
+	@echo "test: the ECO script refused revision 0.1.3"
+	status=0; WHATIF_OUT=$(ECO_WORK)/cases WHATIF_RULES=$(ECO_RULES) WHATIF_REVISION=$(ECO_REVISION) \
+		WHATIF_SLOW_LIBS=$(ECO_OLD_CELLS)/sg13g2_stdcell_slow_1p08V_125C.lib WHATIF_FAST_LIBS=$(ECO_OLD_CELLS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+		$(ECO_EXE) -exit -no_init -threads 1 $(CURDIR)/eco/whatif.tcl > $(ECO_WORK)/cases/cells_whatif.log 2>&1 || status=$$?; test $$status -eq 1
+	grep "whatif: FAIL .*sg13g2_stdcell_slow_1p08V_125C.lib is revision 0.1.3, not $(ECO_REVISION)" $(ECO_WORK)/cases/cells_whatif.log
+	@echo "test: the coupling what-if refused revision 0.1.3"
 
 # Show the update refusing rules that it cannot read
 ECO_CASES = $(CURDIR)/tests/cases/eco_rules
@@ -76,7 +106,7 @@ define eco_case
 	@echo "test: the kit update refused $(3)"
 endef
 
-eco-test: eco-count-cases
+eco-test: eco-count-cases eco-cells-test
 	mkdir -p $(ECO_WORK)/cases
 	$(call eco_case,malformed_row,malformed_row.rules:16: expected 4 numbers,a rules row with three numbers)
 	$(call eco_case,short_table,short_table.rules:17: table Metal 2 OVER 0 width 0.3 ends after 2 of 3 rows,a table shorter than its header)
@@ -84,27 +114,63 @@ eco-test: eco-count-cases
 
 # ECO on the frozen routed database
 # The run reads the frozen database and writes a flow variant of its own, so
-# build/flow is never written.
+# build/flow is never written. The first stage splits the banned gates, and
+# the second repairs, on the first stage's extracted wires, what the PDK's
+# cell Liberty breaks. Each stage writes its own database.
 ECO_FROZEN   ?= $(CURDIR)/build/flow/results/ihp-sg13g2/bragg/base
 ECO_START    ?= $(CURDIR)/build/flow/final/bragg.def
 ECO_RUN       = $(ECO_WORK)/run
 ECO_RESULTS   = $(ECO_RUN)/results/ihp-sg13g2/bragg/eco
+ECO_SPLIT     = $(ECO_RESULTS)/6_split
 ECO_FINAL     = $(ECO_WORK)/final
 ECO_FILL     ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 ECO_RUN_THREADS ?= 4
+ECO_REPAIR_SDC ?= $(CURDIR)/constraints/func.sdc
+# The repair aims past zero because its new wires are estimated until routed,
+# and because its timer picks the reference register of the port budgets
+# over both corners at once, where sign-off picks it at each corner alone.
+ECO_SETUP_MARGIN ?= 0.05
+ECO_HOLD_MARGIN  ?= 0.02
+
+ECO_SESSION = ECO_KIT_CELLS=$(ECO_KIT)/kit_cells.tcl ECO_REVISION=$(ECO_REVISION) \
+	ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" ECO_FILL_CELLS="$(ECO_FILL)" ECO_THREADS=$(ECO_RUN_THREADS)
+
+define eco_stage
+	@test -n "$(PNR_EXE)" || { echo "eco: PNR_EXE is not set"; exit 1; }
+	mkdir -p $(ECO_RESULTS)
+	$(1) $(ECO_SESSION) ECO_OUT=$(ECO_RESULTS) \
+		$(PNR_EXE) -exit -no_init -threads $(ECO_RUN_THREADS) $(CURDIR)/eco/eco.tcl > $(ECO_RUN)/$(2).log 2>&1 \
+		|| { tail -30 $(ECO_RUN)/$(2).log; exit 1; }
+	grep '^eco:' $(ECO_RUN)/$(2).log
+endef
 
 eco-run: $(ECO_RESULTS)/6_final.def
 
-$(ECO_RESULTS)/6_final.def: $(ECO_FROZEN)/6_final.odb $(CURDIR)/eco/eco.tcl $(ECO_KIT)/kit_update.json
-	@test -n "$(PNR_EXE)" || { echo "eco: PNR_EXE is not set"; exit 1; }
-	mkdir -p $(@D)
+# Split the banned gates
+$(ECO_SPLIT).odb: $(ECO_FROZEN)/6_final.odb $(CURDIR)/eco/eco.tcl $(ECO_KIT)/kit_update.json | eco-cells
+	$(call eco_stage,ECO_STAGE=split ECO_NAME=6_split ECO_ODB=$< ECO_SDC=$(ECO_FROZEN)/6_final.sdc ECO_RC=$(ECO_KIT)/set_rc.tcl,split)
+
+# Extract the split database as sign-off does, at each corner's capacitance
+$(ECO_SPLIT)_nominal.spef: $(ECO_SPLIT).odb $(ECO_KIT)/kit_update.json $(CURDIR)/flow/handoff_spef.tcl
+	HANDOFF_LEFS="$(ECO_LEFS)" HANDOFF_DEF=$(ECO_SPLIT).def HANDOFF_RULES=$(ECO_RULES) HANDOFF_SPEF=$@.part \
+		openroad -exit -no_init -threads $(ECO_RUN_THREADS) $(CURDIR)/flow/handoff_spef.tcl > $(ECO_RUN)/extract.log 2>&1 \
+		|| { tail -20 $(ECO_RUN)/extract.log; exit 1; }
+	mv $@.part $@
+
+$(ECO_SPLIT)_slow.spef: ECO_UNIT = $(word 1,$(ECO_SPREAD))
+$(ECO_SPLIT)_fast.spef: ECO_UNIT = $(word 2,$(ECO_SPREAD))
+$(ECO_SPLIT)_%.spef: $(ECO_SPLIT)_nominal.spef
+	awk '!done && $$0 == "*C_UNIT 1 PF" {print "*C_UNIT $(ECO_UNIT) PF"; done = 1; next} {print}' $< > $@.part
+	grep -qx '\*C_UNIT $(ECO_UNIT) PF' $@.part
+	mv $@.part $@
+
+# Repair what the PDK's cell Liberty breaks
+$(ECO_RESULTS)/6_final.def: $(ECO_SPLIT).odb $(ECO_SPLIT)_slow.spef $(ECO_SPLIT)_fast.spef $(CURDIR)/eco/eco.tcl \
+		$(ECO_REPAIR_SDC) | eco-cells
 	cp $(ECO_FROZEN)/6_final.sdc $(@D)/6_final.sdc
-	ECO_ODB=$< ECO_OUT=$(@D) ECO_SDC=$(ECO_FROZEN)/6_final.sdc ECO_KIT_CELLS=$(ECO_KIT)/kit_cells.tcl \
-		ECO_RC=$(ECO_KIT)/set_rc.tcl ECO_RULES=$(ECO_RULES) ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" \
-		ECO_FILL_CELLS="$(ECO_FILL)" ECO_THREADS=$(ECO_RUN_THREADS) \
-		$(PNR_EXE) -exit -no_init -threads $(ECO_RUN_THREADS) $(CURDIR)/eco/eco.tcl > $(ECO_RUN)/eco.log 2>&1 \
-		|| { tail -30 $(ECO_RUN)/eco.log; exit 1; }
-	grep '^eco:' $(ECO_RUN)/eco.log
+	$(call eco_stage,ECO_STAGE=repair ECO_NAME=6_final ECO_ODB=$(ECO_SPLIT).odb ECO_SDC=$(ECO_REPAIR_SDC) \
+		ECO_SPEF_SLOW=$(ECO_SPLIT)_slow.spef ECO_SPEF_FAST=$(ECO_SPLIT)_fast.spef \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN),repair)
 
 # Merge the GDS, copy the views where sign-off reads them and count the changes
 ECO_GDS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -119,6 +185,7 @@ $(ECO_FINAL)/bragg.gds: $(ECO_RESULTS)/6_final.def
 	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/bragg.def
 	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/bragg.v
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/bragg.gds
+	cp $(ECO_SPLIT).def $(ECO_FINAL)/bragg_split.def
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(ECO_FINAL)/bragg.def FLOW_IMAGE=$(ECO_FINAL)/bragg.png \
 		openroad -exit -no_init $(CURDIR)/flow/picture.tcl > $(ECO_RUN)/picture.log 2>&1 \
 		|| { tail -10 $(ECO_RUN)/picture.log; exit 1; }
@@ -127,7 +194,7 @@ $(ECO_FINAL)/bragg.gds: $(ECO_RESULTS)/6_final.def
 ECO_COUNT = python3 $(CURDIR)/eco/eco_count.py --start $(ECO_START)
 
 eco-count:
-	$(ECO_COUNT) --result $(ECO_FINAL)/bragg.def
+	$(ECO_COUNT) --middle $(ECO_FINAL)/bragg_split.def --result $(ECO_FINAL)/bragg.def
 
 # Show the count refusing banned cells and changes over the budget
 ECO_COUNT_CASES = $(CURDIR)/tests/cases/eco_count

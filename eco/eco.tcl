@@ -17,6 +17,33 @@ proc input {name} {
     return $::env($name)
 }
 
+proc value {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        fail "$name is not set"
+    }
+    return $::env($name)
+}
+
+proc setting {name} {
+    if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
+        fail "$name is not set to a number"
+    }
+    return $::env($name)
+}
+
+# Revision string from the head of a Liberty file
+proc liberty_revision {path} {
+    set handle [open $path]
+    set revision ""
+    for {set count 0} {$count < 60 && [gets $handle line] >= 0} {incr count} {
+        if {[regexp {revision\s*:\s*"\$Revision:\s*([0-9.]+)\s*\$"} $line -> revision]} {
+            break
+        }
+    }
+    close $handle
+    return $revision
+}
+
 # Worst setup slack at the outputs of the named cells
 proc output_slack {names} {
     set worst 1e30
@@ -31,11 +58,14 @@ proc output_slack {names} {
     return $worst
 }
 
+# Setup at the slow corner and hold at the fast one
 proc timing_line {label} {
-    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-    puts [format "eco: %-24s setup %7.3f ns (total %8.3f), hold %7.3f ns" $label $setup $total $hold]
+    set setup [worst_slack -max -corner slow]
+    set hold [worst_slack -min -corner fast]
+    set total [total_negative_slack -max -corner slow]
+    set hold_total [total_negative_slack -min -corner fast]
+    puts [format "eco: %-26s setup %7.3f ns (total %8.3f), hold %7.3f ns (total %7.3f)" \
+        $label $setup $total $hold $hold_total]
     return [list $setup $hold]
 }
 
@@ -49,169 +79,271 @@ proc touch_nets {inst} {
     }
 }
 
-set out [input ECO_OUT]
+# Master, location and orientation of every instance
+proc cell_places {block} {
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $places
+}
+
+set stage [value ECO_STAGE]
+if {$stage ni {split repair}} {
+    fail "ECO_STAGE is $stage, not split or repair"
+}
+set out [value ECO_OUT]
 source [input ECO_KIT_CELLS]
 set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 4}]
+puts "eco: stage $stage"
 
-# Read the frozen database and both corners
+# Check the revision of the cell Liberty
+# Both stages time the cells as sign-off of the ECO database does.
+set slow_libs [input ECO_SLOW_LIBS]
+set fast_libs [input ECO_FAST_LIBS]
+set expected [value ECO_REVISION]
+foreach library [list [lindex $slow_libs 0] [lindex $fast_libs 0]] {
+    set revision [liberty_revision $library]
+    if {$revision ne $expected} {
+        fail "$library is revision [expr {$revision eq {} ? {unknown} : $revision}], not $expected"
+    }
+    puts "eco: cells from $library, revision $revision"
+}
+
+# Read the database and both corners
 read_db [input ECO_ODB]
 set block [ord::get_db_block]
 set db [ord::get_db]
 define_corners slow fast
-foreach lib [input ECO_SLOW_LIBS] {
+foreach lib $slow_libs {
     read_liberty -corner slow $lib
 }
-foreach lib [input ECO_FAST_LIBS] {
+foreach lib $fast_libs {
     read_liberty -corner fast $lib
+}
+
+# Read the extracted wires ahead of the constraints
+# The port budgets count from a reference register that the constraints pick
+# from the clock arrivals, which sign-off takes with its parasitics read.
+if {$stage eq "repair"} {
+    read_spef -corner slow [input ECO_SPEF_SLOW]
+    read_spef -corner fast [input ECO_SPEF_FAST]
 }
 set ::clock_tree_built 1
 read_sdc [input ECO_SDC]
 set_propagated_clock [all_clocks]
 
 # Record where every cell stood
-set start [dict create]
-foreach inst [$block getInsts] {
-    dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+set start [cell_places $block]
 
 # Take out the fill and open the incremental route
 remove_fillers
 global_route -start_incremental
-
-# Time the design with the scaled placement RC
-source [input ECO_RC]
-estimate_parasitics -placement
-lassign [timing_line "frozen, scaled RC"] setup_before hold_before
-
-# Ban the cells for every later repair
 set_dont_use $eco_banned
-
-# Find the banned instances
-set banned {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $eco_banned} {
-        lappend banned $inst
-    }
-}
-set banned_names {}
-foreach inst $banned {
-    lappend banned_names [$inst getName]
-}
-puts "eco: [llength $banned] banned instances"
-if {[llength $banned] > 0} {
-    puts [format "eco: worst setup slack at the banned outputs %.3f ns" [output_slack $banned_names]]
-}
-
-# Split each four-input gate and swap each short delay gate
 set ::touched_nets [dict create]
-set split 0
-set swapped 0
-lassign $eco_delay_next short_delay next_delay
-foreach inst $banned {
-    set cell [[$inst getMaster] getName]
-    set name [$inst getName]
-    if {$cell eq $short_delay} {
-        touch_nets $inst
-        $inst swapMaster [$db findMaster $next_delay]
-        incr swapped
-        continue
-    }
-    set form [dict get $eco_two_level $cell]
 
-    # Put the input with the least setup slack on the second stage
-    set nets [dict create]
-    set latest ""
-    set least 1e30
-    foreach pin [get_pins -of_objects [get_cells $name]] {
-        set port [get_property $pin lib_pin_name]
-        set net [[$inst findITerm $port] getNet]
-        dict set nets $port $net
-        if {$port in [dict get $form inputs]} {
-            set slack [get_property $pin slack_max]
-            if {![string is double -strict $slack]} {
-                set slack 1e29
-            }
-            if {$latest eq "" || $slack < $least} {
-                set latest $port
-                set least $slack
-            }
+if {$stage eq "split"} {
+    # Time the design with the scaled placement RC
+    source [input ECO_RC]
+    estimate_parasitics -placement
+    lassign [timing_line "frozen, scaled RC"] setup_before hold_before
+
+    # Find the banned instances
+    set banned {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $eco_banned} {
+            lappend banned $inst
         }
     }
-    set early [lsearch -all -inline -not -exact [dict get $form inputs] $latest]
-
-    # Rebuild the gate as its two stages, the second under the old name
-    touch_nets $inst
-    set location [$inst getLocation]
-    set orient [$inst getOrient]
-    odb::dbInst_destroy $inst
-    set second [odb::dbInst_create $block [$db findMaster [dict get $form second]] $name]
-    set first [odb::dbInst_create $block [$db findMaster [dict get $form first]] "${name}_eco"]
-    set link [odb::dbNet_create $block "${name}_eco_net"]
-    foreach port {A B C} source $early {
-        [$first findITerm $port] connect [dict get $nets $source]
+    set banned_names {}
+    foreach inst $banned {
+        lappend banned_names [$inst getName]
     }
-    [$first findITerm Y] connect $link
-    [$second findITerm [dict get $form inverted]] connect $link
-    [$second findITerm [dict get $form plain]] connect [dict get $nets $latest]
-    [$second findITerm Y] connect [dict get $nets Y]
-    foreach stage [list $second $first] {
-        $stage setOrient $orient
-        $stage setLocation {*}$location
-        $stage setPlacementStatus PLACED
+    puts "eco: [llength $banned] banned instances"
+    if {[llength $banned] > 0} {
+        puts [format "eco: worst setup slack at the banned outputs %.3f ns" [output_slack $banned_names]]
     }
-    incr split
-}
-puts "eco: split $split four-input gates and swapped $swapped delay gates"
 
-# Time the edit and repair only what it broke
-estimate_parasitics -placement
-lassign [timing_line "after the split"] setup_split hold_split
-if {[llength $banned] > 0} {
-    puts [format "eco: worst setup slack at the same outputs %.3f ns" [output_slack $banned_names]]
-}
-if {$setup_split < 0 && $setup_split < $setup_before} {
-    repair_timing -setup -setup_margin 0
+    # Split each four-input gate and swap each short delay gate
+    set split 0
+    set swapped 0
+    lassign $eco_delay_next short_delay next_delay
+    foreach inst $banned {
+        set cell [[$inst getMaster] getName]
+        set name [$inst getName]
+        if {$cell eq $short_delay} {
+            touch_nets $inst
+            $inst swapMaster [$db findMaster $next_delay]
+            incr swapped
+            continue
+        }
+        set form [dict get $eco_two_level $cell]
+
+        # Put the input with the least setup slack on the second stage
+        set nets [dict create]
+        set latest ""
+        set least 1e30
+        foreach pin [get_pins -of_objects [get_cells $name]] {
+            set port [get_property $pin lib_pin_name]
+            set net [[$inst findITerm $port] getNet]
+            dict set nets $port $net
+            if {$port in [dict get $form inputs]} {
+                set slack [get_property $pin slack_max]
+                if {![string is double -strict $slack]} {
+                    set slack 1e29
+                }
+                if {$latest eq "" || $slack < $least} {
+                    set latest $port
+                    set least $slack
+                }
+            }
+        }
+        set early [lsearch -all -inline -not -exact [dict get $form inputs] $latest]
+
+        # Rebuild the gate as its two stages, the second under the old name
+        touch_nets $inst
+        set location [$inst getLocation]
+        set orient [$inst getOrient]
+        odb::dbInst_destroy $inst
+        set second [odb::dbInst_create $block [$db findMaster [dict get $form second]] $name]
+        set first [odb::dbInst_create $block [$db findMaster [dict get $form first]] "${name}_eco"]
+        set link [odb::dbNet_create $block "${name}_eco_net"]
+        foreach port {A B C} source $early {
+            [$first findITerm $port] connect [dict get $nets $source]
+        }
+        [$first findITerm Y] connect $link
+        [$second findITerm [dict get $form inverted]] connect $link
+        [$second findITerm [dict get $form plain]] connect [dict get $nets $latest]
+        [$second findITerm Y] connect [dict get $nets Y]
+        foreach part [list $second $first] {
+            $part setOrient $orient
+            $part setLocation {*}$location
+            $part setPlacementStatus PLACED
+        }
+        incr split
+    }
+    puts "eco: split $split four-input gates and swapped $swapped delay gates"
+
+    # Time the edit
+    # Placement RC reads several tenths of a nanosecond worse than sign-off,
+    # so this stage repairs nothing. The repair stage works on extracted wires.
+    estimate_parasitics -placement
+    timing_line "after the split"
+    if {[llength $banned] > 0} {
+        puts [format "eco: worst setup slack at the same outputs %.3f ns" [output_slack $banned_names]]
+    }
+} else {
+    # Time the split database on its extracted wires, as sign-off does
+    timing_line "split, extracted"
+
+    # Repair setup at the slow corner
+    # Only sizes and new buffers: no cell moves, no buffer removal and no
+    # change to the clock tree, so that the frozen placement and tree stand.
+    set setup_margin [setting ECO_SETUP_MARGIN]
+    repair_timing -setup -setup_margin $setup_margin -sequence {size buffer} -skip_last_gasp \
+        -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -skip_remap -skip_placing_again
     timing_line "after setup repair"
-}
-if {$hold_split < 0 && $hold_split < $hold_before} {
-    repair_timing -hold -hold_margin 0
+
+    # Repair hold at the fast corner
+    set hold_margin [setting ECO_HOLD_MARGIN]
+    repair_timing -hold -hold_margin $hold_margin -hold_beyond 0 -hold_missed_only -skip_size_down \
+        -skip_cell_moves -skip_placing_again
     timing_line "after hold repair"
 }
 
 # Legalize only new cells and those that outgrew their site
-# A second stage is narrower than the gate that it replaces, so it stays where
-# that gate stood and only the first stage is placed anew.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start $name] || [$inst getPlacementStatus] ne "PLACED"} {
-        continue
+# Every other cell is locked. A second stage of a split is narrower than the
+# gate that it replaces, so it stays where that gate stood. A resized cell
+# that does not fit where it stood takes its old size back, because no start
+# cell may move.
+set reverted 0
+for {set round 1} {$round <= 4} {incr round} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start $name] || [$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        set width [[$db findMaster [lindex [dict get $start $name] 0]] getWidth]
+        if {[[$inst getMaster] getWidth] <= $width} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
-    set width [[$db findMaster [lindex [dict get $start $name] 0]] getWidth]
-    if {[[$inst getMaster] getWidth] <= $width} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    puts "eco: [llength $locked] cells locked for legalization"
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
-}
-puts "eco: [llength $locked] cells locked for legalization"
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
 
-# Find every new, resized or moved cell and drop its wires
+    # Find resized cells that had to move
+    set outgrown {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start $name]} {
+            continue
+        }
+        lassign [dict get $start $name] master x y orient
+        if {[[$inst getMaster] getName] ne $master && [list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+            lappend outgrown $inst
+        }
+    }
+    puts "eco: legalization round $round, [llength $outgrown] resized cells did not fit in place"
+    if {[llength $outgrown] == 0} {
+        break
+    }
+    foreach inst $outgrown {
+        lassign [dict get $start [$inst getName]] master x y orient
+        $inst swapMaster [$db findMaster $master]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        set_dont_touch [get_cells [$inst getName]]
+        incr reverted
+    }
+    if {$stage eq "repair"} {
+        timing_line "after reverting sizes"
+        repair_timing -setup -setup_margin $setup_margin -sequence {size buffer} -skip_last_gasp \
+            -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -skip_remap -skip_placing_again
+        repair_timing -hold -hold_margin $hold_margin -hold_beyond 0 -hold_missed_only -skip_size_down \
+        -skip_cell_moves -skip_placing_again
+        timing_line "after repair round [expr {$round + 1}]"
+    }
+}
+if {$round > 4} {
+    fail "resized cells still do not fit in place after four rounds"
+}
+puts "eco: $reverted resized cells took their old size back"
+
+# Count and list what this stage changed
+set added 0
+set resized 0
 set moved 0
+set changes [open [file join $out [value ECO_NAME].changes] w]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {![dict exists $start $name] || [dict get $start $name] ne $now} {
+    if {![dict exists $start $name]} {
+        incr added
         touch_nets $inst
-        if {[dict exists $start $name] && [lrange [dict get $start $name] 1 end] ne [lrange $now 1 end]} {
+        puts $changes "added $name [lindex $now 0]"
+    } elseif {[dict get $start $name] ne $now} {
+        touch_nets $inst
+        if {[lindex [dict get $start $name] 0] ne [lindex $now 0]} {
+            incr resized
+            puts $changes "resized $name [lindex [dict get $start $name] 0] [lindex $now 0]"
+        }
+        if {[lrange [dict get $start $name] 1 end] ne [lrange $now 1 end]} {
             incr moved
         }
     }
 }
-puts "eco: $moved start cells moved in legalization"
+close $changes
+puts "eco: this stage added $added cells and resized $resized"
+if {$moved > 0} {
+    fail "$moved cells of this stage's start moved"
+}
+
+# Drop the wires of every touched net
 dict for {name net} $::touched_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -225,21 +357,13 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
 
 # Fill the rows and join the supplies
-filler_placement $::env(ECO_FILL_CELLS)
+filler_placement [value ECO_FILL_CELLS]
 global_connect
 check_placement
-
-# Report the routed result with the scaled rules
-# The router's own extractor reads about 16% more capacitance than sign-off's
-# from the same rules, so these figures are only a guide.
-estimate_parasitics -placement
-timing_line "routed, scaled RC"
-extract_parasitics -ext_model_file [input ECO_RULES] -for_timing
-timing_line "routed, scaled rules"
 check_antennas
 
 # Write the database, DEF and netlist
-write_db [file join $out 6_final.odb]
-write_def [file join $out 6_final.def]
-write_verilog [file join $out 6_final.v]
+write_db [file join $out [value ECO_NAME].odb]
+write_def [file join $out [value ECO_NAME].def]
+write_verilog [file join $out [value ECO_NAME].v]
 puts "eco: done"

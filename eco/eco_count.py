@@ -52,19 +52,35 @@ def kind(cell):
     return "cell"
 
 
+def changed_cells(before, after):
+    """Added, removed and resized standard cells between two layouts"""
+    added = sorted(set(after) - set(before))
+    removed = sorted(set(before) - set(after))
+    resized = sorted(name for name in set(before) & set(after) if before[name][0] != after[name][0])
+    return added, removed, resized
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--start", required=True, help="DEF of the frozen design")
+    parser.add_argument("--middle", help="DEF after the kit update, ahead of the Liberty repair")
     parser.add_argument("--result", required=True, help="DEF after the ECO")
     arguments = parser.parse_args()
 
     try:
         print(f"eco_count: reading {arguments.start}", flush=True)
         start = read_components(arguments.start)
+        middle = None
+        if arguments.middle:
+            print(f"eco_count: reading {arguments.middle}", flush=True)
+            middle = read_components(arguments.middle)
         print(f"eco_count: reading {arguments.result}", flush=True)
         result = read_components(arguments.result)
         start_cells = {name: value for name, value in start.items() if kind(value[0]) == "cell"}
         result_cells = {name: value for name, value in result.items() if kind(value[0]) == "cell"}
+        middle_cells = None
+        if middle is not None:
+            middle_cells = {name: value for name, value in middle.items() if kind(value[0]) == "cell"}
         start_macros = {name: value for name, value in start.items() if kind(value[0]) == "macro"}
         result_macros = {name: value for name, value in result.items() if kind(value[0]) == "macro"}
     except (InputError, OSError, UnicodeDecodeError) as error:
@@ -75,10 +91,7 @@ def main():
         return 2
 
     # Count the changed cells
-    added = sorted(set(result_cells) - set(start_cells))
-    removed = sorted(set(start_cells) - set(result_cells))
-    resized = sorted(name for name in set(start_cells) & set(result_cells)
-                     if start_cells[name][0] != result_cells[name][0])
+    added, removed, resized = changed_cells(start_cells, result_cells)
     moved = sorted(name for name in set(start_cells) & set(result_cells)
                    if start_cells[name][0] == result_cells[name][0] and start_cells[name][1] != result_cells[name][1])
     changes = len(added) + len(removed) + len(resized)
@@ -93,6 +106,12 @@ def main():
     print(f"eco_count: {len(start_cells)} standard cells at the start, {len(result_cells)} after the ECO")
     print(f"eco_count: added {len(added)}, removed {len(removed)}, resized {len(resized)}, "
           f"{changes} changes against a budget of {budget}")
+    if middle_cells is not None:
+        for label, before, after in (("kit update", start_cells, middle_cells),
+                                     ("Liberty repair", middle_cells, result_cells)):
+            part = changed_cells(before, after)
+            print(f"eco_count: {label}: added {len(part[0])}, removed {len(part[1])}, resized {len(part[2])}, "
+                  f"{sum(len(names) for names in part)} changes")
     print(f"eco_count: {len(moved)} unchanged cells moved, {len(macros_changed)} macros changed or moved")
     print("eco_count: banned " + ", ".join(f"{cell} {number}" for cell, number in banned.items()))
 

@@ -18,10 +18,13 @@ LIBERTY_WORK     ?= $(CURDIR)/build/liberty
 LIBERTY_OUT       = $(LIBERTY_WORK)/$(LIBERTY_NAME)
 
 # Cell libraries by revision
-# Layout and sign-off read the platform's copy. Synthesis and the hand-off
-# timing models read the PDK's newer release.
-LIBERTY_BASE      = 0.1.3
-LIBERTY_NEW       = 0.1.4
+# The frozen database is signed off with the platform's copy and the ECO
+# database with the PDK's newer release. The base revision is the one that the
+# database is signed off with, and the what-if times it with the other.
+LIBERTY_BASE_bragg     = 0.1.3
+LIBERTY_BASE_bragg_eco = 0.1.4
+LIBERTY_BASE     ?= $(or $(LIBERTY_BASE_$(LIBERTY_NAME)),0.1.3)
+LIBERTY_NEW      ?= $(if $(filter 0.1.3,$(LIBERTY_BASE)),0.1.4,0.1.3)
 LIBERTY_CELLS_0.1.3 = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 LIBERTY_CELLS_0.1.4 = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 

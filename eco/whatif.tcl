@@ -45,6 +45,26 @@ set out [input WHATIF_OUT]
 set rules [input WHATIF_RULES]
 puts "whatif: $label run with $rules"
 
+# Check the revision of the cell Liberty
+if {![info exists ::env(WHATIF_REVISION)] || $::env(WHATIF_REVISION) eq ""} {
+    fail "WHATIF_REVISION is not set"
+}
+set expected $::env(WHATIF_REVISION)
+foreach library [list [lindex [input WHATIF_SLOW_LIBS] 0] [lindex [input WHATIF_FAST_LIBS] 0]] {
+    set handle [open $library]
+    set revision ""
+    for {set count 0} {$count < 60 && [gets $handle line] >= 0} {incr count} {
+        if {[regexp {revision\s*:\s*"\$Revision:\s*([0-9.]+)\s*\$"} $line -> revision]} {
+            break
+        }
+    }
+    close $handle
+    if {$revision ne $expected} {
+        fail "$library is revision [expr {$revision eq {} ? {unknown} : $revision}], not $expected"
+    }
+    puts "whatif: cells from $library, revision $revision"
+}
+
 # Read the routed design and both corners
 foreach lef [input WHATIF_LEFS] {
     read_lef $lef

@@ -38,7 +38,7 @@ The ECO database::
     eco_changed_pct 1.6075 (at most 5)
     SIGNOFF PASS bragg_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
-The lock check found no ``../shared/lock`` beside the clone and had nothing to compare. In the working tree ``signoff lock`` ends in LOCK PASS. Both runs wrote their parasitics at ``*C_UNIT`` 1.12, 1 and 0.88 PF for the slow, typical and fast corners.
+The lock check did not find the locked limits beside the clone and had nothing to compare. In the working tree ``signoff lock`` ends in LOCK PASS. Both runs wrote their parasitics at ``*C_UNIT`` 1.12, 1 and 0.88 PF for the slow, typical and fast corners.
 
 ==============================  ===================  ==================  ===================
 Figure                          Frozen, bb7b23c      Frozen, 5c91a67     ECO, 5c91a67

@@ -12,6 +12,8 @@ def = "build/scan/final/bragg.def"
 gds = "build/scan/final/bragg.gds"
 
 # corners with the updated extraction rules
+# Like its start database, the design is timed with the PDK's cell Liberty
+# (revision 0.1.4), linked into build/eco/kit/lib after a check of its revision.
 # The update changes the metal, so the typical corner, which judges clock
 # slew and power, takes the updated rules too. Sign-off spreads IHP's rules to
 # maximum and minimum RC only under the kit's file name, which the updated
@@ -19,14 +21,17 @@ gds = "build/scan/final/bragg.gds"
 [[corner]]
 name = "slow_1p08V_125C"
 rcx = "build/eco/kit/openrcx/IHP_rcx_patterns.rules"
+lib = "build/eco/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 
 [[corner]]
 name = "typ_1p20V_25C"
 rcx = "build/eco/kit/openrcx/IHP_rcx_patterns.rules"
+lib = "build/eco/kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 
 [[corner]]
 name = "fast_1p32V_m40C"
 rcx = "build/eco/kit/openrcx/IHP_rcx_patterns.rules"
+lib = "build/eco/kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
