@@ -107,6 +107,7 @@ signoff:
 	python3 scripts/tie_loads.py $(BUILD)/eco/final/$(TOP).v
 	$(MAKE) flow-check-routed FLOORPLAN_ROUTED=$(BUILD)/eco/final/$(TOP).def
 	$(MAKE) handoff-eco
+	$(MAKE) handoff-eco-pins
 	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) -j 4 liberty-whatif LIBERTY_NAME=$(TOP)
 	$(MAKE) -j 4 liberty-whatif LIBERTY_NAME=$(TOP)_eco

@@ -22,7 +22,13 @@ HANDOFF_OPENROAD ?= openroad
 # Views of the kit
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 HANDOFF_RULES   ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-HANDOFF_CELLS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+
+# Cell Liberty of the frozen database
+# Every session that reads it stops on another revision. The frozen database
+# is signed off with the platform's copy, and handoff-eco gives the ECO
+# database the PDK's.
+HANDOFF_CELLS    ?= $(HANDOFF_PLATFORM)/lib
+HANDOFF_REVISION ?= 0.1.3
 HANDOFF_SRAMS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 HANDOFF_MACROS   = RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 HANDOFF_LEFS     = $(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef $(HANDOFF_PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -55,11 +61,20 @@ HANDOFF_VIEWS = $(HANDOFF_TOP).gds $(HANDOFF_TOP).v $(HANDOFF_TOP).lef pin_order
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)_$(corner).spef $(HANDOFF_TOP)_$(corner).lib) \
 	eco_scripts
 
-HANDOFF_SESSION = HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_TOP=$(HANDOFF_TOP)
+HANDOFF_SESSION = HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_TOP=$(HANDOFF_TOP) \
+	HANDOFF_REVISION=$(HANDOFF_REVISION)
 HANDOFF_CHECKER = $(CURDIR)/flow/handoff_check.tcl
-HANDOFF_CHECK   = HANDOFF_TOP=$(HANDOFF_TOP) tclsh $(HANDOFF_CHECKER)
+HANDOFF_CHECK   = HANDOFF_TOP=$(HANDOFF_TOP) HANDOFF_REVISION=$(HANDOFF_REVISION) tclsh $(HANDOFF_CHECKER)
+HANDOFF_CELL_CHECK = $(CURDIR)/flow/handoff_revision.tcl $(HANDOFF_WORK)/cells.txt
 
-.PHONY: handoff handoff-eco handoff-test handoff-test-views
+.PHONY: handoff handoff-eco handoff-eco-pins handoff-eco-pins-test handoff-test handoff-test-views handoff-cells
+
+# Note the cell Liberty in use
+# The file changes only with the folder or the revision, and the views that
+# rest on the cells are then written again.
+$(HANDOFF_WORK)/cells.txt: handoff-cells
+	@mkdir -p $(@D)
+	@echo "$(HANDOFF_REVISION) $(HANDOFF_CELLS)" | cmp -s - $@ || echo "$(HANDOFF_REVISION) $(HANDOFF_CELLS)" > $@
 
 # Run one step, note its tool and time, and check what it wrote
 # A view that fails its check is renamed to .failed, so that make builds it
@@ -110,7 +125,8 @@ $(HANDOFF_OUT)/$(HANDOFF_TOP)_%.spef: $(HANDOFF_WORK)/nominal.spef $(HANDOFF_CHE
 HANDOFF_SDC_CORNER ?= fast_1p32V_m40C
 
 $(HANDOFF_OUT)/$(HANDOFF_TOP)_%.sdc: $(HANDOFF_DEF) $(HANDOFF_NETLIST) $(CURDIR)/constraints/%.sdc \
-		$(HANDOFF_OUT)/$(HANDOFF_TOP)_$(HANDOFF_SDC_CORNER).spef $(CURDIR)/flow/handoff_sdc.tcl $(CURDIR)/flow/handoff_sdc_read.tcl $(HANDOFF_CHECKER)
+		$(HANDOFF_OUT)/$(HANDOFF_TOP)_$(HANDOFF_SDC_CORNER).spef $(CURDIR)/flow/handoff_sdc.tcl $(CURDIR)/flow/handoff_sdc_read.tcl $(HANDOFF_CHECKER) \
+		$(HANDOFF_CELLS)/sg13g2_stdcell_$(HANDOFF_SDC_CORNER).lib $(HANDOFF_CELL_CHECK)
 	$(call handoff_step,sdc,$(HANDOFF_OPENROAD),$(HANDOFF_SESSION) \
 		HANDOFF_LIBS="$(call handoff_libs,$(HANDOFF_SDC_CORNER))" \
 		HANDOFF_SPEF=$(HANDOFF_OUT)/$(HANDOFF_TOP)_$(HANDOFF_SDC_CORNER).spef \
@@ -126,14 +142,14 @@ $(HANDOFF_WORK)/model.sdc: $(HANDOFF_OUT)/$(HANDOFF_TOP)_func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 $(HANDOFF_OUT)/$(HANDOFF_TOP)_%.lib: $(HANDOFF_DEF) $(HANDOFF_NETLIST) $(HANDOFF_WORK)/model.sdc $(HANDOFF_OUT)/$(HANDOFF_TOP)_%.spef \
-		$(HANDOFF_WORK)/timing_%.txt $(CURDIR)/flow/handoff_lib.tcl $(HANDOFF_CHECKER)
+		$(HANDOFF_WORK)/timing_%.txt $(CURDIR)/flow/handoff_lib.tcl $(HANDOFF_CHECKER) $(HANDOFF_CELLS)/sg13g2_stdcell_%.lib $(HANDOFF_CELL_CHECK)
 	$(call handoff_step,lib,$(notdir $(HANDOFF_EXE)),$(HANDOFF_SESSION) HANDOFF_CORNER=$* HANDOFF_LIBS="$(call handoff_libs,$*)" \
 		HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/model.sdc HANDOFF_SPEF=$(HANDOFF_OUT)/$(HANDOFF_TOP)_$*.spef HANDOFF_LIB=$@ \
 		$(HANDOFF_EXE) -exit -no_init -threads $(HANDOFF_THREADS) $(CURDIR)/flow/handoff_lib.tcl,$* $(HANDOFF_WORK)/model.sdc $(HANDOFF_WORK)/timing_$*.txt)
 
 # Time the block's ports at each corner in a session like the model's
 $(HANDOFF_WORK)/timing_%.txt: $(HANDOFF_DEF) $(HANDOFF_NETLIST) $(HANDOFF_WORK)/model.sdc $(HANDOFF_OUT)/$(HANDOFF_TOP)_%.spef \
-		$(CURDIR)/flow/handoff_timing.tcl
+		$(CURDIR)/flow/handoff_timing.tcl $(HANDOFF_CELLS)/sg13g2_stdcell_%.lib $(HANDOFF_CELL_CHECK)
 	@echo "handoff: timing the ports at $*"
 	$(HANDOFF_SESSION) HANDOFF_CORNER=$* HANDOFF_LIBS="$(call handoff_libs,$*)" \
 		HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/model.sdc HANDOFF_SPEF=$(HANDOFF_OUT)/$(HANDOFF_TOP)_$*.spef HANDOFF_TIMING=$@.part \
@@ -162,25 +178,58 @@ handoff: $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_VIEWS))
 			"$$(grep -h '^check:' $(HANDOFF_WORK)/steps/$$view.check | sed 's/^check: //' | paste -sd ';' -)"; \
 	done >> $(HANDOFF_OUT)/views.txt
 	@cat $(HANDOFF_OUT)/views.txt
-	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_OUT) from $(HANDOFF_DEF)"
+	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_OUT) from $(HANDOFF_DEF), cell Liberty $(HANDOFF_REVISION)"
 
-# Views of the ECO database, with the updated extraction rules
-HANDOFF_ECO_DEF   ?= $(CURDIR)/build/eco/final/$(HANDOFF_TOP).def
-HANDOFF_ECO_RULES ?= $(CURDIR)/build/eco/kit/openrcx/IHP_rcx_patterns.rules
+# Views of the ECO database, with the updated extraction rules and the PDK's cells
+HANDOFF_ECO_DEF      ?= $(CURDIR)/build/eco/final/$(HANDOFF_TOP).def
+HANDOFF_ECO_RULES    ?= $(CURDIR)/build/eco/kit/openrcx/IHP_rcx_patterns.rules
+HANDOFF_ECO_OUT      ?= $(CURDIR)/build/handoff/eco
+HANDOFF_ECO_WORK     ?= $(CURDIR)/build/handoffwork/eco
+HANDOFF_ECO_REVISION  = $(ECO_REVISION)
+HANDOFF_ECO_CELLS     = $(ECO_CELL_LIBS)
 
-handoff-eco:
+# The PDK's cell Liberty is linked by eco-cells after a check of its revision.
+handoff-eco: eco-cells
 	$(MAKE) --no-print-directory handoff HANDOFF_DEF=$(HANDOFF_ECO_DEF) HANDOFF_RULES=$(HANDOFF_ECO_RULES) \
-		HANDOFF_OUT=$(CURDIR)/build/handoff/eco HANDOFF_WORK=$(CURDIR)/build/handoffwork/eco
+		HANDOFF_CELLS=$(HANDOFF_ECO_CELLS) HANDOFF_REVISION=$(HANDOFF_ECO_REVISION) \
+		HANDOFF_OUT=$(HANDOFF_ECO_OUT) HANDOFF_WORK=$(HANDOFF_ECO_WORK)
+
+# Compare the ECO database's pins and pin order with the frozen database's
+# The ECO changes no pin, so only the antenna figures of a pin may differ.
+HANDOFF_PIN_COMPARE = python3 $(CURDIR)/scripts/pin_compare.py
+
+handoff-eco-pins:
+	$(HANDOFF_PIN_COMPARE) --lef $(HANDOFF_OUT)/$(HANDOFF_TOP).lef $(HANDOFF_ECO_OUT)/$(HANDOFF_TOP).lef \
+		--order $(HANDOFF_OUT)/pin_order.csv $(HANDOFF_ECO_OUT)/pin_order.csv
+
+# Show the comparison refusing a moved pin and two swapped rows of pin order
+handoff-eco-pins-test:
+	mkdir -p $(HANDOFF_WORK)/cases
+	status=0; $(HANDOFF_PIN_COMPARE) --lef $(HANDOFF_CASES)/good.lef $(HANDOFF_CASES)/moved_pin.lef \
+		--order $(HANDOFF_CASES)/off_edge.csv $(HANDOFF_CASES)/off_edge.csv > $(HANDOFF_WORK)/cases/pins_moved.log || status=$$?; \
+		test $$status -eq 1
+	grep -F "pin_compare: FAIL pin data_out[0] differs" $(HANDOFF_WORK)/cases/pins_moved.log
+	@echo "test: the pin comparison refused a moved pin"
+	awk -F, 'NR == 3 {held = $$0; next} NR == 4 {print; print held; next} {print}' $(HANDOFF_CASES)/off_edge.csv \
+		> $(HANDOFF_WORK)/cases/swapped.csv
+	status=0; $(HANDOFF_PIN_COMPARE) --lef $(HANDOFF_CASES)/good.lef $(HANDOFF_CASES)/good.lef \
+		--order $(HANDOFF_CASES)/off_edge.csv $(HANDOFF_WORK)/cases/swapped.csv > $(HANDOFF_WORK)/cases/pins_swapped.log || status=$$?; \
+		test $$status -eq 1
+	grep -F "pin_compare: FAIL pin order row 1" $(HANDOFF_WORK)/cases/pins_swapped.log
+	@echo "test: the pin comparison refused two swapped rows of pin order"
+
+test: handoff-eco-pins-test
 
 # Show every check refusing a bad view
 HANDOFF_CASES = $(CURDIR)/tests/cases/handoff
 HANDOFF_CASE_SESSION = HANDOFF_LEFS="$(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef $(HANDOFF_PLATFORM)/lef/sg13g2_stdcell.lef" \
-	HANDOFF_LIBS=$(HANDOFF_CELLS)/sg13g2_stdcell_slow_1p08V_125C.lib HANDOFF_NETLIST=$(HANDOFF_CASES)/netlist.v HANDOFF_TOP=bragg
+	HANDOFF_LIBS=$(HANDOFF_CELLS)/sg13g2_stdcell_slow_1p08V_125C.lib HANDOFF_NETLIST=$(HANDOFF_CASES)/netlist.v HANDOFF_TOP=bragg \
+	HANDOFF_REVISION=$(HANDOFF_REVISION)
 
 test: handoff-test
 
 define handoff_case
-	status=0; HANDOFF_TOP=bragg tclsh $(CURDIR)/flow/handoff_check.tcl $(2) $(3) $(HANDOFF_CASES)/netlist.v $(4) \
+	status=0; HANDOFF_TOP=bragg HANDOFF_REVISION=$(or $(8),0.1.3) tclsh $(CURDIR)/flow/handoff_check.tcl $(2) $(3) $(HANDOFF_CASES)/netlist.v $(4) \
 		> $(HANDOFF_WORK)/cases/$(1).log 2>&1 || status=$$?; cat $(HANDOFF_WORK)/cases/$(1).log; test $$status -eq $(5)
 	grep -qF "$(6)" $(HANDOFF_WORK)/cases/$(1).log
 	@echo "test: the $(2) check $(7)"
@@ -198,6 +247,8 @@ handoff-test:
 	$(call handoff_case,lib_corner,lib,$(HANDOFF_CASES)/good.lib,fast_1p32V_m40C $(HANDOFF_CASE_TIMING),1,nominal voltage 1.08 is not that of fast_1p32V_m40C,refused a Liberty of another corner)
 	$(call handoff_case,lib_arc,lib,$(HANDOFF_CASES)/no_hold.lib,slow_1p08V_125C $(HANDOFF_CASE_TIMING),1,input data_in[1] has no hold arc against clk,refused a Liberty without one hold arc)
 	$(call handoff_case,lib_setup,lib,$(HANDOFF_CASES)/shifted_setup.lib,slow_1p08V_125C $(HANDOFF_CASE_TIMING),1,setup of data_in[0] (rise) from clk is 0.30000 ns in the model,refused a Liberty with a setup 50 ps late)
+	$(call handoff_case,lib_pessimistic,lib,$(HANDOFF_CASES)/pessimistic_setup.lib,slow_1p08V_125C $(HANDOFF_CASE_TIMING),1,setup of data_in[0] (rise) from clk is 0.25700 ns in the model,refused a Liberty with a setup 5 ps above the block's with the other inputs loaded)
+	$(call handoff_case,lib_revision,lib,$(HANDOFF_CASES)/good.lib,slow_1p08V_125C $(HANDOFF_CASE_TIMING),1,the block's timing was made with cell Liberty revision 0.1.3$(handoff_comma) not the database's 0.1.4,refused port timing of another cell revision,0.1.4)
 	$(call handoff_case,spef_net,spef,$(HANDOFF_CASES)/missing_net.spef,1 $(HANDOFF_CASES)/block.def,1,1 net with a load is missing (n1),refused a SPEF without a loaded net)
 	$(call handoff_case,spef_scale,spef,$(HANDOFF_CASES)/good.spef,1.12 $(HANDOFF_CASES)/block.def,1,its capacitance unit is 1.0 pF$(handoff_comma) not the corner's 1.12 pF,refused nominal parasitics as the slow corner's)
 	$(call handoff_case,spef_unread,spef,$(HANDOFF_CASES)/good.spef,1 $(HANDOFF_CASES)/absent.def,2,cannot check,refused parasitics whose layout cannot be read)
@@ -220,6 +271,13 @@ handoff-test:
 		> $(HANDOFF_WORK)/cases/pin_order.log 2>&1 || status=$$?; test $$status -eq 1
 	grep -F "pin data_out[0] touches 0 edges" $(HANDOFF_WORK)/cases/pin_order.log
 	@echo "test: the pin order refused a pin that touches no edge"
+	status=0; $(HANDOFF_CASE_SESSION) HANDOFF_LIBS=$(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib HANDOFF_REVISION=0.1.4 \
+		HANDOFF_DEF=$(HANDOFF_CASES)/block.def HANDOFF_CORNER=slow_1p08V_125C HANDOFF_MODEL_SDC=$(HANDOFF_CASES)/good.sdc \
+		HANDOFF_SPEF=$(HANDOFF_CASES)/good.spef HANDOFF_LIB=$(HANDOFF_WORK)/cases/revision.lib \
+		$(HANDOFF_EXE) -exit -no_init $(CURDIR)/flow/handoff_lib.tcl > $(HANDOFF_WORK)/cases/revision.log 2>&1 || status=$$?; \
+		cat $(HANDOFF_WORK)/cases/revision.log; test $$status -eq 1 && test ! -e $(HANDOFF_WORK)/cases/revision.lib
+	grep -F "sg13g2_stdcell_slow_1p08V_125C.lib is revision 0.1.3, but this database is timed with 0.1.4" $(HANDOFF_WORK)/cases/revision.log
+	@echo "test: the model's session stopped on the 0.1.3 cell Liberty given for 0.1.4"
 
 # Show the abstract's check refusing the built LEF with one pin cut out
 handoff-test-views: $(HANDOFF_OUT)/$(HANDOFF_TOP).lef

@@ -661,7 +661,7 @@ proc curvature {points values i} {
 
 # Read the block's own port timing, as the corner's session reported it
 proc read_timing {path} {
-  set timing [dict create corner "" clock "" period 0 slews {} loads {} values {} latency {}]
+  set timing [dict create corner "" revision "" clock "" period 0 others "" slews {} loads {} values {} latency {}]
   set channel [open [readable_path $path] r]
   while {[gets $channel line] >= 0} {
     if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} {
@@ -670,6 +670,9 @@ proc read_timing {path} {
     switch -- [lindex $line 0] {
       corner {
         dict set timing corner [lindex $line 1]
+      }
+      revision {
+        dict set timing revision [lindex $line 1]
       }
       clock {
         lassign $line - port - period - slew
@@ -686,12 +689,15 @@ proc read_timing {path} {
         lassign $line - port value
         dict set timing loads $port $value
       }
+      others {
+        dict set timing others [lindex $line 1]
+      }
       setup - hold {
-        lassign $line kind from to edge value worse
-        if {![string is double -strict $worse]} {
-          refuse "[file tail $path] gives no value at the worse slew: $line"
+        lassign $line kind from to edge value loaded
+        if {![string is double -strict $loaded]} {
+          refuse "[file tail $path] gives no value with the other inputs at their largest slew: $line"
         }
-        dict lappend timing values [list $kind $from $to $edge $value $worse]
+        dict lappend timing values [list $kind $from $to $edge $value $loaded]
       }
       late - early {
         lassign $line kind from to edge value
@@ -709,6 +715,9 @@ proc read_timing {path} {
   close $channel
   if {[dict get $timing clock] eq "" || ![llength [dict get $timing values]]} {
     refuse "[file tail $path] gives no clock or no port timing"
+  }
+  if {![string is double -strict [dict get $timing others]]} {
+    refuse "[file tail $path] gives no slew of the other inputs"
   }
   return $timing
 }
@@ -805,6 +814,13 @@ proc check_lib {netlist top corner sdc timing_path} {
   if {[dict get $timing corner] ne $corner} {
     refuse "[file tail $timing_path] is of corner [dict get $timing corner], not $corner"
   }
+  set revision [dict get $timing revision]
+  if {$revision eq ""} {
+    refuse "[file tail $timing_path] gives no cell Liberty revision"
+  }
+  if {[info exists ::env(HANDOFF_REVISION)] && $revision ne $::env(HANDOFF_REVISION)} {
+    fail "the block's timing was made with cell Liberty revision $revision, not the database's $::env(HANDOFF_REVISION)"
+  }
 
   # Gather the arcs
   set arcs [dict create]
@@ -851,7 +867,7 @@ proc check_lib {netlist top corner sdc timing_path} {
   set widest 0.0
   set matched [dict create]
   foreach entry [dict get $timing values] {
-    lassign $entry kind from to edge reference worse
+    lassign $entry kind from to edge reference loaded
     set arc_kind [expr {$kind in {late early} ? "delay" : $kind}]
     set key [list $arc_kind $from $to $edge]
     if {![dict exists $arcs $key]} {
@@ -877,14 +893,14 @@ proc check_lib {netlist top corner sdc timing_path} {
       set bound [expr {max($bound, $table_bound)}]
     }
     set model [expr {$kind eq "early" ? [tcl::mathfunc::min {*}$values] : [tcl::mathfunc::max {*}$values]}]
-    set low [expr {min($reference, $worse)}]
-    set high [expr {max($reference, $worse)}]
+    set low [expr {min($reference, $loaded)}]
+    set high [expr {max($reference, $loaded)}]
     if {$bound > $margin} {
       fail "$kind of $to ($edge) may be off by [format %.1f [expr {$bound * 1000}]] ps from the table's interpolation alone,\
         more than the margin of [format %.1f [expr {$margin * 1000}]] ps"
     }
     set allowed_low [expr {$low - $margin - ($kind eq "early" ? $allowance : ($kind eq "late" ? $delay_allowance : 0.0))}]
-    set allowed_high [expr {$high + $margin + ($kind eq "early" ? $delay_allowance : $allowance)}]
+    set allowed_high [expr {$high + $margin + ($kind eq "early" ? $delay_allowance : ($kind eq "late" ? $allowance : 0.0))}]
     set difference [expr {$model < $low ? $low - $model : ($model > $high ? $model - $high : 0.0)}]
     if {$model < $allowed_low || $model > $allowed_high} {
       set seen [expr {$low == $high ? [format %.5f $low] : "[format %.5f $low] to [format %.5f $high]"}]
@@ -926,10 +942,11 @@ proc check_lib {netlist top corner sdc timing_path} {
 
   set bare [expr {[llength $held] ? "[join $held {, }], held by case analysis" : "none"}]
   pass "cell $top at $voltage V and $temperature C, [dict size $pins] pins as the netlist's ports, clock $clock with insertion\
-    [format %.3f $earliest] to [format %.3f $latest] ns; $compared setup, hold and delay values within\
-    [format %.1f [expr {$margin * 1000}]] ps of the block's timing, or [format %.1f [expr {$allowance * 1000}]] ps more on the\
-    pessimistic side and [format %.1f [expr {$delay_allowance * 1000}]] ps more on the optimistic side of a delay, largest difference [format %.2f [expr {$largest * 1000}]] ps ($largest_at), interpolation bound\
-    [format %.2f [expr {$widest * 1000}]] ps; ports without arcs: $bare"
+    [format %.3f $earliest] to [format %.3f $latest] ns; $compared setup, hold and delay values at cell revision $revision within\
+    [format %.1f [expr {$margin * 1000}]] ps of the block's timing (setup and hold between zero slew and the other inputs at\
+    [dict get $timing others] ns), delays with [format %.1f [expr {$allowance * 1000}]] ps more on the pessimistic side and\
+    [format %.1f [expr {$delay_allowance * 1000}]] ps more on the optimistic side, largest difference [format %.2f [expr {$largest * 1000}]] ps\
+    ($largest_at), interpolation bound [format %.2f [expr {$widest * 1000}]] ps; ports without arcs: $bare"
 }
 
 proc condition {timing field key} {
@@ -1067,7 +1084,8 @@ proc read_back {readlog} {
   set lines [split [slurp $readlog] "\n"]
   set start [lsearch -exact $lines "handoff: reading $name"]
   if {$start < 0} {
-    refuse "[file tail $readlog] shows no reading of $name"
+    set stop [lsearch -inline -glob $lines "handoff: FAIL *"]
+    refuse "[file tail $readlog] shows no reading of $name[expr {$stop eq "" ? "" : " ([string range $stop 15 end])"}]"
   }
   set complaints {}
   set finished ""

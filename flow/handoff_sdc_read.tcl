@@ -1,5 +1,8 @@
 # Constraints read back into the netlist
 
+# Stop on a cell Liberty of another revision
+source [file join [file dirname [info script]] handoff_revision.tcl]
+
 foreach lef $::env(HANDOFF_LEFS) {
   read_lef $lef
 }

@@ -1,5 +1,8 @@
 # Port timing of one corner, as its timing model should give it
 
+# Stop on a cell Liberty of another revision
+source [file join [file dirname [info script]] handoff_revision.tcl]
+
 foreach lef $::env(HANDOFF_LEFS) {
   read_lef $lef
 }
@@ -14,6 +17,7 @@ read_spef $::env(HANDOFF_SPEF)
 
 set report [open $::env(HANDOFF_TIMING) w]
 puts $report "corner $::env(HANDOFF_CORNER)"
+puts $report "revision $cell_revision"
 
 # Count every port from the clock edge at the clock pin
 # A model holds no uncertainty, and its arcs start at the clock pin, so the
@@ -73,23 +77,20 @@ foreach port $inputs {
 
 puts "handoff: setup and hold of [dict size $constraints] input edges"
 
-# Time them again with each register input at the worse of its two slews
-# The model may look up a register's setup and hold at that slew, so the
-# two values bound what it can give.
-# Every slew is read before the first is set, because each setting makes the
-# next reading time the design again.
-set worse {}
-foreach pin [all_registers -data_pins] {
-  foreach delay {max min} {
-    lappend worse [list $pin $delay [expr {max([get_property $pin slew_${delay}_rise], [get_property $pin slew_${delay}_fall])}]]
-  }
+# Time them again with every other data input at the cells' largest slew
+# The model writer characterizes one input at a time with the others at the
+# last index of its slew tables, close to the cell library's
+# default_max_transition.
+# Where another input's cone joins the path, the late slew and so the setup
+# grow. The early slew keeps the smaller value, so hold does not move.
+if {![regexp {default_max_transition\s*:\s*([0-9.]+)} $head -> largest]} {
+  revision_stop "cell Liberty $cell_library gives no default_max_transition in its first 60 lines"
 }
-foreach entry $worse {
-  lassign $entry pin delay slew
-  set_assigned_transition -rise -fall -$delay $slew $pin
-}
+puts $report "others $largest"
+set_input_transition $largest $inputs
 foreach port $inputs {
   set name [get_full_name $port]
+  set_input_transition 0 $port
   foreach edge {rise fall} {
     puts $report "slew $name $edge [format %.5f [get_property $port slew_max_$edge]]"
     foreach kind {setup hold} {
@@ -99,7 +100,11 @@ foreach port $inputs {
       }
     }
   }
+  set_input_transition $largest $port
 }
+set_input_transition 0 $inputs
+
+puts "handoff: setup and hold again with the other inputs at $largest ns"
 
 # Delays without derates
 # The model's delay arcs are nominal, and the chip applies its own derates
