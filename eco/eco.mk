@@ -166,11 +166,11 @@ $(ECO_SPLIT)_%.spef: $(ECO_SPLIT)_nominal.spef
 
 # Repair what the PDK's cell Liberty breaks
 $(ECO_RESULTS)/6_final.def: $(ECO_SPLIT).odb $(ECO_SPLIT)_slow.spef $(ECO_SPLIT)_fast.spef $(CURDIR)/eco/eco.tcl \
-		$(ECO_REPAIR_SDC) | eco-cells
+		$(ECO_REPAIR_SDC) $(ECO_REPAIR_HOOK) | eco-cells
 	cp $(ECO_FROZEN)/6_final.sdc $(@D)/6_final.sdc
 	$(call eco_stage,ECO_STAGE=repair ECO_NAME=6_final ECO_ODB=$(ECO_SPLIT).odb ECO_SDC=$(ECO_REPAIR_SDC) \
 		ECO_SPEF_SLOW=$(ECO_SPLIT)_slow.spef ECO_SPEF_FAST=$(ECO_SPLIT)_fast.spef \
-		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN),repair)
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK),repair)
 
 # Merge the GDS, copy the views where sign-off reads them and count the changes
 ECO_GDS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \

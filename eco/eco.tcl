@@ -239,15 +239,26 @@ if {$stage eq "split"} {
     # Repair setup at the slow corner
     # Only sizes and new buffers: no cell moves, no buffer removal and no
     # change to the clock tree, so that the frozen placement and tree stand.
+    # A hook may add the options that the tool in use needs for the same.
     set setup_margin [setting ECO_SETUP_MARGIN]
-    repair_timing -setup -setup_margin $setup_margin -sequence {size buffer} -skip_last_gasp \
-        -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -skip_remap -skip_placing_again
+    set hold_margin [setting ECO_HOLD_MARGIN]
+    set setup_options {}
+    set hold_options {}
+    if {[info exists ::env(ECO_REPAIR_HOOK)] && $::env(ECO_REPAIR_HOOK) ne ""} {
+        source [input ECO_REPAIR_HOOK]
+    }
+    proc repair_setup {} {
+        repair_timing -setup -setup_margin $::setup_margin -sequence {size buffer} -skip_last_gasp \
+            -skip_buffer_removal -skip_pin_swap -skip_gate_cloning {*}$::setup_options
+    }
+    proc repair_hold {} {
+        repair_timing -hold -hold_margin $::hold_margin -skip_size_down {*}$::hold_options
+    }
+    repair_setup
     timing_line "after setup repair"
 
     # Repair hold at the fast corner
-    set hold_margin [setting ECO_HOLD_MARGIN]
-    repair_timing -hold -hold_margin $hold_margin -hold_beyond 0 -hold_missed_only -skip_size_down \
-        -skip_cell_moves -skip_placing_again
+    repair_hold
     timing_line "after hold repair"
 }
 
@@ -302,10 +313,8 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     if {$stage eq "repair"} {
         timing_line "after reverting sizes"
-        repair_timing -setup -setup_margin $setup_margin -sequence {size buffer} -skip_last_gasp \
-            -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -skip_remap -skip_placing_again
-        repair_timing -hold -hold_margin $hold_margin -hold_beyond 0 -hold_missed_only -skip_size_down \
-        -skip_cell_moves -skip_placing_again
+        repair_setup
+        repair_hold
         timing_line "after repair round [expr {$round + 1}]"
     }
 }
