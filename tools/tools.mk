@@ -5,6 +5,9 @@ PNR_EXE ?= $(shell command -v laypnr)
 SIM_EXE ?= poppy
 EQUIV_EXE ?= eqcheck
 
+# Repair options of the second ECO stage in laypnr
+ECO_REPAIR_HOOK ?= $(CURDIR)/tools/eco_repair.tcl
+
 EQUIV_BUDGET ?= 3600
 EQUIV_LIBERTY = $(subst $(space),$(comma) ,$(foreach library,$(SLOW_LIBS),'$(library)'))
 space := $(subst ,, )
