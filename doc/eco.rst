@@ -16,7 +16,10 @@ File                                 Contents                                   
 ``openrcx/IHP_rcx_patterns.rules``   Extraction rules with scaled lateral coupling                   ``$FLOW_HOME/platforms/ihp-sg13g2/rcx_patterns.rules``
 ``kit_cells.tcl``                    Banned cells, their replacements and the added stage delay      standard-cell Liberty
 ``kit_update.json``                  Every figure of this section                                    all of the above and the technology LEF
+``lib/``                             Links to the cell Liberty of the three corners                  ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``
 ===================================  ==============================================================  ==========================================================
+
+The links in ``lib/`` are written by ``eco/cell_liberty.py`` (``make eco-cells``, part of ``make eco-kit``), which first checks that each file gives revision 0.1.4 and stops otherwise. Sign-off, the ECO script and the coupling what-if of the ECO database read the cell Liberty from these links, and each of the two scripts checks the revision again. ``make eco-cells-test`` shows all three refusing the flow platform's copy, which is revision 0.1.3.
 
 The script exits with code 2 and names the file and line when it meets anything it cannot read: a rules line of unknown form, a table row without four numbers, a table shorter than its header, a coupled table of Metal2 to Metal5 whose spacing does not rise or that has a coupling term after a row without one, a layer count that differs from the technology LEF, a missing minimum-spacing entry, an RC line other than ``set_layer_rc`` or ``set_wire_rc``, or a Liberty function that it cannot evaluate. ``make eco-test`` shows it refusing the three malformed rules files in ``tests/cases/eco_rules``.
 
@@ -134,7 +137,7 @@ What-if run
 
 (these two are the defaults). It runs in ``openroad``, whose extractor is the one that sign-off uses, once for each set of rules. Each run does the following:
 
-1. It reads the technology, cell and SRAM LEF, the routed DEF, and the slow and fast Liberty of the cells and SRAMs as the corners ``slow`` and ``fast``, and stops if the DEF holds no routed wire. The cells' Liberty is the platform's, which the layout flow and sign-off read, not the PDK's newer release.
+1. It reads the technology, cell and SRAM LEF, the routed DEF, and the slow and fast Liberty of the cells and SRAMs as the corners ``slow`` and ``fast``, and stops if the DEF holds no routed wire. The cells' Liberty is the PDK's release 0.1.4 from ``build/eco/kit/lib``, which sign-off of the ECO database reads, and the run stops on any other revision. The figures of the next section were taken with the platform's copy (0.1.3), before the ECO database moved to the newer release.
 2. It extracts with the given rules and writes the SPEF to ``build/eco/whatif``. It writes copies with the capacitance unit set to 1.12 and 0.88 (``ECO_SPREAD``) and reads them at the slow and fast corners, as sign-off does for IHP's rules.
 3. It reads the SDC after the parasitics, so that the port budgets count from the extracted clock tree, with propagated clocks, and stops if any net with a load has no parasitics.
 4. It reports the worst setup slack and its total at slow, and the worst hold slack and its total at fast, and writes the ten worst paths of each to ``LABEL_setup_slow.rpt`` and ``LABEL_hold_fast.rpt``.
@@ -167,19 +170,35 @@ To bound the fringe part from above, the what-if was run once more on the ECO da
 ECO
 ---
 
-``make eco-kit eco-final`` runs ``eco/eco.tcl`` in the router on the frozen ``6_final.odb`` and writes ``build/eco/final/bragg.{def,v,gds,png}``. It reads ``build/flow`` and never writes there. The script does the following:
+``make eco-kit eco-final`` runs ``eco/eco.tcl`` in the router on the frozen ``6_final.odb`` and writes ``build/eco/final/bragg.{def,v,gds,png}``. It reads ``build/flow`` and never writes there. The ECO has two stages, each of which writes its own database under ``build/eco/run``, so a change to the second stage restarts from the first stage's result. Both stages time the cells with the PDK's cell Liberty (revision 0.1.4), which the ECO database is signed off with.
+
+The first stage (``6_split``) applies the kit update:
 
 1. It reads the database, both corners and the database's SDC, removes the fill and starts the incremental global route.
 2. It sources the updated ``set_rc.tcl`` and sets the banned cells dont_use.
 3. It swaps each ``sg13g2_dlygate4sd1_1`` for ``sg13g2_dlygate4sd2_1`` in place, and it rebuilds each four-input gate as the two stages of the table above. The input with the least setup slack goes to the second stage, which keeps the gate's name, place and orientation. The first stage is added as the gate's name with ``_eco``.
-4. It repairs setup or hold only where the split made the worst slack negative and worse than before.
-5. It locks every cell that fits its old site, legalizes the rest, and unlocks them again.
-6. It removes the wires of every net on a new, resized or moved cell, ends the incremental global route, routes in detail, fills the rows and joins the supplies.
+4. It repairs nothing, because the placement RC reads several tenths of a nanosecond worse than sign-off.
 
-``make eco-count`` then runs ``eco/eco_count.py``, which compares the ECO's DEF with the frozen DEF. It prints the added, removed and resized standard cells against the budget of 5% of the frozen design's standard cells, and the banned instances left, and it exits with 1 when either is over or a macro changed. ``make eco-count-test`` shows it refusing the cases in ``tests/cases/eco_count`` and the frozen DEF itself.
+The split database is then extracted in ``openroad`` with the updated rules, as sign-off extracts it, and its slow and fast copies get the capacitance units 1.12 and 0.88. The second stage (``6_final``) repairs what the capacitance ranges of the newer Liberty break:
+
+1. It reads the split database, the two SPEF files and then the mode's SDC (``constraints/func.sdc``), so that the port budgets count from a reference register picked on extracted wires.
+2. It repairs setup at the slow corner to a margin of 0.05 ns (``ECO_SETUP_MARGIN``) with sizes and new buffers only: no cell moves, no buffer removal, no pin swap, no new logic and no change to the clock tree.
+3. It repairs hold at the fast corner to a margin of 0.02 ns (``ECO_HOLD_MARGIN``) at the ends that miss it, and pads no others.
+
+The margins cover what this timer sees differently from sign-off. It picks the port budgets' reference register over both corners at once, where sign-off picks it at each corner alone, which read 6 ps worse on hold, and the wires of new cells are estimated until they are routed.
+
+Both stages then do the following:
+
+1. They lock every cell that fits its old site and legalize the rest. A resized cell that does not fit where it stood takes its old size back and is marked dont_touch, and the repair runs again, because no start cell may move. The stage stops if any cell of its start moved.
+2. They list every added and resized cell in ``6_split.changes`` or ``6_final.changes``.
+3. They remove the wires of every net on a new or resized cell, end the incremental global route, route in detail, fill the rows and join the supplies.
+
+``make eco-count`` then runs ``eco/eco_count.py``, which compares the ECO's DEF with the frozen DEF. It prints the added, removed and resized standard cells against the budget of 5% of the frozen design's standard cells, and the same count for the kit update (frozen to split) and the Liberty repair (split to final), and the banned instances left. It exits with 1 when the total or the banned count is over or a macro changed. ``make eco-count-test`` shows it refusing the cases in ``tests/cases/eco_count`` and the frozen DEF itself.
 
 Sign-off of the ECO
 -------------------
+
+The figures of this section were taken with the platform's cell Liberty (0.1.3), which sign-off of the ECO database read up to release 1.1. Those of the newer Liberty follow in "Cell Liberty 0.1.4".
 
 Sign-off of the ECO database with the updated rules under the kit's file name writes ``*C_UNIT 1.12 PF``, ``1 PF`` and ``0.88 PF`` into its slow, typical and fast parasitics and gives 625.3, 558.3 and 491.3 pF of wire capacitance at these corners. Its slack is the what-if's (runs record "ECO sign-off at corner RC"):
 
@@ -194,4 +213,19 @@ Setup WNS, func, typical          +0.943                   +0.942
 ================================  =======================  =======================
 
 The ECO's first sign-off named the updated rules ``rcx_patterns.rules``, so every corner was timed at nominal RC. Its +0.830 ns between registers against the frozen +0.612 ns was not like with like. The split took the frozen worst path, through three four-input gates, from +0.612 to +1.28 ns, so the CORDIC path of solver 0 became the worst. The updated rules take 0.06 ns from that path at corner RC, and nominal RC had given it about 0.16 ns back.
+
+Cell Liberty 0.1.4
+------------------
+
+The kit update takes its banned cells from the PDK, whose cell Liberty is revision 0.1.4, while the flow platform's copy is revision 0.1.3. The newer revision gives every input pin a range of capacitance, which widens the spread between early and late arrivals (runs record "Liberty revision what-if"). Release 1.1 timed the ECO database with 0.1.3, and with 0.1.4 it missed setup at the slow corner on the ingest window multiplier and hold at the fast corner on four ports. The ECO database is now signed off with 0.1.4 at all three corners, and the second ECO stage closes it (runs record "ECO closure on the PDK's cell Liberty"). The sign-off figures of the ECO database, in ns:
+
+===============================  ======================  ======================  ======================
+Figure                           Release 1.1, 0.1.3      Release 1.1, 0.1.4      Release 1.2, 0.1.4
+===============================  ======================  ======================  ======================
+Setup WNS, slow                  +0.280                  -0.145                  +0.044
+Hold WNS, fast                   +0.069                  -0.049                  +0.026
+Changed cells                    794 (1.61%)             794 (1.61%)             822 (1.66%)
+===============================  ======================  ======================  ======================
+
+The middle column is the what-if of release 1.1, and the last is sign-off of the closed database. Timed with 0.1.3 as a what-if, the closed database gives +0.466 ns of setup and +0.097 ns of hold, so it meets timing with either revision. The frozen database keeps 0.1.3, with which it is signed off, and its misses with 0.1.4 (setup -0.033 ns, hold -0.053 ns) stand as a risk of that database alone.
 

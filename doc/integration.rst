@@ -57,13 +57,15 @@ Clock and reset
 
 ``clk`` is the only clock pin, on the west edge. In operation it carries 102.4 MHz, twice the receiver's 51.2 MHz ADC rate. In scan shift the chip's clock controller selects the 25 MHz tester clock onto the same pin, and ``scan_en`` and ``test_mode`` are held high. The block's own tree starts at the pin, so you balance the chip's tree to the pin. Each timing model gives the tree's insertion delay on ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path``, the earliest and latest arrival at the block's registers and SRAM clock pins, without derates and for a clock slew of zero at the pin:
 
-======================  ===================  ===================
-Corner                  Frozen (ns)          ECO (ns)
-======================  ===================  ===================
-``slow_1p08V_125C``     0.783 to 1.960       0.794 to 1.979
-``typ_1p20V_25C``       0.527 to 1.252       0.532 to 1.262
-``fast_1p32V_m40C``     0.361 to 0.876       0.365 to 0.883
-======================  ===================  ===================
+======================  ======================  ======================
+Corner                  ECO, 0.1.4 (ns)         Frozen, 0.1.3 (ns)
+======================  ======================  ======================
+``slow_1p08V_125C``     0.796 to 1.979          0.801 to 1.860
+``typ_1p20V_25C``       0.532 to 1.262          0.540 to 1.171
+``fast_1p32V_m40C``     0.365 to 0.883          0.378 to 0.799
+======================  ======================  ======================
+
+Each database's models are written with the cell Liberty revision that it is signed off with (Liberty revisions below), and the wider spread of the ECO database's tree comes mostly from that revision.
 
 ``rst_n`` may be asserted at any time and must stay low for at least 8 cycles. It is released through the block's own two-stage synchronizer, so you drive it from the chip's reset synchronizer in the ``clk`` domain with 4.0 ns of input delay, as the specification's budget gives.
 
@@ -84,28 +86,28 @@ Every port in ``shift``         10 ns         10 ns
 
 The minimum delay is 0 ns everywhere. ``s_axis_tready`` is the AND of a register and ``rst_n``, so it has a combinational path from ``rst_n``, and both budgets apply to it.
 
-The timing models give the same budgets as times at the pins, counted from the clock edge at ``clk``. The table gives the worst of each group of ports on the frozen database, for zero slew at every pin and 10 fF on every output. Setup and hold are the times before and after the clock edge within which a data pin must be stable, and a negative setup means that the pin may change after the edge. The ECO database's figures lie within 0.17 ns of these.
+The timing models give the same budgets as times at the pins, counted from the clock edge at ``clk``. The table gives the worst of each group of ports on the ECO database, from its port timing with the cell Liberty 0.1.4, for zero slew at every pin and 10 fF on every output (``scripts/port_budgets.py`` prints it from the hand-off work folder). Setup and hold are the times before and after the clock edge within which a data pin must be stable, and a negative setup means that the pin may change after the edge. The frozen database's figures with 0.1.3 lie within 0.31 ns of these.
 
 ==================================  ==============  ==============  ==============
 Arc                                 Slow (ns)       Typical (ns)    Fast (ns)
 ==================================  ==============  ==============  ==============
-Setup, ``s_axis_tdata``             2.383           1.426           0.873
-Setup, ``s_axis_tlast``             1.979           1.202           0.741
-Setup, ``s_axis_tvalid``            2.085           1.288           0.810
-Setup (recovery), ``rst_n``         -0.568          -0.348          -0.220
-Setup, ``scan_in``                  0.200           0.043           -0.047
-Hold, ``s_axis_tdata``              1.490           0.971           0.671
-Hold, ``s_axis_tlast``              1.142           0.740           0.523
-Hold, ``s_axis_tvalid``             1.104           0.693           0.477
-Hold (removal), ``rst_n``           1.081           0.677           0.451
-Hold, ``scan_in``                   1.434           0.963           0.697
-Latest output, ``m_rec_data``       4.119           2.497           1.586
-Latest output, ``m_rec_valid``      2.937           1.831           1.218
-Latest output, ``s_axis_tready``    3.530           2.194           1.443
-Latest output, ``scan_out``         3.332           2.074           1.370
-Earliest output, ``m_rec_data``     2.465           1.530           1.024
-Earliest output, ``s_axis_tready``  3.203           1.971           1.298
-``rst_n`` to ``s_axis_tready``      0.942 to 0.969  0.591 to 0.605  0.396 to 0.411
+Setup, ``s_axis_tdata``             2.472           1.478           0.901
+Setup, ``s_axis_tlast``             2.052           1.244           0.766
+Setup, ``s_axis_tvalid``            2.158           1.331           0.836
+Setup (recovery), ``rst_n``         -0.589          -0.359          -0.227
+Setup, ``scan_in``                  0.282           0.092           -0.018
+Hold, ``s_axis_tdata``              1.466           0.943           0.657
+Hold, ``s_axis_tlast``              1.124           0.729           0.516
+Hold, ``s_axis_tvalid``             1.085           0.680           0.470
+Hold (removal), ``rst_n``           1.105           0.690           0.459
+Hold, ``scan_in``                   1.396           0.868           0.624
+Latest output, ``m_rec_data``       4.280           2.587           1.637
+Latest output, ``m_rec_valid``      3.021           1.880           1.248
+Latest output, ``s_axis_tready``    3.635           2.252           1.476
+Latest output, ``scan_out``         3.399           2.113           1.392
+Earliest output, ``m_rec_data``     2.488           1.542           1.031
+Earliest output, ``s_axis_tready``  3.296           2.023           1.327
+``rst_n`` to ``s_axis_tready``      0.943 to 0.970  0.591 to 0.606  0.397 to 0.411
 ==================================  ==============  ==============  ==============
 
 Timing models
@@ -120,43 +122,44 @@ The SRAMs' fast Liberty is characterized at -55 C, while the standard cells' fas
 Liberty revisions
 -----------------
 
-Two releases of the standard-cell Liberty are installed. The PDK's, in ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``, is revision 0.1.4. The flow platform's copy, in ``$FLOW_HOME/platforms/ihp-sg13g2/lib``, is revision 0.1.3. The block is signed off with 0.1.3. The SRAMs' Liberty comes from the PDK at every step, except that sign-off reads the platform's copy of the 512x64 view, which has the same tables.
+Two releases of the standard-cell Liberty are installed. The PDK's, in ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``, is revision 0.1.4. The flow platform's copy, in ``$FLOW_HOME/platforms/ihp-sg13g2/lib``, is revision 0.1.3. The chip takes the ECO database, ``bragg_eco``, which is timed with 0.1.4. The frozen database, ``bragg``, is the database before the kit update and stays timed with 0.1.3. Each database's timing models and constraints are written with its own revision, so they rest on the timing that the database is signed off with. ``make handoff-eco`` reads 0.1.4 through the links in ``build/eco/kit/lib``, which ``eco/cell_liberty.py`` makes after checking the revision string of each file. Every hand-off session that reads a cell Liberty (the model, the port timing, and the writing and reading back of the constraints) checks its revision string against ``HANDOFF_REVISION`` (0.1.3 for ``make handoff`` and 0.1.4 for ``make handoff-eco``) and stops on any other. The SRAMs' Liberty comes from the PDK at every step, except that sign-off reads the platform's copy of the 512x64 view, which has the same tables.
 
-======================================================  ========================  ========
-Step or view                                            Cell Liberty              Revision
-======================================================  ========================  ========
-Synthesis and its cell and area report                  PDK, slow                 0.1.4
-Equivalence check and scan shift simulation             PDK, cell functions only  0.1.4
-Layout flow, floorplan to final report                  Platform, slow and fast   0.1.3
-Kit update (banned cells, added stage delay)            PDK, slow and fast        0.1.4
-ECO script and coupling what-if                         Platform, slow and fast   0.1.3
-Sign-off timing of both databases                       Platform, three corners   0.1.3
-Timing models ``bragg_CORNER.lib``                      PDK, that corner          0.1.4
-Port timing that the models are checked with            PDK, that corner          0.1.4
-Constraints ``bragg_func.sdc`` and ``bragg_shift.sdc``  PDK, fast                 0.1.4
-======================================================  ========================  ========
+======================================================  ==========================  ========
+Step or view                                            Cell Liberty                Revision
+======================================================  ==========================  ========
+Synthesis and its cell and area report                  PDK, slow                   0.1.4
+Equivalence check and scan shift simulation             PDK, cell functions only    0.1.4
+Layout flow, floorplan to final report                  Platform, slow and fast     0.1.3
+Kit update (banned cells, added stage delay)            PDK, slow and fast          0.1.4
+ECO script and coupling what-if                         PDK, slow and fast          0.1.4
+Sign-off timing of ``bragg``                            Platform, three corners     0.1.3
+Sign-off timing of ``bragg_eco``                        PDK, three corners          0.1.4
+Views of ``bragg`` (models, port timing, constraints)   Platform, each corner       0.1.3
+Views of ``bragg_eco`` (models, port timing,            PDK, each corner            0.1.4
+constraints)
+======================================================  ==========================  ========
 
 The two revisions differ mainly in the pin capacitance. Revision 0.1.4 gives each input pin a capacitance range where 0.1.3 gives one value, and the timer then loads the late paths more and the early paths less. A copy of 0.1.4 without the ranges times the frozen database as 0.1.3 does, to 0.1 ps. Every spread between early and late arrivals grows, which costs setup and hold at once. On the frozen database at the fast corner, for example, the clock at ``g_solver[1].u_solver.vec[16][2]`` arrives between 0.744 and 0.822 ns with 0.1.3 and between 0.696 and 0.900 ns with 0.1.4.
 
-Because the timing models and the constraints are written with 0.1.4, they do not rest on the signed-off timing. The difference in the models was not measured. The constraints name another reference register for the port budgets than sign-off's fast corner (``u_ingest.u_window.sample_q[92]`` where sign-off takes ``g_solver[1].u_solver.vec[16][2]``, and ``u_spec2.wdata_q[2]`` where sign-off takes ``g_solver[0].u_solver.u_cordic.x[23]`` on the ECO database). With 0.1.3 the two registers of the frozen database arrive within 0.7 ps of each other, so its budgets move by less than 1 ps. The pair of the ECO database was not timed.
+The constraints name the reference register of the port budgets that the fast corner gives with the database's revision. For ``bragg`` with 0.1.3 it is ``g_solver[1].u_solver.vec[16][2]``, the register that sign-off takes. For ``bragg_eco`` with 0.1.4 it is ``u_ingest.u_window.lower_q[4]``.
 
-The table gives the worst slack of each database with sign-off's parasitics and each revision, in ns (runs record "Liberty revision what-if", on the databases of the release run of commit dce41b8). The runs with 0.1.3 equal sign-off's figures. Setup is at the slow corner and hold at the fast corner. In mode ``shift`` the setup slack is above 18.6 ns, and the hold slack is that of ``func``, on the same paths.
+The ECO database was closed with 0.1.4 within the ECO (document "Late kit update", section Cell Liberty 0.1.4). The table gives the worst slack of each database with sign-off's parasitics and each revision, in ns, from ``make liberty-whatif`` in the release 1.2 run. The revision that each database is signed off with gives sign-off's own figures there. Setup is at the slow corner and hold at the fast corner. In mode ``shift`` the setup slack is above 18.6 ns, and the hold slack is that of ``func``, on the same paths.
 
-==========  ========  ==============  ==============  ==============  ==============
-Database    Revision  Setup WNS       Setup TNS       Hold WNS        Hold TNS
-==========  ========  ==============  ==============  ==============  ==============
-Frozen      0.1.3     +0.392          0               +0.064          0
-Frozen      0.1.4     -0.033          -0.042          -0.053          -0.149
-ECO         0.1.3     +0.280          0               +0.069          0
-ECO         0.1.4     -0.145          -0.303          -0.049          -0.141
-==========  ========  ==============  ==============  ==============  ==============
+==========  ========  ==============  ==============  ==============  ==============  =============
+Database    Revision  Setup WNS       Setup TNS       Hold WNS        Hold TNS        Sign-off
+==========  ========  ==============  ==============  ==============  ==============  =============
+ECO         0.1.4     +0.044          0               +0.026          0               yes
+ECO         0.1.3     +0.466          0               +0.097          0               what-if
+Frozen      0.1.3     +0.392          0               +0.064          0               yes
+Frozen      0.1.4     -0.033          -0.042          -0.053          -0.149          what-if
+==========  ========  ==============  ==============  ==============  ==============  =============
 
-If you time the block's netlist with revision 0.1.4, or with any Liberty that gives these ranges, the block fails in both modes, and these are hand-off risks:
+The ECO database therefore meets timing with either revision. The frozen database, which the chip does not take, fails with 0.1.4, and this stays a risk of that database alone:
 
-- Setup at the slow corner fails by 0.033 ns on the frozen database and 0.145 ns on the ECO database, from ``u_ingest.u_window.window_q[2]`` to ``u_ingest.u_window.product0[29]`` and ``product0[30]`` (and ``product0[25]`` on the ECO database). On the frozen database the newer revision moves the launch clock 0.099 ns later and lengthens the data path by 0.348 ns.
-- Hold at the fast corner fails by 0.053 ns on the frozen database and 0.049 ns on the ECO database, on four endpoints each. They are the scan data pins of ``u_fft.u_datapath.product1[21]``, ``product1[24]`` and ``left1[6]`` from ``scan_in``, and ``u_ingest.u_window.sample_q[86]`` from ``s_axis_tdata[86]``. On the worst of them the capture clock arrives 0.080 ns later and the port budget's reference register 0.036 ns earlier.
+- Setup at the slow corner fails by 0.033 ns from ``u_ingest.u_window.window_q[2]`` to ``u_ingest.u_window.product0[29]`` and ``product0[30]``. The newer revision moves the launch clock 0.099 ns later and lengthens the data path by 0.348 ns.
+- Hold at the fast corner fails by 0.053 ns on four endpoints, the scan data pins of ``u_fft.u_datapath.product1[21]``, ``product1[24]`` and ``left1[6]`` from ``scan_in``, and ``u_ingest.u_window.sample_q[86]`` from ``s_axis_tdata[86]``. On the worst of them the capture clock arrives 0.080 ns later and the port budget's reference register 0.036 ns earlier.
 
-Time the block with the revision that your chip is signed off with. ``make -j 4 liberty-whatif LIBERTY_NAME=NAME`` repeats the comparison for the sign-off run ``build/signoff/NAME``, and you give ``LIBERTY_DEF`` for any database other than ``bragg`` and ``bragg_eco``.
+Time each database with the revision that its views were written with, 0.1.4 for ``bragg_eco`` and 0.1.3 for ``bragg``. ``make -j 4 liberty-whatif LIBERTY_NAME=NAME`` repeats the comparison for the sign-off run ``build/signoff/NAME``, and you give ``LIBERTY_DEF`` for any database other than ``bragg`` and ``bragg_eco``.
 
 Parasitics
 ----------
@@ -178,7 +181,7 @@ The registers form eight scan chains of 633 mux-D flip-flops each, from ``scan_i
 ECO database
 ------------
 
-The ECO takes the foundry's late release into the frozen routed database. It split each of the 397 four-input NAND and NOR gates into two gates (794 changed instances against a budget of 2,467, 5% of the frozen cells), left no banned cell, and routed the nets of the changed gates again. It kept the outline, the pins and their order, the macros, the placement of every other cell and the clock tree, so the abstract and the pin order of both databases are the same. The timing models, parasitics and constraints differ, because the cells and the extraction rules changed, so use the ECO database's own views with its layout. ``eco_scripts/`` holds the ECO script (``eco.tcl``), the kit update that derives the banned cells, placement RC and extraction rules from the installed PDK (``kit_update.py``), the count of changed cells (``eco_count.py``), the what-if timing (``whatif.tcl``) and their make targets and notes. The document "Late kit update" describes them.
+The ECO takes the foundry's late release into the frozen routed database in two stages. The first split each of the 397 four-input NAND and NOR gates into two gates (794 changed instances) and left no banned cell. The second repaired, on the PDK's cell Liberty 0.1.4, the setup of the ingest window multiplier and the hold of four port paths (28 changed instances, 17 of them new buffers). Together they change 822 instances against a budget of 2,467, 5% of the frozen cells, and the nets of the changed cells were routed again. The ECO kept the outline, the pins and their order, the macros, the placement of every other cell and the clock tree, so the abstract and the pin order of both databases are the same, apart from the antenna figures of ``scan_in[1]`` to ``scan_in[3]``, whose input buffers became delay cells. ``make handoff-eco-pins`` compares the two. The timing models, parasitics and constraints differ, because the cells, the extraction rules and the cell Liberty revision changed, so use the ECO database's own views with its layout. ``eco_scripts/`` holds the ECO script (``eco.tcl``), the kit update that derives the banned cells, placement RC and extraction rules from the installed PDK (``kit_update.py``), the revision check of the cell Liberty (``cell_liberty.py``), the count of changed cells (``eco_count.py``), the what-if timing (``whatif.tcl``, ``liberty_whatif.tcl``) and their make targets and notes. The document "Late kit update" describes them.
 
 Checks
 ------
@@ -211,13 +214,29 @@ The block's own timing comes from a session of the same kind as the model's, wit
 Model margin
 ~~~~~~~~~~~~
 
-A model value can differ from the block's timing for three reasons, and the check allows for each.
+A model value can differ from the block's timing for four reasons, and the check allows for each.
 
 1. Printing. Both sides print five decimals of a nanosecond, which adds at most 0.01 ps.
-2. Table interpolation. Every port is timed at zero slew, which is the first index of every table, so setup and hold are read at a table point. Delays are interpolated in load between the pin's own capacitance and the next index (0.36 pF at the slow corner). Linear interpolation at x between x0 and x1 is off by at most (x - x0)(x1 - x)/2 times the curvature, and the check takes the curvature from three neighbouring table points. It fails if that bound exceeds the margin. The largest bound in the hand-off run was 0.63 ps.
-3. Slew at the register. The writer appears to look up a register's setup and hold at the worse of the rising and falling slew at its data pin, where the timer uses the slew of the data edge. On the error counter register ``u_ingest.u_registers.errors[15]``, whose data pin sees 0.123 ns rising and 0.092 ns falling at the slow corner, the setup of ``s_axis_tdata[42]`` read 2.3875 ns in a model written without derates, 2.3783 ns in the block's timing and 2.3885 ns with that pin held at the worse slew. The check therefore times each input twice, once with every register data pin at the worse of its two slews, and accepts any value between the two.
+2. Table interpolation. Every port is timed at zero slew, which is the first index of every table, so setup and hold are read at a table point. Delays are interpolated in load between the pin's own capacitance and the next index (0.36 pF at the slow corner). Linear interpolation at x between x0 and x1 is off by at most (x - x0)(x1 - x)/2 times the curvature, and the check takes the curvature from three neighbouring table points. It fails if that bound exceeds the margin. The largest bound in these runs was 0.63 ps.
+3. Slews of the other inputs. The model writer characterizes one input at a time and holds every other data input at the last index of its slew tables, about 2.506 ns, close to the cell library's ``default_max_transition`` of 2.5074 ns, which the block's timing takes. On the worst input the setup moves by 7 ps for each ns of the other inputs' slew, so the two differ by less than 0.02 ps. Where another input's cone joins the path at a shared gate, the late slew there grows, and the setup with it. The early analysis keeps the smaller slew, so hold does not move. The port timing therefore times each input twice, once with every input at zero slew and once with every other data input at ``default_max_transition``, and the check accepts a setup or hold between the two values.
+4. Early and late delays. The writer gives each delay arc an early and a late table, up to 3.9 ps apart at the slow corner, where the block's timing without derates has one arrival. Their spread comes from the slews that the writer computes on the clock tree. Holding every clock tree input pin and register clock pin at the block's own slews in the model's session removes it, but the source inside the writer was not found.
 
-The first two give a margin of 1 ps on both sides. Beyond the two values of the third, the models still gave up to 4.6 ps (slow), 4.7 ps (typical) and 4.6 ps (fast) more setup on the frozen database, and up to 8.5 ps on the ECO database, on inputs into the same register or into ``u_ingest.u_registers.cfg_hold_shift[1]``. Their delay arcs spread up to 4.1 ps wider than the block's timing, the latest later and the earliest earlier. Neither cause was traced. The check allows 10 ps more on the pessimistic side only (a larger setup or hold, a later latest or an earlier earliest output), so a setup or hold that is optimistic by more than 1 ps always fails. This allowance is a bound on what was seen, not a derivation, and a model that needs more fails until its cause is found. In the hand-off run the slow model of the frozen database gave the latest delay of ``m_rec_data[11]`` (rise) as 2.89813 ns against 2.8993 ns in the block's timing, 1.2 ps on the optimistic side. Delays therefore get 2 ps more on the optimistic side as well (``HANDOFF_DELAY_ALLOWANCE_NS``), again a bound on what was seen, while setup and hold keep the margin of 1 ps on that side.
+The first two give a margin of 1 ps on both sides. Setup and hold get no more than that beyond the range of the third, so a model that is off by more than 1 ps on either side fails. Delays get 10 ps more on the pessimistic side (a later latest or an earlier earliest output, ``HANDOFF_ALLOWANCE_NS``) and 2 ps more on the optimistic side (``HANDOFF_DELAY_ALLOWANCE_NS``). Both are bounds on what was seen, not derivations. The pessimistic side covers the fourth reason, 4.08 ps at most in these runs (latest rise of ``s_axis_tready`` on ``bragg_eco`` at the slow corner). The optimistic side covers interpolation on outputs whose delay bends more near zero load than the table's three points show. The latest rise of ``m_rec_data[11]`` on ``bragg`` at the slow corner is 2.82839 ns at zero load in both the block's timing and the model, and the block gives 2.85446 ns at your 10 fF where the model's straight line to 0.36 pF gives 2.85303 ns, 1.4 ps lower. The curvature of the block's delay between 0 and 20 fF (6.5 ns/pF^2) is nine times that of the model's table points, so the check's own bound (0.51 ps there) does not cover it.
+
+The table gives the largest difference outside the accepted range at each corner, in ps, from ``make handoff`` on ``bragg`` (revision 0.1.3) and ``make handoff-eco`` on the ECO database of release 1.1 (revision 0.1.4). Before is the previous check on the same views, which took the second setup value with each register data pin at the worse of its rising and falling slew and allowed 10 ps more on every pessimistic side. After is this check. The worst setup lies up to 11.7 ps (``bragg``) and 17.2 ps (``bragg_eco``) above the zero-slew timing and within 0.9 ps of the timing with the other inputs loaded.
+
+=============  =========  =========================  ==========================
+Database       Corner     Before (a setup)           After (a delay)
+=============  =========  =========================  ==========================
+``bragg``      Slow       4.80                       3.54
+``bragg``      Typical    4.76                       1.16
+``bragg``      Fast       4.79                       0.86
+``bragg_eco``  Slow       8.52                       4.08
+``bragg_eco``  Typical    8.22                       1.29
+``bragg_eco``  Fast       7.00                       0.81
+=============  =========  =========================  ==========================
+
+On the ECO database closed with 0.1.4 (release 1.2) the check gave 4.08, 1.29 and 0.80 ps at the slow, typical and fast corners, each on a delay. The runs record "Hand-off model margin" gives the experiments.
 
 Bad views
 ~~~~~~~~~

@@ -7,8 +7,9 @@ These scripts take the foundry's late release into the block. They derive the ba
 File                      Contents
 ========================  ==============================================================================
 ``kit_update.py``         Reads the kit and writes the updated views under ``build/eco/kit``
+``cell_liberty.py``       Checks the revision of the PDK's cell Liberty and links it into ``build/eco/kit/lib``
 ``whatif.tcl``            Times a routed DEF with the kit's and the updated rules (OpenROAD)
-``eco.tcl``               Replaces the banned cells on the frozen routed database and routes the change
+``eco.tcl``               Replaces the banned cells on the frozen routed database, then repairs timing on the PDK's cell Liberty, and routes each change
 ``eco_count.py``          Counts banned instances and changed cells against the 5% budget
 ``eco.mk``                Make targets below
 ``liberty_whatif.tcl``    Times a signed-off database with either release of the cell Liberty (OpenROAD)
@@ -19,13 +20,15 @@ File                      Contents
 =====================  ===============================================================================
 Target                 Effect
 =====================  ===============================================================================
-``eco-kit``            Runs ``kit_update.py`` and prints each layer's share and scale
+``eco-kit``            Runs ``kit_update.py`` and prints each layer's share and scale, then ``eco-cells``
+``eco-cells``          Runs ``cell_liberty.py`` on every call
+``eco-cells-test``     Shows ``cell_liberty.py``, ``eco.tcl`` and ``whatif.tcl`` refusing the platform's cell Liberty of revision 0.1.3
 ``eco-whatif``         Runs ``whatif.tcl`` on ``ECO_DEF`` and ``ECO_SDC`` with both sets of rules
 ``eco-test``           Shows ``kit_update.py`` refusing the malformed rules in ``tests/cases/eco_rules``
 ``eco-whatif-test``    Shows ``whatif.tcl`` refusing updated rules that add no capacitance
-``eco-run``            Runs ``eco.tcl`` in the router on the frozen database, under ``build/eco/run``
+``eco-run``            Runs the two stages of ``eco.tcl`` in the router on the frozen database, under ``build/eco/run``, with an extraction of the split database between them
 ``eco-final``          Merges the GDS, writes ``build/eco/final/bragg.{def,v,gds,png}`` and runs ``eco-count``
-``eco-count``          Runs ``eco_count.py`` on the ECO's DEF against the frozen DEF
+``eco-count``          Runs ``eco_count.py`` on the ECO's DEF against the frozen DEF and the split DEF
 ``eco-count-test``     Shows ``eco_count.py`` refusing banned cells, too many changes and the frozen design
 =====================  ===============================================================================
 

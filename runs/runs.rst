@@ -276,3 +276,33 @@ One row for each run of the layout flow that decided something. Slack figures ar
      - 49,393 and 49,790 placed
      - not read
      - release_1_1
+   * - ECO database signed off with the cell Liberty 0.1.4, before the repair stage
+     - sign-off timing
+     - -0.145
+     - -0.303
+     - -0.049
+     - not read
+     - not run
+     - 49,790 placed
+     - not read
+     - eco_liberty_closure
+   * - ECO with the Liberty repair stage, working copy
+     - sign-off
+     - +0.044
+     - 0
+     - +0.026
+     - not read
+     - 0
+     - 49,807 placed
+     - 730,170
+     - eco_liberty_closure
+   * - Hand-off views at each database's revision, model margin traced
+     - hand-off views
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - handoff_model_margin

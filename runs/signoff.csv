@@ -15,16 +15,16 @@ bragg,timed_endpoints,31670
 bragg,wire_length_um,3.514e+06
 bragg_eco,bench_range_cell_cycles,637426
 bragg_eco,bench_trailer_latency_cycles,560000
-bragg_eco,cell_area_um2,729995
+bragg_eco,cell_area_um2,730165
 bragg_eco,core_area_um2,3.42405e+06
 bragg_eco,die_area_um2,3.51284e+06
-bragg_eco,eco_changed_pct,1.60752
+bragg_eco,eco_changed_pct,1.6642
 bragg_eco,excepted_endpoints,0
 bragg_eco,exceptions,4
-bragg_eco,hold_slack_ns,0.068759
+bragg_eco,hold_slack_ns,0.026157
 bragg_eco,period_ns,9.76562
-bragg_eco,power_mw,17.0217
-bragg_eco,setup_slack_ns,0.279845
+bragg_eco,power_mw,17.3793
+bragg_eco,setup_slack_ns,0.044092
 bragg_eco,synth_cells,42436
 bragg_eco,timed_endpoints,31670
-bragg_eco,wire_length_um,3.51881e+06
+bragg_eco,wire_length_um,3.51903e+06
