@@ -65,7 +65,7 @@ Corner                  ECO, 0.1.4 (ns)         Frozen, 0.1.3 (ns)
 ``fast_1p32V_m40C``     0.365 to 0.883          0.378 to 0.799
 ======================  ======================  ======================
 
-Each database's models are written with the cell Liberty revision that it is signed off with (Liberty revisions below), and the wider spread of the ECO database's tree comes mostly from that revision.
+The figures are from the models of the release 1.2 run. Each database's models are written with the cell Liberty revision that it is signed off with (Liberty revisions below), and the wider spread of the ECO database's tree comes mostly from that revision.
 
 ``rst_n`` may be asserted at any time and must stay low for at least 8 cycles. It is released through the block's own two-stage synchronizer, so you drive it from the chip's reset synchronizer in the ``clk`` domain with 4.0 ns of input delay, as the specification's budget gives.
 
@@ -86,7 +86,7 @@ Every port in ``shift``         10 ns         10 ns
 
 The minimum delay is 0 ns everywhere. ``s_axis_tready`` is the AND of a register and ``rst_n``, so it has a combinational path from ``rst_n``, and both budgets apply to it.
 
-The timing models give the same budgets as times at the pins, counted from the clock edge at ``clk``. The table gives the worst of each group of ports on the ECO database, from its port timing with the cell Liberty 0.1.4, for zero slew at every pin and 10 fF on every output (``scripts/port_budgets.py`` prints it from the hand-off work folder). Setup and hold are the times before and after the clock edge within which a data pin must be stable, and a negative setup means that the pin may change after the edge. The frozen database's figures with 0.1.3 lie within 0.31 ns of these.
+The timing models give the same budgets as times at the pins, counted from the clock edge at ``clk``. The table gives the worst of each group of ports on the ECO database, from its port timing with the cell Liberty 0.1.4, for zero slew at every pin and 10 fF on every output (``scripts/port_budgets.py`` prints it from the hand-off work folder of the release 1.2 run). Setup and hold are the times before and after the clock edge within which a data pin must be stable, and a negative setup means that the pin may change after the edge. The frozen database's figures with 0.1.3 lie within 0.31 ns of these.
 
 ==================================  ==============  ==============  ==============
 Arc                                 Slow (ns)       Typical (ns)    Fast (ns)

@@ -1,3 +1,52 @@
+Release 1.2
+===========
+
+Release 1.2 hands over the ECO database ``bragg_eco`` signed off with the PDK's cell Liberty (revision 0.1.4), which is the Liberty of the installed kit. The chip takes this database. The frozen database ``bragg`` is unchanged and stays signed off with the flow platform's cell Liberty (revision 0.1.3), as the database before the kit update.
+
+What changed
+------------
+
+- ``signoff/bragg_eco.toml`` gives every corner the PDK's cell Liberty, linked into ``build/eco/kit/lib`` by ``eco/cell_liberty.py`` after a check of its revision. The ECO script and the coupling what-if read the same files and check the revision again.
+- The scripted ECO has a second stage. On the extracted wires of the first stage's database it repairs, with sizes and buffers only, the setup of the ingest window multiplier and the hold of the ports ``scan_in[1]`` to ``scan_in[3]`` and ``s_axis_tdata`` (runs record "ECO closure on the PDK's cell Liberty"). The count of changed cells is split into the kit update (794) and the Liberty repair (28).
+- Each database's timing models and constraints are written with its own revision, every hand-off session stops on another one, and the model check compares each model with its own database's port timing. The check's setup and hold margin is traced to the slews of the other inputs and held to 1 ps (runs record "Hand-off model margin").
+- ``make handoff-eco-pins`` compares the pins and pin order of the two abstracts. They are the same, apart from the antenna figures of ``scan_in[1]`` to ``scan_in[3]``.
+- ``make signoff`` runs the Liberty what-if of both databases, which gives each database's sign-off figures with its own revision and the other revision's as a what-if.
+- The reset run adds a record transferred at the last edge that samples ``rst_n`` high.
+
+Levels
+------
+
+==============  ===========================================  ==========================================================
+Level           Database                                     State
+==============  ===========================================  ==========================================================
+``bragg``       Frozen, built by the committed scripts       Signed off with the cell Liberty 0.1.3, figures as in release 1.1
+``bragg_eco``   Kit update and Liberty repair by ECO on      Signed off with the cell Liberty 0.1.4
+                ``bragg``
+``bragg_scan``  Scan revision by ECO on ``bragg_eco``        Not implemented: over its size gate (8.19% against 5%)
+==============  ===========================================  ==========================================================
+
+Sign-off
+--------
+
+Release 1.2 is commit c223eef. ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of that commit, placed beside the locked limits so that the lock check compared them, ended in SIGNOFF PASS for ``bragg`` and ``bragg_eco``, 31 checks each, the lock and record checks among them. It took 52 minutes (runs record "Release 1.2").
+
+==============================  ==================  ==================  ==================
+Figure                          ``bragg``           ``bragg_eco`` 1.1   ``bragg_eco`` 1.2
+==============================  ==================  ==================  ==================
+Cell Liberty                    0.1.3               0.1.3               0.1.4
+Setup WNS, slow (ns)            +0.392              +0.280              +0.044
+Hold WNS, fast (ns)             +0.064              +0.069              +0.026
+Changed cells                   not applicable      794 (1.61%)         822 (1.66%)
+Power, typical (mW)             16.9                17.0                17.4
+==============================  ==================  ==================  ==================
+
+Timed with 0.1.3 as a what-if, the ECO database of release 1.2 gives +0.466 ns of setup and +0.097 ns of hold.
+
+Open
+----
+
+The README lists the open points of release 1.2.
+
 Release 1.1
 ===========
 

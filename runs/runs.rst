@@ -306,3 +306,13 @@ One row for each run of the layout flow that decided something. Slack figures ar
      - not run
      - not run
      - handoff_model_margin
+   * - Release 1.2, fresh clone of c223eef
+     - sign-off, both databases
+     - +0.392 and +0.044
+     - 0
+     - +0.064 and +0.026
+     - not read
+     - 0
+     - 49,393 and 49,807 placed
+     - not read
+     - release_1_2
