@@ -357,6 +357,7 @@ def main():
     parser.add_argument("--depth", type=int, default=1, help="levels of u_ instances that a unit spans")
     parser.add_argument("--json", help="write the counts here")
     parser.add_argument("--check", action="store_true", help="fail when the banned cells could exceed the ECO budget")
+    parser.add_argument("--no-banned", action="store_true", help="fail on any banned instance (a design built on the updated kit)")
     arguments = parser.parse_args()
 
     try:
@@ -397,6 +398,10 @@ def main():
         print("cell_report: the banned cells may exceed the ECO budget", file=sys.stderr)
         if arguments.check:
             return 1
+    banned = sum(eco["banned"].values())
+    if arguments.no_banned and banned:
+        print(f"cell_report: FAIL {banned} banned instances in a design built on the updated kit", file=sys.stderr)
+        return 1
     print("cell_report: done")
     return 0
 
