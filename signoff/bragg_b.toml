@@ -1,0 +1,68 @@
+include = ["signoff/bragg.limits.toml", "signoff/bragg.feeds.toml"]
+name = "bragg_b"
+# Revision B: the released RTL with the revised solver modules, laid out anew
+# on the updated kit inside the released outline, pins and straps.
+design = "design_b.json"
+
+[files]
+synth = "build/bragg_b/synth/bragg_synth.v"
+def = "build/bragg_b/flow/final/bragg.def"
+gds = "build/bragg_b/flow/final/bragg.gds"
+
+# corners with the updated extraction rules and the PDK's cell Liberty
+# Revision B is built and timed on the updated kit at every stage, with the
+# cell Liberty of revision 0.1.4 that make links into build/eco/kit/lib after
+# checking its revision string. Sign-off spreads IHP's rules to maximum and
+# minimum RC only under the kit's file name, which the updated rules keep in a
+# folder of their own.
+[[corner]]
+name = "slow_1p08V_125C"
+rcx = "build/eco/kit/openrcx/IHP_rcx_patterns.rules"
+lib = "build/eco/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+rcx = "build/eco/kit/openrcx/IHP_rcx_patterns.rules"
+lib = "build/eco/kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+rcx = "build/eco/kit/openrcx/IHP_rcx_patterns.rules"
+lib = "build/eco/kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# scan enters after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped after the floorplan and stitched after global placement"
+
+# reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two-stage reset synchronizer"
+
+# a trailer one cycle late must fail the testbench's latency check
+[[fault]]
+name = "trailer_late"
+patch = "tests/faults/trailer_late.patch"
+fails = "bench:run/test=workload"
