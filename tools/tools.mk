@@ -14,7 +14,11 @@ space := $(subst ,, )
 comma := ,
 
 # Synthesis
-$(SYNTH_NETLIST): $(DESIGN) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
+# Revision B runs its own script, which adds the updated kit's banned cells.
+SYNTH_SCRIPT ?= tools/synth.tcl
+SYNTH_DONT_USE ?=
+
+$(SYNTH_NETLIST): $(DESIGN) $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT)
 	$(if $(RTL_FILES),,$(error $(DESIGN) lists no RTL files))
 	@echo "synthesis: $(TOP), NUM_SOLVERS=$(NUM_SOLVERS), into $(SYNTH_DIR)"
 	rm -rf $(SYNTH_DIR)/stages
@@ -22,7 +26,7 @@ $(SYNTH_NETLIST): $(DESIGN) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
 	printf '%s\n' $(abspath $(RTL_FILES)) > $(SYNTH_DIR)/files.txt
 	SYNTH_TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) SYNTH_FILES=$(SYNTH_DIR)/files.txt SYNTH_SDC=$(FLOW_SDC) \
 	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" SYNTH_THREADS=$(THREADS) NUM_SOLVERS=$(NUM_SOLVERS) \
-	$(SYNTH_EXE) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" $(SYNTH_EXE) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 
