@@ -33,6 +33,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include model/model.mk
 -include eco/scan/scan.mk
+-include flow/revision_b/revision_b.mk
 
 # Synthesis and cell counts
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.txt

@@ -419,6 +419,9 @@ def check_macros(design, masters, halo, report):
     report.check("macros", middle_high < north_low and south_high < middle_low,
                  f"band A {north_low - middle_high:.2f} um and band B {middle_low - south_high:.2f} um tall")
     design["bands"] = {"A": (middle_high, north_low), "B": (south_high, middle_low)}
+    design["macro_boxes"] = [(shape[0] - halo, shape[1] - halo, shape[2] + halo, shape[3] + halo)
+                             for shape in placed.values()] + [area for _, _, area in channels]
+    design["middle_row"] = (middle_low, middle_high)
 
     cells = [(name, c) for name, c in components.items() if masters[c["master"]]["class"] != "BLOCK"]
     intruders = 0
@@ -440,6 +443,47 @@ def check_macros(design, masters, halo, report):
             print(f"  {name} ({components[name]['master']}) sits in the channel {left} to {right}")
         report.check("keep-out", not others, f"channel {left} to {right} holds {len(others)} cells other than repeaters")
     return placed
+
+
+def free_length(row, y_low, y_high, blocked):
+    """Length of a row outside every blocked box"""
+    _, x, y, count, step = row
+    start, end = x, x + count * step
+    cuts = sorted((max(start, b[0]), min(end, b[2])) for b in blocked
+                  if b[1] < y_high and y_low < b[3] and b[0] < end and start < b[2])
+    length = 0.0
+    for low, high in cuts:
+        if low > start:
+            length += low - start
+        start = max(start, high)
+    return length + max(0.0, end - start)
+
+
+def check_bands(design, masters, kept_units, report):
+    """Cell area over free row area north and south of the middle of the middle row, and units held south of it"""
+    print("Bands")
+    site_height = masters_site_height(design, masters)
+    middle_low, middle_high = design["middle_row"]
+    split = (middle_low + middle_high) / 2
+    regions = {"A": lambda y: y >= split, "B": lambda y: y + site_height <= split}
+    for band, inside in regions.items():
+        free = sum(free_length(row, row[2], row[2] + site_height, design["macro_boxes"]) * site_height
+                   for row in design["rows"] if inside(row[2]))
+        area = 0.0
+        for component in design["components"].values():
+            master = masters[component["master"]]
+            if component["x"] is None or master["class"] == "BLOCK" or master["fill"]:
+                continue
+            if inside(component["y"]):
+                area += master["width"] * master["height"]
+        print(f"  band {band}: cells {area:.0f} um2 on {free:.0f} um2 of free rows, utilization {area / free:.3f}")
+    for unit in kept_units:
+        cells = [name for name, component in design["components"].items()
+                 if name.startswith(unit) and component["x"] is not None
+                 and masters[component["master"]]["class"] != "BLOCK" and component["y"] + site_height > split]
+        for name in cells[:5]:
+            print(f"  {name} lies north of the middle of the middle row")
+        report.check("bands", not cells, f"{unit}: {len(cells)} cells north of the middle of the middle row (y {split:.2f} um)")
 
 
 def check_pins(design, report):
@@ -631,6 +675,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="cell LEF, repeated")
     parser.add_argument("--lef-dir", help="folder of the SRAM LEF views")
     parser.add_argument("--netlist", help="synthesized netlist, when the cell area is not frozen in the settings")
+    parser.add_argument("--band-b", action="append", default=[], help="instance prefix of a unit held in band B, repeated")
     args = parser.parse_args()
 
     report = Report()
@@ -662,6 +707,7 @@ def main():
         check_macros(design, masters, float(settings.get("MACRO_HALO", "0")), report)
         if "bands" in design:
             check_pins(design, report)
+            check_bands(design, masters, args.band_b, report)
         else:
             report.check("pins", False, "not checked, since the macro rows are not as planned")
         check_layers(design, args.routed, report)

@@ -1,0 +1,41 @@
+# Checks after global placement, revision B
+
+set scripts [file dirname [info script]]
+source [file join $scripts .. constraint_check.tcl]
+source [file join $scripts mouths.tcl]
+
+# Release the mouth blockages once global placement has thinned the cells
+# The detailed placer takes a partial blockage as a full one and moves every
+# cell out of it, which left the released mouths empty and spread the
+# ingest window. Global placement honours the density, so the blockages are
+# removed here and legalization keeps the cells where they were placed. The
+# boxes are kept in a file for the report after detailed placement.
+set boxes {}
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if { ![$blockage isSoft] && [$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100 } {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage getMaxDensity]]
+  }
+}
+if { [llength $boxes] != 4 } {
+  utl::error FLW 401 "Expected four mouth blockages after global placement, found [llength $boxes]."
+}
+report_mouths "global placement" $boxes
+set handle [open $::env(RESULTS_DIR)/mouths.txt w]
+puts $handle $boxes
+close $handle
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if { ![$blockage isSoft] && [$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100 } {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+puts "mouths: released [llength $boxes] partial blockages after global placement"
+
+# Remove the band regions of global placement
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+puts "bands: regions removed after global placement"
