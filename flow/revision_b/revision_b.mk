@@ -136,3 +136,19 @@ b-picture: $(B_FLOW_WORK)/placed.def
 
 b-times:
 	$(B_FLOW_MAKE) elapsed
+
+# Scan shift through every chain and unknown outputs after reset
+B_DFT     = $(B_ROOT)/dft
+B_SYNTH_VARS = DESIGN=$(B_DESIGN) SYNTH_DIR=$(B_SYNTH) SLOW_LIBS="$(B_SLOW_LIBS)" SYNTH_SCRIPT=tools/synth_b.tcl \
+	SYNTH_DONT_USE="$$(grep -v '^#' $(B_BANNED) | tr '\n' ' ')"
+
+.PHONY: b-scan-shift b-xcheck b-xcheck-stitched
+
+b-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(B_FLOW_FINAL)/bragg.v DFT_DIR=$(B_DFT) SLOW_LIBS="$(B_SLOW_LIBS)"
+
+b-xcheck:
+	$(MAKE) --no-print-directory xcheck $(B_SYNTH_VARS) DFT_DIR=$(B_DFT)
+
+b-xcheck-stitched:
+	$(MAKE) --no-print-directory xcheck-stitched SCAN_NETLIST=$(B_FLOW_FINAL)/bragg.v DFT_DIR=$(B_DFT)
