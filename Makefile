@@ -34,6 +34,7 @@ include tools/tools.mk
 -include model/model.mk
 -include eco/scan/scan.mk
 -include flow/revision_b/revision_b.mk
+-include flow/revision_b/handoff.mk
 
 # Synthesis and cell counts
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.txt

@@ -96,7 +96,10 @@ export POST_DETAIL_PLACE_TCL      = $(B_SCRIPTS)placed_report.tcl
 
 # Repair
 export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0
+# The flow's estimate at global route read the worst sign-off path 0.49 ns
+# better than sign-off's extraction did (runs record "Revision B closure"),
+# so repair aims that far past zero.
+export SETUP_SLACK_MARGIN = 0.4
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree

@@ -71,7 +71,7 @@ B_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(B_NETLIST) SDC_FILE=$(B_FLOW_SDC) FLOW_SDC=$(B_FLOW_SDC) \
 	-o $(B_FLOW_RESULTS)/1_2_yosys.v -o $(B_FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: b-global-place b-place b-cts b-grt b-route b-final b-check b-check-routed b-global-route b-picture b-times
+.PHONY: b-global-place b-place b-cts b-grt b-route b-finish b-close b-final b-check b-check-routed b-global-route b-picture b-times
 
 # Take in the netlist and constraints, and start every later stage again
 $(B_FLOW_RESULTS)/1_2_yosys.v: $(B_NETLIST) $(FLOW_SDC) $(B_FLOW_SOURCES)
@@ -100,12 +100,55 @@ b-grt: b-cts
 b-route: b-grt
 	$(B_FLOW_MAKE) route
 
-b-final: b-route
+b-finish: b-route
 	$(B_FLOW_MAKE) finish
+
+# Close the last misses on the routed database
+# The flow estimates wires until routing ends, so the last setup misses are
+# repaired on the routed database with the wires that sign-off extracts, by
+# the repair stage of the ECO script: sizes and buffers only, new cells
+# legalized around locked ones, and only the touched nets routed again.
+B_CLOSE         = $(B_FLOW_WORK)/results/ihp-sg13g2/bragg/revision_b_close
+B_CLOSE_SETUP  ?= 0.1
+B_CLOSE_HOLD   ?= 0.02
+B_CLOSE_LEFS    = $(ECO_LEFS)
+
+$(B_CLOSE)/6_final_nominal.spef: $(B_FLOW_RESULTS)/6_final.odb $(CURDIR)/flow/handoff_spef.tcl | b-platform
+	mkdir -p $(B_CLOSE)
+	HANDOFF_LEFS="$(B_CLOSE_LEFS)" HANDOFF_DEF=$(B_FLOW_RESULTS)/6_final.def HANDOFF_RULES=$(ECO_RULES) HANDOFF_SPEF=$@.part \
+		openroad -exit -no_init -threads $(B_THREADS) $(CURDIR)/flow/handoff_spef.tcl > $(B_CLOSE)/extract.log 2>&1 \
+		|| { tail -20 $(B_CLOSE)/extract.log; exit 1; }
+	mv $@.part $@
+
+$(B_CLOSE)/6_final_slow.spef: B_UNIT = $(word 1,$(ECO_SPREAD))
+$(B_CLOSE)/6_final_fast.spef: B_UNIT = $(word 2,$(ECO_SPREAD))
+$(B_CLOSE)/6_final_%.spef: $(B_CLOSE)/6_final_nominal.spef
+	awk '!done && $$0 == "*C_UNIT 1 PF" {print "*C_UNIT $(B_UNIT) PF"; done = 1; next} {print}' $< > $@.part
+	grep -qx '\*C_UNIT $(B_UNIT) PF' $@.part
+	mv $@.part $@
+
+$(B_CLOSE)/6_final.def: $(B_CLOSE)/6_final_slow.spef $(B_CLOSE)/6_final_fast.spef $(CURDIR)/eco/eco.tcl \
+		$(ECO_REPAIR_SDC) $(ECO_REPAIR_HOOK) | eco-cells
+	cp $(B_FLOW_RESULTS)/6_final.sdc $(@D)/6_final.sdc
+	ECO_STAGE=repair ECO_NAME=6_final ECO_ODB=$(B_FLOW_RESULTS)/6_final.odb ECO_SDC=$(ECO_REPAIR_SDC) \
+		ECO_SPEF_SLOW=$(B_CLOSE)/6_final_slow.spef ECO_SPEF_FAST=$(B_CLOSE)/6_final_fast.spef \
+		ECO_SETUP_MARGIN=$(B_CLOSE_SETUP) ECO_HOLD_MARGIN=$(B_CLOSE_HOLD) ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) \
+		$(ECO_SESSION) ECO_OUT=$(B_CLOSE) \
+		$(PNR_EXE) -exit -no_init -threads $(B_THREADS) $(CURDIR)/eco/eco.tcl > $(B_CLOSE)/close.log 2>&1 \
+		|| { tail -30 $(B_CLOSE)/close.log; exit 1; }
+	grep '^eco:' $(B_CLOSE)/close.log
+
+b-close: $(B_CLOSE)/6_final.def
+
+# Merge the GDS of the closed database and copy the views where sign-off reads them
+b-final: b-finish
+	$(MAKE) --no-print-directory b-close
+	mkdir -p $(B_FLOW_WORK)/logs/ihp-sg13g2/bragg/revision_b_close $(B_FLOW_WORK)/reports/ihp-sg13g2/bragg/revision_b_close
+	$(B_FLOW_MAKE) FLOW_VARIANT=revision_b_close do-gds > $(B_CLOSE)/gds.log 2>&1 || { tail -30 $(B_CLOSE)/gds.log; exit 1; }
 	mkdir -p $(B_FLOW_FINAL)
-	cp $(B_FLOW_RESULTS)/6_final.def $(B_FLOW_FINAL)/bragg.def
-	cp $(B_FLOW_RESULTS)/6_final.gds $(B_FLOW_FINAL)/bragg.gds
-	cp $(B_FLOW_RESULTS)/6_final.v $(B_FLOW_FINAL)/bragg.v
+	cp $(B_CLOSE)/6_final.def $(B_FLOW_FINAL)/bragg.def
+	cp $(B_CLOSE)/6_final.gds $(B_FLOW_FINAL)/bragg.gds
+	cp $(B_CLOSE)/6_final.v $(B_FLOW_FINAL)/bragg.v
 	$(MAKE) --no-print-directory b-cells B_CELLS_NETLIST=$(B_FLOW_FINAL)/bragg.v B_CELLS_NAME=routed
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(B_FLOW_FINAL)/bragg.def FLOW_IMAGE=$(B_FLOW_FINAL)/bragg.png \
 		$(FLOW_VIEWER) -exit -no_init $(CURDIR)/flow/picture.tcl
