@@ -18,7 +18,7 @@ proc assign_bands {} {
       continue
     }
     if { [$inst getGroup] ne "NULL" } {
-      dict set band_of $inst [expr {[[$inst getGroup] getName] eq "band_b" ? "B" : "A"}]
+      dict set band_of $inst [expr {[[$inst getGroup] getName] in {band_b output} ? "B" : "A"}]
       continue
     }
     set name [string map {\\ {}} [$inst getName]]

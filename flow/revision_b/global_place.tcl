@@ -47,3 +47,30 @@ foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
 puts "bands: regions removed after global placement"
+
+# Put every port buffer beside its pin
+# Global placement left some port buffers of the east outputs 50 um from
+# their pins, and the wire between counts in the hand-off model as the
+# pin's own load, which moved one output's model to a coarse part of its
+# table. Each buffer is set at the core edge beside its pin, and
+# legalization takes it to the nearest free site.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [llength [$net getITerms]] != 1 } {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if { ![regexp {^(input|output)[0-9]+$} [$inst getName]] } {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set master [$inst getMaster]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  incr moved
+}
+puts "ports: $moved port buffers set beside their pins"
