@@ -1,25 +1,39 @@
 # Solver unit bench
 
-UNIT_SOLVER_DIR = $(BUILD)/solver
-UNIT_SOLVER_SIM = $(SIM_EXE) sim --threads 1 --build-threads 2 --timescale 1ns/1ps --top bragg_solver_tb \
-	rtl/bragg_solver.sv rtl/bragg_solver_cordic.sv rtl/bragg_solver_mac.sv rtl/bragg_solver_scan.sv \
-	rtl/bragg_clock_gate.sv tests/models/sg13g2_slgcp_1.sv tests/unit/solver/bragg_solver_tb.sv
+UNIT_SOLVER_COMMON = rtl/bragg_solver_cordic.sv rtl/bragg_solver_mac.sv rtl/bragg_clock_gate.sv \
+	tests/models/sg13g2_slgcp_1.sv tests/unit/solver/bragg_solver_tb.sv
 
-.PHONY: unit-solver
+# Model checks, vectors and bench runs of one solver revision
+# Arguments: target name, work folder, folder of the solver and scan RTL, model revision.
+define unit_solver_recipe
+	mkdir -p $(2)
+	python3 tests/unit/solver/check_model.py --revision $(4)
+	if python3 tests/unit/solver/check_model.py --revision $(4) --offset 5 > $(2)/check_model_offset.log; then \
+		echo "$(1): the model check passed a pattern table turned by 5 degrees"; exit 1; fi
+	@echo "$(1): the model check fails on a turned pattern table, as it must"
+	python3 tests/unit/solver/make_vectors.py $(2)/vectors --revision $(4)
+	python3 tests/unit/solver/make_vectors.py $(2)/spoiled --revision $(4) --spoil > /dev/null
+	$(SIM_EXE) sim --threads 1 --build-threads 2 --timescale 1ns/1ps --top bragg_solver_tb \
+		$(3)/bragg_solver.sv $(3)/bragg_solver_scan.sv $(UNIT_SOLVER_COMMON) \
+		+vectors=$(2)/vectors/solver_vectors.hex > $(2)/bench.log 2>&1 \
+		|| { tail -20 $(2)/bench.log; echo "$(1): bench failed"; exit 1; }
+	tail -1 $(2)/bench.log | grep -qx 'BENCH PASS' || { tail -20 $(2)/bench.log; exit 1; }
+	grep '^solver:' $(2)/bench.log | tail -4
+	if $(SIM_EXE) sim --threads 1 --build-threads 2 --timescale 1ns/1ps --top bragg_solver_tb \
+		$(3)/bragg_solver.sv $(3)/bragg_solver_scan.sv $(UNIT_SOLVER_COMMON) \
+		+vectors=$(2)/spoiled/solver_vectors.hex > $(2)/spoiled.log 2>&1 \
+		&& tail -1 $(2)/spoiled.log | grep -qx 'BENCH PASS'; then \
+		echo "$(1): bench passed on spoiled expectations"; exit 1; fi
+	@echo "$(1): bench fails on spoiled expectations, as it must"
+	@echo "$(1): PASS"
+endef
+
+.PHONY: unit-solver unit-solver-b
+
+# Released solver
 unit-solver:
-	mkdir -p $(UNIT_SOLVER_DIR)
-	python3 tests/unit/solver/check_model.py
-	if python3 tests/unit/solver/check_model.py --offset 5 > $(UNIT_SOLVER_DIR)/check_model_offset.log; then \
-		echo "unit-solver: the model check passed a pattern table turned by 5 degrees"; exit 1; fi
-	@echo "unit-solver: the model check fails on a turned pattern table, as it must"
-	python3 tests/unit/solver/make_vectors.py $(UNIT_SOLVER_DIR)/vectors
-	python3 tests/unit/solver/make_vectors.py $(UNIT_SOLVER_DIR)/spoiled --spoil > /dev/null
-	$(UNIT_SOLVER_SIM) +vectors=$(UNIT_SOLVER_DIR)/vectors/solver_vectors.hex > $(UNIT_SOLVER_DIR)/bench.log 2>&1 \
-		|| { tail -20 $(UNIT_SOLVER_DIR)/bench.log; echo "unit-solver: bench failed"; exit 1; }
-	tail -1 $(UNIT_SOLVER_DIR)/bench.log | grep -qx 'BENCH PASS' || { tail -20 $(UNIT_SOLVER_DIR)/bench.log; exit 1; }
-	grep '^solver:' $(UNIT_SOLVER_DIR)/bench.log | tail -4
-	if $(UNIT_SOLVER_SIM) +vectors=$(UNIT_SOLVER_DIR)/spoiled/solver_vectors.hex > $(UNIT_SOLVER_DIR)/spoiled.log 2>&1 \
-		&& tail -1 $(UNIT_SOLVER_DIR)/spoiled.log | grep -qx 'BENCH PASS'; then \
-		echo "unit-solver: bench passed on spoiled expectations"; exit 1; fi
-	@echo "unit-solver: bench fails on spoiled expectations, as it must"
-	@echo "unit-solver: PASS"
+	$(call unit_solver_recipe,unit-solver,$(BUILD)/solver,rtl,a)
+
+# Revision B's solver against the revised model
+unit-solver-b:
+	$(call unit_solver_recipe,unit-solver-b,$(BUILD)/bragg_b/solver,rtl/revision_b,b)
