@@ -63,17 +63,18 @@ FFT_SCALE and HOLD_SHIFT are chosen for each range cell from the model: the FFT 
 Running
 -------
 
-=====================  ====================================================================================
-Command                Action
-=====================  ====================================================================================
-``make bench``         Builds the testbench as the sign-off bench check does and runs every run of ``design.json``
-``make bench-bad``     Runs the configuration stimulus against a record file with one wrong bit, which must fail
-``make bench-4state``  Runs every run on the four-state simulator, where the unknown-value assertion acts
-``make cases``         Regenerates ``tests/cases/`` from the model
-``make model-test``    Runs the model tests in ``tests/model/``
-=====================  ====================================================================================
+=======================  ====================================================================================
+Command                  Action
+=======================  ====================================================================================
+``make bench``           Builds the testbench as the sign-off bench check does and runs every run of ``design.json``
+``make bench-bad``       Runs the configuration stimulus against a record file with one wrong bit, which must fail
+``make bench-4state``    Runs every run on the four-state simulator, where the unknown-value assertion acts
+``make cases``           Regenerates ``tests/cases/`` from the model
+``make model-test``      Runs the model tests in ``tests/model/``
+``make reset-spoiled``   Runs the reset run on the committed cases and on every spoiled one, and fails unless the first passes and each of the others fails
+=======================  ====================================================================================
 
-``python3 model/gen_cases.py --out DIR/tests/cases --spoil CASE`` writes the cases with one wrong expectation in the reset run, which the testbench must refuse when you run it from ``DIR``. The generator refuses to write spoiled cases into ``tests/cases/``.
+``python3 model/gen_cases.py --out DIR --spoil CASE`` writes the cases with one wrong expectation in the reset run, which the testbench must refuse when you give it ``+cases=DIR/``. The generator refuses to write spoiled cases anywhere in ``tests/cases/``. ``make reset-spoiled`` writes each of them into ``build/tb/spoiled/`` and runs them.
 
 The tool commands are in ``tools/bench.mk``.
 
@@ -422,9 +423,9 @@ Weakness of the fixed point
 
 The fixed-point solver reports a spurious second bearing in 5 of the 791 checked bins (0.6%), from a scan minimum 13 to 25 degrees from the first that the double-precision scan does not have, and its two-source bearings differ from the reference by a median of up to 2.0 degrees (3.3 degrees at the 90th percentile in strong_231). The runs record "Bearing scan revision" traces both to the rounding of the PAT0 products. The released databases keep this behaviour.
 
-The functional ECO ``bragg_scan`` revises the two-source scan (solver section, Revision of the two-source scan). ``make scan-bearing`` runs the same comparison on the patched model, with the cases that the patched model makes in ``build/scan/src/tests/cases``. In its run for this record no bin's count differs from the reference's (from 5), no bin that agreed before differs, and the two-source loss has a median of 0.0 degrees in every range cell but lines_261 (0.5 over two bins) and a 90th percentile of at most 1.0 degree. The patched design stopped at the ECO size gate, so no database carries it.
+Revision B revises the two-source scan (solver section, Revision of the two-source scan), first made as the functional ECO ``bragg_scan``. The model gives both solvers (``--revision b`` of the generator and of ``model/bearing_accuracy.py``), and revision B's cases are committed in ``tests/cases/revision_b/``. ``make bearing-b`` (also ``make scan-bearing``) runs the same comparison on revision B and fails unless every checked bin has the reference's source count and the two-source loss stays within 1.0 degree at the 90th percentile of every range cell. No bin's count differs from the reference's (from 5 of 791), and the two-source loss has a median of 0.0 degrees in every range cell but lines_261 (0.5 over two bins) and a 90th percentile of at most 1.0 degree. With the reference's pattern turned by one bearing, the loss reaches 2.0 degrees and the run fails.
 
-The patched design is tested in a copy (runs record "Bearing scan revision"). ``make scan-unit`` runs the solver unit testbench on the patched RTL against the patched model, 339 bins bit for bit, and ``make scan-rtl`` runs the sign-off command's bench, coverage and mutant checks on it with the patched cases: every run passes, coverage is 99.7% of lines and 99.4% of branches, and 28 of 30 and 17 of 20 mutants are caught. Three survivors in the revised scan are caught by the unit testbench, and one changes nothing. No gate-level run or equivalence check exists for the patched design, since its ECO stopped before layout.
+``make unit-solver-b`` (also ``make scan-unit``) runs the solver unit testbench on ``rtl/revision_b`` against revision B's model, 339 bins bit for bit. Revision B's cases add the run ``plateaus``, whose two range cells load a pattern table shaped so that one bin of each solver sees a chosen scan curve: a run of equal values across bearing 0 tied with a run at 180, and an even run followed by a minimum that a deeper one 5 degrees on replaces while the first stays kept. The sea cases have neither.
 
 The comparison was run on the model only. The RTL is tied to the model bit for bit by the testbench runs above. The range cells of the ``reset`` and ``framing`` runs, which reuse the scenes with saturating settings, are not compared because the generator does not check them against their scenes. The reference uses the pattern as loaded in Q2.14, not the pattern before rounding.
 

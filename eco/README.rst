@@ -39,17 +39,15 @@ The targets are defined in ``eco.mk``. Without the top Makefile, run them as ``m
 Bearing scan revision
 ---------------------
 
-The functional ECO ``bragg_scan`` revises the solver's two-source scan (solver section of the specification, Revision of the two-source scan). Its RTL, model and unit-test change is the patch ``scan/bragg_scan.patch``, which make applies to a copy in ``build/scan/src``, so the released sources and databases stay as they are. The ECO stopped at its size gate before any layout work (runs record "Bearing scan revision").
+The functional ECO ``bragg_scan`` revises the solver's two-source scan (solver section of the specification, Revision of the two-source scan). It uses revision B's solver and scan modules in ``rtl/revision_b/``, the model's revision B and the cases in ``tests/cases/revision_b/``, so the revision has one source and the released sources and databases stay as they are. The ECO stopped at its size gate before any layout work (runs record "Bearing scan revision").
 
 =====================  ===============================================================================
 Target                 Effect
 =====================  ===============================================================================
-``scan-src``           Copies the RTL, model and unit benches to ``build/scan/src`` and applies the patch
-``scan-cases``         Makes the patched design's cases with the patched model
-``scan-bearing``       Compares the patched model's bearings with a double-precision MUSIC
-``scan-unit``          Runs the solver unit testbench on the patched RTL
-``scan-rtl``           Runs sign-off's bench, coverage and mutant checks on the patched design
-``scan-synth``         Synthesizes the patched design into ``build/scan/synth``
+``scan-bearing``       Compares revision B's bearings with a double-precision MUSIC (``bearing-b``)
+``scan-unit``          Runs the solver unit testbench on revision B's RTL (``unit-solver-b``)
+``scan-rtl``           Runs sign-off's bench, coverage and mutant checks on the revised design
+``scan-synth``         Synthesizes the revised design into ``build/scan/synth``
 ``scan-size``          Compares it with the released synthesis against 5% of the start database
 ``scan-size-test``     Shows ``scan/size_gate.py`` refusing a change over its budget
 =====================  ===============================================================================

@@ -19,6 +19,9 @@ from bragg.common import hold_fields
 PATTERN_ONE = 1 << 14
 REFERENCE_LIMIT = 1.0
 
+# Revision B must match the reference's source count in every bin and keep its two-source loss within a degree
+REVISION_B_LOSS_LIMIT = 1.0
+
 
 @dataclass
 class Bin:
@@ -33,15 +36,15 @@ class CannotRun(Exception):
     pass
 
 
-def generate():
+def generate(revision):
     """Build every run of the cases in memory, keeping the solver's inputs of each checked range cell."""
     bins = []
     cells = []
     fixed_solve = solver.solve_bin
     fixed_check = gen_cases.check_bearings
 
-    def solve_and_keep(hold0, hold1, hold2, pat0_table, pat1_table, source_ratio):
-        result = fixed_solve(hold0, hold1, hold2, pat0_table, pat1_table, source_ratio)
+    def solve_and_keep(hold0, hold1, hold2, pat0_table, pat1_table, source_ratio, revision):
+        result = fixed_solve(hold0, hold1, hold2, pat0_table, pat1_table, source_ratio, revision)
         bins.append(Bin((hold0, hold1, hold2), tuple(pat0_table), tuple(pat1_table), source_ratio, result))
         return result
 
@@ -59,9 +62,9 @@ def generate():
     solver.solve_bin = solve_and_keep
     gen_cases.check_bearings = check_and_keep
     try:
-        cases = gen_cases.Cases()
+        cases = gen_cases.Cases(revision=revision)
         with contextlib.redirect_stdout(io.StringIO()):
-            for build in gen_cases.RUNS.values():
+            for build in gen_cases.REVISION_RUNS[revision].values():
                 build(cases)
     finally:
         solver.solve_bin = fixed_solve
@@ -108,7 +111,7 @@ def steering(pat0_table, pat1_table, rotation):
     return np.roll(vectors, rotation, axis=0)
 
 
-def reference_solve(matrix, vectors, source_ratio):
+def reference_solve(matrix, vectors, source_ratio, revision):
     """Result (sources, bearing1, bearing2), the count rule's choice and λ2/λ3 of a double-precision MUSIC."""
     values, eigenvectors = np.linalg.eigh(matrix)
     if not np.all(np.isfinite(values)):
@@ -120,7 +123,7 @@ def reference_solve(matrix, vectors, source_ratio):
     else:
         noise = np.eye(3) - np.outer(eigenvectors[:, 2], eigenvectors[:, 2].conj())
     scan = np.einsum("bi,ij,bj->b", vectors.conj(), noise, vectors).real
-    return solver.pick(list(scan), two), two, middle / last if last > 0 else np.inf
+    return solver.pick(list(scan), two, revision), two, middle / last if last > 0 else np.inf
 
 
 def pair_error(first, second):
@@ -141,7 +144,7 @@ def summary(errors):
     return f"{np.median(errors):5.1f} {np.percentile(errors, 90):5.1f}"
 
 
-def analyse(scene, result, solved, rotation):
+def analyse(scene, result, solved, rotation, revision):
     """Per-cell figures over the bins whose source count the reference, the solver and the scene agree on."""
     rows = {1: {"truth": [], "fixed": [], "loss": []}, 2: {"truth": [], "fixed": [], "loss": []}}
     mismatches = 0
@@ -153,7 +156,7 @@ def analyse(scene, result, solved, rotation):
     ratios = []
     for (_, _, bin_number), item in zip(result.entries, solved):
         vectors = steering(item.pat0_table, item.pat1_table, rotation)
-        reference, reference_two, ratio = reference_solve(covariance(item.words), vectors, item.source_ratio)
+        reference, reference_two, ratio = reference_solve(covariance(item.words), vectors, item.source_ratio, revision)
         fixed = item.result
         _, eigenvalues, _ = solver.decompose(*item.words)
         rule_differs += solver.two_sources(eigenvalues, item.source_ratio) != reference_two
@@ -203,15 +206,20 @@ def print_tables(figures):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--cases", type=Path, default=gen_cases.CASES, help="folder of the committed cases")
+    parser.add_argument("--revision", choices=solver.REVISIONS, default="a",
+                        help="solver revision: a as released (default), b with the revised two-source scan")
+    parser.add_argument("--cases", type=Path, help="folder of the committed cases (default: the revision's folder)")
     parser.add_argument("--rotate-pattern", type=int, default=0, metavar="BEARINGS",
                         help="turn the reference's pattern by this many bearings (a bad input that must fail)")
     options = parser.parse_args()
+    if options.cases is None:
+        options.cases = gen_cases.cases_folder(options.revision)
 
     # Rebuild the cases and solve their bins again
     try:
-        print("bearing_accuracy: building the cases with the block model", flush=True)
-        cases, cells = generate()
+        print(f"bearing_accuracy: building the cases of solver revision {options.revision} with the block model",
+              flush=True)
+        cases, cells = generate(options.revision)
         names = compare_committed(cases, options.cases)
         print(f"bearing_accuracy: {len(names)} files equal the committed ones in {options.cases}", flush=True)
         if not cells:
@@ -220,7 +228,7 @@ def main():
         figures = []
         for scene, result, solved in cells:
             print(f"bearing_accuracy: solving {len(solved)} bins of {scene.name} in double precision", flush=True)
-            figures.append(analyse(scene, result, solved, options.rotate_pattern))
+            figures.append(analyse(scene, result, solved, options.rotate_pattern, options.revision))
         print_tables(figures)
     except CannotRun as error:
         print(f"bearing_accuracy: FAIL cannot compute: {error}")
@@ -236,6 +244,23 @@ def main():
               f" limit {REFERENCE_LIMIT}")
         return 1
     print(f"bearing_accuracy: reference one-source median error {median:.1f} degrees over {len(single)} bins")
+
+    # Count and loss over every checked bin
+    bins = sum(cell.bins for cell in figures)
+    differing = sum(cell.mismatches for cell in figures)
+    losses = [float(np.percentile(cell.rows[2]["loss"], 90)) for cell in figures if cell.rows[2]["loss"]]
+    worst = max(losses) if losses else float("nan")
+    print(f"bearing_accuracy: count differs from the reference in {differing} of {bins} checked bins")
+    print(f"bearing_accuracy: two-source loss at the 90th percentile, worst cell {worst:.1f} degrees")
+
+    # Hold revision B to its accuracy
+    # The released solver keeps its known false second bearings, so only
+    # revision B is held to these figures.
+    if options.revision == "b":
+        if differing or not losses or not worst <= REVISION_B_LOSS_LIMIT:
+            print(f"bearing_accuracy: FAIL revision b must match every count and keep the two-source loss within"
+                  f" {REVISION_B_LOSS_LIMIT} degree")
+            return 1
     print("bearing_accuracy: PASS")
     return 0
 

@@ -65,4 +65,47 @@ reason = "rst_n is asserted asynchronously and released through the two-stage re
 [[fault]]
 name = "trailer_late"
 patch = "tests/faults/trailer_late.patch"
-fails = "bench:run/test=workload"
+fails = "bench:run/test=workload,cases="
+
+# faults in the squarer of the two-source scan
+[[fault]]
+name = "square_truncated"
+patch = "tests/faults/revision_b/square_truncated.patch"
+fails = "bench:run/test=reset,cases="
+
+[[fault]]
+name = "part_truncated"
+patch = "tests/faults/revision_b/part_truncated.patch"
+fails = "bench:run/test=range,cases="
+
+# faults in the operands of u^H a
+[[fault]]
+name = "cross_field_swapped"
+patch = "tests/faults/revision_b/cross_field_swapped.patch"
+fails = "bench:run/test=range,cases="
+
+[[fault]]
+name = "imaginary_sign"
+patch = "tests/faults/revision_b/imaginary_sign.patch"
+fails = "bench:run/test=lines,cases="
+
+# faults in the minimum rule, caught by the shaped scan curves
+[[fault]]
+name = "run_last_bearing"
+patch = "tests/faults/revision_b/run_last_bearing.patch"
+fails = "bench:run/test=plateaus,cases="
+
+[[fault]]
+name = "run_not_falling"
+patch = "tests/faults/revision_b/run_not_falling.patch"
+fails = "bench:run/test=plateaus,cases="
+
+[[fault]]
+name = "wrap_run_span"
+patch = "tests/faults/revision_b/wrap_run_span.patch"
+fails = "bench:run/test=plateaus,cases="
+
+[[fault]]
+name = "rank_value_only"
+patch = "tests/faults/revision_b/rank_value_only.patch"
+fails = "bench:run/test=plateaus,cases="

@@ -1,10 +1,10 @@
 include = ["signoff/bragg.limits.toml", "signoff/bragg.feeds.toml"]
 name = "bragg_scan"
-# The patched design: its RTL, model and cases are made in build/scan/src by make scan-cases.
+# Revision B's solver as an ECO of the released layout, with revision B's RTL files, model and cases.
 design = "eco/scan/design.json"
 
 # The functional ECO stopped at its size gate (runs record "Bearing scan
-# revision"), so no layout exists yet. The synthesized patched netlist is the
+# revision"), so no layout exists yet. The synthesized revised netlist is the
 # reference, and the layout files are where the ECO stage would write them.
 [files]
 synth = "build/scan/synth/bragg_synth.v"
@@ -65,7 +65,7 @@ modes = ["func"]
 reason = "rst_n is asserted asynchronously and released through the two-stage reset synchronizer"
 
 # frozen routed database of the kit update
-# The patch adds a squarer and operand logic to each solver, which the logic
+# The revision adds a squarer and operand logic to each solver, which the logic
 # item does not allow, so logic is left to the equivalence check. Placement
 # keeps every start cell, since new cells go only into free sites.
 [frozen]

@@ -1,24 +1,24 @@
 {
   "top": "bragg",
   "files": [
-    "build/scan/src/rtl/bragg_sram_1024x32.sv",
-    "build/scan/src/rtl/bragg_sram_256x32.sv",
-    "build/scan/src/rtl/bragg_sram_512x64.sv",
-    "build/scan/src/rtl/bragg_clock_gate.sv",
-    "build/scan/src/rtl/bragg_reset_sync.sv",
-    "build/scan/src/rtl/bragg_ingest_registers.sv",
-    "build/scan/src/rtl/bragg_ingest_window.sv",
-    "build/scan/src/rtl/bragg_ingest.sv",
-    "build/scan/src/rtl/bragg_fft_datapath.sv",
-    "build/scan/src/rtl/bragg_fft.sv",
-    "build/scan/src/rtl/bragg_search.sv",
-    "build/scan/src/rtl/bragg_solver_cordic.sv",
-    "build/scan/src/rtl/bragg_solver_mac.sv",
-    "build/scan/src/rtl/bragg_solver_scan.sv",
-    "build/scan/src/rtl/bragg_solver.sv",
-    "build/scan/src/rtl/bragg_control.sv",
-    "build/scan/src/rtl/bragg_output.sv",
-    "build/scan/src/rtl/bragg.sv"
+    "rtl/bragg_sram_1024x32.sv",
+    "rtl/bragg_sram_256x32.sv",
+    "rtl/bragg_sram_512x64.sv",
+    "rtl/bragg_clock_gate.sv",
+    "rtl/bragg_reset_sync.sv",
+    "rtl/bragg_ingest_registers.sv",
+    "rtl/bragg_ingest_window.sv",
+    "rtl/bragg_ingest.sv",
+    "rtl/bragg_fft_datapath.sv",
+    "rtl/bragg_fft.sv",
+    "rtl/bragg_search.sv",
+    "rtl/bragg_solver_cordic.sv",
+    "rtl/bragg_solver_mac.sv",
+    "rtl/revision_b/bragg_solver_scan.sv",
+    "rtl/revision_b/bragg_solver.sv",
+    "rtl/bragg_control.sv",
+    "rtl/bragg_output.sv",
+    "rtl/bragg.sv"
   ],
   "inc": [],
   "clocks": [
@@ -40,22 +40,23 @@
     ],
     "inc": [],
     "data": [
-      "build/scan/src/tests/cases"
+      "tests/cases/revision_b"
     ],
     "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +cases=build/scan/src/tests/cases/",
-      "+test=configuration +cases=build/scan/src/tests/cases/",
-      "+test=range +cases=build/scan/src/tests/cases/",
-      "+test=between +cases=build/scan/src/tests/cases/",
-      "+test=reset +cases=build/scan/src/tests/cases/",
-      "+test=framing +cases=build/scan/src/tests/cases/",
-      "+test=lines +cases=build/scan/src/tests/cases/"
+      "+test=workload +cases=tests/cases/revision_b/",
+      "+test=configuration +cases=tests/cases/revision_b/",
+      "+test=range +cases=tests/cases/revision_b/",
+      "+test=between +cases=tests/cases/revision_b/",
+      "+test=reset +cases=tests/cases/revision_b/",
+      "+test=framing +cases=tests/cases/revision_b/",
+      "+test=lines +cases=tests/cases/revision_b/",
+      "+test=plateaus +cases=tests/cases/revision_b/"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/scan/src/model/bragg/top.py",
+  "model": "model/bragg/top.py",
   "macros": [
     "RM_IHPSG13_1P_1024x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",

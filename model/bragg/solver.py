@@ -17,6 +17,13 @@ ONE = 1 << 16
 HALF = 1 << 15
 EMPTY = (1 << 23) - 1
 
+# Parts of u^H a in revision B's two-source scan, with 15 fraction bits
+PART_SHIFT = 15
+PART_HALF = 1 << 14
+SQUARE_SHIFT = 12
+
+REVISIONS = ("a", "b")
+
 
 def _round(*products):
     """Sum of products rounded to the nearest, in 2^-16 of their units."""
@@ -198,6 +205,20 @@ def scan_value(coefficients_list, pat0_word, pat1_word):
     return total >> 13
 
 
+def scan_value_two(vectors, column, pat1_word):
+    """Revision B's Q(b) = |u^H a|² of two sources from PAT1 alone, in units of 2^-18.
+
+    u is column `column` of V. Each part of u^H a is rounded to 15 fraction
+    bits and squared.
+    """
+    (r1, m1), (r2, m2), (r3, m3) = (vectors[i][column] for i in range(3))
+    _, _, _, _, a1_re, a1_im, a2_re, a2_im = pattern_fields(0, pat1_word)
+    real = r1 * a1_re + m1 * a1_im + r2 * a2_re + m2 * a2_im + (r3 << 14)
+    imaginary = r1 * a1_im - m1 * a1_re + r2 * a2_im - m2 * a2_re - (m3 << 14)
+    parts = [(value + PART_HALF) >> PART_SHIFT for value in (real, imaginary)]
+    return sum((part * part) >> SQUARE_SHIFT for part in parts)
+
+
 def distance(first, second):
     """Circular distance of two bearings."""
     apart = abs(first - second)
@@ -208,39 +229,95 @@ def local_minimum(values, b):
     return values[b] < values[b - 1] and values[b] <= values[(b + 1) % BEARINGS]
 
 
-def pick(values, two):
+def middle(start, end):
+    """Middle bearing of the run from start to end, taken circularly, the earlier of two."""
+    return (start + ((end - start) % BEARINGS >> 1)) % BEARINGS
+
+
+def minima(values):
+    """Revision B's local minima in the order in which the scan finds them.
+
+    A run of equal values whose nearest different values on both sides are
+    larger, taken circularly, is one minimum at its middle bearing. The run
+    that holds bearing 0 is judged last, after 359.
+    """
+    found = []
+    falling = False
+    start = 0
+    first_run = True
+    first_end = 0
+    first_rises = False
+    for b in range(1, BEARINGS):
+        if falling and values[b] > values[b - 1]:
+            found.append(middle(start, b - 1))
+        if first_run:
+            if values[b] == values[b - 1]:
+                first_end = b
+            else:
+                first_run = False
+                first_rises = values[b] > values[b - 1]
+        if values[b] < values[b - 1]:
+            start = b
+        falling = values[b] < values[b - 1] or (falling and values[b] == values[b - 1])
+    last = BEARINGS - 1
+    if falling and values[0] > values[last]:
+        found.append(middle(start, last))
+    if values[0] < values[last]:
+        start = 0
+    falling = values[0] < values[last] or (falling and values[0] == values[last])
+    if falling and first_rises:
+        found.append(middle(start, first_end))
+    return found
+
+
+def pick(values, two, revision="a"):
     """Result (sources, bearing1, bearing2) from the 360 scan values.
 
-    Local minima are taken in the order 1 to 359, then 0. A minimum within
-    SUPPRESSION degrees of a kept one must rank before every such kept one,
-    which it then replaces, or it is dropped. Rank is by value, then bearing.
+    Local minima are taken in the order 1 to 359, then 0, or for revision B
+    in the order of minima(). A minimum within SUPPRESSION degrees of a kept
+    one must rank before every such kept one, which it then replaces, or it
+    is dropped. Rank is by value, then bearing.
     """
     smallest = min(range(BEARINGS), key=lambda b: (values[b], b))
     if not two:
         return 1, smallest, 0
+    if revision == "b":
+        found = minima(values)
+    else:
+        found = [b for b in list(range(1, BEARINGS)) + [0] if local_minimum(values, b)]
     kept = []
-    for b in list(range(1, BEARINGS)) + [0]:
-        if not local_minimum(values, b):
-            continue
+    for b in found:
         near = [k for k in kept if distance(b, k) <= SUPPRESSION]
         if any((values[k], k) < (values[b], b) for k in near):
             continue
         kept = [k for k in kept if k not in near] + [b]
         kept = sorted(kept, key=lambda k: (values[k], k))[:2]
+
+    # Revision B reports a single kept minimum as one source there
+    if revision == "b" and len(kept) == 1:
+        return 1, kept[0], 0
     if len(kept) < 2:
         return 1, smallest, 0
     return 2, kept[0], kept[1]
 
 
-def solve_bin(hold0, hold1, hold2, pat0_table, pat1_table, source_ratio):
+def solve_bin(hold0, hold1, hold2, pat0_table, pat1_table, source_ratio, revision="a"):
     """Solve one bin as a bragg_solver does.
 
     hold0, hold1, hold2: the bin's 64-bit HOLD0, HOLD1 and HOLD2 words.
     pat0_table, pat1_table: lists of 360 64-bit PAT0 and PAT1 words, bearing
-    b at index b. source_ratio: SOURCE_RATIO, 0 to 255. Returns (sources,
-    bearing1, bearing2) with sources 1 or 2 and bearing2 0 for one source.
+    b at index b. source_ratio: SOURCE_RATIO, 0 to 255. revision: "a" for the
+    solver of the released databases, "b" for revision B's two-source scan.
+    Returns (sources, bearing1, bearing2) with sources 1 or 2 and bearing2 0
+    for one source.
     """
+    if revision not in REVISIONS:
+        raise ValueError(f"unknown solver revision {revision!r}")
     _, eigenvalues, vectors = decompose(hold0, hold1, hold2)
     two, c = coefficients(eigenvalues, vectors, source_ratio)
-    values = [scan_value(c, pat0_table[b], pat1_table[b]) for b in range(BEARINGS)]
-    return pick(values, two)
+    if two and revision == "b":
+        column = order(eigenvalues)[2]
+        values = [scan_value_two(vectors, column, pat1_table[b]) for b in range(BEARINGS)]
+    else:
+        values = [scan_value(c, pat0_table[b], pat1_table[b]) for b in range(BEARINGS)]
+    return pick(values, two, revision)

@@ -132,13 +132,15 @@ class CellResult:
     results: list
     records: list
     trailer: int
+    holds: list = None
 
 
 class Block:
     """The block as seen at its ports, one handshaken beat at a time."""
 
-    def __init__(self, num_solvers=2):
+    def __init__(self, num_solvers=2, revision="a"):
         self.num_solvers = num_solvers
+        self.revision = revision
         self.register_map = registers(num_solvers)
         self.tables = {table: [0] * depth for table, depth in TABLE_DEPTH.items()}
         self.results = []
@@ -292,11 +294,13 @@ class Block:
 
         records = []
         results = []
+        holds = []
         for index, (window, offset, bin_number) in enumerate(entries):
             address = WINDOW_BINS * window + offset
             words = (hold0[address], hold1[address], hold2[address])
+            holds.append(words)
             sources, first, second = solver.solve_bin(*words, self.tables[TABLE_PAT0], self.tables[TABLE_PAT1],
-                                                      settings["SOURCE_RATIO"])
+                                                      settings["SOURCE_RATIO"], self.revision)
             results.append((sources, first, second))
             line = settings["LINE0" if window == 0 else "LINE1"]
             velocity = output.velocity(bin_number, line, settings["VSCALE"])
@@ -311,7 +315,7 @@ class Block:
             table_loaded=cell.table_flag)
         records.append(Record(trailer, output.trailer_cycle(self.num_solvers)))
         self.results.append(CellResult(cell.number, dict(settings), regions, entries, results,
-                                       [record.word for record in records], trailer))
+                                       [record.word for record in records], trailer, holds))
         self.live[0x11] = (self.live[0x11] + 1) & 0xFFFF
         self.cell = None
         return records

@@ -62,7 +62,6 @@ module bragg_solver (
     localparam logic [5:0] D_PART_RE = 6'd21;
     localparam logic [5:0] D_PART_IM = 6'd22;
 
-
     localparam logic [1:0] ANGLE_CLEAR = 2'd0;
     localparam logic [1:0] ANGLE_KEEP = 2'd1;
     localparam logic [1:0] ANGLE_HALVE = 2'd2;
@@ -286,7 +285,7 @@ module bragg_solver (
                            quarter[0] ? BASE_ACC : BASE_ZERO, (quarter == 2'd1) ? D_PART_RE : ((quarter == 2'd3) ? D_PART_IM : D_NONE));
             end
         end else if (state == SCAN) begin
-            // Eight products of one bearing in four cycles
+            // Eight products of one bearing in four cycles, one source
             if (quarter != 2'd0 || pat_valid) begin
                 issue = op(a_cov({1'b0, quarter, 1'b0}), B_PATTERN + 4'(quarter), 1'b0, a_cov({1'b0, quarter, 1'b1}), B_PATTERN + 4'(quarter), 1'b0,
                            (quarter == 2'd0) ? BASE_ZERO : BASE_ACC, (quarter == 2'd3) ? D_SCAN : D_NONE);
@@ -525,7 +524,7 @@ module bragg_solver (
     // The sum is in 2^-31, so the third row of u enters at 2^15 times its value.
     assign part_offset = (dest_acc == D_PART_RE) ? 19'(vec[12 + 2 * column_u]) : -19'(vec[13 + 2 * column_u]);
     assign part_sum = acc + (42'(part_offset) <<< 15) + 42'sd32768;
-    // A part stays below 4.13 · 2^15 for any pattern table (Ranges), so 19 bits hold it.
+    // A part stays below 4.13 · 2^15 for any pattern table, so 19 bits hold it.
     assign part = part_sum[34:16];
     assign part_square = part * part;
 

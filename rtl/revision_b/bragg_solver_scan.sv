@@ -73,7 +73,7 @@ module bragg_solver_scan (
     assign at_first = phase == FIRST;
     assign advance = streaming | wrapping;
 
-    // A run of equal values is a local minimum at its last bearing once a larger value follows.
+    // A run of equal values that the values fell into is one local minimum once a larger value follows.
     // Bearing 359 waits for Q(0), and the run that holds bearing 0 is judged after it.
     assign newer = wrapping ? first_value : value;
     assign below_previous = newer < previous;
@@ -81,7 +81,8 @@ module bragg_solver_scan (
     assign above_previous = ~below_previous & ~equal_previous;
     assign candidate = at_first ? falling & first_rises : advance & (bearing >= 9'd2) & falling & above_previous;
 
-    // The minimum stands at the middle of its run, the earlier of two, and the run of bearing 0 may start before 359
+    // Place the minimum at the middle bearing of its run, the earlier of two
+    // The run that holds bearing 0 may start before 359, so its span is counted across the wrap.
     assign candidate_end = at_first ? first_end : bearing - 9'd1;
     assign run_span = {1'b0, candidate_end} - {1'b0, run_start} + ((at_first & (run_start != 9'd0)) ? 10'd360 : 10'd0);
     assign run_middle = {1'b0, run_start} + {1'b0, run_span[9:1]};

@@ -119,6 +119,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--offset", type=float, default=0.0,
                         help="turn the pattern table by this many degrees (a failing case)")
+    parser.add_argument("--revision", choices=solver.REVISIONS, default="a",
+                        help="solver revision: a as released (default), b with the revised two-source scan")
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
@@ -136,7 +138,7 @@ def main():
         scale = (1 << 19) * 10 ** rng.uniform(-3, 0)
         words = holding_words(covariance(rng, truth, powers), scale)
 
-        sources, first, second = solver.solve_bin(*words, pat0, pat1, 0x40)
+        sources, first, second = solver.solve_bin(*words, pat0, pat1, 0x40, args.revision)
         error = bearing_error(sources, first, second, truth)
         if sources != count or error > BEARING_LIMIT:
             failures += 1
@@ -157,7 +159,7 @@ def main():
         if (index + 1) % 20 == 0:
             print(f"check_model: {index + 1} cases")
 
-    print(f"check_model: worst bearing error {worst_bearing[0]:.2f} deg (one source), "
+    print(f"check_model: revision {args.revision}, worst bearing error {worst_bearing[0]:.2f} deg (one source), "
           f"{worst_bearing[1]:.2f} deg (two sources)")
     print(f"check_model: worst eigenvalue error {worst_eigen:.2e} of its value plus one LSB")
     if failures:
