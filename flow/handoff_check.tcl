@@ -542,8 +542,10 @@ proc read_liberty {path} {
 }
 
 # Arguments of a group or complex attribute, each quoted string as one
+# An item starts at a quote or at a character other than a space or comma,
+# so that a table row after a line continuation stays whole.
 proc items {arguments} {
-  return [lmap item [regexp -all -inline {"[^"]*"|[^,]+} $arguments] {
+  return [lmap item [regexp -all -inline {"[^"]*"|[^\s,"][^,]*} $arguments] {
     set item [string trim $item]
     expr {$item eq "" ? [continue] : [string trim $item "\""]}
   }]
