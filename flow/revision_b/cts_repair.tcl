@@ -5,7 +5,8 @@
 # not shrink against release 1.2, whose largest on a data input was that of
 # a sg13g2_buf_4. Repair may neither shrink a port buffer nor turn it into a
 # delay cell, which also keeps each output's timing model on a buffer's
-# smooth tables. Hold delay goes behind the buffers instead.
+# smooth tables. The net between each pin and its buffer is kept as well, so
+# that hold delay goes behind the buffers and the pin keeps its gate area.
 set block [ord::get_db_block]
 set port_master [[ord::get_db] findMaster $::env(PORT_INPUT_BUFFER)]
 set resized 0
@@ -25,6 +26,7 @@ foreach bterm [$block getBTerms] {
       incr resized
     }
     $inst setDoNotTouch 1
+    $net setDoNotTouch 1
     incr kept
   }
 }

@@ -62,7 +62,7 @@ B_FLOW_REPORTS = $(B_FLOW_WORK)/reports/ihp-sg13g2/bragg/revision_b
 B_FLOW_FINAL   = $(B_FLOW_WORK)/final
 B_FLOW_SOURCES = $(wildcard $(CURDIR)/flow/*.tcl $(CURDIR)/flow/revision_b/*.tcl) $(CURDIR)/flow/config.mk \
 	$(CURDIR)/flow/revision_b/config.mk
-B_FLOW_SDC     = $(CURDIR)/$(FLOW_SDC)
+B_FLOW_SDC     = $(B_ROOT)/flow.sdc
 
 B_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/revision_b/config.mk WORK_HOME=$(B_FLOW_WORK) FLOW_VARIANT=revision_b \
@@ -73,13 +73,18 @@ B_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: b-global-place b-place b-cts b-grt b-route b-finish b-close b-final b-check b-check-routed b-global-route b-picture b-times
 
+# Layout's constraints: the block's, then revision B's port hold target
+$(B_FLOW_SDC): $(FLOW_SDC) constraints/revision_b_ports.sdc
+	mkdir -p $(@D)
+	cat $^ > $@
+
 # Take in the netlist and constraints, and start every later stage again
-$(B_FLOW_RESULTS)/1_2_yosys.v: $(B_NETLIST) $(FLOW_SDC) $(B_FLOW_SOURCES)
+$(B_FLOW_RESULTS)/1_2_yosys.v: $(B_NETLIST) $(B_FLOW_SDC) $(B_FLOW_SOURCES)
 	@test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set"; exit 1; }
 	rm -rf $(B_FLOW_RESULTS) $(B_FLOW_LOGS) $(B_FLOW_REPORTS) $(B_FLOW_WORK)/objects
 	mkdir -p $(B_FLOW_RESULTS)
 	cp $(B_NETLIST) $(B_FLOW_RESULTS)/1_2_yosys.v
-	cp $(FLOW_SDC) $(B_FLOW_RESULTS)/1_2_yosys.sdc
+	cp $(B_FLOW_SDC) $(B_FLOW_RESULTS)/1_2_yosys.sdc
 
 b-global-place: $(B_FLOW_RESULTS)/1_2_yosys.v | b-platform
 	$(B_FLOW_MAKE) $(B_FLOW_RESULTS)/3_3_place_gp.odb
