@@ -115,6 +115,23 @@ signoff:
 	$(MAKE) -j 4 liberty-whatif LIBERTY_NAME=$(TOP)_eco
 	$(MAKE) scan-unit scan-bearing scan-rtl
 	$(MAKE) scan-size || echo "signoff: bragg_scan is over its ECO size gate, as signoff/pending lists"
+	$(MAKE) reset-spoiled
+	$(MAKE) signoff-b
+
+# Revision B from synthesis to its views and sign-off, with its own checks
+.PHONY: signoff-b
+signoff-b:
+	$(MAKE) b-synth
+	$(MAKE) b-final
+	$(MAKE) b-check
+	python3 scripts/tie_loads.py $(B_FLOW_FINAL)/bragg.v
+	$(MAKE) b-check-routed
+	$(MAKE) b-scan-shift b-xcheck b-xcheck-stitched
+	$(MAKE) reset-spoiled DESIGN=$(B_DESIGN) BENCH_DIR=$(B_ROOT)/tb
+	$(MAKE) bearing-b
+	$(MAKE) handoff-b
+	$(MAKE) handoff-b-compare || grep -q "^bragg_b_dropin" signoff/pending
+	signoff run signoff/bragg_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Small layout picture for the README, from the final layout's picture
 .PHONY: picture

@@ -19,7 +19,7 @@ HANDOFF_B_REVISION  = $(ECO_REVISION)
 # Revision B is a layout of its own and no ECO, so it hands over no ECO scripts.
 HANDOFF_B_VIEWS = $(filter-out eco_scripts,$(HANDOFF_VIEWS))
 
-.PHONY: handoff-b handoff-b-compare handoff-b-compare-test
+.PHONY: handoff-b handoff-b-compare handoff-b-compare-test handoff-b-reclosure
 
 # Write and check every view, then try the pin access of the abstract
 handoff-b: eco-kit
@@ -76,3 +76,10 @@ handoff-b-compare-test:
 	grep -qF "groups are not closed" $(DROPIN_WORK)/truncated.log
 	@echo "test: the drop-in comparison failed on a timing model that it cannot read"
 	$(call dropin_case,bad_list,,,unreadable_reclosure.csv,2,cannot read,failed on a re-closure item that it cannot read)
+
+# Write the re-closure list from the last comparison
+# Run it only after a change that moves the interface on purpose, and read
+# the comparison first: every arc that it lists becomes a chip item.
+handoff-b-reclosure:
+	python3 $(CURDIR)/scripts/reclosure_list.py $(HANDOFF_B_WORK)/dropin.csv --out $(HANDOFF_B_RECLOSURE) \
+		--reason "clock tree and port registers of the new layout (integration notes, Revision B)"

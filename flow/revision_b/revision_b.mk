@@ -200,3 +200,12 @@ b-xcheck:
 
 b-xcheck-stitched:
 	$(MAKE) --no-print-directory xcheck-stitched SCAN_NETLIST=$(B_FLOW_FINAL)/bragg.v DFT_DIR=$(B_DFT)
+
+# Constraints against the limits on the placed layout, and the placed netlist against the RTL
+.PHONY: b-early b-equivalence-placed
+
+b-early: $(B_FLOW_WORK)/placed.def
+	signoff run signoff/bragg_b.toml --early $(B_FLOW_WORK)/placed.def --out $(B_ROOT)/signoff_early
+
+b-equivalence-placed: $(B_FLOW_WORK)/placed.def
+	$(MAKE) --no-print-directory equivalence-placed $(B_SYNTH_VARS) PLACED_NETLIST=$(B_FLOW_WORK)/placed.v
