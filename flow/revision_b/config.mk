@@ -59,6 +59,8 @@ export MACRO_PLACEMENT_TCL = $(B_SCRIPTS)macros.tcl
 export BAND_A_UNITS        = u_ingest u_fft u_search u_spec u_hold u_cos u_reset_sync
 export BAND_B_UNITS        = g_solver[0].u_solver g_solver[1].u_solver u_pat u_control
 export BAND_EDGE           = 20
+export INGEST_UNITS        = u_ingest. u_cos.
+export OUTPUT_UNITS        = u_output.
 export INGEST_EAST         = 800
 export INGEST_TOP          = 1000
 export OUTPUT_WEST         = 2080
@@ -113,7 +115,8 @@ export CTS_BUF_DISTANCE       = 160
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)cts_sram_clocks.tcl
 export POST_CTS_TCL           = $(B_SCRIPTS)cts_repair.tcl
-export PORT_INPUT_BUFFER      = sg13g2_buf_4
+export PORT_GATES             = $(abspath $(B_SCRIPTS)../../signoff/bragg_eco.pin_gates.csv)
+export PORT_CELL_LEF          = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
 # SRAM clock lead
 # The SRAM clock pins are fed ahead of the registers around them, because

@@ -4,6 +4,14 @@ set scripts [file dirname [info script]]
 source [file join $scripts .. constraint_check.tcl]
 source [file join $scripts mouths.tcl]
 
+# Place once more from the places found, the regions and blockages still in force
+# The first placement starts every cell at the middle of its region, and left
+# band A's units spread: the spectrum buffers' address registers ended up to
+# 1.7 mm from their drivers, and placed slack was -0.42 ns. A second, incremental
+# pass from those places brought placed slack to +0.20 ns.
+global_placement -incremental -timing_driven -routability_driven -density [place_density_with_lb_addon] \
+  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+
 # Release the mouth blockages once global placement has thinned the cells
 # The detailed placer takes a partial blockage as a full one and moves every
 # cell out of it, which left the released mouths empty and spread the
@@ -30,14 +38,6 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 puts "mouths: released [llength $boxes] partial blockages after global placement"
-
-# Place once more from the places found, the region still in force
-# The first placement starts every cell at the middle of its region, and left
-# band A's units spread: the spectrum buffers' address registers ended up to
-# 1.7 mm from their drivers, and placed slack was -0.42 ns. A second, incremental
-# pass from those places brought placed slack to +0.20 ns.
-global_placement -incremental -timing_driven -routability_driven -density [place_density_with_lb_addon] \
-  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 
 # Remove the band regions of global placement
 foreach group [[ord::get_db_block] getGroups] {

@@ -30,12 +30,7 @@ odb::dbGroup_create $region band_b
 # OUTPUT_WEST to the east edge strip, above the south row.
 set region [odb::dbRegion_create $block output]
 odb::dbBox_create $region $output_west [expr {$south_top + $halo}] [expr {$core_right - $edge}] $split
-set group [odb::dbGroup_create $region output]
-foreach inst [$block getInsts] {
-  if { [string first u_output. [string map {\\ {}} [$inst getName]]] == 0 } {
-    $group addInst $inst
-  }
-}
+odb::dbGroup_create $region output
 
 # Hold the ingest in the south-west corner of band A
 # Left free, the ingest moved east of the FFT, up to 1.5 mm from the input
@@ -47,10 +42,20 @@ set ingest_east [snap_to_grid [expr {round($::env(INGEST_EAST) * $dbu)}] $site_w
 set ingest_top [snap_to_grid [expr {round($::env(INGEST_TOP) * $dbu)}] $site_height $core_bottom]
 set region [odb::dbRegion_create $block ingest]
 odb::dbBox_create $region [expr {$core_left + $edge}] $split $ingest_east $ingest_top
-set group [odb::dbGroup_create $region ingest]
-foreach inst [$block getInsts] {
-  if { [string first u_ingest. [string map {\\ {}} [$inst getName]]] == 0 } {
-    $group addInst $inst
+odb::dbGroup_create $region ingest
+
+# Put the units of each region into its group
+# A memory's wrapper goes with the region that faces its macro's pins.
+foreach {name units} [list ingest $::env(INGEST_UNITS) output $::env(OUTPUT_UNITS)] {
+  set group [$block findGroup $name]
+  foreach inst [$block getInsts] {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach unit $units {
+      if { [string first $unit $inst_name] == 0 } {
+        $group addInst $inst
+        break
+      }
+    }
   }
 }
 

@@ -21,7 +21,7 @@ B_REPORT    = python3 scripts/cell_report.py --top $(TOP) $(addprefix --lib ,$(B
 # Synthesis with the banned cells barred
 b-synth: eco-kit
 	$(MAKE) --no-print-directory $(B_NETLIST) DESIGN=$(B_DESIGN) SYNTH_DIR=$(B_SYNTH) SLOW_LIBS="$(B_SLOW_LIBS)" \
-		SYNTH_SCRIPT=tools/synth_b.tcl SYNTH_DONT_USE="$$(grep -v '^#' $(B_BANNED) | tr '\n' ' ')"
+		SYNTH_SCRIPT=tools/synth_b.tcl SYNTH_DONT_USE="$$(grep '^sg13g2_' $(B_BANNED) | tr '\n' ' ')"
 	$(MAKE) --no-print-directory b-cells B_CELLS_NETLIST=$(B_NETLIST) B_CELLS_NAME=synth
 
 # Cell report that fails on any banned instance
@@ -61,7 +61,7 @@ B_FLOW_LOGS    = $(B_FLOW_WORK)/logs/ihp-sg13g2/bragg/revision_b
 B_FLOW_REPORTS = $(B_FLOW_WORK)/reports/ihp-sg13g2/bragg/revision_b
 B_FLOW_FINAL   = $(B_FLOW_WORK)/final
 B_FLOW_SOURCES = $(wildcard $(CURDIR)/flow/*.tcl $(CURDIR)/flow/revision_b/*.tcl) $(CURDIR)/flow/config.mk \
-	$(CURDIR)/flow/revision_b/config.mk
+	$(CURDIR)/flow/revision_b/config.mk $(CURDIR)/signoff/bragg_eco.pin_gates.csv
 B_FLOW_SDC     = $(B_ROOT)/flow.sdc
 
 B_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -188,7 +188,7 @@ b-times:
 # Scan shift through every chain and unknown outputs after reset
 B_DFT     = $(B_ROOT)/dft
 B_SYNTH_VARS = DESIGN=$(B_DESIGN) SYNTH_DIR=$(B_SYNTH) SLOW_LIBS="$(B_SLOW_LIBS)" SYNTH_SCRIPT=tools/synth_b.tcl \
-	SYNTH_DONT_USE="$$(grep -v '^#' $(B_BANNED) | tr '\n' ' ')"
+	SYNTH_DONT_USE="$$(grep '^sg13g2_' $(B_BANNED) | tr '\n' ' ')"
 
 .PHONY: b-scan-shift b-xcheck b-xcheck-stitched
 
