@@ -414,7 +414,9 @@ def trace(design, chains, exclude):
                               f"a reset synchronizer register")
         last = flops[-1] if flops else None
         if last is not None:
-            others = [sink for net, _ in output_nets(design, last) for sink in design.sinks(net) if sink[0] == "load"]
+            # A functional output port counts as a load, as it does for the stitcher
+            others = [sink for net, _ in output_nets(design, last) for sink in design.sinks(net)
+                      if sink[0] == "load" or (sink[0] == "port" and not sink[1].startswith("scan_out"))]
             if not others:
                 faults.append(f"chain {chain} ends on {label(design, last)}, which has no other load")
         if not flops:
