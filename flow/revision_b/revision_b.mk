@@ -159,11 +159,14 @@ b-final: b-finish
 		$(FLOW_VIEWER) -exit -no_init $(CURDIR)/flow/picture.tcl
 
 # Floorplan and scan targets, on the placed and on the routed layout
+# The routed layout holds the solvers alone to band B: timing repair may
+# move an output sequencer's driver toward loads north of the middle row.
 B_FLOORPLAN_CHECK = python3 $(CURDIR)/scripts/check_floorplan.py --config $(CURDIR)/flow/revision_b/config.mk $(FLOORPLAN_LEFS) \
-	--band-b 'g_solver[0].u_solver.' --band-b 'g_solver[1].u_solver.' --band-b u_output.
+	--band-b 'g_solver[0].u_solver.' --band-b 'g_solver[1].u_solver.'
+B_PLACED_BANDS = --band-b u_output.
 
 b-check: $(B_FLOW_WORK)/placed.def
-	$(B_FLOORPLAN_CHECK) --def $< --netlist $(B_NETLIST)
+	$(B_FLOORPLAN_CHECK) $(B_PLACED_BANDS) --def $< --netlist $(B_NETLIST)
 	$(POWER_FEEDS) --check $(POWER_FEEDS_FILE) --def $<
 	$(MAKE) --no-print-directory b-cells B_CELLS_NETLIST=$(B_FLOW_WORK)/placed.v B_CELLS_NAME=placed
 
