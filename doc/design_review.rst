@@ -122,3 +122,81 @@ The revision of the bearing scan for the functional ECO ``bragg_scan`` (solver s
      - low
      - An adder after the accumulator adds the third row's term and the rounding before the squarer; its timing was checked by trial synthesis.
      - Trial synthesis of the patched RTL: clock met with 0.15 ns to spare by synthesis's estimate
+
+Review of revision B
+--------------------
+
+The plan of revision B (specification, Revision B) was reviewed by a reviewer who had no part in it, given the requirements and the plan, with the released project for facts. The reviewer found B1 to B5. B6 to B12 come from the placement, closure and hand-off runs of the release 1.2 rebuild and of revision B, and from the placer's rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - With the top module still ``bragg``, revision B shares the synthesized netlist, the frozen DEF and the flow results of ``bragg``, and the files that its build reads: the mouth blockages, the placement density, the hooks and the synthesis cell lists. A mouth blockage changed for revision B rebuilds ``bragg`` with another ingest window placement, so the ECO of ``bragg_eco`` starts from another database, and its 822 changes and +0.044 ns are lost.
+     - serious
+     - Revision B has settings, hooks, a make include and a build root (``build/bragg_b``) of its own. The files that ``bragg`` and ``bragg_eco`` read stay byte for byte as released.
+     - The record checks of ``bragg`` and ``bragg_eco`` in the same ``make signoff`` run that builds ``bragg_b``
+   * - B2
+     - The chip is closed against the 1.2 models (``s_axis_tdata`` hold 0.657 ns at fast, ``m_rec_data`` latest output 4.280 ns at slow, insertion 0.796 to 1.979 ns at slow). A new clock tree that reaches the port registers 0.1 ns later raises the hold of ``s_axis_tdata`` to about 0.76 ns. Antenna figures and scan chain lengths change too.
+     - serious
+     - The 2.0 models keep the insertion and each pin's setup, hold and output delay within 0.1 ns of the 1.2 ECO models at each corner, or the integration notes list each pin beyond that, with both figures, as an item that the chip re-closes. No pin's antenna gate area is smaller than in 1.2. The integration notes state the new chain lengths.
+     - ``make handoff-b-compare`` (2.0 views against the 1.2 ECO views) and the pin access trial of the 2.0 abstract: pins and pin order kept, 1,527 arcs listed as chip items, the clock pin's gate area open (runs record "Revision B drop-in")
+   * - B3
+     - Detailed placement sources the platform's RC by name, so the placed report that decides whether the squarer gets a pipeline stage would lack the 12 to 13% of added wire capacitance (the coupling rise cost a solver path 0.48 ns in 1.2). ``make handoff`` takes the cell Liberty 0.1.3 and the kit's rules by default, so 2.0 views would pass their checks while about 0.42 ns optimistic.
+     - serious
+     - The layout flow runs on a platform copy whose RC is the scaled one, so each stage that sources it reads the scaled values. The views are written with 0.1.4 and the updated rules.
+     - The report after detailed placement, which names its RC file in the placed report log, and the hand-off revision stop
+   * - B4
+     - Band B holds about 0.35 mm² of synthesized cells and takes the whole growth of about 0.063 mm² (+18%). With scan and repair it places at about 0.53 to 0.56 against a density of 0.55, and the fixed pins hold the middle row in place, so solver logic spills across the row. The release 1.2 rebuild placed 85.5% of solver 0's cells and 46.8% of solver 1's north of the middle row, and a first placement of revision B without a region 99% of solver 1.
+     - serious
+     - The first synthesis gives band B's own utilization (solvers and output 374,867 um², 0.42 of its free rows), and band B is held by a placement region during global placement (specification, Revision B, Bands and density).
+     - Revision B's global placement and global route runs, with the band utilization check of ``make b-check`` (band B 0.519, band A 0.317, no solver or output cell north of the middle of the middle row) in CI and ``make signoff``
+   * - B5
+     - The cell report fails only when replacing the banned cells would exceed the 5% budget, and sign-off has no check of banned cells, so revision B could again hold about 400 four-input gates and still pass CI and sign-off.
+     - serious
+     - Synthesis, scan swap, placement repair, the clock tree and timing and hold repair bar the banned cells. The cell report fails on any banned instance in revision B's synthesized, placed and routed netlists.
+     - ``make b-cells-test`` (fails on ``tests/cases/cell_report_banned.v``), and the cell report in CI and ``make signoff``; first synthesis 0 banned
+   * - B6
+     - The detailed placer takes a partial blockage as a full one. In the rebuild of release 1.2 the four mouth blockages of 35% held 592, 289, 408 and 279 cells after global placement (13.8% to 18.5% of their area) and none after detailed placement, so the ingest window left the north mouth of the gap and its worst path lost about 1.0 ns.
+     - serious
+     - Revision B removes the mouth blockages after global placement, and legalization keeps the cells where global placement put them. The hooks count the cells in each area after both placement stages.
+     - Revision B's placement logs: 302, 323, 388 and 440 cells after detailed placement (22.7% to 26.2% of the areas, commit 80cf130)
+   * - B7
+     - With band B held by the region at the released density of 0.55, global placement reported 51.1% utilization inside the region and stopped at an overflow of 0.148 without converging. The placed design had -2.34 ns of worst setup slack, on chains cut between the bands.
+     - serious
+     - Revision B's settings raise the placement density to 0.65, and global placement converges with an overflow of 0.096.
+     - Revision B's global placement run (runs record "Revision B placement")
+   * - B8
+     - The region admits only the cells of its group. Cells that placement repair, the clock tree and hold repair add belong to no group (``rebuffer12``, ``hold34``, ``clkbuf_leaf_5_clk``), so with the region kept after global placement the buffers and clock cells of the solvers could be placed only north of the middle row or in the edge strips.
+     - minor
+     - The region serves global placement only and is removed after it.
+     - The band check of ``make b-check`` on the placed design, whose band utilization counts the added cells by their place
+
+   * - B9
+     - The hand-off check's Liberty reader split each table row after a line continuation into single numbers. On release 1.2's models every lookup fell at zero slew and below the second load point, where the wrong rows do not count, so the check passed. A revision B output whose own load passed the second load point stopped the check.
+     - serious
+     - The reader keeps each row whole. Release 1.2's six models pass as before.
+     - ``make handoff`` and ``make handoff-b`` in the release run (runs record "Revision B closure")
+   * - B10
+     - The flow's wire estimate read the worst path of revision B's first routed database 0.49 ns better than sign-off's extraction, so a layout that met timing in the flow missed by 0.33 ns at sign-off.
+     - serious
+     - Revision B's repair aims 0.4 ns past zero, and the last misses are repaired on the routed database with extracted wires (``make b-close``).
+     - Sign-off of revision B at the slow corner in ``func`` (runs record "Revision B closure")
+   * - B11
+     - Hold repair put delay cells and single-strength buffers on port nets and turned the ready output's port buffer into a delay cell. The gate area behind 28 input pins shrank against release 1.2, and the ready output's model failed the hand-off check's interpolation bound.
+     - serious
+     - Every input port buffer is sized to release 1.2's gate area from a generated table, and the cells and nets on every port are kept from repair.
+     - ``make handoff-b`` and ``make handoff-b-compare``; the clock pin stays smaller (signoff/pending, bragg_b_dropin)
+   * - B12
+     - A second global placement that ran after the mouth blockages were released filled the mouths to 40% to 57% of their area.
+     - minor
+     - The second placement runs before the blockages are released.
+     - Revision B's placement logs (runs record "Revision B placement")
+
+The reviewer also recomputed and found sound the slot and latency (3,498 or 3,499 cycles of 4,096 with a squarer stage, trailer 560,000, range cell 637,426), the core utilization of about 55%, the size (about 46,900 synthesized and 53,000 placed cells against the ceiling of 62,000), the SRAM read margin with the early clocks, the IR drop headroom and the time of CI with both designs.

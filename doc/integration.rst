@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The block is a flat hard macro, ``bragg``, with one clock, one reset and no asynchronous inputs. It comes as two databases with the same outline, pins and macros: the frozen database, which signed off first, and the ECO database of the late kit update. These notes give what you need to place either one in the receiver SoC and to close timing and power around it. Figures marked as from the hand-off run were read from the views of a clean checkout's ``make signoff`` at commit 5c91a67, which built both databases and ran ``make handoff`` and ``make handoff-eco`` on them.
+The block is a flat hard macro, ``bragg``, with one clock, one reset and no asynchronous inputs. It comes as two databases with the same outline, pins and macros: the frozen database, which signed off first, and the ECO database of the late kit update. Release 2.0 adds revision B, a new layout in the same outline, which the chip takes in place of the ECO database (section Revision B). These notes give what you need to place any of them in the receiver SoC and to close timing and power around it. Figures marked as from the hand-off run were read from the views of a clean checkout's ``make signoff`` at commit 5c91a67, which built both databases and ran ``make handoff`` and ``make handoff-eco`` on them.
 
 Views
 -----
@@ -182,6 +182,65 @@ ECO database
 ------------
 
 The ECO takes the foundry's late release into the frozen routed database in two stages. The first split each of the 397 four-input NAND and NOR gates into two gates (794 changed instances) and left no banned cell. The second repaired, on the PDK's cell Liberty 0.1.4, the setup of the ingest window multiplier and the hold of four port paths (28 changed instances, 17 of them new buffers). Together they change 822 instances against a budget of 2,467, 5% of the frozen cells, and the nets of the changed cells were routed again. The ECO kept the outline, the pins and their order, the macros, the placement of every other cell and the clock tree, so the abstract and the pin order of both databases are the same, apart from the antenna figures of ``scan_in[1]`` to ``scan_in[3]``, whose input buffers became delay cells. ``make handoff-eco-pins`` compares the two. The timing models, parasitics and constraints differ, because the cells, the extraction rules and the cell Liberty revision changed, so use the ECO database's own views with its layout. ``eco_scripts/`` holds the ECO script (``eco.tcl``), the kit update that derives the banned cells, placement RC and extraction rules from the installed PDK (``kit_update.py``), the revision check of the cell Liberty (``cell_liberty.py``), the count of changed cells (``eco_count.py``), the what-if timing (``whatif.tcl``, ``liberty_whatif.tcl``) and their make targets and notes. The document "Late kit update" describes them.
+
+Revision B
+----------
+
+Release 2.0 adds revision B (level ``bragg_b``), a new layout of the block with the revised two-source scan, built on the updated kit from synthesis on (specification, Revision B). It takes the place of the ECO database ``bragg_eco`` in the chip. The die, the pins and their order, the TopMetal1 straps, the feed points of the IR analysis, the ports and the SRAM places are those of release 1.2, so your floorplan, grid and wiring around the block stay as they are. Everything inside the outline is laid out anew, so you take the 2.0 views as one set and re-close the items of this section.
+
+``bragg`` and ``bragg_eco`` remain as released. Their builds read the same files as in release 1.2, and ``make signoff`` checks both against their recorded sign-off figures in the run that builds revision B. Their views from ``make handoff`` and ``make handoff-eco`` and the sections above stay valid for them.
+
+Views of 2.0
+~~~~~~~~~~~~
+
+Revision B's hand-off writes the views of the Views section, apart from ``eco_scripts/``, under its build root ``build/bragg_b``. The netlist, layout, parasitics, timing models and constraints are new, so use the 2.0 views with the 2.0 layout only. ``make handoff-b-compare`` compares the 2.0 views with the views of the 1.2 ECO database. The abstract's pins, pin order and supply straps must equal those of 1.2, and no pin's antenna gate area may be smaller. The pin access trial of the Views section runs on the 2.0 abstract as well.
+
+The views of revision B rest on the cell Liberty 0.1.4 and the updated extraction rules:
+
+================================================  ==================================  ========  ==================================
+Step or view                                      Cell Liberty                        Revision  Wires
+================================================  ==================================  ========  ==================================
+Synthesis and its cell report                     PDK, slow                           0.1.4     none
+Layout flow, floorplan to final report            Platform copy, slow and fast        0.1.4     Scaled placement RC, updated rules
+Sign-off timing                                   PDK, three corners                  0.1.4     Updated rules
+Models, port timing, constraints and parasitics   PDK, each corner                    0.1.4     Updated rules
+================================================  ==================================  ========  ==================================
+
+Every hand-off session of revision B checks the cell Liberty's revision against 0.1.4 and stops on any other, as those of ``bragg_eco`` do. The parasitics take the updated rules at 1.12, 1 and 0.88 times their capacitance, as in Parasitics.
+
+Interface timing
+~~~~~~~~~~~~~~~~
+
+At each corner, the clock insertion on ``clk`` and every pin's setup, hold and output delay in the 2.0 models must lie within 0.1 ns of the 1.2 ECO models. ``make handoff-b-compare`` compares them. A pin that moves further is an item that the chip re-closes. Revision B's clock tree reaches the port registers later than release 1.2's, and its port registers stand elsewhere, so most arcs move: 594 of the 728 arcs at the slow corner, 508 at the typical and 425 at the fast one. ``signoff/bragg_b.reclosure.csv`` lists each of them with the 1.2 and the 2.0 figure, and the comparison fails on any arc beyond 0.1 ns that the list does not hold with both figures. The summary, from the run of commit 80cf130 (ns, 2.0 less 1.2, median and range):
+
+==================================  ===============================  ===============================
+Arcs                                Slow                             Fast
+==================================  ===============================  ===============================
+``s_axis_tdata`` setup              +0.265 (-1.159 to +0.989)        +0.162 (-0.353 to +0.386)
+``s_axis_tdata`` hold               -0.423 (-0.844 to +1.067)        -0.168 (-0.322 to +0.333)
+``m_rec_data`` latest output        +0.200 (-1.292 to +0.559)        +0.132 (-0.356 to +0.274)
+Clock insertion, 1.2                0.796 to 1.979                   0.365 to 0.883
+Clock insertion, 2.0                1.047 to 2.319                   0.506 to 1.024
+==================================  ===============================  ===============================
+
+The layout repairs the west inputs' hold against an earliest arrival of -0.25 ns, so their hold at the pins mostly falls against 1.2 and their setup rises. Where your budget for an input or output was closed against the 1.2 model, time it again with the 2.0 model.
+
+The clock pin's antenna gate area is smaller in 2.0: 1.4508 um², an ``sg13g2_buf_16`` at the root of the tree, against 1.9344 um² (an ``sg13g2_inv_8``) in 1.2. Run the chip's antenna check on the net that drives ``clk`` again. Every other pin has at least its 1.2 gate area.
+
+Scan chains
+~~~~~~~~~~~
+
+The eight chains keep their ports and are still stitched by location from ``scan_in[i]`` to ``scan_out[i]``. Revision B's solvers have more flip-flops, so the chains are longer:
+
+=========================  ============  ===========================
+Figure                     1.2           2.0
+=========================  ============  ===========================
+Chains                     8             8
+Flip-flops per chain       633           649 or 650
+Scan flip-flops            5,064         5,198
+=========================  ============  ===========================
+
+The longer chains lengthen the shift of each pattern, so the tester's pattern length changes, and the chip's scan patterns must be generated again from the 2.0 netlist.
 
 Checks
 ------

@@ -200,3 +200,136 @@ Total                      27,500    42,436       5,066      48,576
 Units are found by instance name. Both netlists are flat and keep the path of each synthesized cell in its name (``g_solver[0].u_solver.u_mac._1234_``). Cells that layout adds have names of their own (``rebuffer12``, ``hold34``, ``clkbuf_leaf_5_clk``). A clock tree cell is counted with the clock, and any other added cell with the unit whose cells it drives, or whose cells drive it where it feeds only a port. The figures are printed by ``make unit-size`` (``scripts/unit_size.py``) from the synthesized netlist of RTL freeze and the routed netlist of the signed-off layout run at commit bb7b23c. The placed count leaves out 45 antenna diodes and the filler cells. The scan stitching now removes the eight tie cells without a load, so a new layout run has none.
 
 The placed count moves by a few percent between layout runs of the same netlist. A run with only those eight tie cells and their buffers removed before global placement built a different clock tree, and repair then left 49,983 cells (runs record "Tie cells without a load").
+
+Revision B
+----------
+
+Revision B, the level ``bragg_b``, carries the revised two-source scan (solver section, Revision of the two-source scan) in a new layout built on the updated kit. It is meant to replace the ECO database ``bragg_eco`` in the chip. The outline, pins, supply straps and ports are those of release 1.2, so you keep the chip's floorplan, grid and wiring and re-close only what the integration notes list (section Revision B). The sections above describe ``bragg`` and ``bragg_eco`` and stay valid for those databases. This section gives what revision B changes.
+
+The RTL is the released RTL with two revised modules, ``rtl/revision_b/bragg_solver.sv`` and ``rtl/revision_b/bragg_solver_scan.sv``, which the file list ``design_b.json`` takes in place of the released ones. The top module is ``bragg`` with ``NUM_SOLVERS`` = 2, so the chip's instance and views keep their names. The function is that of the scan revision, and no port, register, memory or record time changes. The tests and the size gate of ``bragg_scan`` run on the same two files, so the revision has one source.
+
+Revision B is built from settings, hooks and a make include of its own in ``flow/revision_b/`` (``config.mk``, ``revision_b.mk``), into the build root ``build/bragg_b``, which holds its synthesis, the layout flow of variant ``revision_b``, the platform copy, the hand-off and the sign-off. The files that the builds of ``bragg`` and ``bragg_eco`` read are left as released, so that both rebuild as in release 1.2.
+
+Kept from release 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+Everything that the chip connects to or relies on is kept from the ECO database of release 1.2:
+
+==============  ===================================================================================
+Item            Kept
+==============  ===================================================================================
+Die             2,370.72 x 1,481.76 um
+Signal pins     Layer, size and place of each of the 184 pins, and the pin order
+Supply          TopMetal1 straps, which are the supply pins, and the feed points of the IR analysis
+                (``signoff/bragg.feeds.toml``)
+Ports           Names and directions, the clock pin ``clk`` and the ports of the eight scan chains
+Macros          Place and orientation of the nine SRAMs
+==============  ===================================================================================
+
+The released macro script is reused unchanged, so the rows, bands, gap and channel of Floorplan hold for revision B.
+
+What changes
+~~~~~~~~~~~~
+
+=================  ================================================  ===================================================
+Item               Revision B                                        Reason
+=================  ================================================  ===================================================
+Solver             Revised solver and scan modules                   Removes the false second bearings
+Kit                Updated kit at every stage                        The layout is new, so the update is designed in
+                                                                     rather than repaired by ECO
+Band B             Held by a placement region during global          Keeps the solvers and the output sequencer south
+                   placement                                         of the middle row
+Ingest, output     Held beside their pins during global placement    Short port paths, as the plan places them
+Density            ``PLACE_DENSITY`` 0.65 in place of 0.55           Global placement converges inside band B
+Mouth blockages    Released after global placement                   The detailed placer emptied them
+Port cells         Kept from repair, inputs sized to release 1.2's   The chip's antenna check and interface models
+                   gate area
+Input hold         Repaired in layout against -0.25 ns               Keeps the inputs' hold and setup at the pins
+                                                                     nearer release 1.2's models
+Closure            Last misses repaired on the routed database       The flow's estimate read the worst path 0.49 ns
+                                                                     better than extraction
+=================  ================================================  ===================================================
+
+Updated kit
+~~~~~~~~~~~
+
+Synthesis reads the PDK's cell Liberty 0.1.4 and bars the four banned cells (``sg13g2_nand4_1``, ``sg13g2_nor4_1``, ``sg13g2_nor4_2`` and ``sg13g2_dlygate4sd1_1``). The layout flow runs on a copy of the flow's platform that ``scripts/kit_platform.py`` makes at run time. Its cell Liberty is 0.1.4, whose revision string is checked, its ``setRC.tcl`` is the scaled placement RC, and its extraction rules are the updated ones (document "Late kit update", sections Placement-stage RC and Extraction rules). Each stage that sources the platform's RC therefore reads the scaled values, detailed placement included, and the timing report after detailed placement names the RC file that it read. The banned cells are on the don't-use list of every layout stage: scan swap, placement repair, clock tree, and timing and hold repair, the closure stage included.
+
+The cell report (``scripts/cell_report.py --no-banned``) fails on any banned instance in the synthesized, placed and routed netlists of revision B. ``make b-cells-test`` shows it failing on a netlist with one. Sign-off times the slow, typical and fast corners with the cell Liberty 0.1.4 and the updated rules, and the hand-off views are written with both.
+
+Bands and density
+~~~~~~~~~~~~~~~~~
+
+The solvers and the output sequencer belong in band B, beside the pattern tables and the east pins. Without a constraint the placer pulls the solvers toward the holding buffers' pins in the middle row. The rebuild of release 1.2 placed 85.5% of solver 0's cells and 46.8% of solver 1's north of the middle row, and a first placement of revision B with the released settings placed 99% of solver 1 there.
+
+Global placement of revision B therefore runs in placement regions, which the macro hook lays after the macros:
+
+=================  ==============================================================  =============================================
+Region             Area                                                            Cells
+=================  ==============================================================  =============================================
+Band B             From the south core edge to the middle of the middle row        Both solvers, the pattern table wrappers,
+                   (y = 633.87 um), west of x = 2,080 um, and above the south      control, and every other cell whose
+                   row east of it                                                  neighbours all lie in band B
+Output             Band B east of x = 2,080 um, above the south row                The output sequencer
+Ingest             Band A's south-west corner, up to x = 800 um and y = 1,000 um   The ingest and the cosine table's wrapper
+=================  ==============================================================  =============================================
+
+Strips of 20 um (``BAND_EDGE``) along the west and the east core edge stay outside every region for the port buffers, which global placement adds. The first global placement starts every cell at the middle of its region, so a second, incremental one follows in the same regions. The regions are then removed, so that legalization, the clock tree and repair place their cells freely, and every port buffer is set beside its pin.
+
+Band B has 897,502 um² of free rows outside the macros, halos and channels, and band A 1,013,014 um². The solvers and the output sequencer alone take 374,867 um² in the synthesized netlist, 0.42 of band B. At the released density of 0.55, global placement in band B did not converge (overflow 0.148), because the band's units with scan flip-flops and timing-driven sizing fill about 0.55 of it. Revision B's settings raise the density to 0.65, which the released databases do not read. The placed design of commit 80cf130 gives:
+
+===============================  ==========  ==========
+Figure                           Band A      Band B
+===============================  ==========  ==========
+Free rows (um²)                  1,013,014   897,502
+Placed utilization               0.317       0.519
+===============================  ==========  ==========
+
+No solver or output cell lies north of the middle of the middle row. ``make b-check`` prints both bands' utilization and fails on any solver or output cell north of it. Global route ends 698 gcell edges over the adjusted capacity by 756 tracks, each with free tracks left, and detailed routing ends with no violation. The runs record "Revision B placement" gives the trials.
+
+Mouth blockages
+~~~~~~~~~~~~~~~
+
+The released macro script lays the four partial blockages of 35% at the mouths of the gap and the channel (Floorplan). The detailed placer takes a partial blockage as a full one. In the rebuild of release 1.2 the four blockages held 592, 289, 408 and 279 cells after global placement, 13.8% to 18.5% of their area, and none after detailed placement. This is why the released mouths are empty. The ingest window, which had sat over the north mouth of the gap, spread and lost about 1.0 ns on its worst path (runs record "Ingest window path after the Metal5 straps"), and the kit update took another 0.54 ns from that path before the ECO repaired it (document "Late kit update", section Cell Liberty 0.1.4).
+
+Revision B keeps the blockages through both global placements, which keep to their density, and removes them before legalization, which then leaves the cells where global placement put them. After detailed placement at commit 80cf130 the four areas hold 302, 323, 388 and 440 cells, 22.7% to 26.2% of their area. The hooks print these counts after both placement stages.
+
+Ports
+~~~~~
+
+Revision B keeps release 1.2's interface as closely as its new layout allows (integration notes, Revision B). Every input port buffer is sized to the smallest buffer whose gate reaches release 1.2's gate area behind that pin, from a table generated from the 1.2 abstract (``signoff/bragg_eco.pin_gates.csv``). The cells and nets on every port are then kept from repair, so that hold delay goes behind the port buffers and each output keeps a buffer as its driver. Revision B's clock tree reaches the port registers later than release 1.2's, so layout repairs the west inputs' hold against an earliest arrival of -0.25 ns (``constraints/revision_b_ports.sdc``). Sign-off keeps the specification's 0 ns.
+
+Size
+~~~~
+
+The table compares the first synthesis of revision B (commit afa981d) with the released netlist.
+
+=================================  ============  ============
+Figure                             Released      Revision B
+=================================  ============  ============
+Synthesized cells                  42,436        46,546
+Cell area (um²)                    596,880       643,188
+Solver 0 (um²)                     154,191       176,700
+Solver 1 (um²)                     154,404       176,757
+Core used by cells and macros      53.1%         54.4%
+=================================  ============  ============
+
+The two solvers take 44,862 um² of the growth of 46,308 um². The output sequencer has 21,410 um², and the netlist holds no banned cell. The core is 2,346.72 x 1,459.08 um as released, and the macros take 1,220,549 um² of it. The outline stays that of the released freeze netlist (0.597 mm² of cells at 53%).
+
+Squarer and budgets
+~~~~~~~~~~~~~~~~~~~
+
+The revised scan squares the two parts of u^H a in one squarer per solver, in the cycle in which each sum is ready, and registers the two-source value in ``value_two`` (solver section, Revision of the two-source scan, Datapath and timing). Synthesis of revision B estimates the clock met with 0.21 ns to spare, on the path that ends at ``g_solver[1].u_solver.value_two[21]``.
+
+A pipeline stage is added to this path in the RTL if placed timing at the slow corner, with the scaled RC, leaves it within 5% of the period (0.488 ns). Such a stage may delay a solver's result within its slot, but the slot of 4,096 cycles, the trailer and the range cell must keep their cycles. At placement of commit 80cf130, at the slow corner with the scaled RC, the cell Liberty 0.1.4 and ideal clocks, every ``value_two`` register has more than +0.79 ns of setup slack. No stage is added, and the schedule of the scan revision stands:
+
+===================  =======================  ===========================================
+Budget               Limit                    Revision B
+===================  =======================  ===========================================
+Solver result        slot cycle 3,990         3,498 with two sources, 3,497 with one
+Slot                 4,096 cycles             4,096 cycles
+Trailer latency      exactly 560,000 cycles   560,000 cycles
+Range cell           at most 660,000 cycles   637,426 in the workload run, at most 639,180
+===================  =======================  ===========================================
+
+Revision B must pass sign-off on the specification's locked limits at every corner and mode, with the updated rules and the cell Liberty 0.1.4. Its setup slack at the slow corner must be at least that of the released ECO database, +0.044 ns, because the kit update is designed into this layout rather than repaired afterwards.

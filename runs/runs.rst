@@ -316,3 +316,73 @@ One row for each run of the layout flow that decided something. Slack figures ar
      - 49,393 and 49,807 placed
      - not read
      - release_1_2
+   * - Revision B, released settings, no region
+     - placement
+     - +0.62 (placed, ideal clocks)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 53,521 placed
+     - not read
+     - revision_b_placement
+   * - Revision B, band B region, density 0.65
+     - sign-off timing
+     - -1.113
+     - -9.869
+     - met
+     - 2,253 (adjusted)
+     - 0
+     - not read
+     - not read
+     - revision_b_placement
+   * - Revision B, second incremental placement
+     - sign-off timing
+     - -0.332
+     - -1.595
+     - met
+     - 647 (adjusted)
+     - 0
+     - not read
+     - not read
+     - revision_b_closure
+   * - Revision B, repair margin 0.4 ns
+     - sign-off timing
+     - -0.036
+     - -0.036
+     - met
+     - 108 (adjusted)
+     - 0
+     - not read
+     - not read
+     - revision_b_closure
+   * - Revision B, closure stage on the routed database
+     - sign-off timing
+     - +0.114
+     - 0
+     - +0.072
+     - 108 (adjusted)
+     - 0
+     - not read
+     - not read
+     - revision_b_closure
+   * - Revision B, FFT region (taken out)
+     - closure stage
+     - -1.672 before closure
+     - -8.015
+     - +0.040
+     - 4,708 (adjusted)
+     - 0
+     - not read
+     - not read
+     - revision_b_placement
+   * - Revision B, input hold target -0.25 ns, ports kept (80cf130)
+     - sign-off timing
+     - +0.184
+     - 0
+     - +0.068
+     - 756 (adjusted)
+     - 0
+     - not read
+     - not read
+     - revision_b_dropin
