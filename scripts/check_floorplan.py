@@ -476,7 +476,10 @@ def check_bands(design, masters, kept_units, report):
                 continue
             if inside(component["y"]):
                 area += master["width"] * master["height"]
-        print(f"  band {band}: cells {area:.0f} um2 on {free:.0f} um2 of free rows, utilization {area / free:.3f}")
+        if free > 0:
+            print(f"  band {band}: cells {area:.0f} um2 on {free:.0f} um2 of free rows, utilization {area / free:.3f}")
+        else:
+            print(f"  band {band}: cells {area:.0f} um2 and no free rows")
     for unit in kept_units:
         cells = [name for name, component in design["components"].items()
                  if name.startswith(unit) and component["x"] is not None

@@ -43,9 +43,9 @@ step ci-xcheck "four-state check of the outputs after reset" make xcheck xcheck-
 step ci-equivalence "equivalence of the placed netlist" make equivalence-placed
 
 # Revision B beside the released design
+step ci-b-synthesis "revision B: synthesis and cell report without banned cells" make b-synth
 step ci-b-signoff "revision B: lock, design, bench, coverage and mutants" signoff run signoff/bragg_b.toml -j 4 \
     --only "${SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}" --out build/bragg_b/signoff_ci
-step ci-b-synthesis "revision B: synthesis and cell report without banned cells" make b-synth
 step ci-b-place "revision B: flow through placement" make b-place
 step ci-b-floorplan "revision B: floorplan, band and scan targets, placed cell report" make b-check
 step ci-b-early "revision B: early sign-off on the placed design" make b-early

@@ -212,3 +212,8 @@ b-early: $(B_FLOW_WORK)/placed.def
 
 b-equivalence-placed: $(B_FLOW_WORK)/placed.def
 	$(MAKE) --no-print-directory equivalence-placed $(B_SYNTH_VARS) PLACED_NETLIST=$(B_FLOW_WORK)/placed.v
+
+# Small layout picture for the README, from the final layout's picture
+.PHONY: picture-b
+picture-b: $(B_FLOW_FINAL)/bragg.png
+	convert $< -resize 640x -colors 64 PNG8:doc/images/bragg_b_layout.png
