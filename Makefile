@@ -130,7 +130,11 @@ signoff-b:
 	$(MAKE) reset-spoiled DESIGN=$(B_DESIGN) BENCH_DIR=$(B_ROOT)/tb
 	$(MAKE) bearing-b
 	$(MAKE) handoff-b
-	$(MAKE) handoff-b-compare || grep -q "^bragg_b_dropin" signoff/pending
+	mkdir -p $(HANDOFF_B_WORK)
+	status=0; $(DROPIN_COMPARE) $(HANDOFF_B_RELEASE) $(HANDOFF_B_OUT) --reclosure $(HANDOFF_B_RECLOSURE) \
+		--csv $(HANDOFF_B_WORK)/dropin.csv || status=$$?; \
+		test $$status -eq 0 || { test $$status -eq 1 && grep -q "^bragg_b_dropin" signoff/pending && \
+		echo "signoff: revision B's views miss the drop-in comparison where signoff/pending lists"; }
 	signoff run signoff/bragg_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Small layout picture for the README, from the final layout's picture
