@@ -13,6 +13,20 @@ bragg,setup_slack_ns,0.391624
 bragg,synth_cells,42436
 bragg,timed_endpoints,31670
 bragg,wire_length_um,3.514e+06
+bragg_b,bench_range_cell_cycles,637426
+bragg_b,bench_trailer_latency_cycles,560000
+bragg_b,cell_area_um2,802275
+bragg_b,core_area_um2,3.42405e+06
+bragg_b,die_area_um2,3.51284e+06
+bragg_b,excepted_endpoints,0
+bragg_b,exceptions,4
+bragg_b,hold_slack_ns,0.068091
+bragg_b,period_ns,9.76562
+bragg_b,power_mw,18.335
+bragg_b,setup_slack_ns,0.183778
+bragg_b,synth_cells,46546
+bragg_b,timed_endpoints,32474
+bragg_b,wire_length_um,4.3615e+06
 bragg_eco,bench_range_cell_cycles,637426
 bragg_eco,bench_trailer_latency_cycles,560000
 bragg_eco,cell_area_um2,730165
