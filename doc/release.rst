@@ -1,3 +1,61 @@
+Release 2.0
+===========
+
+Release 2.0 adds revision B, ``bragg_b``: the revised two-source scan of the solver, which removes the false second bearings of the released solver, as a new layout on the updated kit. The chip takes it in place of the ECO database ``bragg_eco`` of release 1.2. The outline, pins, pin order, supply straps and ports are those of release 1.2, so the chip keeps its floorplan, grid and wiring and re-closes what the integration notes list (section Revision B). ``bragg`` and ``bragg_eco`` are unchanged and stay signed off with release 1.2's figures.
+
+What changed
+------------
+
+- The revised solver and scan modules are files of their own in ``rtl/revision_b/``, which ``design_b.json`` takes in place of the released ones. The model takes ``--revision b`` and writes revision B's cases into ``tests/cases/revision_b/``. ``bragg_scan``'s tests and size gate run on the same files, and its patch is gone.
+- Revision B has its own settings, hooks, make include and build root (``flow/revision_b/``, ``build/bragg_b``) and its own sign-off configuration (``signoff/bragg_b.toml``). The files that ``bragg`` and ``bragg_eco`` read are unchanged.
+- The updated kit is in force at every stage of revision B: the cell Liberty 0.1.4 and the banned cells from synthesis on, and a run-time platform with the scaled placement RC and the updated extraction rules. The cell report fails on any banned instance in its synthesized, placed and routed netlists.
+- Global placement of revision B runs in regions that hold the solvers in band B and the ingest and output sequencer beside their pins. The mouth blockages are released before legalization, which had emptied them.
+- The last setup misses of revision B are repaired on its routed database with extracted wires, by the ECO script's repair stage.
+- ``make handoff-b`` writes revision B's views, and ``make handoff-b-compare`` holds them to release 1.2's ECO views. ``signoff/bragg_b.reclosure.csv`` lists the interface arcs that the chip re-closes.
+- The hand-off check reads table rows after a line continuation whole, the scan shift tracer counts an output port as a chain end's load, and the floorplan check reports each band's utilization and holds revision B's solvers to band B.
+- ``make reset-spoiled`` runs every spoiled reset case and fails unless each one fails. ``make signoff`` runs it for both designs.
+- CI runs revision B's RTL checks, synthesis, placement, floorplan and band check, early sign-off and placed equivalence beside the released design's.
+
+Levels
+------
+
+==============  ===========================================  ==========================================================
+Level           Database                                     State
+==============  ===========================================  ==========================================================
+``bragg``       Frozen, built by the committed scripts       Signed off with the cell Liberty 0.1.3, figures as in release 1.2
+``bragg_eco``   Kit update and Liberty repair by ECO on      Signed off with the cell Liberty 0.1.4, figures as in release 1.2
+                ``bragg``
+``bragg_b``     Revision B, a new layout on the updated      Signed off with the cell Liberty 0.1.4; the chip takes it
+                kit
+``bragg_scan``  Scan revision by ECO on ``bragg_eco``        Not implemented: over its size gate (8.19% against 5%)
+==============  ===========================================  ==========================================================
+
+Sign-off
+--------
+
+Release 2.0 is commit 18f642a. ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of that commit, placed beside the locked limits so that the lock check compared them, ended in SIGNOFF PASS for ``bragg``, ``bragg_eco`` and ``bragg_b``, the lock and record checks among them. It took @@REL_MINUTES@@ minutes (runs record "Release 2.0").
+
+==============================  ==================  ==================  ==================
+Figure                          ``bragg``           ``bragg_eco``       ``bragg_b``
+==============================  ==================  ==================  ==================
+Cell Liberty                    0.1.3               0.1.4               0.1.4
+Setup WNS, slow (ns)            +0.392              +0.044              +0.184
+Hold WNS, fast (ns)             +0.064              +0.026              +0.068
+Placed cells                    49,393              49,807              55,796
+Static IR drop                  0.050%              0.051%              0.062%
+Power, typical (mW)             16.9                17.4                18.3
+==============================  ==================  ==================  ==================
+
+Views of revision B
+-------------------
+
+``make handoff-b`` writes the views of revision B into ``build/bragg_b/handoff``: GDS, LEF abstract, netlist, pin order, SPEF at the three corners, Liberty at the three corners and the ``func`` and ``shift`` SDC, all on the cell Liberty 0.1.4 and the updated rules. Each passed its check, and the pin access trial reached all 184 signal pins. There are no ECO scripts, since revision B is no ECO.
+
+Open
+----
+
+The README lists the open points of release 2.0.
+
 Release 1.2
 ===========
 

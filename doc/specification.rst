@@ -332,4 +332,6 @@ Trailer latency      exactly 560,000 cycles   560,000 cycles
 Range cell           at most 660,000 cycles   637,426 in the workload run, at most 639,180
 ===================  =======================  ===========================================
 
-Revision B must pass sign-off on the specification's locked limits at every corner and mode, with the updated rules and the cell Liberty 0.1.4. Its setup slack at the slow corner must be at least that of the released ECO database, +0.044 ns, because the kit update is designed into this layout rather than repaired afterwards.
+Revision B must pass sign-off on the specification's locked limits at every corner and mode, with the updated rules and the cell Liberty 0.1.4. Its setup slack at the slow corner must be at least that of the released ECO database, +0.044 ns, because the kit update is designed into this layout rather than repaired afterwards. It signed off at +0.184 ns of setup and +0.068 ns of hold in its first whole sign-off run, ``make signoff-b SIGNOFF_FLAGS=--record`` in a clean checkout of commit 57c5ba2.
+
+Revision B's RTL froze at that commit. A later change to ``rtl/revision_b/`` needs a reason from a report, a review finding or a failing test.
