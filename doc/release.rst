@@ -33,7 +33,7 @@ Level           Database                                     State
 Sign-off
 --------
 
-Release 2.0 is commit 18f642a. ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of that commit, placed beside the locked limits so that the lock check compared them, ended in SIGNOFF PASS for ``bragg``, ``bragg_eco`` and ``bragg_b``, the lock and record checks among them. It took @@REL_MINUTES@@ minutes (runs record "Release 2.0").
+Release 2.0 is commit 18f642a. ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of that commit, placed beside the locked limits so that the lock check compared them, ended in SIGNOFF PASS for ``bragg``, ``bragg_eco`` and ``bragg_b``, the lock and record checks among them. It took 69 minutes (runs record "Release 2.0").
 
 ==============================  ==================  ==================  ==================
 Figure                          ``bragg``           ``bragg_eco``       ``bragg_b``

@@ -386,3 +386,13 @@ One row for each run of the layout flow that decided something. Slack figures ar
      - not read
      - not read
      - revision_b_dropin
+   * - Release 2.0, fresh clone of 18f642a
+     - sign-off, three databases
+     - +0.392, +0.044 and +0.184
+     - 0
+     - +0.064, +0.026 and +0.068
+     - not read
+     - 0
+     - 49,393, 49,807 and 55,796 placed
+     - not read
+     - release_2_0
