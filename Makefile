@@ -35,6 +35,7 @@ include tools/tools.mk
 -include eco/scan/scan.mk
 -include flow/revision_b/revision_b.mk
 -include flow/revision_b/handoff.mk
+-include flow/revision_c/power.mk
 
 # Synthesis and cell counts
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.txt
