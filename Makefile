@@ -35,6 +35,8 @@ include tools/tools.mk
 -include eco/scan/scan.mk
 -include flow/revision_b/revision_b.mk
 -include flow/revision_b/handoff.mk
+-include flow/revision_c/revision_c.mk
+-include tools/trace.mk
 -include flow/revision_c/power.mk
 
 # Synthesis and cell counts
@@ -87,6 +89,25 @@ ifneq ($(wildcard flow/flow.mk),)
 test: flow-test flow-test-stops
 endif
 test: eco-test scan-size-test
+
+# Inputs of bragg, bragg_eco and bragg_b, held to release 2.0
+RELEASE_INPUTS = signoff/release_2_0.sha256
+
+.PHONY: release-inputs release-inputs-test
+release-inputs:
+	python3 scripts/release_inputs.py $(RELEASE_INPUTS)
+
+# Show the check refusing a tree with one released input changed
+release-inputs-test:
+	rm -rf $(BUILD)/release_inputs_case && mkdir -p $(BUILD)/release_inputs_case
+	git archive HEAD | tar -x -C $(BUILD)/release_inputs_case
+	printf '\n' >> $(BUILD)/release_inputs_case/rtl/revision_b/bragg_solver.sv
+	status=0; python3 scripts/release_inputs.py $(RELEASE_INPUTS) --root $(BUILD)/release_inputs_case \
+		> $(BUILD)/release_inputs_case.log 2>&1 || status=$$?; cat $(BUILD)/release_inputs_case.log; test $$status -eq 1
+	grep -q "changed rtl/revision_b/bragg_solver.sv" $(BUILD)/release_inputs_case.log
+	@echo "test: the release input check refused a changed solver file"
+
+test: release-inputs-test
 
 # Steps of continuous integration
 ci:
