@@ -91,7 +91,7 @@ endif
 test: eco-test scan-size-test
 
 # Inputs of bragg, bragg_eco and bragg_b, held to release 2.0
-RELEASE_INPUTS = signoff/release_2_0.sha256
+RELEASE_INPUTS = signoff/release_2_0.sha256 tools/release_2_0.sha256
 
 .PHONY: release-inputs release-inputs-test
 release-inputs:
@@ -158,6 +158,25 @@ signoff-b:
 		test $$status -eq 0 || { test $$status -eq 1 && grep -q "^bragg_b_dropin" signoff/pending && \
 		echo "signoff: revision B's views miss the drop-in comparison where signoff/pending lists"; }
 	signoff run signoff/bragg_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# Revision C from synthesis to its views and sign-off, with its own checks
+.PHONY: signoff-c
+signoff-c:
+	$(MAKE) c-synth
+	$(MAKE) c-final
+	$(MAKE) c-check
+	python3 scripts/tie_loads.py $(C_FLOW_FINAL)/bragg.v
+	$(MAKE) c-check-routed
+	$(MAKE) c-scan-shift c-xcheck c-xcheck-stitched
+	$(MAKE) reset-spoiled DESIGN=$(C_DESIGN) BENCH_DIR=$(C_ROOT)/tb
+	$(MAKE) handoff-c
+	mkdir -p $(HANDOFF_C_WORK)
+	status=0; $(HANDOFF_C_CLOCK_GATE) $(HANDOFF_C_OUT)/bragg.lef || status=$$?; \
+		$(DROPIN_COMPARE) $(HANDOFF_C_RELEASE) $(HANDOFF_C_OUT) --reclosure $(HANDOFF_C_RECLOSURE) \
+		--csv $(HANDOFF_C_WORK)/dropin.csv || { code=$$?; test $$code -gt $$status && status=$$code; }; \
+		test $$status -eq 0 || { test $$status -eq 1 && grep -q "^bragg_c_dropin" signoff/pending && \
+		echo "signoff: revision C's views miss the drop-in comparison where signoff/pending lists"; }
+	signoff run signoff/bragg_c.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Small layout picture for the README, from the final layout's picture
 .PHONY: picture

@@ -27,8 +27,8 @@ def released_files(commit):
             if path and not any(fnmatch.fnmatch(path, pattern) for pattern in OUTSIDE)]
 
 
-def write(commit, out):
-    files = released_files(commit)
+def write(commit, out, part):
+    files = [path for path in released_files(commit) if fnmatch.fnmatch(path, part)]
     lines = []
     for path in files:
         blob = subprocess.run(["git", "show", f"{commit}:{path}"], capture_output=True)
@@ -73,14 +73,17 @@ def check(listing, root):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("listing", help="checksum list")
-    parser.add_argument("--write", metavar="COMMIT", help="write the list from this commit's files")
+    parser.add_argument("listing", nargs="+", help="checksum lists")
+    parser.add_argument("--write", metavar="COMMIT", help="write one list from this commit's files")
+    parser.add_argument("--part", default="*", help="with --write, the paths that the list takes")
+    parser.add_argument("--outside", action="append", default=[], help="with --write, paths that it leaves out")
     parser.add_argument("--root", default=".", help="tree to check")
     args = parser.parse_args()
     if args.write:
-        write(args.write, args.listing)
+        OUTSIDE.extend(args.outside)
+        write(args.write, args.listing[0], args.part)
         return 0
-    return check(args.listing, args.root)
+    return max(check(listing, args.root) for listing in args.listing)
 
 
 if __name__ == "__main__":
