@@ -611,7 +611,7 @@ module bragg_solver (
     // Check that the scan registers would load nothing while the gate is closed
     // The scan wraps and settles in the three cycles after its last value.
     scan_gate_closed: assert property (@(posedge clk) disable iff (!rst_n || test_enable || test_mode)
-        !scan_enable |-> !(scan_value_valid || $past(scan_value_valid) || $past(scan_value_valid, 2) || scan_ending
+        !scan_enable |-> !(slot_start || scan_value_valid || $past(scan_value_valid) || $past(scan_value_valid, 2) || scan_ending
                            || (dest_acc == D_PART_RE) || (dest_acc == D_PART_IM) || value_two_valid));
 
     // Check that the scan gate is closed outside the scan with no slot start
