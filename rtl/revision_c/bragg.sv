@@ -373,7 +373,6 @@ module bragg #(
 
         bragg_solver u_solver (
             .clk(solver_clock),
-            .block_clk(clk),
             .rst_n(reset_n),
             .test_enable(scan_en),
             .test_mode(test_mode),

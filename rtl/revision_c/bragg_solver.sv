@@ -2,7 +2,6 @@
 
 module bragg_solver (
     input  logic        clk,
-    input  logic        block_clk,
     input  logic        rst_n,
     input  logic        test_enable,
     input  logic        test_mode,
@@ -314,7 +313,7 @@ module bragg_solver (
     assign live = (a1_code != A_ZERO) | (a2_code != A_ZERO) | (dest != D_NONE);
 
     // Check that the operand gate is closed in an empty issue slot
-    operand_gate_idle: assert property (@(posedge block_clk) disable iff (!rst_n || test_enable || test_mode)
+    operand_gate_idle: assert property (@(posedge clk) disable iff (!rst_n || test_enable || test_mode)
         (issue == op(A_ZERO, B_ZERO, 1'b0, A_ZERO, B_ZERO, 1'b0, BASE_ZERO, D_NONE)) |-> !live);
 
     // Operand sources
@@ -369,7 +368,6 @@ module bragg_solver (
 
     bragg_solver_mac u_mac (
         .clk         (clk),
-        .block_clk   (block_clk),
         .rst_n       (rst_n),
         .test_enable (test_enable),
         .test_mode   (test_mode),
@@ -435,24 +433,21 @@ module bragg_solver (
     end
 
     // Rotation gate, open through the Jacobi rotations
-    // The phase gates take the block clock beside the solver's gate, since
-    // each phase lies inside the solver's busy time, so that no gate sits
-    // behind another.
     assign rotation_enable = state == ROTATE;
 
     bragg_clock_gate u_rotation_gate (
-        .clk(block_clk),
+        .clk(clk),
         .enable(rotation_enable),
         .test_enable(test_enable),
         .gated_clock(rotation_clock)
     );
 
     // Check that the CORDIC registers would load nothing while the gate is closed
-    rotation_gate_closed: assert property (@(posedge block_clk) disable iff (!rst_n || test_enable || test_mode)
+    rotation_gate_closed: assert property (@(posedge clk) disable iff (!rst_n || test_enable || test_mode)
         !rotation_enable |-> !(cordic_start || cordic_step));
 
     // Check that the rotation gate is closed outside the rotations
-    rotation_gate_idle: assert property (@(posedge block_clk) disable iff (!rst_n || test_enable || test_mode)
+    rotation_gate_idle: assert property (@(posedge clk) disable iff (!rst_n || test_enable || test_mode)
         (state != ROTATE) |-> !rotation_enable);
 
     bragg_solver_cordic u_cordic (
@@ -501,18 +496,18 @@ module bragg_solver (
     assign factor_load = (state == ROTATE) & ((step == 7'd0) | (step == 7'd34) | (step == 7'd74));
 
     bragg_clock_gate u_jacobi_gate (
-        .clk(block_clk),
+        .clk(clk),
         .enable(jacobi_enable),
         .test_enable(test_enable),
         .gated_clock(jacobi_clock)
     );
 
     // Check that the Jacobi registers would load nothing while the gate is closed
-    jacobi_gate_closed: assert property (@(posedge block_clk) disable iff (!rst_n || test_enable || test_mode)
+    jacobi_gate_closed: assert property (@(posedge clk) disable iff (!rst_n || test_enable || test_mode)
         !jacobi_enable |-> !(take_hold || shift_left || jacobi_dest || factor_load));
 
     // Check that the Jacobi gate is closed while idle and through the scan
-    jacobi_gate_idle: assert property (@(posedge block_clk) disable iff (!rst_n || test_enable || test_mode)
+    jacobi_gate_idle: assert property (@(posedge clk) disable iff (!rst_n || test_enable || test_mode)
         ((state == IDLE) || (state == SCAN)) |-> !jacobi_enable);
 
     // Covariance, eigenvectors and temporaries
@@ -607,7 +602,7 @@ module bragg_solver (
     assign scan_value_valid = two ? value_two_valid : dest_acc == D_SCAN;
 
     bragg_clock_gate u_scan_gate (
-        .clk(block_clk),
+        .clk(clk),
         .enable(scan_enable),
         .test_enable(test_enable),
         .gated_clock(scan_clock)
@@ -615,12 +610,12 @@ module bragg_solver (
 
     // Check that the scan registers would load nothing while the gate is closed
     // The scan wraps and settles in the three cycles after its last value.
-    scan_gate_closed: assert property (@(posedge block_clk) disable iff (!rst_n || test_enable || test_mode)
+    scan_gate_closed: assert property (@(posedge clk) disable iff (!rst_n || test_enable || test_mode)
         !scan_enable |-> !(slot_start || scan_value_valid || $past(scan_value_valid) || $past(scan_value_valid, 2) || scan_ending
                            || (dest_acc == D_PART_RE) || (dest_acc == D_PART_IM) || value_two_valid));
 
     // Check that the scan gate is closed outside the scan with no slot start
-    scan_gate_idle: assert property (@(posedge block_clk) disable iff (!rst_n || test_enable || test_mode)
+    scan_gate_idle: assert property (@(posedge clk) disable iff (!rst_n || test_enable || test_mode)
         !(slot_start || (state == SCAN)) |-> !scan_enable);
 
     always_ff @(posedge scan_clock or negedge rst_n) begin

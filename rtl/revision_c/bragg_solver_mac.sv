@@ -2,7 +2,6 @@
 
 module bragg_solver_mac (
     input  logic               clk,
-    input  logic               block_clk,
     input  logic               rst_n,
     input  logic               test_enable,
     input  logic               test_mode,
@@ -52,26 +51,23 @@ module bragg_solver_mac (
     // One gate per stage
     // A stage loads only behind a live operation, so the multipliers and the
     // adder keep their last inputs between operations. Nothing reads a
-    // product or the sum of an empty issue slot. The gates take the block
-    // clock beside the solver's own gate, because a live operation implies
-    // a busy solver, and a second gate level would make the clock tree
-    // delay every other register to match.
+    // product or the sum of an empty issue slot.
     bragg_clock_gate u_operand_gate (
-        .clk(block_clk),
+        .clk(clk),
         .enable(live),
         .test_enable(test_enable),
         .gated_clock(operand_clock)
     );
 
     bragg_clock_gate u_product_gate (
-        .clk(block_clk),
+        .clk(clk),
         .enable(live_operand),
         .test_enable(test_enable),
         .gated_clock(product_clock)
     );
 
     bragg_clock_gate u_acc_gate (
-        .clk(block_clk),
+        .clk(clk),
         .enable(live_product),
         .test_enable(test_enable),
         .gated_clock(acc_clock)
@@ -95,13 +91,13 @@ module bragg_solver_mac (
     end
 
     // Check that a closed operand gate drops only the empty operation
-    operand_gate_closed: assert property (@(posedge block_clk) disable iff (!rst_n || test_enable || test_mode)
+    operand_gate_closed: assert property (@(posedge clk) disable iff (!rst_n || test_enable || test_mode)
         !live |-> (a1 == '0) && (b1 == '0) && (a2 == '0) && (b2 == '0) && (base == BASE_ZERO));
 
     // Check that the stage gates are closed behind an empty operation
-    product_gate_idle: assert property (@(posedge block_clk) disable iff (!rst_n || test_enable || test_mode)
+    product_gate_idle: assert property (@(posedge clk) disable iff (!rst_n || test_enable || test_mode)
         !$past(live) |-> !live_operand);
-    acc_gate_idle: assert property (@(posedge block_clk) disable iff (!rst_n || test_enable || test_mode)
+    acc_gate_idle: assert property (@(posedge clk) disable iff (!rst_n || test_enable || test_mode)
         !$past(live_operand) |-> !live_product);
 
     // Products
@@ -118,7 +114,7 @@ module bragg_solver_mac (
     end
 
     // Check that the product registers would load their own value while closed
-    product_gate_closed: assert property (@(posedge block_clk) disable iff (!rst_n || test_enable || test_mode)
+    product_gate_closed: assert property (@(posedge clk) disable iff (!rst_n || test_enable || test_mode)
         !live_operand |-> (product1 == a1_in * b1_in) && (product2 == a2_in * b2_in) && (base_product == base_in));
 
     // Sum with its base
@@ -142,7 +138,7 @@ module bragg_solver_mac (
     // Check that nothing reads the sum that a closed gate keeps back
     // The next cycle reads the sum when it names a destination, feeds the
     // CORDIC or is the base of the operation behind it.
-    acc_gate_closed: assert property (@(posedge block_clk) disable iff (!rst_n || test_enable || test_mode)
+    acc_gate_closed: assert property (@(posedge clk) disable iff (!rst_n || test_enable || test_mode)
         !live_product |-> !acc_read && !(live_operand && (base_in == BASE_ACC)));
 
 endmodule
