@@ -9,8 +9,10 @@ C_CLOSE         ?= $(C_FLOW_WORK)/results/ihp-sg13g2/bragg/revision_c_close
 C_PLATFORM      ?= $(C_ROOT)/platforms/ihp-sg13g2
 C_RECOVER_THREADS ?= 4
 
-# Constraints of mode func as laid out, and of mode shift
-C_LAYOUT_FUNC_SDC  ?= $(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/revision_b_ports.sdc
+# Constraints of modes func and shift, as sign-off reads them
+# The layout's earlier arrival on the west inputs serves the interface
+# models only, and the recovery leaves the port cells alone.
+C_LAYOUT_FUNC_SDC  ?= $(CURDIR)/constraints/func.sdc
 C_LAYOUT_SHIFT_SDC ?= $(CURDIR)/constraints/shift.sdc
 
 # Typical corner for the power estimate

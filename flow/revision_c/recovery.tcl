@@ -541,9 +541,12 @@ proc size_down {inst target} {
   }
   if {!$good} {
     replace_cell $cell $old
+  } elseif {![dict exists $::original $inst]} {
+    dict set ::original $inst $old
   }
   return $good
 }
+set original [dict create]
 
 # Size down in passes, cells with the most slack first
 # A cell on a kept net stays too, because its pins would move and the net
@@ -589,6 +592,32 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   if {$changed == 0} {
     break
   }
+}
+
+# Give back the sizes on paths under the setup floor
+# A step is judged by the paths through its own cell, but the slack of a
+# path moves with every later step on it, so a path can end below the
+# floor. Each resized cell on such a path takes its old size back.
+for {set round 1} {$round <= 20} {incr round} {
+  set restored 0
+  foreach scene $scenes {
+    with_output_to_variable text {
+      report_checks -path_delay max -scene $scene -slack_max [expr {$setup_floor - 1e-6}] -group_path_count 50 \
+        -endpoint_path_count 1 -format full
+    }
+    foreach {match cell_name} [regexp -all -inline -line {^\s+[-0-9.]+\s+[-0-9.]+ [\^v] (\S+)/\S+ \(} $text] {
+      set inst [$block findInst [plain $cell_name]]
+      if {$inst ne "NULL" && [dict exists $original $inst]} {
+        replace_cell [sta::db_inst_to_sta $inst] [dict get $original $inst]
+        dict unset original $inst
+        incr restored
+      }
+    }
+  }
+  if {$restored == 0} {
+    break
+  }
+  puts "recover: round $round, $restored cells on paths below the setup floor took their old size back"
 }
 
 # Hold both modes to the floors, or to their start where they were below
