@@ -116,8 +116,12 @@ c-finish: c-route
 	$(C_FLOW_MAKE) finish
 
 # Close the last misses on the routed database, as revision B does
+# Closure aims at sign-off's margin plus the spread of the router's extracted
+# timing against sign-off's (runs record "Revision C correlation"). Aimed at
+# 0.1 ns, it added 171 buffers for the ready output, whose port cells it may
+# not touch, and moved two placed cells to fit them.
 C_CLOSE         = $(C_FLOW_WORK)/results/ihp-sg13g2/bragg/revision_c_close
-C_CLOSE_SETUP  ?= 0.1
+C_CLOSE_SETUP  ?= 0.05
 C_CLOSE_HOLD   ?= 0.02
 C_CLOSE_LEFS    = $(ECO_LEFS)
 
@@ -181,11 +185,14 @@ c-check: $(C_FLOW_WORK)/placed.def
 	$(POWER_FEEDS) --check $(POWER_FEEDS_FILE) --def $<
 	$(MAKE) --no-print-directory c-cells C_CELLS_NETLIST=$(C_FLOW_WORK)/placed.v C_CELLS_NAME=placed
 
-# The routed check takes in the clock pin's gate area and the port
-# registers' clock after the clock tree and on the routed database.
+# The routed check takes in the clock pin's gate area
 c-check-routed: c-clock-root
 	$(C_FLOORPLAN_CHECK) --routed --def $(C_FLOW_FINAL)/bragg.def --netlist $(C_NETLIST)
 	$(POWER_FEEDS) --check $(POWER_FEEDS_FILE) --def $(C_FLOW_FINAL)/bragg.def
+
+# The port registers' clock after the clock tree and on the first routed database
+.PHONY: c-port-clock
+c-port-clock:
 	status=0; $(MAKE) --no-print-directory c-port-clock-cts || status=1; \
 		$(MAKE) --no-print-directory c-port-clock-routed || status=1; exit $$status
 
