@@ -139,6 +139,7 @@ signoff:
 	$(MAKE) scan-size || echo "signoff: bragg_scan is over its ECO size gate, as signoff/pending lists"
 	$(MAKE) reset-spoiled
 	$(MAKE) signoff-b
+	$(MAKE) signoff-c
 
 # Revision B from synthesis to its views and sign-off, with its own checks
 .PHONY: signoff-b
@@ -162,12 +163,19 @@ signoff-b:
 # Revision C from synthesis to its views and sign-off, with its own checks
 .PHONY: signoff-c
 signoff-c:
+	test -f $(HANDOFF_B_OUT)/bragg.lef -a -f $(B_CLOSE)/6_final.odb || { $(MAKE) b-synth && $(MAKE) b-final && $(MAKE) handoff-b; }
 	$(MAKE) c-synth
 	$(MAKE) c-final
 	$(MAKE) c-check
 	python3 scripts/tie_loads.py $(C_FLOW_FINAL)/bragg.v
 	$(MAKE) c-check-routed
+	status=0; $(MAKE) c-port-clock || status=$$?; \
+		test $$status -eq 0 || { grep -q "^bragg_c_port_clock" signoff/pending && \
+		echo "signoff: revision C's port registers miss revision B's clock where signoff/pending lists"; }
+	$(MAKE) c-clock-root-test c-port-clock-test c-correlation-test c-recover-test
+	$(MAKE) c-correlation
 	$(MAKE) c-scan-shift c-xcheck c-xcheck-stitched
+	$(MAKE) c-trace-compare c-trace-compare-test c-gate-fractions
 	$(MAKE) reset-spoiled DESIGN=$(C_DESIGN) BENCH_DIR=$(C_ROOT)/tb
 	$(MAKE) handoff-c
 	mkdir -p $(HANDOFF_C_WORK)
@@ -177,6 +185,7 @@ signoff-c:
 		test $$status -eq 0 || { test $$status -eq 1 && grep -q "^bragg_c_dropin" signoff/pending && \
 		echo "signoff: revision C's views miss the drop-in comparison where signoff/pending lists"; }
 	signoff run signoff/bragg_c.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) c-breakdown
 
 # Small layout picture for the README, from the final layout's picture
 .PHONY: picture

@@ -32,24 +32,19 @@ step() {
     fi
 }
 
-step ci-signoff "lock, design, bench, coverage and mutants" signoff run signoff/bragg.toml -j 4 --only "${SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}"
+# Released levels, held to release 2.0
+step ci-release-inputs "inputs of bragg, bragg_eco and bragg_b as in release 2.0" make release-inputs
 step ci-bad-inputs "checks refuse bad inputs" make test
-step ci-synthesis "synthesis and cell report" make synth cells
-step ci-place "flow through global placement" make place
-step ci-floorplan "floorplan and scan targets" make check-floorplan
-step ci-early "early sign-off on the placed design" make early
-step ci-scan "scan shift through every chain" make scan-shift scan-shift-test
-step ci-xcheck "four-state check of the outputs after reset" make xcheck xcheck-test
-step ci-equivalence "equivalence of the placed netlist" make equivalence-placed
 
-# Revision B beside the released design
-step ci-b-synthesis "revision B: synthesis and cell report without banned cells" make b-synth
-step ci-b-signoff "revision B: lock, design, bench, coverage and mutants" signoff run signoff/bragg_b.toml -j 4 \
-    --only "${SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}" --out build/bragg_b/signoff_ci
-step ci-b-place "revision B: flow through placement" make b-place
-step ci-b-floorplan "revision B: floorplan, band and scan targets, placed cell report" make b-check
-step ci-b-early "revision B: early sign-off on the placed design" make b-early
-step ci-b-equivalence "revision B: equivalence of the placed netlist" make b-equivalence-placed
+# Revision C
+step ci-c-signoff "revision C: lock, design, bench, coverage and mutants" signoff run signoff/bragg_c.toml -j 4 \
+    --only "${SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}" --out build/bragg_c/signoff_ci
+step ci-c-trace "revision C: port traces equal revision B's on every run" make c-trace-compare c-trace-compare-test
+step ci-c-synthesis "revision C: synthesis and cell report without banned cells" make c-synth
+step ci-c-place "revision C: flow through placement" make c-place
+step ci-c-floorplan "revision C: floorplan, band and scan targets, placed cell report" make c-check
+step ci-c-early "revision C: early sign-off on the placed design" make c-early
+step ci-c-equivalence "revision C: equivalence of the placed netlist" make c-equivalence-placed
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
