@@ -200,3 +200,75 @@ The plan of revision B (specification, Revision B) was reviewed by a reviewer wh
      - Revision B's placement logs (runs record "Revision B placement")
 
 The reviewer also recomputed and found sound the slot and latency (3,498 or 3,499 cycles of 4,096 with a squarer stage, trailer 560,000, range cell 637,426), the core utilization of about 55%, the size (about 46,900 synthesized and 53,000 placed cells against the ceiling of 62,000), the SRAM read margin with the early clocks, the IR drop headroom and the time of CI with both designs.
+
+The plan of revision C (specification, Revision C) was reviewed in the same way, given the requirements, the plan and the released project, which gave C1 to C5. C6 to C12 come from revision C's verification, layout and closure runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The power run, its plusargs and a window are settings of the revision's own configuration and design file, so a window over the solver phases alone, or another run, would change the figure with no change in power.
+     - serious
+     - The locked limits of ``bragg_c`` fix the power definition (the ``workload`` run on revision B's cases, mode ``func``, typical corner, from time 0) and bound ``workload_ns`` from below. Revision B's sign-off takes the run named ``workload`` of its design file, the same run, by default. The README gives ``power_mw``, ``workload_ns`` and ``workload_energy_nj`` of both.
+     - Sign-off's power and goals checks of ``bragg_b`` and ``bragg_c``, with the same ``workload_ns`` of 12,478,250
+   * - C2
+     - The accumulation of the spectra reuses the butterfly's multipliers and product registers, so a gate on the transform phase alone corrupts every cross-spectrum. The FFT runs in only 14.6% of the workload's cycles, and undoing revision B's layout regressions returns at best to about 17.38 mW plus the squarers, so at least 0.9 mW must come from the solvers.
+     - serious
+     - No FFT register is gated. The budget takes each lever at its duty, and the solvers' share comes from revision B's breakdown (12.40 mW, 6.89 mW of it at register clock pins) before layout.
+     - The breakdown and budget in the specification, the port trace compare, and each lever's measured saving (runs record "Revision C power")
+   * - C3
+     - A shallower clock tree, or gates that move the tree, shifts every clock-to-output and input-hold arc, so about 600 arcs a corner would be listed against revision B and the chip would re-close a second time.
+     - serious
+     - The port registers must keep revision B's clock arrival within 0.05 ns at each corner. ``make c-port-clock`` compares the arrival at all 608 port registers after the clock tree and on the first routed database with revision B's.
+     - ``make c-port-clock``, which fails: the nested phase gates put the port registers up to 0.20 ns later at the slow corner (signoff/pending, bragg_c_port_clock); the drop-in compare lists each moved arc
+   * - C4
+     - Revision B equals revision C with every new enable stuck at 1, so no port run catches such a mutant, and the target "mutants at least revision B's" depends on the draw.
+     - serious
+     - Mutants meet the sign-off bars. Each gate has an idle assertion that catches its enable stuck at 1, each seen to fail by a planted fault, and each gate's enabled fraction on the workload is reported against its budget.
+     - Sign-off's mutant check (29 of 30 and 18 of 20), its fault check with the fourteen gate faults, and ``make c-gate-fractions``
+   * - C5
+     - Downsizing to +0.044 ns by the flow's timer leaves a wall of endpoints at the floor, and the input port buffers, sized for gate area, have nanoseconds of slack and would be downsized first.
+     - serious
+     - The recovery stage leaves port cells and nets, the clock tree and root, and the reset, scan-enable and test-mode trees alone, keeps slew, capacitance and fanout 10% inside their limits, times both modes and every corner, and stops at +0.044 ns plus the router's spread against sign-off (0.006 ns), on extracted wires.
+     - The correlation tables (runs record "Revision C correlation"), sign-off's slack and electrical checks, and the drop-in compare
+   * - C6
+     - With the phase and multiplier stage gates beside the solver's own gate rather than behind it, the clock tree put every register, the port registers among them, 0.4 ns later than revision B's at the slow corner.
+     - serious
+     - The new gates stay behind the solver's gate, which leaves the port registers 0.20 ns late. No setting of the tree builder that was tried moved them back.
+     - ``make c-port-clock`` on both layouts (runs record "Revision C closure")
+   * - C7
+     - The closure stage, aimed at 0.1 ns as in revision B, added 171 buffers to raise the ready output's path from 0.066 ns, whose port cells it may not touch, and moved two placed cells to fit them, which the stage refuses.
+     - minor
+     - Closure aims at sign-off's margin plus the router's spread against sign-off, 0.05 ns.
+     - Revision C's closure log: one cell added and one resized
+   * - C8
+     - The recovery stage judged each downsizing by the paths through the cell alone, so later steps on the same path left it at 0.047 ns, below its floor of 0.050 ns.
+     - minor
+     - Cells on any path under the floor take their old size back before the end check.
+     - Revision C's recovery log: 9 cells restored in the first trial
+   * - C9
+     - The scan gate's load assertion left out the clear at a slot start, so an enable without the slot start passed every assertion and failed only at the ports.
+     - minor
+     - The assertion covers the slot start.
+     - Fault ``scan_clear_left_out`` in sign-off's fault check
+   * - C10
+     - The recovery stage timed mode ``func`` with the layout's earlier arrival on the west inputs, which sign-off does not use, and started from a hold slack of -0.107 ns at the fast corner that it could only keep.
+     - minor
+     - The stage times both modes with sign-off's constraints. It leaves the port cells alone.
+     - Revision C's recovery log: hold +0.055 ns at the start and +0.054 ns extracted at the end
+   * - C11
+     - Repair left ``scan_en`` behind an inverter with 1.9344 um² of gate area where revision B has 3.3852 um², and the other inputs behind buffers of 0.18 to 0.73 um², which would fail the drop-in compare.
+     - serious
+     - A hook after the clock tree enlarges the cells on every input net to at least revision B's gate area, from a table generated from revision B's abstract (``signoff/bragg_c.pin_gates.csv``).
+     - ``make handoff-c-compare``: every pin's gate area at least revision B's
+   * - C12
+     - An FFT region that reached the west core edge took the rows of the scan-enable tree to the solvers, whose path then missed setup by 0.75 ns at placement.
+     - minor
+     - The FFT region starts at x = 240 um.
+     - Revision C's placement runs

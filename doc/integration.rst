@@ -242,6 +242,49 @@ Scan flip-flops            5,064         5,198
 
 The longer chains lengthen the shift of each pattern, so the tester's pattern length changes, and the chip's scan patterns must be generated again from the 2.0 netlist.
 
+Revision C
+----------
+
+Release 3.0 adds revision C (level ``bragg_c``), a new layout of revision B's function with finer clock gates in the solvers, built on the updated kit (specification, Revision C). It draws less power on the workload than revision B and is meant to take its place in the chip. The die, the pins and their order, the TopMetal1 straps, the feed points, the ports, the SRAM places and the eight scan chains are revision B's, so your floorplan, grid and wiring stay as they are. Every port carries revision B's values in the same cycles, so your verification of the chip's traffic with revision B stands.
+
+``bragg``, ``bragg_eco`` and ``bragg_b`` remain as released. The files that their builds read are held to release 2.0 by checksum (``make release-inputs``), and ``make signoff`` checks each against its recorded sign-off figures in the run that builds revision C.
+
+Views of 3.0
+~~~~~~~~~~~~
+
+``make handoff-c`` writes revision C's views, as revision B's, on the cell Liberty 0.1.4 and the updated rules, under ``build/bragg_c/handoff``. ``make handoff-c-compare`` compares them with revision B's views. The abstract's pins, pin order and straps equal revision B's, every pin's antenna gate area is at least revision B's, and ``clk`` is back at release 1.2's 1.9344 um², an ``sg13g2_inv_8`` at the root of the tree. The antenna item of revision B on ``clk`` therefore closes with revision C.
+
+Interface timing
+~~~~~~~~~~~~~~~~
+
+Revision C's clock tree is rebuilt around the new gates, and the ingest is held in a shorter region to leave room for the FFT, so the interface moves against revision B's models although the ports' cycles do not. The port registers' clock lies within 0.05 ns of revision B's only at the fast corner (signoff/pending, ``bragg_c_port_clock``). 940 arcs move beyond 0.1 ns: 496 at the slow corner, 341 at the typical and 103 at the fast one. ``signoff/bragg_c.reclosure.csv`` lists each with revision B's and revision C's figure, and the comparison fails on any arc beyond 0.1 ns that the list does not hold with both figures. The summary (ns, revision C less revision B, median and range of the listed arcs):
+
+==================================  ===============================  ===============================
+Arcs                                Slow                             Fast
+==================================  ===============================  ===============================
+``s_axis_tdata`` setup              -0.179 (-0.910 to +0.923)        -0.104 (-0.356 to +0.342)
+``s_axis_tdata`` hold               +0.160 (-0.617 to +0.428)        -0.141 (-0.202 to +0.111)
+``m_rec_data`` latest output        +0.173 (-0.230 to +0.488)        +0.005 (-0.122 to +0.166)
+``m_rec_data`` earliest output      +0.204 (-0.193 to +0.532)        +0.111 (-0.102 to +0.190)
+==================================  ===============================  ===============================
+
+Where your budget for an input or output was closed against revision B's model, time it again with revision C's. Run the chip's antenna check on the net that drives ``clk`` again, now against the larger gate.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains keep their ports and their stitching by location. Revision C has four more scan flip-flops than revision B, which the new gates' enable pipeline adds:
+
+=========================  ===========================  ===========================
+Figure                     2.0                          3.0
+=========================  ===========================  ===========================
+Chains                     8                            8
+Flip-flops per chain       649 or 650                   650 or 651
+Scan flip-flops            5,198                        5,202
+=========================  ===========================  ===========================
+
+The tester's pattern length changes with the longer chains, and the chip's scan patterns must be generated again from the 3.0 netlist. The new clock gates take ``scan_en`` as their test enable, as the released gates do, so every register shifts.
+
 Checks
 ------
 

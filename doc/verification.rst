@@ -429,6 +429,85 @@ Revision B revises the two-source scan (solver section, Revision of the two-sour
 
 The comparison was run on the model only. The RTL is tied to the model bit for bit by the testbench runs above. The range cells of the ``reset`` and ``framing`` runs, which reuse the scenes with saturating settings, are not compared because the generator does not check them against their scenes. The reference uses the pattern as loaded in Q2.14, not the pattern before rounding.
 
+Revision C
+----------
+
+Revision C must leave every port as revision B drives it, cycle for cycle, so its verification rests on three things: the locked testbench on revision B's cases, a compare of the port traces of both revisions, and the assertions beside each new clock gate.
+
+Port traces
+~~~~~~~~~~~
+
+``make c-trace-compare`` builds the locked testbench twice as the sign-off bench check builds it, with revision B's and with revision C's RTL, each with a monitor bound to ``bragg`` (``tests/trace/port_trace.sv``). The monitor samples every output port at the falling clock edge and writes a line whenever one of them changes, with the testbench's cycle number. ``scripts/port_trace_compare.py`` then compares the two traces of each run and stops at the first differing cycle, naming the port and both values. It fails with exit status 1 on any difference, a different cycle count included, and with 2 when a trace is missing, empty or unfinished or a run did not end with ``BENCH PASS``.
+
+=================  ==========  =======  ========
+Run                Cycles      Changes  Result
+=================  ==========  =======  ========
+``workload``       1,277,724   20,030   equal
+``configuration``  134,936     134,905  equal
+``range``          1,277,724   19,370   equal
+``between``        1,278,284   19,851   equal
+``reset``          1,943,694   69,616   equal
+``framing``        827,490     37,104   equal
+``lines``          1,277,724   19,544   equal
+``plateaus``       1,281,812   23,518   equal
+=================  ==========  =======  ========
+
+The whole compare takes about 45 seconds with three threads. ``make c-trace-compare-test`` applies ``tests/faults/revision_c/readback_one_cycle_late.patch`` to a copy of revision C, which makes every readback record leave one cycle late. The testbench accepts it, because its readback bound allows 16 cycles, and the compare fails at cycle 14 on ``m_rec_valid``.
+
+Clock gate assertions
+~~~~~~~~~~~~~~~~~~~~~
+
+Beside each new gate the solver asserts that its registers would load nothing while it is closed (``<gate>_gate_closed``) and that it is closed outside its phase (``<gate>_gate_idle``). The multiplier stages' ``closed`` assertions state what nothing reads: the operand gate closes only on the empty operation, the product registers hold the products of the held operands, and the sum is not read in the next cycle by a destination, by the CORDIC or as the base of the next operation. Each assertion is seen to fail once. Every planted fault below is a ``[[fault]]`` of ``signoff/bragg_c.toml`` whose workload run must fail with the assertion's name in its message, so sign-off's fault check repeats them.
+
+=================================  =====================================================  ========================  ===============
+Fault                              Change                                                 Assertion                 First failure
+=================================  =====================================================  ========================  ===============
+``jacobi_load_left_out``           Jacobi enable without LOAD                             ``jacobi_gate_closed``    cycle 115,023
+``jacobi_enable_stuck``            Jacobi enable stuck at 1                               ``jacobi_gate_idle``      cycle 115,020
+``rotation_first_start_left_out``  rotation enable low at step 0                          ``rotation_gate_closed``  cycle 115,044
+``rotation_enable_stuck``          rotation enable stuck at 1                             ``rotation_gate_idle``    cycle 115,020
+``scan_ending_left_out``           scan enable low while the scan settles                 ``scan_gate_closed``      cycle 118,516
+``scan_clear_left_out``            scan enable without the slot start                     ``scan_gate_closed``      cycle 115,020
+``scan_enable_stuck``              scan enable stuck at 1                                 ``scan_gate_idle``        cycle 115,021
+``operand_destination_only``       ``live`` only for a named destination                  ``operand_gate_closed``   cycle 115,081
+``operand_enable_stuck``           ``live`` stuck at 1                                    ``operand_gate_idle``     cycle 115,020
+``product_gate_early``             product gate on ``live``, one cycle early              ``product_gate_closed``   cycle 115,094
+``product_enable_stuck``           ``live_operand`` stuck at 1                            ``product_gate_idle``     cycle 115,021
+``acc_enable_late``                ``live_product`` one stage late                        ``acc_gate_closed``       cycle 115,081
+``acc_enable_stuck``               ``live_product`` stuck at 1                            ``acc_gate_idle``         cycle 115,021
+``fft_enable_stuck``               released FFT enable stuck at 1                         ``fft_gate_closed``       cycle 11
+=================================  =====================================================  ========================  ===============
+
+Built without assertions, the six stuck enables and the stuck FFT enable give port traces equal to revision B's on all eight runs, so no port run can catch them. The wrong enables also fail the testbench at the ports in seven of the eight runs (all but ``configuration``, in which no solver runs).
+
+Enabled fractions
+~~~~~~~~~~~~~~~~~
+
+``make c-gate-fractions`` counts, over the whole ``workload`` run, the cycles in which each enable is high, with a monitor bound to each solver (``tests/trace/gate_activity.sv``). It fails when a gated clock's edges differ from the cycles in which the solver's clock runs with that enable high.
+
+============  ==========================  ==============  =====================
+Gate          Enable                      Of all cycles   Of the solver's clock
+============  ==========================  ==============  =====================
+Solver        ``solver_clock_enable``     70.06%          100%
+Jacobi        ``jacobi_enable``           30.65%          43.75%
+Rotation      ``rotation_enable``         29.45%          42.04%
+Scan          ``scan_enable``             39.41%          56.25%
+Operand       ``live``                    40.37%          57.62%
+Product       ``live_operand``            40.37%          57.62%
+Sum           ``live_product``            40.37%          57.62%
+============  ==========================  ==============  =====================
+
+The figures are solver 0's. Solver 1 differs by at most 256 cycles. Each matches the duty on which the specification's budget (Revision C, Budget) rests.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/bragg_c.toml --only design,bench,coverage,mutants -j 3`` passed every check on revision C's RTL with the gates behind the solver's own gate (the RTL that revision C is laid out from). Coverage reached 99.84% of the lines (1,219 of 1,221) and 99.54% of the branches (647 of 650), against revision B's 99.8% and 99.5%. The lines and branches not reached are the search's step at offset 0, a start of the FFT while it is busy, and the arm of the solver's state decode that only unused state codes reach. The mutant check caught 29 of 30 over all modules, one more being proved to change no output, and 18 of 20 in control logic. The survivors:
+
+- ``u_mac.live_operand`` stuck at 1 in solver 1, a new power enable, caught by ``product_gate_idle`` (fault ``product_enable_stuck``).
+- ``u_control.fft_clock_enable`` stuck at 1, the released survivor, caught by ``fft_gate_closed`` (fault ``fft_enable_stuck``).
+- The scan's ``clear`` stuck at 0 in the logic of ``run_start``, revision B's survivor. ``run_start`` loads only while the scan streams, and a slot start never meets a running scan, which a monitor confirmed over the 785 clear cycles of the eight runs. No test can see it, so no extra bench was written.
+
 Not covered
 -----------
 
