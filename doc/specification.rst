@@ -335,3 +335,114 @@ Range cell           at most 660,000 cycles   637,426 in the workload run, at mo
 Revision B must pass sign-off on the specification's locked limits at every corner and mode, with the updated rules and the cell Liberty 0.1.4. Its setup slack at the slow corner must be at least that of the released ECO database, +0.044 ns, because the kit update is designed into this layout rather than repaired afterwards. It signed off at +0.184 ns of setup and +0.068 ns of hold in its first whole sign-off run, ``make signoff-b SIGNOFF_FLAGS=--record`` in a clean checkout of commit 57c5ba2.
 
 Revision B's RTL froze at that commit. A later change to ``rtl/revision_b/`` needs a reason from a report, a review finding or a failing test.
+
+Revision C
+----------
+
+Revision C, the level ``bragg_c``, takes back power from revision B at its causes, in the RTL and in the layout. It has revision B's function at every port, cycle for cycle, and revision B's interface, so the chip can take it in place of ``bragg_b``. The top module is ``bragg`` with ``NUM_SOLVERS`` = 2. Three modules change, each in a file of its own under ``rtl/revision_c/`` that the file list ``design_c.json`` takes in place of revision B's: the top (``bragg.sv``), which passes ``scan_en`` and ``test_mode`` to the solvers, the solver (``bragg_solver.sv``) and its multiplier stages (``bragg_solver_mac.sv``). Every file that ``bragg``, ``bragg_eco`` and ``bragg_b`` read stays as released, and ``make release-inputs`` holds 253 of them to release 2.0 by checksum. Revision C is built from its own settings and hooks in ``flow/revision_c/`` into the build root ``build/bragg_c``, on the updated kit and the cell Liberty 0.1.4 at every stage, with the banned cells barred as in revision B.
+
+Function
+~~~~~~~~
+
+Every record, readback and trailer leaves in the same cycle with the same bits as in revision B, on every run of the locked testbench. Range cell, trailer, bin and slot figures are therefore revision B's: 637,426 cycles, exactly 560,000, 3,498 and 4,096. ``make c-trace-compare`` builds the locked testbench twice, with revision B's and with revision C's RTL, records each output port whenever it changes, and stops at the first cycle in which the two traces differ, on each of the eight runs on revision B's cases. ``make c-trace-compare-test`` shows the compare failing on a copy of revision C whose readback records leave one cycle late, which the testbench itself accepts.
+
+Power measurement
+~~~~~~~~~~~~~~~~~
+
+The locked limits fix the figure: sign-off's power of the final netlist over the whole ``workload`` run on revision B's cases, in mode ``func`` at the typical corner, from time 0. The run lasts 1,277,724 cycles (``workload_ns`` 12,478,250). Revision B's breakdown and revision C's figures come from the same definition. ``scripts/power_breakdown.py`` splits sign-off's per-instance power (``power/instances.tsv``) by unit and by group. A clock tree cell belongs to the unit whose registers and memories it feeds, or to the shared tree where it feeds several. A register's internal power is counted as its clock pin's, and its switching power as the register's own.
+
+Revision B's figures from the release 2.0 run (``make signoff SIGNOFF_FLAGS=--release`` at commit 18f642a), in mW:
+
+================  =======  ==============  =========  =============  ======  =======  ======
+Unit              Clock    Register clock  Registers  Combinational  Macros  Leakage  Total
+                  network  pins
+================  =======  ==============  =========  =============  ======  =======  ======
+Solver 0          1.380    3.442           0.160      1.291          0       0.002    6.275
+Solver 1          1.311    3.446           0.103      1.259          0       0.002    6.121
+FFT               0.154    0.523           0.078      0.342          0       0.001    1.099
+Output            0.387    0.580           0.003      0.001          0       0        0.971
+Top-level cells   0        0               0          0.968          0       0.002    0.969
+Control           0.343    0.376           0.025      0.010          0       0        0.753
+PAT               0.186    0.378           0.024      0.003          0.031   0.001    0.623
+SPEC              0.078    0.216           0.043      0.018          0.099   0.001    0.455
+HOLD              0.144    0.250           0.004      0.001          0.011   0.002    0.411
+Shared tree       0.403    0                0          0              0       0        0.403
+Others            0.104    0.120           0.005      0.021          0.002   0.001    0.253
+All               4.491    9.331           0.445      3.912          0.143   0.014    18.335
+================  =======  ==============  =========  =============  ======  =======  ======
+
+The solvers draw 12.40 mW, two thirds of the block, and 6.89 mW of it at their registers' clock pins. Each solver's clock runs in 70.1% of the workload's cycles, whenever the solver is busy, although each of its register groups loads in one phase only. The top-level cells are layout's: 6,244 repair buffers (``rebuffer*``, 0.748 mW) and 1,834 fanout buffers (0.137 mW), against 1,126 hold cells (0.017 mW). The FFT runs in 14.6% of the cycles, and its registers' clock pins draw 0.523 mW in that time. The memories draw 0.143 mW in all.
+
+Budget
+~~~~~~
+
+Target: ``power_mw`` at most 16.5, a saving of at least 1.835 mW. A lever stays in only if the breakdown shows a saving. The duty is the share of the solver's clocked cycles in which a gate is open, from ``make c-gate-fractions`` on the workload run. A gate's expected saving is the clock pin power of its registers in revision B times the share in which it is closed, for both solvers. The measured saving comes from the breakdowns of revision B and of revision C's signed-off layout (runs record "Revision C power").
+
+===============================  ======================  ========  ===========  ===========
+Lever                            Group                   Duty      Expected     Measured
+===============================  ======================  ========  ===========  ===========
+Jacobi gate (1,282 registers)    register clock pins     43.8%     1.76 mW      1.730 mW
+Scan gate (528)                  register clock pins     56.2%     0.60 mW      0.591 mW
+Multiplier stage gates (428)     register clock pins     57.6%     0.71 mW      0.531 mW
+Rotation gate (160)              register clock pins     42.0%     0.28 mW      0.233 mW
+Tree below the new gates         clock network           as above  -            0.759 mW
+Held multiplier operands         combinational           57.6%     -            0.128 mW
+FFT placement                    FFT                     14.6%     small        -0.008 mW
+Repair margin of 0.08 ns         top-level cells         100%      0.75 mW      0.024 mW
+                                                                   at most
+Recovery stage                   all                     100%      0.04 mW      0.06 mW
+FFT phase gates                  register clock pins     14.6%     not taken    -
+Memory enables                   macros                  100%      not taken    -
+===============================  ======================  ========  ===========  ===========
+
+The solvers' levers were expected to give 3.35 mW at their registers' clock pins, well over the 0.9 mW that must come from the solvers, and gave 3.08 mW there and 3.96 mW in all. The FFT's phase-exclusive registers are not gated: the accumulation of the spectra reuses the butterfly's multipliers and product registers, the FFT's whole register clock power is 0.523 mW at a duty of 14.6%, and the registers that one phase alone uses hold a small part of it. The memories are no lever, because the macros draw 0.143 mW in all, each is already enabled only on its accesses, and the pattern tables are read once per bearing for both solvers.
+
+Clock gates
+~~~~~~~~~~~
+
+Each new gate is a ``bragg_clock_gate`` with ``scan_en`` as its test enable, as the released gates are, and sits below the solver's own gate. Its enable is a registered phase, or a bit carried along the multiplier pipeline, that is high in every cycle whose closing edge loads the gated registers. The gate is thus open in the cycle before each first load of its phase, and no first edge is lost.
+
+=================  ======================================================  =================================================  ==========
+Gate               Registers                                               Enable                                             Open
+=================  ======================================================  =================================================  ==========
+Jacobi             Covariance, eigenvectors, temporary, rotation           ``state`` is LOAD, NORMALIZE, ROTATE or PROJECT    43.8%
+                   factors, eigenvalue flags, ``two``, ``flip``
+Rotation           CORDIC ``x``, ``y``, ``z``, ``turn``                    ``state`` is ROTATE                                42.0%
+Scan               Every register of the bearing scan, ``square_re``,      ``slot_start`` or ``state`` is SCAN                56.2%
+                   ``value_two``, ``value_two_valid``
+Operand            Multiplier operands and base                            ``live``: the issued operation names an operand    57.6%
+                                                                           or a destination
+Product            Products and their base                                 ``live`` one cycle later                           57.6%
+Sum                Accumulator                                             ``live`` two cycles later                          57.6%
+=================  ======================================================  =================================================  ==========
+
+The open share is of the solver's clocked cycles, which are 70.1% of the workload's. The destinations that an operation names reach the accumulator three cycles after its issue, and the last of them falls inside PROJECT, so the Jacobi gate needs no extension past the phase. The CORDIC reads the sum of step 37 at step 40 without naming a destination, and the sum gate's assertion counts that read.
+
+Beside each gate the solver asserts two properties, held off while the internal reset is asserted and while ``scan_en`` or ``test_mode`` is high. ``<gate>_gate_closed`` states that the gated registers would load nothing, or nothing that is read, while the gate is closed. ``<gate>_gate_idle`` states that the gate is closed outside its phase, and so catches an enable stuck at 1, which changes no port. The enables are timed at the slow corner with the tree below each gate, as every clock gate enable is.
+
+Datapath holds
+~~~~~~~~~~~~~~
+
+The multipliers, the CORDIC adders and the squarers hold their inputs while their result is unused, through the gates on their input registers rather than gates in the path. Between operations the operand registers keep the last operation's values, so the two multipliers and the adder see no new inputs. The squarer's input is the sum, which the sum gate holds. The CORDIC's adders see ``x`` and ``y``, which the rotation gate holds outside the rotations.
+
+Floorplan
+~~~~~~~~~
+
+The rows, bands and macro places are revision B's, and no macro moves. Revision C's first synthesis (46,187 cells) fills band A's free rows to 0.233 and band B's to 0.440. Revision B placed the FFT east of its three spectrum buffers' pins, with up to 321 fF on a memory net. Revision C holds the FFT, the spectrum buffers' wrappers and the top-level cells that connect only to them in a placement region between those pins and the cosine table (x = 240 to 1,560 um, y = 929.88 um up to the halo under the spectrum buffers) during global placement, as revision B holds its bands. The ingest region ends at y = 930 um and reaches x = 900 um to leave it room. The FFT's memory nets then total 42,198 fF against 73,664 fF, with at most 154 fF on an address net (runs record "Revision C closure"). ``make c-check`` applies revision B's floorplan, band and scan checks to revision C.
+
+Clock tree
+~~~~~~~~~~
+
+The new gates sit behind each solver's own gate, and the early SRAM clocks of the released tree are kept. The tree's root is an ``sg13g2_inv_8``, as in release 1.2, so ``clk`` drives 1.9344 um² of gate, and ``make c-clock-root`` fails on any smaller area. The port registers must keep revision B's clock arrival within 0.05 ns at each corner, and ``make c-port-clock`` compares all 608 of them after the tree and on the first routed database. The tree is rebuilt around the new gates and misses this at the slow and typical corners, by up to 0.173 ns routed, which signoff/pending lists with its cause. The interface arcs that moved are listed for the chip (integration notes, Revision C).
+
+Repair and recovery
+~~~~~~~~~~~~~~~~~~~
+
+Repair aims 0.08 ns past zero (``SETUP_SLACK_MARGIN``), the median optimism of the flow's estimate against sign-off over the endpoints within 0.5 ns of sign-off's worst on revision B. The endpoints that the estimate reads far more optimistic lie on nets that detailed routing took round detours, and the closure stage repairs them on the routed database with extracted wires, aiming at sign-off's margin plus the router's spread against sign-off, 0.05 ns (runs record "Revision C correlation").
+
+A scripted recovery stage (``flow/revision_c/recovery.tcl``, ``make c-recover``) then sizes cells down on the closed database, one drive step at a time, with the most slack first. It leaves alone the cells and nets of every port, every cell on a clock net with the root, and the reset, scan-enable and test-mode trees. It times modes ``func`` and ``shift`` at every corner with sign-off's constraints and extracted wires, keeps each net 10% inside its slew and capacitance limits, and stops at a setup floor of 0.050 ns and a hold floor of 0.002 ns: sign-off's margin plus the router's spread against sign-off. Cells on a path left under the floor take their old size back. Each round is routed, extracted and checked against +0.044 ns and 0 ns before it is taken.
+
+Sign-off
+~~~~~~~~
+
+Revision C must pass sign-off on the locked limits of ``bragg_c``, the power goals among them, with the updated rules and the cell Liberty 0.1.4, with at least +0.044 ns of setup and hold met at every corner and mode, and no banned instance. Its port traces must equal revision B's on every run. ``bragg``, ``bragg_eco`` and ``bragg_b`` must pass their record checks in the same run.
