@@ -390,7 +390,7 @@ Held multiplier operands         combinational           57.6%     -            
 FFT placement                    FFT                     14.6%     small        -0.008 mW
 Repair margin of 0.08 ns         top-level cells         100%      0.75 mW      0.024 mW
                                                                    at most
-Recovery stage                   all                     100%      0.04 mW      0.06 mW
+Recovery stage                   all                     100%      0.04 mW      0.048 mW
 FFT phase gates                  register clock pins     14.6%     not taken    -
 Memory enables                   macros                  100%      not taken    -
 ===============================  ======================  ========  ===========  ===========

@@ -38,10 +38,10 @@ Solvers' tree below the gates     clock network              -           0.759 m
 Held multiplier operands          combinational (solvers)    -           0.128 mW
 FFT placement                     FFT, all groups            small       -0.008 mW
 Repair margin 0.08 ns             top-level cells            up to 0.75  0.024 mW
-Recovery stage                    all                        0.04 mW     see below
+Recovery stage                    all                        0.04 mW     0.048 mW
 ================================  =========================  ==========  ==========
 
-The gates give their expected saving within 0.18 mW. The multiplier stage gates fall short because revision C's four enable pipeline registers and its three clock gate cells run with the solver. The clock tree below the gates, which the budget did not estimate, is the second largest saving. The FFT region shortened the FFT's memory nets from 73,664 to 42,198 fF in all (runs record "Revision C closure"), but their switching was a small part of the FFT's 1.099 mW, and the FFT's tree grew by 0.015 mW, so the lever shows no saving at the workload's FFT duty of 14.6%. The smaller repair margin removed 323 of the 6,244 repair buffers (5,921 remain). Most of them are repair of slew, capacitance and fanout, which the margin does not change.
+The gates give their expected saving within 0.18 mW. The multiplier stage gates fall short because revision C's four enable pipeline registers and its three clock gate cells run with the solver. The clock tree below the gates, which the budget did not estimate, is the second largest saving. The FFT region shortened the FFT's memory nets from 73,664 to 42,198 fF in all (runs record "Revision C closure"), but their switching was a small part of the FFT's 1.099 mW, and the FFT's tree grew by 0.015 mW, so the lever shows no saving at the workload's FFT duty of 14.6%. The smaller repair margin removed 323 of the 6,244 repair buffers (5,921 remain). Most of them are repair of slew, capacitance and fanout, which the margin does not change. The recovery stage's saving is sign-off's power of the closed database before it (14.330 mW, from ``signoff run --only power`` on that DEF) less the final figure: its 1,159 smaller cells save 0.048 mW.
 
 Result
 ------
