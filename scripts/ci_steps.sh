@@ -36,11 +36,11 @@ step() {
 step ci-release-inputs "inputs of bragg, bragg_eco and bragg_b as in release 2.0" make release-inputs
 step ci-bad-inputs "checks refuse bad inputs" make test
 
-# Revision C
+# Revision C, its synthesis first, which makes the kit's cell Liberty that sign-off reads
+step ci-c-synthesis "revision C: synthesis and cell report without banned cells" make c-synth
 step ci-c-signoff "revision C: lock, design, bench, coverage and mutants" signoff run signoff/bragg_c.toml -j 4 \
     --only "${SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}" --out build/bragg_c/signoff_ci
 step ci-c-trace "revision C: port traces equal revision B's on every run" make c-trace-compare c-trace-compare-test
-step ci-c-synthesis "revision C: synthesis and cell report without banned cells" make c-synth
 step ci-c-place "revision C: flow through placement" make c-place
 step ci-c-floorplan "revision C: floorplan, band and scan targets, placed cell report" make c-check
 step ci-c-early "revision C: early sign-off on the placed design" make c-early
