@@ -1,3 +1,56 @@
+Release 3.0
+===========
+
+Release 3.0 adds revision C, ``bragg_c``: revision B's function, cycle for cycle at every port, with finer clock gates in the solvers, laid out anew on the updated kit. It draws 14.282 mW on the workload at the typical corner against revision B's 18.335 mW, and the chip takes it in place of ``bragg_b``. The outline, pins, pin order, straps, ports and scan chains are revision B's, so the chip keeps its floorplan, grid and wiring and re-closes what the integration notes list (section Revision C). ``bragg``, ``bragg_eco`` and ``bragg_b`` are unchanged and stay signed off with release 2.0's figures.
+
+What changed
+------------
+
+- The solver, its multiplier stages and the top are files of their own in ``rtl/revision_c/``, which ``design_c.json`` takes in place of revision B's. Each solver gates its Jacobi registers, its CORDIC, its bearing scan and each multiplier stage behind its own gate, with assertions beside each gate that it loads nothing while closed and is closed while idle.
+- ``make c-trace-compare`` compares revision B's and revision C's port traces on every run of the locked testbench and fails on the first difference. ``make c-gate-fractions`` reports each gate's enabled share of the workload.
+- ``signoff/bragg_c.toml`` includes the locked ``signoff/bragg_c.limits.toml``, which fixes the power definition and the goal of at most 16.5 mW, and plants fourteen faults in the gate enables, each caught by its assertion.
+- Revision C has its own settings, hooks and build root (``flow/revision_c/``, ``build/bragg_c``): an FFT region between the spectrum buffers' pins and the cosine table, an ``sg13g2_inv_8`` at the clock root, input cells held to revision B's gate areas, a repair margin of 0.08 ns from the correlation of the flow's estimate with sign-off over every endpoint near the worst, closure at 0.05 ns, and a recovery stage that sizes cells down on the routed database.
+- ``make c-port-clock`` compares the port registers' clock with revision B's, ``make handoff-c-compare`` compares revision C's views with revision B's, and ``scripts/power_breakdown.py`` splits sign-off's power by unit and group.
+- ``make release-inputs`` holds the 253 files that release 2.0 held outside documents, records and CI to their checksums, and CI runs it in place of the released levels' flow runs.
+
+Levels
+------
+
+==============  ===========================================  ==========================================================
+Level           Database                                     State
+==============  ===========================================  ==========================================================
+``bragg``       Frozen, built by the committed scripts       Signed off with the cell Liberty 0.1.3, figures as in release 1.2
+``bragg_eco``   Kit update and Liberty repair by ECO on      Signed off with the cell Liberty 0.1.4, figures as in release 1.2
+                ``bragg``
+``bragg_b``     Revision B, a new layout on the updated      Signed off with the cell Liberty 0.1.4, figures as in release 2.0
+                kit
+``bragg_c``     Revision C, a new layout of revision B's     Signed off with the cell Liberty 0.1.4; the chip takes it
+                function with finer clock gates
+``bragg_scan``  Scan revision by ECO on ``bragg_eco``        Not implemented: over its size gate (8.19% against 5%)
+==============  ===========================================  ==========================================================
+
+Sign-off
+--------
+
+Release 3.0 is commit @RELEASE@. ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of that commit, placed beside the locked limits so that the lock check compared them, ended in SIGNOFF PASS for ``bragg``, ``bragg_eco``, ``bragg_b`` and ``bragg_c``, the lock and record checks among them. It took @MINUTES@ minutes (runs record "Release 3.0").
+
+==============================  ==================  ==================
+Figure                          ``bragg_b``         ``bragg_c``
+==============================  ==================  ==================
+Setup WNS, slow, ``func``       +0.184 ns           +0.052 ns
+Hold WNS, fast                  +0.068 ns           +0.048 ns
+``power_mw``                    18.335              14.282
+``workload_energy_nj``          228,788             178,218
+Placed cells                    55,796              55,441
+IR drop                         0.062%              0.06%
+==============================  ==================  ==================
+
+Open
+----
+
+- Revision C's port registers move up to 0.173 ns against revision B's clock arrival, beyond the plan's 0.05 ns (``bragg_c_port_clock``), and 940 interface arcs are listed for the chip.
+- The items of release 2.0 that the README lists stay open for the released databases.
+
 Release 2.0
 ===========
 

@@ -55,7 +55,7 @@ Solvers (mW)                    12.396              8.437
 ``workload_energy_nj``          228,788             178,218
 ==============================  ==================  ==================
 
-Revision C draws 4.053 mW less than revision B, 22%, against the locked goal of at most 16.5 mW. The solvers give 3.959 mW of it, well over the 0.9 mW that the plan asked of them.
+Revision C draws 4.053 mW less than revision B, 22%, against the locked goal of at most 16.5 mW. A first layout of revision C with revision B's repair margin of 0.4 ns and no recovery stage drew 14.085 mW (``signoff run --only power``), with setup at +0.411 ns. The solvers give 3.959 mW of it, well over the 0.9 mW that the plan asked of them.
 
 Not checked
 -----------

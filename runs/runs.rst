@@ -396,3 +396,33 @@ One row for each run of the layout flow that decided something. Slack figures ar
      - 49,393, 49,807 and 55,796 placed
      - not read
      - release_2_0
+   * - Revision C, phase gates beside the solver's gate
+     - recovery stage
+     - +0.135 before closure
+     - 0
+     - +0.216
+     - not read
+     - not run
+     - not read
+     - not read
+     - revision_c_closure
+   * - Revision C, repair margin 0.4 ns, no recovery
+     - sign-off power
+     - +0.411
+     - 0
+     - +0.066
+     - 1,911 (adjusted)
+     - 0
+     - 54,096 routed
+     - not read
+     - revision_c_power
+   * - Revision C, margin 0.08 ns, closure 0.05 ns, recovery (e3d64d1)
+     - sign-off
+     - +0.052
+     - 0
+     - +0.048
+     - 227 (adjusted)
+     - 0
+     - 55,441 placed
+     - 2,013,267
+     - revision_c_closure
