@@ -40,7 +40,7 @@ Figure                          ``bragg_b``         ``bragg_c``
 Setup WNS, slow, ``func``       +0.184 ns           +0.052 ns
 Hold WNS, fast                  +0.068 ns           +0.048 ns
 ``power_mw``                    18.335              14.282
-``workload_energy_nj``          228,788             178,218
+``workload_energy_nj``          228,788             178,220
 Placed cells                    55,796              55,441
 IR drop                         0.062%              0.06%
 ==============================  ==================  ==================

@@ -52,7 +52,7 @@ Figure                          Revision B          Revision C
 ``power_mw``                    18.335              14.282
 Solvers (mW)                    12.396              8.437
 ``workload_ns``                 12,478,250          12,478,250
-``workload_energy_nj``          228,788             178,218
+``workload_energy_nj``          228,788             178,220
 ==============================  ==================  ==================
 
 Revision C draws 4.053 mW less than revision B, 22%, against the locked goal of at most 16.5 mW. A first layout of revision C with revision B's repair margin of 0.4 ns and no recovery stage drew 14.085 mW (``signoff run --only power``), with setup at +0.411 ns. The solvers give 3.959 mW of it, well over the 0.9 mW that the plan asked of them.
