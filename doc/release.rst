@@ -11,7 +11,7 @@ What changed
 - ``signoff/bragg_c.toml`` includes the locked ``signoff/bragg_c.limits.toml``, which fixes the power definition and the goal of at most 16.5 mW, and plants fourteen faults in the gate enables, each caught by its assertion.
 - Revision C has its own settings, hooks and build root (``flow/revision_c/``, ``build/bragg_c``): an FFT region between the spectrum buffers' pins and the cosine table, an ``sg13g2_inv_8`` at the clock root, input cells held to revision B's gate areas, a repair margin of 0.08 ns from the correlation of the flow's estimate with sign-off over every endpoint near the worst, closure at 0.05 ns, and a recovery stage that sizes cells down on the routed database.
 - ``make c-port-clock`` compares the port registers' clock with revision B's, ``make handoff-c-compare`` compares revision C's views with revision B's, and ``scripts/power_breakdown.py`` splits sign-off's power by unit and group.
-- ``make release-inputs`` holds the 253 files that release 2.0 held outside documents, records and CI to their checksums, and CI runs it in place of the released levels' flow runs.
+- ``make release-inputs`` holds the 251 files that release 2.0 held outside documents, records and CI to their checksums, and CI runs it in place of the released levels' flow runs.
 
 Levels
 ------

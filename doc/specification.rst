@@ -339,7 +339,7 @@ Revision B's RTL froze at that commit. A later change to ``rtl/revision_b/`` nee
 Revision C
 ----------
 
-Revision C, the level ``bragg_c``, takes back power from revision B at its causes, in the RTL and in the layout. It has revision B's function at every port, cycle for cycle, and revision B's interface, so the chip can take it in place of ``bragg_b``. The top module is ``bragg`` with ``NUM_SOLVERS`` = 2. Three modules change, each in a file of its own under ``rtl/revision_c/`` that the file list ``design_c.json`` takes in place of revision B's: the top (``bragg.sv``), which passes ``scan_en`` and ``test_mode`` to the solvers, the solver (``bragg_solver.sv``) and its multiplier stages (``bragg_solver_mac.sv``). Every file that ``bragg``, ``bragg_eco`` and ``bragg_b`` read stays as released, and ``make release-inputs`` holds 253 of them to release 2.0 by checksum. Revision C is built from its own settings and hooks in ``flow/revision_c/`` into the build root ``build/bragg_c``, on the updated kit and the cell Liberty 0.1.4 at every stage, with the banned cells barred as in revision B.
+Revision C, the level ``bragg_c``, takes back power from revision B at its causes, in the RTL and in the layout. It has revision B's function at every port, cycle for cycle, and revision B's interface, so the chip can take it in place of ``bragg_b``. The top module is ``bragg`` with ``NUM_SOLVERS`` = 2. Three modules change, each in a file of its own under ``rtl/revision_c/`` that the file list ``design_c.json`` takes in place of revision B's: the top (``bragg.sv``), which passes ``scan_en`` and ``test_mode`` to the solvers, the solver (``bragg_solver.sv``) and its multiplier stages (``bragg_solver_mac.sv``). Every file that ``bragg``, ``bragg_eco`` and ``bragg_b`` read stays as released, and ``make release-inputs`` holds 251 of them to release 2.0 by checksum. Revision C is built from its own settings and hooks in ``flow/revision_c/`` into the build root ``build/bragg_c``, on the updated kit and the cell Liberty 0.1.4 at every stage, with the banned cells barred as in revision B.
 
 Function
 ~~~~~~~~
