@@ -38,8 +38,23 @@ Largest optimism (ns)                           0.0057              0.0014
 
 The recovery's setup floor is sign-off's margin of +0.044 ns plus 0.006 ns, 0.050 ns, and its hold floor 0.002 ns. Each round of the recovery is extracted again and checked against +0.044 ns and 0 ns before it is taken, because nets routed again after sizing can slow a path near the floor.
 
+Revision C's own layout
+-----------------------
+
+``make signoff-c`` repeats the correlation on revision C's first routed database, against its own extraction (the closure stage's SPEF) rather than sign-off's, because sign-off times the database after closure and recovery. In the record run of revision C:
+
+==============================================  ==================  ==================
+Figure                                          Setup, slow         Hold, fast
+==============================================  ==================  ==================
+Endpoints within 0.5 ns of the extracted worst  64 of 16,261        10,089 of 16,261
+Worst slack, extracted / estimate (ns)          -0.122 / +0.010     +0.012 / +0.089
+Estimate minus extraction, median (ns)          0.183               0.007
+95th percentile / largest (ns)                  0.272 / 1.071       0.040 / 0.190
+==============================================  ==================  ==================
+
+With the margin of 0.08 ns the routed database missed setup at three endpoints, by 0.122 ns at worst, and the closure stage repaired them with two smaller cells. The median optimism on revision C's own layout is 0.18 ns, more than revision B's 0.08 ns, so a margin taken from it would have added repair buffers that the closure stage did not need.
+
 Not checked
 -----------
 
-- The tables come from revision B's layout. Revision C's own first routed database is correlated in the same way in the runs record "Revision C closure".
 - Only mode ``func`` is correlated. Mode ``shift`` had more than 18 ns of setup slack in revision B.
