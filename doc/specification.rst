@@ -446,3 +446,5 @@ Sign-off
 ~~~~~~~~
 
 Revision C must pass sign-off on the locked limits of ``bragg_c``, the power goals among them, with the updated rules and the cell Liberty 0.1.4, with at least +0.044 ns of setup and hold met at every corner and mode, and no banned instance. Its port traces must equal revision B's on every run. ``bragg``, ``bragg_eco`` and ``bragg_b`` must pass their record checks in the same run.
+
+Revision C's figures were recorded by ``make signoff-c SIGNOFF_FLAGS=--record`` in a clean checkout of commit 240134a, and its RTL froze at that commit. A later change to ``rtl/revision_c/`` needs a reason from a report, a review finding or a failing test.
