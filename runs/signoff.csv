@@ -27,6 +27,20 @@ bragg_b,setup_slack_ns,0.183778
 bragg_b,synth_cells,46546
 bragg_b,timed_endpoints,32474
 bragg_b,wire_length_um,4.3615e+06
+bragg_c,bench_range_cell_cycles,637426
+bragg_c,bench_trailer_latency_cycles,560000
+bragg_c,cell_area_um2,792724
+bragg_c,core_area_um2,3.42405e+06
+bragg_c,die_area_um2,3.51284e+06
+bragg_c,excepted_endpoints,0
+bragg_c,exceptions,4
+bragg_c,hold_slack_ns,0.048023
+bragg_c,period_ns,9.76562
+bragg_c,power_mw,14.2825
+bragg_c,setup_slack_ns,0.051754
+bragg_c,synth_cells,46187
+bragg_c,timed_endpoints,32522
+bragg_c,wire_length_um,4.21945e+06
 bragg_eco,bench_range_cell_cycles,637426
 bragg_eco,bench_trailer_latency_cycles,560000
 bragg_eco,cell_area_um2,730165
