@@ -32,7 +32,7 @@ Level           Database                                     State
 Sign-off
 --------
 
-Release 3.0 is commit @RELEASE@. ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of that commit, placed beside the locked limits so that the lock check compared them, ended in SIGNOFF PASS for ``bragg``, ``bragg_eco``, ``bragg_b`` and ``bragg_c``, the lock and record checks among them. It took @MINUTES@ minutes (runs record "Release 3.0").
+Release 3.0 is commit 93c9850. ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of that commit, placed beside the locked limits so that the lock check compared them, ended in SIGNOFF PASS for ``bragg``, ``bragg_eco``, ``bragg_b`` and ``bragg_c``, the lock and record checks among them. It took 95 minutes (runs record "Release 3.0").
 
 ==============================  ==================  ==================
 Figure                          ``bragg_b``         ``bragg_c``

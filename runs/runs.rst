@@ -426,3 +426,13 @@ One row for each run of the layout flow that decided something. Slack figures ar
      - 55,441 placed
      - 2,013,267
      - revision_c_closure
+   * - Release 3.0, fresh clone of 93c9850
+     - sign-off, four databases
+     - +0.392, +0.044, +0.184 and +0.052
+     - 0
+     - +0.064, +0.026, +0.068 and +0.048
+     - not read
+     - 0
+     - 49,393, 49,807, 55,796 and 55,441 placed
+     - not read
+     - release_3_0
