@@ -37,7 +37,9 @@ include tools/tools.mk
 -include flow/revision_b/handoff.mk
 -include flow/revision_c/revision_c.mk
 -include tools/trace.mk
+-include tools/trace_d.mk
 -include flow/revision_c/power.mk
+-include flow/revision_d/revision_d.mk
 
 # Synthesis and cell counts
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.txt
@@ -90,8 +92,8 @@ test: flow-test flow-test-stops
 endif
 test: eco-test scan-size-test
 
-# Inputs of bragg, bragg_eco and bragg_b, held to release 2.0
-RELEASE_INPUTS = signoff/release_2_0.sha256 tools/release_2_0.sha256
+# Inputs of bragg, bragg_eco, bragg_b and bragg_c, held to release 3.0
+RELEASE_INPUTS = signoff/release_3_0.sha256 tools/release_3_0.sha256
 
 .PHONY: release-inputs release-inputs-test
 release-inputs:
@@ -140,6 +142,7 @@ signoff:
 	$(MAKE) reset-spoiled
 	$(MAKE) signoff-b
 	$(MAKE) signoff-c
+	$(MAKE) signoff-d
 
 # Revision B from synthesis to its views and sign-off, with its own checks
 .PHONY: signoff-b
@@ -186,6 +189,32 @@ signoff-c:
 		echo "signoff: revision C's views miss the drop-in comparison where signoff/pending lists"; }
 	signoff run signoff/bragg_c.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) c-breakdown
+
+# Revision D from synthesis to its views and sign-off, with its own checks
+# The drop-in comparison needs revision C's views, which the run of
+# signoff-c writes, and builds them where they are missing.
+.PHONY: signoff-d
+signoff-d:
+	test -f $(HANDOFF_C_OUT)/bragg.lef || { $(MAKE) c-synth && $(MAKE) c-final && $(MAKE) handoff-c; }
+	$(MAKE) d-synth
+	$(MAKE) d-final
+	$(MAKE) d-check
+	python3 scripts/tie_loads.py $(D_FLOW_FINAL)/bragg.v
+	$(MAKE) d-check-routed
+	$(MAKE) d-port-clock
+	$(MAKE) d-scan-shift d-xcheck d-xcheck-stitched
+	$(MAKE) d-trace-compare d-trace-compare-test d-gate-fractions
+	$(MAKE) d-scan-clear-proof d-scan-clear-proof-test
+	$(MAKE) reset-spoiled DESIGN=$(D_DESIGN) BENCH_DIR=$(D_ROOT)/tb BENCH_PERIOD=+period_ns=8.87784
+	$(MAKE) handoff-d
+	mkdir -p $(HANDOFF_D_WORK)
+	status=0; $(HANDOFF_C_CLOCK_GATE) $(HANDOFF_D_OUT)/bragg.lef || status=$$?; \
+		$(DROPIN_COMPARE) $(HANDOFF_D_RELEASE) $(HANDOFF_D_OUT) --reclosure $(HANDOFF_D_RECLOSURE) \
+		--csv $(HANDOFF_D_WORK)/dropin.csv || { code=$$?; test $$code -gt $$status && status=$$code; }; \
+		test $$status -eq 0 || { test $$status -eq 1 && grep -q "^bragg_d_dropin" signoff/pending && \
+		echo "signoff: revision D's views miss the drop-in comparison where signoff/pending lists"; }
+	signoff run signoff/bragg_d.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) d-breakdown
 
 # Small layout picture for the README, from the final layout's picture
 .PHONY: picture

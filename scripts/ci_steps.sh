@@ -32,19 +32,20 @@ step() {
     fi
 }
 
-# Released levels, held to release 2.0
-step ci-release-inputs "inputs of bragg, bragg_eco and bragg_b as in release 2.0" make release-inputs
+# Released levels, held to release 3.0
+step ci-release-inputs "inputs of bragg, bragg_eco, bragg_b and bragg_c as in release 3.0" make release-inputs
 step ci-bad-inputs "checks refuse bad inputs" make test
 
-# Revision C, its synthesis first, which makes the kit's cell Liberty that sign-off reads
-step ci-c-synthesis "revision C: synthesis and cell report without banned cells" make c-synth
-step ci-c-signoff "revision C: lock, design, bench, coverage and mutants" signoff run signoff/bragg_c.toml -j 4 \
-    --only "${SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}" --out build/bragg_c/signoff_ci
-step ci-c-trace "revision C: port traces equal revision B's on every run" make c-trace-compare c-trace-compare-test
-step ci-c-place "revision C: flow through placement" make c-place
-step ci-c-floorplan "revision C: floorplan, band and scan targets, placed cell report" make c-check
-step ci-c-early "revision C: early sign-off on the placed design" make c-early
-step ci-c-equivalence "revision C: equivalence of the placed netlist" make c-equivalence-placed
+# Revision D, its synthesis first, which makes the kit's cell Liberty that sign-off reads
+step ci-d-synthesis "revision D: synthesis and cell report without banned cells" make d-synth
+step ci-d-signoff "revision D: lock, design, bench, coverage and mutants" signoff run signoff/bragg_d.toml -j 4 \
+    --only "${SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}" --out build/bragg_d/signoff_ci
+step ci-d-trace "revision D: port traces equal revision B's on every run" make d-trace-compare d-trace-compare-test
+step ci-d-proof "revision D: the scan clear term of run_start is proved unreachable" make d-scan-clear-proof d-scan-clear-proof-test
+step ci-d-place "revision D: flow through placement" make d-place
+step ci-d-floorplan "revision D: floorplan, band and scan targets, placed cell report" make d-check
+step ci-d-early "revision D: early sign-off on the placed design" make d-early
+step ci-d-equivalence "revision D: equivalence of the placed netlist" make d-equivalence-placed
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
