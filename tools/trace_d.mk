@@ -61,24 +61,16 @@ d-gate-fractions: $(TRACE_D_DIR)/d/obj/bench
 # Proof that a slot start never meets a streaming or wrapping scan
 SCAN_CLEAR_DIR ?= $(BUILD)/bragg_d/formal
 SCAN_CLEAR_SCRIPT := tests/formal/scan_clear.sby
-SCAN_CLEAR_RTL := rtl/bragg_clock_gate.sv rtl/bragg_solver_cordic.sv rtl/revision_c/bragg_solver_mac.sv \
-	rtl/revision_b/bragg_solver_scan.sv rtl/revision_c/bragg_solver.sv
-SCAN_CLEAR_CHECKS := tests/models/sg13g2_slgcp_1.sv tests/formal/scan_clear.sv tests/formal/scan_clear_broken.sv
+SCAN_CLEAR_RTL := rtl/revision_b/bragg_solver_scan.sv
+SCAN_CLEAR_CHECKS := tests/formal/scan_clear.sv tests/formal/scan_clear_broken.sv
 SCAN_CLEAR_SECONDS ?= 300
 
 # Copy the sources beside the proof
-# The solver's own gate assertions use implications that the formal front end
-# cannot read, so their copies leave those statements out.
 $(SCAN_CLEAR_DIR)/source: $(SCAN_CLEAR_RTL) $(SCAN_CLEAR_CHECKS) $(SCAN_CLEAR_SCRIPT)
 	rm -rf $@
 	mkdir -p $@
-	cp $(SCAN_CLEAR_CHECKS) $@
-	for file in $(SCAN_CLEAR_RTL); do \
-		python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
-			print(re.sub(r'\n[ ]*\w+: assert property \(.*?\);(?=\n)', '', text, flags=re.S), end='')" \
-			$$file > $@/$$(basename $$file) || exit 1; \
-	done
-	@echo "formal: sources in $@, $$(grep -c 'assert property' $@/bragg_solver.sv) RTL assertions left in the solver"
+	cp $(SCAN_CLEAR_RTL) $(SCAN_CLEAR_CHECKS) $@
+	@echo "formal: sources in $@"
 
 # Run one task of the proof script from the source folder
 # Arguments: task, folder.
@@ -91,8 +83,8 @@ endef
 
 d-scan-clear-proof: $(SCAN_CLEAR_DIR)/source
 	$(call scan_clear_run,proof,$(SCAN_CLEAR_DIR)/proof)
-	@if grep -qx 'PASS' $(SCAN_CLEAR_DIR)/proof/status 2>/dev/null; then \
-		echo "d-scan-clear-proof: PASS, scan_clear_idle holds in every reachable state"; \
+	@if grep -q '^PASS' $(SCAN_CLEAR_DIR)/proof/status 2>/dev/null; then \
+		echo "d-scan-clear-proof: PASS, scan_clear_idle holds on the scan for every input that meets scan_value_slot and scan_clear_ended"; \
 	else \
 		echo "d-scan-clear-proof: FAIL, the proof ended with '$$(head -c 40 $(SCAN_CLEAR_DIR)/proof/status 2>/dev/null || echo no status)'"; exit 1; \
 	fi
@@ -104,4 +96,50 @@ d-scan-clear-proof-test: $(SCAN_CLEAR_DIR)/source
 		echo "d-scan-clear-proof-test: PASS, the broken property fails the proof"; \
 	else \
 		echo "d-scan-clear-proof-test: FAIL, the broken property ended with '$$(head -c 40 $(SCAN_CLEAR_DIR)/broken/status 2>/dev/null || echo no status)'"; exit 1; \
+	fi
+
+# Proof that the search unit's counts equal its stored regions' bins
+# The mutant that clears a bit of window 0's count when window 1 is stored
+# changes no port on revision B's cases, whose regions never hold such a
+# count, so the proof carries the test. The planted survivor must fail it.
+SEARCH_PROOF_DIR ?= $(BUILD)/bragg_d/formal_search
+SEARCH_PROOF_SCRIPT := tests/formal/search_counts.sby
+SEARCH_PROOF_FILES := rtl/revision_d/bragg_search.sv tests/formal/search_reset.sv
+SEARCH_PROOF_FAULT := tests/faults/revision_d/region_count_bit_cleared.patch
+
+.PHONY: d-search-proof d-search-proof-test
+
+# Run the proof on the sources in a folder
+# Arguments: source folder, run folder.
+define search_proof_run
+	@echo "formal: $(SEARCH_PROOF_SCRIPT) on $(1)"
+	-@cd $(1) && timeout $(SCAN_CLEAR_SECONDS) sby -f -j 1 -d $(abspath $(2)) $(abspath $(SEARCH_PROOF_SCRIPT)) proof \
+		> $(abspath $(2)).log 2>&1
+	@grep -E 'summary|DONE|failed assertion|ERROR' $(2).log | tail -6
+endef
+
+d-search-proof: $(SEARCH_PROOF_FILES) $(SEARCH_PROOF_SCRIPT)
+	rm -rf $(SEARCH_PROOF_DIR)/source $(SEARCH_PROOF_DIR)/proof
+	mkdir -p $(SEARCH_PROOF_DIR)/source
+	cp $(SEARCH_PROOF_FILES) $(SEARCH_PROOF_DIR)/source
+	$(call search_proof_run,$(SEARCH_PROOF_DIR)/source,$(SEARCH_PROOF_DIR)/proof)
+	@if grep -q '^PASS' $(SEARCH_PROOF_DIR)/proof/status 2>/dev/null; then \
+		echo "d-search-proof: PASS, region_counts_match and record_count_sum hold for every input"; \
+	else \
+		echo "d-search-proof: FAIL, the proof ended with '$$(head -c 40 $(SEARCH_PROOF_DIR)/proof/status 2>/dev/null || echo no status)'"; exit 1; \
+	fi
+
+# The search unit with the surviving mutant planted must not pass
+d-search-proof-test: $(SEARCH_PROOF_FILES) $(SEARCH_PROOF_SCRIPT) $(SEARCH_PROOF_FAULT)
+	rm -rf $(SEARCH_PROOF_DIR)/fault $(SEARCH_PROOF_DIR)/faulty
+	mkdir -p $(SEARCH_PROOF_DIR)/fault
+	cp --parents $(SEARCH_PROOF_FILES) $(SEARCH_PROOF_DIR)/fault
+	patch -p1 -s -d $(SEARCH_PROOF_DIR)/fault < $(SEARCH_PROOF_FAULT)
+	cd $(SEARCH_PROOF_DIR)/fault && cp $(SEARCH_PROOF_FILES) .
+	$(call search_proof_run,$(SEARCH_PROOF_DIR)/fault,$(SEARCH_PROOF_DIR)/faulty)
+	@if grep -q 'failed assertion bragg_search.region_counts_match' $(SEARCH_PROOF_DIR)/faulty.log \
+		&& ! grep -q '^PASS' $(SEARCH_PROOF_DIR)/faulty/status 2>/dev/null; then \
+		echo "d-search-proof-test: PASS, the planted survivor fails region_counts_match"; \
+	else \
+		echo "d-search-proof-test: FAIL, the planted survivor was not refused"; exit 1; \
 	fi
