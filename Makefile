@@ -204,7 +204,7 @@ signoff-d:
 	$(MAKE) d-port-clock
 	$(MAKE) d-scan-shift d-xcheck d-xcheck-stitched
 	$(MAKE) d-trace-compare d-trace-compare-test d-gate-fractions
-	$(MAKE) d-scan-clear-proof d-scan-clear-proof-test
+	$(MAKE) d-scan-clear-proof d-scan-clear-proof-test d-search-proof d-search-proof-test
 	$(MAKE) reset-spoiled DESIGN=$(D_DESIGN) BENCH_DIR=$(D_ROOT)/tb BENCH_PERIOD=+period_ns=8.87784
 	$(MAKE) handoff-d
 	mkdir -p $(HANDOFF_D_WORK)

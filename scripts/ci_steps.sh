@@ -41,7 +41,7 @@ step ci-d-synthesis "revision D: synthesis and cell report without banned cells"
 step ci-d-signoff "revision D: lock, design, bench, coverage and mutants" signoff run signoff/bragg_d.toml -j 4 \
     --only "${SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}" --out build/bragg_d/signoff_ci
 step ci-d-trace "revision D: port traces equal revision B's on every run" make d-trace-compare d-trace-compare-test
-step ci-d-proof "revision D: the scan clear term of run_start is proved unreachable" make d-scan-clear-proof d-scan-clear-proof-test
+step ci-d-proof "revision D: proofs of the scan clear term and of the search unit's counts" make d-scan-clear-proof d-scan-clear-proof-test d-search-proof d-search-proof-test
 step ci-d-place "revision D: flow through placement" make d-place
 step ci-d-floorplan "revision D: floorplan, band and scan targets, placed cell report" make d-check
 step ci-d-early "revision D: early sign-off on the placed design" make d-early

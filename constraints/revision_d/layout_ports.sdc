@@ -14,3 +14,21 @@ set_input_delay {*}$outside -min 0.0 $west_inputs
 # budget tighter than shift mode's without buffering a static net for the
 # west interface's 3.9 ns.
 set_input_delay {*}$outside -max 0.0 [get_ports {scan_en test_mode}]
+
+# Time the ready path's ports from the mean arrival as a number
+# The layout's timer gives the reference register's clock its on-chip
+# variation at both ends of the path from rst_n to s_axis_tready, which
+# reads the path about 0.45 ns worse than sign-off at the slow corner, and
+# its repair then stops on a path whose cells it may not touch. Once the
+# tree is built, these two ports count from the mean arrival as a number,
+# the slow corner's for the late budgets and the fast corner's for the
+# early ones, which leaves the path its 0.678 ns. A session with one
+# corner takes that corner's mean for both.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set late_mean [mean_clock_arrival clk slow]
+    set early_mean [mean_clock_arrival clk fast]
+    set_input_delay -clock clk -max [expr {4.0 + $late_mean}] [get_ports rst_n]
+    set_input_delay -clock clk -min $early_mean [get_ports rst_n]
+    set_output_delay -clock clk -max [expr {3.9 - $late_mean}] [get_ports s_axis_tready]
+    set_output_delay -clock clk -min [expr {-$early_mean}] [get_ports s_axis_tready]
+}

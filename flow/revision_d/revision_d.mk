@@ -93,7 +93,7 @@ d-bands: $(D_FLOW_RESULTS)/1_2_yosys.v | d-platform
 	FLOW_ODB=$(D_FLOW_RESULTS)/2_floorplan.odb FLOW_DEF=$(D_FLOW_WORK)/floorplan.def FLOW_NETLIST_OUT=$(D_FLOW_WORK)/floorplan.v \
 		$(PNR_EXE) -exit -no_init $(CURDIR)/flow/write_def.tcl > $(D_FLOW_WORK)/floorplan_def.log 2>&1 \
 		|| { tail -20 $(D_FLOW_WORK)/floorplan_def.log; exit 1; }
-	python3 scripts/band_area.py --config $(CURDIR)/flow/revision_d/config.mk $(FLOORPLAN_LEFS) \
+	python3 scripts/band_area.py --config $(CURDIR)/flow/revision_c/config.mk $(FLOORPLAN_LEFS) \
 		--def $(D_FLOW_WORK)/floorplan.def --cells $(D_SYNTH)/cells_synth.json
 
 d-global-place: $(D_FLOW_RESULTS)/1_2_yosys.v | d-platform
@@ -126,6 +126,8 @@ D_CLOSE         = $(D_FLOW_WORK)/results/ihp-sg13g2/bragg/revision_d_close
 D_CLOSE_SETUP  ?= 0.05
 D_CLOSE_HOLD   ?= 0.02
 D_CLOSE_LEFS    = $(ECO_LEFS)
+D_CLOSE_HOOK   ?= $(CURDIR)/tools/eco_repair_d.tcl
+D_CLOSE_SDC     = $(CURDIR)/constraints/revision_d/close.sdc
 
 $(D_CLOSE)/6_final_nominal.spef: $(D_FLOW_RESULTS)/6_final.odb $(CURDIR)/flow/handoff_spef.tcl | d-platform
 	mkdir -p $(D_CLOSE)
@@ -142,11 +144,11 @@ $(D_CLOSE)/6_final_%.spef: $(D_CLOSE)/6_final_nominal.spef
 	mv $@.part $@
 
 $(D_CLOSE)/6_final.def: $(D_CLOSE)/6_final_slow.spef $(D_CLOSE)/6_final_fast.spef $(CURDIR)/eco/eco.tcl \
-		$(D_FUNC_SDC) $(ECO_REPAIR_HOOK) | eco-cells
+		$(D_CLOSE_SDC) $(D_LAYOUT_PORTS) $(D_CLOSE_HOOK) | eco-cells
 	cp $(D_FLOW_RESULTS)/6_final.sdc $(@D)/6_final.sdc
-	ECO_STAGE=repair ECO_NAME=6_final ECO_ODB=$(D_FLOW_RESULTS)/6_final.odb ECO_SDC=$(D_FUNC_SDC) \
+	ECO_STAGE=repair ECO_NAME=6_final ECO_ODB=$(D_FLOW_RESULTS)/6_final.odb ECO_SDC=$(D_CLOSE_SDC) \
 		ECO_SPEF_SLOW=$(D_CLOSE)/6_final_slow.spef ECO_SPEF_FAST=$(D_CLOSE)/6_final_fast.spef \
-		ECO_SETUP_MARGIN=$(D_CLOSE_SETUP) ECO_HOLD_MARGIN=$(D_CLOSE_HOLD) ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) \
+		ECO_SETUP_MARGIN=$(D_CLOSE_SETUP) ECO_HOLD_MARGIN=$(D_CLOSE_HOLD) ECO_REPAIR_HOOK=$(D_CLOSE_HOOK) \
 		$(ECO_SESSION) ECO_OUT=$(D_CLOSE) \
 		$(PNR_EXE) -exit -no_init -threads $(D_THREADS) $(CURDIR)/eco/eco.tcl > $(D_CLOSE)/close.log 2>&1 \
 		|| { tail -30 $(D_CLOSE)/close.log; exit 1; }
@@ -178,7 +180,10 @@ d-final: d-finish
 		$(FLOW_VIEWER) -exit -no_init $(CURDIR)/flow/picture.tcl
 
 # Floorplan and scan targets, on the placed and on the routed layout, as for revision B
-D_FLOORPLAN_CHECK = python3 $(CURDIR)/scripts/check_floorplan.py --config $(CURDIR)/flow/revision_d/config.mk $(FLOORPLAN_LEFS) \
+# Revision D's settings take revision C's floorplan, grid and scan settings
+# unchanged by an include, which the check does not follow, so it reads
+# revision C's file.
+D_FLOORPLAN_CHECK = python3 $(CURDIR)/scripts/check_floorplan.py --config $(CURDIR)/flow/revision_c/config.mk $(FLOORPLAN_LEFS) \
 	--band-b 'g_solver[0].u_solver.' --band-b 'g_solver[1].u_solver.'
 D_PLACED_BANDS = --band-b u_output.
 

@@ -205,6 +205,11 @@ module bragg_search (
         end
     end
 
+    // Check each region's count against its stored bounds
+    region_counts_match: assert property (@(posedge clk) disable iff (!rst_n)
+        region_count0 == (region_valid[0] ? ({1'b0, region_high0} - {1'b0, region_low0} + 9'd1) : 9'd0)
+        && region_count1 == (region_valid[1] ? ({1'b0, region_high1} - {1'b0, region_low1} + 9'd1) : 9'd0));
+
     // Check the record count against the bins of both stored regions
     record_count_sum: assert property (@(posedge clk) disable iff (!rst_n)
         record_count == ((region_valid[0] ? ({1'b0, region_high0} - {1'b0, region_low0} + 9'd1) : 9'd0)
