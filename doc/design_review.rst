@@ -272,3 +272,65 @@ The plan of revision C (specification, Revision C) was reviewed in the same way,
      - minor
      - The FFT region starts at x = 240 um.
      - Revision C's placement runs
+
+The plan of revision D (specification, Revision D) was reviewed in the same way, given the requirements, the plan, the draft locked limits of ``bragg_d`` and the released project, which gave D1 and D2 and seven minor points, each fixed in the plan or the limits. D3 to D10 come from revision D's trial, layout and verification runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - ``s_axis_tready`` is the AND of the ready register and ``rst_n``, a path from pin to pin with 8.878 - 4.0 - 3.9 - 0.3 = 0.678 ns, against 0.889 to 0.944 ns in revision C's models at the slow corner. Repair leaves port cells alone, and a registered ``rst_n`` would accept a beat in the first cycle of a reset.
+     - serious
+     - The path stays combinational. The AND gate takes an input buffer of its own on the pin's net, the old buffer keeps the synchronizer, the AND gate and both port buffers sit between the two neighbouring pins, and repair leaves the path alone so that hold repair adds no delay to it.
+     - The trial's port classes (runs record "Revision D trial"), sign-off's slack at slow and fast: setup +0.203 ns and hold +0.103 ns on this path in the closure runs (runs record "Revision D closure")
+   * - D2
+     - Revision C's layout repaired the west inputs' hold against revision B's target of -0.25 ns, which put about 1 ns of delay behind their buffers. At 8.878 ns ``s_axis_tdata[64]`` needs 5.155 ns against 4.678 ns.
+     - serious
+     - Revision D's layout repairs the west inputs' hold against the specification's 0 ns, with the flow's hold margin of 0.1 ns. Sign-off keeps 0 ns. The moved hold arcs are drop-in items.
+     - The trial: west input setup +0.704 ns against +0.301 ns with the old target, hold +0.102 ns; sign-off's port budgets; the drop-in list
+   * - D3
+     - The trailer's record count was an adder in the control unit on the search unit's region bounds, and its sum crossed the die to the output sequencer: -2.774 ns at placement.
+     - serious
+     - The search unit keeps the count as a register, loaded with both regions' bins in the cycle that stores a region.
+     - The port trace compare on all eight runs, the assertion ``record_count_sum``, and fault ``record_count_stale``
+   * - D4
+     - The FFT's mode decode and its fanout to the datapath's lane selects left +0.023 ns at sign-off, under the +0.044 ns target.
+     - serious
+     - The decodes are registers loaded with the next mode's, with copies of their own for the datapath.
+     - The port trace compare, the assertion ``mode_decode_current``, fault ``lane_decode_late``, and sign-off's slack (+0.074 ns)
+   * - D5
+     - The layout's constraints timed ``scan_en`` and ``test_mode`` in the functional clock with the west interface's 3.9 ns, so the scan-enable paths read -3.122 ns at placement and repair buffered a net that sign-off holds constant.
+     - minor
+     - The layout times the scan controls from the pin's edge. Shift mode gives them 29.7 ns at sign-off.
+     - The trial's placed reading and sign-off's shift mode
+   * - D6
+     - Timing-driven global placement took the port buffers off ``scan_in[6]``, ``scan_in[7]`` and ``scan_out[0]`` in some runs, and sign-off's electrical check failed on ``scan_in[6]``.
+     - serious
+     - A hook after global placement puts a buffer beside every signal port that has none.
+     - Sign-off's electrical check, 19 of 19 items
+   * - D7
+     - The layout's timer gives the reference register's clock its on-chip variation at both ends of the ready path, about 0.45 ns more than sign-off. Its repair is weighed against the worst path, which it may not touch, so the closure stage left two solver endpoints 0.05 ns short at a margin of 0.08 ns, and at 0.4 ns it added 93 cells and moved a placed cell, which the stage refuses.
+     - serious
+     - Once the tree is built, the layout's constraints count ``rst_n`` and ``s_axis_tready`` from the mean arrival as a number, the slow corner's for late budgets and the fast corner's for early ones. Sign-off keeps the specification's constraints.
+     - The closure logs (runs record "Revision D closure"): closure then repaired the last endpoints with five resized cells
+   * - D8
+     - A repair margin is read first by the floorplan's repair, before placement, so the margin changes the netlist that placement and the tree start from, not only the repair after the tree.
+     - minor
+     - The margin is set for synthesis's floorplan and for the layout alike, and chosen from two whole layouts.
+     - Runs records "Revision C's two layouts" and "Revision D closure"
+   * - D9
+     - The floorplan check reads one settings file, and revision D's settings take revision C's by an include, so the first check found no grid straps and no chains.
+     - minor
+     - Revision D's floorplan check reads revision C's settings, which hold every floorplan, grid and scan target that revision D keeps.
+     - ``make d-check`` and ``make d-check-routed``
+   * - D10
+     - The scan's ``clear`` stuck at 0 in the logic of ``run_start`` survives the mutants, and a monitor over the runs is no proof that the term never matters.
+     - minor
+     - The assertion ``scan_clear_idle`` is bound into every run of revision D's trace compare, and it is proven by induction on the scan alone. The proof assumes that the solver sends at most 360 values in a slot, none in the slot start cycle, and starts a slot only before the first value or after the scan has ended, and the same runs check both.
+     - ``make d-trace-compare`` and ``make d-scan-clear-proof`` (verification, Revision D)

@@ -448,3 +448,68 @@ Sign-off
 Revision C must pass sign-off on the locked limits of ``bragg_c``, the power goals among them, with the updated rules and the cell Liberty 0.1.4, with at least +0.044 ns of setup and hold met at every corner and mode, and no banned instance. Its port traces must equal revision B's on every run. ``bragg``, ``bragg_eco`` and ``bragg_b`` must pass their record checks in the same run.
 
 Revision C's figures were recorded by ``make signoff-c SIGNOFF_FLAGS=--record`` in a clean checkout of commit 240134a, and its RTL froze at that commit. A later change to ``rtl/revision_c/`` needs a reason from a report, a review finding or a failing test.
+
+Revision D
+----------
+
+Revision D, the level ``bragg_d``, is the 112.64 MHz speed grade of revision C: revision C's function at every port, cycle for cycle, with ``clk`` at 8.87784 ns, as a new layout with revision C's outline, pins, pin order, straps and feed points, so the chip can take it in place of ``bragg_c``. The top module is ``bragg`` with ``NUM_SOLVERS`` = 2. Four modules change, each in a file of its own under ``rtl/revision_d/`` that ``design_d.json`` takes in place of the earlier one: the top (``bragg.sv``), the search unit (``bragg_search.sv``), the control unit (``bragg_control.sv``) and the FFT's sequencer (``bragg_fft.sv``). Every file that ``bragg``, ``bragg_eco``, ``bragg_b`` and ``bragg_c`` read stays as released, and ``make release-inputs`` holds 312 of them to release 3.0 by checksum. Revision D is built from its own settings and hooks in ``flow/revision_d/`` into the build root ``build/bragg_d``, on the updated kit and the cell Liberty 0.1.4 at every stage, with the banned cells barred.
+
+Clock and port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The SDC (``constraints/revision_d/``) writes the period as the literal 8.87784 ns, because 1000/112.64 (8.8778409 ns) is longer than the specification's bound. Uncertainty stays 0.3 ns for setup and 0.05 ns for hold, with 5% derates early and late on cells and wires, setup at the slow corner and hold at the fast one. ``scan_clk`` stays at 40 ns in mode ``shift``. The port budgets keep their nanoseconds, because the DMA and the packer keep their own delays, so the block's share of every port path shrinks by 0.888 ns. Every budget counts from the mean clock arrival at the registers:
+
+================================  =========  ===========  ===========================================
+Path                              Outside    Block        Note
+================================  =========  ===========  ===========================================
+West inputs to a register         3.9 ns     4.678 ns     less the register's setup and clock offset
+Register to ``s_axis_tready``     3.9 ns     4.678 ns     clock to output and wire
+Register to the east outputs      4.9 ns     3.678 ns     across the die to the east pins
+``rst_n`` to a register           4.0 ns     4.578 ns     recovery at the synchronizer
+``rst_n`` to ``s_axis_tready``    7.9 ns     0.678 ns     from pin to pin, less the clock's variation
+================================  =========  ===========  ===========================================
+
+Each block figure is 8.878 ns less the outside delays and the 0.3 ns of uncertainty, before the 5% derate and each register's offset from the mean arrival.
+
+The ready output stays the AND of the ingest's ready register and ``rst_n``, because a registered ``rst_n`` would accept a beat in the first cycle of a reset. Its 0.678 ns must hold an input buffer, the AND gate and an output buffer, since sign-off wants a buffer at every port. The layout gives the AND gate an input buffer of its own on the pin's net, the buffer that ``rst_n`` had keeps the synchronizer and the test-mode reset select, the AND gate and both port buffers are placed between the two pins, which are neighbours in the pin order, and repair leaves the path alone. Hold repair would otherwise put delay on it. The layout's timer reads this path about 0.45 ns worse than sign-off does, because it gives the reference register's clock its on-chip variation at both ends, and its repair, which weighs each step against the worst path, then stops. Once the tree is built, the layout's constraints (``constraints/revision_d/layout_ports.sdc``) therefore count these two ports from the mean arrival as a number, the slow corner's for the late budgets and the fast corner's for the early ones, which leaves the path its 0.678 ns. Sign-off times it with the specification's constraints.
+
+The west inputs carried revision B's hold target of -0.25 ns into revision C's layout. At the new period that delay costs 0.40 ns of their setup (runs record "Revision D trial"), so revision D's layout repairs their hold against the specification's 0 ns (``constraints/revision_d/layout_ports.sdc``), with the flow's hold margin of 0.1 ns. The hold arcs that move are drop-in items. The layout times ``scan_en`` and ``test_mode`` in the functional clock from the pin's edge. Sign-off's functional mode holds them constant and its shift mode gives them 29.7 ns, so the west interface's 3.9 ns would only have buffered a static net.
+
+Path classes and RTL changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision C's RTL was first laid out in revision D's flow (runs record "Revision D trial"). At placement, with ideal clocks, the worst class ran from the search unit's region bounds to the trailer word of the output sequencer and to the control unit's bin counter (-2.774 ns). After the tree and hold repair only the ready path missed. Each change below keeps every port cycle, and the port trace compare with revision B's RTL passes on all eight runs after it.
+
+=====================================  ==============================================================  ==========================================
+Change                                 Reason                                                          Why no port cycle moves
+=====================================  ==============================================================  ==========================================
+Record count as a register of the      ``u_search.region_low1`` to ``u_output.m_rec_data[43]`` and     The register loads the sum of both
+search unit                            ``u_control.remaining[8]``, -2.774 and -2.731 ns placed: the    regions' bins in the cycle that stores a
+                                       control unit's adder sat on the wires across the die            region, so it equals the old sum in every
+                                                                                                       cycle (assertion ``record_count_sum``)
+FFT mode decodes registered a cycle    ``u_fft.mode[0]`` to ``u_fft.u_datapath.lane0[14]``, +0.023 ns  The decodes load the next mode's, so they
+ahead, with copies for the datapath    at sign-off: the comparator and its fanout to the lane's        equal the mode's decodes in every cycle
+                                       selects                                                         (assertion ``mode_decode_current``)
+=====================================  ==============================================================  ==========================================
+
+After both changes the placed worst path is the pattern table's read data (-0.283 ns, ``u_pat0.u_macro/A_DOUT[51]``), within the -0.444 ns (5% of the period) at which layout starts, and the SRAMs' early clocks take it past zero after the tree. No path needed a cycle at a port.
+
+Floorplan and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rows, bands, macro places, die, pins, pin order, straps and feed points are revision C's, and revision D's settings take revision C's by an include and set only what differs. No macro moves. ``make d-check`` applies revision C's floorplan, band and scan checks to revision D. The tree keeps revision C's ``sg13g2_inv_8`` root (``clk`` drives 1.9344 um² of gate), its early SRAM clocks and the solvers' phase gates behind the solvers' own gates. Revision D adds no delay behind the root for the port registers, because every ns of insertion widens the clock variation that the ready path loses. ``make d-port-clock`` reports the port registers' arrival against revision C's after the tree and routed, without a limit.
+
+Repair
+~~~~~~
+
+The flow repairs setup 0.08 ns past zero and hold 0.1 ns past zero, and a closure stage on the routed database, as in revision C, repairs the last misses on extracted wires aiming at 0.05 ns. The margin was chosen from two layouts of revision D's own (runs record "Revision D closure"): at 0.4 ns the floorplan's repair builds a larger netlist and the layout drew 3.5% more energy, while its closure moved placed cells and stopped. Revision D has no recovery stage. Revision C's recovery saved 0.048 mW for 0.015 ns of setup (runs record "Revision C's two layouts"), and revision D's setup margin has no room for that.
+
+Power
+~~~~~
+
+The locked limits time the workload at revision D's period, on revision B's cases, in mode ``func`` at the typical corner, from time 0. The run is 1,277,724 cycles, and the testbench rounds the half period to 1 ps, so ``workload_ns`` is 11,343,631, inside the window of 11.3 to 11.4 ms. ``workload_energy_nj`` must be at most 196,000, revision C's 178,220 plus 10%. The switched energy of each cycle hardly changes with the period, so revision D's energy is close to revision C's and its power is higher by about the ratio of the periods (runs record "Revision D power").
+
+Sign-off
+~~~~~~~~
+
+Revision D must pass sign-off on the locked limits of ``bragg_d`` at 8.87784 ns with the updated rules and the cell Liberty 0.1.4, with at least +0.044 ns of setup at the slow corner and hold met in both modes at every corner, the energy and window goals, and no banned instance. Its port traces must equal revision B's on every run. ``bragg``, ``bragg_eco``, ``bragg_b`` and ``bragg_c`` must pass their record checks in the same run.

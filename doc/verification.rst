@@ -506,7 +506,47 @@ Coverage and mutants
 
 - ``u_mac.live_operand`` stuck at 1 in solver 1, a new power enable, caught by ``product_gate_idle`` (fault ``product_enable_stuck``).
 - ``u_control.fft_clock_enable`` stuck at 1, the released survivor, caught by ``fft_gate_closed`` (fault ``fft_enable_stuck``).
-- The scan's ``clear`` stuck at 0 in the logic of ``run_start``, revision B's survivor. ``run_start`` loads only while the scan streams, and a slot start never meets a running scan, which a monitor confirmed over the 785 clear cycles of the eight runs. No test can see it, so no extra bench was written.
+- The scan's ``clear`` stuck at 0 in the logic of ``run_start``, revision B's survivor. ``run_start`` loads only while the scan streams, and a monitor saw no slot start meet a running scan in the 785 clear cycles of the eight runs. No test can see it, so no extra bench was written. Revision D, which keeps this scan module, proves the property on it under two conditions of the solver that its runs check (Revision D, Proofs).
+
+Revision D
+----------
+
+Revision D must leave every port as revision C drives it, cycle for cycle, at 8.87784 ns, and revision C's traces equal revision B's. Its verification therefore repeats revision C's with the testbench run at ``+period_ns=8.87784``, and adds an assertion beside each RTL change, two proofs and the planted faults below.
+
+Port traces
+~~~~~~~~~~~
+
+``make d-trace-compare`` builds the locked testbench with revision B's and with revision D's RTL and runs both at revision D's period, which the design file gives. All eight runs give equal traces, with the cycle and change counts of revision C's compare. ``make d-trace-compare-test`` applies ``tests/faults/revision_d/readback_one_cycle_late.patch`` to a copy of revision D, and the compare fails at cycle 14 of the ``configuration`` run. Revision D's bench build also binds ``tests/formal/scan_clear.sv`` into both solvers' scans, so the scan's assertions and the two conditions that its proof assumes are checked in every run.
+
+RTL changes
+~~~~~~~~~~~
+
+================================  =========================  ================================================================
+Change                            Assertion                  Planted fault and result
+================================  =========================  ================================================================
+Record count in the search unit   ``record_count_sum``,      ``record_count_stale`` (the count of window 1 alone): 7 of 8 runs
+                                  ``region_counts_match``    fail, and the assertion names itself in 5
+FFT mode decodes a cycle ahead    ``mode_decode_current``    ``lane_decode_late`` (the datapath's copy one cycle late): the
+                                                             workload run fails on the assertion at 41,376 ns
+================================  =========================  ================================================================
+
+Both faults are ``[[fault]]`` entries of ``signoff/bragg_d.toml``. The bench runs names carry the period, so each entry names its run as ``bench:run/test=NAME,cases=,period_ns=8.87784``. Revision C's faults in files that revision D still reads are kept, and ``trailer_late`` and ``fft_enable_stuck``, whose files revision D replaces, are written again against ``rtl/revision_d/bragg_control.sv``. Sign-off's fault check passed all of them (runs record "Revision D closure").
+
+Proofs
+~~~~~~
+
+``make d-search-proof`` proves ``region_counts_match`` and ``record_count_sum`` on the search unit alone by induction, from a start in reset (``tests/formal/search_counts.sby``), in under a second. The search unit's inputs are free, so the proof holds for every spectrum and configuration. ``make d-search-proof-test`` plants the mutant survivor below and sees the induction fail on ``region_counts_match``.
+
+``make d-scan-clear-proof`` proves ``scan_clear_idle`` on the bearing scan alone: a slot start never meets the scan while it streams or wraps, so the ``clear`` term in the logic of ``run_start`` never decides its value. The proof assumes two things of the solver, that a value comes only outside the slot start cycle and at most 360 times a slot, and that a slot starts only before the slot's first value or after the scan has ended. Both are checked as assertions in every run of the trace compare, not proved. Six assertions that tie the scan's phase and bearing to the count of values are proved with it and let the induction close in under two seconds. ``make d-scan-clear-proof-test`` runs the same proof on a property that claims the scan never streams at a clear, and it fails at step 2.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/bragg_d.toml --only coverage,mutants -j 4`` on revision D's RTL reached 99.84% of the lines (1,250 of 1,252) and 99.70% of the branches (660 of 662), against revision C's 99.84% and 99.54%. The lines not reached are the search unit's step at offset 0, and the branch the solver's unused state codes. The mutant check caught 28 of 30 over all modules (one more proved to change no output) and 19 of 20 in control logic. The survivors:
+
+- Bit 5 of window 0's count cleared when window 1 is stored. The record count has already taken the old count in that cycle, and window 0 is stored again before the next use, so no port shows it, and no region of revision B's cases has bit 5 set. ``region_counts_match`` catches it, and ``make d-search-proof-test`` shows the proof refusing it.
+- ``u_mac.live_operand`` stuck at 1 in solver 1, revision C's survivor, caught by ``product_gate_idle`` (fault ``product_enable_stuck``).
+- ``u_control.fft_clock_enable`` stuck at 1, caught by ``fft_gate_closed`` (fault ``fft_enable_stuck``).
 
 Not covered
 -----------

@@ -436,3 +436,23 @@ One row for each run of the layout flow that decided something. Slack figures ar
      - 49,393, 49,807, 55,796 and 55,441 placed
      - not read
      - release_3_0
+   * - Revision C, repair margin 0.4 ns, closure 0.05 ns, no recovery, fresh clone of 1bbc859
+     - sign-off power and slack
+     - +0.411
+     - 0
+     - +0.066
+     - not read
+     - 0 (router)
+     - 54,096 placed
+     - 2,010,215
+     - revision_c_layouts
+   * - Revision C, as above with the floorplan's repair at 0.08 ns
+     - sign-off power and slack
+     - +0.316
+     - 0
+     - +0.029
+     - 211 (adjusted)
+     - 0 (router)
+     - 55,790 placed
+     - 2,025,658
+     - revision_c_layouts
