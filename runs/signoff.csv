@@ -41,6 +41,20 @@ bragg_c,setup_slack_ns,0.051754
 bragg_c,synth_cells,46187
 bragg_c,timed_endpoints,32522
 bragg_c,wire_length_um,4.21945e+06
+bragg_d,bench_range_cell_cycles,637426
+bragg_d,bench_trailer_latency_cycles,560000
+bragg_d,cell_area_um2,804539
+bragg_d,core_area_um2,3.42405e+06
+bragg_d,die_area_um2,3.51284e+06
+bragg_d,excepted_endpoints,0
+bragg_d,exceptions,4
+bragg_d,hold_slack_ns,0.039423
+bragg_d,period_ns,8.87784
+bragg_d,power_mw,15.353
+bragg_d,setup_slack_ns,0.074774
+bragg_d,synth_cells,46975
+bragg_d,timed_endpoints,32660
+bragg_d,wire_length_um,4.15964e+06
 bragg_eco,bench_range_cell_cycles,637426
 bragg_eco,bench_trailer_latency_cycles,560000
 bragg_eco,cell_area_um2,730165
