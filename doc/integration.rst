@@ -285,6 +285,58 @@ Scan flip-flops            5,198                        5,202
 
 The tester's pattern length changes with the longer chains, and the chip's scan patterns must be generated again from the 3.0 netlist. The new clock gates take ``scan_en`` as their test enable, as the released gates do, so every register shifts.
 
+Revision D
+----------
+
+Release 4.0 adds revision D (level ``bragg_d``), the 112.64 MHz speed grade of revision C (specification, Revision D). Run ``clk`` at 8.87784 ns. The die, the pins and their order, the TopMetal1 straps, the feed points, the ports, the SRAM places and the eight scan chains are revision C's, so your floorplan, grid and wiring stay as they are. Every port carries revision C's values, and so revision B's, in the same cycles, so your verification of the chip's traffic stands, counted in cycles. The port budgets keep their nanoseconds: 3.9 ns in and out on the west interface, 4.9 ns out on the east, 4.0 ns on ``rst_n``. From ``rst_n`` to ``s_axis_tready`` the block leaves your DMA 7.9 ns of the 8.878 ns period.
+
+``bragg``, ``bragg_eco``, ``bragg_b`` and ``bragg_c`` remain as released. The files that their builds read are held to release 3.0 by checksum (``make release-inputs``), and ``make signoff`` checks each against its recorded sign-off figures in the run that builds revision D.
+
+Views of 4.0
+~~~~~~~~~~~~
+
+``make handoff-d`` writes revision D's views on the cell Liberty 0.1.4 and the updated rules, timed at 8.87784 ns, under ``build/bragg_d/handoff``. ``make handoff-d-compare`` compares them with revision C's views. The abstract's pins, pin order and straps equal revision C's, and every pin's antenna gate area is at least revision C's: ``clk`` drives the inverter root's 1.9344 um², and ``scan_en`` an ``sg13g2_inv_16`` (3.8688 um²) followed by an inverter, because no buffer has so large a gate.
+
+Interface timing
+~~~~~~~~~~~~~~~~
+
+1,448 arcs move beyond 0.1 ns against revision C's models: 520 at the slow corner, 477 at the typical and 451 at the fast one. ``signoff/bragg_d.reclosure.csv`` lists each with revision C's and revision D's figure, and the comparison fails on any arc beyond 0.1 ns that the list does not hold with both figures. The moves by pin class (ns, revision D less revision C, median and range of the listed arcs):
+
+=============================  ============================  ============================
+Arcs                           Slow                          Fast
+=============================  ============================  ============================
+West inputs, setup             -0.920 (-1.567 to -0.191)     -0.349 (-0.592 to -0.104)
+West inputs, hold              +0.781 (+0.310 to +1.425)     +0.317 (+0.123 to +0.504)
+``s_axis_tready`` output       -0.465 (-0.587 to -0.327)     -0.191 (-0.236 to -0.142)
+East outputs, latest output    +0.173 (-0.287 to +0.435)     +0.150 (-0.116 to +0.191)
+East outputs, earliest output  +0.246 (-0.309 to +0.414)     +0.141 (-0.129 to +0.181)
+``rst_n`` setup                +2.469                        +1.040
+``rst_n`` hold                 -2.339                        -0.994
+Scan inputs, setup             -0.150 (-0.516 to -0.129)     -0.129 (-0.181 to -0.106)
+=============================  ============================  ============================
+
+The causes:
+
+- West inputs. Revision C's layout repaired their hold against an earliest arrival of -0.25 ns, which put about 1 ns of delay behind their buffers. Revision D repairs against the specification's 0 ns, so each input asks for less setup and more hold. The largest setup move is ``s_axis_tdata[2]`` (1.512 to -0.055 ns at the slow corner), and the largest hold move ``s_axis_tdata[8]`` (0.356 to 1.781 ns). Time your DMA's hold against revision D's model.
+- ``s_axis_tready``. The ready path from ``rst_n`` has an input buffer of its own, its cells sit between the two pins, and repair leaves it alone, where revision C's carried five hold buffers. Its delay falls by up to 0.587 ns.
+- ``rst_n``. The input buffer that revision C shared between the ready path and the synchronizer now feeds the synchronizer alone, and hold repair put five delay cells (3.2 ns at the slow corner) on that net for the synchronizer's removal check at the fast corner. ``rst_n`` must therefore arrive 1.479 ns before the clock at the slow corner, within the 4.0 ns budget, and may change 0.778 ns before it.
+- East outputs. The port registers' clock arrives on average 0.129 ns later at the slow corner than in revision C on the routed layouts (``make d-port-clock``, at most 0.197 ns later), and placement moved some output registers further from their pins, up to +0.435 ns on ``m_rec_data[44]``.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains keep their ports and their stitching by location. Revision D has 23 more scan flip-flops than revision C: 27 for the record count and both regions' counts in the search unit and 4 for the FFT's mode decodes, less the 8 of window 1's upper bound, which nothing reads once the counts are stored, so synthesis leaves them out.
+
+=========================  ===========================  ===========================
+Figure                     3.0                          4.0
+=========================  ===========================  ===========================
+Chains                     8                            8
+Flip-flops per chain       650 or 651                   653 or 654
+Scan flip-flops            5,202                        5,225
+=========================  ===========================  ===========================
+
+Generate the chip's scan patterns again from the 4.0 netlist.
+
 Checks
 ------
 

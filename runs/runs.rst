@@ -456,3 +456,83 @@ One row for each run of the layout flow that decided something. Slack figures ar
      - 55,790 placed
      - 2,025,658
      - revision_c_layouts
+   * - Revision D trial: revision C's RTL at 8.87784 ns, west hold target 0 ns
+     - clock tree and hold repair
+     - -0.263 (ready path, estimate)
+     - -0.263
+     - -0.089 (estimate)
+     - not run
+     - not run
+     - not read
+     - not read
+     - revision_d_trial
+   * - Revision D trial, revision C's west hold target of -0.25 ns
+     - clock tree and hold repair
+     - -0.170 (ready path, estimate)
+     - -0.170
+     - -0.080 (estimate)
+     - not run
+     - not run
+     - not read
+     - not read
+     - revision_d_trial
+   * - Revision D, record count in the search unit, margin 0.08 ns
+     - sign-off slack and power
+     - +0.023
+     - 0
+     - +0.060
+     - not read
+     - 0 (router)
+     - 56,287
+     - not read
+     - revision_d_closure
+   * - Revision D, record count in the search unit, margin 0.4 ns
+     - sign-off slack and power
+     - -0.006
+     - -0.009
+     - +0.029
+     - not read
+     - 0 (router)
+     - 56,800
+     - not read
+     - revision_d_closure
+   * - Revision D, FFT mode decodes added, margin 0.08 ns
+     - sign-off slack and power
+     - +0.074
+     - 0
+     - +0.033
+     - not read
+     - 0 (router)
+     - 55,456
+     - not read
+     - revision_d_closure
+   * - Revision D, FFT mode decodes added, margin 0.4 ns, before closure
+     - sign-off slack and power
+     - +0.144
+     - 0
+     - +0.073
+     - not read
+     - 0 (router)
+     - 57,463
+     - not read
+     - revision_d_closure
+   * - Revision D, ``scan_en`` behind an inverter pair
+     - sign-off slack and power
+     - -0.049
+     - -0.083
+     - +0.054
+     - not read
+     - 0 (router)
+     - 55,989
+     - not read
+     - revision_d_closure
+   * - Revision D, ready ports from the mean as a number in layout (cdaef6a)
+     - sign-off
+     - +0.075
+     - 0
+     - +0.039
+     - 1,801 (adjusted)
+     - 0
+     - 56,365
+     - not read
+     - revision_d_closure
