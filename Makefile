@@ -197,6 +197,7 @@ signoff-c:
 signoff-d:
 	test -f $(HANDOFF_C_OUT)/bragg.lef || { $(MAKE) c-synth && $(MAKE) c-final && $(MAKE) handoff-c; }
 	$(MAKE) d-synth
+	$(MAKE) d-equivalence
 	$(MAKE) d-final
 	$(MAKE) d-check
 	python3 scripts/tie_loads.py $(D_FLOW_FINAL)/bragg.v

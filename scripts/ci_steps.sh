@@ -45,7 +45,7 @@ step ci-d-proof "revision D: proofs of the scan clear term and of the search uni
 step ci-d-place "revision D: flow through placement" make d-place
 step ci-d-floorplan "revision D: floorplan, band and scan targets, placed cell report" make d-check
 step ci-d-early "revision D: early sign-off on the placed design" make d-early
-step ci-d-equivalence "revision D: equivalence of the placed netlist" make d-equivalence-placed
+step ci-d-equivalence "revision D: equivalence of the synthesized and the placed netlist" make d-equivalence d-equivalence-placed
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

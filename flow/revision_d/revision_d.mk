@@ -323,3 +323,10 @@ d-breakdown:
 	$(POWER_BREAKDOWN) build/signoff/bragg_d/power/instances.tsv --netlist $(D_FLOW_FINAL)/bragg.v \
 		--total $$(python3 -c "import json; print(json.load(open('build/signoff/bragg_d/report.json'))['figures']['power_mw'])") \
 		--csv $(D_ROOT)/power_breakdown.csv
+
+# The synthesized netlist against the RTL
+# Sign-off's equivalence check proves the final netlist equal to the
+# synthesized one, so the two proofs together reach the final netlist.
+.PHONY: d-equivalence
+d-equivalence:
+	$(MAKE) --no-print-directory equivalence $(D_SYNTH_VARS)
