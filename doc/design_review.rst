@@ -288,7 +288,7 @@ The plan of revision D (specification, Revision D) was reviewed in the same way,
      - ``s_axis_tready`` is the AND of the ready register and ``rst_n``, a path from pin to pin with 8.878 - 4.0 - 3.9 - 0.3 = 0.678 ns, against 0.889 to 0.944 ns in revision C's models at the slow corner. Repair leaves port cells alone, and a registered ``rst_n`` would accept a beat in the first cycle of a reset.
      - serious
      - The path stays combinational. The AND gate takes an input buffer of its own on the pin's net, the old buffer keeps the synchronizer, the AND gate and both port buffers sit between the two neighbouring pins, and repair leaves the path alone so that hold repair adds no delay to it.
-     - The trial's port classes (runs record "Revision D trial"), sign-off's slack at slow and fast: setup +0.203 ns and hold +0.103 ns on this path in the closure runs (runs record "Revision D closure")
+     - The trial's port classes (runs record "Revision D trial"), sign-off's slack at slow and fast: setup +0.202 ns and hold +0.103 ns on this path in the record run (runs record "Revision D closure")
    * - D2
      - Revision C's layout repaired the west inputs' hold against revision B's target of -0.25 ns, which put about 1 ns of delay behind their buffers. At 8.878 ns ``s_axis_tdata[64]`` needs 5.155 ns against 4.678 ns.
      - serious

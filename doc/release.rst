@@ -1,3 +1,61 @@
+Release 4.0
+===========
+
+Release 4.0 adds revision D, ``bragg_d``: revision C's function, cycle for cycle at every port, at 112.64 MHz (``clk`` at 8.87784 ns), laid out anew on the updated kit. The chip takes it in place of ``bragg_c``. The outline, pins, pin order, straps, ports and scan chains are revision C's, so the chip keeps its floorplan, grid and wiring and re-closes what the integration notes list (section Revision D). ``bragg``, ``bragg_eco``, ``bragg_b`` and ``bragg_c`` are unchanged and stay signed off with release 3.0's figures.
+
+What changed
+------------
+
+- ``signoff/bragg_d.limits.toml``, the locked limits of revision D, stands alone with ``clk`` at 8.87784 ns, the power definition at that period and an energy goal of at most 196,000 nJ. ``signoff/bragg_d.toml`` includes it with the feed points and plants 25 faults.
+- The top, the search unit, the control unit and the FFT's sequencer are files of their own in ``rtl/revision_d/``, which ``design_d.json`` takes in place of revision C's. The record count is a register of the search unit, and the FFT's mode decodes are registered a cycle ahead, each with an assertion.
+- Revision D's constraints (``constraints/revision_d/``) write the period as the literal 8.87784 ns. Its layout repairs the west inputs' hold against the specification's 0 ns, times the scan controls from the pin's edge, and counts the ready path's two ports from the mean arrival as a number.
+- Revision D has its own settings, hooks and build root (``flow/revision_d/``, ``build/bragg_d``) over revision C's settings: the ready path from ``rst_n`` on cells of its own between its pins, port buffers put back where placement took them out, ``scan_en`` behind an inverter pair for revision C's gate area, no delay behind the clock root, a repair margin of 0.08 ns chosen from two layouts, closure at 0.05 ns and no recovery stage.
+- ``make d-classes`` reports slack by unit and path class, ``make d-port-clock`` reports the port registers' clock against revision C's, and ``make handoff-d-compare`` compares revision D's views with revision C's.
+- ``make d-trace-compare`` runs the port trace compare at revision D's period, and ``make d-search-proof`` and ``make d-scan-clear-proof`` prove the search unit's counts and the scan's ``clear`` term, each with a planted case that must fail.
+- ``make release-inputs`` holds the 310 files that release 3.0 held outside documents, records and CI to their checksums, and CI runs it in place of the released levels' flow runs.
+
+Levels
+------
+
+==============  ===========================================  ==========================================================
+Level           Database                                     State
+==============  ===========================================  ==========================================================
+``bragg``       Frozen, built by the committed scripts       Signed off with the cell Liberty 0.1.3, figures as in release 1.2
+``bragg_eco``   Kit update and Liberty repair by ECO on      Signed off with the cell Liberty 0.1.4, figures as in release 1.2
+                ``bragg``
+``bragg_b``     Revision B, a new layout on the updated      Signed off with the cell Liberty 0.1.4, figures as in release 2.0
+                kit
+``bragg_c``     Revision C, a new layout of revision B's     Signed off with the cell Liberty 0.1.4, figures as in release 3.0
+                function with finer clock gates
+``bragg_d``     Revision D, revision C's function at         Signed off at 8.87784 ns with the cell Liberty 0.1.4; the
+                112.64 MHz as a new layout                   chip takes it
+``bragg_scan``  Scan revision by ECO on ``bragg_eco``        Not implemented: over its size gate (8.19% against 5%)
+==============  ===========================================  ==========================================================
+
+Sign-off
+--------
+
+Release 4.0 is commit 42796e9. RELEASE_LINE (runs record "Release 4.0").
+
+==============================  ==================  ==================
+Figure                          ``bragg_c``         ``bragg_d``
+==============================  ==================  ==================
+Period                          9.765625 ns         8.87784 ns
+Setup WNS, slow, ``func``       +0.052 ns           +0.075 ns
+Hold WNS, fast                  +0.048 ns           +0.039 ns
+``power_mw``                    14.282              15.353
+``workload_ns``                 12,478,250          11,343,631
+``workload_energy_nj``          178,220             174,159
+Placed cells                    55,441              56,387
+IR drop                         0.06%               0.048%
+==============================  ==================  ==================
+
+Open
+----
+
+- 1,448 interface arcs of revision D are listed for the chip against revision C's models.
+- The items of release 3.0 that the README lists stay open for the released databases.
+
 Release 3.0
 ===========
 

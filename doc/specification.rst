@@ -452,7 +452,7 @@ Revision C's figures were recorded by ``make signoff-c SIGNOFF_FLAGS=--record`` 
 Revision D
 ----------
 
-Revision D, the level ``bragg_d``, is the 112.64 MHz speed grade of revision C: revision C's function at every port, cycle for cycle, with ``clk`` at 8.87784 ns, as a new layout with revision C's outline, pins, pin order, straps and feed points, so the chip can take it in place of ``bragg_c``. The top module is ``bragg`` with ``NUM_SOLVERS`` = 2. Four modules change, each in a file of its own under ``rtl/revision_d/`` that ``design_d.json`` takes in place of the earlier one: the top (``bragg.sv``), the search unit (``bragg_search.sv``), the control unit (``bragg_control.sv``) and the FFT's sequencer (``bragg_fft.sv``). Every file that ``bragg``, ``bragg_eco``, ``bragg_b`` and ``bragg_c`` read stays as released, and ``make release-inputs`` holds 312 of them to release 3.0 by checksum. Revision D is built from its own settings and hooks in ``flow/revision_d/`` into the build root ``build/bragg_d``, on the updated kit and the cell Liberty 0.1.4 at every stage, with the banned cells barred.
+Revision D, the level ``bragg_d``, is the 112.64 MHz speed grade of revision C: revision C's function at every port, cycle for cycle, with ``clk`` at 8.87784 ns, as a new layout with revision C's outline, pins, pin order, straps and feed points, so the chip can take it in place of ``bragg_c``. The top module is ``bragg`` with ``NUM_SOLVERS`` = 2. Four modules change, each in a file of its own under ``rtl/revision_d/`` that ``design_d.json`` takes in place of the earlier one: the top (``bragg.sv``), the search unit (``bragg_search.sv``), the control unit (``bragg_control.sv``) and the FFT's sequencer (``bragg_fft.sv``). Every file that ``bragg``, ``bragg_eco``, ``bragg_b`` and ``bragg_c`` read stays as released, and ``make release-inputs`` holds 310 of them to release 3.0 by checksum. Revision D is built from its own settings and hooks in ``flow/revision_d/`` into the build root ``build/bragg_d``, on the updated kit and the cell Liberty 0.1.4 at every stage, with the banned cells barred.
 
 Clock and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -502,7 +502,7 @@ The rows, bands, macro places, die, pins, pin order, straps and feed points are 
 Repair
 ~~~~~~
 
-The flow repairs setup 0.08 ns past zero and hold 0.1 ns past zero, and a closure stage on the routed database, as in revision C, repairs the last misses on extracted wires aiming at 0.05 ns. The margin was chosen from two layouts of revision D's own (runs record "Revision D closure"): at 0.4 ns the floorplan's repair builds a larger netlist and the layout drew 3.5% more energy, while its closure moved placed cells and stopped. Revision D has no recovery stage. Revision C's recovery saved 0.048 mW for 0.015 ns of setup (runs record "Revision C's two layouts"), and revision D's setup margin has no room for that.
+The flow repairs setup 0.08 ns past zero and hold 0.1 ns past zero, and a closure stage on the routed database, as in revision C, repairs the last misses on extracted wires aiming at 0.05 ns. The margin was chosen from two layouts of revision D's own (runs record "Revision D closure"): at 0.4 ns the floorplan's repair builds a larger netlist and the layout drew 4.1% more energy, while its closure moved placed cells and stopped. Revision D has no recovery stage. Revision C's recovery saved 0.048 mW for 0.015 ns of setup (runs record "Revision C's two layouts"), and revision D's setup margin has no room for that.
 
 Power
 ~~~~~
@@ -513,3 +513,5 @@ Sign-off
 ~~~~~~~~
 
 Revision D must pass sign-off on the locked limits of ``bragg_d`` at 8.87784 ns with the updated rules and the cell Liberty 0.1.4, with at least +0.044 ns of setup at the slow corner and hold met in both modes at every corner, the energy and window goals, and no banned instance. Its port traces must equal revision B's on every run. ``bragg``, ``bragg_eco``, ``bragg_b`` and ``bragg_c`` must pass their record checks in the same run.
+
+Revision D's figures were recorded by ``make signoff-d SIGNOFF_FLAGS=--record`` in a clean checkout of commit cdaef6a, and its RTL froze at that commit. A later change to ``rtl/revision_d/`` needs a reason from a report, a review finding or a failing test.

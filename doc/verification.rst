@@ -539,6 +539,11 @@ Proofs
 
 ``make d-scan-clear-proof`` proves ``scan_clear_idle`` on the bearing scan alone: a slot start never meets the scan while it streams or wraps, so the ``clear`` term in the logic of ``run_start`` never decides its value. The proof assumes two things of the solver, that a value comes only outside the slot start cycle and at most 360 times a slot, and that a slot starts only before the slot's first value or after the scan has ended. Both are checked as assertions in every run of the trace compare, not proved. Six assertions that tie the scan's phase and bearing to the count of values are proved with it and let the induction close in under two seconds. ``make d-scan-clear-proof-test`` runs the same proof on a property that claims the scan never streams at a clear, and it fails at step 2.
 
+Equivalence
+~~~~~~~~~~~
+
+``make d-equivalence`` proves revision D's synthesized netlist equal to its RTL with ``test_mode`` held at 0 (7 seconds), and ``make d-equivalence-placed`` proves the placed netlist, with its scan flip-flops, equal to the RTL with ``scan_en`` held at 0 (10 seconds). Sign-off's equivalence check proves the final netlist equal to the synthesized one, so the proofs together reach the final netlist. A direct proof of the final netlist against the RTL with the placed netlist's job ended undecided after 557 seconds, finding no relation between the registers, and is not part of the flow. Sign-off's own check of the final netlist against the RTL leaves 446 of the squarers' 17,819 compare points to random cycles.
+
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
