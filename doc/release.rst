@@ -35,7 +35,7 @@ Level           Database                                     State
 Sign-off
 --------
 
-Release 4.0 is commit 42796e9. RELEASE_LINE (runs record "Release 4.0").
+Release 4.0 is commit 42796e9. ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of that commit, placed beside the locked limits so that the lock check compared them, ended in SIGNOFF PASS for ``bragg``, ``bragg_eco``, ``bragg_b``, ``bragg_c`` and ``bragg_d``, the lock and record checks among them. It took 114 minutes (runs record "Release 4.0").
 
 ==============================  ==================  ==================
 Figure                          ``bragg_c``         ``bragg_d``

@@ -536,3 +536,13 @@ One row for each run of the layout flow that decided something. Slack figures ar
      - 56,365
      - not read
      - revision_d_closure
+   * - Release 4.0, fresh clone of 42796e9
+     - sign-off, five databases
+     - +0.392, +0.044, +0.184, +0.052 and +0.075
+     - 0
+     - +0.064, +0.026, +0.068, +0.048 and +0.039
+     - not read
+     - 0
+     - 49,393, 49,807, 55,796, 55,441 and 56,387 placed
+     - not read
+     - release_4_0
