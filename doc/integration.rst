@@ -319,7 +319,7 @@ The causes:
 
 - West inputs. Revision C's layout repaired their hold against an earliest arrival of -0.25 ns, which put about 1 ns of delay behind their buffers. Revision D repairs against the specification's 0 ns, so each input asks for less setup and more hold. The largest setup move is ``s_axis_tdata[2]`` (1.512 to -0.055 ns at the slow corner), and the largest hold move ``s_axis_tdata[8]`` (0.356 to 1.781 ns). Time your DMA's hold against revision D's model.
 - ``s_axis_tready``. The ready path from ``rst_n`` has an input buffer of its own, its cells sit between the two pins, and repair leaves it alone, where revision C's carried five hold buffers. Its delay falls by up to 0.587 ns.
-- ``rst_n``. The input buffer that revision C shared between the ready path and the synchronizer now feeds the synchronizer alone, and hold repair put five delay cells (3.2 ns at the slow corner) on that net for the synchronizer's removal check at the fast corner. ``rst_n`` must therefore arrive 1.479 ns before the clock at the slow corner, within the 4.0 ns budget, and may change 0.778 ns before it.
+- ``rst_n``. The input buffer that revision C shared between the ready path and the synchronizer now feeds the synchronizer alone, and hold repair put five delay cells (3.2 ns at the slow corner) on that net for the synchronizer's removal check. ``rst_n`` must therefore arrive 1.479 ns before the clock at the slow corner, within the 4.0 ns budget, and may change 0.778 ns before it. The cells come from the layout's constraint, not from the synchronizer's clock, which arrives within 0.06 ns of the mean of all registers. The layout gave ``rst_n`` the fast corner's mean arrival (1.010 ns) as its earliest arrival at both corners, so at the slow corner its removal read -1.153 ns without the cells where sign-off reads -0.009 ns, and revision E corrects that constraint.
 - East outputs. The port registers' clock arrives on average 0.129 ns later at the slow corner than in revision C on the routed layouts (``make d-port-clock``, at most 0.197 ns later), and placement moved some output registers further from their pins, up to +0.435 ns on ``m_rec_data[44]``.
 
 Scan chains

@@ -58,6 +58,27 @@ Routing
 
 Global route ended 1,801 tracks over the adjusted capacity (Metal2 1,357, Metal3 101, Metal4 310, Metal5 33), all on edges with free tracks. The adjusted capacity leaves most of Metal2 to the detailed router for pin access. The tightest area, at x = 1,483 to 1,512 um and y = 634 to 662 um, holds 97% of what detailed routing can fill, and no part of the die is above 100%. Detailed routing and the closure's routing ended with no violation and no antenna fault, so the overflow was left as it stands.
 
+Delay cells ahead of the reset synchronizer
+-------------------------------------------
+
+Five ``sg13g2_dlygate4sd3_1`` cells (``rebuffer10520``, ``hold18742``, ``hold18743``, ``load_slew13112`` and ``load_slew19132``) sit in one row beside the ``rst_n`` pin, between the synchronizer's input buffer ``input840`` and the reset pins of ``u_reset_sync``. They add 3.184 ns to the latest arrival at the slow corner, so the model asks for ``rst_n`` 1.479 ns before the clock. The tree stage's hold repair put in two of them, after reading this as its worst hold endpoint, and the global route stage's repair made up the other three::
+
+    Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+            0 |       0 |       0 |            0 |    +0.0% |  -0.805 |  -2.684 | u_reset_sync.second_q$_DFF_PN0_/RESET_B
+
+The synchronizer's clock is not late. Its two flip-flops are placed 190 um north of the pin, and their clock arrives within 0.06 ns of the mean of all registers at both corners (2.361 ns at slow and 0.996 ns at fast on the closed layout). The removal time of the flip-flop is negative at these slews (-0.245 ns at slow, -0.081 ns at fast). The cause is the layout's constraint on ``rst_n``. ``constraints/revision_d/layout_ports.sdc`` sets its earliest arrival to the fast corner's mean arrival as a number (1.010 ns), and the flow times hold at both corners in one session, so the slow corner takes the same 1.010 ns against a synchronizer clock at about 2.5 ns. Sign-off counts 0 ns from the reference register at each corner. On the closed layout with extracted parasitics, with the five cells and with their delay taken out:
+
+=============================  =========  =========
+Removal slack (ns)             Slow       Fast
+=============================  =========  =========
+Sign-off, with the cells       +2.853     +1.195
+Sign-off, without them         -0.009     -0.025
+Layout, with the cells         +1.709     +1.309
+Layout, without them           -1.153     +0.090
+=============================  =========  =========
+
+Without the cells, sign-off is short only by the on-chip variation between the reference register's early clock and the synchronizer's late one, which one delay cell covers. Revision E's layout constraints should therefore leave the earliest ``rst_n`` at the reference pin, as sign-off has it, and the synchronizer should be placed beside the pin. With one delay cell left, the slow setup arc of ``rst_n`` moves from 1.479 ns to about -0.93 ns and its hold arc from -0.778 ns to about +1.40 ns. These arcs are estimated from the cells' delays, not from a rebuilt model, and the global route stage's repair was not replayed.
+
 Not checked
 -----------
 
