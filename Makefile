@@ -38,8 +38,10 @@ include tools/tools.mk
 -include flow/revision_c/revision_c.mk
 -include tools/trace.mk
 -include tools/trace_d.mk
+-include tools/trace_e.mk
 -include flow/revision_c/power.mk
 -include flow/revision_d/revision_d.mk
+-include flow/revision_e/revision_e.mk
 
 # Synthesis and cell counts
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.txt
@@ -92,24 +94,41 @@ test: flow-test flow-test-stops
 endif
 test: eco-test scan-size-test
 
-# Inputs of bragg, bragg_eco, bragg_b and bragg_c, held to release 3.0
-RELEASE_INPUTS = signoff/release_3_0.sha256 tools/release_3_0.sha256
+# Inputs of bragg, bragg_eco, bragg_scan, bragg_b, bragg_c and bragg_d, held to release 4.0
+# Release 4.0's lists hold every row of release 3.0's unchanged, and release
+# 3.0's list itself.
+RELEASE_INPUTS = signoff/release_4_0.sha256 tools/release_4_0.sha256
 
-.PHONY: release-inputs release-inputs-test
+.PHONY: release-inputs release-inputs-test release-4-0-lists
 release-inputs:
 	python3 scripts/release_inputs.py $(RELEASE_INPUTS)
 
-# Show the check refusing a tree with one released input changed
+# Write release 4.0's lists
+# They are taken from the release commit, not from the release run's commit
+# 42796e9, because two inputs changed between them: revision D's make include
+# gained d-equivalence, and release 3.0's tool list left out the tool
+# folder's documents. Every other file is as in 42796e9.
+RELEASE_4_0_COMMIT = 389de3c
+
+release-4-0-lists:
+	python3 scripts/release_inputs.py signoff/release_4_0.sha256 --write $(RELEASE_4_0_COMMIT) --outside 'tools/*'
+	python3 scripts/release_inputs.py tools/release_4_0.sha256 --write $(RELEASE_4_0_COMMIT) --part 'tools/*' \
+		--outside 'tools/*.rst'
+
+# Show the check refusing a tree with a solver file and a search file of revision D changed
 release-inputs-test:
 	rm -rf $(BUILD)/release_inputs_case && mkdir -p $(BUILD)/release_inputs_case
 	git archive HEAD | tar -x -C $(BUILD)/release_inputs_case
 	printf '\n' >> $(BUILD)/release_inputs_case/rtl/revision_b/bragg_solver.sv
+	printf '\n' >> $(BUILD)/release_inputs_case/rtl/revision_d/bragg_search.sv
 	status=0; python3 scripts/release_inputs.py $(RELEASE_INPUTS) --root $(BUILD)/release_inputs_case \
 		> $(BUILD)/release_inputs_case.log 2>&1 || status=$$?; cat $(BUILD)/release_inputs_case.log; test $$status -eq 1
 	grep -q "changed rtl/revision_b/bragg_solver.sv" $(BUILD)/release_inputs_case.log
-	@echo "test: the release input check refused a changed solver file"
+	grep -q "changed rtl/revision_d/bragg_search.sv" $(BUILD)/release_inputs_case.log
+	@echo "test: the release input check refused a changed solver file and a changed search file of revision D"
 
 test: release-inputs-test
+test: handoff-e-compare-test
 
 # Steps of continuous integration
 ci:
@@ -143,6 +162,7 @@ signoff:
 	$(MAKE) signoff-b
 	$(MAKE) signoff-c
 	$(MAKE) signoff-d
+	$(MAKE) signoff-e
 
 # Revision B from synthesis to its views and sign-off, with its own checks
 .PHONY: signoff-b
@@ -216,6 +236,28 @@ signoff-d:
 		echo "signoff: revision D's views miss the drop-in comparison where signoff/pending lists"; }
 	signoff run signoff/bragg_d.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) d-breakdown
+
+# Revision E from synthesis to its views and sign-off, with its own checks
+# The interface comparison and the port clock report need revision D's
+# views and layout, which the run of signoff-d writes, and builds them
+# where they are missing.
+.PHONY: signoff-e
+signoff-e:
+	test -f $(HANDOFF_D_OUT)/bragg.lef -a -f $(D_CLOSE)/6_final.odb || { $(MAKE) d-synth && $(MAKE) d-final && $(MAKE) handoff-d; }
+	$(MAKE) e-synth
+	$(MAKE) e-equivalence
+	$(MAKE) e-final
+	$(MAKE) e-check e-check-test
+	python3 scripts/tie_loads.py $(E_FLOW_FINAL)/bragg.v
+	$(MAKE) e-check-routed
+	$(MAKE) e-port-clock
+	$(MAKE) e-scan-shift e-xcheck e-xcheck-stitched
+	$(MAKE) e-trace-compare e-trace-compare-test
+	$(MAKE) reset-spoiled DESIGN=$(E_DESIGN) BENCH_DIR=$(E_ROOT)/tb BENCH_PERIOD=+period_ns=8.87784
+	$(MAKE) handoff-e
+	$(MAKE) handoff-e-compare handoff-e-compare-test
+	signoff run signoff/bragg_e.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) e-breakdown
 
 # Small layout picture for the README, from the final layout's picture
 .PHONY: picture

@@ -32,20 +32,29 @@ step() {
     fi
 }
 
-# Released levels, held to release 3.0
-step ci-release-inputs "inputs of bragg, bragg_eco, bragg_b and bragg_c as in release 3.0" make release-inputs
+# Released levels, held to release 4.0, which holds release 3.0's inputs too
+step ci-release-inputs "inputs of bragg, bragg_eco, bragg_scan, bragg_b, bragg_c and bragg_d as in release 4.0 and 3.0" \
+    make release-inputs
 step ci-bad-inputs "checks refuse bad inputs" make test
 
-# Revision D, its synthesis first, which makes the kit's cell Liberty that sign-off reads
-step ci-d-synthesis "revision D: synthesis and cell report without banned cells" make d-synth
+# Revision E, its synthesis first, which makes the kit's cell Liberty that sign-off reads
+step ci-e-synthesis "revision E: synthesis and cell report without banned cells" make e-synth
+step ci-e-signoff "revision E: lock, design and bench" signoff run signoff/bragg_e.toml -j 4 \
+    --only lock,design,bench --out build/bragg_e/signoff_ci
+step ci-e-place "revision E: flow through placement" make e-place
+step ci-e-floorplan "revision E: floorplan, pin span, band, scan and feed targets, placed cell report" make e-check
+step ci-e-early "revision E: early sign-off on the placed design" make e-early
+step ci-e-equivalence "revision E: equivalence of the placed netlist" make e-equivalence-placed
+
+# Revision D's RTL checks
+# Revision D's synthesis, placement, floorplan check, early sign-off and
+# equivalence run in make signoff-d only, because release 4.0's checksums
+# hold every file that they read. From the step times of revision D's CI
+# runs, CI is estimated at 11 minutes without them and 13 with them.
 step ci-d-signoff "revision D: lock, design, bench, coverage and mutants" signoff run signoff/bragg_d.toml -j 4 \
     --only "${SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}" --out build/bragg_d/signoff_ci
 step ci-d-trace "revision D: port traces equal revision B's on every run" make d-trace-compare d-trace-compare-test
 step ci-d-proof "revision D: proofs of the scan clear term and of the search unit's counts" make d-scan-clear-proof d-scan-clear-proof-test d-search-proof d-search-proof-test
-step ci-d-place "revision D: flow through placement" make d-place
-step ci-d-floorplan "revision D: floorplan, band and scan targets, placed cell report" make d-check
-step ci-d-early "revision D: early sign-off on the placed design" make d-early
-step ci-d-equivalence "revision D: equivalence of the synthesized and the placed netlist" make d-equivalence d-equivalence-placed
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
