@@ -55,11 +55,11 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)scan_swap.tcl
 # channel. The bands share the core's height left over by the macro rows in
 # proportion to revision D's placed cell area in each band (release 4.0),
 # which fills both alike, and band A then takes BAND_A_ROWS_ADDED rows from
-# band B. Filled alike, global routing overflowed 91% in band A, where the
-# wires between the FFT, the spectrum buffers and the holding buffers run
-# east to west, while band B had room. Each 4 rows moved took about 800
-# tracks off the overflow after the tree; beyond 14, band B's timing
-# suffered (runs record "Revision E trial").
+# band B. Filled alike, 77% of global routing's overflow lay in band A,
+# where the wires between the FFT, the spectrum buffers and the holding
+# buffers run east to west, and 3% in band B. Each 4 rows moved took
+# about 800 tracks off the overflow after the tree; at 20, band B's
+# timing suffered (runs record "Revision E trial").
 export MACRO_HALO          = 10
 export MACRO_CHANNEL_MIN   = 40
 export MACRO_MOUTH_DEPTH   = 100

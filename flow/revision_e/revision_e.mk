@@ -318,12 +318,12 @@ $(E_PORT_CLOCK)/bragg_d_cts.csv: $(E_PORT_CLOCK_D_CTS) $(E_PORT_CLOCK_SOURCES) |
 e-port-clock-cts: $(E_PORT_CLOCK)/bragg_d_cts.csv | e-platform
 	$(call e_port_clock_run,cts,PORT_CLOCK_ODB=$(E_FLOW_RESULTS)/4_cts.odb PORT_CLOCK_SDC=$(E_FLOW_SDC) \
 		PORT_CLOCK_RC=$(E_PLATFORM)/setRC.tcl)
-	$(E_PORT_CLOCK_COMPARE) --label "after the clock tree" $< $(E_PORT_CLOCK)/cts.csv
+	$(E_PORT_CLOCK_COMPARE) --label "after the clock tree, revision D as reference against revision E" $< $(E_PORT_CLOCK)/cts.csv
 
 e-port-clock-routed: $(E_PORT_CLOCK)/bragg_d.csv $(E_CLOSE)/6_final_slow.spef $(E_CLOSE)/6_final_fast.spef
 	$(call e_port_clock_run,routed,PORT_CLOCK_ODB=$(E_FLOW_RESULTS)/6_final.odb PORT_CLOCK_SDC=$(E_FLOW_SDC) \
 		$(call C_PORT_CLOCK_SPEFS,$(E_CLOSE)/6_final))
-	$(E_PORT_CLOCK_COMPARE) --label "routed" $< $(E_PORT_CLOCK)/routed.csv
+	$(E_PORT_CLOCK_COMPARE) --label "routed, revision D as reference against revision E" $< $(E_PORT_CLOCK)/routed.csv
 
 e-port-clock: e-port-clock-cts e-port-clock-routed
 
@@ -369,7 +369,7 @@ e-classes: | e-platform
 	mkdir -p $(dir $(E_CLASSES_OUT))
 	PATH_SLACK_DB=$(E_FLOW_RESULTS)/$(E_CLASSES_STAGE).odb PATH_SLACK_LIBS="$(E_SLOW_LIBS)" PATH_SLACK_SDC="$(E_CLASSES_SDC)" \
 		PATH_SLACK_RC=$(E_PLATFORM)/setRC.tcl PATH_SLACK_OUT=$(E_CLASSES_OUT).csv PATH_SLACK_THREADS=$(E_THREADS) \
-		$(PNR_EXE) -exit -no_init -threads $(E_THREADS) $(CURDIR)/flow/revision_e/path_slack.tcl > $(E_CLASSES_OUT).log 2>&1 \
+		$(PNR_EXE) -exit -no_init -threads $(E_THREADS) $(CURDIR)/flow/revision_d/path_slack.tcl > $(E_CLASSES_OUT).log 2>&1 \
 		|| { tail -20 $(E_CLASSES_OUT).log; exit 1; }
 	grep "^path slack:" $(E_CLASSES_OUT).log
 	python3 scripts/path_classes.py $(E_CLASSES_OUT).csv --label $(E_CLASSES_STAGE) | tee $(E_CLASSES_OUT).txt
