@@ -58,8 +58,9 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)scan_swap.tcl
 # band B. Filled alike, 77% of global routing's overflow lay in band A,
 # where the wires between the FFT, the spectrum buffers and the holding
 # buffers run east to west, and 3% in band B. Each 4 rows moved took
-# about 800 tracks off the overflow after the tree; at 20, band B's
-# timing suffered (runs record "Revision E trial").
+# about 800 tracks off the overflow after the tree. At 14 rows, band B
+# was too full for the closure stage to legalize its resized cells at the
+# repair margin below (runs record "Revision E trial").
 export MACRO_HALO          = 10
 export MACRO_CHANNEL_MIN   = 40
 export MACRO_MOUTH_DEPTH   = 100
@@ -67,7 +68,7 @@ export MACRO_MOUTH_DENSITY = 35
 export MACRO_PLACEMENT_TCL = $(E_SCRIPTS)macros.tcl
 export BAND_A_PLACED_AREA  = 324104
 export BAND_B_PLACED_AREA  = 480435
-export BAND_A_ROWS_ADDED   = 14
+export BAND_A_ROWS_ADDED   = 10
 export BAND_A_UNITS        = u_ingest u_fft u_search u_spec u_hold u_cos u_reset_sync
 export BAND_B_UNITS        = g_solver[0].u_solver g_solver[1].u_solver u_pat u_control
 export BAND_EDGE           = 20
@@ -118,9 +119,16 @@ export POST_GLOBAL_PLACE_TCL      = $(E_SCRIPTS)global_place.tcl
 export POST_DETAIL_PLACE_TCL      = $(C_SCRIPTS)placed_report.tcl
 
 # Repair
+# Setup is repaired to zero, not to revision D's 0.08 ns. Of two layouts
+# that differ only in this margin, 0.08 ns drew 16.029 mW on the workload,
+# 181,830 nJ against the goal of 177,700, and zero drew 15.557 mW with
+# setup at +0.059 ns against +0.067 (runs record "Revision E closure").
+# Load limits keep 15% in hand, because three configuration nets across
+# band A read 3 to 4% over 300 fF once extracted.
 export HOLD_SLACK_MARGIN = 0.1
-E_SETUP_SLACK_MARGIN ?= 0.08
+E_SETUP_SLACK_MARGIN ?= 0.0
 export SETUP_SLACK_MARGIN = $(E_SETUP_SLACK_MARGIN)
+export CAP_MARGIN = 15
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree

@@ -123,7 +123,7 @@ E_CLOSE         = $(E_FLOW_WORK)/results/ihp-sg13g2/bragg/revision_e_close
 E_CLOSE_SETUP  ?= 0.05
 E_CLOSE_HOLD   ?= 0.02
 E_CLOSE_LEFS    = $(ECO_LEFS)
-E_CLOSE_HOOK   ?= $(CURDIR)/tools/eco_repair_d.tcl
+E_CLOSE_HOOK   ?= $(CURDIR)/tools/eco_repair_e.tcl
 E_CLOSE_SDC     = $(CURDIR)/constraints/revision_e/close.sdc
 
 $(E_CLOSE)/6_final_nominal.spef: $(E_FLOW_RESULTS)/6_final.odb $(CURDIR)/flow/handoff_spef.tcl | e-platform
