@@ -55,6 +55,20 @@ bragg_d,setup_slack_ns,0.074774
 bragg_d,synth_cells,46975
 bragg_d,timed_endpoints,32660
 bragg_d,wire_length_um,4.15964e+06
+bragg_e,bench_range_cell_cycles,637426
+bragg_e,bench_trailer_latency_cycles,560000
+bragg_e,cell_area_um2,803625
+bragg_e,core_area_um2,2.90069e+06
+bragg_e,die_area_um2,2.98412e+06
+bragg_e,excepted_endpoints,0
+bragg_e,exceptions,4
+bragg_e,hold_slack_ns,0.034577
+bragg_e,period_ns,8.87784
+bragg_e,power_mw,15.5563
+bragg_e,setup_slack_ns,0.058509
+bragg_e,synth_cells,46975
+bragg_e,timed_endpoints,32660
+bragg_e,wire_length_um,4.81413e+06
 bragg_eco,bench_range_cell_cycles,637426
 bragg_eco,bench_trailer_latency_cycles,560000
 bragg_eco,cell_area_um2,730165
