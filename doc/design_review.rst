@@ -199,7 +199,7 @@ The plan of revision B (specification, Revision B) was reviewed by a reviewer wh
      - The second placement runs before the blockages are released.
      - Revision B's placement logs (runs record "Revision B placement")
 
-The reviewer also recomputed and found sound the slot and latency (3,498 or 3,499 cycles of 4,096 with a squarer stage, trailer 560,000, range cell 637,426), the core utilization of about 55%, the size (about 46,900 synthesized and 53,000 placed cells against the ceiling of 62,000), the SRAM read margin with the early clocks, the IR drop headroom and the time of CI with both designs.
+The review also recomputed and found sound the slot and latency (3,498 or 3,499 cycles of 4,096 with a squarer stage, trailer 560,000, range cell 637,426), the core utilization of about 55%, the size (about 46,900 synthesized and 53,000 placed cells against the ceiling of 62,000), the SRAM read margin with the early clocks, the IR drop headroom and the time of CI with both designs.
 
 The plan of revision C (specification, Revision C) was reviewed in the same way, given the requirements, the plan and the released project, which gave C1 to C5. C6 to C12 come from revision C's verification, layout and closure runs.
 
@@ -334,3 +334,67 @@ The plan of revision D (specification, Revision D) was reviewed in the same way,
      - minor
      - The assertion ``scan_clear_idle`` is bound into every run of revision D's trace compare, and it is proven by induction on the scan alone. The proof assumes that the solver sends at most 360 values in a slot, none in the slot start cycle, and starts a slot only before the first value or after the scan has ended, and the same runs check both.
      - ``make d-trace-compare`` and ``make d-scan-clear-proof`` (verification, Revision D)
+
+The plan of revision E (specification, Revision E) was reviewed in the same way, given the requirements, the plan, revision D's locked limits, the kit's LEF and Liberty and the platform's track and grid settings, which gave E1 and three minor points (E6 to E8), each fixed in the plan. E2 to E5, E9 and E10 come from revision E's trial and layout runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Included limits add up, so revision D's die window of 3,512,000 to 3,513,700 um² beside a ceiling of 2,985,000 um² leaves no outline that passes. The snapped die of 2,370.72 x 1,258.74 um (2,984,120 um²) misses the window's minimum by 527,880 um², and revision D's energy goal of 196,000 nJ would stand beside the new one.
+     - serious
+     - The limits of ``bragg_e`` are a standalone copy of revision D's without the die window, with the die at most 2,985,000 um² and the workload energy at most 177,700 nJ (revision D's 174,159 plus 2%, rounded up) in place of revision D's goal. The plan and the limits say that the outline is the chip's request for this derivative (1.88 to 1) and that the ratio of 1.6 and the 53% belong to the released outline.
+     - ``signoff validate`` and ``signoff lock`` on ``signoff/bragg_e.limits.toml``, and the sign-off run of ``bragg_e``
+   * - E2
+     - Revision D's layout gave the earliest arrival of ``rst_n`` as the fast corner's mean clock arrival, a number, which the two-corner session also put against the slow corner's later clock at the reset synchronizer. Hold repair laid five delay cells (3.2 ns at slow) ahead of the synchronizer for a removal miss that sign-off does not see, so the chip must deliver ``rst_n`` 1.479 ns before the clock at slow.
+     - serious
+     - Revision E's layout constraints leave the earliest arrival of ``rst_n`` at the block's reference register, as sign-off times it. The late budgets of ``rst_n`` and ``s_axis_tready`` still count from the mean arrival.
+     - ``constraints/revision_e/layout_ports.sdc`` and runs record "Revision E reset synchronizer"
+   * - E3
+     - Timing-driven global placement kept its resizing and removed port buffers that were placed ahead of it, which revision D only rebuilt afterwards.
+     - serious
+     - Global placement keeps no resizing (``GPL_KEEP_OVERFLOW`` = 0), and repair after placement sizes the cells.
+     - The check after global placement in ``flow/revision_e/global_place.tcl``, which stops the flow when a signal port has lost its buffer
+   * - E4
+     - The drop-in compare printed the wrong revision names for the two sides of each moved arc.
+     - minor
+     - ``scripts/interface_compare.py`` takes the names of both revisions.
+     - ``make handoff-e-compare-test``
+   * - E5
+     - Band A carries the memory traffic: every wire between the FFT, the spectrum buffers and the holding buffers runs east to west in it. With both bands filled alike, global routing overflowed by 18,688 tracks over the adjusted capacity, 77% of them in band A and 3% in band B.
+     - serious
+     - Band A takes 10 rows from band B after the equal-fill split (``BAND_A_ROWS_ADDED``). At 0.08 ns of repair margin the overflow after the tree fell from 8,166 tracks (6 rows) to 7,245 (10 rows); the released layout, repaired to zero (E9), ends at 9,702, all on edges with free tracks, and detailed routing ends clean. The overflow stays open.
+     - Runs record "Revision E trial"
+   * - E9
+     - Revision E's wires are about 10% longer than revision D's, because the low band A puts the ingest and the FFT side by side, so that both reach all three spectrum buffers along the band. At revision D's repair margin of 0.08 ns every layout tried took more than the energy goal of 177,700 nJ (179,260 and 181,830 nJ).
+     - serious
+     - Setup is repaired to zero in place of 0.08 ns, which saved 0.47 mW at 0.008 ns less setup between two layouts that differ only in the margin. This departs from the plan's rule, which keeps 0.08 ns unless another margin is better in setup and energy; zero is better in energy only.
+     - Runs record "Revision E closure" and the sign-off run of ``bragg_e`` (energy goal)
+   * - E10
+     - Nets from the ingest's configuration registers cross band A and came out 3 to 4% over the 300 fF load limit once extracted, and ``repair_design`` on the routed database left one over.
+     - serious
+     - Layout repair keeps 15% of every load limit in hand (``CAP_MARGIN``), and the closure stage buffers every net loaded beyond 90% of its limit on the extracted wires (``tools/eco_repair_e.tcl``).
+     - Sign-off's electrical check of ``bragg_e``
+   * - E6
+     - Pins spread over the whole west and east edges would sit in front of macros, which block Metal1 to Metal4 over about 36% of the west edge and 46% of the east edge.
+     - minor
+     - The west pins stay beside band A and the east pins beside band B, in revision D's order.
+     - The pin-span check of ``make e-check`` (``scripts/check_floorplan_e.py``) and ``make e-check-test``, which refuses a west pin moved below band A
+   * - E7
+     - The ratio-1.6 alternative was mis-sized. Its die is 2,185.4 x 1,365.9 um and its core 2,161.4 um wide, so the middle row keeps 176 um for the gap and channel together, not 159 um.
+     - minor
+     - The choice of revision D's width stands (176 against 361 um).
+     - Specification, Revision E, Outline
+   * - E8
+     - ``bragg_scan`` was missing from the protected levels.
+     - minor
+     - The checksum list of release 4.0 holds the files that ``bragg_scan`` reads, and its size-gate figure is checked in the same run.
+     - ``signoff/release_4_0.sha256`` with ``make release-inputs`` and ``make release-inputs-test``, and the size-gate figure in ``make signoff``
+
+The review also recomputed and found sound the snapped die height (333 rows, 1,258.74 um), the bands (516.9 um against 739.9 um), free rows of about 1.39 mm² filled to about 0.58, the core utilization of about 65%, the middle row's crossing tracks (about 1,430 on Metal2 and Metal4 for about 600 nets), the pin counts, and the synchronizer's removal (at most 0.034 ns in the kit). ``make e-crossings`` counts 650 nets and 1,502 tracks on the record build's placed layout, 976 of them at the global route's adjusted capacity. The review could not judge IR drop, the band split or CI time without revision D's measured figures.

@@ -515,3 +515,184 @@ Sign-off
 Revision D must pass sign-off on the locked limits of ``bragg_d`` at 8.87784 ns with the updated rules and the cell Liberty 0.1.4, with at least +0.044 ns of setup at the slow corner and hold met in both modes at every corner, the energy and window goals, and no banned instance. Its port traces must equal revision B's on every run. ``bragg``, ``bragg_eco``, ``bragg_b`` and ``bragg_c`` must pass their record checks in the same run.
 
 Revision D's figures were recorded by ``make signoff-d SIGNOFF_FLAGS=--record`` in a clean checkout of commit cdaef6a, and its RTL froze at that commit. A later change to ``rtl/revision_d/`` needs a reason from a report, a review finding or a failing test.
+
+Revision E
+----------
+
+Revision E, the level ``bragg_e``, is revision D, cycle for cycle at the same 8.87784 ns clock, in a die 15% smaller for the chip's next floorplan. The chip's column keeps its width, so the die keeps revision D's width of 2,370.72 um and gives back height. The RTL is revision D's file list, unchanged (``design_e.json``), so the port traces equal revision B's on every run and coverage and mutants are revision D's. Revision E is not a drop-in for ``bragg_d``, because its outline and pin places change. The pins stay on the same edges in revision D's order, and the TopMetal1 straps and the chip's feed points keep their x positions. Every file that ``bragg``, ``bragg_eco``, ``bragg_scan``, ``bragg_b``, ``bragg_c`` and ``bragg_d`` read stays as released, and ``make release-inputs`` holds them to release 4.0 by checksum (``signoff/release_4_0.sha256``). Revision E is built from its own settings and hooks in ``flow/revision_e/`` into the build root ``build/bragg_e``, on the updated kit and the cell Liberty 0.1.4 at every stage, with the banned cells barred.
+
+Outline
+~~~~~~~
+
+The outline is the chip's request for this derivative: revision D's width and at most 2,985,000 um² (15% below revision D's die), snapped to the row grid with revision D's core margins. It is 1.88 times as wide as tall. The specification's ratio of 1.6 and its 53% starting utilization belong to the released outline, which ``bragg`` to ``bragg_d`` keep. A ratio-1.6 die of the same area (2,185.4 x 1,365.9 um) would leave the middle macro row 176 um for its gap and channel together, against 361 um at revision D's width.
+
+=========================  =======================  =======================
+Figure                     Revision D               Revision E
+=========================  =======================  =======================
+Rows of 3.78 um            392                      333
+Die                        2,370.72 x 1,481.76 um   2,370.72 x 1,258.74 um
+Die area                   3,512,838 um²            2,984,120 um² (-15.05%)
+Core margins               12.00 um, 3 rows         12.00 um, 3 rows
+Core                       2,346.72 x 1,459.08 um   2,346.72 x 1,236.06 um
+Width to height            1.60                     1.88
+=========================  =======================  =======================
+
+The die height is the largest whole number of rows within 1,259.1 um (2,985,000 um² over the width). ``flow/revision_e/outline.tcl`` sets the die and core from ``E_DIE_WIDTH``, ``E_DIE_ROWS`` and the margins, and the floorplan's report gives the core's fill:
+
+================================  ===============
+Synthesized cells                 648,379 um²
+Macros                            1,220,549 um²
+Core                              2,900,687 um²
+Utilization                       0.644
+================================  ===============
+
+Macro rows
+~~~~~~~~~~
+
+The three macro rows stay, at revision D's x places, orientations and halos (10 um), because every wire between the bands still crosses the middle row through the gap beside the cosine table and the channel between HOLD0 and HOLD1. The north row is flush with the top of the core in R0, with its pins facing band A. The middle and south rows are in MX, with their pins on their north edges. The core loses 223.02 um of height, all of it from the two bands. ``make e-check`` holds every macro to revision D's x place.
+
+==========  =======  ======  ============================  ====================
+Macro       x (um)   Orient  Size (um)                     Row
+==========  =======  ======  ============================  ====================
+u_spec0     12.00    R0      416.64 x 336.46 (1024x32)     north, flush west
+u_spec1     532.32   R0      416.64 x 336.46               north
+u_spec2     1052.64  R0      416.64 x 336.46               north
+u_hold2     1574.24  R0      784.48 x 191.34 (512x64)      north, flush east
+u_cos       12.00    MX      416.64 x 118.78 (256x32)      middle, flush west
+u_hold0     609.12   MX      784.48 x 191.34               middle
+u_hold1     1574.24  MX      784.48 x 191.34               middle, flush east
+u_pat0      685.92   MX      784.48 x 191.34               south
+u_pat1      1574.24  MX      784.48 x 191.34               south, flush east
+==========  =======  ======  ============================  ====================
+
+The north row's channels are 103.68 um wide. The middle row's gap beside the cosine table is 180.48 um and its channel between HOLD0 and HOLD1 is 180.64 um, as in revision D. Placement is blocked in every channel, and the cells within 100 um of both mouths of the gap and the channel are held to 35% during global placement. The 12 um strip between the cosine table and the west die edge is blocked for signals on Metal2 to Metal5, because global routing took it as a short cut for the input bus and overflowed there.
+
+Bands
+~~~~~
+
+The band heights are derived again from the units' placed area, not scaled from revision D. Band A, between the middle and north rows, holds the ingest, the FFT and accumulation and the search. Band B, between the south and middle rows, holds the two solvers, control and output. ``flow/revision_e/macros.tcl`` shares the 516.92 um left by the macro rows so that both bands are filled alike with revision D's placed cells in each band (release 4.0 layout: band A 324,104 um², band B 480,435 um²). Besides the rows across the core, band A has the area under HOLD2 and band B the core west of the south row and the strip below the cosine table. Band A then takes ``BAND_A_ROWS_ADDED`` rows from band B. With both bands filled alike, global routing overflowed by 18,688 tracks over the adjusted capacity, 77% of them in band A, where every wire between the FFT, the spectrum buffers and the holding buffers runs east to west, and 3% in band B (runs record "Revision E trial"). Moving 14 rows left band B too full for the closure stage at the repair margin of zero (Clock tree and repair), so 10 rows move.
+
+==============================  ==========  ==========
+Figure                          Band A      Band B
+==============================  ==========  ==========
+Revision D's placed cells       324,104     480,435
+Height at equal fill            207.86 um   309.06 um
+Rows moved to band A            10          -10
+Height                          245.66 um   271.26 um
+Free rows                       641,659     746,702
+Synthesized cells               239,617     401,396
+Fill with synthesized cells     0.373       0.538
+Placed cells                    311,271     464,548
+Fill with placed cells          0.485       0.622
+==============================  ==========  ==========
+
+Areas are in um². The bands split at the middle of the middle row (y = 569.61 um), and their free rows leave out the macros, their halos and the channels. ``scripts/band_area_e.py`` (``make e-bands``) gives the synthesized fill on the floorplan and ``make e-check`` the placed fill.
+
+Placement regions
+~~~~~~~~~~~~~~~~~
+
+The regions of revision B (the bands) and revision C (the FFT) are recomputed from the new rows. Band A is too low to stack the FFT above the ingest, so the ingest takes band A's west end and the FFT the band's full height east of it. Each memory wrapper goes with the region that faces most of its macro's pins. HOLD2's pins face the free rows above the FFT's region, and its wrapper takes no region. Strips of 20 um along the west and east core edges stay outside the regions for the port buffers. The regions serve global placement only and are removed after it.
+
+===========  ======================  =====================  ==========================================
+Region       x (um)                  y (um)                 Units
+===========  ======================  =====================  ==========================================
+Ingest       32.00 to 900.00         567.00 to 900.94       ``u_ingest``, ``u_cos``, ``u_spec0``, ``u_spec1``
+FFT          900.00 to 2,337.60      675.28 to 900.94       ``u_fft``, ``u_spec2``, ``u_hold0``, ``u_hold1``, and top-level cells that connect only to them
+Band B       32.00 to 2,080.00       up to 567.00               the solvers, ``u_pat``, ``u_control`` and the cells that connect mostly to them
+             2,080.00 to 2,338.72    up to 212.68
+Output       2,080.00 to 2,338.72    212.68 to 567.00       ``u_output``
+===========  ======================  =====================  ==========================================
+
+The ingest region reaches from the middle of the middle row, through the gap beside the cosine table, to the north row's halo. The FFT region lies between the middle and north rows' halos, under SPEC2's pins and over HOLD0's and HOLD1's. The output region keeps the record registers beside the east pins.
+
+Middle row crossings
+~~~~~~~~~~~~~~~~~~~~
+
+Only Metal2 and Metal4 run vertically below the grid, and the macros block Metal1 to Metal4, so every net between the bands crosses the middle row in the gap or the channel. ``make e-crossings`` counts the signal nets with pins both north and south of the middle of the middle row (the middle row's own pins count on their north side) and the vertical tracks in both openings. The tracks are the layout's track grid of 0.48 um, which is the LEF's pitch on both layers. The grid's via columns cover 14 tracks of each layer in each opening. The global route figures apply the layer adjustments of the router's set-up (Metal2 0.5, Metal4 0.15). The figures below are from the placed layouts of revision D's release 4.0 run and of revision E's record build.
+
+==================================  ============  ============
+Figure                              Revision D    Revision E
+==================================  ============  ============
+Signal nets across the middle row   1,346         644
+Band B end west of x = 1,483.92 um  752           301
+Band B end east of it               594           343
+Tracks on Metal2 and Metal4         1,502         1,502
+Tracks clear of the via columns     1,446         1,446
+Capacity at global route            976           976
+Nets per track at global route      1.38          0.66
+==================================  ============  ============
+
+The split at x = 1,483.92 um is the middle of the channel. A net can take more than one track through an opening, and its band B end west of the channel may still cross at the channel.
+
+Pins, straps and feed points
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros sit flush with the core edges and block Metal1 to Metal4 over about 36% of the west edge and 46% of the east edge, so each pin class stays beside its band. The 111 west pins beside band A and the 73 east pins beside band B are on Metal3, in revision D's order, spread evenly along each band's span. ``make e-check`` holds each pin within its band's span, and ``make e-check-test`` shows it refusing a west pin moved below band A.
+
+The grid is revision D's, with TopMetal1 straps 3.6 um wide at 75.6 um for each rail at revision D's x places. The chip's feed points lie where its horizontal TopMetal2 straps cross a TopMetal1 strap of their own net, VDD at y = 50 + 100k um and VSS at y = 100 + 100k um. ``make e-power-feeds`` generates them in ``signoff/bragg_e.feeds.toml``, which the sign-off configuration includes, and ``make e-check`` refuses a stale file.
+
+Port constraints for layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout's port constraints (``constraints/revision_e/layout_ports.sdc``) are revision D's with one change. As in revision D, the west inputs' hold is repaired against the specification's 0 ns, the scan controls are timed from the pin's edge, and once the tree is built the late budgets of ``rst_n`` and ``s_axis_tready`` and the early budget of ``s_axis_tready`` count from the mean clock arrival as a number (the slow corner's for late budgets, the fast corner's for the early one).
+
+The earliest arrival of ``rst_n`` now keeps the block's reference register, as sign-off times it. Revision D gave it the fast corner's mean as a number, which the layout's two-corner session also put against the slow corner's later clock at the reset synchronizer. Hold repair then laid five delay cells (3.2 ns at the slow corner) ahead of the synchronizer for a removal miss that sign-off does not see, and the chip must deliver ``rst_n`` 1.479 ns before the clock at the slow corner (runs record "Revision E reset synchronizer"). The synchronizer's removal in the kit is at most 0.034 ns. Revision E also places the synchronizer's two flip-flops beside the ``rst_n`` pin. The hold arc of +1.486 ns at slow counts from the ``clk`` pin, and the chip's reset synchronizer, clocked at the block's mean arrival, meets it by its own clock arrival (integration notes, Revision E).
+
+=========================================  ==============  ==================
+``rst_n`` in the hand-off model            Revision D      Revision E
+=========================================  ==============  ==================
+Delay cells ahead of the synchronizer      5               1
+Setup arc at slow                          1.479 ns        -1.007 ns
+Hold arc at slow                           -0.778 ns       +1.486 ns
+=========================================  ==============  ==================
+
+The ready path keeps its own input buffer, and its AND gate and port buffers between the two pins, as in revision D.
+
+Placement
+~~~~~~~~~
+
+Global placement is timing-driven and routability-driven with ``GPL_KEEP_OVERFLOW`` = 0, so it keeps none of its resizing and the port buffers placed ahead of it stay. A second, incremental pass from the places found, with the regions and mouth blockages still in force, draws band A's units together. After it the mouth blockages and the regions are removed, every port buffer is set beside its pin, and the flow stops if a signal port lost its buffer. Repair after placement sizes the cells. ``PLACE_DENSITY`` stays 0.65: a target of 0.58, the bands' mean fill, spread the FFT's cells, lengthened its nets and added 2,319 tracks of overflow (runs record "Revision E trial").
+
+Global routing must end with no overflow against the adjusted capacity before detailed routing starts. Revision E does not reach it: the bands' horizontal tracks set the overflow, which every band split tried only shifted, and the openings of the middle row are not crowded. The congestion map and its cause are in the runs record "Revision E trial", and detailed routing ends with no violation after 8 iterations.
+
+===============================  ==================
+Global route figure              Revision E
+===============================  ==================
+Overflow after placement         11,316 tracks
+Overflow at global route         9,702 tracks, 3.5% of the die above 100%
+===============================  ==================
+
+Clock tree and repair
+~~~~~~~~~~~~~~~~~~~~~
+
+The tree is revision D's: an ``sg13g2_inv_8`` root (``clk`` drives 1.9344 um² of gate), the SRAMs' clocks 0.8 ns early, and the solvers' phase gates behind the solvers' own gates. ``make e-port-clock`` reports the clock arrival at the port registers against revision D's after the tree and routed, without a limit. The flow repairs setup to zero and hold 0.1 ns past zero, with 15% of every load limit in hand (``CAP_MARGIN``), and the closure stage on the routed database repairs the last misses on extracted wires aiming at 0.05 ns, as in revision D. Revision D's setup margin of 0.08 ns missed the energy goal in every layout tried. Of two layouts that differ only in the margin, zero drew 15.557 mW against 16.029 mW and kept setup at +0.059 against +0.067 ns, so it is better in energy and 0.008 ns worse in setup, which the plan's rule does not allow and the review table lists (E9). The closure stage also buffers every net whose driver is loaded beyond 90% of its limit on the extracted wires, because three configuration nets across band A came out 3 to 4% over 300 fF (runs record "Revision E closure").
+
+Power
+~~~~~
+
+The locked limits time the workload as revision D's do (11.3 to 11.4 ms). ``workload_energy_nj`` must be at most 177,700, revision D's 174,159 plus 2% (177,642) rounded up, because shorter wires should save energy rather than cost it.
+
+==========================  ==============  ==================
+Figure                      Revision D      Revision E
+==========================  ==============  ==================
+``workload_energy_nj``      174,159         176,465
+``power_mw``                15.353          15.556
+Static IR drop              0.048%          0.074%
+==========================  ==============  ==================
+
+Revision E's wires are 15.7% longer than revision D's (4.81 against 4.16 m routed), because the ingest and the FFT lie side by side in the lower band A and both reach the three spectrum buffers along it, so it takes 1.3% more energy than revision D, within the goal (runs record "Revision E power").
+
+Sign-off
+~~~~~~~~
+
+Revision E must pass sign-off on the locked limits of ``bragg_e`` at 8.87784 ns with the updated rules and the cell Liberty 0.1.4. These limits are a standalone copy of revision D's without its die window, with the die at most 2,985,000 um² and the energy goal above. Setup must be at least +0.044 ns at the slow corner, and hold must be met in both modes at every corner, with the energy and window goals, IR drop within 3% and no banned instance. Its port traces must equal revision B's on every run. ``bragg``, ``bragg_eco``, ``bragg_b``, ``bragg_c`` and ``bragg_d`` must pass their record checks in the same run, and ``bragg_scan`` must still stop at its size gate with release 4.0's figure.
+
+====================  ==================  ==================
+Figure                Target              Revision E
+====================  ==================  ==================
+Setup at slow         at least +0.044 ns  +0.059 ns
+Hold, worst           at least 0 ns       +0.035 ns
+Die area              at most 2,985,000   2,984,120 um²
+====================  ==================  ==================
+
+The figures are those of ``make signoff-e SIGNOFF_FLAGS=--record`` in a clean checkout of commit b4fc721, which ended in SIGNOFF PASS.

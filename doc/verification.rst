@@ -553,6 +553,19 @@ Coverage and mutants
 - ``u_mac.live_operand`` stuck at 1 in solver 1, revision C's survivor, caught by ``product_gate_idle`` (fault ``product_enable_stuck``).
 - ``u_control.fft_clock_enable`` stuck at 1, caught by ``fft_gate_closed`` (fault ``fft_enable_stuck``).
 
+Revision E
+----------
+
+Revision E takes revision D's RTL unchanged (``design_e.json`` lists the same files), so revision D's assertions, proofs, coverage and mutants hold for it, and its verification checks that the smaller layout keeps the function.
+
+- ``make e-trace-compare`` builds the locked testbench with revision B's and revision E's RTL and runs both at 8.87784 ns. All eight runs gave equal traces in the record build of commit b4fc721, and ``make e-trace-compare-test`` saw the compare fail on ``tests/faults/revision_d/readback_one_cycle_late.patch``.
+- Sign-off's bench and gate-level checks ran the locked testbench at ``+period_ns=8.87784`` on revision E's RTL and on its synthesized and routed netlists (``gatesim``, 16 of 16), and its fault check caught all 25 of revision D's planted faults, which ``signoff/bragg_e.toml`` plants again.
+- ``make e-equivalence`` proved the synthesized netlist equal to the RTL with ``test_mode`` held at 0 (14 seconds), and ``make e-equivalence-placed`` proved the placed netlist, with its scan flip-flops, equal to the RTL with ``scan_en`` held at 0 (in CI). Sign-off's equivalence check proved the final netlist equal to the synthesized one.
+- ``make reset-spoiled`` with revision E's design refused all 7 spoiled reset cases at its period.
+- Coverage and mutants are revision D's: the record run's mutant check named the same three survivors.
+
+The floorplan check (``make e-check``), the feed check and the crossing count each fail once on a bad input (``make e-check-test``, ``make e-crossings-test``), and the interface compare on four (``make handoff-e-compare-test``).
+
 Not covered
 -----------
 

@@ -546,3 +546,103 @@ One row for each run of the layout flow that decided something. Slack figures ar
      - 49,393, 49,807, 55,796, 55,441 and 56,387 placed
      - not read
      - release_4_0
+   * - Revision E, bands filled alike (run 1)
+     - global route, placed
+     - not read
+     - not read
+     - not read
+     - 18,688 (adjusted, placed)
+     - not run
+     - not read
+     - not read
+     - revision_e_trial
+   * - Revision E, 6 rows to band A (run 2)
+     - global route
+     - +0.187 (flow)
+     - not read
+     - not read
+     - 8,166 (adjusted)
+     - not run
+     - not read
+     - not read
+     - revision_e_trial
+   * - Revision E, 6 rows, density 0.58 (run 3)
+     - global route
+     - -0.596 (flow)
+     - not read
+     - not read
+     - 10,485 (adjusted)
+     - not run
+     - not read
+     - not read
+     - revision_e_trial
+   * - Revision E, 10 rows (run A)
+     - global route
+     - +0.199 (flow)
+     - not read
+     - not read
+     - 7,245 (adjusted)
+     - not run
+     - not read
+     - not read
+     - revision_e_trial
+   * - Revision E, 14 rows, margin 0.08 ns (run C)
+     - sign-off
+     - +0.050
+     - 0
+     - +0.038
+     - 5,791 (adjusted)
+     - 0
+     - 57,149
+     - 819,730
+     - revision_e_trial, revision_e_closure
+   * - Revision E, 20 rows (run F)
+     - global route
+     - +0.009 (flow)
+     - not read
+     - not read
+     - 4,910 (adjusted)
+     - not run
+     - not read
+     - not read
+     - revision_e_trial
+   * - Revision E, 10 rows, margin 0.08 ns (P1)
+     - sign-off slack and power
+     - +0.067
+     - 0
+     - +0.038
+     - 7,139 (adjusted)
+     - 0 (router)
+     - not read
+     - not read
+     - revision_e_closure
+   * - Revision E, 14 rows, margin 0 (P2)
+     - closure stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 (router)
+     - not read
+     - not read
+     - revision_e_closure
+   * - Revision E, 10 rows, margin 0 (P3)
+     - sign-off slack and power
+     - +0.059
+     - 0
+     - +0.035
+     - 9,702 (adjusted)
+     - 0 (router)
+     - not read
+     - not read
+     - revision_e_closure
+   * - Revision E, revision C's FFT region, 14 rows (X1)
+     - closure stopped
+     - -1.553 (extracted, before closure)
+     - -39.2
+     - not read
+     - 1,951 (adjusted)
+     - 0 (router)
+     - not read
+     - not read
+     - revision_e_closure
