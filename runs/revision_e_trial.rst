@@ -31,6 +31,14 @@ With both bands filled alike (run 1), the overflow lay in band A (14,308 tracks,
 
 Run 3 spread the cells further, which lengthened the FFT's nets: both overflows grew and setup failed. Each 4 rows moved from band B to band A took about 800 tracks off the overflow after the tree while band B stayed below 700. At 20 rows band B's solvers lost their margin (+0.009 ns). Run C was kept: 14 rows, both bands about 258 um tall.
 
+The map of the released layout's overflow after the tree (``make e-congestion-map`` on the record build of commit b4fc721, red for horizontal and blue for vertical edges, grey for the macros) shows where it lies. It is drawn from the congestion report that the flow writes at global routing, which counts 10,885 tracks over; the stage's last count is 9,702.
+
+.. image:: ../doc/images/bragg_e_congestion.png
+   :width: 640
+   :alt: Global routing overflow of revision E: streaks of horizontal overflow in both bands and vertical overflow at the channel mouths
+
+The horizontal overflow runs in upright streaks at the pitch of the TopMetal1 straps. Of its 9,314 tracks on that map, 5,839 (63%) lie within 14.4 um of a strap pair, a strip that is 38% of the width. Under every strap the grid joins each Metal1 rail to TopMetal1 by a via stack three cuts wide, one stack every row, and the stacks take horizontal tracks on Metal3 and Metal5 where the bands' east-to-west wires need them. Revision D's taller band A had the same stacks and more rows to spread its wires over. The grid is revision D's and was not changed for revision E; a grid with fewer stacks would have to be signed off again for IR drop and current.
+
 Run C routed in detail with no violation after 8 iterations, and its closure stage ended at +0.052 ns on the flow's estimate. Its energy missed the goal, and the released layout moves 10 rows, not 14, with setup repaired to zero (runs record "Revision E closure"). That layout's 9,702 tracks over the adjusted capacity after the tree are listed as open. Detailed routing ended with no violation after 8 iterations. The two openings of the middle row are not the cause: they carry 644 crossing nets on 976 tracks at the global router's adjusted capacity (runs record "Revision E floorplan").
 
 Worst paths of run C

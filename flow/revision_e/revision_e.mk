@@ -388,3 +388,10 @@ e-breakdown:
 .PHONY: e-equivalence
 e-equivalence:
 	$(MAKE) --no-print-directory equivalence $(E_SYNTH_VARS)
+
+# Picture of global routing's overflow after the tree, over the routed layout's macros
+.PHONY: e-congestion-map
+e-congestion-map:
+	python3 scripts/congestion_map.py --report $(E_FLOW_REPORTS)/congestion.rpt --def $(E_FLOW_FINAL)/bragg.def \
+		--lef-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef --out $(E_ROOT)/congestion.ppm
+	convert $(E_ROOT)/congestion.ppm -resize 640x -colors 32 PNG8:doc/images/bragg_e_congestion.png
