@@ -1,3 +1,64 @@
+Release 5.0
+===========
+
+Release 5.0 adds revision E, ``bragg_e``: revision D, cycle for cycle at every port and at the same 8.87784 ns, in a die of 2,370.72 x 1,258.74 um, which keeps revision D's width and gives the chip's next floorplan 15% of the area back. Revision E is not a drop-in: its outline and every pin's place change, so the chip places it again and re-closes what the integration notes list (section Revision E). ``bragg``, ``bragg_eco``, ``bragg_b``, ``bragg_c`` and ``bragg_d`` are unchanged and stay signed off with release 4.0's figures.
+
+What changed
+------------
+
+- ``signoff/bragg_e.limits.toml``, the locked limits of revision E, stands alone with revision D's limits, the die at most 2,985,000 um2 and the workload energy at most 177,700 nJ. ``signoff/bragg_e.toml`` includes it with revision E's generated feed points (``signoff/bragg_e.feeds.toml``) and plants revision D's 25 faults.
+- Revision E takes revision D's RTL unchanged (``design_e.json``).
+- Revision E has its own settings, hooks and build root (``flow/revision_e/``, ``build/bragg_e``): the outline from the chip's width and a row count, revision D's macro rows at their x places, bands from revision D's placed area with 10 rows moved to band A, the ingest's and the FFT's regions side by side, port buffers kept through placement, the reset synchronizer beside its pin, setup repaired to zero with 15% of every load limit in hand, and a closure stage that buffers nets near their load limit on the extracted wires.
+- The layout's port constraints (``constraints/revision_e/``) leave the earliest arrival of ``rst_n`` at the block's reference register. Revision D's five delay cells ahead of the synchronizer came from the numeric arrival that revision D used (runs record "Revision E reset synchronizer").
+- ``make e-check`` holds the outline, the macros' x places, the bands, each pin class's span, the grid, the feed points and the scan chains, and ``make e-check-test`` shows it failing on bad inputs. ``make e-crossings`` counts the nets across the middle row against the tracks of its openings.
+- ``make handoff-e-compare`` compares revision E's views with revision D's, naming both, and every interface arc is listed with both figures in the generated ``signoff/bragg_e.interface.csv``.
+- ``make release-inputs`` holds the 346 files that release 4.0 held outside documents, records and CI to their checksums, including those of ``bragg_scan``, and CI runs it in place of the released levels' flow runs.
+
+Levels
+------
+
+==============  ===========================================  ==========================================================
+Level           Database                                     State
+==============  ===========================================  ==========================================================
+``bragg``       Frozen, built by the committed scripts       Signed off with the cell Liberty 0.1.3, figures as in release 1.2
+``bragg_eco``   Kit update and Liberty repair by ECO on      Signed off with the cell Liberty 0.1.4, figures as in release 1.2
+                ``bragg``
+``bragg_b``     Revision B, a new layout on the updated      Signed off with the cell Liberty 0.1.4, figures as in release 2.0
+                kit
+``bragg_c``     Revision C, a new layout of revision B's     Signed off with the cell Liberty 0.1.4, figures as in release 3.0
+                function with finer clock gates
+``bragg_d``     Revision D, revision C's function at         Signed off at 8.87784 ns with the cell Liberty 0.1.4, figures
+                112.64 MHz as a new layout                   as in release 4.0
+``bragg_e``     Revision E, revision D in a smaller die      Signed off at 8.87784 ns with the cell Liberty 0.1.4 in a die 15% smaller; not a drop-in
+``bragg_scan``  Scan revision by ECO on ``bragg_eco``        Not implemented: over its size gate (8.19% against 5%)
+==============  ===========================================  ==========================================================
+
+Sign-off
+--------
+
+Release 5.0 is commit d2adc94. ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of that commit, placed beside the locked limits so that the lock check compared them, ended in SIGNOFF PASS for ``bragg``, ``bragg_eco``, ``bragg_b``, ``bragg_c``, ``bragg_d`` and ``bragg_e``, the lock and record checks among them. It took 143 minutes (runs record "Release 5.0").
+
+==============================  ==================  ==================
+Figure                          ``bragg_d``         ``bragg_e``
+==============================  ==================  ==================
+Die                             2,370.72 x          2,370.72 x
+                                1,481.76 um         1,258.74 um
+Setup WNS, slow, ``func``       +0.075 ns           +0.059 ns
+Hold WNS, fast                  +0.039 ns           +0.035 ns
+``power_mw``                    15.353              15.556
+``workload_energy_nj``          174,159             176,465
+Placed cells                    56,387              55,760
+IR drop                         0.048%              0.074%
+==============================  ==================  ==================
+
+Open
+----
+
+- Revision E's global route ends 9,702 tracks over the adjusted capacity, all on edges with free tracks, and detailed routing ends with no violation.
+- Revision E repairs setup to zero, not at revision D's 0.08 ns, which the plan keeps unless a margin is better in setup and energy; zero is better in energy only (design review, E9).
+- Revision E's wires are longer than revision D's, so it saves no energy against revision D.
+- The items of release 4.0 that the README lists stay open for the released databases.
+
 Release 4.0
 ===========
 

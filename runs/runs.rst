@@ -646,3 +646,23 @@ One row for each run of the layout flow that decided something. Slack figures ar
      - not read
      - not read
      - revision_e_closure
+   * - Revision E, record run, clean checkout of b4fc721
+     - sign-off
+     - +0.059
+     - 0
+     - +0.035
+     - 9,702 (adjusted)
+     - 0
+     - 55,760
+     - 803,625
+     - revision_e_closure
+   * - Release 5.0, fresh clone of d2adc94
+     - sign-off, six databases
+     - +0.392, +0.044, +0.184, +0.052, +0.075 and +0.059
+     - 0
+     - +0.064, +0.026, +0.068, +0.048, +0.039 and +0.035
+     - not read
+     - 0
+     - 49,393, 49,807, 55,796, 55,441, 56,387 and 55,760 placed
+     - not read
+     - release_5_0
