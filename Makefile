@@ -39,9 +39,13 @@ include tools/tools.mk
 -include tools/trace.mk
 -include tools/trace_d.mk
 -include tools/trace_e.mk
+-include tools/trace_f.mk
 -include flow/revision_c/power.mk
 -include flow/revision_d/revision_d.mk
 -include flow/revision_e/revision_e.mk
+-include flow/revision_f/revision_f.mk
+-include eco/metal/metal.mk
+-include tools/trace_metal.mk
 
 # Synthesis and cell counts
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.txt

@@ -1,0 +1,30 @@
+# Bragg layout settings, revision F
+
+# Revision F is revision E's layout with spare cells and thinned grid stacks
+F_SCRIPTS := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+include $(F_SCRIPTS)../revision_e/config.mk
+
+# Power grid
+# The TopMetal1 and Metal5 straps stay as in revision E. Each Metal1 rail
+# piece keeps a stack at the first and the last strap of its net that it
+# crosses, and one in GRID_STACK_STRIDE straps between them, staggered from
+# row to row. Two cuts a level keep the drop of the rails and stacks within
+# their share of the IR budget (specification, section Revision F).
+export GRID_STACK_COLUMNS = 2
+export GRID_STACK_STRIDE  = 4
+export POST_PDN_TCL       = $(F_SCRIPTS)post_pdn.tcl
+
+# Spare cells
+# Clusters in columns of about SPARE_PITCH, each column with as many
+# clusters in each band as keep every point of the band within
+# SPARE_DISTANCE of one, placed as fixed instances ahead of global
+# placement. Each cluster has tie cells of its own within the Liberty's
+# fanout limit.
+export SPARE_PITCH      = 150
+export SPARE_DISTANCE   = 106
+export SPARE_TIE_FANOUT = 8
+export SPARE_BANNED     = $(shell grep -v '^\#' $(C_KIT_DIR)/dont_use.txt)
+
+# Clock tree
+# The spare clock gates and flip-flops are kept once the tree has reached them.
+export POST_CTS_TCL = $(F_SCRIPTS)post_cts.tcl
