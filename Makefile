@@ -98,12 +98,12 @@ test: flow-test flow-test-stops
 endif
 test: eco-test scan-size-test
 
-# Inputs of bragg, bragg_eco, bragg_scan, bragg_b, bragg_c and bragg_d, held to release 4.0
-# Release 4.0's lists hold every row of release 3.0's unchanged, and release
-# 3.0's list itself.
-RELEASE_INPUTS = signoff/release_4_0.sha256 tools/release_4_0.sha256
+# Inputs of bragg, bragg_eco, bragg_scan, bragg_b, bragg_c, bragg_d and bragg_e, held to release 5.0
+# Release 5.0's lists hold every row of release 4.0's unchanged, and release
+# 4.0's lists themselves.
+RELEASE_INPUTS = signoff/release_5_0.sha256 tools/release_5_0.sha256
 
-.PHONY: release-inputs release-inputs-test release-4-0-lists
+.PHONY: release-inputs release-inputs-test release-4-0-lists release-5-0-lists
 release-inputs:
 	python3 scripts/release_inputs.py $(RELEASE_INPUTS)
 
@@ -117,6 +117,18 @@ RELEASE_4_0_COMMIT = 389de3c
 release-4-0-lists:
 	python3 scripts/release_inputs.py signoff/release_4_0.sha256 --write $(RELEASE_4_0_COMMIT) --outside 'tools/*'
 	python3 scripts/release_inputs.py tools/release_4_0.sha256 --write $(RELEASE_4_0_COMMIT) --part 'tools/*' \
+		--outside 'tools/*.rst'
+
+# Write release 5.0's lists
+# They are taken from the commit that closed release 5.0, not from the
+# release run's commit d2adc94, because revision E's make include gained
+# e-congestion-map between them, with its script. Every other input is as
+# in d2adc94.
+RELEASE_5_0_COMMIT = e0be5e0
+
+release-5-0-lists:
+	python3 scripts/release_inputs.py signoff/release_5_0.sha256 --write $(RELEASE_5_0_COMMIT) --outside 'tools/*'
+	python3 scripts/release_inputs.py tools/release_5_0.sha256 --write $(RELEASE_5_0_COMMIT) --part 'tools/*' \
 		--outside 'tools/*.rst'
 
 # Show the check refusing a tree with a solver file and a search file of revision D changed
@@ -133,6 +145,7 @@ release-inputs-test:
 
 test: release-inputs-test
 test: handoff-e-compare-test
+test: handoff-f-compare-test metal-copies-test
 
 # Steps of continuous integration
 ci:
@@ -167,6 +180,8 @@ signoff:
 	$(MAKE) signoff-c
 	$(MAKE) signoff-d
 	$(MAKE) signoff-e
+	$(MAKE) signoff-f
+	$(MAKE) signoff-f-eco
 
 # Revision B from synthesis to its views and sign-off, with its own checks
 .PHONY: signoff-b
@@ -262,6 +277,46 @@ signoff-e:
 	$(MAKE) handoff-e-compare handoff-e-compare-test
 	signoff run signoff/bragg_e.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) e-breakdown
+
+# Revision F from synthesis to its views and sign-off, with its own checks
+# The drop-in comparison needs revision E's views, which the run of
+# signoff-e writes, and builds them where they are missing.
+.PHONY: signoff-f
+signoff-f:
+	test -f $(HANDOFF_E_OUT)/bragg.lef || { $(MAKE) e-synth && $(MAKE) e-final && $(MAKE) handoff-e; }
+	$(MAKE) f-synth
+	$(MAKE) f-equivalence
+	$(MAKE) f-final
+	$(MAKE) f-check f-spares f-stacks
+	$(MAKE) f-spares-test f-stacks-test
+	python3 scripts/tie_loads.py $(F_FLOW_FINAL)/bragg.v
+	$(MAKE) f-check-routed f-spares-routed f-stacks-routed
+	$(MAKE) f-scan-shift f-xcheck f-xcheck-stitched
+	$(MAKE) f-trace-compare f-trace-compare-test
+	$(MAKE) reset-spoiled DESIGN=$(F_DESIGN) BENCH_DIR=$(F_ROOT)/tb BENCH_PERIOD=+period_ns=8.87784
+	$(MAKE) handoff-f
+	$(MAKE) handoff-f-compare handoff-f-compare-test
+	signoff run signoff/bragg_f.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) f-breakdown
+
+# Metal revision 2 on revision F's routed database, with its own checks
+.PHONY: signoff-f-eco
+signoff-f-eco:
+	test -f $(F_FLOW_FINAL)/bragg.def -a -f $(HANDOFF_F_OUT)/bragg.lef || { $(MAKE) f-synth && $(MAKE) f-final && $(MAKE) handoff-f; }
+	$(MAKE) metal-copies metal-cases
+	$(MAKE) metal-copies-test metal-cases-test
+	$(MAKE) metal-bench metal-unit metal-faults-test
+	$(MAKE) metal-trace-compare metal-trace-compare-test
+	$(MAKE) metal-synth
+	$(MAKE) metal-equivalence
+	$(MAKE) metal-final
+	$(MAKE) metal-timing
+	$(MAKE) metal-masks gds-layers-test
+	$(MAKE) metal-scan metal-scan-test
+	$(MAKE) reset-spoiled DESIGN=$(METAL_DESIGN) BENCH_FILES=$(METAL_BENCH) BENCH_CASES=$(METAL_CASES)/ \
+		BENCH_DIR=$(METAL_ECO_ROOT)/tb BENCH_PERIOD=+period_ns=8.87784
+	$(MAKE) handoff-metal
+	signoff run signoff/bragg_f_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Small layout picture for the README, from the final layout's picture
 .PHONY: picture

@@ -28,7 +28,6 @@ MIX = {
     "tielo": ("sg13g2_tielo", 3),
     "tiehi": ("sg13g2_tiehi", 1),
 }
-CLUSTERS = 80
 TIE_FANOUT = 8
 SHARE_MAX = 0.03
 REACH_UM = 106.0
@@ -108,24 +107,30 @@ def driver(design, masters, net):
     return ports[0] if ports else (None, None)
 
 
+CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_")
+
+
 def traces_to(design, masters, pin_net, net, target):
-    """Whether a net is driven by the target (instance, pin) through buffers and inverters only"""
+    """Whether a net is driven by the target (instance, pin) through buffers, inverters and clock gates only"""
     for _ in range(64):
         inst, pin = driver(design, masters, net)
         if inst is None:
             return False
         if (inst, pin) == target:
             return True
+        if inst != "PIN" and CLOCK_GATE.match(design["components"][inst]["master"]):
+            net = pin_net.get((inst, "CLK"))
+            continue
         if inst == "PIN" or not released.REPEATER.match(design["components"][inst]["master"]):
             return False
         net = pin_net.get((inst, "A"))
     return False
 
 
-def check_mix(design, masters, clusters, report):
+def check_mix(design, masters, clusters, expected, report):
     print("Count and mix")
     components = design["components"]
-    report.check("count", len(clusters) == CLUSTERS, f"{len(clusters)} clusters (target {CLUSTERS})")
+    report.check("count", len(clusters) == expected, f"{len(clusters)} clusters (target {expected})")
     wanted = sum(count for _, count in MIX.values())
     for prefix, cells in sorted(clusters.items()):
         problems = []
@@ -147,7 +152,7 @@ def check_mix(design, masters, clusters, report):
                  f"every cluster holds the {wanted} cells of the mix, FIXED")
 
 
-def check_connections(design, masters, clusters, report):
+def check_connections(design, masters, clusters, before_tree, report):
     print("Ties, clocks and outputs")
     components = design["components"]
     nets = design["nets"]
@@ -170,6 +175,8 @@ def check_connections(design, masters, clusters, report):
                 net = pin_net.get((name, pin))
                 if direction == "INPUT" and pin == "CLK":
                     target = ("PIN", CLOCK_PORT) if name == gate else (gate, "GCLK")
+                    if name == gate and net is None and before_tree:
+                        continue
                     if net is None or not traces_to(design, masters, pin_net, net, target):
                         clocks.append(f"{name}/{pin}")
                 elif direction == "INPUT":
@@ -270,6 +277,8 @@ def main():
                         help="flow settings (config.mk), repeated, the later file taking precedence")
     parser.add_argument("--lef", action="append", default=[], help="cell LEF, repeated")
     parser.add_argument("--lef-dir", help="folder of the SRAM LEF views")
+    parser.add_argument("--before-tree", action="store_true",
+                        help="a layout ahead of the clock tree, whose spare clock gates are not yet joined to it")
     args = parser.parse_args()
 
     report = Report()
@@ -299,8 +308,8 @@ def main():
         if not clusters:
             raise InputError("no spare cells found")
 
-        check_mix(design, masters, clusters, report)
-        check_connections(design, masters, clusters, report)
+        check_mix(design, masters, clusters, int(settings["SPARE_CLUSTERS"]), report)
+        check_connections(design, masters, clusters, args.before_tree, report)
         check_share(design, masters, clusters, report)
         check_spacing(design, masters, clusters, halo, report)
     except (InputError, OSError, KeyError, ValueError) as error:

@@ -32,19 +32,28 @@ step() {
     fi
 }
 
-# Released levels, held to release 4.0, which holds release 3.0's inputs too
-step ci-release-inputs "inputs of bragg, bragg_eco, bragg_scan, bragg_b, bragg_c and bragg_d as in release 4.0 and 3.0" \
+# Released levels, held to release 5.0, which holds release 4.0's inputs too
+step ci-release-inputs "inputs of bragg, bragg_eco, bragg_scan, bragg_b, bragg_c, bragg_d and bragg_e as in release 5.0" \
     make release-inputs
 step ci-bad-inputs "checks refuse bad inputs" make test
 
-# Revision E, its synthesis first, which makes the kit's cell Liberty that sign-off reads
-step ci-e-synthesis "revision E: synthesis and cell report without banned cells" make e-synth
-step ci-e-signoff "revision E: lock, design and bench" signoff run signoff/bragg_e.toml -j 4 \
-    --only lock,design,bench --out build/bragg_e/signoff_ci
-step ci-e-place "revision E: flow through placement" make e-place
-step ci-e-floorplan "revision E: floorplan, pin span, band, scan and feed targets, placed cell report" make e-check
-step ci-e-early "revision E: early sign-off on the placed design" make e-early
-step ci-e-equivalence "revision E: equivalence of the placed netlist" make e-equivalence-placed
+# Revision F, its synthesis first, which makes the kit's cell Liberty that sign-off reads
+step ci-f-synthesis "revision F: synthesis and cell report without banned cells" make f-synth
+step ci-f-signoff "revision F: lock, design and bench" signoff run signoff/bragg_f.toml -j 4 \
+    --only lock,design,bench --out build/bragg_f/signoff_ci
+step ci-f-place "revision F: flow through placement, spares and thinned stacks included" make f-place
+step ci-f-floorplan "revision F: floorplan, pin span, band, scan and feed targets, placed cell report" make f-check
+step ci-f-spares "revision F: spare clusters' count, mix, ties and spacing, and the check refusing bad layouts" \
+    make f-spares f-spares-test
+step ci-f-stacks "revision F: end stacks of every rail piece, and the check refusing a missing one" \
+    make f-stacks f-stacks-test
+step ci-f-early "revision F: early sign-off on the placed design" make f-early
+step ci-f-equivalence "revision F: equivalence of the placed netlist" make f-equivalence-placed
+
+# Metal revision 2's patched RTL
+step ci-metal-copies "metal revision 2: patched copies and regenerated cases" make metal-copies metal-cases
+step ci-metal-signoff "metal revision 2: lock, design and bench" signoff run signoff/bragg_f_eco.toml -j 4 \
+    --only lock,design,bench --out build/bragg_f_eco/signoff_ci
 
 # Revision D's RTL checks
 # Revision D's synthesis, placement, floorplan check, early sign-off and

@@ -14,6 +14,16 @@ export GRID_STACK_COLUMNS = 2
 export GRID_STACK_STRIDE  = 4
 export POST_PDN_TCL       = $(F_SCRIPTS)post_pdn.tcl
 
+# Bands
+# Revision E's global route overflowed in band A, where the wires between
+# the FFT, the spectrum buffers and the holding buffers run east to west.
+# With the stacks thinned the overflow stays there, and four more rows
+# than revision E's ten moved from band B to band A took it from 7,195 to
+# 4,899 tracks over. The closure stage, which failed to legalize its
+# resized cells at ten rows beside the fixed spares, then closed (runs
+# record "Revision F grid and overflow").
+export BAND_A_ROWS_ADDED = 14
+
 # Spare cells
 # Clusters in columns of about SPARE_PITCH, each column with as many
 # clusters in each band as keep every point of the band within
@@ -23,8 +33,15 @@ export POST_PDN_TCL       = $(F_SCRIPTS)post_pdn.tcl
 export SPARE_PITCH      = 150
 export SPARE_DISTANCE   = 106
 export SPARE_TIE_FANOUT = 8
+# Clusters that the grid gives with the bands above (specification,
+# Revision F), which the hook and the check hold
+export SPARE_CLUSTERS   = 78
 export SPARE_BANNED     = $(shell grep -v '^\#' $(C_KIT_DIR)/dont_use.txt)
 
 # Clock tree
-# The spare clock gates and flip-flops are kept once the tree has reached them.
+# The tree is built without the spare clock gates, which then join the
+# nearest net of the finished tree with room for a sink (SPARE_CLOCK_JOIN =
+# near). As sinks of the tree builder (tree) they took 178 clock buffers
+# more and 0.8 mW (runs record "Revision F spare plan").
+export SPARE_CLOCK_JOIN = near
 export POST_CTS_TCL = $(F_SCRIPTS)post_cts.tcl

@@ -122,7 +122,10 @@ f-finish: f-route
 
 # Close the last misses on the routed database, as revision D does
 F_CLOSE         = $(F_FLOW_WORK)/results/ihp-sg13g2/bragg/revision_f_close
-F_CLOSE_SETUP  ?= 0.05
+# The closure's timer read +0.050 and +0.073 ns where sign-off read +0.043
+# and +0.039 ns, on paths that end in a long net behind a small gate, so
+# revision F closes to 0.09 ns.
+F_CLOSE_SETUP  ?= 0.09
 F_CLOSE_HOLD   ?= 0.02
 F_CLOSE_LEFS    = $(ECO_LEFS)
 F_CLOSE_HOOK   ?= $(CURDIR)/tools/eco_repair_e.tcl
@@ -203,8 +206,10 @@ F_SPARES_TEST   ?= $(F_ROOT)/spares_test
 F_SPARES_CLUSTER = spare_07_1
 
 .PHONY: f-spares f-spares-test
+# The clock gates join the tree's leaves after the tree, so the placed
+# layout leaves their clock pins open.
 f-spares: $(F_FLOW_WORK)/placed.def
-	$(F_SPARES_CHECK) --def $<
+	$(F_SPARES_CHECK) --before-tree --def $<
 
 # Show the check refusing a cluster without its XOR and a layout without one cluster
 f-spares-test:
@@ -213,7 +218,7 @@ f-spares-test:
 	awk -v cell='$(F_SPARES_CLUSTER)_xor0' '$$1 == "-" && $$2 == cell { dropped = 1; next } \
 		/^COMPONENTS [0-9]+ ;/ { $$2 = $$2 - 1 } { gsub("\\( " cell " [A-Z0-9_]+ \\)", "") } { print } \
 		END { exit !dropped }' $(F_FLOW_WORK)/placed.def > $(F_SPARES_TEST)/no_xor.def
-	status=0; $(F_SPARES_CHECK) --def $(F_SPARES_TEST)/no_xor.def > $(F_SPARES_TEST)/no_xor.log || status=$$?; test $$status -eq 1
+	status=0; $(F_SPARES_CHECK) --before-tree --def $(F_SPARES_TEST)/no_xor.def > $(F_SPARES_TEST)/no_xor.log || status=$$?; test $$status -eq 1
 	grep "^FAIL" $(F_SPARES_TEST)/no_xor.log
 	grep -q "^FAIL mix: $(F_SPARES_CLUSTER): 0 xor of 1$$" $(F_SPARES_TEST)/no_xor.log
 	! grep "^FAIL" $(F_SPARES_TEST)/no_xor.log | grep -qv "^FAIL mix:"
@@ -223,9 +228,9 @@ f-spares-test:
 		{ lines[NR] = $$0 } END { for (n = 1; n <= NR; n++) { line = lines[n]; \
 			if (line ~ /^COMPONENTS [0-9]+ ;/) line = "COMPONENTS " (count - dropped) " ;"; print line } exit !dropped }' \
 		$(F_FLOW_WORK)/placed.def > $(F_SPARES_TEST)/no_cluster.def
-	status=0; $(F_SPARES_CHECK) --def $(F_SPARES_TEST)/no_cluster.def > $(F_SPARES_TEST)/no_cluster.log || status=$$?; test $$status -eq 1
+	status=0; $(F_SPARES_CHECK) --before-tree --def $(F_SPARES_TEST)/no_cluster.def > $(F_SPARES_TEST)/no_cluster.log || status=$$?; test $$status -eq 1
 	grep "^FAIL" $(F_SPARES_TEST)/no_cluster.log
-	grep -q "^FAIL count: 79 clusters" $(F_SPARES_TEST)/no_cluster.log
+	grep -q "^FAIL count: 77 clusters (target 78)" $(F_SPARES_TEST)/no_cluster.log
 	grep -q "^FAIL spacing: band B" $(F_SPARES_TEST)/no_cluster.log
 	@echo "test: spare check refused the layout without $(F_SPARES_CLUSTER)"
 
@@ -348,3 +353,8 @@ f-congestion-map:
 	python3 scripts/congestion_map.py --report $(F_FLOW_REPORTS)/congestion.rpt --def $(F_FLOW_FINAL)/bragg.def \
 		--lef-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef --out $(F_ROOT)/congestion.ppm
 	convert $(F_ROOT)/congestion.ppm -resize 640x -colors 32 PNG8:doc/images/bragg_f_congestion.png
+
+# Spares and stacks on the routed layout
+.PHONY: f-spares-routed
+f-spares-routed:
+	$(F_SPARES_CHECK) --def $(F_FLOW_FINAL)/bragg.def

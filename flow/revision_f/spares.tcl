@@ -274,7 +274,11 @@ foreach target [lsort -real -index 3 $targets] {
 }
 
 # Place each cluster at the free spot nearest its grid point
+# With SPARE_CLOCK_JOIN = tree, the clock gates' CLK is on clk and the tree
+# builder takes each as a sink. With near, it stays open here, and the
+# post-tree hook joins each gate to the nearest net of the finished tree.
 set clock [[$block findBTerm clk] getNet]
+set join_tree [expr {$::env(SPARE_CLOCK_JOIN) eq "tree"}]
 set placed 0
 set moved_most 0.0
 foreach target $targets {
@@ -349,7 +353,9 @@ foreach target $targets {
       [$inst findITerm [expr {$master eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]] connect [dict get $tie_nets $name]
     }
     if { [string match gate* $name] } {
-      [$inst findITerm CLK] connect $clock
+      if { $join_tree } {
+        [$inst findITerm CLK] connect $clock
+      }
       [$inst findITerm GCLK] connect $gated
     } elseif { [string match dff* $name] } {
       [$inst findITerm CLK] connect $gated
@@ -416,5 +422,8 @@ foreach band {A B} {
 }
 puts [format "spares: column step at most %.2f um for a reach of %.2f um, greatest move %.2f um" \
   [expr {$step_limit / $dbu}] [expr {$reach / double($dbu)}] [expr {$moved_most / $dbu}]]
+if { $placed != $::env(SPARE_CLUSTERS) } {
+  utl::error FLW 610 "The grid gives $placed clusters, not SPARE_CLUSTERS $::env(SPARE_CLUSTERS)."
+}
 puts [format "spares: %d clusters, %d cells, %.0f um2 (%.2f%% of the standard-cell area)" $placed \
   [expr {$placed * [llength $cells]}] [expr {$placed * $cluster_area}] [expr {100.0 * $placed * $cluster_area / $cell_area}]]
