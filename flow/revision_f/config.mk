@@ -14,16 +14,6 @@ export GRID_STACK_COLUMNS = 2
 export GRID_STACK_STRIDE  = 4
 export POST_PDN_TCL       = $(F_SCRIPTS)post_pdn.tcl
 
-# Bands
-# Revision E's global route overflowed in band A, where the wires between
-# the FFT, the spectrum buffers and the holding buffers run east to west.
-# With the stacks thinned the overflow stays there, and four more rows
-# than revision E's ten moved from band B to band A took it from 7,195 to
-# 4,899 tracks over. The closure stage, which failed to legalize its
-# resized cells at ten rows beside the fixed spares, then closed (runs
-# record "Revision F grid and overflow").
-export BAND_A_ROWS_ADDED = 14
-
 # Spare cells
 # Clusters in columns of about SPARE_PITCH, each column with as many
 # clusters in each band as keep every point of the band within
@@ -33,9 +23,9 @@ export BAND_A_ROWS_ADDED = 14
 export SPARE_PITCH      = 150
 export SPARE_DISTANCE   = 106
 export SPARE_TIE_FANOUT = 8
-# Clusters that the grid gives with the bands above (specification,
+# Clusters that the grid gives with revision E's bands (specification,
 # Revision F), which the hook and the check hold
-export SPARE_CLUSTERS   = 78
+export SPARE_CLUSTERS   = 80
 export SPARE_BANNED     = $(shell grep -v '^\#' $(C_KIT_DIR)/dont_use.txt)
 
 # Clock tree

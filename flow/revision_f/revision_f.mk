@@ -230,7 +230,7 @@ f-spares-test:
 		$(F_FLOW_WORK)/placed.def > $(F_SPARES_TEST)/no_cluster.def
 	status=0; $(F_SPARES_CHECK) --before-tree --def $(F_SPARES_TEST)/no_cluster.def > $(F_SPARES_TEST)/no_cluster.log || status=$$?; test $$status -eq 1
 	grep "^FAIL" $(F_SPARES_TEST)/no_cluster.log
-	grep -q "^FAIL count: 77 clusters (target 78)" $(F_SPARES_TEST)/no_cluster.log
+	grep -q "^FAIL count: 79 clusters (target 80)" $(F_SPARES_TEST)/no_cluster.log
 	grep -q "^FAIL spacing: band B" $(F_SPARES_TEST)/no_cluster.log
 	@echo "test: spare check refused the layout without $(F_SPARES_CLUSTER)"
 
@@ -308,10 +308,14 @@ f-early: $(F_FLOW_WORK)/placed.def
 f-equivalence-placed: $(F_FLOW_WORK)/placed.def
 	$(MAKE) --no-print-directory equivalence-placed $(F_SYNTH_VARS) PLACED_NETLIST=$(F_FLOW_WORK)/placed.v
 
-# Small layout picture for the README, from the final layout's picture
+# Small layout picture for the README, with the spare clusters marked in yellow
 .PHONY: picture-f
-picture-f: $(F_FLOW_FINAL)/bragg.png
-	convert $< -resize 640x -colors 64 PNG8:doc/images/bragg_f_layout.png
+picture-f:
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(F_FLOW_FINAL)/bragg.def FLOW_IMAGE=$(F_ROOT)/die.png \
+		$(FLOW_VIEWER) -exit -no_init $(CURDIR)/flow/revision_f/picture.tcl
+	python3 scripts/spare_marks.py $(F_FLOW_FINAL)/bragg.def --out $(F_ROOT)/spare_marks.txt
+	convert $(F_ROOT)/die.png -fill none -stroke yellow -strokewidth 8 -draw "$$(cat $(F_ROOT)/spare_marks.txt)" \
+		-resize 640x -colors 64 PNG8:doc/images/bragg_f_layout.png
 
 -include flow/revision_f/handoff.mk
 
