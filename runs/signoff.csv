@@ -84,3 +84,17 @@ bragg_eco,setup_slack_ns,0.044092
 bragg_eco,synth_cells,42436
 bragg_eco,timed_endpoints,31670
 bragg_eco,wire_length_um,3.51903e+06
+bragg_f,bench_range_cell_cycles,637426
+bragg_f,bench_trailer_latency_cycles,560000
+bragg_f,cell_area_um2,828689
+bragg_f,core_area_um2,2.90069e+06
+bragg_f,die_area_um2,2.98412e+06
+bragg_f,excepted_endpoints,0
+bragg_f,exceptions,4
+bragg_f,hold_slack_ns,0.037574
+bragg_f,period_ns,8.87784
+bragg_f,power_mw,15.7883
+bragg_f,setup_slack_ns,0.092045
+bragg_f,synth_cells,46975
+bragg_f,timed_endpoints,32660
+bragg_f,wire_length_um,4.70308e+06
