@@ -121,3 +121,148 @@ metal-faults-test:
 	done; \
 	test -z "$$missed" || { echo "metal-faults-test: FAIL missed:$$missed"; exit 1; }; \
 	echo "metal-faults-test: PASS, $(words $(METAL_FAULTS)) faults caught"
+
+# Layout of metal revision 2 on revision F's routed database
+METAL_ECO_ROOT    ?= $(CURDIR)/build/bragg_f_eco
+METAL_ECO_SYNTH    = $(METAL_ECO_ROOT)/synth
+METAL_ECO_NETLIST  = $(METAL_ECO_SYNTH)/$(TOP)_synth.v
+METAL_ECO_VARIANT ?= revision_f_eco
+METAL_ECO_RESULTS  = $(F_FLOW_WORK)/results/ihp-sg13g2/bragg/$(METAL_ECO_VARIANT)
+METAL_ECO_FINAL    = $(METAL_ECO_ROOT)/final
+METAL_ECO_START    = $(F_FINAL_DIR)/6_final.odb
+METAL_ECO_THREADS ?= 8
+METAL_ECO_KEEP_WIRES   ?= 1
+METAL_ECO_HELD_PENALTY ?= 300
+
+.PHONY: metal-synth metal-eco metal-final metal-equivalence
+
+# Synthesize the patched RTL on its own, as the equivalence reference
+metal-synth: eco-kit
+	$(MAKE) --no-print-directory $(METAL_ECO_NETLIST) $(F_SYNTH_VARS) DESIGN=$(METAL_DESIGN) SYNTH_DIR=$(METAL_ECO_SYNTH) \
+		RTL_FILES="$(METAL_RTL_FILES)"
+	$(F_REPORT) $(METAL_ECO_NETLIST) --json $(METAL_ECO_SYNTH)/cells_synth.json > $(METAL_ECO_SYNTH)/cells_synth.txt; \
+		status=$$?; cat $(METAL_ECO_SYNTH)/cells_synth.txt; exit $$status
+
+# The patched RTL against its own synthesized netlist
+metal-equivalence:
+	$(MAKE) --no-print-directory equivalence $(F_SYNTH_VARS) DESIGN=$(METAL_DESIGN) SYNTH_DIR=$(METAL_ECO_SYNTH) \
+		RTL_FILES="$(METAL_RTL_FILES)"
+
+# Reconnect spare cells on revision F's closed database, rerouting only the changed nets
+$(METAL_ECO_RESULTS)/6_final.odb: $(METAL_ECO_START) $(CURDIR)/eco/metal/metal_eco.tcl $(F_FLOW_SDC) | eco-cells
+	rm -rf $(METAL_ECO_RESULTS) && mkdir -p $(METAL_ECO_RESULTS)
+	cp $(F_FINAL_DIR)/6_final.sdc $(METAL_ECO_RESULTS)/6_final.sdc
+	METAL_ECO_ODB=$(METAL_ECO_START) METAL_ECO_SDC=$(F_CLOSE_SDC) METAL_ECO_OUT=$(METAL_ECO_RESULTS) \
+		METAL_ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" METAL_ECO_FAST_LIBS="$(ECO_FAST_LIBS)" METAL_ECO_THREADS=$(METAL_ECO_THREADS) \
+		METAL_ECO_KEEP_WIRES=$(METAL_ECO_KEEP_WIRES) METAL_ECO_HELD_PENALTY=$(METAL_ECO_HELD_PENALTY) \
+		$(PNR_EXE) -exit -no_init -threads $(METAL_ECO_THREADS) $(CURDIR)/eco/metal/metal_eco.tcl \
+		> $(METAL_ECO_RESULTS)/metal_eco.log 2>&1 || { tail -30 $(METAL_ECO_RESULTS)/metal_eco.log; exit 1; }
+	grep '^metal_eco:' $(METAL_ECO_RESULTS)/metal_eco.log
+
+metal-eco: $(METAL_ECO_RESULTS)/6_final.odb
+
+# Merge the GDS and copy the views where sign-off reads them
+metal-final: metal-eco
+	mkdir -p $(F_FLOW_WORK)/logs/ihp-sg13g2/bragg/$(METAL_ECO_VARIANT) $(F_FLOW_WORK)/reports/ihp-sg13g2/bragg/$(METAL_ECO_VARIANT)
+	$(F_FLOW_MAKE) FLOW_VARIANT=$(METAL_ECO_VARIANT) do-gds > $(METAL_ECO_RESULTS)/gds.log 2>&1 \
+		|| { tail -30 $(METAL_ECO_RESULTS)/gds.log; exit 1; }
+	mkdir -p $(METAL_ECO_FINAL)
+	cp $(METAL_ECO_RESULTS)/6_final.def $(METAL_ECO_FINAL)/bragg.def
+	cp $(METAL_ECO_RESULTS)/6_final.gds $(METAL_ECO_FINAL)/bragg.gds
+	cp $(METAL_ECO_RESULTS)/6_final.v $(METAL_ECO_FINAL)/bragg.v
+	cp $(METAL_ECO_RESULTS)/spares.csv $(METAL_ECO_RESULTS)/nets.csv $(METAL_ECO_FINAL)/
+	$(F_REPORT) $(METAL_ECO_FINAL)/bragg.v --json $(METAL_ECO_FINAL)/cells_routed.json > $(METAL_ECO_FINAL)/cells_routed.txt; \
+		status=$$?; cat $(METAL_ECO_FINAL)/cells_routed.txt; exit $$status
+
+# Slack of the new paths on the ECO's extracted wires
+METAL_TIMING = $(METAL_ECO_ROOT)/timing
+
+.PHONY: metal-timing
+metal-timing: metal-final
+	mkdir -p $(METAL_TIMING)
+	HANDOFF_LEFS="$(F_CLOSE_LEFS)" HANDOFF_DEF=$(METAL_ECO_FINAL)/bragg.def HANDOFF_RULES=$(ECO_RULES) \
+		HANDOFF_SPEF=$(METAL_TIMING)/nominal.spef \
+		openroad -exit -no_init -threads $(METAL_ECO_THREADS) $(CURDIR)/flow/handoff_spef.tcl > $(METAL_TIMING)/extract.log 2>&1 \
+		|| { tail -20 $(METAL_TIMING)/extract.log; exit 1; }
+	awk '!done && $$0 == "*C_UNIT 1 PF" {print "*C_UNIT $(word 1,$(ECO_SPREAD)) PF"; done = 1; next} {print}' \
+		$(METAL_TIMING)/nominal.spef > $(METAL_TIMING)/slow.spef
+	awk '!done && $$0 == "*C_UNIT 1 PF" {print "*C_UNIT $(word 2,$(ECO_SPREAD)) PF"; done = 1; next} {print}' \
+		$(METAL_TIMING)/nominal.spef > $(METAL_TIMING)/fast.spef
+	grep -qx '\*C_UNIT $(word 1,$(ECO_SPREAD)) PF' $(METAL_TIMING)/slow.spef
+	grep -qx '\*C_UNIT $(word 2,$(ECO_SPREAD)) PF' $(METAL_TIMING)/fast.spef
+	METAL_TIMING_ODB=$(METAL_ECO_RESULTS)/6_final.odb METAL_TIMING_SDC=$(F_CLOSE_SDC) \
+		METAL_TIMING_SPEF_SLOW=$(METAL_TIMING)/slow.spef METAL_TIMING_SPEF_FAST=$(METAL_TIMING)/fast.spef \
+		METAL_TIMING_SLOW_LIBS="$(ECO_SLOW_LIBS)" METAL_TIMING_FAST_LIBS="$(ECO_FAST_LIBS)" \
+		METAL_TIMING_OUT=$(METAL_TIMING)/new_paths.csv \
+		$(PNR_EXE) -exit -no_init -threads $(METAL_ECO_THREADS) $(CURDIR)/eco/metal/metal_timing.tcl \
+		> $(METAL_TIMING)/timing.log 2>&1 || { tail -20 $(METAL_TIMING)/timing.log; exit 1; }
+	grep '^metal_timing:' $(METAL_TIMING)/timing.log
+
+# Layer-by-layer GDS compare
+
+GDS_LAYERS = $(PYTHON_EXE) $(CURDIR)/scripts/gds_layers.py
+GDS_LAYERS_INPUT ?= $(F_FLOW_FINAL)/$(TOP).gds
+GDS_LAYERS_TEST ?= $(METAL_ECO_ROOT)/gds_layers_test
+GDS_HELD := Via4 Metal5 TopVia1 TopMetal1
+
+.PHONY: gds-layers-test
+
+# Show the compare passing a GDS against itself, failing on one Metal5 rectangle and refusing a cut file
+gds-layers-test:
+	@test -f $(GDS_LAYERS_INPUT) || { echo "gds-layers-test: FAIL no GDS $(GDS_LAYERS_INPUT)"; exit 1; }
+	rm -rf $(GDS_LAYERS_TEST) && mkdir -p $(GDS_LAYERS_TEST)
+	status=0; $(GDS_LAYERS) $(GDS_LAYERS_INPUT) $(GDS_LAYERS_INPUT) --old-name "revision F" --new-name "revision F" \
+		$(addprefix --held ,$(GDS_HELD)) > $(GDS_LAYERS_TEST)/same.log || status=$$?; \
+		cat $(GDS_LAYERS_TEST)/same.log; test $$status -eq 0
+	grep -q "masks changed: none$$" $(GDS_LAYERS_TEST)/same.log
+	$(PYTHON_EXE) tests/layout/add_rectangle.py $(GDS_LAYERS_INPUT) $(GDS_LAYERS_TEST)/metal5.gds 67/0 1200 600 1210 602
+	status=0; $(GDS_LAYERS) $(GDS_LAYERS_INPUT) $(GDS_LAYERS_TEST)/metal5.gds --old-name "revision F" --new-name "revision F with a Metal5 box" \
+		$(addprefix --held ,$(GDS_HELD)) > $(GDS_LAYERS_TEST)/metal5.log || status=$$?; \
+		cat $(GDS_LAYERS_TEST)/metal5.log; test $$status -eq 1
+	grep -q "FAIL held layer Metal5 changed on 67/0 Metal5.drawing" $(GDS_LAYERS_TEST)/metal5.log
+	grep -q "masks changed: Metal5$$" $(GDS_LAYERS_TEST)/metal5.log
+	head -c 1000000 $(GDS_LAYERS_INPUT) > $(GDS_LAYERS_TEST)/cut.gds
+	status=0; $(GDS_LAYERS) $(GDS_LAYERS_INPUT) $(GDS_LAYERS_TEST)/cut.gds --old-name "revision F" --new-name "revision F cut short" \
+		> $(GDS_LAYERS_TEST)/cut.log || status=$$?; cat $(GDS_LAYERS_TEST)/cut.log; test $$status -eq 2
+	@echo "gds-layers-test: PASS, the compare passes a GDS against itself and fails on a Metal5 change and a cut file"
+
+# Masks that the ECO changed, by a layer-by-layer compare of revision F's GDS and the ECO's
+.PHONY: metal-masks
+metal-masks:
+	status=0; $(GDS_LAYERS) $(F_FLOW_FINAL)/$(TOP).gds $(METAL_ECO_FINAL)/$(TOP).gds --old-name "revision F" \
+		--new-name "metal revision 2" $(addprefix --held ,$(GDS_HELD)) > $(METAL_ECO_FINAL)/masks.txt || status=$$?; \
+		cat $(METAL_ECO_FINAL)/masks.txt; exit $$status
+
+# Scan shift through the ECO's chains, which must be revision F's
+METAL_DFT = $(METAL_ECO_ROOT)/dft
+SCAN_CHAINS_COMPARE = python3 $(CURDIR)/scripts/scan_chains_compare.py --top $(TOP) $(addprefix --liberty ,$(F_SLOW_LIBS))
+
+.PHONY: metal-scan metal-scan-test
+metal-scan:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(METAL_ECO_FINAL)/bragg.v DFT_DIR=$(METAL_DFT) SLOW_LIBS="$(F_SLOW_LIBS)"
+	$(SCAN_CHAINS_COMPARE) $(F_FLOW_FINAL)/bragg.v $(METAL_ECO_FINAL)/bragg.v --old-name "revision F" --new-name "metal revision 2"
+
+# Show the chain compare refusing a copy of revision F's netlist with chain 3 cut
+metal-scan-test:
+	mkdir -p $(METAL_DFT)
+	python3 scripts/scan_shift.py --top $(TOP) $(addprefix --liberty ,$(F_SLOW_LIBS)) --netlist $(F_FLOW_FINAL)/bragg.v \
+		--spoil cut --spoil-chain 3 --output $(METAL_DFT)/chain_cut.v
+	status=0; $(SCAN_CHAINS_COMPARE) $(F_FLOW_FINAL)/bragg.v $(METAL_DFT)/chain_cut.v --old-name "revision F" \
+		--new-name "revision F with chain 3 cut" > $(METAL_DFT)/chain_cut.log 2>&1 || status=$$?; \
+		cat $(METAL_DFT)/chain_cut.log; test $$status -eq 1
+	grep -q "FAIL revision F against revision F with chain 3 cut: revision F with chain 3 cut: chain 3" $(METAL_DFT)/chain_cut.log
+	@echo "test: the chain compare refused a netlist with chain 3 cut"
+
+# Hand-off views of the ECO, with the script that made it
+HANDOFF_METAL_OUT  ?= $(METAL_ECO_ROOT)/handoff
+HANDOFF_METAL_WORK ?= $(METAL_ECO_ROOT)/handoffwork
+
+.PHONY: handoff-metal
+handoff-metal: eco-kit
+	@test -f $(METAL_ECO_FINAL)/bragg.def || { echo "handoff-metal: no routed DEF $(METAL_ECO_FINAL)/bragg.def"; exit 1; }
+	$(MAKE) --no-print-directory handoff HANDOFF_DEF=$(METAL_ECO_FINAL)/bragg.def HANDOFF_RULES=$(ECO_RULES) \
+		HANDOFF_CELLS=$(ECO_CELL_LIBS) HANDOFF_REVISION=$(ECO_REVISION) HANDOFF_SDC_func=$(F_FUNC_SDC) \
+		HANDOFF_OUT=$(HANDOFF_METAL_OUT) HANDOFF_WORK=$(HANDOFF_METAL_WORK) HANDOFF_VIEWS="$(HANDOFF_F_VIEWS)" \
+		HANDOFF_THREADS=$(HANDOFF_F_THREADS) PIN_ACCESS_THREADS=$(HANDOFF_F_THREADS)
+	cp eco/metal/metal_eco.tcl eco/metal/rtl.patch $(HANDOFF_METAL_OUT)/
+	$(PINS_KEPT) $(HANDOFF_F_OUT) $(HANDOFF_METAL_OUT) --old-name "revision F" --new-name "metal revision 2"
