@@ -398,3 +398,87 @@ The plan of revision E (specification, Revision E) was reviewed in the same way,
      - ``signoff/release_4_0.sha256`` with ``make release-inputs`` and ``make release-inputs-test``, and the size-gate figure in ``make signoff``
 
 The review also recomputed and found sound the snapped die height (333 rows, 1,258.74 um), the bands (516.9 um against 739.9 um), free rows of about 1.39 mm² filled to about 0.58, the core utilization of about 65%, the middle row's crossing tracks (about 1,430 on Metal2 and Metal4 for about 600 nets), the pin counts, and the synchronizer's removal (at most 0.034 ns in the kit). ``make e-crossings`` counts 650 nets and 1,502 tracks on the record build's placed layout, 976 of them at the global route's adjusted capacity. The review could not judge IR drop, the band split or CI time without revision D's measured figures.
+
+The plan of revision F and of metal revision 2 (specification, Revision F and Metal revision 2) was reviewed in the same way, given the requirements, the plan, the draft limits of ``bragg_f`` and ``bragg_f_eco`` beside revision E's, the kit's LEF and Liberty and the sign-off command's help. It gave F1 to F3 and six minor points (F4 to F9), each fixed in the plan. F10 to F14 come from revision F's layout runs and the ECO's tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A clear of ERRORS on the count's flip-flop inputs sits on the west inputs' worst class (``s_axis_tvalid`` to ``u_ingest.u_registers.errors[15]``, +0.53 ns after the tree in revision E, before routing). A spare gate 110 um away (about 150 um of route and 26 fF each way) slows the count's XOR from 0.22 to 0.46 ns and adds 0.36 ns for the AND, about 0.63 ns with the 5% derate at slow, which is 0.14 ns more than the 0.49 ns left above +0.044 ns. The clear's 16 loads also exceed the fanout limit of 8.
+     - serious
+     - The clear is taken from the readback's own registers and applied on the count's feedback ahead of the increment, with the same behaviour at the edge, so the new gates sit on register-to-register paths. The clear's loads are driven through spare buffers, at most four each, and the slack is read from the ECO's routed database.
+     - ``make metal-timing`` (setup and hold through every new net on the ECO's extracted wires) and the ECO's sign-off timing. The same-edge case of the register file's testbench (``make metal-unit``), which the top-level testbench cannot reach (F10)
+   * - F2
+     - Spare flip-flops with their clocks tied low cannot be used by a metal-only ECO. To use one, it must join a leaf net of the tree, whose leaves already drive up to eight sinks (the fanout limit), and the locked frozen table keeps ``clock_tree``, which the plan's list of kept items left out. About 140 flip-flops, 46% of the spare area, would be unusable.
+     - serious
+     - Each cluster's flip-flops take the tree's clock through a spare clock gate whose enable is tied low, so an ECO reties only the enable and the flip-flop's inputs. The plan's kept items match the limits. A first sign-off timing run on revision F's first routed database shows whether the tied spares are accepted before the plan is built on.
+     - That first timing run, in which the constrained and electrical checks accepted the tied spares. The constrained check passed 19 of 19, and the electrical check's only miss was an SRAM output pin (``u_hold0.u_macro/A_DOUT[14]`` at 66.28 fF against 64 fF), not a spare. ``make f-spares`` and ``make f-spares-test`` (the clusters' mix)
+   * - F3
+     - Thinning the stacks can leave a Metal1 rail piece with no stack. Each net has a strap about every 55 um, so the rails in the middle row's gap (180.48 um) and channel (180.64 um) cross about three straps of each net. One stack in four, staggered, leaves some of them unfed, and skipping the same rows at every strap floats three quarters of the rails, which fails sign-off's grid check.
+     - serious
+     - Every rail piece keeps a stack at the first and the last strap of its net that it crosses, and only the stacks between them are thinned, staggered from row to row. A check counts the stacks on every rail piece.
+     - ``make f-stacks`` and ``make f-stacks-test``, which refuses the gap's rail without its west end stack. Sign-off's grid and IR checks of revision F
+   * - F4
+     - One row of clusters in each band misses the spacing, and the plan's count of about 1% of the cells was too low. Each cluster also needs at least four tie cells for the fanout limit.
+     - minor
+     - The specification derives the count from the mix and the grid. The mix needs 19 cells a cluster, four of them tie cells, and the bands' extra rows need 16 clusters beyond two rows in each band. Revision F has 80 clusters of 1,520 cells, 2.64% of its other standard cells' area.
+     - ``make f-spares`` (count, mix, ties and share) and ``make f-spares-test``, which refuses a layout without one cluster
+   * - F5
+     - Zero overflow can be reached by lowering the layer adjustments.
+     - minor
+     - The overflow is counted with revision E's layer adjustments unchanged, with Metal2 to Metal4 reported apart.
+     - Revision F's global route before detailed routing: 5,934 tracks over, 5,688 of the congestion on Metal2 to Metal4, listed after three attempts (runs record "Revision F grid and overflow")
+   * - F6
+     - Spares placed after global placement would not be in CI's flow, which stops there.
+     - minor
+     - The spares are placed as fixed instances before global placement.
+     - ``make f-place`` and ``make f-spares`` on the placed layout that CI's flow writes
+   * - F7
+     - A locked power workload that read ID or ERRORS would change its records, and the locked power definition would no longer apply to the ECO.
+     - minor
+     - The workload reads only CELLS, once. The other cases are regenerated by the patched model for the ECO.
+     - ``make metal-cases``, which fails unless the workload's stimulus and records are byte-identical to the committed ones, and ``make metal-cases-test``
+   * - F8
+     - The held layers hold fill too, so a density fill would change Metal5 and TopMetal1.
+     - minor
+     - The ECO flow runs no metal fill.
+     - ``make metal-masks`` (the layer-by-layer compare of revision F's GDS and the ECO's) and ``make gds-layers-test``
+   * - F9
+     - The spacing was given only in a straight line (106 um), while the timing budget needs the distance along the route (about 150 um).
+     - minor
+     - The spacing is given both ways.
+     - ``make f-spares-routed``, which reports both: 93.3 and 95.1 um in a straight line and 131.1 and 134.1 um along the route in bands A and B of revision F's routed layout
+   * - F10
+     - An error cannot be counted at the clearing edge from the ports, because a beat is accepted at most every second cycle. The top-level testbench therefore cannot tell the planned clear from one on the flip-flops' inputs, and the planted fault ``clear_loses_error`` passes the runs configuration, clearing and clear_on_read.
+     - minor
+     - The register file's testbench drives an error and a read in the same cycle, and it is part of the ECO's tests and of its planted faults.
+     - ``make metal-unit`` and ``make metal-faults-test``, in which ``clear_loses_error`` is caught by the register file's testbench only
+   * - F11
+     - Sign-off's setup read 0.007 to 0.034 ns below the closure stage's timer on paths that end in a long net behind a small gate, so a closure that aims at revision E's 0.05 ns can end below +0.044 ns at sign-off.
+     - serious
+     - Revision F's closure aims at 0.09 ns.
+     - Revision F's sign-off timing
+   * - F12
+     - Four more rows in band A cut global routing's overflow from 5,934 to 3,173 tracks, but the pin script spreads the pins along the bands, so every pin moved by up to 14.7 um and revision F was no longer a drop-in. With the pins held at revision E's places the routed layout read -1.08 ns and the closure stage failed.
+     - serious
+     - Revision F keeps revision E's band split, and the overflow stays listed.
+     - ``make handoff-f-compare`` (pins kept against revision E's views); runs record "Revision F grid and overflow"
+   * - F13
+     - The spare clock gates as sinks of the tree builder each took a branch of their own: 178 more clock buffers and 0.8 mW, 185,889 nJ on the workload against at most 177,700. With them, the closure stage also failed to legalize its resized cells beside the fixed spares.
+     - serious
+     - The tree is built without them, and each gate then joins the nearest net of clk's tree with room for a sink, through an even count of inverters.
+     - Revision F's sign-off power and goals: 179,096 nJ against at most 177,700, 0.79% over, listed in signoff/pending (runs record "Revision F closure")
+   * - F14
+     - The metal-only change rerouted nets that had wire on Metal5, the count bits whose readback copy runs east and the address bits, and the router used Metal5 for some new branches, so Via4 and Metal5 change.
+     - serious
+     - Nets that only gain a load keep their wire, and copies with wire on a held layer count 300 um farther when the script picks its inputs. Metal5 and Via4 still change and are listed.
+     - ``make metal-masks`` (runs record "Metal revision 2 mapping and route")
+
+The review also recomputed and found sound the limits files (figures equal to revision E's, with four zero goals and the frozen table in the ECO's), the die (2,984,120 um²), the stacks' current (about 3.9 uA a stack against 1.2 mA for three cuts at 0.4 mA, and a rail at about 60 uA for one stack against 0.44 mA), the register cases (a clear with an error at the same edge, a reset during a read, a read with ``s_axis_tlast`` low, and the ID change) and scan and hold around the new gates.

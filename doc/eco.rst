@@ -229,3 +229,134 @@ Changed cells                    794 (1.61%)             794 (1.61%)            
 
 The middle column is the what-if of release 1.1, and the last is sign-off of the closed database. Timed with 0.1.3 as a what-if, the closed database gives +0.466 ns of setup and +0.097 ns of hold, so it meets timing with either revision. The frozen database keeps 0.1.3, with which it is signed off, and its misses with 0.1.4 (setup -0.033 ns, hold -0.053 ns) stand as a risk of that database alone.
 
+
+Metal revision 2
+----------------
+
+Metal revision 2 (``bragg_f_eco``) is a functional change made on revision F's routed database in metal and vias alone. ERRORS is cleared when it is read, and the ID register reads 2 in bits [15:8] (interface document, section Metal revision 2). Revision F's RTL, model, testbench and cases stay as they are, so that make still rebuilds revision F. The change is kept as patches, which make applies to copies under ``build/metal``, and as a script that reconnects revision F's spare cells and reroutes only the nets that it changes.
+
+======================================  ==================================================================================
+File                                    Contents
+======================================  ==================================================================================
+``eco/metal/rtl.patch``                 The input ``read_valid``, the read clear and the ID in ``bragg_ingest_registers.sv``, and ``readback_valid`` passed to it in ``bragg_ingest.sv``
+``eco/metal/model.patch``               The ID and the read clear in the model, and the new run ``clearing`` of the case generator
+``eco/metal/tb.patch``                  The directed run ``clear_on_read`` of the top-level testbench
+``eco/metal/design.json``               Revision F's file list with the two patched copies, and the ten runs
+``eco/metal/metal.mk``                  The make targets below
+``eco/metal/metal_eco.tcl``             The ECO script on the routed database
+``eco/metal/metal_timing.tcl``          Slack of the new paths on the ECO's extracted wires
+``tests/faults/metal/``                 Planted faults, as patches against the patched copies
+``tests/unit/metal/tb_registers.sv``    The register file's testbench
+======================================  ==================================================================================
+
+Each patch is applied after a dry run and with no fuzz, so a patch that no longer fits its base stops the build. ``make metal-copies-test`` shows the RTL patch refused on a base whose count line has changed.
+
+Running the ECO
+~~~~~~~~~~~~~~~
+
+You run the targets in this order. Revision F's closed database (``make f-final``) and the updated kit (``make eco-kit``) must exist first.
+
+===========================  ==========================================================================================
+Target                       What it does
+===========================  ==========================================================================================
+``metal-copies``             Copies the two RTL files that change, the model and the testbench into ``build/metal`` and patches them
+``metal-cases``              Regenerates every case of revision B with the patched model and compares them with the committed ones. It fails unless exactly the expected files change and the workload's files are byte-identical. ``metal-cases-test`` shows it refusing a workload record with one changed digit
+``metal-bench``              Runs the ten runs of the patched testbench on the patched RTL
+``metal-unit``               Runs the register file's testbench, which drives an error and a read in the same cycle
+``metal-faults-test``        Applies each planted fault to a copy and fails unless some run fails for every fault
+``metal-synth``              Synthesizes the patched RTL on its own, as the reference of the equivalence check
+``metal-equivalence``        Proves that netlist equal to the patched RTL
+``metal-eco``                Runs ``eco/metal/metal_eco.tcl`` on revision F's closed database and writes the ECO's database, DEF, netlist, ``spares.csv`` and ``nets.csv``
+``metal-final``              Merges the GDS and copies the views to ``build/bragg_f_eco/final``
+``metal-timing``             Extracts the ECO's wires with the updated rules, spreads them to the slow and fast corners, and reports the setup and hold slack through every new net in ``new_paths.csv``
+``metal-masks``              Compares revision F's GDS with the ECO's layer by layer and lists the masks that changed. ``gds-layers-test`` shows the compare failing on one Metal5 rectangle and on a cut file
+``metal-trace-compare``      Runs every run of revision F on revision F and on metal revision 2 and compares their port traces. Only the value of a readback of 0x00 or 0x10 may differ. ``metal-trace-compare-test`` shows it failing on readbacks one cycle late and on a changed readback of 0x11
+===========================  ==========================================================================================
+
+Sign-off of the ECO is ``signoff run signoff/bragg_f_eco.toml``, which reads the patched copies, the cases under ``build/metal`` and the views under ``build/bragg_f_eco``, and checks the four zero cell counts and the frozen table against revision F's routed database (specification, Metal revision 2).
+
+Testbench changes
+~~~~~~~~~~~~~~~~~
+
+The released testbench takes every expected record from the case files and holds no value of ERRORS or ID of its own, so the regenerated cases carry the new readbacks and no expectation of the released runs changes. The patch adds the directed run ``clear_on_read``, which builds its stimulus and expected readbacks from the interface document and reads no case file. You start it with ``+test=clear_on_read`` and the clock period alone.
+
+Line numbers are those of the released testbench. An inserted block follows the line given.
+
+===========  ==================================================================  ==================================================================
+Lines        Change                                                              Reason
+===========  ==================================================================  ==================================================================
+after 28     Constants of the directed run: its name, a watchdog of 400,000      The directed run has no stimulus file to carry these figures. The
+             cycles, the ID value (0x4252_0200 with NUM_SOLVERS in bits          reset length and the edge of the first access are those of the
+             [7:0]), the addresses of ID and ERRORS, a reset of 8 cycles, the    interface document's reset section
+             first access at edge 4 after the last edge with ``rst_n`` low,
+             and 65,537 errors for the saturated count
+after 100    Variables ``directed``, ``case_name`` and ``record_notes``          The run's mode, the case in progress and a note for each expected
+                                                                                 readback
+216 to 217   The record mismatch message ends with the expected record's note    A wrong readback of the directed run names its case and the rule
+                                                                                 that it breaks. The released runs have empty notes, so their
+                                                                                 messages are unchanged
+after 381    Tasks ``register_header``, ``start_case``, ``read_register``,       A read queues its expected readback before it is sent, so the
+             ``read_lost``, ``send_malformed``, ``check_next_edge`` and          released record, order and 16-cycle checks judge it
+             ``clear_on_read``
+401 to 403   The three ``$readmemh`` calls are skipped in the directed run,      The directed run has no case files, and a missing file must not
+             after ``directed`` is set from the run's name                       depend on how the simulator treats it
+after 410    The directed run's watchdog replaces the one from the stimulus      Without a stimulus file the watchdog would be zero cycles
+             file
+423          The directed run calls ``clear_on_read`` in place of ``drive``      Every other run drives its stimulus file as before
+===========  ==================================================================  ==================================================================
+
+Every malformed packet of the directed run is a single beat without markers and with ``s_axis_tlast`` high. Its cases are the following:
+
+===============================  ===========================================================================  ===============
+Case                             Stimulus                                                                     Readbacks
+===============================  ===========================================================================  ===============
+ID                               Read of ID                                                                   0x4252_0202
+Two reads in a row               3 errors, two reads of ERRORS at full rate                                   3, 0
+Other accesses                   2 errors, reads of the eight addresses one bit from 0x10, a write of         3
+                                 ERRORS, a read of ERRORS
+Errors beside the clearing edge  An error just before a read of ERRORS, an error at the first edge after      1, 1, 0
+                                 its clearing edge, then two reads
+Read with ``s_axis_tlast`` low   2 errors, a read of ERRORS with ``s_axis_tlast`` low, a second read header   3
+                                 ending that packet, a read of ERRORS
+Reset before the readback        4 errors, a read of ERRORS whose readback edge samples ``rst_n`` low, a      0, then 1
+                                 read of ERRORS as the first access after the reset, an error, a read
+Reset before the clearing edge   4 errors, a read of ERRORS with ``rst_n`` falling in the next cycle, an      1
+                                 error as the first access after the reset, a read
+Reset after the readback         5 errors, a read of ERRORS with ``rst_n`` falling after its readback         5, then 0
+                                 leaves, a read as the first access after the reset
+Saturated count                  65,537 errors, a read, an error at the first edge after it, two reads        0xFFFF, 1, 0
+===============================  ===========================================================================  ===============
+
+The run takes 131,483 cycles, most of them in the saturated count.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+``make metal-faults-test`` applies each fault to a copy of the patched RTL, runs the runs configuration, clearing and clear_on_read of the patched testbench and the register file's testbench, and fails unless some run fails for every fault. A fault counts as caught only when a run that was built and started fails.
+
+=========================  =====================================================  ==============================================
+Fault                      Change                                                 Caught by
+=========================  =====================================================  ==============================================
+``clear_stuck_zero``       The clear never fires                                  configuration, clearing, clear_on_read and the register file's testbench
+``clear_wrong_address``    The clear decodes 0x11 (CELLS) in place of 0x10        configuration, clearing, clear_on_read and the register file's testbench
+``clear_loses_error``      The clear acts on the flip-flops' inputs after the     The register file's testbench only
+                           increment, so an error at the clearing edge is lost
+=========================  =====================================================  ==============================================
+
+``clear_loses_error`` changes nothing at the block's ports, because a beat is accepted at most every second cycle and no malformed packet can be counted at the clearing edge. Only the register file's testbench, which drives ``error`` and ``read_valid`` in the same cycle, tells it from the patch. It is also the form that the timing plan rules out, so the register file's testbench is part of the ECO's tests.
+
+ECO script
+~~~~~~~~~~
+
+``eco/metal/metal_eco.tcl`` works on revision F's closed database and finds every object by query. It applies these rules:
+
+1. It finds the 16 flip-flops of ERRORS, the readback's address and valid registers and the record register by a name query, and stops if a bit is missing or has more than one register.
+2. It splits the loads of each count bit. Those inside the count's own data cone (the increment and the saturation) are its feedback, and the rest read it back.
+3. It decodes the read of ERRORS (address 0x10 and readback valid) with an AND tree of two-input spare NAND and NOR gates near the count register, and inverts one input where the polarities of a pair differ. It takes each input from the copy of the signal, behind buffers or inverters, that is nearest and has fewer than 8 loads.
+4. It takes the clear off each feedback with the spare nearest the count bit among four forms: an AND with the low-true clear, a multiplexer whose other input stays tied low, or a NAND or AOI with the low-true clear followed by an inverter of the same cluster.
+5. It drives the clear's loads through spare buffers in groups of at most four, grouped by place.
+6. It clears bit 8 and sets bit 9 at the record register's inputs on a read of 0x00, with a second decode of the same form, an AND and an OR. This is exact because bits 8 and 9 of a record come only from a readback.
+7. It stops if any cell was added, removed, resized or moved.
+8. It removes the wires of the changed nets only, routes them again with guides on Metal2 to Metal4, and leaves every other net as routed.
+
+A spare's pins are freed from their ties only where the ECO joins them. The script lists each spare used, its purpose and its distance from the logic that it joins in ``spares.csv``, and each changed net with its pins and wire length in ``nets.csv``. The detailed router's top layer stays Metal5, because a lower one would reroute every net that has wire on Metal5. A net that only gains a load keeps its wire (``METAL_ECO_KEEP_WIRES``), and a copy with wire on a held layer counts 300 um farther when an input is picked (``METAL_ECO_HELD_PENALTY``). ``make metal-masks`` shows whether Metal5 and the other held layers stayed unchanged.

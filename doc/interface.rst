@@ -210,3 +210,36 @@ Reset
 Every record whose transfer edge samples ``rst_n`` low is lost, whether it is a bin record, a trailer or a readback. A record transferred at the last edge that samples ``rst_n`` high is delivered, even when the next record is on the port in the cycle in which ``rst_n`` falls. A range cell stays in progress until its trailer has been transferred, so a reset that falls in the cycle in which the trailer is on the port ends the range cell without a trailer. A readback is transferred at the second edge after its read header (specification, Output). A read is therefore answered only if ``rst_n`` is still high at that edge, and a read that is not answered is not repeated after the reset.
 
 The block has one clock and one reset, so there is no reset of one domain alone. In scan test (``test_mode`` high) the registers take ``rst_n`` directly, so that the tester controls reset. The internal reset then releases with ``rst_n`` rather than on the second edge, and ``s_axis_tready`` rises exactly two cycles earlier than after a reset in operation.
+
+Metal revision 2
+----------------
+
+Metal revision 2 is the block as changed in metal and vias alone on revision F's routed database (specification, Metal revision 2). It changes two registers. ERRORS is cleared when it is read, and the ID register reads 2 in bits [15:8], so that software can tell the two apart. Every other port, packet, record, register and record time is that of revision F. Revision F and the released revisions keep the behaviour of the sections above, in which a read leaves ERRORS unchanged and ID bits [15:8] read 1.
+
+=======  ======  ======  =============  ===========================================================
+Address  Name    Access  Reset          Function
+=======  ======  ======  =============  ===========================================================
+0x00     ID      RO      0x4252_02NN    NN is NUM_SOLVERS, bits [15:8] give the metal revision
+0x10     ERRORS  RC      0              [15:0] malformed packets and abandoned range cells, saturating, cleared when read
+=======  ======  ======  =============  ===========================================================
+
+Access RC means read-only and cleared by a read. With two solvers ID reads 0x4252_0202 in metal revision 2 and 0x4252_0102 in the earlier revisions.
+
+A read of ERRORS is answered with the count at the edge at which the readback record is formed, which is the first edge after the read header's edge. ERRORS holds zero after that edge, or one if a malformed packet is counted at the same edge. The readback is transferred at the next edge, as for any other register. Two reads of ERRORS in a row therefore return the count and then zero, unless a malformed packet is counted between them. The count still saturates at 0xFFFF, and a read of a saturated count returns 0xFFFF and lets the count start again from zero.
+
+The outcome of the requests that can meet on ERRORS is as follows:
+
+==========================================================  =========================================================================
+Requests                                                    Outcome
+==========================================================  =========================================================================
+Read of ERRORS and a malformed packet at the clearing edge  The readback gives the count before the edge, and ERRORS holds 1 after it
+Read of ERRORS with ``s_axis_tlast`` low on its header      Not executed and not answered. It counts one as a malformed packet and clears nothing
+Write of ERRORS                                             A write to a read-only address. It counts one and clears nothing
+Read of any other address                                   ERRORS is unchanged
+Reset before the readback has been transferred              The readback is lost, and ERRORS is zero as after every reset
+Malformed packet in the first transfer after a reset        ERRORS counts one from zero
+==========================================================  =========================================================================
+
+Note that the block accepts at most one beat every second cycle, so no beat is accepted at the clearing edge and the ports cannot produce a malformed packet counted there. A malformed packet that follows the read as closely as possible is counted at the edge after the clearing edge and leaves one in the cleared register. The rule for the same edge still holds, because the register file counts an error in any cycle in which it is given one, and it can be checked on the register file alone.
+
+A reset clears ERRORS as in every revision. A read whose readback is lost to a reset clears nothing beyond what the reset clears, and the value that it carried cannot be read again. No sequence of reads and resets leaves ERRORS at a value other than zero or the errors counted after the last reset.

@@ -696,3 +696,173 @@ Die area              at most 2,985,000   2,984,120 um²
 ====================  ==================  ==================
 
 The figures are those of ``make signoff-e SIGNOFF_FLAGS=--record`` in a clean checkout of commit b4fc721, which ended in SIGNOFF PASS.
+
+Revision F
+----------
+
+Revision F, the level ``bragg_f``, is revision E with spare cells and with grid stacks that follow the current, so that a later functional change can be made in metal and vias alone. The RTL is revision E's file list (``design_f.json``), so the port traces equal revision B's on every run. Revision F keeps revision E's outline, macro rows, bands, regions, pins, pin order, TopMetal1 straps and feed points, and it is a drop-in for ``bragg_e``. Its only layout changes are the spares and the thinned stacks. It is built from its own settings and hooks in ``flow/revision_f/`` into the build root ``build/bragg_f``, on the updated kit and the cell Liberty 0.1.4 at every stage, with the banned cells barred. Every file that the seven earlier levels read stays as released, and ``make release-inputs`` holds them to release 5.0 (``signoff/release_5_0.sha256``).
+
+Spare cells
+~~~~~~~~~~~
+
+Every cluster holds the same mix of the updated kit's allowed cells, none of them banned. The cells of a cluster stand side by side in two adjacent rows, 35.52 x 7.56 um.
+
+=====================  ============  =============
+Cell                   In a cluster  Area (um²)
+=====================  ============  =============
+``sg13g2_dfrbpq_1``    2             97.98
+``sg13g2_lgcp_1``      1             27.22
+``sg13g2_inv_1``       2             10.89
+``sg13g2_nand2_1``     1             7.26
+``sg13g2_nor2_1``      1             7.26
+``sg13g2_and2_1``      1             9.07
+``sg13g2_or2_1``       1             9.07
+``sg13g2_a21oi_1``     1             9.07
+``sg13g2_o21ai_1``     1             9.07
+``sg13g2_mux2_1``      1             18.14
+``sg13g2_xor2_1``      1             14.52
+``sg13g2_buf_2``       2             18.14
+``sg13g2_tielo``       3             21.77
+``sg13g2_tiehi``       1             7.26
+Cluster                19            266.72
+=====================  ============  =============
+
+Every input is tied to a tie cell of its own cluster and every output is left open. An input is tied to the level at which the cell passes another input's signal (high on the NAND and AND inputs, on ``A1`` of the AOI and on ``A2`` and ``B1`` of the OAI, low elsewhere), so a change makes a gate into a buffer or an inverter by moving one pin. The flip-flops are plain reset flip-flops, not scan flip-flops, and stand in no chain. Their ``D`` and ``RESET_B`` are low, so they hold reset. Their clock comes from the tree through the cluster's own clock gate, whose ``GATE`` is low, so they draw no clock power, and a change that uses one reties only the gate's enable and the flip-flop's inputs and leaves the tree's cells, places and sinks as built (review finding F2). The tree is built without the spare gates, and the post-tree hook then joins each gate's ``CLK`` to the nearest net of ``clk``'s tree that drives fewer than eight sinks through an even count of inverters (the farthest 146.4 um away). That net may lie behind a unit's clock gate, so a spare flip-flop is clocked while the unit around it is. As sinks of the tree builder the gates took 178 more clock buffers and 0.8 mW (runs record "Revision F closure"). The 28 tied inputs, 21 low and 7 high, take three ``sg13g2_tielo`` and one ``sg13g2_tiehi`` at seven loads each, within the Liberty's fanout limit of 8.
+
+The clusters stand in 16 columns over the core's 2,346.72 um, one every 146.67 um. A point at the edge of a column is 73.33 um from the column's centre, so for no point of a band to lie more than 106 um from a cluster in a straight line, the clusters of a column may be at most 2 (106² - 73.33²)^½ = 153.07 um apart, and each column takes as many clusters in each band as that step needs over its free rows. Between the macro rows this is two rows of clusters in each band. The rows under HOLD2 (band A) and west of PAT0 (band B) take more. Along the route the bound is 73.33 + 76.53 = 149.9 um.
+
+=======================================  ==============  ==============
+Figure (revision F's routed layout)          Band A          Band B
+=======================================  ==============  ==============
+Height between the macro rows            245.66 um       271.26 um
+Clusters                                 38              42
+Greatest distance, straight line         93.3 um         95.1 um
+Greatest distance, along the route       131.1 um        134.1 um
+=======================================  ==============  ==============
+
+That gives 80 clusters (``SPARE_CLUSTERS``) of 1,520 cells and 21,337 um², 2.64% of the other standard cells' area in revision F's routed layout (at most 3%). The plan's estimate of about 70 clusters, 1,000 cells and 1.9% assumed 14 cells a cluster, where the mix above needs 19, and no rows outside the strips between the macro rows. ``flow/revision_f/spares.tcl`` finds the macro rows and the bands by query, places the clusters as fixed instances after the power grid and ahead of global placement, so that the placer and CI's flow see them, and stops if the grid gives another count. The combinational spares, the ties and the tie nets are kept from repair by ``dont_touch``, and the clock gates and flip-flops once the tree has reached them (``flow/revision_f/spares_keep.tcl``). Every cell figure counts the spares apart (``scripts/cell_report_f.py``). ``make f-spares`` holds a placed or routed layout to the count, the mix, the ties, the open outputs, the clock paths, the 3% and the 106 um, and ``make f-spares-test`` shows it failing on a cluster without its XOR and on a layout without one cluster.
+
+Grid
+~~~~
+
+The TopMetal1 straps keep revision E's x positions and widths (3.6 um, one strap of each net every 75.6 um), so the chip's feed points and ``signoff/bragg_e.feeds.toml`` serve revision F too, and the Metal5 straps stay. Below them each Metal1 rail piece, a continuous rail between the core edges and the macro halos, keeps a stack at the first and the last strap of its own net that it crosses. Between them it keeps strap *j* when (*j* + *k*) mod ``GRID_STACK_STRIDE`` is 0, where *j* counts the net's straps from the west and *k* the net's rails from the lowest row, so the kept stacks step one strap east from rail to rail. The rails in the middle row's gap and channel cross two straps of each net and keep both (review finding F3). ``flow/revision_f/stacks.tcl`` removes the other stacks with all their cuts after the grid is built, and ``make f-stacks`` counts the stacks on every rail piece, which ``make f-stacks-test`` shows failing on a gap rail without its west end stack.
+
+The block draws 15.556 mW in revision E's workload, 12.96 mA at 1.2 V, and the derivation takes 14.4 mA (the same power at 1.08 V) as a bound. The densest 302.4 um of any rail draws 0.55 uA/um at that bound, eight times the mean. The kit rates Via1 to Via4 at 0.4 mA and TopVia1 at 1.4 mA a cut. A rail drawing *i* per um, fed by stacks *L* apart, drops *i r L*\ :sup:`2`/8 midway (*r* = 0.307 ohm/um for the 0.44 um Metal1 rail), and a stack of *c* cuts has 84/*c* ohm. The specification's limit is 3% on each rail, shared with the chip, whose drop to the feed points adds to the block's, so the rails and stacks are given at most 1% of 1.08 V at the densest rail.
+
+========  ======  ===========  ============  ==========  ===============
+Stride    Cuts    Rail drop    Stack drop    Of 1.08 V   Stack rating
+========  ======  ===========  ============  ==========  ===============
+1         3       0.20 mV      1.97 mV       0.20%       6%
+4         3       1.94 mV      4.69 mV       0.61%       14%
+**4**     **2**   **1.94 mV**  **7.04 mV**   **0.83%**   **21%**
+4         1       1.94 mV      14.08 mV      1.48%       42%
+8         2       4.75 mV      8.61 mV       1.24%       26%
+========  ======  ===========  ============  ==========  ===============
+
+Revision F keeps one stack in four straps with two cuts a level (``GRID_STACK_STRIDE`` 4, ``GRID_STACK_COLUMNS`` 2), the widest stride within 1%. One cut would carry the current but misses the budget. These figures bound the drop from above: the same calculation gives 0.20% for revision E's grid, where sign-off measured 0.074%.
+
+================================  ================  ================
+Figure                            Revision E        Revision F
+================================  ================  ================
+Stacks of VDD and VSS             2,717 and 2,723   1,036 and 1,037
+Cuts a level                      3                 2
+Mean current of a stack           5.3 uA            13.9 uA
+Static IR drop (sign-off)         0.074%            0.271%
+================================  ================  ================
+
+Global routing
+~~~~~~~~~~~~~~
+
+Global routing must end with no overflow against the adjusted capacity before detailed routing, counted with revision E's layer adjustments, with Metal2 to Metal4 apart because the metal-only changes must find free tracks there. With the stacks thinned, the streaks beside the strap pairs that made most of revision E's overflow are gone, and what is left lies in band A between the FFT, the spectrum buffers and HOLD0, where the wires run east to west. Zero overflow was not reached in three attempts (runs record "Revision F grid and overflow"). Four more rows in band A took the overflow to 3,173 tracks, but the pins, which are spread along the bands, moved by up to 14.7 um, and with the pins held at revision E's places the routed layout lost 1.08 ns and the closure stage failed, so revision F keeps revision E's band split. Detailed routing ends with no violation.
+
+=================================  ==============  ==============
+Global route, after repair         Revision E      Revision F
+=================================  ==============  ==============
+Tracks over adjusted capacity      9,702           5,934
+Congestion on Metal2               1,309           929
+Congestion on Metal3               7,184           4,559
+Congestion on Metal4               262             200
+Congestion on Metal5               2,130           981
+=================================  ==============  ==============
+
+The congestion rows are the router's per-layer sums of demand over capacity on the crowded gcell edges, whose totals read 10,885 and 6,669.
+
+Repair and closure
+~~~~~~~~~~~~~~~~~~
+
+The tree, the repair margin of zero and the port constraints are revision E's. Revision F was not laid out at another repair margin, so revision E's stands. The closure stage on the routed database aims at 0.09 ns, not revision E's 0.05 ns, because sign-off read 0.007 to 0.034 ns below the closure stage's timer on revision F's paths that end in a long net behind a small gate (runs record "Revision F closure").
+
+Sign-off
+~~~~~~~~
+
+Revision F must pass sign-off on the locked limits of ``bragg_f`` at 8.87784 ns with the updated rules and the cell Liberty 0.1.4: setup at least +0.044 ns at slow, hold met in both modes at every corner, no banned instance, IR drop within 3%, the die at most 2,985,000 um², and ``workload_energy_nj`` at most 177,700. A first timing run on its first routed database showed that sign-off's constrained and electrical checks accept the tied spares (runs record "Revision F spare plan"). The record run gives setup +0.092 ns and hold +0.038 ns, IR drop 0.271%, no banned instance, and 179,096 nJ on the workload, which misses the energy goal by 0.79%, because the clock tree that reaches the spare clock gates and the gates' own clock pins draw about 0.23 mW (runs record "Revision F closure"). The miss is listed in signoff/pending.
+
+Metal revision 2
+----------------
+
+The level ``bragg_f_eco`` changes revision F's routed database in metal and vias alone, with revision F's spare cells. ERRORS is cleared when it is read, and the ID register reads 2 in bits [15:8], so that software can tell the two revisions apart. The behaviour at the ports and registers is given in the interface document (Bragg-line current extractor interface, section Metal revision 2). Revision F's own RTL, documents and cases keep revision E's behaviour.
+
+Read clear
+~~~~~~~~~~
+
+The clear is taken from the readback's own registers, ``readback_valid`` and ``readback_address``, so it acts at the edge at which the output unit forms the readback record. It is applied on the count's feedback ahead of the increment. The next count is the old count with the clear taken off, plus the malformed packet of that edge:
+
+.. code-block:: text
+
+   read_clear  = readback_valid & (readback_address == 0x10)
+   errors_kept = errors & ~{16{read_clear}}
+   errors'     = errors_kept + (error & (errors_kept != 0xFFFF))
+
+The clear must not act on the flip-flops' inputs. Their input path is the west inputs' worst class (``s_axis_tvalid`` to ``u_ingest.u_registers.errors[15]``), which had +0.53 ns after the clock tree in revision E, before routing. A spare gate about 150 um away along the route would add about 0.63 ns there at the slow corner with the 5% derate, against 0.49 ns left above +0.044 ns (design review, F1). On the feedback the new gates sit on paths from the count's flip-flops and from the readback registers, which have the whole period. In the patched RTL ``errors_kept`` carries a keep attribute, so that synthesis keeps the 16 gates in front of the adder, where the layout has them.
+
+Gates
+~~~~~
+
+A metal ECO cannot size or add cells, so the change is built from two-input spare gates near the logic that they join, and its timing is closed by the choice of spares and the route alone.
+
+=========================  ==================================================================================
+Function                   Spare gates
+=========================  ==================================================================================
+Read decode of ERRORS      An AND of ``readback_valid`` and the eight address bits as a tree of NAND and NOR gates, with inverters where polarities differ and one more for the clear's other polarity
+Count feedback             16 gates, one for each bit: an AND with the low-true clear, a multiplexer whose other input stays tied low, or a NAND or AOI followed by an inverter of its cluster
+Clear buffers              One buffer for each group of at most four of the clear's 16 loads, within the fanout limit of 8
+ID bits 8 and 9            A decode of a read of 0x00 of the same form, an AND that clears record bit 8 and an OR that sets record bit 9
+=========================  ==================================================================================
+
+In revision F's netlist the ID's constant bits are merged into the readback's selection logic, and no tie cell carries them. The ID is therefore changed at the inputs of the record register's bits 8 and 9, on a read of 0x00. This is exact, because bits 8 and 9 of a record come only from a readback. Bin records and trailers hold zero there.
+
+Cases and power
+~~~~~~~~~~~~~~~
+
+The locked power workload reads only CELLS, once, and neither ERRORS nor ID, so its stimulus and records are unchanged and the locked power definition applies to the ECO as it stands. The patched model regenerates the other cases. The records ``configuration.rec``, ``framing.rec`` and ``bad_record.rec`` change, because their reads of ID and ERRORS give new values, and the run ``clearing`` is added. The patched testbench adds the directed run ``clear_on_read``, which builds its stimulus and readbacks from the interface document alone.
+
+The change is kept as patches in ``eco/metal/`` (RTL, model and testbench) that make applies to copies under ``build/metal`` (``make metal-copies``), and the cases are regenerated there (``make metal-cases``). ``make metal-cases`` fails unless the workload's files are byte-identical to the committed ones. The locked testbench, revision F's RTL and the committed cases are not changed. The flow, the tests and the script's rules are given in the document "Late kit update", section Metal revision 2.
+
+Sign-off
+~~~~~~~~
+
+The sign-off configuration ``signoff/bragg_f_eco.toml`` includes the locked limits of the ECO. They hold revision F's figures unchanged, goals of zero on ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved``, and a frozen table of the specification's limits. The configuration adds the start database.
+
+========================  ============================================================
+Frozen item               Held against revision F's routed database
+========================  ============================================================
+Kept                      Base layers, clock tree, ports, pins, pin order and outline
+Held layers               Via4, Metal5, TopVia1 and TopMetal1, with their fill
+Start database            Revision F's routed database (``build/bragg_f/flow/final/bragg.def``)
+Cells                     None added, removed, resized or moved
+========================  ============================================================
+
+The ECO therefore changes the masks from Metal1 to Metal4 and Via1 to Via3 only, and it runs no density fill on the held layers. Holding Metal5 is a target. If it cannot be held, the masks that change are listed in ``signoff/pending`` with the reason.
+
+====================================================  ====================  ==================
+Figure                                                Target                Metal revision 2
+====================================================  ====================  ==================
+Spares used                                                                 (run record)
+Largest distance of a spare from the logic it joins                         (run record)
+Nets rerouted                                                               (run record)
+Worst setup through the new nets, slow                at least +0.044 ns    (run record)
+Setup at slow                                         at least +0.044 ns    (run record)
+Hold, worst                                           at least 0 ns         (run record)
+Masks changed                                         Metal1 to Metal4 and  (run record)
+                                                      Via1 to Via3
+====================================================  ====================  ==================

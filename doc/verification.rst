@@ -576,3 +576,26 @@ Not covered
 - Table words that no case reads back through a record, such as PAT0 and PAT1 above address 359.
 - The gap of at least five edges between a sample interval's header and its first sample beat, which no check measures directly.
 - Unknown values in sign-off. The assertion on the outputs acts only in four-state runs (``make bench-4state``), which the sign-off bench check does not make. All seven runs passed four-state on the simulator after the resets in the accumulation, at a bin record and in a table load were added, each in under 9 seconds. After the resets at the trailer and the readback, and again after the reset at the last edge, only the reset run was repeated four-state (``make bench-4state BENCH_RUNS=reset``), and it passed.
+
+Revision F
+----------
+
+Revision F takes revision D's RTL unchanged (``design_f.json``), so its verification checks that the layout with spares and thinner stacks keeps the function.
+
+- ``make f-trace-compare`` gave equal port traces with revision B's in all eight runs, and ``make f-trace-compare-test`` saw the compare fail on the planted late readback.
+- Sign-off's bench and gate-level checks ran the locked testbench on revision F's RTL and on its synthesized and routed netlists (``gatesim``, 16 of 16), and its fault check caught all 25 planted faults. Its equivalence and RTL checks passed on the final netlist with the spare cells, whose outputs are open.
+- ``make f-equivalence`` proved the synthesized netlist equal to the RTL, and ``make f-equivalence-placed`` the placed netlist with the spares (CI).
+- ``make f-scan-shift`` shifted through the eight chains of 653 or 654 flip-flops, with the spare flip-flops in none, and ``make reset-spoiled`` refused all 7 spoiled reset cases at 8.87784 ns.
+- The spare check, the stack check and the drop-in pin check each fail once on a bad input (``make f-spares-test``, ``make f-stacks-test``, ``make handoff-f-compare-test``).
+
+Metal revision 2
+----------------
+
+Metal revision 2 is verified on patched copies (``make metal-copies metal-cases``), against the behaviour of the interface document's section Metal revision 2.
+
+- The patched testbench adds the run ``clear_on_read`` (two reads of ERRORS in a row, errors beside the clearing edge, a saturated count then a read, a read with ``s_axis_tlast`` low, resets around the readback, an access in the first cycle after reset, the ID read, and reads of the addresses one bit away from 0x10), and the patched model the run ``clearing``. The changed lines of the locked testbench are listed in the ECO document (section Metal revision 2). All ten runs pass on the patched RTL (``make metal-bench``) and in sign-off's bench and gate-level checks.
+- An error cannot be counted at the clearing edge from the ports, because a beat is accepted at most every second cycle, so the register file's own testbench (``tests/unit/metal/tb_registers.sv``, ``make metal-unit``) drives an error and a read in the same cycle.
+- ``make metal-faults-test`` plants the clear stuck at 0, the clear on address 0x11 and the clear that loses the same-edge error. The first two fail the runs ``configuration``, ``clearing`` and ``clear_on_read`` and the register file's testbench. The third fails the register file's testbench only.
+- ``make metal-trace-compare`` runs revision F with the locked testbench and cases and metal revision 2 with the patched ones, and the eight common runs are equal but for 2 readbacks of 0x00 and 36 of 0x10 (values only). ``make metal-trace-compare-test`` saw the compare fail on a readback one cycle late and on a changed readback of 0x11.
+- ``make metal-cases`` checks that only the configuration, framing and bad-record records and the new clearing case change, and the locked power workload's stimulus and records are byte-identical, as the locked power definition needs.
+- ``make metal-equivalence`` proved the patched RTL's own synthesized netlist equal to the patched RTL, and sign-off's equivalence check the ECO's final netlist equal to that netlist. ``make metal-scan`` found the ECO's eight chains equal to revision F's, flop by flop, and ``make metal-scan-test`` saw the compare refuse a netlist with chain 3 cut.
