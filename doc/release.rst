@@ -1,3 +1,45 @@
+Release 6.0
+===========
+
+Release 6.0 adds revision F, ``bragg_f``, and its metal-only change, ``bragg_f_eco`` (metal revision 2). Revision F is revision E with 80 clusters of spare cells and grid stacks thinned to what the current needs, a drop-in for revision E: the same die, pins, pin order, straps, feed points and clock pin. Metal revision 2 is made on revision F's routed database in metal and vias alone: ERRORS (0x10) clears when it is read, and ID bits [15:8] read 2. The seven earlier levels are unchanged.
+
+What changed
+------------
+
+- ``signoff/bragg_f.limits.toml`` and ``signoff/bragg_f_eco.limits.toml``, the locked limits, are copied in unchanged. ``signoff/bragg_f.toml`` includes the first with revision E's feed points; ``signoff/bragg_f_eco.toml`` includes the second, names revision F's routed DEF as the frozen start, and plants the three faults of the read clear.
+- Revision F has its own settings and hooks (``flow/revision_f/``, ``build/bragg_f``) over revision E's: the spare clusters placed ahead of global placement, the rail stacks thinned to one in four straps with two cuts, the spare clock gates joined to the finished tree, and the closure aimed at 0.09 ns.
+- ``make f-spares`` and ``make f-stacks`` hold the clusters' count, mix, ties and spacing and every rail piece's end stacks, each with its bad-input test. The floorplan check leaves the spare flip-flops out of the scan targets, and the cell report counts the spares apart.
+- Metal revision 2 is a set of patches in ``eco/metal/`` that make applies to copies: RTL, model, testbench and the regenerated cases, with a register file testbench for the same-edge case and three planted faults. ``eco/metal/metal_eco.tcl`` maps the change onto the spares of revision F's routed database and reroutes only the changed nets.
+- ``make metal-masks`` compares revision F's GDS with the ECO's layer by layer (``scripts/gds_layers.py``), ``make metal-scan`` holds the ECO's scan chains to revision F's, and ``make metal-trace-compare`` holds the ECO's port traces to revision F's but for the readbacks of 0x00 and 0x10.
+- ``make release-inputs`` holds the 348 files that release 5.0 held outside documents, records and CI to their checksums.
+
+Levels
+------
+
+================  ===========================================  ==========================================================
+Level             Database                                     State
+================  ===========================================  ==========================================================
+``bragg``         Frozen, built by the committed scripts       Signed off with the cell Liberty 0.1.3, figures as in release 1.2
+``bragg_eco``     Kit update and Liberty repair by ECO         Signed off with the cell Liberty 0.1.4, figures as in release 1.2
+``bragg_b``       Revision B                                   Signed off, figures as in release 2.0
+``bragg_c``       Revision C                                   Signed off, figures as in release 3.0
+``bragg_d``       Revision D                                   Signed off at 8.87784 ns, figures as in release 4.0
+``bragg_e``       Revision E, revision D in a smaller die      Signed off at 8.87784 ns, figures as in release 5.0
+``bragg_f``       Revision E with spares and thinner stacks    Record run SIGNOFF OPEN: energy 0.79% over its goal
+``bragg_f_eco``   Metal revision 2 on revision F               Record run SIGNOFF FAIL: Via4, Metal5, energy
+``bragg_scan``    Scan revision by ECO on ``bragg_eco``        Not implemented: over its size gate (8.19% against 5%)
+================  ===========================================  ==========================================================
+
+Sign-off
+--------
+
+Release 6.0's run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone beside the locked limits, has not been made. Revision F's figures were recorded by ``signoff run signoff/bragg_f.toml --record`` on the layout of commit 5d939aa, and metal revision 2's by ``signoff run signoff/bragg_f_eco.toml --record`` on the ECO of that layout with the script of commit a92a4b2. Revision F's ended in SIGNOFF OPEN with only its energy goal open. Metal revision 2's passed 29 checks and ended in SIGNOFF FAIL on its frozen Via4 and Metal5, which are listed, and on the same energy goal, listed for it after the run. CI passed in a fresh clone of commit a92a4b2: 15 steps passed, 0 failed, in 16 minutes.
+
+Views
+-----
+
+``make handoff-f`` and ``make handoff-metal`` write revision F's and metal revision 2's views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes) into ``build/bragg_f/handoff`` and ``build/bragg_f_eco/handoff``, the ECO's with its script and RTL patch. The typical and fast models of both fail the hand-off's own interpolation check on one arc and are kept beside the others as ``.lib.failed`` (``signoff/pending``).
+
 Release 5.0
 ===========
 

@@ -854,15 +854,17 @@ Cells                     None added, removed, resized or moved
 
 The ECO therefore changes the masks from Metal1 to Metal4 and Via1 to Via3 only, and it runs no density fill on the held layers. Holding Metal5 is a target. If it cannot be held, the masks that change are listed in ``signoff/pending`` with the reason.
 
-====================================================  ====================  ==================
+====================================================  ====================  =============================
 Figure                                                Target                Metal revision 2
-====================================================  ====================  ==================
-Spares used                                                                 (run record)
-Largest distance of a spare from the logic it joins                         (run record)
-Nets rerouted                                                               (run record)
-Worst setup through the new nets, slow                at least +0.044 ns    (run record)
-Setup at slow                                         at least +0.044 ns    (run record)
-Hold, worst                                           at least 0 ns         (run record)
-Masks changed                                         Metal1 to Metal4 and  (run record)
-                                                      Via1 to Via3
-====================================================  ====================  ==================
+====================================================  ====================  =============================
+Spares used                                                                 54
+Largest distance of a spare from the logic it joins                         355.8 um
+Nets changed                                                                125 (sign-off counts 139)
+Cells added, removed, resized, moved                  0                     0
+Worst setup through the new nets, slow                at least +0.044 ns    +0.337 ns
+Setup at slow                                         at least +0.044 ns    +0.087 ns
+Hold, worst                                           at least 0 ns         +0.057 ns
+Masks changed                                         Metal1 to Metal4 and  Metal2 to Metal5, Via1 to
+                                                      Via1 to Via3          Via4 (Via4 and Metal5 open)
+``workload_energy_nj``                                at most 177,700       179,113 (open, as revision F)
+====================================================  ====================  =============================

@@ -666,3 +666,73 @@ One row for each run of the layout flow that decided something. Slack figures ar
      - 49,393, 49,807, 55,796, 55,441, 56,387 and 55,760 placed
      - not read
      - release_5_0
+   * - Revision F, spare gates as tree sinks, revision E's bands
+     - closure (failed to legalize)
+     - -0.829 (first routed, sign-off)
+     - -7.099
+     - -0.013
+     - 5,726 (adjusted)
+     - 0
+     - not read
+     - not read
+     - revision_f_spares, revision_f_closure
+   * - Revision F, spare gates as tree sinks, 14 rows in band A
+     - sign-off (energy missed)
+     - +0.128
+     - 0
+     - +0.042
+     - 3,173 (adjusted)
+     - 0
+     - 57,313
+     - 827,611
+     - revision_f_grid, revision_f_closure
+   * - Revision F, 14 rows and a 55% window under SPEC2
+     - global route
+     - +0.197 (flow)
+     - not read
+     - not read
+     - 3,728 (adjusted)
+     - not run
+     - not read
+     - not read
+     - revision_f_grid
+   * - Revision F, gates joined after the tree, 14 rows (pins moved)
+     - closure, timing and power
+     - +0.106
+     - 0
+     - +0.027
+     - 3,668 (adjusted)
+     - 0
+     - not read
+     - not read
+     - revision_f_grid, revision_f_closure
+   * - Revision F, 14 rows with the pins at revision E's places
+     - closure (failed, start cells moved)
+     - -1.080 (extracted, closure stage)
+     - -78.035
+     - -0.005
+     - not read
+     - not run
+     - not read
+     - not read
+     - revision_f_grid
+   * - Revision F, gates joined after the tree, revision E's bands (record)
+     - sign-off
+     - +0.092
+     - 0
+     - +0.038
+     - 5,934 (adjusted)
+     - 0
+     - 58,011
+     - 828,689
+     - revision_f_closure
+   * - Metal revision 2 on revision F (record)
+     - sign-off
+     - +0.087
+     - 0
+     - +0.057
+     - not run (incremental)
+     - 0
+     - 58,011 (54 spares used)
+     - 828,689
+     - metal_revision_2
