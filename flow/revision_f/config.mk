@@ -35,3 +35,12 @@ export SPARE_BANNED     = $(shell grep -v '^\#' $(C_KIT_DIR)/dont_use.txt)
 # more and 0.8 mW (runs record "Revision F spare plan").
 export SPARE_CLOCK_JOIN = near
 export POST_CTS_TCL = $(F_SCRIPTS)post_cts.tcl
+
+# Cells of the tree: inverters, and buffers no larger than sg13g2_buf_2
+# In revision F's record run the tree's sg13g2_buf_8 and sg13g2_buf_16 drew
+# 7.5 and 8.8 uW of internal power each, against 0.7 and 1.6 uW for
+# sg13g2_inv_8 and sg13g2_inv_16 (sign-off's power of each instance). At the
+# tree stage on revision F's placement, without them and without
+# sg13g2_buf_4 the clock group drew 3.62 mW against 3.85 (runs record
+# "Revision F closure").
+export CTS_BUF_LIST = sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_1 sg13g2_buf_2
