@@ -133,6 +133,16 @@ METAL_ECO_START    = $(F_FINAL_DIR)/6_final.odb
 METAL_ECO_THREADS ?= 8
 METAL_ECO_KEEP_WIRES   ?= 1
 METAL_ECO_HELD_PENALTY ?= 300
+# um that each ns of a copy's arrival counts when a literal is taken
+METAL_ECO_ARRIVAL_WEIGHT ?= 500
+# Route of the changed nets: held (each changed net's wire pruned to the
+# pins that it keeps, every other wire fixed, no new Via4 where they run)
+# or router (the router's own incremental route on the whole database, as
+# first made)
+METAL_ECO_ROUTE        ?= held
+# Nets with wire on Metal1, Via1 or Metal2 within this many um of a used
+# spare's pin are released and routed again: about one Metal2 pitch
+METAL_ROUTE_RADIUS     ?= 0.5
 
 .PHONY: metal-synth metal-eco metal-final metal-equivalence
 
@@ -149,15 +159,37 @@ metal-equivalence:
 		RTL_FILES="$(METAL_RTL_FILES)"
 
 # Reconnect spare cells on revision F's closed database, rerouting only the changed nets
-$(METAL_ECO_RESULTS)/6_final.odb: $(METAL_ECO_START) $(CURDIR)/eco/metal/metal_eco.tcl $(F_FLOW_SDC) | eco-cells
+METAL_HELD_SOURCES = $(CURDIR)/eco/metal/metal_route.tcl $(CURDIR)/eco/metal/metal_held_final.tcl $(CURDIR)/scripts/metal_splice.py
+
+$(METAL_ECO_RESULTS)/6_final.odb: $(METAL_ECO_START) $(CURDIR)/eco/metal/metal_eco.tcl $(F_FLOW_SDC) $(METAL_HELD_SOURCES) | eco-cells
 	rm -rf $(METAL_ECO_RESULTS) && mkdir -p $(METAL_ECO_RESULTS)
 	cp $(F_FINAL_DIR)/6_final.sdc $(METAL_ECO_RESULTS)/6_final.sdc
 	METAL_ECO_ODB=$(METAL_ECO_START) METAL_ECO_SDC=$(F_CLOSE_SDC) METAL_ECO_OUT=$(METAL_ECO_RESULTS) \
 		METAL_ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" METAL_ECO_FAST_LIBS="$(ECO_FAST_LIBS)" METAL_ECO_THREADS=$(METAL_ECO_THREADS) \
 		METAL_ECO_KEEP_WIRES=$(METAL_ECO_KEEP_WIRES) METAL_ECO_HELD_PENALTY=$(METAL_ECO_HELD_PENALTY) \
+		METAL_ECO_ROUTE=$(METAL_ECO_ROUTE) METAL_ECO_ARRIVAL_WEIGHT=$(METAL_ECO_ARRIVAL_WEIGHT) \
 		$(PNR_EXE) -exit -no_init -threads $(METAL_ECO_THREADS) $(CURDIR)/eco/metal/metal_eco.tcl \
 		> $(METAL_ECO_RESULTS)/metal_eco.log 2>&1 || { tail -30 $(METAL_ECO_RESULTS)/metal_eco.log; exit 1; }
 	grep '^metal_eco:' $(METAL_ECO_RESULTS)/metal_eco.log
+ifeq ($(METAL_ECO_ROUTE),held)
+	python3 scripts/metal_splice.py prune --start $(F_FINAL_DIR)/6_final.def --patched $(METAL_ECO_RESULTS)/6_unrouted.def \
+		--changed $(METAL_ECO_RESULTS)/changed.txt $(addprefix --lef ,$(F_CLOSE_LEFS)) \
+		--out $(METAL_ECO_RESULTS)/6_pruned.def --report $(METAL_ECO_RESULTS)/pruned.csv
+	METAL_ROUTE_LEFS="$(F_CLOSE_LEFS)" METAL_ROUTE_DEF=$(METAL_ECO_RESULTS)/6_pruned.def \
+		METAL_ROUTE_CHANGED=$(METAL_ECO_RESULTS)/changed.txt \
+		METAL_ROUTE_OUT=$(METAL_ECO_RESULTS)/6_routed.def METAL_ROUTE_RADIUS=$(METAL_ROUTE_RADIUS) \
+		METAL_ROUTE_THREADS=$(METAL_ECO_THREADS) \
+		$(PNR_EXE) -exit -no_init -threads $(METAL_ECO_THREADS) $(CURDIR)/eco/metal/metal_route.tcl \
+		> $(METAL_ECO_RESULTS)/metal_route.log 2>&1 || { tail -30 $(METAL_ECO_RESULTS)/metal_route.log; exit 1; }
+	grep '^metal_route:\|Number of violations\|^Total wire length' $(METAL_ECO_RESULTS)/metal_route.log
+	python3 scripts/metal_splice.py splice --start $(F_FINAL_DIR)/6_final.def --patched $(METAL_ECO_RESULTS)/6_pruned.def \
+		--routed $(METAL_ECO_RESULTS)/6_routed.def --changed $(METAL_ECO_RESULTS)/changed.txt \
+		--released $(METAL_ECO_RESULTS)/released.txt --out $(METAL_ECO_RESULTS)/6_final.def
+	METAL_ROUTE_LEFS="$(F_CLOSE_LEFS)" METAL_ECO_OUT=$(METAL_ECO_RESULTS) METAL_ECO_THREADS=$(METAL_ECO_THREADS) \
+		$(PNR_EXE) -exit -no_init -threads $(METAL_ECO_THREADS) $(CURDIR)/eco/metal/metal_held_final.tcl \
+		> $(METAL_ECO_RESULTS)/metal_held_final.log 2>&1 || { tail -30 $(METAL_ECO_RESULTS)/metal_held_final.log; exit 1; }
+	grep '^metal_held_final:' $(METAL_ECO_RESULTS)/metal_held_final.log
+endif
 
 metal-eco: $(METAL_ECO_RESULTS)/6_final.odb
 

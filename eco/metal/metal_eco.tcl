@@ -35,6 +35,8 @@ foreach lib [input METAL_ECO_FAST_LIBS] {
 set ::clock_tree_built 1
 read_sdc [input METAL_ECO_SDC]
 set_propagated_clock [all_clocks]
+# Arrival times on placement estimates, to weigh the copies of a signal
+estimate_parasitics -placement
 
 # Record every cell's master and place, and every net's connections
 proc cell_places {block} {
@@ -216,10 +218,23 @@ proc net_nearest {net point} {
   return [list $near $place]
 }
 
+# Latest arrival at a net's driver, in ns, on the slow corner's estimates
+proc arrival {net} {
+  foreach iterm [$net getITerms] {
+    if { [is_output $iterm] } {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+    }
+  }
+  return 0.0
+}
+
 # Nearest copy of a signal to a point that can take one more load, as a literal
 # A literal is a net, its polarity against the signal, and the place of
 # its nearest pin.
-# A copy with wire on a held layer counts METAL_ECO_HELD_PENALTY um farther.
+# A copy with wire on a held layer counts METAL_ECO_HELD_PENALTY um farther,
+# and each ns of its arrival METAL_ECO_ARRIVAL_WEIGHT um farther, so that a
+# copy at the end of a chain of buffers is not taken only for being near.
 proc nearest_copy {net point} {
   set best ""
   set least 1e30
@@ -232,6 +247,7 @@ proc nearest_copy {net point} {
     if { [held_wire $candidate] } {
       set near [expr {$near + $::held_penalty}]
     }
+    set near [expr {$near + $::arrival_weight * [arrival $candidate]}]
     if { $near < $least } {
       set least $near
       set best [list $candidate $polarity $place]
@@ -262,6 +278,7 @@ proc held_wire {net} {
 
 # Spare cells by kind
 set held_penalty [expr {[info exists ::env(METAL_ECO_HELD_PENALTY)] ? $::env(METAL_ECO_HELD_PENALTY) : 0}]
+set arrival_weight [expr {[info exists ::env(METAL_ECO_ARRIVAL_WEIGHT)] ? $::env(METAL_ECO_ARRIVAL_WEIGHT) : 0}]
 set fanout_limit 8
 set spares [dict create]
 foreach inst [$block getInsts] {
@@ -296,6 +313,17 @@ proc take_spare {kind point purpose} {
   $best setDoNotTouch 0
   lappend ::report [list [$best getName] [[$best getMaster] getName] $purpose [format %.1f $least]]
   return $best
+}
+
+# Distance from a point to the nearest free spare of a kind
+proc spare_gap {kind point} {
+  set least 1e30
+  foreach inst [dict get $::spares $kind] {
+    if { ![dict exists $::used [$inst getName]] } {
+      set least [expr {min($least, [distance [centre $inst] $point])}]
+    }
+  }
+  return $least
 }
 
 # A free inverter of a spare's own cluster
@@ -383,12 +411,15 @@ puts [format "metal_eco: count's data cone %d cells, feedback loads %d, count re
   [dict size $cone] [llength [concat {*}[dict values $feedback]]] {*}$count_point]
 
 # Build an AND of literals from spare gates near their sources
-# Two true literals give a NAND, two inverted ones a NOR, and an inverted
-# literal beside a true one is first inverted, so every gate is a plain
-# two-input one. Each gate is the free spare nearest the mean place of its
-# inputs, so the tree stays within a few clusters.
-proc gate {kind point purpose pins output} {
-  set inst [take_spare $kind $point $purpose]
+# Two true literals give a NAND or an AND, two inverted ones a NOR or an OR,
+# and an inverted literal beside a true one is first inverted, so every
+# gate is a plain two-input one. Each gate is the free spare nearest the mean place of its
+# inputs and of the point that the tree's output goes to, so that the tree
+# stays within a few clusters and drifts toward its loads.
+proc gate {kind point purpose pins output {inst ""}} {
+  if { $inst eq "" } {
+    set inst [take_spare $kind $point $purpose]
+  }
   foreach {pin net} $pins {
     join_pin $inst $pin $net
   }
@@ -403,7 +434,7 @@ proc invert {literal purpose name} {
   return [list $out [expr {!$polarity}] $place]
 }
 
-proc and_tree {literals purpose name} {
+proc and_tree {literals purpose name {toward ""}} {
   set level 0
   while { [llength $literals] > 1 } {
     set next {}
@@ -420,10 +451,17 @@ proc and_tree {literals purpose name} {
           set second [invert $second $purpose ${name}_${level}_${index}_inv]
         }
       }
-      set point [mean_point [list [lindex $first 2] [lindex $second 2]]]
-      set kind [expr {[lindex $first 1] ? "nand" : "nor"}]
+      set point [mean_point [concat [list [lindex $first 2] [lindex $second 2]] [expr {$toward eq "" ? {} : [list $toward]}]]]
+      # Two true literals take a NAND or an AND, two inverted ones a NOR or
+      # an OR, whichever free spare is nearer
+      set options [expr {[lindex $first 1] ? {nand 0 and 1} : {nor 1 or 0}}]
+      lassign $options kind polarity other other_polarity
+      if { [spare_gap $other $point] < [spare_gap $kind $point] } {
+        set kind $other
+        set polarity $other_polarity
+      }
       lassign [gate $kind $point $purpose [list A [lindex $first 0] B [lindex $second 0]] ${name}_${level}_$index] out place
-      lappend next [list $out [expr {$kind eq "nor"}] $place]
+      lappend next [list $out $polarity $place]
       incr index
     }
     set literals $next
@@ -459,7 +497,7 @@ proc both {literal purpose name} {
 
 # Decode the read of ERRORS from the readback's own registers
 # clear = valid & address == 0x10
-set clear_tree [and_tree [address_literals $count_point {4}] "ERRORS read decode" clear]
+set clear_tree [and_tree [address_literals $count_point {4}] "ERRORS read decode" clear $count_point]
 lassign [both $clear_tree "ERRORS read decode" clear] clear clear_n
 puts "metal_eco: ERRORS read decoded from the readback's address and valid"
 
@@ -565,14 +603,29 @@ puts "metal_eco: the clear is taken off the feedback of 16 count bits"
 # ID bits [15:8] read 2
 # The record register's bits 8 and 9 take a readback of ID only at address
 # 0x00, where bit 8 is cleared and bit 9 set.
+# Each bit's gate is taken first, the spare nearest the midpoint of the
+# bit's data driver and its flip-flop, since the data arrive late; the
+# decode's gates then come from what is left.
 set record_point [mean_point [list [centre [dict get $record 8]] [centre [dict get $record 9]]]]
-set id_tree [and_tree [address_literals $record_point {}] "ID read decode" id]
+set bit_gates {}
+foreach {bit kind} {8 and 9 or} {
+  set flop [dict get $record $bit]
+  set data [[$flop findITerm D] getNet]
+  set source [centre $flop]
+  foreach iterm [$data getITerms] {
+    if { [is_output $iterm] } {
+      set source [centre [$iterm getInst]]
+    }
+  }
+  dict set bit_gates $bit [take_spare $kind [mean_point [list $source [centre $flop]]] "ID bit $bit"]
+}
+set id_tree [and_tree [address_literals $record_point {}] "ID read decode" id $record_point]
 lassign [both $id_tree "ID read decode" id] id id_n
 foreach {bit kind literal} [list 8 and $id_n 9 or $id] {
   set flop [dict get $record $bit]
   set data [[$flop findITerm D] getNet]
   dict set touched [$data getName] $data
-  lassign [gate $kind [centre $flop] "ID bit $bit" [list A $data B [lindex $literal 0]] id_bit$bit] net place
+  lassign [gate $kind [centre $flop] "ID bit $bit" [list A $data B [lindex $literal 0]] id_bit$bit [dict get $bit_gates $bit]] net place
   [$flop findITerm D] disconnect
   [$flop findITerm D] connect $net
 }
@@ -616,6 +669,15 @@ set changed [lsort $changed]
 # routed nets in place.
 # A net that only gained loads keeps its wire when METAL_ECO_KEEP_WIRES is
 # 1, and the router joins the new pins to it.
+# With METAL_ECO_ROUTE = held, this script stops before routing and writes
+# the patched database as DEF with the list of changed nets; the held-layer
+# route (metal_route.tcl and scripts/metal_splice.py) routes them below
+# Metal5 with every other wire fixed. Every changed net then keeps its
+# wire here, to be pruned there to the pins that it keeps.
+set route_mode [expr {[info exists ::env(METAL_ECO_ROUTE)] ? $::env(METAL_ECO_ROUTE) : "router"}]
+if { $route_mode ni {router held} } {
+  fail "METAL_ECO_ROUTE is $route_mode, not router or held"
+}
 set keep_wires [expr {[info exists ::env(METAL_ECO_KEEP_WIRES)] && $::env(METAL_ECO_KEEP_WIRES)}]
 set kept 0
 set held 0
@@ -632,7 +694,7 @@ foreach name $changed {
       set gained_only 0
     }
   }
-  if { $keep_wires && $gained_only } {
+  if { $route_mode eq "held" || ($keep_wires && $gained_only) } {
     incr kept
     continue
   }
@@ -643,14 +705,8 @@ foreach name $changed {
   odb::dbWire_destroy $wire
 }
 puts "metal_eco: [llength $changed] nets to route again, $kept keep their wire, $held lose wire on a held layer"
-set_routing_layers -signal Metal2-Metal4
-global_route -end_incremental
-detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
-global_connect
-check_placement
-check_antennas
 
-# Report the spares used and the changed nets
+# Report the spares used
 set handle [open [file join $out spares.csv] w]
 puts $handle "spare,cell,purpose,distance_um"
 foreach row $report {
@@ -658,6 +714,24 @@ foreach row $report {
   puts $handle "$spare,$cell,\"$purpose\",$distance"
 }
 close $handle
+puts "metal_eco: [llength $report] spares used, [llength $changed] nets changed"
+
+if { $route_mode eq "held" } {
+  set handle [open [file join $out changed.txt] w]
+  puts $handle [join $changed "\n"]
+  close $handle
+  write_def [file join $out 6_unrouted.def]
+  puts "metal_eco: done, [llength $changed] nets left for the held-layer route"
+  exit 0
+}
+set_routing_layers -signal Metal2-Metal4
+global_route -end_incremental
+detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
+global_connect
+check_placement
+check_antennas
+
+# Report the changed nets
 set handle [open [file join $out nets.csv] w]
 puts $handle "net,pins,wire_um"
 foreach name $changed {
@@ -670,7 +744,6 @@ foreach name $changed {
   puts $handle [format "%s,%d,%.1f" $name [llength [$net getITerms]] $length]
 }
 close $handle
-puts "metal_eco: [llength $report] spares used, [llength $changed] nets changed"
 
 # Write the database, DEF and netlist
 write_db [file join $out 6_final.odb]
