@@ -86,29 +86,29 @@ bragg_eco,timed_endpoints,31670
 bragg_eco,wire_length_um,3.51903e+06
 bragg_f,bench_range_cell_cycles,637426
 bragg_f,bench_trailer_latency_cycles,560000
-bragg_f,cell_area_um2,828689
+bragg_f,cell_area_um2,831046
 bragg_f,core_area_um2,2.90069e+06
 bragg_f,die_area_um2,2.98412e+06
 bragg_f,excepted_endpoints,0
 bragg_f,exceptions,4
-bragg_f,hold_slack_ns,0.037574
+bragg_f,hold_slack_ns,0.063259
 bragg_f,period_ns,8.87784
-bragg_f,power_mw,15.7883
-bragg_f,setup_slack_ns,0.092045
+bragg_f,power_mw,15.568
+bragg_f,setup_slack_ns,0.060073
 bragg_f,synth_cells,46975
 bragg_f,timed_endpoints,32660
-bragg_f,wire_length_um,4.70308e+06
+bragg_f,wire_length_um,4.69966e+06
 bragg_f_eco,bench_range_cell_cycles,637426
 bragg_f_eco,bench_trailer_latency_cycles,560000
-bragg_f_eco,cell_area_um2,828689
+bragg_f_eco,cell_area_um2,831046
 bragg_f_eco,core_area_um2,2.90069e+06
 bragg_f_eco,die_area_um2,2.98412e+06
 bragg_f_eco,excepted_endpoints,0
 bragg_f_eco,exceptions,4
-bragg_f_eco,hold_slack_ns,0.056908
+bragg_f_eco,hold_slack_ns,0.063411
 bragg_f_eco,period_ns,8.87784
-bragg_f_eco,power_mw,15.7897
-bragg_f_eco,setup_slack_ns,0.086727
+bragg_f_eco,power_mw,15.5692
+bragg_f_eco,setup_slack_ns,0.063315
 bragg_f_eco,synth_cells,47147
 bragg_f_eco,timed_endpoints,32660
-bragg_f_eco,wire_length_um,4.71368e+06
+bragg_f_eco,wire_length_um,4.71126e+06
