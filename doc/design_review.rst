@@ -399,7 +399,7 @@ The plan of revision E (specification, Revision E) was reviewed in the same way,
 
 The review also recomputed and found sound the snapped die height (333 rows, 1,258.74 um), the bands (516.9 um against 739.9 um), free rows of about 1.39 mm² filled to about 0.58, the core utilization of about 65%, the middle row's crossing tracks (about 1,430 on Metal2 and Metal4 for about 600 nets), the pin counts, and the synchronizer's removal (at most 0.034 ns in the kit). ``make e-crossings`` counts 650 nets and 1,502 tracks on the record build's placed layout, 976 of them at the global route's adjusted capacity. The review could not judge IR drop, the band split or CI time without revision D's measured figures.
 
-The plan of revision F and of metal revision 2 (specification, Revision F and Metal revision 2) was reviewed in the same way, given the requirements, the plan, the draft limits of ``bragg_f`` and ``bragg_f_eco`` beside revision E's, the kit's LEF and Liberty and the sign-off command's help. It gave F1 to F3 and six minor points (F4 to F9), each fixed in the plan. F10 to F14 come from revision F's layout runs and the ECO's tests.
+The plan of revision F and of metal revision 2 (specification, Revision F and Metal revision 2) was reviewed in the same way, given the requirements, the plan, the draft limits of ``bragg_f`` and ``bragg_f_eco`` beside revision E's, the kit's LEF and Liberty and the sign-off command's help. It gave F1 to F3 and six minor points (F4 to F9), each fixed in the plan. F10 to F16 come from revision F's layout runs and the ECO's tests.
 
 .. list-table::
    :header-rows: 1
@@ -474,11 +474,21 @@ The plan of revision F and of metal revision 2 (specification, Revision F and Me
      - The spare clock gates as sinks of the tree builder each took a branch of their own: 178 more clock buffers and 0.8 mW, 185,889 nJ on the workload against at most 177,700. With them, the closure stage also failed to legalize its resized cells beside the fixed spares.
      - serious
      - The tree is built without them, and each gate then joins the nearest net of clk's tree with room for a sink, through an even count of inverters.
-     - Revision F's sign-off power and goals: 179,096 nJ against at most 177,700, 0.79% over, listed in signoff/pending (runs record "Revision F closure")
+     - Revision F's first layout's sign-off power and goals: 179,096 nJ against at most 177,700, 0.79% over (runs record "Revision F closure"); closed by F15
    * - F14
      - The metal-only change rerouted nets that had wire on Metal5, the count bits whose readback copy runs east and the address bits, and the router used Metal5 for some new branches, so Via4 and Metal5 change.
      - serious
-     - Nets that only gain a load keep their wire, and copies with wire on a held layer count 300 um farther when the script picks its inputs. Metal5 and Via4 still change and are listed.
-     - ``make metal-masks`` (runs record "Metal revision 2 mapping and route")
+     - First, nets that only gain a load kept their wire and copies with wire on a held layer counted 300 um farther: Metal5 and Via4 still changed (56 changes). Then the held-layer route: each changed net's wire pruned to the pins it keeps, every other net fixed as special wire, Via4 blocked around the changed nets but for windows at the cuts already there.
+     - ``make metal-masks`` (Via4, Metal5, TopVia1 and TopMetal1 unchanged); the splice's comparison of each changed net's held wire; sign-off's ``frozen`` check (runs record "Metal revision 2 mapping and route")
+   * - F15
+     - Revision F's first layout had 101 more clock tree cells than revision E for the same sinks (0.23 mW), from the placement around the clusters, and tree-stage trials of cluster diameter and skew bound moved nothing. Its 148 buffers drew 0.677 mW of internal power, an ``sg13g2_buf_8`` 7.5 uW against 0.7 uW for an ``sg13g2_inv_8``.
+     - serious
+     - The tree is built from inverters and buffers no larger than ``sg13g2_buf_2``: clock power 3.486 mW against 3.733. The clock then arrives up to 0.32 ns later at slow, and 1,852 interface arcs move beyond 0.1 ns against revision E's, all listed.
+     - Revision F's sign-off power and goals: 176,598 nJ within 177,700 (runs record "Revision F closure"); ``make handoff-f-compare`` (runs record "Revision F drop-in")
+   * - F16
+     - With revision F's later clock at the readback registers, the change's first mapping missed setup by up to 0.914 ns at slow, on the clear's path and on the ID path, where the gate of ID bit 8 had gone to a farther cluster.
+     - serious
+     - Literals weigh each copy's arrival, decode gates lean toward their loads and take an AND or OR where nearer, and the ID bits' gates are taken first, near their data's driver and flip-flop.
+     - ``make metal-timing`` (new paths +0.210 ns) and the ECO's sign-off timing (runs record "Metal revision 2 mapping and route")
 
 The review also recomputed and found sound the limits files (figures equal to revision E's, with four zero goals and the frozen table in the ECO's), the die (2,984,120 um²), the stacks' current (about 3.9 uA a stack against 1.2 mA for three cuts at 0.4 mA, and a rail at about 60 uA for one stack against 0.44 mA), the register cases (a clear with an error at the same edge, a reset during a read, a read with ``s_axis_tlast`` low, and the ID change) and scan and hold around the new gates.

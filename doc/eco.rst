@@ -243,7 +243,10 @@ File                                    Contents
 ``eco/metal/tb.patch``                  The directed run ``clear_on_read`` of the top-level testbench
 ``eco/metal/design.json``               Revision F's file list with the two patched copies, and the ten runs
 ``eco/metal/metal.mk``                  The make targets below
-``eco/metal/metal_eco.tcl``             The ECO script on the routed database
+``eco/metal/metal_eco.tcl``             The ECO script on the routed database: finds the registers, maps the change onto the spares
+``eco/metal/metal_route.tcl``           The held-layer route: every other net fixed, the changed nets routed below Via4
+``eco/metal/metal_held_final.tcl``      Database, netlist and net report of the held-layer route
+``scripts/metal_splice.py``             Prunes each changed net's wire to the pins it keeps, and splices the route into the patched DEF
 ``eco/metal/metal_timing.tcl``          Slack of the new paths on the ECO's extracted wires
 ``tests/faults/metal/``                 Planted faults, as patches against the patched copies
 ``tests/unit/metal/tb_registers.sv``    The register file's testbench
@@ -266,7 +269,7 @@ Target                       What it does
 ``metal-faults-test``        Applies each planted fault to a copy and fails unless some run fails for every fault
 ``metal-synth``              Synthesizes the patched RTL on its own, as the reference of the equivalence check
 ``metal-equivalence``        Proves that netlist equal to the patched RTL
-``metal-eco``                Runs ``eco/metal/metal_eco.tcl`` on revision F's closed database and writes the ECO's database, DEF, netlist, ``spares.csv`` and ``nets.csv``
+``metal-eco``                Runs ``eco/metal/metal_eco.tcl`` on revision F's closed database, prunes the changed nets' wire, routes them with every other net fixed and Via4 blocked around them, splices the route into the patched DEF, and writes the ECO's database, DEF, netlist, ``spares.csv`` and ``nets.csv``. ``METAL_ECO_ROUTE = router`` gives the first version's incremental route on the whole database instead
 ``metal-final``              Merges the GDS and copies the views to ``build/bragg_f_eco/final``
 ``metal-timing``             Extracts the ECO's wires with the updated rules, spreads them to the slow and fast corners, and reports the setup and hold slack through every new net in ``new_paths.csv``
 ``metal-masks``              Compares revision F's GDS with the ECO's layer by layer and lists the masks that changed. ``gds-layers-test`` shows the compare failing on one Metal5 rectangle and on a cut file

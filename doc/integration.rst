@@ -437,7 +437,7 @@ The chain lengths are unchanged, but the order of the flip-flops follows the new
 Revision F
 ----------
 
-Revision F (level ``bragg_f``) is revision E with spare cells and thinner grid stacks, a drop-in for revision E (specification, Revision F). The die, every pin's place, the pin order, the TopMetal1 straps, the feed points (``signoff/bragg_e.feeds.toml``) and the 1.9344 um² of gate on ``clk`` are revision E's, and every port carries revision E's values in the same cycles. You put revision F in revision E's place and re-close the interface arcs that moved, which ``signoff/bragg_f.interface.csv`` lists with both figures (743 of 2,184 beyond 0.1 ns). The largest moves at the slow corner are -1.168 ns on the setup of ``s_axis_tdata[50]``, -0.741 ns on the hold of ``s_axis_tdata[15]``, +0.449 ns on the latest output of ``m_rec_data[6]`` and +1.444 ns on ``scan_out[1]`` in shift mode, and the clock's insertion moves by less than 0.04 ns (runs record "Revision F drop-in").
+Revision F (level ``bragg_f``) is revision E with spare cells and thinner grid stacks, a drop-in for revision E (specification, Revision F). The die, every pin's place, the pin order, the TopMetal1 straps, the feed points (``signoff/bragg_e.feeds.toml``) and the 1.9344 um² of gate on ``clk`` are revision E's, and every port carries revision E's values in the same cycles. You put revision F in revision E's place and re-close the interface arcs that moved, which ``signoff/bragg_f.interface.csv`` lists with both figures (1,852 of 2,184 beyond 0.1 ns). Revision F's clock tree is built from inverters and small buffers for its energy goal, and reaches the registers later: the slow model's insertion runs from 1.314 to 2.782 ns against revision E's 1.195 to 2.458 ns. So every east output leaves later, by 0.21 to 0.84 ns at slow (+0.839 ns on ``m_rec_data[20]``), the west inputs need less setup and more hold (-0.900 ns on the setup of ``s_axis_tdata[50]``, +0.595 ns on the hold of ``s_axis_tdata[20]``), and ``scan_out[1]`` leaves 2.279 ns later in shift mode (runs record "Revision F drop-in").
 
 The block holds 80 clusters of spare cells, one about every 147 um in x and two or more in each band, for later changes in metal and vias alone. Each holds two inverters, a NAND, a NOR, an AND, an OR, an AOI, an OAI, a multiplexer, an XOR, two buffers, two reset flip-flops behind a clock gate of their own and four tie cells. Their inputs are tied and their outputs open, and they draw leakage only, apart from the clock gates' clock pins. The spares are in the netlist and the GDS like any cell, and the hand-off netlist names them ``spare_*``. Static IR drop rises with the thinner stacks but stays well within the block's share of the limit (Power).
 
@@ -446,7 +446,7 @@ Metal revision 2
 
 Metal revision 2 (level ``bragg_f_eco``) is revision F changed in metal and vias alone: ERRORS (0x10) clears when it is read, and ID bits [15:8] read 2, so software can tell the two apart (interface, Metal revision 2). Software that reads ERRORS to sum errors over time must add the values that it reads, because each read starts the count again. Every other register, packet and record is revision F's, and a read of any other address changes nothing.
 
-The base layers, the clock tree, the ports, the pins, the pin order and the outline are revision F's, so the chip's placement and floorplan stand. The masks that change are Metal2 to Metal5 and Via1 to Via4. Via4 and Metal5 were meant to hold, and three attempts could not keep them (``signoff/pending``; runs record "Metal revision 2 mapping and route"). TopVia1, TopMetal1 and every base layer are unchanged. The views are written as for revision F (``make handoff-metal``, into ``build/bragg_f_eco/handoff``), with the ECO script and the RTL patch beside them.
+The base layers, the clock tree, the ports, the pins, the pin order and the outline are revision F's, so the chip's placement and floorplan stand. The masks that change are Metal2 to Metal4 and Via1 to Via3; Metal1, Via4, Metal5, TopVia1, TopMetal1 and every base layer are unchanged (``make metal-masks``; runs record "Metal revision 2 mapping and route"). The views are written as for revision F (``make handoff-metal``, into ``build/bragg_f_eco/handoff``), with the ECO script and the RTL patch beside them.
 
 Checks
 ------

@@ -767,7 +767,7 @@ Figure                            Revision E        Revision F
 Stacks of VDD and VSS             2,717 and 2,723   1,036 and 1,037
 Cuts a level                      3                 2
 Mean current of a stack           5.3 uA            13.9 uA
-Static IR drop (sign-off)         0.074%            0.271%
+Static IR drop (sign-off)         0.074%            0.244%
 ================================  ================  ================
 
 Global routing
@@ -778,24 +778,24 @@ Global routing must end with no overflow against the adjusted capacity before de
 =================================  ==============  ==============
 Global route, after repair         Revision E      Revision F
 =================================  ==============  ==============
-Tracks over adjusted capacity      9,702           5,934
-Congestion on Metal2               1,309           929
-Congestion on Metal3               7,184           4,559
-Congestion on Metal4               262             200
-Congestion on Metal5               2,130           981
+Tracks over adjusted capacity      9,702           5,728
+Congestion on Metal2               1,309           903
+Congestion on Metal3               7,184           4,776
+Congestion on Metal4               262             155
+Congestion on Metal5               2,130           1,060
 =================================  ==============  ==============
 
-The congestion rows are the router's per-layer sums of demand over capacity on the crowded gcell edges, whose totals read 10,885 and 6,669.
+The congestion rows are the router's per-layer sums of demand over capacity on the crowded gcell edges, whose totals read 10,885 and 6,894. Revision F's figures are those of the layout with its final tree (below); its first layout, on which the three attempts were made, read 5,934 tracks.
 
 Repair and closure
 ~~~~~~~~~~~~~~~~~~
 
-The tree, the repair margin of zero and the port constraints are revision E's. Revision F was not laid out at another repair margin, so revision E's stands. The closure stage on the routed database aims at 0.09 ns, not revision E's 0.05 ns, because sign-off read 0.007 to 0.034 ns below the closure stage's timer on revision F's paths that end in a long net behind a small gate (runs record "Revision F closure").
+The repair margin of zero and the port constraints are revision E's. Revision F was not laid out at another repair margin, so revision E's stands. The tree keeps revision E's settings and inverter root, but its cells are inverters and buffers no larger than ``sg13g2_buf_2`` (``CTS_BUF_LIST``): with every buffer, revision F's first layout had 101 more tree cells than revision E for the same sinks, and the larger buffers draw five to ten times the internal power of inverters of the same drive, so the clock group drew 3.733 mW and the workload took 179,096 nJ, 0.79% over the goal. With the smaller cells it draws 3.486 mW; the clock reaches the registers up to 0.32 ns later at slow, which moves the interface arcs that the drop-in list gives (runs record "Revision F closure"). The closure stage on the routed database aims at 0.09 ns, not revision E's 0.05 ns, because sign-off read 0.007 to 0.034 ns below the closure stage's timer on revision F's paths that end in a long net behind a small gate (runs record "Revision F closure").
 
 Sign-off
 ~~~~~~~~
 
-Revision F must pass sign-off on the locked limits of ``bragg_f`` at 8.87784 ns with the updated rules and the cell Liberty 0.1.4: setup at least +0.044 ns at slow, hold met in both modes at every corner, no banned instance, IR drop within 3%, the die at most 2,985,000 um², and ``workload_energy_nj`` at most 177,700. A first timing run on its first routed database showed that sign-off's constrained and electrical checks accept the tied spares (runs record "Revision F spare plan"). The record run gives setup +0.092 ns and hold +0.038 ns, IR drop 0.271%, no banned instance, and 179,096 nJ on the workload, which misses the energy goal by 0.79%, because the clock tree that reaches the spare clock gates and the gates' own clock pins draw about 0.23 mW (runs record "Revision F closure"). The miss is listed in signoff/pending.
+Revision F must pass sign-off on the locked limits of ``bragg_f`` at 8.87784 ns with the updated rules and the cell Liberty 0.1.4: setup at least +0.044 ns at slow, hold met in both modes at every corner, no banned instance, IR drop within 3%, the die at most 2,985,000 um², and ``workload_energy_nj`` at most 177,700. A first timing run on its first routed database showed that sign-off's constrained and electrical checks accept the tied spares (runs record "Revision F spare plan"). The record run gives SIGNOFF PASS: setup +0.060 ns and hold +0.063 ns, IR drop 0.244%, no banned instance, 15.568 mW and 176,598 nJ on the workload, within the energy goal (runs record "Revision F closure").
 
 Metal revision 2
 ----------------
