@@ -7,9 +7,9 @@ What changed
 ------------
 
 - ``signoff/bragg_f.limits.toml`` and ``signoff/bragg_f_eco.limits.toml``, the locked limits, are copied in unchanged. ``signoff/bragg_f.toml`` includes the first with revision E's feed points; ``signoff/bragg_f_eco.toml`` includes the second, names revision F's routed DEF as the frozen start, and plants the three faults of the read clear.
-- Revision F has its own settings and hooks (``flow/revision_f/``, ``build/bragg_f``) over revision E's: the spare clusters placed ahead of global placement, the rail stacks thinned to one in four straps with two cuts, the spare clock gates joined to the finished tree, and the closure aimed at 0.09 ns.
+- Revision F has its own settings and hooks (``flow/revision_f/``, ``build/bragg_f``) over revision E's: the spare clusters placed ahead of global placement, the rail stacks thinned to one in four straps with two cuts, the spare clock gates joined to the finished tree, a tree of inverters and buffers no larger than ``sg13g2_buf_2``, and the closure aimed at 0.09 ns.
 - ``make f-spares`` and ``make f-stacks`` hold the clusters' count, mix, ties and spacing and every rail piece's end stacks, each with its bad-input test. The floorplan check leaves the spare flip-flops out of the scan targets, and the cell report counts the spares apart.
-- Metal revision 2 is a set of patches in ``eco/metal/`` that make applies to copies: RTL, model, testbench and the regenerated cases, with a register file testbench for the same-edge case and three planted faults. ``eco/metal/metal_eco.tcl`` maps the change onto the spares of revision F's routed database and reroutes only the changed nets.
+- Metal revision 2 is a set of patches in ``eco/metal/`` that make applies to copies: RTL, model, testbench and the regenerated cases, with a register file testbench for the same-edge case and three planted faults. ``eco/metal/metal_eco.tcl`` maps the change onto the spares of revision F's routed database, and the held-layer route (``scripts/metal_splice.py``, ``eco/metal/metal_route.tcl``) routes the changed nets with every other net fixed and Via4 blocked around them, so that Via4, Metal5, TopVia1 and TopMetal1 are unchanged.
 - ``make metal-masks`` compares revision F's GDS with the ECO's layer by layer (``scripts/gds_layers.py``), ``make metal-scan`` holds the ECO's scan chains to revision F's, and ``make metal-trace-compare`` holds the ECO's port traces to revision F's but for the readbacks of 0x00 and 0x10.
 - ``make release-inputs`` holds the 348 files that release 5.0 held outside documents, records and CI to their checksums.
 
@@ -25,20 +25,22 @@ Level             Database                                     State
 ``bragg_c``       Revision C                                   Signed off, figures as in release 3.0
 ``bragg_d``       Revision D                                   Signed off at 8.87784 ns, figures as in release 4.0
 ``bragg_e``       Revision E, revision D in a smaller die      Signed off at 8.87784 ns, figures as in release 5.0
-``bragg_f``       Revision E with spares and thinner stacks    Record run SIGNOFF OPEN: energy 0.79% over its goal
-``bragg_f_eco``   Metal revision 2 on revision F               Record run SIGNOFF FAIL: Via4, Metal5, energy
+``bragg_f``       Revision E with spares and thinner stacks    Signed off at 8.87784 ns, figures as in this release
+``bragg_f_eco``   Metal revision 2 on revision F               Signed off with Via4 and above held, figures as here
 ``bragg_scan``    Scan revision by ECO on ``bragg_eco``        Not implemented: over its size gate (8.19% against 5%)
 ================  ===========================================  ==========================================================
 
 Sign-off
 --------
 
-Release 6.0's run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone beside the locked limits, has not been made. Revision F's figures were recorded by ``signoff run signoff/bragg_f.toml --record`` on the layout of commit 5d939aa, and metal revision 2's by ``signoff run signoff/bragg_f_eco.toml --record`` on the ECO of that layout with the script of commit a92a4b2. Revision F's ended in SIGNOFF OPEN with only its energy goal open. Metal revision 2's passed 29 checks and ended in SIGNOFF FAIL on its frozen Via4 and Metal5, which are listed, and on the same energy goal, listed for it after the run. CI passed in a fresh clone of commit a92a4b2: 15 steps passed, 0 failed, in 16 minutes.
+Release 6.0 is commit c142246. Its sign-off was made in two runs with the release bars, each in a fresh clone placed beside the locked limits so that the lock check compared them: ``make -k signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` on commit d116b36, which ended in SIGNOFF PASS for ``bragg``, ``bragg_eco``, ``bragg_b``, ``bragg_c``, ``bragg_d`` and ``bragg_e`` with their record checks and kept ``bragg_scan``'s size-gate figure, and was stopped when it reached revision F, whose files had changed since; and ``make -k signoff-f signoff-f-eco SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` on commit c142246, which ended in SIGNOFF PASS for ``bragg_f`` and ``bragg_f_eco``, with revision F's drop-in comparison against revision E's views built in the same run and the spoiled reset cases of both. The files that the earlier levels read are the same in both commits (``make release-inputs``). One ``make signoff`` over all nine levels takes over four hours and was not made (runs record "Release 6.0").
+
+Before the release runs, revision F's and metal revision 2's figures were recorded by ``make signoff-f SIGNOFF_FLAGS=--record`` and ``make signoff-f-eco SIGNOFF_FLAGS=--record`` on the layout of commit 8b762f7, both SIGNOFF PASS. Revision F draws 15.568 mW and takes 176,598 nJ on the workload, within its goal of 177,700 nJ, with setup +0.060 ns and hold +0.063 ns; metal revision 2 keeps Via4, Metal5, TopVia1 and TopMetal1 unchanged, adds, removes, resizes and moves no cell, and has setup +0.063 ns and hold +0.063 ns. CI passed in a fresh clone of commit 801bd5c: 15 steps passed, 0 failed, in 14 minutes.
 
 Views
 -----
 
-``make handoff-f`` and ``make handoff-metal`` write revision F's and metal revision 2's views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes) into ``build/bragg_f/handoff`` and ``build/bragg_f_eco/handoff``, the ECO's with its script and RTL patch. The typical and fast models of both fail the hand-off's own interpolation check on one arc and are kept beside the others as ``.lib.failed`` (``signoff/pending``).
+``make handoff-f`` and ``make handoff-metal`` write revision F's and metal revision 2's views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes) into ``build/bragg_f/handoff`` and ``build/bragg_f_eco/handoff``, the ECO's with its script and RTL patch. Every view of both passes the hand-off's own checks.
 
 Release 5.0
 ===========

@@ -823,7 +823,7 @@ A metal ECO cannot size or add cells, so the change is built from two-input spar
 =========================  ==================================================================================
 Function                   Spare gates
 =========================  ==================================================================================
-Read decode of ERRORS      An AND of ``readback_valid`` and the eight address bits as a tree of NAND and NOR gates, with inverters where polarities differ and one more for the clear's other polarity
+Read decode of ERRORS      An AND of ``readback_valid`` and the eight address bits as a tree of NAND, NOR, AND and OR gates, with inverters where polarities differ and one more for the clear's other polarity
 Count feedback             16 gates, one for each bit: an AND with the low-true clear, a multiplexer whose other input stays tied low, or a NAND or AOI followed by an inverter of its cluster
 Clear buffers              One buffer for each group of at most four of the clear's 16 loads, within the fanout limit of 8
 ID bits 8 and 9            A decode of a read of 0x00 of the same form, an AND that clears record bit 8 and an OR that sets record bit 9
@@ -852,19 +852,19 @@ Start database            Revision F's routed database (``build/bragg_f/flow/fin
 Cells                     None added, removed, resized or moved
 ========================  ============================================================
 
-The ECO therefore changes the masks from Metal1 to Metal4 and Via1 to Via3 only, and it runs no density fill on the held layers. Holding Metal5 is a target. If it cannot be held, the masks that change are listed in ``signoff/pending`` with the reason.
+The ECO therefore changes the masks from Metal1 to Metal4 and Via1 to Via3 only, and it runs no density fill on the held layers. Holding Metal5 is a target. If it cannot be held, the masks that change are listed in ``signoff/pending`` with the reason. The router's own incremental route changed Via4 and Metal5, so the changed nets are routed in a session of their own: each keeps its old wire cut back to the pins that it keeps, every other net is fixed, and Via4 is blocked around them but where cuts already stand (document "Late kit update", section Metal revision 2; runs record "Metal revision 2 mapping and route").
 
 ====================================================  ====================  =============================
 Figure                                                Target                Metal revision 2
 ====================================================  ====================  =============================
-Spares used                                                                 54
-Largest distance of a spare from the logic it joins                         355.8 um
-Nets changed                                                                125 (sign-off counts 139)
+Spares used                                                                 53
+Largest distance of a spare from the logic it joins                         255.2 um
+Nets changed                                                                119 (sign-off counts 122)
 Cells added, removed, resized, moved                  0                     0
-Worst setup through the new nets, slow                at least +0.044 ns    +0.337 ns
-Setup at slow                                         at least +0.044 ns    +0.087 ns
-Hold, worst                                           at least 0 ns         +0.057 ns
-Masks changed                                         Metal1 to Metal4 and  Metal2 to Metal5, Via1 to
-                                                      Via1 to Via3          Via4 (Via4 and Metal5 open)
-``workload_energy_nj``                                at most 177,700       179,113 (open, as revision F)
+Worst setup through the new nets, slow                at least +0.044 ns    +0.210 ns
+Setup at slow                                         at least +0.044 ns    +0.063 ns
+Hold, worst                                           at least 0 ns         +0.063 ns
+Masks changed                                         Metal1 to Metal4 and  Metal2 to Metal4, Via1 to
+                                                      Via1 to Via3          Via3
+``workload_energy_nj``                                at most 177,700       176,611
 ====================================================  ====================  =============================

@@ -77,7 +77,19 @@ Metal4          749.7 um²             87
 Sign-off
 --------
 
-SIGNOFF_PLACEHOLDER
+``make signoff-f-eco SIGNOFF_FLAGS=--record`` on the layout of commit 8b762f7 ran the ECO's own checks and then ``signoff run signoff/bragg_f_eco.toml --record``, which ended in SIGNOFF PASS with 31 checks passed. Excerpt of its summary::
+
+    PASS  frozen       10 of 10 items passed, 210 s
+    PASS  slack        42 of 42 items passed, 140 s
+    PASS  gatesim      20 of 20 items passed, 678 s
+    PASS  equiv        6 of 6 items passed, 702 s
+    PASS  drc          3 of 3 items passed, 1612 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 49 s
+    figures: ... power_mw=15.569 period_ns=8.8778 setup_slack_ns=0.063315 hold_slack_ns=0.063411 ...
+    SIGNOFF PASS bragg_f_eco: 31 passed; not applicable: rebuilt, levels, record
+
+The frozen table's ten items (base layers, clock tree, ports, pins, pin order, outline, and the layers Via4, Metal5, TopVia1 and TopMetal1) each report 0 changes, with no cell added, removed, resized or moved and 122 nets rerouted by sign-off's count. Setup is +0.063 ns at slow and hold +0.063 ns, power 15.569 mW and 176,611 nJ on the workload, within the goal of 177,700 nJ. The patched testbench passed on the RTL and both netlists (``gatesim``, 20 of 20), the final netlist is equal to the patched RTL's own synthesized one (``equiv``), and the three planted faults were caught. Before the sign-off run the ECO's own checks passed: ``metal-masks`` (held layers unchanged), ``gds-layers-test``, ``metal-scan`` (eight chains equal to revision F's), ``metal-trace-compare`` and its test, the spoiled reset cases, and the views (``make handoff-metal``), whose typical and fast models now pass the hand-off's interpolation check.
 
 First version
 -------------

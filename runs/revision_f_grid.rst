@@ -21,12 +21,12 @@ Revision E, release 5.0                    9,702        1,309      7,184      26
 2. Band split. With the streaks gone, about three quarters of the overflow lay in band A. Four more rows moved from band B to band A took 2,553 tracks off. The pin script spreads the pins along the bands, so every pin moved, by up to 14.7 um (``make handoff-f-compare``: ``73 of 73 east pins moved ..., largest +0.000, -14.700 um``), and revision F would no longer be a drop-in. A hook that spread the pins with the middle row lifted back to revision E's place kept them, but that layout read -1.080 ns (total -78 ns) on its extracted wires and the closure stage moved 161 start cells and stopped. The split was dropped.
 3. Region. The map of attempt 2 shows what is left as one block under SPEC2, whose pins face the FFT's datapath there. A partial blockage held the cells under SPEC2, across band A's height, to 55% during the first global placement, and revision E's incremental pass then placed again from there with the mouths alone in force. The overflow grew by 555 tracks, because the datapath spread to both sides of the window and its wires to SPEC2's pins crossed the window anyway. The blockage was dropped.
 
-Revision F keeps attempt 1, 5,934 tracks over, listed. Detailed routing of it ended with no violation.
+Revision F keeps attempt 1, 5,934 tracks over, listed. Detailed routing of it ended with no violation. The layout kept with the later tree of inverters and small buffers (runs record "Revision F closure") ends 5,728 tracks over, with congestion sums of 903, 4,776, 155 and 1,060 on Metal2 to Metal5 (5,834 on Metal2 to Metal4), and its detailed routing also ends with no violation.
 
 Maps
 ----
 
-``doc/images/bragg_e_congestion.png`` shows revision E's overflow and ``doc/images/bragg_f_congestion.png`` revision F's as kept, both drawn by ``scripts/congestion_map.py`` over the routed layout's macros (``make e-congestion-map`` and ``make f-congestion-map``), red for horizontal and blue for vertical.
+``doc/images/bragg_e_congestion.png`` shows revision E's overflow and ``doc/images/bragg_f_congestion.png`` revision F's as kept (the layout of the record build of commit 8b762f7), both drawn by ``scripts/congestion_map.py`` over the routed layout's macros (``make e-congestion-map`` and ``make f-congestion-map``), red for horizontal and blue for vertical.
 
 IR drop
 -------
@@ -35,8 +35,10 @@ IR drop
 Figure                         Revision E      Revision F
 =============================  ==============  ==============
 Stacks of VDD and VSS          2,717, 2,723    1,036, 1,037
-Static IR drop (sign-off)      0.074%          0.271%
+Static IR drop (sign-off)      0.074%          0.244%
 =============================  ==============  ==============
+
+Revision F's first layout (commit 5d939aa), with the same grid, read 0.271%.
 
 The drop is within the specification's derivation (0.83% at most at the densest rail) and the 3% limit.
 
@@ -46,5 +48,7 @@ Wire length
 =============================  ===========  ===========  ===========
 Figure                         Revision D   Revision E   Revision F
 =============================  ===========  ===========  ===========
-Routed wire length (sign-off)  4.160 m      4.814 m      4.703 m
+Routed wire length (sign-off)  4.160 m      4.814 m      4.700 m
 =============================  ===========  ===========  ===========
+
+Revision F's first layout read 4.703 m.

@@ -716,7 +716,7 @@ One row for each run of the layout flow that decided something. Slack figures ar
      - not read
      - not read
      - revision_f_grid
-   * - Revision F, gates joined after the tree, revision E's bands (record)
+   * - Revision F, gates joined after the tree, revision E's bands (first record, energy missed)
      - sign-off
      - +0.092
      - 0
@@ -726,7 +726,7 @@ One row for each run of the layout flow that decided something. Slack figures ar
      - 58,011
      - 828,689
      - revision_f_closure
-   * - Metal revision 2 on revision F (record)
+   * - Metal revision 2 on revision F's first layout (first record, Via4 and Metal5 changed)
      - sign-off
      - +0.087
      - 0
@@ -736,3 +736,33 @@ One row for each run of the layout flow that decided something. Slack figures ar
      - 58,011 (54 spares used)
      - 828,689
      - metal_revision_2
+   * - Revision F, tree of inverters and buffers up to sg13g2_buf_2 (record)
+     - sign-off
+     - +0.060
+     - 0
+     - +0.063
+     - 5,728 (adjusted)
+     - 0
+     - 57,721
+     - 831,046
+     - revision_f_closure
+   * - Metal revision 2 on revision F, held-layer route (record)
+     - sign-off
+     - +0.063
+     - 0
+     - +0.063
+     - not run (scratch route)
+     - 0
+     - 57,721 (53 spares used)
+     - 831,046
+     - metal_revision_2
+   * - Release 6.0, fresh clones of d116b36 (bragg to bragg_e) and c142246 (bragg_f, bragg_f_eco)
+     - sign-off, eight databases in two runs
+     - +0.392, +0.044, +0.184, +0.052, +0.075, +0.059, +0.060 and +0.063
+     - 0
+     - +0.064, +0.026, +0.068, +0.048, +0.039, +0.035, +0.063 and +0.063
+     - not read
+     - 0
+     - 49,393, 49,807, 55,796, 55,443, 56,387, 55,760, 57,721 and 57,721 placed
+     - not read
+     - release_6_0
