@@ -46,6 +46,9 @@ include tools/tools.mk
 -include flow/revision_f/revision_f.mk
 -include eco/metal/metal.mk
 -include tools/trace_metal.mk
+-include flow/revision_g/revision_g.mk
+-include tests/revision_g/bench.mk
+-include tools/trace_g.mk
 
 # Synthesis and cell counts
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.txt
@@ -98,12 +101,12 @@ test: flow-test flow-test-stops
 endif
 test: eco-test scan-size-test
 
-# Inputs of bragg, bragg_eco, bragg_scan, bragg_b, bragg_c, bragg_d and bragg_e, held to release 5.0
-# Release 5.0's lists hold every row of release 4.0's unchanged, and release
-# 4.0's lists themselves.
-RELEASE_INPUTS = signoff/release_5_0.sha256 tools/release_5_0.sha256
+# Inputs of every released level, bragg to bragg_f_eco, held to release 6.0
+# Release 6.0's lists hold every row of release 5.0's unchanged, and the
+# earlier releases' lists themselves.
+RELEASE_INPUTS = signoff/release_6_0.sha256 tools/release_6_0.sha256
 
-.PHONY: release-inputs release-inputs-test release-4-0-lists release-5-0-lists
+.PHONY: release-inputs release-inputs-test release-4-0-lists release-5-0-lists release-6-0-lists
 release-inputs:
 	python3 scripts/release_inputs.py $(RELEASE_INPUTS)
 
@@ -129,6 +132,16 @@ RELEASE_5_0_COMMIT = e0be5e0
 release-5-0-lists:
 	python3 scripts/release_inputs.py signoff/release_5_0.sha256 --write $(RELEASE_5_0_COMMIT) --outside 'tools/*'
 	python3 scripts/release_inputs.py tools/release_5_0.sha256 --write $(RELEASE_5_0_COMMIT) --part 'tools/*' \
+		--outside 'tools/*.rst'
+
+# Write release 6.0's lists
+# They are taken from the release commit c142246, whose two runs made
+# release 6.0. The later commits of that release change only documents.
+RELEASE_6_0_COMMIT = c142246
+
+release-6-0-lists:
+	python3 scripts/release_inputs.py signoff/release_6_0.sha256 --write $(RELEASE_6_0_COMMIT) --outside 'tools/*'
+	python3 scripts/release_inputs.py tools/release_6_0.sha256 --write $(RELEASE_6_0_COMMIT) --part 'tools/*' \
 		--outside 'tools/*.rst'
 
 # Show the check refusing a tree with a solver file and a search file of revision D changed
