@@ -164,50 +164,133 @@ test: handoff-f-compare-test metal-copies-test
 ci:
 	bash scripts/ci_steps.sh
 
-# Whole sign-off from a clean checkout: layout, own checks, views and the sign-off command, then the ECO
-SIGNOFF_JOBS ?= 6
+# Whole sign-off from a clean checkout, every level side by side
+# One lane builds the levels' layouts, ECOs and views in turn, each at its own
+# pinned thread count (at most 8), so that every database repeats the
+# released one. Two more lanes run the levels' own checks and the sign-off
+# command at SIGNOFF_JOBS each, a level once the views that it compares
+# against are built. With SIGNOFF_JOBS at 3 the lanes stay within 15 cores.
+# Each step runs its own make without parallel jobs. A failed step is
+# written down in LEVEL_STATUS and the other levels go on;
+# the run fails at the end unless every step left its mark of success.
+SIGNOFF_JOBS ?= 3
+LEVEL_STATUS  = $(BUILD)/levels
+LEVEL_STEPS   = top-views b-views c-views d-views e-views f-views metal-views g-views \
+	top-checks b-checks c-checks d-checks e-checks f-checks metal-checks g-checks
 FINAL_NETLIST = $(BUILD)/flow/final/$(TOP).v
 
-.PHONY: signoff
+.PHONY: signoff signoff-levels $(addprefix level-,$(LEVEL_STEPS))
+
 signoff:
+	rm -rf $(LEVEL_STATUS) && mkdir -p $(LEVEL_STATUS)
+	$(MAKE) --no-print-directory eco-kit
+	$(MAKE) --no-print-directory -j 3 signoff-levels SIGNOFF_JOBS=$(SIGNOFF_JOBS)
+	@missing=0; for step in $(LEVEL_STEPS); do \
+		if [ -f $(LEVEL_STATUS)/$$step.done ]; then echo "signoff: $$step passed"; \
+		else echo "signoff: $$step FAILED, see $(LEVEL_STATUS)/$$step.log"; missing=1; fi; \
+	done; grep -h '^SIGNOFF ' $(LEVEL_STATUS)/*.log || true; exit $$missing
+
+signoff-levels: $(addprefix level-,$(LEVEL_STEPS))
+
+# Run one step into its log, and mark it done or failed
+define level_step
+	@echo "signoff: $(1) started at $$(date +%H:%M:%S)"
+	@if $(MAKE) --no-print-directory -j 1 $(1) SIGNOFF_JOBS=$(SIGNOFF_JOBS) > $(LEVEL_STATUS)/$(1).log 2>&1; then \
+		touch $(LEVEL_STATUS)/$(1).done; echo "signoff: $(1) passed at $$(date +%H:%M:%S)"; \
+	else \
+		touch $(LEVEL_STATUS)/$(1).failed; echo "signoff: $(1) FAILED at $$(date +%H:%M:%S)"; \
+		tail -5 $(LEVEL_STATUS)/$(1).log; \
+	fi
+	@grep -h '^SIGNOFF ' $(LEVEL_STATUS)/$(1).log || true
+endef
+
+# Layout lane, in turn
+level-b-views:
+	$(call level_step,b-views)
+level-c-views: | level-b-views
+	$(call level_step,c-views)
+level-top-views: | level-c-views
+	$(call level_step,top-views)
+level-d-views: | level-top-views
+	$(call level_step,d-views)
+level-e-views: | level-d-views
+	$(call level_step,e-views)
+level-f-views: | level-e-views
+	$(call level_step,f-views)
+level-metal-views: | level-f-views
+	$(call level_step,metal-views)
+level-g-views: | level-metal-views
+	$(call level_step,g-views)
+
+# First lane of checks
+level-b-checks: level-b-views
+	$(call level_step,b-checks)
+level-top-checks: level-top-views | level-b-checks
+	$(call level_step,top-checks)
+level-e-checks: level-d-views level-e-views | level-top-checks
+	$(call level_step,e-checks)
+level-g-checks: level-f-views level-metal-views level-g-views | level-e-checks
+	$(call level_step,g-checks)
+
+# Second lane of checks
+level-c-checks: level-b-views level-c-views
+	$(call level_step,c-checks)
+level-d-checks: level-c-views level-d-views | level-c-checks
+	$(call level_step,d-checks)
+level-f-checks: level-e-views level-f-views | level-d-checks
+	$(call level_step,f-checks)
+level-metal-checks: level-f-views level-metal-views | level-f-checks
+	$(call level_step,metal-checks)
+
+# Each level on its own, in series: views, then checks
+.PHONY: signoff-top signoff-b signoff-c signoff-d signoff-e signoff-f signoff-f-eco signoff-g
+signoff-top signoff-b signoff-c signoff-d signoff-e signoff-f signoff-g:
+	$(MAKE) $(patsubst signoff-%,%,$@)-views
+	$(MAKE) $(patsubst signoff-%,%,$@)-checks
+
+signoff-f-eco:
+	$(MAKE) metal-views
+	$(MAKE) metal-checks
+
+.PHONY: $(LEVEL_STEPS)
+
+# Top level and its ECO
+top-views:
 	$(MAKE) synth cells
 	$(MAKE) flow-final
+	$(MAKE) handoff
+	$(MAKE) eco-kit eco-final
+	$(MAKE) handoff-eco
+	$(MAKE) handoff-eco-pins
+
+top-checks:
 	python3 scripts/tie_loads.py $(FINAL_NETLIST)
 	$(MAKE) flow-check-routed
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) xcheck-stitched SCAN_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) handoff
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) eco-kit eco-final
 	python3 scripts/tie_loads.py $(BUILD)/eco/final/$(TOP).v
 	$(MAKE) flow-check-routed FLOORPLAN_ROUTED=$(BUILD)/eco/final/$(TOP).def
-	$(MAKE) handoff-eco
-	$(MAKE) handoff-eco-pins
 	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) -j 4 liberty-whatif LIBERTY_NAME=$(TOP)
-	$(MAKE) -j 4 liberty-whatif LIBERTY_NAME=$(TOP)_eco
+	$(MAKE) -j $(SIGNOFF_JOBS) liberty-whatif LIBERTY_NAME=$(TOP)
+	$(MAKE) -j $(SIGNOFF_JOBS) liberty-whatif LIBERTY_NAME=$(TOP)_eco
 	$(MAKE) scan-unit scan-bearing scan-rtl
 	$(MAKE) scan-size || echo "signoff: bragg_scan is over its ECO size gate, as signoff/pending lists"
 	$(MAKE) reset-spoiled
-	$(MAKE) signoff-b
-	$(MAKE) signoff-c
-	$(MAKE) signoff-d
-	$(MAKE) signoff-e
-	$(MAKE) signoff-f
-	$(MAKE) signoff-f-eco
 
-# Revision B from synthesis to its views and sign-off, with its own checks
-.PHONY: signoff-b
-signoff-b:
+# Revision B
+b-views:
 	$(MAKE) b-synth
 	$(MAKE) b-final
+	$(MAKE) handoff-b
+
+b-checks:
 	$(MAKE) b-check
 	python3 scripts/tie_loads.py $(B_FLOW_FINAL)/bragg.v
 	$(MAKE) b-check-routed
 	$(MAKE) b-scan-shift b-xcheck b-xcheck-stitched
 	$(MAKE) reset-spoiled DESIGN=$(B_DESIGN) BENCH_DIR=$(B_ROOT)/tb
 	$(MAKE) bearing-b
-	$(MAKE) handoff-b
 	mkdir -p $(HANDOFF_B_WORK)
 	status=0; $(DROPIN_COMPARE) $(HANDOFF_B_RELEASE) $(HANDOFF_B_OUT) --reclosure $(HANDOFF_B_RECLOSURE) \
 		--csv $(HANDOFF_B_WORK)/dropin.csv || status=$$?; \
@@ -215,12 +298,14 @@ signoff-b:
 		echo "signoff: revision B's views miss the drop-in comparison where signoff/pending lists"; }
 	signoff run signoff/bragg_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-# Revision C from synthesis to its views and sign-off, with its own checks
-.PHONY: signoff-c
-signoff-c:
-	test -f $(HANDOFF_B_OUT)/bragg.lef -a -f $(B_CLOSE)/6_final.odb || { $(MAKE) b-synth && $(MAKE) b-final && $(MAKE) handoff-b; }
+# Revision C, whose port clock report and drop-in comparison read revision B's layout and views
+c-views:
 	$(MAKE) c-synth
 	$(MAKE) c-final
+	$(MAKE) handoff-c
+
+c-checks:
+	test -f $(HANDOFF_B_OUT)/bragg.lef -a -f $(B_CLOSE)/6_final.odb || { echo "c-checks: build revision B's views first"; exit 1; }
 	$(MAKE) c-check
 	python3 scripts/tie_loads.py $(C_FLOW_FINAL)/bragg.v
 	$(MAKE) c-check-routed
@@ -232,7 +317,6 @@ signoff-c:
 	$(MAKE) c-scan-shift c-xcheck c-xcheck-stitched
 	$(MAKE) c-trace-compare c-trace-compare-test c-gate-fractions
 	$(MAKE) reset-spoiled DESIGN=$(C_DESIGN) BENCH_DIR=$(C_ROOT)/tb
-	$(MAKE) handoff-c
 	mkdir -p $(HANDOFF_C_WORK)
 	status=0; $(HANDOFF_C_CLOCK_GATE) $(HANDOFF_C_OUT)/bragg.lef || status=$$?; \
 		$(DROPIN_COMPARE) $(HANDOFF_C_RELEASE) $(HANDOFF_C_OUT) --reclosure $(HANDOFF_C_RECLOSURE) \
@@ -242,15 +326,15 @@ signoff-c:
 	signoff run signoff/bragg_c.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) c-breakdown
 
-# Revision D from synthesis to its views and sign-off, with its own checks
-# The drop-in comparison needs revision C's views, which the run of
-# signoff-c writes, and builds them where they are missing.
-.PHONY: signoff-d
-signoff-d:
-	test -f $(HANDOFF_C_OUT)/bragg.lef || { $(MAKE) c-synth && $(MAKE) c-final && $(MAKE) handoff-c; }
+# Revision D, whose drop-in comparison reads revision C's views
+d-views:
 	$(MAKE) d-synth
 	$(MAKE) d-equivalence
 	$(MAKE) d-final
+	$(MAKE) handoff-d
+
+d-checks:
+	test -f $(HANDOFF_C_OUT)/bragg.lef || { echo "d-checks: build revision C's views first"; exit 1; }
 	$(MAKE) d-check
 	python3 scripts/tie_loads.py $(D_FLOW_FINAL)/bragg.v
 	$(MAKE) d-check-routed
@@ -259,7 +343,6 @@ signoff-d:
 	$(MAKE) d-trace-compare d-trace-compare-test d-gate-fractions
 	$(MAKE) d-scan-clear-proof d-scan-clear-proof-test d-search-proof d-search-proof-test
 	$(MAKE) reset-spoiled DESIGN=$(D_DESIGN) BENCH_DIR=$(D_ROOT)/tb BENCH_PERIOD=+period_ns=8.87784
-	$(MAKE) handoff-d
 	mkdir -p $(HANDOFF_D_WORK)
 	status=0; $(HANDOFF_C_CLOCK_GATE) $(HANDOFF_D_OUT)/bragg.lef || status=$$?; \
 		$(DROPIN_COMPARE) $(HANDOFF_D_RELEASE) $(HANDOFF_D_OUT) --reclosure $(HANDOFF_D_RECLOSURE) \
@@ -269,16 +352,15 @@ signoff-d:
 	signoff run signoff/bragg_d.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) d-breakdown
 
-# Revision E from synthesis to its views and sign-off, with its own checks
-# The interface comparison and the port clock report need revision D's
-# views and layout, which the run of signoff-d writes, and builds them
-# where they are missing.
-.PHONY: signoff-e
-signoff-e:
-	test -f $(HANDOFF_D_OUT)/bragg.lef -a -f $(D_CLOSE)/6_final.odb || { $(MAKE) d-synth && $(MAKE) d-final && $(MAKE) handoff-d; }
+# Revision E, whose interface comparison and port clock report read revision D's views and layout
+e-views:
 	$(MAKE) e-synth
 	$(MAKE) e-equivalence
 	$(MAKE) e-final
+	$(MAKE) handoff-e
+
+e-checks:
+	test -f $(HANDOFF_D_OUT)/bragg.lef -a -f $(D_CLOSE)/6_final.odb || { echo "e-checks: build revision D's views first"; exit 1; }
 	$(MAKE) e-check e-check-test
 	python3 scripts/tie_loads.py $(E_FLOW_FINAL)/bragg.v
 	$(MAKE) e-check-routed
@@ -286,20 +368,21 @@ signoff-e:
 	$(MAKE) e-scan-shift e-xcheck e-xcheck-stitched
 	$(MAKE) e-trace-compare e-trace-compare-test
 	$(MAKE) reset-spoiled DESIGN=$(E_DESIGN) BENCH_DIR=$(E_ROOT)/tb BENCH_PERIOD=+period_ns=8.87784
-	$(MAKE) handoff-e
 	$(MAKE) handoff-e-compare handoff-e-compare-test
 	signoff run signoff/bragg_e.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) e-breakdown
 
-# Revision F from synthesis to its views and sign-off, with its own checks
-# The drop-in comparison needs revision E's views, which the run of
-# signoff-e writes, and builds them where they are missing.
-.PHONY: signoff-f
-signoff-f:
-	test -f $(HANDOFF_E_OUT)/bragg.lef || { $(MAKE) e-synth && $(MAKE) e-final && $(MAKE) handoff-e; }
+# Revision F, whose drop-in comparison reads revision E's views
+f-views:
 	$(MAKE) f-synth
 	$(MAKE) f-equivalence
 	$(MAKE) f-final
+	status=0; $(MAKE) -k handoff-f || status=$$?; \
+		test $$status -eq 0 || { grep -q "^bragg_f_handoff" signoff/pending && \
+		echo "signoff: revision F's views miss their checks where signoff/pending lists"; }
+
+f-checks:
+	test -f $(HANDOFF_E_OUT)/bragg.lef || { echo "f-checks: build revision E's views first"; exit 1; }
 	$(MAKE) f-check f-spares f-stacks
 	$(MAKE) f-spares-test f-stacks-test
 	python3 scripts/tie_loads.py $(F_FLOW_FINAL)/bragg.v
@@ -307,9 +390,6 @@ signoff-f:
 	$(MAKE) f-scan-shift f-xcheck f-xcheck-stitched
 	$(MAKE) f-trace-compare f-trace-compare-test
 	$(MAKE) reset-spoiled DESIGN=$(F_DESIGN) BENCH_DIR=$(F_ROOT)/tb BENCH_PERIOD=+period_ns=8.87784
-	status=0; $(MAKE) -k handoff-f || status=$$?; \
-		test $$status -eq 0 || { grep -q "^bragg_f_handoff" signoff/pending && \
-		echo "signoff: revision F's views miss their checks where signoff/pending lists"; }
 	status=0; $(MAKE) handoff-f-compare || status=$$?; \
 		test $$status -eq 0 || { grep -q "^bragg_f_handoff" signoff/pending && \
 		echo "signoff: revision F's interface comparison misses where signoff/pending lists"; }
@@ -317,18 +397,22 @@ signoff-f:
 	signoff run signoff/bragg_f.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) f-breakdown
 
-# Metal revision 2 on revision F's routed database, with its own checks
-.PHONY: signoff-f-eco
-signoff-f-eco:
-	test -f $(F_FLOW_FINAL)/bragg.def -a -f $(HANDOFF_F_OUT)/bragg.lef || { $(MAKE) f-synth && $(MAKE) f-final && $(MAKE) handoff-f; }
+# Metal revision 2 on revision F's routed database
+metal-views:
+	test -f $(F_FLOW_FINAL)/bragg.def -a -f $(HANDOFF_F_OUT)/bragg.lef || { echo "metal-views: build revision F's views first"; exit 1; }
 	$(MAKE) metal-copies metal-cases
-	$(MAKE) metal-copies-test metal-cases-test
-	$(MAKE) metal-bench metal-unit metal-faults-test
-	$(MAKE) metal-trace-compare metal-trace-compare-test
 	$(MAKE) metal-synth
 	$(MAKE) metal-equivalence
 	$(MAKE) metal-final
 	$(MAKE) metal-timing
+	status=0; $(MAKE) -k handoff-metal || status=$$?; \
+		test $$status -eq 0 || { grep -q "^bragg_f_eco_handoff" signoff/pending && \
+		echo "signoff: metal revision 2's views miss their checks where signoff/pending lists"; }
+
+metal-checks:
+	$(MAKE) metal-copies-test metal-cases-test
+	$(MAKE) metal-bench metal-unit metal-faults-test
+	$(MAKE) metal-trace-compare metal-trace-compare-test
 	status=0; $(MAKE) metal-masks || status=$$?; \
 		test $$status -eq 0 || { grep -q "^bragg_f_eco_masks" signoff/pending && \
 		echo "signoff: metal revision 2 changes held masks where signoff/pending lists"; }
@@ -336,9 +420,6 @@ signoff-f-eco:
 	$(MAKE) metal-scan metal-scan-test
 	$(MAKE) reset-spoiled DESIGN=$(METAL_DESIGN) BENCH_FILES=$(METAL_BENCH) BENCH_CASES=$(METAL_CASES)/ \
 		BENCH_DIR=$(METAL_ECO_ROOT)/tb BENCH_PERIOD=+period_ns=8.87784
-	status=0; $(MAKE) -k handoff-metal || status=$$?; \
-		test $$status -eq 0 || { grep -q "^bragg_f_eco_handoff" signoff/pending && \
-		echo "signoff: metal revision 2's views miss their checks where signoff/pending lists"; }
 	signoff run signoff/bragg_f_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Small layout picture for the README, from the final layout's picture
