@@ -1,0 +1,67 @@
+// 1024x64 single-port SRAM wrapper
+
+module bragg_sram_1024x64 (
+    input  logic        clk,
+    input  logic        read_clock,
+    input  logic        rst_n,
+    input  logic        req_en,
+    input  logic        req_write,
+    input  logic [9:0]  req_addr,
+    input  logic [63:0] req_wdata,
+    output logic [63:0] rdata
+);
+
+    logic        enable_q;
+    logic        write_q;
+    logic [9:0]  addr_q;
+    logic [63:0] wdata_q;
+    logic [63:0] macro_dout;
+
+    // Register the request
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enable_q <= 1'b0;
+            write_q <= 1'b0;
+            addr_q <= '0;
+            wdata_q <= '0;
+        end else begin
+            enable_q <= req_en;
+            write_q <= req_write;
+            addr_q <= req_addr;
+            wdata_q <= req_wdata;
+        end
+    end
+
+    // Macro with its test port tied off
+    RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
+        .A_CLK(clk),
+        .A_MEN(enable_q),
+        .A_WEN(write_q),
+        .A_REN(enable_q & ~write_q),
+        .A_ADDR(addr_q),
+        .A_DIN(wdata_q),
+        .A_DLY(1'b1),
+        .A_DOUT(macro_dout),
+        .A_BM({64{1'b1}}),
+        .A_BIST_CLK(1'b0),
+        .A_BIST_EN(1'b0),
+        .A_BIST_MEN(1'b0),
+        .A_BIST_WEN(1'b0),
+        .A_BIST_REN(1'b0),
+        .A_BIST_ADDR('0),
+        .A_BIST_DIN('0),
+        .A_BIST_BM('0)
+    );
+
+    // Capture the read data at the macro pins
+    // These registers load on a gated clock of their own rather than an enable,
+    // because the read path from the macro pins has no room for a mux.
+    always_ff @(posedge read_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            rdata <= '0;
+        end else begin
+            rdata <= macro_dout;
+        end
+    end
+
+endmodule
