@@ -1,0 +1,267 @@
+include = ["signoff/bragg_g.limits.toml", "signoff/bragg_e.feeds.toml"]
+name = "bragg_g"
+# Revision G: revision F with the two pattern tables in one 1024x64 macro and
+# metal revision 2's register change in its source, with revision E's feed
+# points.
+design = "design_g.json"
+
+[files]
+synth = "build/bragg_g/synth/bragg_synth.v"
+def = "build/bragg_g/flow/final/bragg.def"
+gds = "build/bragg_g/flow/final/bragg.gds"
+
+# corners with the updated extraction rules and the PDK's cell Liberty
+# Revision G is built and timed on the updated kit at every stage, with the
+# cell Liberty of revision 0.1.4 that make links into build/eco/kit/lib after
+# checking its revision string. Sign-off spreads IHP's rules to maximum and
+# minimum RC only under the kit's file name, which the updated rules keep in a
+# folder of their own.
+[[corner]]
+name = "slow_1p08V_125C"
+rcx = "build/eco/kit/openrcx/IHP_rcx_patterns.rules"
+lib = "build/eco/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+rcx = "build/eco/kit/openrcx/IHP_rcx_patterns.rules"
+lib = "build/eco/kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+rcx = "build/eco/kit/openrcx/IHP_rcx_patterns.rules"
+lib = "build/eco/kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/revision_d/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# scan enters after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped after the floorplan and stitched after global placement"
+
+# reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two-stage reset synchronizer"
+
+# faults
+
+# a trailer one cycle late must fail the testbench's latency check, planted in
+# revision G's control unit
+[[fault]]
+name = "trailer_late"
+patch = "tests/faults/revision_g/trailer_late.patch"
+fails = "bench:run/test=workload,cases=,period_ns=8.87784"
+
+# faults in the squarer of the two-source scan, in revision C's solver
+[[fault]]
+name = "square_truncated"
+patch = "tests/faults/revision_c/square_truncated.patch"
+fails = "bench:run/test=reset,cases=,period_ns=8.87784"
+
+[[fault]]
+name = "part_truncated"
+patch = "tests/faults/revision_c/part_truncated.patch"
+fails = "bench:run/test=range,cases=,period_ns=8.87784"
+
+# faults in the operands of u^H a, in revision C's solver
+[[fault]]
+name = "cross_field_swapped"
+patch = "tests/faults/revision_c/cross_field_swapped.patch"
+fails = "bench:run/test=range,cases=,period_ns=8.87784"
+
+[[fault]]
+name = "imaginary_sign"
+patch = "tests/faults/revision_c/imaginary_sign.patch"
+fails = "bench:run/test=lines,cases=,period_ns=8.87784"
+
+# faults in the minimum rule, caught by the shaped scan curves, in revision
+# B's scan module, which revision C keeps
+[[fault]]
+name = "run_last_bearing"
+patch = "tests/faults/revision_b/run_last_bearing.patch"
+fails = "bench:run/test=plateaus,cases=,period_ns=8.87784"
+
+[[fault]]
+name = "run_not_falling"
+patch = "tests/faults/revision_b/run_not_falling.patch"
+fails = "bench:run/test=plateaus,cases=,period_ns=8.87784"
+
+[[fault]]
+name = "wrap_run_span"
+patch = "tests/faults/revision_b/wrap_run_span.patch"
+fails = "bench:run/test=plateaus,cases=,period_ns=8.87784"
+
+[[fault]]
+name = "rank_value_only"
+patch = "tests/faults/revision_b/rank_value_only.patch"
+fails = "bench:run/test=plateaus,cases=,period_ns=8.87784"
+
+# each new clock gate: a wrong enable trips its load assertion, and an enable
+# stuck at 1, which changes no port, trips its idle assertion
+# Jacobi gate
+[[fault]]
+name = "jacobi_load_left_out"
+patch = "tests/faults/revision_c/jacobi_load_left_out.patch"
+fails = "bench:run/test=workload,cases=,period_ns=8.87784"
+says = "jacobi_gate_closed"
+
+[[fault]]
+name = "jacobi_enable_stuck"
+patch = "tests/faults/revision_c/jacobi_enable_stuck.patch"
+fails = "bench:run/test=workload,cases=,period_ns=8.87784"
+says = "jacobi_gate_idle"
+
+# rotation gate
+[[fault]]
+name = "rotation_first_start_left_out"
+patch = "tests/faults/revision_c/rotation_first_start_left_out.patch"
+fails = "bench:run/test=workload,cases=,period_ns=8.87784"
+says = "rotation_gate_closed"
+
+[[fault]]
+name = "rotation_enable_stuck"
+patch = "tests/faults/revision_c/rotation_enable_stuck.patch"
+fails = "bench:run/test=workload,cases=,period_ns=8.87784"
+says = "rotation_gate_idle"
+
+# scan gate
+[[fault]]
+name = "scan_ending_left_out"
+patch = "tests/faults/revision_c/scan_ending_left_out.patch"
+fails = "bench:run/test=workload,cases=,period_ns=8.87784"
+says = "scan_gate_closed"
+
+[[fault]]
+name = "scan_enable_stuck"
+patch = "tests/faults/revision_c/scan_enable_stuck.patch"
+fails = "bench:run/test=workload,cases=,period_ns=8.87784"
+says = "scan_gate_idle"
+
+# operand gate of the multipliers
+[[fault]]
+name = "operand_destination_only"
+patch = "tests/faults/revision_c/operand_destination_only.patch"
+fails = "bench:run/test=workload,cases=,period_ns=8.87784"
+says = "operand_gate_closed"
+
+[[fault]]
+name = "operand_enable_stuck"
+patch = "tests/faults/revision_c/operand_enable_stuck.patch"
+fails = "bench:run/test=workload,cases=,period_ns=8.87784"
+says = "operand_gate_idle"
+
+# product gate
+[[fault]]
+name = "product_gate_early"
+patch = "tests/faults/revision_c/product_gate_early.patch"
+fails = "bench:run/test=workload,cases=,period_ns=8.87784"
+says = "product_gate_closed"
+
+[[fault]]
+name = "product_enable_stuck"
+patch = "tests/faults/revision_c/product_enable_stuck.patch"
+fails = "bench:run/test=workload,cases=,period_ns=8.87784"
+says = "product_gate_idle"
+
+# accumulator gate
+[[fault]]
+name = "acc_enable_late"
+patch = "tests/faults/revision_c/acc_enable_late.patch"
+fails = "bench:run/test=workload,cases=,period_ns=8.87784"
+says = "acc_gate_closed"
+
+[[fault]]
+name = "acc_enable_stuck"
+patch = "tests/faults/revision_c/acc_enable_stuck.patch"
+fails = "bench:run/test=workload,cases=,period_ns=8.87784"
+says = "acc_gate_idle"
+
+# FFT unit gate, whose enable stuck at 1 survives the mutants because no port
+# shows it, planted in revision G's control unit
+[[fault]]
+name = "fft_enable_stuck"
+patch = "tests/faults/revision_g/fft_enable_stuck.patch"
+fails = "bench:run/test=workload,cases=,period_ns=8.87784"
+says = "fft_gate_closed"
+
+[[fault]]
+name = "scan_clear_left_out"
+patch = "tests/faults/revision_c/scan_clear_left_out.patch"
+fails = "bench:run/test=workload,cases=,period_ns=8.87784"
+says = "scan_gate_closed"
+
+# record count register of the search unit: a count that leaves region 0 out
+# fails the records, and its assertion fires at the next range cell's search
+[[fault]]
+name = "record_count_stale"
+patch = "tests/faults/revision_d/record_count_stale.patch"
+fails = "bench:run/test=workload,cases=,period_ns=8.87784"
+says = "record_count_sum"
+
+# the FFT's mode decodes, registered a cycle ahead in revision D: a copy one
+# cycle late trips its assertion and corrupts the transform
+[[fault]]
+name = "lane_decode_late"
+patch = "tests/faults/revision_d/lane_decode_late.patch"
+fails = "bench:run/test=workload,cases=,period_ns=8.87784"
+says = "mode_decode_current"
+
+# faults of the read clear, carried over from metal revision 2 to revision G's
+# register file
+[[fault]]
+name = "clear_stuck_zero"
+patch = "tests/faults/revision_g/clear_stuck_zero.patch"
+fails = "bench"
+
+[[fault]]
+name = "clear_wrong_address"
+patch = "tests/faults/revision_g/clear_wrong_address.patch"
+fails = "bench"
+
+# An error is counted only when a beat is accepted, which is never at the
+# clearing edge, so only the register file's own testbench sees this one.
+[[fault]]
+name = "clear_loses_error"
+patch = "tests/faults/revision_g/clear_loses_error.patch"
+command = "make g-unit"
+says = "registers FAILED"
+
+# faults of the pattern memory: a PAT0 load that wraps into PAT1's half, a
+# bearing's two words swapped, and the capture gate stuck closed
+[[fault]]
+name = "pat0_wraps_into_pat1"
+patch = "tests/faults/revision_g/pat0_wraps_into_pat1.patch"
+fails = "bench:run/test=pattern_halves,cases=,period_ns=8.87784"
+
+[[fault]]
+name = "bearing_words_swapped"
+patch = "tests/faults/revision_g/bearing_words_swapped.patch"
+fails = "bench:run/test=pattern_halves,cases=,period_ns=8.87784"
+
+[[fault]]
+name = "capture_gate_stuck_closed"
+patch = "tests/faults/revision_g/capture_gate_stuck_closed.patch"
+fails = "bench:run/test=pattern_halves,cases=,period_ns=8.87784"
+says = "pat_capture_gate_closed"
