@@ -422,6 +422,31 @@ metal-checks:
 		BENCH_DIR=$(METAL_ECO_ROOT)/tb BENCH_PERIOD=+period_ns=8.87784
 	signoff run signoff/bragg_f_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+# Revision G, whose drop-in comparison reads revision F's views and whose trace compare reads metal revision 2's copies
+g-views:
+	$(MAKE) g-synth
+	$(MAKE) g-equivalence
+	$(MAKE) g-final
+	$(MAKE) handoff-g
+
+g-checks:
+	test -f $(HANDOFF_F_OUT)/bragg.lef || { echo "g-checks: build revision F's views first"; exit 1; }
+	test -f $(METAL_BENCH) -a -f $(METAL_CASES)/configuration.rec || { echo "g-checks: build metal revision 2's copies first"; exit 1; }
+	$(MAKE) g-copies g-cases
+	$(MAKE) g-copies-test g-cases-test
+	$(MAKE) g-unit g-faults-test
+	$(MAKE) g-trace-compare g-trace-compare-test
+	$(MAKE) g-check g-check-test g-spares g-stacks
+	$(MAKE) g-spares-test g-stacks-test
+	python3 scripts/tie_loads.py $(G_FLOW_FINAL)/bragg.v
+	$(MAKE) g-check-routed g-spares-routed g-stacks-routed
+	$(MAKE) g-scan-shift g-xcheck g-xcheck-stitched
+	$(MAKE) reset-spoiled DESIGN=$(G_DESIGN) MACROS="$(G_MACROS)" BENCH_FILES=$(G_BENCH) BENCH_CASES=$(G_CASES)/ \
+		BENCH_DIR=$(G_ROOT)/tb BENCH_PERIOD=+period_ns=8.87784
+	$(MAKE) handoff-g-compare
+	signoff run signoff/bragg_g.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) g-breakdown
+
 # Small layout picture for the README, from the final layout's picture
 .PHONY: picture
 picture: $(BUILD)/flow/final/$(TOP).png
