@@ -265,3 +265,11 @@ name = "capture_gate_stuck_closed"
 patch = "tests/faults/revision_g/capture_gate_stuck_closed.patch"
 fails = "bench:run/test=pattern_halves,cases=,period_ns=8.87784"
 says = "pat_capture_gate_closed"
+
+# ingest unit gate of revision G's ingest file, whose busy output stuck at 1
+# changes no port and survives the mutants of other draws
+[[fault]]
+name = "ingest_busy_stuck"
+patch = "tests/faults/revision_g/ingest_busy_stuck.patch"
+fails = "bench:run/test=workload,cases=,period_ns=8.87784"
+says = "ingest_gate_closed"
