@@ -483,6 +483,6 @@ G_CONGESTION_DEF ?= $(G_FLOW_FINAL)/bragg.def
 g-congestion-map:
 	python3 scripts/congestion_map_g.py --report $(G_FLOW_REPORTS)/congestion.rpt --def $(G_CONGESTION_DEF) \
 		--lef-dir $(G_SRAMS)/lef --out $(G_ROOT)/congestion.ppm
-	convert $(G_ROOT)/congestion.ppm -resize 640x -colors 32 PNG8:$(G_ROOT)/congestion.png
+	convert $(G_ROOT)/congestion.ppm -resize 640x -colors 32 PNG8:doc/images/bragg_g_congestion.png
 
 -include flow/revision_g/handoff.mk
