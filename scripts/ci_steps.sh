@@ -32,38 +32,26 @@ step() {
     fi
 }
 
-# Released levels, held to release 5.0, which holds release 4.0's inputs too
-step ci-release-inputs "inputs of bragg, bragg_eco, bragg_scan, bragg_b, bragg_c, bragg_d and bragg_e as in release 5.0" \
-    make release-inputs
+# Released levels, bragg to bragg_f_eco, held to release 6.0, which holds the earlier releases' inputs too
+step ci-release-inputs "inputs of every released level as in release 6.0" make release-inputs
 step ci-bad-inputs "checks refuse bad inputs" make test
 
-# Revision F, its synthesis first, which makes the kit's cell Liberty that sign-off reads
-step ci-f-synthesis "revision F: synthesis and cell report without banned cells" make f-synth
-step ci-f-signoff "revision F: lock, design and bench" signoff run signoff/bragg_f.toml -j 4 \
-    --only lock,design,bench --out build/bragg_f/signoff_ci
-step ci-f-place "revision F: flow through placement, spares and thinned stacks included" make f-place
-step ci-f-floorplan "revision F: floorplan, pin span, band, scan and feed targets, placed cell report" make f-check
-step ci-f-spares "revision F: spare clusters' count, mix, ties and spacing, and the check refusing bad layouts" \
-    make f-spares f-spares-test
-step ci-f-stacks "revision F: end stacks of every rail piece, and the check refusing a missing one" \
-    make f-stacks f-stacks-test
-step ci-f-early "revision F: early sign-off on the placed design" make f-early
-step ci-f-equivalence "revision F: equivalence of the placed netlist" make f-equivalence-placed
-
-# Metal revision 2's patched RTL
-step ci-metal-copies "metal revision 2: patched copies and regenerated cases" make metal-copies metal-cases
-step ci-metal-signoff "metal revision 2: lock, design and bench" signoff run signoff/bragg_f_eco.toml -j 4 \
-    --only lock,design,bench --out build/bragg_f_eco/signoff_ci
-
-# Revision D's RTL checks
-# Revision D's synthesis, placement, floorplan check, early sign-off and
-# equivalence run in make signoff-d only, because release 4.0's checksums
-# hold every file that they read. From the step times of revision D's CI
-# runs, CI is estimated at 11 minutes without them and 13 with them.
-step ci-d-signoff "revision D: lock, design, bench, coverage and mutants" signoff run signoff/bragg_d.toml -j 4 \
-    --only "${SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}" --out build/bragg_d/signoff_ci
-step ci-d-trace "revision D: port traces equal revision B's on every run" make d-trace-compare d-trace-compare-test
-step ci-d-proof "revision D: proofs of the scan clear term and of the search unit's counts" make d-scan-clear-proof d-scan-clear-proof-test d-search-proof d-search-proof-test
+# Revision G, its synthesis first, which makes the kit's cell Liberty that sign-off reads
+step ci-g-synthesis "revision G: synthesis and cell report without banned cells" make g-synth
+step ci-g-copies "revision G: testbench and model copies and regenerated cases" make g-copies g-cases
+step ci-g-signoff "revision G: lock, design, bench, coverage and mutants" signoff run signoff/bragg_g.toml -j 4 \
+    --only "${SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}" --out build/bragg_g/signoff_ci
+step ci-g-trace "revision G: port traces equal metal revision 2's but for the ID's revision bits" \
+    make metal-copies metal-cases g-trace-compare g-trace-compare-test
+step ci-g-place "revision G: flow through global placement with the spare clusters" make g-place
+step ci-g-floorplan "revision G: eight macros, PAT's place, pin spans, bands and scan targets, and the check refusing a bad floorplan" \
+    make g-check g-check-test
+step ci-g-spares "revision G: spare clusters' count, mix, ties and spacing, and the check refusing bad layouts" \
+    make g-spares g-spares-test
+step ci-g-stacks "revision G: end stacks of every rail piece, and the check refusing a missing one" \
+    make g-stacks g-stacks-test
+step ci-g-early "revision G: early sign-off on the placed design" make g-early
+step ci-g-equivalence "revision G: equivalence of the placed netlist" make g-equivalence-placed
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
