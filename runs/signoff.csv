@@ -112,3 +112,17 @@ bragg_f_eco,setup_slack_ns,0.063315
 bragg_f_eco,synth_cells,47147
 bragg_f_eco,timed_endpoints,32660
 bragg_f_eco,wire_length_um,4.71126e+06
+bragg_g,bench_range_cell_cycles,637426
+bragg_g,bench_trailer_latency_cycles,560000
+bragg_g,cell_area_um2,831402
+bragg_g,core_area_um2,2.90069e+06
+bragg_g,die_area_um2,2.98412e+06
+bragg_g,excepted_endpoints,0
+bragg_g,exceptions,4
+bragg_g,hold_slack_ns,0.038379
+bragg_g,period_ns,8.87784
+bragg_g,power_mw,15.1719
+bragg_g,setup_slack_ns,0.097063
+bragg_g,synth_cells,47081
+bragg_g,timed_endpoints,32856
+bragg_g,wire_length_um,4.5552e+06

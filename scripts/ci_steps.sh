@@ -37,7 +37,9 @@ step ci-release-inputs "inputs of every released level as in release 6.0" make r
 step ci-bad-inputs "checks refuse bad inputs" make test
 
 # Revision G, its synthesis first, which makes the kit's cell Liberty that sign-off reads
-step ci-g-synthesis "revision G: synthesis and cell report without banned cells" make g-synth
+# The bands' comparison with revision F's placed area (make g-bands) runs in
+# make signoff, after revision F's layout.
+step ci-g-synthesis "revision G: synthesis and cell report without banned cells" make g-netlist
 step ci-g-copies "revision G: testbench and model copies and regenerated cases" make g-copies g-cases
 step ci-g-signoff "revision G: lock, design, bench, coverage and mutants" signoff run signoff/bragg_g.toml -j 4 \
     --only "${SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}" --out build/bragg_g/signoff_ci
