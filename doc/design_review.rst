@@ -490,5 +490,52 @@ The plan of revision F and of metal revision 2 (specification, Revision F and Me
      - serious
      - Literals weigh each copy's arrival, decode gates lean toward their loads and take an AND or OR where nearer, and the ID bits' gates are taken first, near their data's driver and flip-flop.
      - ``make metal-timing`` (new paths +0.210 ns) and the ECO's sign-off timing (runs record "Metal revision 2 mapping and route")
+   * - G1
+     - Revision G reads the 1024x64 twice in each of the workload's 92,160 bearing steps, 2 x 91.83 pJ against 2 x 68.90 pJ for the two 512x64 by the typical Liberty: 45.86 pJ more a step and 4,227 nJ on the workload. Revision F measured 176,598 nJ against at most 177,700 nJ, so revision E's and F's goal would fail by the reads alone, and no lever in the derivative gives the energy back.
+     - serious
+     - Revision G's own goal is revision F's measured energy plus the reads' Liberty cost plus 0.3% for the registers and wires, at most 181,400 nJ, stated as the derivative's cost. The capture and broadcast registers load only in their cycles behind a clock gate.
+     - Revision G's sign-off power and goals on its first routed database and in the release run, and the power breakdown's pattern tables against revision F's (runs record "Revision G power")
+   * - G2
+     - PAT's extra 145.12 um of height covers band B's lower row of spare clusters over 784 um, and the freed south row lies 200 um or more from any of revision F's cluster rows, so revision F's count cannot be kept at its spacing.
+     - minor
+     - Revision G derives its own count from revision F's grid, clipped by PAT and its halo and extended over the freed south row, and the floorplan and spare checks hold that count.
+     - ``make g-spares`` and ``make g-spares-test``; ``make g-check`` and ``make g-check-test``
+   * - G3
+     - Global routing had lost its target after revision F's three attempts. Revision G keeps the spares for a later metal ECO, which needs free tracks on Metal2 to Metal4.
+     - minor
+     - Global routing must end with no overflow against revision E's layer adjustments before detailed routing, Metal2 to Metal4 reported apart, or the miss is listed with its figure after three attempts.
+     - Revision G's global route report (runs record "Revision G closure")
+   * - G4
+     - The plan's first figures for the slow clock-to-output, the area saved and the BIST instances were wrong.
+     - minor
+     - The slow clock-to-output is 7.27 to 7.58 ns for the 1024x64 and 6.42 to 6.73 ns for the 512x64 over the Liberty table, leaving 0.62 ns before the tree's early macro clock. The saving is 36,258.67 um². No BIST instance is saved, since the wrappers tie the BIST ports off.
+     - The read path's slack from the macro's pins after placement, after the tree and routed (specification, Revision G)
+   * - G5
+     - One clock gate for the capture and broadcast registers cannot serve both: the capture register takes two words in each step while the broadcast registers may change at one edge only, because the solvers read them for four cycles. Load enables instead would put a multiplexer between the macro's pins and the capture register, on the path with 0.62 ns of room.
+     - serious
+     - Two gates, ``u_pat_capture_gate`` open in the step's first two cycles and ``u_pat_broadcast_gate`` in its third, each with a closed and an idle assertion, and ``pat_broadcast_valid``.
+     - The bench's runs on RTL and netlists; the planted fault ``capture_gate_stuck_closed`` (caught by ``pat_capture_gate_closed``); the read path's slack (specification, Revision G)
+   * - G6
+     - Global routing of revision G's first layout ended 1,268 tracks over adjusted capacity. Two attempts that spread the cells made it worse, and 100 router rounds left 838 tracks at the crossing from band A's west half to band B's east half beside HOLD0 and HOLD1.
+     - minor
+     - Revision G keeps 100 router rounds, and the 838 tracks stand listed beside revision F's 5,728. Detailed routing ends with no violation.
+     - Runs record "Revision G trial of the two PAT places"; the congestion map ``doc/images/bragg_g_congestion.png``
+   * - G7
+     - With band B filling the south row's east part, the tree's sinks lie further east and the clock arrives 0.145 ns later on average than in revision F, and the hold repair after global routing padded 62 of the 65 east output paths. 1,372 of 2,184 interface arcs move beyond 0.1 ns against revision F's views.
+     - minor
+     - Revision G keeps revision F's tree rules, and every moved arc stands in the generated interface list with both figures and the cause of each class's largest move in the integration notes.
+     - ``make handoff-g-compare`` (pins, order, straps and clock gate kept; every moved arc listed)
+   * - G8
+     - Other draws of sign-off's mutants left survivors in revision G's files: a write of WINDOW1_START, LINE0 or LINE1 inside a range cell and a read of an address that holds no register were never made, and the ingest unit's busy output stuck at 1 changes no port.
+     - minor
+     - ``pattern_halves`` makes those writes and reads, and the planted fault ``ingest_busy_stuck`` shows ``ingest_gate_closed`` catching the busy term.
+     - Sign-off's bench, mutants and fault checks on revision G
+   * - G9
+     - A four-state run of the workload reports ``scan_gate_closed`` failed once in each solver at the second edge of their gated clock, where ``$past(scan_value_valid, 2)`` has no sample and reads unknown. It is in revision C's solver file, which revisions D to G keep as released.
+     - minor
+     - None in revision G, whose released files stay as they are. The hardware loads nothing at that edge, and the two-state bench and sign-off's checks pass.
+     - The four-state run of the workload (verification, Revision G)
 
 The review also recomputed and found sound the limits files (figures equal to revision E's, with four zero goals and the frozen table in the ECO's), the die (2,984,120 um²), the stacks' current (about 3.9 uA a stack against 1.2 mA for three cuts at 0.4 mA, and a rail at about 60 uA for one stack against 0.44 mA), the register cases (a clear with an error at the same edge, a reset during a read, a read with ``s_axis_tlast`` low, and the ID change) and scan and hold around the new gates.
+
+The review of revision G recomputed and found consistent the 126.14 um that band B keeps over PAT and the 1,562.24 um of the south row that it gains, the east edge that a PAT flush east would cover up to about 358 um, the 1024x64's pins on one long edge as the 512x64's, each table's wrap within its own half at any start address and length with a load for table 3 malformed, table writes and pattern reads that cannot meet, two reads in each four-cycle step issued about two cycles earlier that keep ``pat_valid`` at slot cycle 2,048 + 4b + 3, and the 1024x64's hold figures, equal to the 512x64's, with a fast clock-to-output of about 2.64 ns.

@@ -448,6 +448,46 @@ Metal revision 2 (level ``bragg_f_eco``) is revision F changed in metal and vias
 
 The base layers, the clock tree, the ports, the pins, the pin order and the outline are revision F's, so the chip's placement and floorplan stand. The masks that change are Metal2 to Metal4 and Via1 to Via3; Metal1, Via4, Metal5, TopVia1, TopMetal1 and every base layer are unchanged (``make metal-masks``; runs record "Metal revision 2 mapping and route"). The views are written as for revision F (``make handoff-metal``, into ``build/bragg_f_eco/handoff``), with the ECO script and the RTL patch beside them.
 
+Revision G
+----------
+
+Revision G (level ``bragg_g``) holds the two pattern tables in one 1024x64 macro and is a drop-in for revision F (specification, Revision G). The die, every pin's place, the pin order, the TopMetal1 straps, the feed points (``signoff/bragg_e.feeds.toml``) and the 1.9344 um² of gate on ``clk`` are revision F's (``make handoff-g-compare``). The block holds eight macros instead of nine: PAT (``RM_IHPSG13_1P_1024x64_c2_bm_bist``) stands alone in the south row at PAT0's old x, in MX, and the south row's other 1,562 um hold standard cells. It carries 82 clusters of spare cells of revision F's mix.
+
+Software sees metal revision 2's registers, in which ERRORS (0x10) clears when it is read, with ID bits [15:8] reading 3 (interface, Revision G). With two solvers ID reads 0x4252_0302. Every packet, record and record time is metal revision 2's, and table loads keep their behaviour at every start address and length.
+
+You put revision G in revision F's place and re-close the interface arcs that moved, which ``signoff/bragg_g.interface.csv`` lists with both figures (1,372 of 2,184 beyond 0.1 ns). Revision G keeps revision F's tree rules, but band B now fills the south row's east part, so the tree's sinks lie further east and its trunk runs further before it branches. The registers' clock arrives 0.145 ns later on average at slow than in revision F. The table gives the largest move of each class and its cause, from the final layouts timed with each revision's parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Class
+     - Largest move, slow
+     - Cause
+   * - East outputs, latest
+     - +0.664 ns, ``m_rec_data[63]``
+     - Clock +0.100 ns and data +0.565 ns. The hold repair after global routing left delay cells on 62 of the 65 output paths (23 in revision F), measured against a later reference register. The output registers' mean clock is 0.127 ns later.
+   * - West inputs, setup
+     - -0.589 ns, ``s_axis_tdata[66]``
+     - A shorter logic cone in the register file, which is synthesized again with the read clear. The clock moved -0.026 ns.
+   * - West inputs, hold
+     - +0.434 ns, ``s_axis_tdata[10]``
+     - The shortest path ends at another register with a faster cone.
+   * - Scan inputs, setup
+     - -0.521 ns, ``scan_in[7]``
+     - Chain 7 is stitched again on revision G's placement and starts at a nearer register.
+   * - Scan outputs, latest
+     - -1.084 ns, ``scan_out[1]``
+     - Chain 1 now ends beside the east edge, 608 um from its pin against 1,238 um.
+   * - ``rst_n``
+     - -0.116 ns setup, +0.134 ns hold
+     - The synchronizer is no longer the tree's latest sink and took less hold padding.
+   * - ``clk`` insertion
+     - +0.159 ns latest, typical corner
+     - The deeper tree that reaches the sinks further east.
+
+The views are written as for revision F (``make handoff-g``, into ``build/bragg_g/handoff``).
+
 Checks
 ------
 

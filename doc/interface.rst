@@ -243,3 +243,19 @@ Malformed packet in the first transfer after a reset        ERRORS counts one fr
 Note that the block accepts at most one beat every second cycle, so no beat is accepted at the clearing edge and the ports cannot produce a malformed packet counted there. A malformed packet that follows the read as closely as possible is counted at the edge after the clearing edge and leaves one in the cleared register. The rule for the same edge still holds, because the register file counts an error in any cycle in which it is given one, and it can be checked on the register file alone.
 
 A reset clears ERRORS as in every revision. A read whose readback is lost to a reset clears nothing beyond what the reset clears, and the value that it carried cannot be read again. No sequence of reads and resets leaves ERRORS at a value other than zero or the errors counted after the last reset.
+
+Revision G
+----------
+
+Revision G is a new base-layer revision with the two pattern tables in one memory (specification, Revision G). At the ports it behaves as metal revision 2, cycle for cycle, with one difference: the ID register reads 3 in bits [15:8]. ERRORS is cleared when it is read, exactly as the section above gives for metal revision 2. Every other port, packet, record, register and record time is that of metal revision 2.
+
+=======  ======  ======  =============  ===========================================================
+Address  Name    Access  Reset          Function
+=======  ======  ======  =============  ===========================================================
+0x00     ID      RO      0x4252_03NN    NN is NUM_SOLVERS, bits [15:8] give the mask revision
+0x10     ERRORS  RC      0              as in metal revision 2
+=======  ======  ======  =============  ===========================================================
+
+With two solvers ID reads 0x4252_0302, so software and production test can tell revision G (3), metal revision 2 (2) and the earlier revisions (1) apart.
+
+Table loads keep their behaviour at every start address and length. A load of table 1 (PAT0) or table 2 (PAT1) writes its words at consecutive addresses from its start address, and wraps from 511 to 0 within its own table. A load of one table never changes a word of the other, whatever its start and length. A load header for table 3 is malformed, as in every revision, and loads nothing.

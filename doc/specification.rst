@@ -868,3 +868,91 @@ Masks changed                                         Metal1 to Metal4 and  Meta
                                                       Via1 to Via3          Via3
 ``workload_energy_nj``                                at most 177,700       176,611
 ====================================================  ====================  =============================
+
+Revision G
+----------
+
+Revision G, the level ``bragg_g``, holds the two pattern tables in one 1024x64 macro and has metal revision 2's register change written into its source, as a new base-layer revision does. It is a drop-in for revision F. At every port it behaves as metal revision 2, cycle for cycle, except that ID reads 0x4252_03NN (interface document, section Revision G). The RTL is revision F's file list with six files of ``rtl/revision_g/`` (``design_g.json``): the top, the control unit, the two files of the register change, the 1024x64's wrapper and the broadcast stage. Revision G is built from its own settings and hooks in ``flow/revision_g/`` into the build root ``build/bragg_g``, on the updated kit and the cell Liberty 0.1.4 at every stage, with the banned cells barred. Every file that the released levels read stays as released, and ``make release-inputs`` holds them to release 6.0 (``signoff/release_6_0.sha256``).
+
+Memory map
+~~~~~~~~~~
+
+PAT is the ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` behind the wrapper ``bragg_sram_1024x64``, 784.48 x 336.46 um, with its BIST port tied off as in the other wrappers. It replaces two 512x64 macros of 150,102.40 um² each with 263,946.14 um², 36,258.67 um² less, which is given to band B.
+
+=========  ==================  ===============================================
+Table      Macro address       Load
+=========  ==================  ===============================================
+PAT0       b (0 to 511)        table 1, wrapping from 511 to 0
+PAT1       512 + b             table 2, wrapping from 1,023 to 512
+=========  ==================  ===============================================
+
+The macro address is the ingest unit's 9-bit table address with PAT1's load request as bit 9, so a load of one table never reaches the other's half at any start address or length. A load for table 3 stays malformed, because the ingest unit is unchanged there. Table writes and pattern reads never meet, because ``s_axis_tready`` is low through the solve phase, and the top's assertions of revision D still hold that.
+
+Read schedule
+~~~~~~~~~~~~~
+
+Each bearing step of four cycles starts at slot cycle *s* = 2,048 + 4b. Its two words are read in two cycles, captured in the wrapper's registers beside the macro's pins and then loaded together into the broadcast stage, so that ``pat_valid`` keeps slot cycle *s* + 3 and the solvers see the same words in the same cycles as in revision F.
+
+=========  =========================================================================
+Cycle      Step
+=========  =========================================================================
+*s* - 2    The control unit requests word 0 (address b), registered by the wrapper
+*s* - 1    The control unit requests word 1 (address 512 + b), and the macro reads word 0
+*s*        The capture register takes word 0, and the macro reads word 1
+*s* + 1    The capture register takes word 1, and the broadcast stage keeps word 0
+*s* + 2    The broadcast registers take both words
+*s* + 3    ``pat_valid``, the words holding until the next step's broadcast
+=========  =========================================================================
+
+The capture register and the broadcast stage load only in their cycles, each behind a clock gate of its own (``u_pat_capture_gate`` open in cycles *s* and *s* + 1, ``u_pat_broadcast_gate`` open in cycle *s* + 2). One gate would not do, because the capture register takes two words a step while the broadcast registers may change at one edge only, and load enables would put a multiplexer between the macro's pins and the capture register. The assertions ``pat_capture_gate_closed``, ``pat_capture_gate_idle``, ``pat_broadcast_gate_closed``, ``pat_broadcast_gate_idle`` and ``pat_broadcast_valid`` hold the enables to these cycles. The pattern clock window of the macro starts two cycles earlier, at slot cycle 2,046, and ends at 3,484.
+
+Read path
+~~~~~~~~~
+
+The 1024x64's clock-to-output at the slow corner is 7.27 to 7.58 ns over the PDK's Liberty table, against 6.42 to 6.73 ns for the 512x64. In the period of 8.878 ns, less 0.3 ns of uncertainty and the 5% derate, about 0.62 ns is left at the table's top for the wire and the setup from the macro's pins, before the tree's early macro clock. Revision D's worst placed path was already the pattern read data. Revision G therefore captures ``A_DOUT`` in the wrapper's registers with no logic between, placed beside the macro's pins, and drives the solvers from the broadcast registers a cycle later, which have the whole period for the wire to both solvers. No multicycle path is used. The macro's clock is early, as every SRAM clock in revision F's tree.
+
+==========================================  ==========================
+Read path slack from PAT's pins, slow       Revision G
+==========================================  ==========================
+After placement                             +0.223 ns
+After the clock tree                        +1.066 ns
+At global routing                           +0.929 ns
+Routed, sign-off                            +0.897 ns
+==========================================  ==========================
+
+Floorplan
+~~~~~~~~~
+
+Revision G keeps revision F's die, pins, pin order, TopMetal1 straps and feed points, and its north and middle macro rows. PAT stands alone in the south row at PAT0's released x (685.92 um), in MX with its pins facing band B, and clear of the east edge and its pins. Over PAT's width band B keeps 126.14 um between the macro halos, and the south row's other 1,562.24 um become band B. Of the two places that the plan names, PAT0's x gave the broadcast 72 mm of wire against 122 mm flush west and a clock tree of 1,223 cells against 1,638, with the read path's slack alike (runs record "Revision G trial of the two PAT places"). The bands and regions are derived again from revision F's placed area, 311,282 um² in band A and 464,169 um² in band B without the spares, on revision G's free rows: band A keeps its height and fill (0.485), and band B falls from 0.622 to 0.574. No unit changes band. ``make g-check`` holds the eight macros, PAT's place and orientation and each pin class within its band's span, and ``make g-check-test`` shows it failing on a bad floorplan.
+
+Spare cells and grid
+~~~~~~~~~~~~~~~~~~~~
+
+The clusters keep revision F's mix and grid of 16 columns, clipped by PAT and its halo and extended over the freed south row, with revision F's rule that no point of a band lies more than 106 um from a cluster in a straight line. Band A keeps its 38 clusters, and band B takes 44.
+
+=======================================  ==============  ==============
+Figure (revision G's placed layout)          Band A          Band B
+=======================================  ==============  ==============
+Height between the macro rows            245.66 um       126.14 um over PAT
+Clusters                                 38              44
+Greatest distance, straight line         93.3 um         101.7 um
+Greatest distance, along the route       131.1 um        143.9 um
+=======================================  ==============  ==============
+
+That gives 82 clusters (``SPARE_CLUSTERS``) of 1,558 cells and 21,871 um², 2.81% of the other standard cells' area. ``make g-spares`` holds the count, the mix, the ties, the clock paths, the 3% and the spacing, and ``make g-spares-test`` shows it failing. The grid keeps revision F's stack rule (one stack in four straps with two cuts a level, every rail piece keeping its end stacks), held by ``make g-stacks`` and shown failing by ``make g-stacks-test``.
+
+Global routing
+~~~~~~~~~~~~~~
+
+Global routing must end with no overflow against revision E's layer adjustments before detailed routing, with Metal2 to Metal4 apart, because a later metal change needs free tracks there beside the spares. The router is given 100 rounds instead of 30 (``GLOBAL_ROUTE_ARGS``), which took the overflow from 1,268 to 838 tracks. Zero was not reached in three attempts: what is left lies where the ingest unit's configuration and readback wires, the holding buffers' read data and the FFT's wires cross from band A's west half to band B's east half at the channel between HOLD0 and HOLD1, and no layout setting moves that traffic (runs record "Revision G trial of the two PAT places"). The 838 tracks stand listed beside revision F's 5,728. Detailed routing ends with no violation.
+
+Energy
+~~~~~~
+
+The workload caps both regions of both range cells, so it runs 256 slots of 360 bearings, 92,160 bearing steps. Revision F reads each 512x64 once a step, 2 x 68.90 pJ by the PDK's typical Liberty, and revision G reads the 1024x64 twice, 2 x 91.83 pJ, so the reads cost 45.86 pJ more a step and 4,227 nJ more on the workload, 2.4% of revision F's 176,598 nJ. Leakage is unchanged (792 nW against 2 x 396 nW at typical). No lever in the derivative gives that back, because the memories were ruled out as a power lever and revision F's tree is already of small cells. Revision G's goal is revision F's measured energy plus the reads' cost plus 0.3% for the capture and broadcast registers and their wires, rounded up:
+
+.. code-block:: text
+
+   (176,598 + 92,160 x 45.86 / 1,000) x 1.003 = 181,367, so at most 181,400 nJ
+
+It is checked by sign-off's power on the routed database, beside the pattern tables' share of the power against revision F's (runs record "Revision G power").

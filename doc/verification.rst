@@ -599,3 +599,17 @@ Metal revision 2 is verified on patched copies (``make metal-copies metal-cases`
 - ``make metal-trace-compare`` runs revision F with the locked testbench and cases and metal revision 2 with the patched ones, and the eight common runs are equal but for 2 readbacks of 0x00 and 36 of 0x10 (values only). ``make metal-trace-compare-test`` saw the compare fail on a readback one cycle late and on a changed readback of 0x11.
 - ``make metal-cases`` checks that only the configuration, framing and bad-record records and the new clearing case change, and the locked power workload's stimulus and records are byte-identical, as the locked power definition needs.
 - ``make metal-equivalence`` proved the patched RTL's own synthesized netlist equal to the patched RTL, and sign-off's equivalence check the ECO's final netlist equal to that netlist. ``make metal-scan`` found the ECO's eight chains equal to revision F's, flop by flop, and ``make metal-scan-test`` saw the compare refuse a netlist with chain 3 cut.
+
+Revision G
+----------
+
+Revision G is verified on copies of the locked testbench and of the model with metal revision 2's patches and revision G's (``make g-copies g-cases``), against the interface document's section Revision G.
+
+- Revision G's model holds PAT0 and PAT1 in one table of 1,024 words, with each load wrapping within its own half, and reads 3 in ID bits [15:8]. It regenerates the cases, and ``make g-cases`` checks that only the configuration, framing and bad-record records change and the new cases are added, with the locked power workload's stimulus, records and beats byte-identical. ``make g-cases-test`` sees the check refuse a changed workload beat, a missing new case and a wrap that no record can show.
+- The run ``pattern_halves`` loads each table four times more after the full loads, at start addresses 0, 359, 511 and 612 (bit 9 set, ignored), each load wrapping past 511, then solves a range cell on each. It loads table 3, which is malformed and counted, writes WINDOW1_START, LINE0 and LINE1 inside a range cell and reads addresses that hold no register. The model shows for every load that a wrong write into the other half changes 31 to 56 of the cell's 56 records. The run ``pattern_resets`` resets the block in mid-slot at bearing 180's read and in the middle of a wrapping PAT0 load, and sends the first access in the first cycle after each reset ends.
+- All twelve runs pass on revision G's RTL and in sign-off's bench and gate-level checks. The register file's testbench is carried over with the new ID (``make g-unit``).
+- ``make g-faults-test`` and sign-off's fault check plant the three faults of the clear, a PAT0 load that wraps into PAT1's half, the two words of a bearing swapped, the capture gate stuck closed (caught by ``pat_capture_gate_closed``) and the ingest unit's busy output stuck at 1 (caught by ``ingest_gate_closed``), with revision F's faults, two of them in revision G's control unit.
+- ``make g-trace-compare`` runs revision G and metal revision 2's patched RTL, each with its own testbench and cases, on the ten runs that both have. The traces are equal but for the ID readbacks, which read 3 against 2 in bits [15:8], and ``make g-trace-compare-test`` sees the compare fail on a readback one cycle late and on ID readbacks with bit 16 changed or bits [15:8] reading 4 or 2.
+- Sign-off's coverage and mutants on revision G's RTL: lines 99.84% and branches 99.70%, the uncovered lines in revision D's search unit and revision C's solver, and 30 of 30 and 20 of 20 mutants killed. Three other draws of mutants (seeds 1 to 3) left survivors in revision G's files. The gaps that a port can show got the two new parts of ``pattern_halves`` and the busy fault above. Six survivors remain, which no port shows: three reset values that the reset synchronizer's two edges load anyway (``hold_req_en``, ``pat_capture_clock_enable``, ``first_word``), a parser state changed for one cycle while the ingest unit is closed, and two changes of the ingest unit's busy term that change only power. Mutants run without assertions, so the busy term stuck at 1 survives its draw, and the planted busy fault shows its assertion catching it.
+
+A four-state run of the workload (``make bench-4state`` on revision G, metal revision 2 and revision D) ends in BENCH PASS but reports ``scan_gate_closed`` failed once in each solver, at the second edge of the solvers' gated clock. The assertion reads ``$past(scan_value_valid, 2)``, which has no sample then and is unknown in a four-state simulator. It is in revision C's solver file, which every later revision keeps as released, and the hardware loads nothing at that edge. It stands listed.
