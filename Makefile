@@ -436,7 +436,7 @@ g-checks:
 	$(MAKE) g-copies-test g-cases-test
 	$(MAKE) g-unit g-faults-test
 	$(MAKE) g-trace-compare g-trace-compare-test
-	$(MAKE) g-check g-check-test g-spares g-stacks
+	$(MAKE) g-check g-check-test g-check-test-f g-spares g-stacks
 	$(MAKE) g-spares-test g-stacks-test
 	python3 scripts/tie_loads.py $(G_FLOW_FINAL)/bragg.v
 	$(MAKE) g-check-routed g-spares-routed g-stacks-routed

@@ -263,24 +263,17 @@ g-check-routed: g-clock-root $(G_PLACE_SETTINGS)
 	$(G_FLOORPLAN_CHECK) --routed --def $(G_FLOW_FINAL)/bragg.def --netlist $(G_NETLIST)
 	$(G_POWER_FEEDS) --check $(G_POWER_FEEDS_FILE) --def $(G_FLOW_FINAL)/bragg.def
 
-# Show the check refusing revision F's placed layout, a copy of revision G's
-# with PAT flush east and one with an east pin above band B
+# Show the check refusing a copy of revision G's placed layout with PAT flush
+# east and one with an east pin above band B
 G_CHECK_TEST       ?= $(G_ROOT)/check_test
 G_CHECK_TEST_F_DEF ?= $(F_FLOW_WORK)/placed.def
 G_CHECK_TEST_PIN    = m_rec_data[0]
 G_CHECK_TEST_EAST_X = 1574240
 
-.PHONY: g-check-test
+.PHONY: g-check-test g-check-test-f
 g-check-test: $(G_PLACE_SETTINGS)
-	@test -f $(G_CHECK_TEST_F_DEF) || { echo "test: no placed layout of revision F at $(G_CHECK_TEST_F_DEF)"; exit 1; }
 	@test -f $(G_FLOW_WORK)/placed.def || { echo "test: no placed layout of revision G at $(G_FLOW_WORK)/placed.def"; exit 1; }
 	mkdir -p $(G_CHECK_TEST)
-	status=0; $(G_FLOORPLAN_CHECK) --def $(G_CHECK_TEST_F_DEF) --netlist $(G_NETLIST) \
-		> $(G_CHECK_TEST)/two_tables.log || status=$$?; test $$status -eq 1
-	grep "^FAIL" $(G_CHECK_TEST)/two_tables.log
-	grep -q "^FAIL macros: u_pat: 0 macros found" $(G_CHECK_TEST)/two_tables.log
-	grep -q "^FAIL macros: 9 macros in the design" $(G_CHECK_TEST)/two_tables.log
-	@echo "test: floorplan check refused revision F's two pattern tables"
 	awk '$$1 == "-" && $$2 == "u_pat.u_macro" && match($$0, /\+ (FIXED|PLACED) \( -?[0-9]+ -?[0-9]+ \)/) { \
 			split(substr($$0, RSTART, RLENGTH), word, " "); \
 			$$0 = substr($$0, 1, RSTART - 1) "+ " word[2] " ( $(G_CHECK_TEST_EAST_X) " word[5] " )" substr($$0, RSTART + RLENGTH); \
@@ -306,6 +299,18 @@ g-check-test: $(G_PLACE_SETTINGS)
 	grep -q "^FAIL pins: m_rec_data\[0\] at (2370.22, 700.00) on Metal3, planned on the east edge between" $(G_CHECK_TEST)/pin_case.log
 	test $$(grep -c "^FAIL" $(G_CHECK_TEST)/pin_case.log) -eq 1
 	@echo "test: floorplan check refused the east pin above band B"
+
+# Show the check refusing revision F's placed layout with its two pattern tables
+# It needs revision F's layout, so make signoff runs it and CI does not.
+g-check-test-f: $(G_PLACE_SETTINGS)
+	@test -f $(G_CHECK_TEST_F_DEF) || { echo "test: no placed layout of revision F at $(G_CHECK_TEST_F_DEF)"; exit 1; }
+	mkdir -p $(G_CHECK_TEST)
+	status=0; $(G_FLOORPLAN_CHECK) --def $(G_CHECK_TEST_F_DEF) --netlist $(G_NETLIST) \
+		> $(G_CHECK_TEST)/two_tables.log || status=$$?; test $$status -eq 1
+	grep "^FAIL" $(G_CHECK_TEST)/two_tables.log
+	grep -q "^FAIL macros: u_pat: 0 macros found" $(G_CHECK_TEST)/two_tables.log
+	grep -q "^FAIL macros: 9 macros in the design" $(G_CHECK_TEST)/two_tables.log
+	@echo "test: floorplan check refused revision F's two pattern tables"
 
 # Spare clusters against their count, mix, ties and spacing
 G_SPARES_CHECK   = python3 $(CURDIR)/scripts/check_spares.py $(G_CONFIGS) $(FLOORPLAN_LEFS) \
