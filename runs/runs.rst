@@ -766,3 +766,53 @@ One row for each run of the layout flow that decided something. Slack figures ar
      - 49,393, 49,807, 55,796, 55,443, 56,387, 55,760, 57,721 and 57,721 placed
      - not read
      - release_6_0
+   * - Revision G trial, PAT at PAT0's released x, 30 router rounds
+     - global route
+     - +0.929 (read path)
+     - not read
+     - not read
+     - 1,268 (adjusted)
+     - not run
+     - 54,685 (1,558 spares)
+     - not read
+     - revision_g_trial
+   * - Revision G trial, PAT flush west
+     - global route
+     - +1.287 (read path)
+     - not read
+     - not read
+     - 1,073 (adjusted)
+     - not run
+     - 54,581 (1,539 spares)
+     - not read
+     - revision_g_trial
+   * - Revision G, PAT0's x, global placement swelling cells harder (attempt 1)
+     - global route
+     - not read
+     - not read
+     - not read
+     - 1,914 (adjusted)
+     - not run
+     - not read
+     - not read
+     - revision_g_trial
+   * - Revision G, PAT0's x, lower density beside the middle row's openings, 100 rounds (attempt 3)
+     - global route
+     - not read
+     - not read
+     - not read
+     - 2,506 (adjusted)
+     - not run
+     - not read
+     - not read
+     - revision_g_trial
+   * - Revision G, PAT0's x, 100 router rounds (record)
+     - sign-off
+     - +0.097
+     - 0
+     - +0.038
+     - 838 (adjusted)
+     - 0
+     - 58,122 (1,558 spares)
+     - 831,402
+     - revision_g_closure, revision_g_power
