@@ -956,3 +956,8 @@ The workload caps both regions of both range cells, so it runs 256 slots of 360 
    (176,598 + 92,160 x 45.86 / 1,000) x 1.003 = 181,367, so at most 181,400 nJ
 
 It is checked by sign-off's power on the routed database, beside the pattern tables' share of the power against revision F's (runs record "Revision G power").
+
+Sign-off
+~~~~~~~~
+
+Revision G must pass sign-off on the locked limits of ``bragg_g`` at 8.87784 ns with the updated rules and the cell Liberty 0.1.4: setup at least +0.044 ns at slow, hold met in both modes at every corner, no banned instance, IR drop within 3%, the die at most 2,985,000 um², and ``workload_energy_nj`` at most 181,400. The placed and final netlists must be proven equal to the RTL, scan must shift through every chain, and the four-state check and the spoiled reset cases must pass. The record run gives SIGNOFF PASS: setup +0.097 ns and hold +0.038 ns, IR drop 0.266%, no banned instance, 15.172 mW and 172,104 nJ on the workload (runs record "Revision G closure").

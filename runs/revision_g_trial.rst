@@ -53,6 +53,11 @@ Every crowded edge of the baseline had free tracks beside the adjusted capacity,
 
 What is left lies at one crossing. Of the 838 tracks, 346 are horizontal in band A in a column at x of about 1,370 to 1,400 um, at the north-west corner of the channel between HOLD0 and HOLD1, 193 are vertical inside that channel, 92 lie at the east pin column and about 113 in band B. The wires that funnel there run from band A's west half to band B's east half: about 211 nets of the ingest unit's configuration and readback to the output unit, the holding buffers' read data to solver 0, and the FFT's wires to SPEC2 and HOLD0. The gap beside the cosine table carries almost nothing (18 tracks). A fourth fix would move that traffic to the gap or narrow the interface from the ingest unit to the output unit in the RTL, and neither is a layout setting, so the 838 tracks stand listed beside revision F's 5,728. Detailed routing ends with no violation.
 
+Maps
+----
+
+``doc/images/bragg_g_congestion.png`` shows revision G's overflow after the tree on its routed layout's macros, drawn by ``scripts/congestion_map_g.py`` (``make g-congestion-map``), red for horizontal and blue for vertical, beside revision F's in ``doc/images/bragg_f_congestion.png``. The router's congestion report that the map draws counts 800 tracks over on 516 crowded edges, where the router's log gives 838 tracks over; the difference was not traced.
+
 Not run
 -------
 
