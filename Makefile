@@ -223,13 +223,12 @@ level-g-views: | level-metal-views
 	$(call level_step,g-views)
 
 # First lane of checks
-level-b-checks: level-b-views
+# Revision B's drop-in comparison reads the views of the frozen database's ECO.
+level-b-checks: level-top-views level-b-views
 	$(call level_step,b-checks)
 level-top-checks: level-top-views | level-b-checks
 	$(call level_step,top-checks)
-level-e-checks: level-d-views level-e-views | level-top-checks
-	$(call level_step,e-checks)
-level-g-checks: level-f-views level-metal-views level-g-views | level-e-checks
+level-g-checks: level-f-views level-metal-views level-g-views | level-top-checks
 	$(call level_step,g-checks)
 
 # Second lane of checks
@@ -237,7 +236,9 @@ level-c-checks: level-b-views level-c-views
 	$(call level_step,c-checks)
 level-d-checks: level-c-views level-d-views | level-c-checks
 	$(call level_step,d-checks)
-level-f-checks: level-e-views level-f-views | level-d-checks
+level-e-checks: level-d-views level-e-views | level-d-checks
+	$(call level_step,e-checks)
+level-f-checks: level-e-views level-f-views | level-e-checks
 	$(call level_step,f-checks)
 level-metal-checks: level-f-views level-metal-views | level-f-checks
 	$(call level_step,metal-checks)
@@ -278,7 +279,7 @@ top-checks:
 	$(MAKE) scan-size || echo "signoff: bragg_scan is over its ECO size gate, as signoff/pending lists"
 	$(MAKE) reset-spoiled
 
-# Revision B
+# Revision B, whose drop-in comparison reads the views of the frozen database's ECO
 b-views:
 	$(MAKE) b-synth
 	$(MAKE) b-final
