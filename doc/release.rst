@@ -1,3 +1,50 @@
+Release 7.0
+===========
+
+Release 7.0 adds revision G, ``bragg_g``, a drop-in for revision F with the two pattern tables in one 1024x64 macro, eight macros in all, and metal revision 2's register change written into its source: ERRORS (0x10) clears when it is read, and ID bits [15:8] read 3. Every released level, ``bragg`` to ``bragg_f_eco``, is unchanged, and this release signs every level off in one ``make signoff`` from one commit.
+
+What changed
+------------
+
+- ``signoff/bragg_g.limits.toml``, the locked limits of revision G, holds revision F's figures with its own energy goal of at most 181,400 nJ. ``signoff/bragg_g.toml`` includes it with revision E's feed points and plants 32 faults: revision F's, with the two of the control unit in revision G's file, the three of the read clear, a PAT0 load that wraps into PAT1's half, the two words of a bearing swapped, the capture gate stuck closed and the ingest unit's busy output stuck at 1.
+- Revision G's RTL is revision F's file list with six files of ``rtl/revision_g/`` (``design_g.json``): the 1024x64's wrapper with the capture registers beside its pins, the broadcast stage, the top with one PAT and two new clock gates, the control unit with two reads each bearing step issued two cycles earlier, and the register file and ingest unit with the read clear and the new ID.
+- Revision G's testbench and model are the locked testbench and the model with metal revision 2's patches and revision G's (``tests/revision_g/``), applied to copies by make, and the cases are regenerated there. The new runs ``pattern_halves`` and ``pattern_resets`` cover wrapping loads of both tables, a load for table 3, resets in mid-slot and mid-load and the first access after each reset.
+- ``make g-trace-compare`` holds revision G's port traces to metal revision 2's patched RTL on every shared run but for bits [15:8] of the ID readback.
+- Revision G has its own settings and hooks (``flow/revision_g/``, ``build/bragg_g``) over revision F's: PAT alone in the south row at PAT0's released x in MX, the bands and regions derived again, 82 spare clusters, and the router at 100 rounds. ``make g-check``, ``make g-spares`` and ``make g-stacks`` hold the floorplan, the spares and the stacks, each with its bad inputs.
+- ``make handoff-g-compare`` compares revision G's views with revision F's, and every interface arc is listed with both figures in the generated ``signoff/bragg_g.interface.csv``.
+- ``make signoff`` runs the levels side by side in three lanes within 15 cores: one builds the layouts and views in turn at each level's pinned thread count, and two run the levels' checks and sign-off after the views that they compare against.
+- ``make release-inputs`` holds the 389 files that release 6.0 held outside documents, records and CI, and the 24 of the tool folder, to their checksums (``signoff/release_6_0.sha256``, ``tools/release_6_0.sha256``).
+
+Levels
+------
+
+================  ===========================================  ==========================================================
+Level             Database                                     State
+================  ===========================================  ==========================================================
+``bragg``         Frozen, built by the committed scripts       Signed off with the cell Liberty 0.1.3, figures as in release 1.2
+``bragg_eco``     Kit update and Liberty repair by ECO         Signed off with the cell Liberty 0.1.4, figures as in release 1.2
+``bragg_b``       Revision B                                   Signed off, figures as in release 2.0
+``bragg_c``       Revision C                                   Signed off, figures as in release 3.0
+``bragg_d``       Revision D                                   Signed off at 8.87784 ns, figures as in release 4.0
+``bragg_e``       Revision E, revision D in a smaller die      Signed off at 8.87784 ns, figures as in release 5.0
+``bragg_f``       Revision E with spares and thinner stacks    Signed off at 8.87784 ns, figures as in release 6.0
+``bragg_f_eco``   Metal revision 2 on revision F               Signed off with Via4 and above held, as in 6.0
+``bragg_g``       Revision G, one pattern macro                Signed off at 8.87784 ns, figures as here
+``bragg_scan``    Scan revision by ECO on ``bragg_eco``        Not implemented: over its size gate (8.19% against 5%)
+================  ===========================================  ==========================================================
+
+Sign-off
+--------
+
+Release 7.0 is commit 9d84316. Its sign-off is one ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of that commit, placed beside the locked limits so that the lock check compared them. It built every level from a clean checkout in three lanes within 15 cores and took 4 hours and 4 minutes. ``bragg``, ``bragg_eco``, ``bragg_b``, ``bragg_c``, ``bragg_d``, ``bragg_e`` and ``bragg_f_eco`` ended in SIGNOFF PASS with their record checks, and ``bragg_scan`` kept its size-gate figure. The fault checks of ``bragg_f`` and ``bragg_g`` ended in ERROR because the disk filled with their copies of the project, with every other check of both passed. Their sign-off runs were repeated in the same clone on the same databases after space was freed, and both ended in SIGNOFF PASS (runs record "Release 7.0").
+
+Before the release run, revision G's figures were recorded by ``signoff run signoff/bragg_g.toml --record`` in the working build (SIGNOFF PASS, 30 checks). Revision G draws 15.172 mW and takes 172,104 nJ on the workload, within its goal of 181,400 nJ, with setup +0.097 ns and hold +0.038 ns. CI passed in a fresh clone of commit 697f031: 12 steps passed, 0 failed, in 14 minutes.
+
+Views
+-----
+
+``make handoff-g`` writes revision G's views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes) into ``build/bragg_g/handoff``. Every view passes the hand-off's own checks. The integration notes give what the chip sees (section Revision G).
+
 Release 6.0
 ===========
 

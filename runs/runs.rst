@@ -816,3 +816,13 @@ One row for each run of the layout flow that decided something. Slack figures ar
      - 58,122 (1,558 spares)
      - 831,402
      - revision_g_closure, revision_g_power
+   * - Release 7.0, fresh clone of 9d84316, every level in one make signoff
+     - sign-off, ten levels, nine databases; bragg_f and bragg_g signed off again after a full disk
+     - +0.392, +0.044, +0.184, +0.052, +0.075, +0.059, +0.060, +0.063 and +0.097
+     - 0
+     - +0.064, +0.026, +0.068, +0.048, +0.039, +0.035, +0.063, +0.063 and +0.038
+     - not read
+     - 0
+     - 49,393, 49,807, 55,796, 55,443, 56,387, 55,760, 57,721, 57,721 and 58,122 placed
+     - not read
+     - release_7_0
