@@ -5,6 +5,7 @@ module bragg_output #(
 ) (
     input  logic                     clk,
     input  logic                     rst_n,
+    input  logic                     port_reset_n,
     input  logic                     record_take,
     input  logic [1:0]               record_solver,
     input  logic [9:0]               record_bin,
@@ -118,16 +119,14 @@ module bragg_output #(
                            hold_saturated, fft_saturated, table_flag, 28'd0};
 
     // Send whichever record is requested, since requests never meet
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            m_rec_valid <= 1'b0;
-            m_rec_data <= '0;
-        end else begin
-            m_rec_valid <= second_valid | trailer_take | readback_valid;
-            m_rec_data <= ({64{second_valid}} & bin_word)
-                        | ({64{trailer_take}} & trailer_word)
-                        | ({64{readback_valid}} & readback_data);
-        end
+    // The port registers take no clear, so that the port changes only at clock
+    // edges and meets its output budget at a reset too. They load zero at each
+    // edge that samples the rst_n pin low, on a path timed from that pin.
+    always_ff @(posedge clk) begin
+        m_rec_valid <= port_reset_n & (second_valid | trailer_take | readback_valid);
+        m_rec_data <= {64{port_reset_n}} & (({64{second_valid}} & bin_word)
+                                          | ({64{trailer_take}} & trailer_word)
+                                          | ({64{readback_valid}} & readback_data));
     end
 
     // Check that the solver's result is final

@@ -17,18 +17,14 @@ module bragg_sram_512x64 (
     logic [63:0] macro_dout;
 
     // Register the request
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            enable_q <= 1'b0;
-            write_q <= 1'b0;
-            addr_q <= '0;
-            wdata_q <= '0;
-        end else begin
-            enable_q <= req_en;
-            write_q <= req_write;
-            addr_q <= req_addr;
-            wdata_q <= req_wdata;
-        end
+    // These registers take no reset, so that the macro pins change only at
+    // clock edges and a write requested before rst_n falls still reaches the
+    // macro. Every requester is idle in reset, so they then load no request.
+    always_ff @(posedge clk) begin
+        enable_q <= req_en;
+        write_q <= req_write;
+        addr_q <= req_addr;
+        wdata_q <= req_wdata;
     end
 
     // Macro with its test port tied off

@@ -608,11 +608,27 @@ module bragg_solver (
         .gated_clock(scan_clock)
     );
 
+`ifndef SYNTHESIS
+    // Keep the last two scan values for the gate check
+    // The solver's clock is gated and stops in reset, so this history is
+    // cleared with the registers. $past would still hold the values of the
+    // ticks before the reset, or none at power-up.
+    logic [1:0] scan_value_history;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scan_value_history <= '0;
+        end else begin
+            scan_value_history <= {scan_value_history[0], scan_value_valid};
+        end
+    end
+
     // Check that the scan registers would load nothing while the gate is closed
     // The scan wraps and settles in the three cycles after its last value.
     scan_gate_closed: assert property (@(posedge clk) disable iff (!rst_n || test_enable || test_mode)
-        !scan_enable |-> !(slot_start || scan_value_valid || $past(scan_value_valid) || $past(scan_value_valid, 2) || scan_ending
+        !scan_enable |-> !(slot_start || scan_value_valid || scan_value_history[0] || scan_value_history[1] || scan_ending
                            || (dest_acc == D_PART_RE) || (dest_acc == D_PART_IM) || value_two_valid));
+`endif
 
     // Check that the scan gate is closed outside the scan with no slot start
     scan_gate_idle: assert property (@(posedge clk) disable iff (!rst_n || test_enable || test_mode)

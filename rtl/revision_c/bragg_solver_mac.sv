@@ -94,11 +94,29 @@ module bragg_solver_mac (
     operand_gate_closed: assert property (@(posedge clk) disable iff (!rst_n || test_enable || test_mode)
         !live |-> (a1 == '0) && (b1 == '0) && (a2 == '0) && (b2 == '0) && (base == BASE_ZERO));
 
+`ifndef SYNTHESIS
+    // Keep the last tick's stage flags for the gate checks
+    // The clock is gated and stops in reset, so this history is cleared with
+    // the registers, where $past would hold the ticks before the reset.
+    logic live_history;
+    logic live_operand_history;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            live_history <= 1'b0;
+            live_operand_history <= 1'b0;
+        end else begin
+            live_history <= live;
+            live_operand_history <= live_operand;
+        end
+    end
+
     // Check that the stage gates are closed behind an empty operation
     product_gate_idle: assert property (@(posedge clk) disable iff (!rst_n || test_enable || test_mode)
-        !$past(live) |-> !live_operand);
+        !live_history |-> !live_operand);
     acc_gate_idle: assert property (@(posedge clk) disable iff (!rst_n || test_enable || test_mode)
-        !$past(live_operand) |-> !live_product);
+        !live_operand_history |-> !live_product);
+`endif
 
     // Products
     always_ff @(posedge product_clock or negedge rst_n) begin

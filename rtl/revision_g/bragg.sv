@@ -492,6 +492,7 @@ module bragg #(
     ) u_output (
         .clk(clk),
         .rst_n(reset_n),
+        .port_reset_n(rst_n),
         .record_take(record_take),
         .record_solver(record_solver),
         .record_bin(record_bin),

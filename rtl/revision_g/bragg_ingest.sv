@@ -279,33 +279,37 @@ module bragg_ingest #(
         .cfg_cell_number(cfg_cell_number)
     );
 
-    // Load tables one word a beat; the address moves on after each write
+    // Note the table of a load and the range cell's table flag
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             table_select <= '0;
-            table_address <= '0;
-            table_data <= '0;
-            cos_write <= 1'b0;
-            pat0_write <= 1'b0;
-            pat1_write <= 1'b0;
             table_flag <= 1'b0;
         end else begin
             if (start_accept & start_table) begin
                 table_select <= header_table;
-                table_address <= s_axis_tdata[56:48];
-            end else if (pat_write | cos_write) begin
-                table_address <= table_address + 9'd1;
             end
-            table_data <= table_write ? s_axis_tdata[63:0] : 64'b0;
-            cos_write <= table_write & (table_select == 2'd0);
-            pat0_write <= table_write & (table_select == 2'd1);
-            pat1_write <= table_write & (table_select == 2'd2);
             if (start_accept & start_cell) begin
                 table_flag <= 1'b0;
             end else if (table_write) begin
                 table_flag <= 1'b1;
             end
         end
+    end
+
+    // Load tables one word a beat; the address moves on after each write
+    // The write registers take no reset, so that a word whose beat was
+    // accepted before rst_n falls is still written. No beat is accepted in
+    // reset, so they are idle from the first edge that samples it.
+    always_ff @(posedge clk) begin
+        if (start_accept & start_table) begin
+            table_address <= s_axis_tdata[56:48];
+        end else if (pat_write | cos_write) begin
+            table_address <= table_address + 9'd1;
+        end
+        table_data <= table_write ? s_axis_tdata[63:0] : 64'b0;
+        cos_write <= table_write & (table_select == 2'd0);
+        pat0_write <= table_write & (table_select == 2'd1);
+        pat1_write <= table_write & (table_select == 2'd2);
     end
 
     assign pat_write = pat0_write | pat1_write;
