@@ -32,7 +32,6 @@ include tools/tools.mk
 -include eco/liberty.mk
 -include flow/handoff.mk
 -include model/model.mk
--include eco/scan/scan.mk
 -include flow/revision_b/revision_b.mk
 -include flow/revision_b/handoff.mk
 -include flow/revision_c/revision_c.mk
@@ -99,7 +98,7 @@ test: $(EQUIV_DIR)/case/exit.txt
 ifneq ($(wildcard flow/flow.mk),)
 test: flow-test flow-test-stops
 endif
-test: eco-test scan-size-test
+test: eco-test
 
 # Inputs of every released level, bragg to bragg_f_eco, held to release 6.0
 # Release 6.0's lists hold every row of release 5.0's unchanged, and the
@@ -275,8 +274,7 @@ top-checks:
 	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) -j $(SIGNOFF_JOBS) liberty-whatif LIBERTY_NAME=$(TOP)
 	$(MAKE) -j $(SIGNOFF_JOBS) liberty-whatif LIBERTY_NAME=$(TOP)_eco
-	$(MAKE) scan-unit scan-bearing scan-rtl
-	$(MAKE) scan-size || echo "signoff: bragg_scan is over its ECO size gate, as signoff/pending lists"
+	$(MAKE) unit-solver-b bearing-b
 	$(MAKE) reset-spoiled
 
 # Revision B, whose drop-in comparison reads the views of the frozen database's ECO

@@ -14,8 +14,8 @@
     "rtl/bragg_search.sv",
     "rtl/bragg_solver_cordic.sv",
     "rtl/bragg_solver_mac.sv",
-    "rtl/bragg_solver_scan.sv",
-    "rtl/bragg_solver.sv",
+    "rtl/revision_b/bragg_solver_scan.sv",
+    "rtl/revision_b/bragg_solver.sv",
     "rtl/bragg_control.sv",
     "rtl/bragg_output.sv",
     "rtl/bragg.sv"
@@ -40,18 +40,19 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/revision_b"
     ],
     "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=configuration",
-      "+test=range",
-      "+test=between",
-      "+test=reset",
-      "+test=framing",
-      "+test=lines"
+      "+test=workload +cases=tests/cases/revision_b/",
+      "+test=configuration +cases=tests/cases/revision_b/",
+      "+test=range +cases=tests/cases/revision_b/",
+      "+test=between +cases=tests/cases/revision_b/",
+      "+test=reset +cases=tests/cases/revision_b/",
+      "+test=framing +cases=tests/cases/revision_b/",
+      "+test=lines +cases=tests/cases/revision_b/",
+      "+test=plateaus +cases=tests/cases/revision_b/"
     ]
   },
   "spec": "doc/specification.rst",

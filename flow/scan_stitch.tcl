@@ -87,6 +87,10 @@ proc remove_unloaded { block name } {
 # Each chain then snakes west to east through columns of its band, so it
 # starts near the scan inputs on the west edge and ends near the outputs.
 set column [expr {round(40.0 * [$block getDbUnitsPerMicron])}]
+set test_mode_net [[$block findBTerm test_mode] getNet]
+if { $test_mode_net eq "NULL" } {
+  utl::error FLW 503 "test_mode has no net to gate the scan outputs."
+}
 set flops [lsort -integer -index 2 -decreasing $flops]
 set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -129,20 +133,29 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
-  # Drive the output port from the last flop through a buffer
+  # Drive the output port from the last flop through a gate and a buffer
   # The port was tied low until now, through a buffer from synthesis and a
   # tie cell that the floorplan gave that buffer alone. The port gets a net
   # of its own, and the buffer and its tie are removed with the old net.
+  # The AND with test_mode holds the port low in functional mode, so that the
+  # last flop's asynchronous reset does not reach it on an untimed path.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tie_net [$port getNet]
   $port disconnect
   set out_net [odb::dbNet_create $block "scan_out_chain_$chain"]
   $port connect $out_net
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  set gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm X] connect $gated_net
   set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] "scan_out_buffer_$chain"]
-  [$buffer findITerm A] connect $previous
+  [$buffer findITerm A] connect $gated_net
   [$buffer findITerm X] connect $out_net
-  $buffer setLocation {*}[[lindex $order end] getLocation]
-  $buffer setPlacementStatus PLACED
+  foreach inst [list $gate $buffer] {
+    $inst setLocation {*}[[lindex $order end] getLocation]
+    $inst setPlacementStatus PLACED
+  }
   if { $tie_net ne "NULL" } {
     remove_unloaded $block [$tie_net getName]
   }
