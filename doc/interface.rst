@@ -28,7 +28,7 @@ A beat is transferred on the rising edge of ``clk`` at which both ``s_axis_tvali
 Input packets
 -------------
 
-Every packet starts with a header beat and ends with the beat on which ``s_axis_tlast`` is high. A beat is a header when it carries both marker fields. The block accepts at most one beat every second cycle, whatever the packet type, so ``s_axis_tready`` is never high in two consecutive cycles. After the header of a sample interval the first sample beat is accepted no earlier than the fifth edge, because the window fetches its first cosine words in between.
+Every packet starts with a header beat and ends with the beat on which ``s_axis_tlast`` is high. A beat is a header when it carries both marker fields. The block accepts at most one beat every second cycle, whatever the packet type, so ``s_axis_tready`` is never high in two consecutive cycles. ``s_axis_tready`` is low at the four edges after the header of a sample interval and high at the fifth, because the window fetches its first cosine words in between.
 
 Header
 ~~~~~~
@@ -113,16 +113,16 @@ Sequence of a range cell
 Event                                                  ``s_axis_tready``
 =====================================================  ================================================
 Idle, or between intervals once accumulation is done   high every second cycle
-Header and sample beats of an interval                 high every second cycle
+Header and sample beats of an interval                 high every second cycle, and low at the four edges after the header
 From the last beat of interval 0, 1 or 2               low, for at most 23,400 cycles
-From the last beat of interval 3                       low until the cycle after the trailer
+From the last beat of interval 3                       low through edge L + 1, so the next beat is transferred at edge L + 2 at the earliest
 =====================================================  ================================================
 
 Between intervals the block accepts any packet. A register write there takes effect at the next range cell, because the registers that a range cell uses are copied at the header of its interval 0. A table load there is executed at once and sets the table flag in the trailer of the range cell in progress. A register read there is answered at once.
 
 After the last beat of interval 3 the block searches the two windows for the first-order regions and solves every bin in them. Bin records leave in the order of the regions' bins: window 0 from its lowest offset to its highest, then window 1. The trailer leaves in exactly cycle L after the last beat of interval 3, where L = 35,712 + 4,096 × ceil(256 / NUM_SOLVERS). With two solvers L is 560,000. L is frozen with NUM_SOLVERS at RTL freeze.
 
-A range cell at full input rate takes about 638,400 cycles from the header of interval 0 to its trailer, against the specification's limit of 660,000. The testbench's workload prints this figure as ``FIGURE range_cell_cycles N``, counted from the cycle in which the header of interval 0 is transferred to the cycle in which the trailer leaves, for the worst range cell.
+A range cell at full input rate takes 637,426 cycles from the header of interval 0 to its trailer, against the specification's limit of 660,000. The testbench's workload prints this figure as ``FIGURE range_cell_cycles N``, counted from the cycle in which the header of interval 0 is transferred to the cycle in which the trailer leaves, for the worst range cell.
 
 Records
 -------
@@ -160,7 +160,7 @@ Bits       Field
 [31]       Window 0 region was capped
 [30]       Holding-field saturation during accumulation
 [29]       FFT saturation
-[28]       A table was loaded during the range cell
+[28]       A table data beat was accepted after the header of interval 0
 [27:0]     Zero
 =========  =================================================================================
 

@@ -136,7 +136,7 @@ The register file holds the registers of the interface document and a copy of ea
 
 A register read answers with ``readback_valid`` high for one cycle after the edge that accepts its header, with ``readback_data`` = {4'h3, address, 20'h0, value}. An unmapped address reads as zero, which the interface document does not state. ERRORS adds one for each error, at the edge that accepts the beat, and stops at 16'hFFFF. CELLS adds one at each edge at which ``cell_done`` is high, and wraps.
 
-``table_flag`` is set at every table word written and cleared at the edge that accepts an interval 0 header.
+``table_flag`` is set at the edge that accepts each table data beat and cleared at the edge that accepts an interval 0 header.
 
 Table loads
 ^^^^^^^^^^^
