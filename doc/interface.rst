@@ -74,7 +74,7 @@ A register write (type 1) and a register read (type 2) are a single beat: ``s_ax
 Table load packet
 ~~~~~~~~~~~~~~~~~
 
-A header of type 3 is followed by one or more data beats. Data beat j writes table address (start + j), wrapping at the table's depth. COS takes bits [31:0] of a beat and has 256 words; PAT0 and PAT1 take bits [63:0] and have 512 words (addresses 0 to 359 are used). Tables are not cleared by reset and must be loaded after power-up before the first range cell.
+A header of type 3 is followed by one or more data beats. Data beat j writes table address (start + j), wrapping at the table's depth. COS takes bits [31:0] of a beat and has 256 words; PAT0 and PAT1 take bits [63:0] and have 512 words (addresses 0 to 359 are used). Tables are not cleared by reset, and a word whose data beat was accepted is written even if a reset follows at once. They must be loaded after power-up before the first range cell.
 
 =====  =====  ==========================================================================================
 Table  Word   Contents (signed 16-bit fields, upper field first)
@@ -205,9 +205,9 @@ A write and a read of the same register cannot meet, because packets are execute
 Reset
 -----
 
-``rst_n`` is active low and must be held low for at least 8 cycles of ``clk``. It clears every register of the block, abandons the range cell in progress without a trailer, and leaves the contents of the tables and buffers unchanged. While ``rst_n`` is low, ``s_axis_tready`` is low in the same cycle (it is the AND of a register and ``rst_n``), so no beat is accepted, and ``m_rec_valid`` is low from the first clock edge at which ``rst_n`` is sampled low. After ``rst_n`` rises, the internal reset is released on the second rising edge, and ``s_axis_tready`` can rise in the cycle after that. The first beat that is then transferred is parsed as a packet start.
+``rst_n`` is active low and must be held low for at least 8 cycles of ``clk``. It clears the registers and the state of every unit, abandons the range cell in progress, and leaves the contents of the tables and buffers unchanged. Every table data beat that the block has accepted is written to its table, even when ``rst_n`` is sampled low at the edges that follow the beat. While ``rst_n`` is low, ``s_axis_tready`` is low in the same cycle (it is the AND of a register and ``rst_n``), so no beat is accepted. ``m_rec_valid`` and ``m_rec_data`` change only at rising edges of ``clk``, and both are zero after every edge at which ``rst_n`` is sampled low. After ``rst_n`` rises, the internal reset is released on the second rising edge, and ``s_axis_tready`` can rise in the cycle after that. The first beat that is then transferred is parsed as a packet start.
 
-Every record whose transfer edge samples ``rst_n`` low is lost, whether it is a bin record, a trailer or a readback. A record transferred at the last edge that samples ``rst_n`` high is delivered, even when the next record is on the port in the cycle in which ``rst_n`` falls. A range cell stays in progress until its trailer has been transferred, so a reset that falls in the cycle in which the trailer is on the port ends the range cell without a trailer. A readback is transferred at the second edge after its read header (specification, Output). A read is therefore answered only if ``rst_n`` is still high at that edge, and a read that is not answered is not repeated after the reset.
+A record that is on the port in the cycle in which ``rst_n`` falls is transferred at the first edge that samples ``rst_n`` low, because the port registers load zero at that edge and not before. Every record that would have followed it is lost, whether it is a bin record, a trailer or a readback. A trailer that is on the port when ``rst_n`` falls is therefore delivered, and a reset that is first sampled at the edge that would put the trailer on the port, or earlier, ends the range cell without a trailer. A readback is transferred at the second edge after its read header (specification, Output). A read is therefore answered only if ``rst_n`` is still high at the first edge after its header, and a read that is not answered is not repeated after the reset.
 
 The block has one clock and one reset, so there is no reset of one domain alone. In scan test (``test_mode`` high) the registers take ``rst_n`` directly, so that the tester controls reset. The internal reset then releases with ``rst_n`` rather than on the second edge, and ``s_axis_tready`` rises exactly two cycles earlier than after a reset in operation.
 
@@ -236,7 +236,7 @@ Read of ERRORS and a malformed packet at the clearing edge  The readback gives t
 Read of ERRORS with ``s_axis_tlast`` low on its header      Not executed and not answered. It counts one as a malformed packet and clears nothing
 Write of ERRORS                                             A write to a read-only address. It counts one and clears nothing
 Read of any other address                                   ERRORS is unchanged
-Reset before the readback has been transferred              The readback is lost, and ERRORS is zero as after every reset
+Reset sampled at the first edge after the read header       The readback is lost, and ERRORS is zero as after every reset
 Malformed packet in the first transfer after a reset        ERRORS counts one from zero
 ==========================================================  =========================================================================
 

@@ -104,7 +104,20 @@ Clocks, reset and test
 
 One clock tree is built from the ``clk`` pin on the west edge. Each unit except control and output has its own clock gate (``bragg_clock_gate``, an sg13g2_slgcp_1 whose test enable is ``scan_en``), and each memory's pin registers have a gate of their own. A unit's gate is enabled by its own busy register or by the start request that wakes it, and a memory's gate is enabled while any user of that memory may access it. The exact enables are listed in the control section. The gated trees are balanced with the ungated tree. The nine SRAM clock pins are clocked about 0.8 ns ahead of the registers around them, so that their input hold is met without delay cells. The tree is built without the SRAM clock pins, and each memory group (SPEC, COS, HOLD, PAT) then gets a copy of its clock gate, with the same enable and test enable, fed from the tree net whose arrival gives the lead. The leads are 0.65 to 0.91 ns at the slow corner, the smallest at the SRAMs furthest from the clock pin (runs record "Early SRAM clocks after the clock tree").
 
-``rst_n`` is registered by ``bragg_reset_sync`` (two flip-flops, asserted at once and released on the second edge) and drives every register's asynchronous reset, so recovery and removal are timed in ``func``. ``test_mode`` selects ``rst_n`` directly in place of the registered copy. The reset synchronizer is not scanned.
+``rst_n`` is registered by ``bragg_reset_sync`` (two flip-flops, asserted at once and released on the second edge) and drives the asynchronous reset of every register but four groups, so recovery and removal are timed in ``func``. ``test_mode`` selects ``rst_n`` directly in place of the registered copy. The reset synchronizer is not scanned.
+
+The four groups take no reset, so that a reset moves no macro pin or port between clock edges, where no timing check bounds it:
+
+================================  ============================================  ==============================================================
+Registers                         Module                                        At a reset
+================================  ============================================  ==============================================================
+Table writes                      ``bragg_ingest``                              A word whose beat was accepted is still written, because no beat is accepted in reset and they go idle at the next edge
+Memory requests                   every SRAM wrapper                            Load the idle request of their requesters, which are in reset
+East port                         ``bragg_output``                              Load zero at every edge that samples the ``rst_n`` pin low
+Ready                             ``bragg_ingest``                              Loads zero while the internal reset is low, and ``s_axis_tready`` is its AND with the ``rst_n`` pin
+================================  ============================================  ==============================================================
+
+The east port registers take ``rst_n`` from its pin, through an AND on their data inputs, as ``s_axis_tready`` takes it through its AND. That path is timed from the pin's 4.0 ns to the registers' setup, with 5.466 ns at 102.4 MHz and 4.578 ns at 8.87784 ns. The clocks of COS, PAT and SPEC stay open through a reset, because ``ingest_open`` is high while the control unit is in reset, so a table write that was under way completes at its edges. HOLD's clock closes with the FFT, so a HOLD write that its request registers hold when the reset falls is made when that clock next opens, before the next accumulation writes every holding address in interval 0. At power-up the request registers hold no defined value until their first edge, which can write one word into a memory whose contents are undefined at power-up anyway.
 
 Scan uses eight chains of mux-D flip-flops (sg13g2_sdfrbpq_1), swapped after the floorplan and stitched by location after global placement. The scan ports exist in the RTL, with the outputs tied low until the chains are stitched.
 
@@ -466,6 +479,7 @@ West inputs to a register         3.9 ns     4.678 ns     less the register's se
 Register to ``s_axis_tready``     3.9 ns     4.678 ns     clock to output and wire
 Register to the east outputs      4.9 ns     3.678 ns     across the die to the east pins
 ``rst_n`` to a register           4.0 ns     4.578 ns     recovery at the synchronizer
+``rst_n`` to the east registers   4.0 ns     4.578 ns     data input of the east port registers
 ``rst_n`` to ``s_axis_tready``    7.9 ns     0.678 ns     from pin to pin, less the clock's variation
 ================================  =========  ===========  ===========================================
 

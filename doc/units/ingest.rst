@@ -141,7 +141,7 @@ A register read answers with ``readback_valid`` high for one cycle after the edg
 Table loads
 ^^^^^^^^^^^
 
-Data beat j of a table load writes the table address (start + j), where start is bits [56:48] of the header for PAT0 and PAT1 and bits [55:48] for COS, and the sum wraps at 512 and 256. The write request is presented in the cycle after the edge that accepts the beat, so each word is in its table four edges after its beat. COS takes bits [31:0] of the beat and PAT0 and PAT1 take bits [63:0].
+Data beat j of a table load writes the table address (start + j), where start is bits [56:48] of the header for PAT0 and PAT1 and bits [55:48] for COS, and the sum wraps at 512 and 256. The write request is presented in the cycle after the edge that accepts the beat, so each word is in its table four edges after its beat. COS takes bits [31:0] of the beat and PAT0 and PAT1 take bits [63:0]. The write registers (``table_address``, ``table_data``, ``cos_write``, ``pat0_write``, ``pat1_write``) and the wrappers' request registers take no reset, so a word whose beat was accepted is written even when ``rst_n`` is sampled low at the next edges.
 
 Events
 ^^^^^^

@@ -14,6 +14,10 @@ Output
      - in
      - 1
      - Free clock, internal reset
+   * - ``port_reset_n``
+     - in
+     - 1
+     - The ``rst_n`` pin, not synchronized, for the port registers
    * - ``record_take``, ``record_solver``, ``record_bin``, ``record_window``
      - in
      - 1, 2, 10, 1
@@ -45,7 +49,7 @@ Output
    * - ``m_rec_valid``, ``m_rec_data``
      - out
      - 1, 64
-     - Output port, registers with asynchronous reset
+     - Output port, registers without reset that load zero at each edge that samples ``port_reset_n`` low
 
 N is the parameter ``NUM_SOLVERS``. ``m_rec_data`` is zero in every cycle in which ``m_rec_valid`` is low. ``result_valid`` is only checked by an assertion, which fails when a record is formed from a solver whose result is not valid.
 
