@@ -67,7 +67,7 @@ Corner                  ECO, 0.1.4 (ns)         Frozen, 0.1.3 (ns)
 
 The figures are from the models of the release 1.2 run. Each database's models are written with the cell Liberty revision that it is signed off with (Liberty revisions below), and the wider spread of the ECO database's tree comes mostly from that revision.
 
-``rst_n`` may be asserted at any time and must stay low for at least 8 cycles. It is released through the block's own two-stage synchronizer, so you drive it from the chip's reset synchronizer in the ``clk`` domain with 4.0 ns of input delay, as the specification's budget gives. The pin also reaches ``s_axis_tready`` through an AND gate and the east port registers' data inputs, so its setup arc in the timing models covers those registers as well as the synchronizer. The east port changes only at clock edges, a reset included: the record on the port in the cycle in which ``rst_n`` falls is transferred at the first edge that samples it low, and ``m_rec_valid`` is low after every such edge (interface, Reset), so the packer never samples a valid that changes inside its setup window.
+``rst_n`` may be asserted at any time and must stay low for at least 8 cycles. It is released through the block's own two-stage synchronizer, so you drive it from the chip's reset synchronizer in the ``clk`` domain with 4.0 ns of input delay, as the specification's budget gives. The pin also reaches ``s_axis_tready`` through an AND gate and the east port registers' data inputs, so its setup arc in the timing models covers those registers as well as the synchronizer. The east port changes only at clock edges, a reset included: the record on the port in the cycle in which ``rst_n`` falls is transferred at the first edge that samples it low, and ``m_rec_valid`` is low after every such edge (interface, Reset), so the packer never samples a valid that changes inside its setup window. The port registers have no clear, so at power-up ``m_rec_valid`` is undefined until the first ``clk`` edge with ``rst_n`` low: run ``clk`` through the power-up reset, or have the packer ignore the port until ``rst_n`` rises.
 
 Port budgets
 ------------

@@ -205,7 +205,7 @@ A write and a read of the same register cannot meet, because packets are execute
 Reset
 -----
 
-``rst_n`` is active low and must be held low for at least 8 cycles of ``clk``. It clears the registers and the state of every unit, abandons the range cell in progress, and leaves the contents of the tables and buffers unchanged. Every table data beat that the block has accepted is written to its table, even when ``rst_n`` is sampled low at the edges that follow the beat. While ``rst_n`` is low, ``s_axis_tready`` is low in the same cycle (it is the AND of a register and ``rst_n``), so no beat is accepted. ``m_rec_valid`` and ``m_rec_data`` change only at rising edges of ``clk``, and both are zero after every edge at which ``rst_n`` is sampled low. After ``rst_n`` rises, the internal reset is released on the second rising edge, and ``s_axis_tready`` can rise in the cycle after that. The first beat that is then transferred is parsed as a packet start.
+``rst_n`` is active low and must be held low for at least 8 cycles of ``clk``. It clears the registers and the state of every unit, abandons the range cell in progress, and leaves the contents of the tables unchanged. The buffers hold no state that outlasts a range cell. Every table data beat that the block has accepted is written to its table, even when ``rst_n`` is sampled low at the edges that follow the beat. While ``rst_n`` is low, ``s_axis_tready`` is low in the same cycle (it is the AND of a register and ``rst_n``), so no beat is accepted. ``m_rec_valid`` and ``m_rec_data`` change only at rising edges of ``clk``, and both are zero after every edge at which ``rst_n`` is sampled low. After ``rst_n`` rises, the internal reset is released on the second rising edge, and ``s_axis_tready`` can rise in the cycle after that. The first beat that is then transferred is parsed as a packet start.
 
 A record that is on the port in the cycle in which ``rst_n`` falls is transferred at the first edge that samples ``rst_n`` low, because the port registers load zero at that edge and not before. Every record that would have followed it is lost, whether it is a bin record, a trailer or a readback. A trailer that is on the port when ``rst_n`` falls is therefore delivered, and a reset that is first sampled at the edge that would put the trailer on the port, or earlier, ends the range cell without a trailer. A readback is transferred at the second edge after its read header (specification, Output). A read is therefore answered only if ``rst_n`` is still high at the first edge after its header, and a read that is not answered is not repeated after the reset.
 

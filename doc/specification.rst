@@ -111,13 +111,13 @@ The four groups take no reset, so that a reset moves no macro pin or port betwee
 ================================  ============================================  ==============================================================
 Registers                         Module                                        At a reset
 ================================  ============================================  ==============================================================
-Table writes                      ``bragg_ingest``                              A word whose beat was accepted is still written, because no beat is accepted in reset and they go idle at the next edge
-Memory requests                   every SRAM wrapper                            Load the idle request of their requesters, which are in reset
+Table writes                      ``bragg_ingest``                              A word whose beat was accepted is still written, and they go idle at the next edge, because each write decision is the AND of the parser's and the ``rst_n`` pin
+Memory requests                   every SRAM wrapper                            Load their requesters' request, which is idle once the requesters are in reset
 East port                         ``bragg_output``                              Load zero at every edge that samples the ``rst_n`` pin low
 Ready                             ``bragg_ingest``                              Loads zero while the internal reset is low, and ``s_axis_tready`` is its AND with the ``rst_n`` pin
 ================================  ============================================  ==============================================================
 
-The east port registers take ``rst_n`` from its pin, through an AND on their data inputs, as ``s_axis_tready`` takes it through its AND. That path is timed from the pin's 4.0 ns to the registers' setup, with 5.466 ns at 102.4 MHz and 4.578 ns at 8.87784 ns. The clocks of COS, PAT and SPEC stay open through a reset, because ``ingest_open`` is high while the control unit is in reset, so a table write that was under way completes at its edges. HOLD's clock closes with the FFT, so a HOLD write that its request registers hold when the reset falls is made when that clock next opens, before the next accumulation writes every holding address in interval 0. At power-up the request registers hold no defined value until their first edge, which can write one word into a memory whose contents are undefined at power-up anyway.
+The east port registers take ``rst_n`` from its pin, through an AND on their data inputs, as ``s_axis_tready`` takes it through its AND. That path is timed from the pin's 4.0 ns to the registers' setup, with 5.466 ns at 102.4 MHz and 4.578 ns at 8.87784 ns. The table-write registers take the pin the same way. In the cycle in which ``rst_n`` falls, the reset clears the parser's state and ``table_select`` on paths through the registers' clear, which the timer does not time and which reach the write registers after their setup. The port does not transfer the beat offered in that cycle, and the pin's AND holds every write decision low before those paths change, so that beat is never written. The clocks of COS, PAT and SPEC stay open through a reset, because ``ingest_open`` is high while the control unit is in reset, so a table write that was under way completes at its edges. HOLD's clock closes with the FFT, so a HOLD write that its request registers hold when the reset falls is made when that clock next opens, before the next accumulation writes every holding address in interval 0. At the edge at which the reset's clears arrive, the request registers of SPEC and HOLD can load a request that the clears have only partly removed, so one word of a buffer can change. The buffers are rewritten by every range cell before they are read. At power-up the request registers of COS and PAT hold no defined value until the ingest's write registers have been clocked, which can write up to two words into tables whose contents are undefined at power-up anyway.
 
 Scan uses eight chains of mux-D flip-flops (sg13g2_sdfrbpq_1), swapped after the floorplan and stitched by location after global placement. The scan ports exist in the RTL, with the outputs tied low until the chains are stitched.
 

@@ -257,6 +257,7 @@ module bragg #(
     ) u_ingest (
         .clk(ingest_clock),
         .rst_n(reset_n),
+        .port_reset_n(rst_n),
         .s_axis_tdata(s_axis_tdata),
         .s_axis_tvalid(s_axis_tvalid),
         .s_axis_tlast(s_axis_tlast),

@@ -5,6 +5,7 @@ module bragg_ingest #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        port_reset_n,
     input  logic [95:0] s_axis_tdata,
     input  logic        s_axis_tvalid,
     input  logic        s_axis_tlast,
@@ -95,6 +96,7 @@ module bragg_ingest #(
 
     // Table loads
     logic        table_write;
+    logic        table_beat;
     logic [1:0]  table_select;
     logic [8:0]  table_address;
     logic [63:0] table_data;
@@ -301,6 +303,13 @@ module bragg_ingest #(
         end
     end
 
+    // Write only beats that the port transferred
+    // The reset clears the parser's state and table_select in the cycle in
+    // which rst_n falls, on untimed paths that would reach these registers
+    // late. The rst_n pin holds s_axis_tready low in that cycle, so its AND
+    // keeps every write decision low on a timed path before they change.
+    assign table_beat = table_write & port_reset_n;
+
     // Load tables one word a beat; the address moves on after each write
     // The write registers take no reset, so that a word whose beat was
     // accepted before rst_n falls is still written. No beat is accepted in
@@ -311,10 +320,10 @@ module bragg_ingest #(
         end else if (pat_write | cos_write) begin
             table_address <= table_address + 9'd1;
         end
-        table_data <= table_write ? s_axis_tdata[63:0] : 64'b0;
-        cos_write <= table_write & (table_select == 2'd0);
-        pat0_write <= table_write & (table_select == 2'd1);
-        pat1_write <= table_write & (table_select == 2'd2);
+        table_data <= table_beat ? s_axis_tdata[63:0] : 64'b0;
+        cos_write <= table_beat & (table_select == 2'd0);
+        pat0_write <= table_beat & (table_select == 2'd1);
+        pat1_write <= table_beat & (table_select == 2'd2);
     end
 
     assign pat_write = pat0_write | pat1_write;

@@ -253,6 +253,7 @@ module control_tb #(
     ) u_output (
         .clk(clk),
         .rst_n(rst_n),
+        .port_reset_n(rst_n),
         .record_take(record_take),
         .record_solver(record_solver),
         .record_bin(record_bin),

@@ -43,6 +43,7 @@ module output_tb;
     ) dut (
         .clk(clk),
         .rst_n(rst_n),
+        .port_reset_n(rst_n),
         .record_take(record_take),
         .record_solver(record_solver),
         .record_bin(record_bin),
@@ -211,11 +212,16 @@ module output_tb;
         end
         rst_n = 1'b0;
         #1;
-        if (m_rec_valid || m_rec_data != '0) begin
-            $error("output: reset did not clear the port at once");
+        if (!m_rec_valid || m_rec_data !== 64'h3000_0000_1234_5678) begin
+            $error("output: the port changed before the edge that samples the reset");
             errors++;
         end
-        repeat (8) @(negedge clk);
+        @(negedge clk);
+        if (m_rec_valid || m_rec_data != '0) begin
+            $error("output: the port is not zero after the edge that sampled the reset");
+            errors++;
+        end
+        repeat (7) @(negedge clk);
         rst_n = 1'b1;
         trailer_take = 1'b1;
         cfg_cell_number = 16'h00A5;

@@ -106,6 +106,7 @@ module tb_ingest;
     bragg_ingest dut (
         .clk(ingest_clock),
         .rst_n(reset_n),
+        .port_reset_n(rst_n),
         .s_axis_tdata(tdata),
         .s_axis_tvalid(tvalid),
         .s_axis_tlast(tlast),
