@@ -104,9 +104,9 @@ Clocks, reset and test
 
 One clock tree is built from the ``clk`` pin on the west edge. Each unit except control and output has its own clock gate (``bragg_clock_gate``, an sg13g2_slgcp_1 whose test enable is ``scan_en``), and each memory's pin registers have a gate of their own. A unit's gate is enabled by its own busy register or by the start request that wakes it, and a memory's gate is enabled while any user of that memory may access it. The exact enables are listed in the control section. The gated trees are balanced with the ungated tree. The nine SRAM clock pins are clocked about 0.8 ns ahead of the registers around them, so that their input hold is met without delay cells. The tree is built without the SRAM clock pins, and each memory group (SPEC, COS, HOLD, PAT) then gets a copy of its clock gate, with the same enable and test enable, fed from the tree net whose arrival gives the lead. The leads are 0.65 to 0.91 ns at the slow corner, the smallest at the SRAMs furthest from the clock pin (runs record "Early SRAM clocks after the clock tree").
 
-``rst_n`` is registered by ``bragg_reset_sync`` (two flip-flops, asserted at once and released on the second edge) and drives the asynchronous reset of every register but four groups, so recovery and removal are timed in ``func``. ``test_mode`` selects ``rst_n`` directly in place of the registered copy. The reset synchronizer is not scanned.
+``rst_n`` is registered by ``bragg_reset_sync`` (two flip-flops, asserted at once and released on the second edge) and drives the asynchronous reset of every register but three groups, so recovery and removal are timed in ``func``. ``test_mode`` selects ``rst_n`` directly in place of the registered copy. The reset synchronizer is not scanned.
 
-The four groups take no reset, so that a reset moves no macro pin or port between clock edges, where no timing check bounds it:
+The three groups take no reset, so that a reset moves no macro pin or port between clock edges, where no timing check bounds it:
 
 ================================  ============================================  ==============================================================
 Registers                         Module                                        At a reset
@@ -114,10 +114,9 @@ Registers                         Module                                        
 Table writes                      ``bragg_ingest``                              A word whose beat was accepted is still written, and they go idle at the next edge, because each write decision is the AND of the parser's and the ``rst_n`` pin
 Memory requests                   every SRAM wrapper                            Load their requesters' request, which is idle once the requesters are in reset
 East port                         ``bragg_output``                              Load zero at every edge that samples the ``rst_n`` pin low
-Ready                             ``bragg_ingest``                              Loads zero while the internal reset is low, and ``s_axis_tready`` is its AND with the ``rst_n`` pin
 ================================  ============================================  ==============================================================
 
-The east port registers take ``rst_n`` from its pin, through an AND on their data inputs, as ``s_axis_tready`` takes it through its AND. That path is timed from the pin's 4.0 ns to the registers' setup, with 5.466 ns at 102.4 MHz and 4.578 ns at 8.87784 ns. The table-write registers take the pin the same way. In the cycle in which ``rst_n`` falls, the reset clears the parser's state and ``table_select`` on paths through the registers' clear, which the timer does not time and which reach the write registers after their setup. The port does not transfer the beat offered in that cycle, and the pin's AND holds every write decision low before those paths change, so that beat is never written. The clocks of COS, PAT and SPEC stay open through a reset, because ``ingest_open`` is high while the control unit is in reset, so a table write that was under way completes at its edges. HOLD's clock closes with the FFT, so a HOLD write that its request registers hold when the reset falls is made when that clock next opens, before the next accumulation writes every holding address in interval 0. At the edge at which the reset's clears arrive, the request registers of SPEC and HOLD can load a request that the clears have only partly removed, so one word of a buffer can change. The buffers are rewritten by every range cell before they are read. At power-up the request registers of COS and PAT hold no defined value until the ingest's write registers have been clocked, which can write up to two words into tables whose contents are undefined at power-up anyway.
+The east port registers take ``rst_n`` from its pin, through an AND on their data inputs, as ``s_axis_tready`` takes it through its AND. That path is timed from the pin's 4.0 ns to the registers' setup, with 5.466 ns at 102.4 MHz and 4.578 ns at 8.87784 ns. The ingest's ready register keeps its clear, which a change of ``test_mode`` during a reset needs, and ``s_axis_tready`` is its AND with the pin. A clear from ``rst_n`` acts only while ``rst_n`` is low, so the pin holds ``s_axis_tready`` low before the clear's path reaches the gate, and the testbench fails any cycle in which ``s_axis_tready`` is high while ``rst_n`` is low. The table-write registers take the pin the same way as the east port. In the cycle in which ``rst_n`` falls, the reset clears the parser's state and ``table_select`` on paths through the registers' clear, which the timer does not time and which reach the write registers after their setup. The port does not transfer the beat offered in that cycle, and the pin's AND holds every write decision low before those paths change, so that beat is never written. The clocks of COS, PAT and SPEC stay open through a reset, because ``ingest_open`` is high while the control unit is in reset, so a table write that was under way completes at its edges. HOLD's clock closes with the FFT, so a HOLD write that its request registers hold when the reset falls is made when that clock next opens, before the next accumulation writes every holding address in interval 0. At the edge at which the reset's clears arrive, the request registers of SPEC and HOLD can load a request that the clears have only partly removed, so one word of a buffer can change. The buffers are rewritten by every range cell before they are read. At power-up the request registers of COS and PAT hold no defined value until the ingest's write registers have been clocked, which can write up to two words into tables whose contents are undefined at power-up anyway.
 
 Scan uses eight chains of mux-D flip-flops (sg13g2_sdfrbpq_1), swapped after the floorplan and stitched by location after global placement. The scan ports exist in the RTL, with the outputs tied low until the chains are stitched.
 

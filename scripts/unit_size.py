@@ -11,7 +11,7 @@ from cell_report import InputError, REGISTER, TIE, BUFFER, classify, read_direct
 # Units by instance name, in the order they are matched
 # Clock gates come first, since a solver's gate carries its name.
 UNITS = (
-    ("clock, reset and scan", r"(?:g_solver\[\d+\]\.)?u_\w+_gate\.|u_reset_sync\.|clkbuf_|clkload|scan_out_buffer_"),
+    ("clock, reset and scan", r"(?:g_solver\[\d+\]\.)?u_\w+_gate\.|u_reset_sync\.|clkbuf_|clkload|scan_out_buffer_|scan_out_gate_"),
     ("ingest", r"u_ingest\."),
     ("FFT and accumulation", r"u_fft\."),
     ("search", r"u_search\."),

@@ -188,18 +188,13 @@ module bragg_ingest #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= STATE_START;
+            axis_ready <= 1'b0;
         end else begin
             if (accept | (state == STATE_CLOSING)) begin
                 state <= state_next;
             end
+            axis_ready <= ready_next;
         end
-    end
-
-    // The ready register takes no clear and loads zero while the reset is
-    // low, so that the reset reaches s_axis_tready only through its AND with
-    // the rst_n pin, on a timed path.
-    always_ff @(posedge clk) begin
-        axis_ready <= rst_n & ready_next;
     end
 
     // Track the range cell in progress
