@@ -36,6 +36,8 @@ module bragg_solver_tb;
     int          errors = 0;
     int          result_cycle;
     int          latest_result = 0;
+    int          tolerance = -1;
+    bit          reference = 1'b0;
 
     always #5 clk = ~clk;
 
@@ -75,9 +77,31 @@ module bragg_solver_tb;
         return {result_sources, result_bearing1, result_bearing2};
     endfunction
 
+    function automatic int distance(input int first, input int second);
+        int apart;
+        apart = (first > second) ? first - second : second - first;
+        return (apart > 180) ? 360 - apart : apart;
+    endfunction
+
+    // Result against an expectation from the reference: the same count, each bearing within the tolerance
+    // Two sources match in either order
+    function automatic bit near(input logic [19:0] got, input logic [19:0] want);
+        bit same;
+        bit swapped;
+        if (got[19:18] !== want[19:18]) begin
+            return 1'b0;
+        end
+        if (want[19:18] == 2'd1) begin
+            return distance(got[17:9], want[17:9]) <= tolerance;
+        end
+        same = distance(got[17:9], want[17:9]) <= tolerance && distance(got[8:0], want[8:0]) <= tolerance;
+        swapped = distance(got[17:9], want[8:0]) <= tolerance && distance(got[8:0], want[17:9]) <= tolerance;
+        return same || swapped;
+    endfunction
+
     // Eigenvalues at the start of the projector, against the model
     always @(negedge clk) begin
-        if (rst_n && dut.state == 3'd4 && dut.step == 7'd0) begin
+        if (!reference && rst_n && dut.state == 3'd4 && dut.step == 7'd0) begin
             for (int k = 0; k < 3; k++) begin
                 if (dut.cov[k] !== vectors[bin_base + 5 + k][23:0]) begin
                     $error("solver: bin at %0d, eigenvalue %0d is %06h, model %06h", bin_base, k + 1, dut.cov[k], vectors[bin_base + 5 + k][23:0]);
@@ -127,12 +151,20 @@ module bragg_solver_tb;
                     errors++;
                 end
             end
-            if (valid && reset_cycle == 0 && cycle == RESULT_LIMIT && (result_valid !== 1'b1 || results() !== expected)) begin
+            if (valid && reset_cycle == 0 && cycle == RESULT_LIMIT && reference) begin
+                $display("solver: bin %0d gave %0d sources at %0d %0d, reference %0d at %0d %0d", bin, result_sources,
+                         result_bearing1, result_bearing2, expected[19:18], expected[17:9], expected[8:0]);
+                if (result_valid !== 1'b1 || !near(results(), expected)) begin
+                    $error("solver: bin %0d is not within %0d degrees of the reference", bin, tolerance);
+                    errors++;
+                end
+            end
+            if (valid && reset_cycle == 0 && cycle == RESULT_LIMIT && !reference && (result_valid !== 1'b1 || results() !== expected)) begin
                 $error("solver: bin %0d gave %b %0d %0d %0d, model %0d %0d %0d", bin, result_valid, result_sources,
                        result_bearing1, result_bearing2, expected[19:18], expected[17:9], expected[8:0]);
                 errors++;
             end
-            if (valid && reset_cycle == 0 && cycle == COEFFICIENT_CHECK) begin
+            if (valid && reset_cycle == 0 && !reference && cycle == COEFFICIENT_CHECK) begin
                 for (int k = 0; k < 8; k++) begin
                     if (dut.cov[k] !== vectors[bin_base + 8 + k][23:0]) begin
                         $error("solver: bin %0d, coefficient c%0d is %06h, model %06h", bin, k + 1, dut.cov[k], vectors[bin_base + 8 + k][23:0]);
@@ -182,6 +214,12 @@ module bragg_solver_tb;
             $fatal(1, "solver: no +vectors=FILE");
         end
         $readmemh(path, vectors);
+
+        // Expected results from the double-precision reference, checked within a tolerance and without the model's internals
+        reference = $value$plusargs("tolerance=%d", tolerance);
+        if (reference) begin
+            $display("solver: results against the reference within %0d degrees", tolerance);
+        end
         table_count = int'(vectors[0]);
         bin_count = int'(vectors[1]);
         $display("solver: %0d bins and %0d tables from %s", bin_count, table_count, path);
