@@ -96,10 +96,12 @@ power-feeds:
 
 # Show the check refusing a rotated macro, a pin off its edge, TopMetal2,
 # a chain that ends on a flop without a load of its own, a grid without
-# core Metal5 straps, signal wires on Metal1 and TopMetal1, and a placed
-# layout given as routed
+# core Metal5 straps, signal wires on Metal1 and TopMetal1, a placed layout
+# given as routed, and scan outputs gated by anything but one AND with
+# test_mode
 FLOORPLAN_CASE = tests/cases/floorplan_rotated_macro
 FLOORPLAN_ROUTED_CASE = tests/cases/floorplan_routed_wiring.def
+FLOORPLAN_SCAN_CASE = tests/cases/scan_faults/gate_faults.def
 
 flow-test: power-feeds-test
 	mkdir -p $(FLOW_WORK)
@@ -119,6 +121,18 @@ flow-test: power-feeds-test
 		> $(FLOW_WORK)/floorplan_unrouted_case.log || status=$$?; test $$status -eq 1
 	grep -q "^FAIL layers: no signal wiring in a routed layout" $(FLOW_WORK)/floorplan_unrouted_case.log
 	@echo "test: floorplan check refused signal wires on Metal1 and TopMetal1, and a routed check of a placed layout"
+	status=0; $(FLOORPLAN_CHECK) --def $(FLOORPLAN_SCAN_CASE) --netlist $(FLOORPLAN_CASE)/netlist.v \
+		> $(FLOW_WORK)/floorplan_scan_case.log || status=$$?; test $$status -eq 1
+	grep -q "^PASS scan: chain 0 of 1 flops ends on scan_out\[0\] through scan_out_gate_0 with test_mode" $(FLOW_WORK)/floorplan_scan_case.log
+	grep -q "^PASS scan: chain 6 of 1 flops ends on scan_out\[6\] through scan_out_gate_6 with test_mode" $(FLOW_WORK)/floorplan_scan_case.log
+	grep -q "^FAIL scan: chain 1 .* scan_out_gate_1 (sg13g2_and2_1), an AND on chain_q\[1\] and rst_n, neither of them test_mode" \
+		$(FLOW_WORK)/floorplan_scan_case.log
+	grep -q "^FAIL scan: chain 2 .* scan_out_gate_2 (sg13g2_and2_1), an AND on inverted test_mode" $(FLOW_WORK)/floorplan_scan_case.log
+	grep -q "^FAIL scan: chain 3 .* scan_out_gate_3 (sg13g2_or2_1), which is neither" $(FLOW_WORK)/floorplan_scan_case.log
+	grep -q "^FAIL scan: chain 4 of 1 flops ends on scan_out\[4\] without an AND with test_mode" $(FLOW_WORK)/floorplan_scan_case.log
+	grep -q "^FAIL scan: chain 5 of 1 flops ends on scan_out\[5\] through 2 ANDs with test_mode" $(FLOW_WORK)/floorplan_scan_case.log
+	grep -q "^FAIL scan: chain 7 of 1 flops passes scan_chain_gate_7, an AND with test_mode" $(FLOW_WORK)/floorplan_scan_case.log
+	@echo "test: floorplan check passed the AND with test_mode and refused the AND on rst_n, the AND on inverted test_mode, the OR, the missing AND, two ANDs and an AND between flops"
 
 # Show the committed feed points current, and the feed check refusing a
 # file with the rails swapped and a layout with one VDD strap

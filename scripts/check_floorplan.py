@@ -46,6 +46,7 @@ PLAIN_FLOPS = re.compile(r"^sg13g2_dfrbpq?_\d$")
 REPEATER = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv_")
+AND2 = re.compile(r"^sg13g2_and2_\d+$")
 SCAN_FLOPS = re.compile(r"^sg13g2_sdfrbpq?_\d$")
 
 
@@ -591,26 +592,92 @@ def check_scan(design, masters, settings, report):
         for inst, pin in terminals:
             pin_net[(inst, pin)] = net
 
-    def loads(net, seen, inverted=False):
-        """Input pins and ports that a net reaches through buffers and inverters, with the inversion"""
+    test_mode = design["pins"].get("test_mode", {}).get("net")
+
+    def driver(net):
+        for inst, pin in nets.get(net, []):
+            if inst != "PIN" and masters[components[inst]["master"]]["pins"].get(pin) == "OUTPUT":
+                return inst, pin
+        return None, None
+
+    def test_mode_parity(net):
+        """Inversion from the test_mode port to a net through buffers and inverters, or None"""
+        inverted = False
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            if net == test_mode:
+                return inverted
+            inst, pin = driver(net)
+            if inst is None:
+                return None
+            master = components[inst]["master"]
+            if BUFFER.match(master) and pin == "X":
+                net = pin_net.get((inst, "A"))
+            elif INVERTER.match(master) and pin == "Y":
+                net = pin_net.get((inst, "A"))
+                inverted = not inverted
+            else:
+                return None
+        return None
+
+    def test_mode_gate(inst, pin):
+        """Whether an input pin belongs to a two-input AND whose other input is test_mode"""
+        if not AND2.match(components[inst]["master"]) or pin not in ("A", "B"):
+            return False
+        return test_mode_parity(pin_net.get((inst, "B" if pin == "A" else "A"))) is False
+
+    def loads(net, seen, inverted=False, gated=False, gates=()):
+        """Input pins and ports that a net reaches through buffers and inverters, with the inversion
+
+        With gated set, ANDs with test_mode are passed too and listed in each load's gates.
+        """
         found = []
         if net is None or net in seen:
             return found
         seen.add(net)
         for inst, pin in nets.get(net, []):
             if inst == "PIN":
-                found.append(("PIN", pin, inverted))
+                found.append(("PIN", pin, inverted, gates))
                 continue
             master = components[inst]["master"]
             if masters[master]["pins"].get(pin) != "INPUT":
                 continue
             if BUFFER.match(master) and pin == "A":
-                found.extend(loads(pin_net.get((inst, "X")), seen, inverted))
+                found.extend(loads(pin_net.get((inst, "X")), seen, inverted, gated, gates))
             elif INVERTER.match(master) and pin == "A":
-                found.extend(loads(pin_net.get((inst, "Y")), seen, not inverted))
+                found.extend(loads(pin_net.get((inst, "Y")), seen, not inverted, gated, gates))
+            elif gated and test_mode_gate(inst, pin):
+                found.extend(loads(pin_net.get((inst, "X")), seen, inverted, gated, gates + (inst,)))
             else:
-                found.append((inst, pin, inverted))
+                found.append((inst, pin, inverted, gates))
         return found
+
+    def blocker(net):
+        """The first cell driving a net that is neither a buffer, an inverter nor an AND with test_mode"""
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            inst, pin = driver(net)
+            if inst is None:
+                return None
+            master = components[inst]["master"]
+            if (BUFFER.match(master) or INVERTER.match(master)) and pin in ("X", "Y"):
+                net = pin_net.get((inst, "A"))
+            elif AND2.match(master) and test_mode_gate(inst, "A"):
+                net = pin_net.get((inst, "A"))
+            elif AND2.match(master) and test_mode_gate(inst, "B"):
+                net = pin_net.get((inst, "B"))
+            elif "SCD" in masters[master]["pins"]:
+                return None
+            elif AND2.match(master):
+                inputs = [pin_net.get((inst, "A")), pin_net.get((inst, "B"))]
+                if any(test_mode_parity(other) for other in inputs):
+                    return f"{inst} ({master}), an AND on inverted test_mode, which holds the port low in shift"
+                return f"{inst} ({master}), an AND on {inputs[0]} and {inputs[1]}, neither of them test_mode"
+            else:
+                return f"{inst} ({master}), which is neither a buffer, an inverter nor an AND with test_mode"
+        return None
 
     scan_flops = {name for name, c in components.items() if "SCD" in masters[c["master"]]["pins"]}
     plain = [name for name, c in components.items() if PLAIN_FLOPS.match(c["master"])]
@@ -622,7 +689,7 @@ def check_scan(design, masters, settings, report):
     wrong = [name for name in scan_flops if not SCAN_FLOPS.match(components[name]["master"])]
     report.check("scan", not wrong, f"{len(wrong)} scan flops of another kind")
 
-    enable = {inst for inst, pin, inverted in loads(design["pins"]["scan_en"]["net"], set())
+    enable = {inst for inst, pin, inverted, _ in loads(design["pins"]["scan_en"]["net"], set())
               if pin == "SCE" and inst in scan_flops and not inverted}
     report.check("scan", enable == scan_flops,
                  f"scan_en reaches {len(enable)} of {len(scan_flops)} scan enables through buffers and inverter pairs")
@@ -638,18 +705,33 @@ def check_scan(design, masters, settings, report):
         net = design["pins"][start]["net"]
         order = []
         ended = ""
+        complete = False
         while True:
-            reached = loads(net, set())
-            inputs = [(inst, inverted) for inst, pin, inverted in reached if pin == "SCD"]
+            reached = loads(net, set(), gated=True)
+            inputs = [(inst, inverted, gates) for inst, pin, inverted, gates in reached if pin == "SCD"]
             if len(inputs) > 1:
                 ended = f"forks into {len(inputs)} scan inputs"
                 break
             if not inputs:
-                ports = {pin: inverted for inst, pin, inverted in reached if inst == "PIN"}
+                ports = {pin: (inverted, gates) for inst, pin, inverted, gates in reached if inst == "PIN"}
                 port = f"scan_out[{chain}]" if f"scan_out[{chain}]" in ports else next(iter(ports), "no port")
-                ended = f"ends on {port}" + (" inverted" if ports.get(port) else "")
+                inverted, gates = ports.get(port, (False, ()))
+                ended = f"ends on {port}" + (" inverted" if inverted else "")
+                if port == "no port":
+                    reason = blocker(design["pins"].get(f"scan_out[{chain}]", {}).get("net"))
+                    ended += f", and scan_out[{chain}] is driven through {reason}" if reason else ""
+                elif not gates:
+                    ended += " without an AND with test_mode"
+                elif len(gates) > 1:
+                    ended += f" through {len(gates)} ANDs with test_mode, {', '.join(gates)}"
+                else:
+                    ended += f" through {gates[0]} with test_mode"
+                    complete = port == f"scan_out[{chain}]" and not inverted
                 break
-            flop, inverted = inputs[0]
+            flop, inverted, gates = inputs[0]
+            if gates:
+                ended = f"passes {', '.join(gates)}, an AND with test_mode, on the way to {flop}"
+                break
             if inverted:
                 ended = f"is inverted into {flop}"
                 break
@@ -660,10 +742,11 @@ def check_scan(design, masters, settings, report):
             net = pin_net.get((flop, "Q"))
         covered.update(order)
         lengths.append(len(order))
-        report.check("scan", ended == f"ends on scan_out[{chain}]", f"chain {chain} of {len(order)} flops {ended}")
+        report.check("scan", complete, f"chain {chain} of {len(order)} flops {ended}")
         if order:
-            others = [item for item in loads(pin_net.get((order[-1], "Q")), set())
-                      if item[:2] != ("PIN", f"scan_out[{chain}]")]
+            # Loads behind the AND with test_mode are the scan output's, not the flop's
+            others = [item for item in loads(pin_net.get((order[-1], "Q")), set(), gated=True)
+                      if not item[3] and item[:2] != ("PIN", f"scan_out[{chain}]")]
             report.check("scan", bool(others), f"chain {chain} ends on {order[-1]}, which has {len(others)} other loads")
     report.check("scan", covered == scan_flops, f"chains hold {len(covered)} of {len(scan_flops)} scan flops")
     if lengths:

@@ -6,6 +6,8 @@ import random
 import re
 import sys
 
+TEST_MODE = "test_mode"
+
 TOKEN = re.compile(r"""
     (?P<space>\s+|//[^\n]*|/\*.*?\*/|\(\*.*?\*\))
   | (?P<escaped>\\\S+)
@@ -98,7 +100,7 @@ def parse_liberty(path):
 
 
 def cell_types(paths):
-    """Pin directions, buffer and inverter functions and scan pins of every cell"""
+    """Pin directions, buffer, inverter and AND functions and scan pins of every cell"""
     cells = {}
     for path in paths:
         for library in read_liberty(path).groups:
@@ -126,6 +128,11 @@ def cell_types(paths):
                 cell["repeater"] = (inputs[0], outputs[0], 0)
             elif function in (f"!{inputs[0]}", f"{inputs[0]}'"):
                 cell["repeater"] = (inputs[0], outputs[0], 1)
+        cell["and"] = None
+        if len(inputs) == 2 and len(outputs) == 1 and not cell["scan"]:
+            terms = re.split(r"[*&]", re.sub(r"[()]", "", cell["functions"].get(outputs[0], "")))
+            if sorted(terms) == sorted(inputs):
+                cell["and"] = (inputs, outputs[0])
     return cells
 
 
@@ -290,6 +297,7 @@ class Design:
         self.netlist = netlist
         self.cells = cells
         self.loads = {}
+        self.drivers = {}
         self.unknown = set()
         for name, instance in netlist.instances.items():
             cell = cells.get(instance["cell"])
@@ -303,8 +311,12 @@ class Design:
                 if direction == "input":
                     for net in nets:
                         self.loads.setdefault(net, []).append((name, pin))
+                elif direction == "output":
+                    for net in nets:
+                        self.drivers[net] = (name, pin)
         for source, target in netlist.assigns:
             self.loads.setdefault(source, []).append(("assign", target))
+            self.drivers[target] = ("assign", source)
 
     def scan_pins(self, name):
         return self.cells[self.netlist.instances[name]["cell"]]["scan"]
@@ -313,31 +325,96 @@ class Design:
         nets = self.netlist.instances[name]["pins"].get(pin, [])
         return nets[0] if len(nets) == 1 else None
 
-    def sinks(self, net, parity=0, seen=None):
-        """Scan inputs, output ports and other loads behind buffers and inverters"""
+    def test_mode_parity(self, net):
+        """Inversion from the test_mode port to a net through buffers and inverters, or None"""
+        parity = 0
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            if net == TEST_MODE and self.netlist.ports.get(net) == "input":
+                return parity
+            name, pin = self.drivers.get(net, (None, None))
+            if name == "assign":
+                net = pin
+                continue
+            if name is None or name not in self.netlist.instances:
+                return None
+            repeater = self.cells[self.netlist.instances[name]["cell"]]["repeater"]
+            if not repeater or repeater[1] != pin:
+                return None
+            net = self.net(name, repeater[0])
+            parity ^= repeater[2]
+        return None
+
+    def test_mode_input(self, name, pin):
+        """The other input of an AND at pin, when that input is test_mode"""
+        cell = self.cells[self.netlist.instances[name]["cell"]]
+        if not cell["and"] or pin not in cell["and"][0]:
+            return None
+        other = next(gate_pin for gate_pin in cell["and"][0] if gate_pin != pin)
+        return other if self.test_mode_parity(self.net(name, other)) == 0 else None
+
+    def sinks(self, net, parity=0, seen=None, gates=()):
+        """Scan inputs, output ports and other loads behind buffers, inverters and ANDs with test_mode"""
         seen = set() if seen is None else seen
         if net in seen:
             return []
         seen.add(net)
         found = []
         if self.netlist.ports.get(net) == "output":
-            found.append(("port", net, parity))
+            found.append(("port", net, parity, gates))
         for name, pin in self.loads.get(net, []):
             if name == "assign":
-                found += self.sinks(pin, parity, seen)
+                found += self.sinks(pin, parity, seen, gates)
                 continue
             cell = self.cells[self.netlist.instances[name]["cell"]]
             if cell["repeater"]:
                 _, output, inverted = cell["repeater"]
                 target = self.net(name, output)
                 if target is not None:
-                    found += self.sinks(target, parity ^ inverted, seen)
+                    found += self.sinks(target, parity ^ inverted, seen, gates)
+                continue
+            if self.test_mode_input(name, pin):
+                target = self.net(name, cell["and"][1])
+                if target is not None:
+                    found += self.sinks(target, parity, seen, gates + (name,))
                 continue
             if pin == cell["scan"].get("test_scan_in"):
-                found.append(("flop", name, parity))
+                found.append(("flop", name, parity, gates))
             else:
-                found.append(("load", name, parity))
+                found.append(("load", name, parity, gates))
         return found
+
+    def blocker(self, net):
+        """The first cell driving a net that is neither a buffer, an inverter nor an AND with test_mode"""
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            name, pin = self.drivers.get(net, (None, None))
+            if name == "assign":
+                net = pin
+                continue
+            if name is None or name not in self.netlist.instances:
+                return None
+            cell_name = self.netlist.instances[name]["cell"]
+            cell = self.cells[cell_name]
+            if cell["repeater"]:
+                net = self.net(name, cell["repeater"][0])
+                continue
+            if cell["scan"]:
+                return None
+            if cell["and"]:
+                inputs = cell["and"][0]
+                held = [gate_pin for gate_pin in inputs if self.test_mode_input(name, gate_pin)]
+                if held:
+                    net = self.net(name, held[0])
+                    continue
+                nets = [self.net(name, gate_pin) for gate_pin in inputs]
+                if any(self.test_mode_parity(other) == 1 for other in nets):
+                    return f"{name} ({cell_name}), an AND on inverted test_mode, which holds scan_out low in shift"
+                return f"{name} ({cell_name}), an AND on {nets[0]} and {nets[1]}, neither of them test_mode"
+            return f"{name} ({cell_name}), which is neither a buffer, an inverter nor an AND with test_mode"
+        return None
 
 
 def output_nets(design, name):
@@ -378,19 +455,29 @@ def trace(design, chains, exclude):
         while ending is None:
             found = []
             for net, inverted in outputs:
-                found += [(kind, name, parity ^ inverted) for kind, name, parity in design.sinks(net)
+                found += [(kind, name, parity ^ inverted, gates) for kind, name, parity, gates in design.sinks(net)
                           if kind == "flop" or (kind == "port" and name.startswith("scan_out["))]
             where = f"after flop {len(flops)}, {label(design, flops[-1])}," if flops else f"at {start},"
             if not found:
                 ending = f"breaks {where} which reaches no scan input or scan output"
+                blocker = design.blocker(f"scan_out[{chain}]")
+                if blocker:
+                    ending += f", and scan_out[{chain}] is driven through {blocker}"
             elif len(found) > 1:
-                ending = f"forks {where} into {', '.join(name for _, name, _ in found[:4])}"
+                ending = f"forks {where} into {', '.join(name for _, name, _, _ in found[:4])}"
             elif found[0][0] == "port":
+                gates = found[0][3]
                 if found[0][1] != f"scan_out[{chain}]":
                     ending = f"ends on {found[0][1]}, not scan_out[{chain}]"
+                elif not gates:
+                    ending = f"reaches scan_out[{chain}] without an AND with test_mode"
+                elif len(gates) > 1:
+                    ending = f"reaches scan_out[{chain}] through {len(gates)} ANDs with test_mode, {', '.join(gates)}"
                 else:
                     ending = "complete"
                     parities.append(found[0][2])
+            elif found[0][3]:
+                ending = f"passes {', '.join(found[0][3])}, an AND with test_mode, on the way to flop {found[0][1]}"
             else:
                 name = found[0][1]
                 if name in on_chain:
@@ -415,8 +502,9 @@ def trace(design, chains, exclude):
         last = flops[-1] if flops else None
         if last is not None:
             # A functional output port counts as a load, as it does for the stitcher
+            # Loads behind the AND with test_mode are the scan output's, not the flop's.
             others = [sink for net, _ in output_nets(design, last) for sink in design.sinks(net)
-                      if sink[0] == "load" or (sink[0] == "port" and not sink[1].startswith("scan_out"))]
+                      if not sink[3] and (sink[0] == "load" or (sink[0] == "port" and not sink[1].startswith("scan_out")))]
             if not others:
                 faults.append(f"chain {chain} ends on {label(design, last)}, which has no other load")
         if not flops:
