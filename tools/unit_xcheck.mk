@@ -12,6 +12,8 @@ SCAN_NETLIST ?= $(PLACED_NETLIST)
 SCAN_TRACE = python3 scripts/scan_shift.py --top $(TOP) $(addprefix --liberty ,$(SLOW_LIBS))
 SCAN_SIM = $(DFT_SIM) --top scan_shift_tb $(DFT_NETLIST_MODELS)
 SCAN_CASE = tests/cases/scan_faults/netlist.v
+SCAN_GATE_CASE = tests/cases/scan_faults/gate_faults.v
+SCAN_GATED_CASE = tests/cases/scan_faults/gated_chains.v
 
 XCHECK_SEED ?= 1
 XCHECK_SIM = $(DFT_SIM) --seed $(XCHECK_SEED) --top xcheck_tb
@@ -50,7 +52,8 @@ scan-shift:
 	$(SCAN_TRACE) --netlist $(SCAN_NETLIST) --vectors $(DFT_DIR)/scan_vectors.hex
 	$(call dft_run,scan_shift,$(SCAN_SIM) $(SCAN_NETLIST) scripts/scan_shift.sv +vectors=$(DFT_DIR)/scan_vectors.hex,SCAN PASS)
 
-# Refuse the small faulty netlist, a cut chain and a flop that does not shift
+# Refuse the small faulty netlists, a cut chain and a flop that does not shift,
+# and shift through chains that end through the AND with test_mode
 scan-shift-test:
 	mkdir -p $(DFT_DIR)
 	status=0; $(SCAN_TRACE) --netlist $(SCAN_CASE) --chains 3 > $(DFT_DIR)/scan_case.log || status=$$?; \
@@ -59,6 +62,20 @@ scan-shift-test:
 	grep -q "FAIL chain 1 ends on u_reset_sync.second_q.* no other load" $(DFT_DIR)/scan_case.log
 	grep -q "FAIL chain lengths differ by more than one: 1 to 3" $(DFT_DIR)/scan_case.log
 	@echo "scan-shift-test: the tracer refused the synchronizer flop, the bare chain end and the uneven chains"
+	status=0; $(SCAN_TRACE) --netlist $(SCAN_GATE_CASE) > $(DFT_DIR)/scan_gate_case.log || status=$$?; \
+		cat $(DFT_DIR)/scan_gate_case.log; test $$status -eq 1
+	grep -q "scan_shift: chain 0, 1 flops" $(DFT_DIR)/scan_gate_case.log
+	grep -q "scan_shift: chain 6, 1 flops" $(DFT_DIR)/scan_gate_case.log
+	grep -q "FAIL chain 1 breaks .* scan_out_gate_1 (sg13g2_and2_1), an AND on chain_q\[1\] and rst_n, neither of them test_mode" \
+		$(DFT_DIR)/scan_gate_case.log
+	grep -q "FAIL chain 2 breaks .* scan_out_gate_2 (sg13g2_and2_1), an AND on inverted test_mode" $(DFT_DIR)/scan_gate_case.log
+	grep -q "FAIL chain 3 breaks .* scan_out_gate_3 (sg13g2_or2_1), which is neither" $(DFT_DIR)/scan_gate_case.log
+	grep -q "FAIL chain 4 reaches scan_out\[4\] without an AND with test_mode" $(DFT_DIR)/scan_gate_case.log
+	grep -q "FAIL chain 5 reaches scan_out\[5\] through 2 ANDs with test_mode" $(DFT_DIR)/scan_gate_case.log
+	grep -q "FAIL chain 7 passes scan_chain_gate_7, an AND with test_mode, on the way to flop chain_7_reg" $(DFT_DIR)/scan_gate_case.log
+	@echo "scan-shift-test: the tracer passed the AND with test_mode and refused the AND on rst_n, the AND on inverted test_mode, the OR, the missing AND, two ANDs and an AND between flops"
+	$(SCAN_TRACE) --netlist $(SCAN_GATED_CASE) --vectors $(DFT_DIR)/scan_gated_vectors.hex
+	$(call dft_run,scan_gated,$(SCAN_SIM) $(SCAN_GATED_CASE) scripts/scan_shift.sv +vectors=$(DFT_DIR)/scan_gated_vectors.hex,SCAN PASS)
 	$(SCAN_TRACE) --netlist $(SCAN_NETLIST) --spoil cut --output $(DFT_DIR)/scan_cut.v
 	$(call dft_refuse,scan_cut,$(SCAN_TRACE) --netlist $(DFT_DIR)/scan_cut.v,FAIL chain 3 breaks after)
 	$(SCAN_TRACE) --netlist $(SCAN_NETLIST) --spoil hold --output $(DFT_DIR)/scan_hold.v
