@@ -64,7 +64,12 @@ HANDOFF_VIEWS = $(HANDOFF_TOP).gds $(HANDOFF_TOP).v $(HANDOFF_TOP).lef pin_order
 HANDOFF_SESSION = HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_TOP=$(HANDOFF_TOP) \
 	HANDOFF_REVISION=$(HANDOFF_REVISION)
 HANDOFF_CHECKER = $(CURDIR)/flow/handoff_check.tcl
-HANDOFF_CHECK   = HANDOFF_TOP=$(HANDOFF_TOP) HANDOFF_REVISION=$(HANDOFF_REVISION) tclsh $(HANDOFF_CHECKER)
+HANDOFF_CHECK   = HANDOFF_TOP=$(HANDOFF_TOP) HANDOFF_REVISION=$(HANDOFF_REVISION) HANDOFF_HELD_OUTPUTS="$(HANDOFF_HELD_OUTPUTS)" \
+	tclsh $(HANDOFF_CHECKER)
+
+# Outputs that the functional mode holds constant, so that the model has no arc to them
+# The scan outputs are the AND of their chain's last flop and test_mode.
+HANDOFF_HELD_OUTPUTS ?= scan_out
 HANDOFF_CELL_CHECK = $(CURDIR)/flow/handoff_revision.tcl $(HANDOFF_WORK)/cells.txt
 
 .PHONY: handoff handoff-eco handoff-eco-pins handoff-eco-pins-test handoff-test handoff-test-views handoff-cells
@@ -261,6 +266,11 @@ handoff-test:
 	$(call handoff_case,verilog_empty,verilog,$(HANDOFF_CASES)/no_instances.v,,1,module bragg has no instances,refused a netlist without instances)
 	mkdir -p $(HANDOFF_WORK)/cases/eco_scripts && cp $(filter-out %/whatif.tcl,$(HANDOFF_ECO_FILES)) $(HANDOFF_WORK)/cases/eco_scripts/
 	$(call handoff_case,eco_script,eco,$(HANDOFF_WORK)/cases/eco_scripts,$(CURDIR)/eco,1,1 script of eco is missing (whatif.tcl),refused the ECO scripts without one of them)
+	status=0; HANDOFF_TOP=bragg HANDOFF_REVISION=0.1.3 HANDOFF_HELD_OUTPUTS=data_out tclsh $(CURDIR)/flow/handoff_check.tcl lib \
+		$(HANDOFF_CASES)/good.lib $(HANDOFF_CASES)/netlist.v slow_1p08V_125C $(HANDOFF_CASE_TIMING) \
+		> $(HANDOFF_WORK)/cases/lib_held.log 2>&1 || status=$$?; cat $(HANDOFF_WORK)/cases/lib_held.log; test $$status -eq 1
+	grep -qF "has a delay arc from clk, though the mode holds it constant" $(HANDOFF_WORK)/cases/lib_held.log
+	@echo "test: the lib check refused a delay arc to an output that the mode holds constant"
 	$(call handoff_case,good_lef,lef,$(HANDOFF_CASES)/good.lef,$(HANDOFF_CASES)/block.def,0,PASS lef good.lef,passed an abstract that matches its layout)
 	$(call handoff_case,good_lib,lib,$(HANDOFF_CASES)/good.lib,slow_1p08V_125C $(HANDOFF_CASE_TIMING),0,PASS lib good.lib,passed a Liberty that matches the block's timing)
 	$(call handoff_case,good_spef,spef,$(HANDOFF_CASES)/good.spef,1 $(HANDOFF_CASES)/block.def,0,7 nets as the layout routes,passed parasitics with an unloaded net alone missing)

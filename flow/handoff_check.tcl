@@ -853,8 +853,15 @@ proc check_lib {netlist top corner sdc timing_path} {
       }
     }
   }
+  set held_outputs [expr {[info exists ::env(HANDOFF_HELD_OUTPUTS)] ? $::env(HANDOFF_HELD_OUTPUTS) : ""}]
   foreach port [dict get $netlist output] {
-    if {![dict exists $arcs [list delay $clock $port rise]] && ![dict exists $arcs [list delay $clock $port fall]]} {
+    set timed [expr {[dict exists $arcs [list delay $clock $port rise]] || [dict exists $arcs [list delay $clock $port fall]]}]
+    regsub {\[[0-9]+\]$} $port "" base
+    if {$base in $held_outputs} {
+      if {$timed} {
+        fail "output $port has a delay arc from $clock, though the mode holds it constant"
+      }
+    } elseif {!$timed} {
       fail "output $port has no delay arc from $clock"
     }
   }
