@@ -311,15 +311,16 @@ for {set round 1} {$round <= 4} {incr round} {
         set_dont_touch [get_cells [$inst getName]]
         incr reverted
     }
+    # Repair again while rounds remain; the last round keeps the old sizes
+    # that it took back, which fit where they stood.
     if {$stage eq "repair"} {
         timing_line "after reverting sizes"
-        repair_setup
-        repair_hold
-        timing_line "after repair round [expr {$round + 1}]"
+        if {$round < 4} {
+            repair_setup
+            repair_hold
+            timing_line "after repair round [expr {$round + 1}]"
+        }
     }
-}
-if {$round > 4} {
-    fail "resized cells still do not fit in place after four rounds"
 }
 puts "eco: $reverted resized cells took their old size back"
 

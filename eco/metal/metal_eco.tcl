@@ -107,11 +107,12 @@ proc signal_loads {net} {
 }
 
 # Find registers by name pattern, keyed by their bit
-# A bit that synthesis or repair cloned is refused where it is used.
+# A bit that synthesis or repair cloned is refused where it is used. A
+# register without reset has a tie cell named after it, which is passed over.
 proc registers {pattern} {
   set found [dict create]
   foreach inst [$::block getInsts] {
-    if { [regexp $pattern [$inst getName] -> bit] } {
+    if { [regexp $pattern [$inst getName] -> bit] && [[$inst getMaster] isSequential] } {
       dict lappend found $bit $inst
     }
   }

@@ -128,15 +128,24 @@ if { [llength [$gate_net getITerms]] != 2 } {
 }
 
 # Find the AND gate's input that comes from rst_n through buffers
+# Repair can also have put a pair of inverters on the way, since rst_n
+# reaches the east port registers.
 proc reaches_reset { net reset_net } {
+  set inversions 0
   while { $net ne $reset_net } {
     set driver [$net getFirstOutput]
-    if { $driver eq "NULL" || ![regexp {^sg13g2_buf_[0-9]+$} [[[$driver getInst] getMaster] getName]] } {
+    if { $driver eq "NULL" } {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if { [regexp {^sg13g2_inv_[0-9]+$} $master] } {
+      incr inversions
+    } elseif { ![regexp {^sg13g2_buf_[0-9]+$} $master] } {
       return 0
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  return 1
+  return [expr {$inversions % 2 == 0}]
 }
 set gate_pins {}
 foreach iterm [$ready_gate getITerms] {
@@ -155,8 +164,19 @@ set reset_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] rst_n_
 set buffered_net [odb::dbNet_create $block rst_n_ready]
 [$reset_buffer findITerm A] connect $reset_net
 [$reset_buffer findITerm X] connect $buffered_net
+set old_net [[lindex $gate_pins 0] getNet]
 [lindex $gate_pins 0] disconnect
 [lindex $gate_pins 0] connect $buffered_net
+
+# Remove the buffers and inverters that now drive nothing
+while { $old_net ne $reset_net && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0 } {
+  set driver [[$old_net getFirstOutput] getInst]
+  set input_net [[$driver findITerm A] getNet]
+  puts "reset: removed [$driver getName], which drove the ready gate alone"
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $old_net
+  set old_net $input_net
+}
 global_connect
 
 # Size the AND gate and the output buffer for the pin's load
