@@ -246,6 +246,18 @@ def records_with_table(block, table, contents, beats):
     return trial.results[-1].records
 
 
+def records_of(block, beats):
+    """Records of a range cell on a copy of the block."""
+    trial = copy.deepcopy(block)
+    for word, last in beats:
+        trial.accept(word, last)
+    return trial.results[-1].records
+
+
+def count_changes(records, other):
+    return sum(1 for mine, theirs in zip(records, other) if mine != theirs)
+
+
 # Stimulus memories
 
 class BeatMemory:
@@ -361,9 +373,9 @@ class Run:
     def reset(self, delay, keep_block=False, keep_record=False, drop_record=False):
         """rst_n low for the minimum length, beginning delay edges after the last transfer and any idle cycles.
 
-        The record that is on the port in the cycle in which rst_n falls is lost with every later one, because
-        m_rec_valid is low from the first edge that samples rst_n low. This holds for bin records, the trailer and
-        a readback alike. A record transferred at the edge just before, the last to sample rst_n high, is delivered.
+        The record that is on the port in the cycle in which rst_n falls is delivered, at the first edge that
+        samples rst_n low, because the port registers have no clear and load zero only at that edge. Every later
+        record is lost. This holds for bin records, the trailer and a readback alike.
         keep_block, keep_record and drop_record give a wrong expectation on purpose, for showing that the testbench
         refuses it.
         """
@@ -374,11 +386,11 @@ class Run:
             edge -= 1
         if self.pending:
             self.cycles -= output.trailer_cycle(self.block.num_solvers)
-        self.expected.extend(record for record in self.pending if record.offset < edge)
+        self.expected.extend(record for record in self.pending if record.offset <= edge)
         self.pending = []
 
         # drop a readback that the reset cuts off, and the read flag that would make the testbench wait for it
-        if self.last_read and READBACK_EDGE >= edge:
+        if self.last_read and READBACK_EDGE > edge:
             if self.read_entry is None:
                 raise RuntimeError(f"{self.name}: a reset cuts off a readback of a read inside a block of beats")
             if self.expected[-1].word >> 60 != output.TYPE_READBACK:
@@ -841,9 +853,14 @@ def reset(cases):
     # in the cycle in which a bin record of solver 0 is on the port; a table load waits at the input
     run.configure(settings)
     run.cell(scene, 305)
-    expect(len(last_cell(run).entries) > RECORD_RESET_ENTRY + 1, "reset: the record after the lost one must exist")
+    records = last_cell(run).records
+    expect(len(records) > RECORD_RESET_ENTRY + 2, "reset: the record behind the one on the port must exist")
+    expected_before = len(run.expected)
     run.reset(output.record_cycle(RECORD_RESET_ENTRY, run.block.num_solvers) - 1,
               keep_record=cases.spoil == "record")
+    delivered = [record.word for record in run.expected[expected_before:]]
+    expect(cases.spoil or delivered == records[:RECORD_RESET_ENTRY + 1],
+           "reset: the record on the port must leave, and the one behind it must not")
 
     # during a load of PAT1 with the pattern turned by 20 degrees, after half of its words
     turned_pattern = [np.roll(loop, -20) for loop in cases.pattern]
@@ -853,7 +870,7 @@ def reset(cases):
     run.beat(top.header(top.TYPE_TABLE, table=TABLE_PAT1, number=0), last=False)
     run.send_block(base, words[:180], False)
 
-    # let the last word reach its table before the reset, since a write in flight is not specified
+    # let the last word reach its table before the reset; resets right behind a word come at the end of the run
     run.idle(4)
     run.reset(0)
     if cases.spoil == "table":
@@ -880,9 +897,9 @@ def reset(cases):
 
     # in the cycle in which the trailer of that range cell is on the port; a read of CELLS waits at the input
     expected_before = len(run.expected)
-    run.reset(output.trailer_cycle(run.block.num_solvers) - 1, keep_record=cases.spoil == "trailer")
+    run.reset(output.trailer_cycle(run.block.num_solvers) - 1, drop_record=cases.spoil == "trailer")
     delivered = [record.word for record in run.expected[expected_before:]]
-    expect(cases.spoil or delivered == records[:-1], "reset: every bin record must leave, and the trailer must not")
+    expect(cases.spoil or delivered == records, "reset: every bin record and the trailer must leave")
     run.read("CELLS")
     run.read("ERRORS")
 
@@ -891,12 +908,13 @@ def reset(cases):
     run.read("VSCALE")
     run.read("LINE0")
     expected_before = len(run.expected)
-    run.reset(READBACK_EDGE - 1, keep_record=cases.spoil == "readback")
-    expect(cases.spoil or len(run.expected) == expected_before - 1, "reset: the readback of LINE0 must be lost")
+    run.reset(READBACK_EDGE - 1, drop_record=cases.spoil == "readback")
+    expect(cases.spoil or len(run.expected) == expected_before, "reset: the readback of LINE0 must leave")
     run.read("VSCALE")
     run.read("CELLS")
 
     # one cycle later than the reset at a bin record, so that record 40 leaves at the last edge with rst_n high
+    # and record 41 is on the port
     run.configure(settings)
     run.cell(scene, 307)
     records = last_cell(run).records
@@ -904,9 +922,16 @@ def reset(cases):
     run.reset(output.record_cycle(RECORD_RESET_ENTRY + 1, run.block.num_solvers) - 1,
               drop_record=cases.spoil == "last_edge")
     delivered = [record.word for record in run.expected[expected_before:]]
-    expect(cases.spoil or delivered == records[:RECORD_RESET_ENTRY + 1],
-           "reset: the record at the last edge with rst_n high must leave, and the one behind it must not")
+    expect(cases.spoil or delivered == records[:RECORD_RESET_ENTRY + 2],
+           "reset: the records at the last edge with rst_n high and on the port must leave, and no later one")
     run.read("CELLS")
+
+    # right behind table words, then in the first slot's bearing scan
+    words_before = len(cases.memory.words)
+    table_resets(cases, run)
+    scan_resets(cases, run)
+    expect(len(cases.memory.words) == words_before, "reset: the resets behind table words and in the scan must add no "
+           "beats to beats.hex")
     run.finish()
 
 
@@ -1084,6 +1109,117 @@ def plateaus(cases):
     print("gen_cases:   " + cases.notes[-1], flush=True)
     run.read("CELLS")
     run.finish()
+
+
+# Reset run: resets right behind table words and in the bearing scan
+
+# Edges after a table word's beat at which rst_n is first sampled low. The third is a control, whose word is
+# written even where the write registers are cleared in reset.
+TABLE_RESET_EDGES = (1, 2, 3)
+TABLE_RESET_CELL = 600
+
+# Slot cycles of the first low edge, inside the first slot's bearing scan, which reads bearing b at slot cycle
+# 2,048 + 4 b. All are 3 modulo 4, so that a scan value is valid at the last edge before the reset, which a gate
+# check with history from before the reset trips on in the next slot.
+SCAN_RESET_CYCLES = (2_631, 2_747, 3_019, 3_159)
+SCAN_RESET_CELL = 900
+
+
+def bin_bearings(records):
+    """First bearings of the bin records, in record order."""
+    return [record >> 23 & 0x1FF for record in records if record >> 60 == output.TYPE_BIN]
+
+
+def one_word_load(run, table, address, word):
+    """Header and data beat of a load of one word."""
+    contents = list(run.tables[table])
+    contents[address] = word
+    return [(top.header(top.TYPE_TABLE, table=table, number=address), False),
+            (run.table_words(table, address, 1, contents=contents)[0], True)]
+
+
+def table_resets(cases, run):
+    """One-word loads of each table, each followed by a reset, then a range cell whose records show every word."""
+    scene = cases.scenes["strong_231"]
+    run.load_tables()
+
+    # compute the records at the reset values of the registers, on the loaded tables
+    before = copy.deepcopy(run.block)
+    beats = cell_beats(run.scenes[scene.name], TABLE_RESET_CELL)
+    plain = records_of(before, beats)
+
+    def records_with(loads):
+        trial = copy.deepcopy(before)
+        for load in loads:
+            for word, last in load:
+                trial.accept(word, last)
+        return records_of(trial, beats)
+
+    # choose words of other angles or bearings, each changing a record after the words before it
+    # The pattern words go to the first bearings of the bins, each bearing to one table only.
+    loads = []
+    records = plain
+    used = set()
+    for table in (TABLE_COS, TABLE_PAT0, TABLE_PAT1):
+        contents = run.tables[table]
+        if table == TABLE_COS:
+            addresses = [(address, contents[(address + 128) % 256]) for address in range(256)]
+        else:
+            addresses = [(bearing, contents[(bearing + 180) % 360]) for bearing in dict.fromkeys(bin_bearings(records))
+                         if bearing not in used]
+        chosen = 0
+        for address, word in addresses:
+            load = one_word_load(run, table, address, word)
+            trial = records_with(loads + [load])
+            if trial == records:
+                continue
+            loads.append(load)
+            records = trial
+            chosen += 1
+            if table != TABLE_COS:
+                used.add(address)
+            if chosen == len(TABLE_RESET_EDGES):
+                break
+        expect(chosen == len(TABLE_RESET_EDGES), f"reset: too few words of table {table} change a record")
+
+    # load each word alone, with rst_n first sampled low 1, 2 or 3 edges after its beat
+    for index, load in enumerate(loads):
+        edges = TABLE_RESET_EDGES[index % len(TABLE_RESET_EDGES)]
+        for word, last in load:
+            run.beat(word, last=last)
+        if edges > 1:
+            run.idle(edges - 1)
+        run.reset(0)
+
+    # run a cell at the reset values, whose records each lost word would change
+    run.cell(scene, TABLE_RESET_CELL)
+    records = last_cell(run).records
+    changed = [count_changes(records, records_with(loads[:index] + loads[index + 1:])) for index in range(len(loads))]
+    expect(all(changed), "reset: the records must show every table word")
+    cases.notes.append(f"reset: each table word left out changes {', '.join(map(str, changed))} of "
+                       f"{len(records) - 1} bin records")
+    print("gen_cases:   " + cases.notes[-1], flush=True)
+    run.read("CELLS")
+
+
+def scan_resets(cases, run):
+    """Range cells cut by resets in their first slot's bearing scan, then a whole one."""
+    scene = cases.scenes["strong_231"]
+    run.load_tables()
+
+    # cut cells of one-bin regions in their first slot's scan, each followed by the first slot of the next cell
+    for number, cycle in enumerate(SCAN_RESET_CYCLES, SCAN_RESET_CELL):
+        run.write("NULL_SHIFT", 0)
+        run.cell(scene, number)
+        expect(len(last_cell(run).entries) == run.block.num_solvers, "reset: every solver needs a bin in slot 0")
+        expected_before = len(run.expected)
+        run.reset(output.SOLVE_START + cycle - 1)
+        expect(len(run.expected) == expected_before, "reset: a cell cut in the scan must send no record")
+
+    # run a whole cell after the last reset
+    run.write("NULL_SHIFT", 0)
+    run.cell(scene, SCAN_RESET_CELL + len(SCAN_RESET_CYCLES))
+    run.read("CELLS")
 
 
 def write_bad_record(runs, folder):

@@ -22,7 +22,7 @@
          if table not in TABLE_DEPTH or last:
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -712,12 +712,12 @@
+@@ -724,12 +724,12 @@
  
      # ERRORS saturates
      run.repeat(0xDEAD_BEEF_0000_0000_0000_0000, 65_540)
@@ -36,7 +36,7 @@
  
  
  def dynamic_range(cases):
-@@ -835,8 +835,8 @@
+@@ -847,8 +847,8 @@
      run.reset(ACCUMULATION_RESET, keep_block=cases.spoil == "accumulation")
      run.interval(scene, 2, number=304)
      run.interval(scene, 3, number=304)
@@ -46,8 +46,8 @@
  
      # in the cycle in which a bin record of solver 0 is on the port; a table load waits at the input
      run.configure(settings)
-@@ -1086,6 +1086,73 @@
-     run.finish()
+@@ -1222,6 +1222,73 @@
+     run.read("CELLS")
  
  
 +def clearing(cases):
@@ -94,7 +94,7 @@
 +    run.beat(malformed)
 +    run.read("ERRORS")
 +
-+    # resets during the readback of ERRORS, before and after its clearing edge, and one after it left
++    # resets at the clearing edge of a read of ERRORS, with its readback on the port, and after it left
 +    # The beat after a reset must wait at the input, so a later reset follows idle cycles rather than a delay.
 +    for idle, delay in ((0, 0), (0, READBACK_EDGE - 1), (READBACK_EDGE, 0)):
 +        run.beat(malformed)
@@ -120,7 +120,7 @@
  def write_bad_record(runs, folder):
      """The configuration run with one wrong bit in its sixth record, which the testbench must reject."""
      run = next(run for run in runs if run.name == "configuration")
-@@ -1108,8 +1175,8 @@
+@@ -1244,8 +1311,8 @@
      "lines": lines,
  }
  

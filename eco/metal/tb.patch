@@ -122,10 +122,10 @@
 +    send(register_header(4'd2, AddressErrors, 32'h0), 1'b1, 4'b0000);
 +    read_register(AddressErrors, 32'd3, "a read with s_axis_tlast low and the rest of its packet must clear nothing");
 +
-+    // Reset falling after the clearing edge and before the readback's edge, then a read as the first access
-+    start_case("reset before the readback's edge");
++    // Reset falling after the clearing edge with the readback on the port, then a read as the first access
++    start_case("reset with the readback on the port");
 +    send_malformed(4);
-+    read_lost(AddressErrors);
++    read_register(AddressErrors, 32'd4, "the readback on the port as rst_n falls must be delivered");
 +    schedule_reset(1, ResetCycles, FirstAccessEdge);
 +    read_register(AddressErrors, 32'd0, "the first access after the reset must find ERRORS cleared");
 +    send_malformed(1);

@@ -136,7 +136,7 @@ class Packets(unittest.TestCase):
 
 
 class ReadbackAtReset(unittest.TestCase):
-    """A reset takes the readback that is on the port as rst_n falls, and only that one."""
+    """A reset takes a readback that is not yet on the port as rst_n falls, and leaves the one on the port."""
 
     def reads_then_reset(self, delay):
         run = gen_cases.Cases().new_run("readback")
@@ -147,13 +147,13 @@ class ReadbackAtReset(unittest.TestCase):
         read_flags = [bool(flags & gen_cases.FLAG_READ) for kind, flags, _, _ in run.entries if kind == gen_cases.KIND_BEAT]
         return addresses, read_flags
 
-    def test_readback_on_the_port_is_lost(self):
-        addresses, read_flags = self.reads_then_reset(gen_cases.READBACK_EDGE - 1)
+    def test_readback_before_the_port_is_lost(self):
+        addresses, read_flags = self.reads_then_reset(gen_cases.READBACK_EDGE - 2)
         self.assertEqual(addresses, [ADDRESS["VSCALE"]])
         self.assertEqual(read_flags, [True, False])
 
-    def test_readback_that_has_left_is_kept(self):
-        addresses, read_flags = self.reads_then_reset(gen_cases.READBACK_EDGE)
+    def test_readback_on_the_port_is_kept(self):
+        addresses, read_flags = self.reads_then_reset(gen_cases.READBACK_EDGE - 1)
         self.assertEqual(addresses, [ADDRESS["VSCALE"], ADDRESS["LINE0"]])
         self.assertEqual(read_flags, [True, True])
 
