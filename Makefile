@@ -48,6 +48,7 @@ include tools/tools.mk
 -include flow/revision_g/revision_g.mk
 -include tests/revision_g/bench.mk
 -include tools/trace_g.mk
+-include flow/reset_arcs.mk
 
 # Synthesis and cell counts
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.txt
@@ -268,13 +269,15 @@ top-checks:
 	$(MAKE) flow-check-routed
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) xcheck-stitched SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) reset-arcs-routed
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	python3 scripts/tie_loads.py $(BUILD)/eco/final/$(TOP).v
+	$(MAKE) eco-reset-arcs-routed
 	$(MAKE) flow-check-routed FLOORPLAN_ROUTED=$(BUILD)/eco/final/$(TOP).def
 	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) -j $(SIGNOFF_JOBS) liberty-whatif LIBERTY_NAME=$(TOP)
 	$(MAKE) -j $(SIGNOFF_JOBS) liberty-whatif LIBERTY_NAME=$(TOP)_eco
-	$(MAKE) unit-solver-b bearing-b
+	$(MAKE) unit-solver-b bearing-b unit-solver-reference
 	$(MAKE) reset-spoiled
 
 # Revision B, whose drop-in comparison reads the views of the frozen database's ECO
@@ -288,6 +291,7 @@ b-checks:
 	python3 scripts/tie_loads.py $(B_FLOW_FINAL)/bragg.v
 	$(MAKE) b-check-routed
 	$(MAKE) b-scan-shift b-xcheck b-xcheck-stitched
+	$(MAKE) b-reset-arcs-routed
 	$(MAKE) reset-spoiled DESIGN=$(B_DESIGN) BENCH_DIR=$(B_ROOT)/tb
 	$(MAKE) bearing-b
 	mkdir -p $(HANDOFF_B_WORK)
@@ -314,7 +318,9 @@ c-checks:
 	$(MAKE) c-clock-root-test c-port-clock-test c-correlation-test c-recover-test
 	$(MAKE) c-correlation
 	$(MAKE) c-scan-shift c-xcheck c-xcheck-stitched
+	$(MAKE) c-reset-arcs-routed
 	$(MAKE) c-trace-compare c-trace-compare-test c-gate-fractions
+	$(MAKE) unit-solver-gate
 	$(MAKE) reset-spoiled DESIGN=$(C_DESIGN) BENCH_DIR=$(C_ROOT)/tb
 	mkdir -p $(HANDOFF_C_WORK)
 	status=0; $(HANDOFF_C_CLOCK_GATE) $(HANDOFF_C_OUT)/bragg.lef || status=$$?; \
@@ -339,6 +345,7 @@ d-checks:
 	$(MAKE) d-check-routed
 	$(MAKE) d-port-clock
 	$(MAKE) d-scan-shift d-xcheck d-xcheck-stitched
+	$(MAKE) d-reset-arcs-routed
 	$(MAKE) d-trace-compare d-trace-compare-test d-gate-fractions
 	$(MAKE) d-scan-clear-proof d-scan-clear-proof-test d-search-proof d-search-proof-test
 	$(MAKE) reset-spoiled DESIGN=$(D_DESIGN) BENCH_DIR=$(D_ROOT)/tb BENCH_PERIOD=+period_ns=8.87784
@@ -365,6 +372,7 @@ e-checks:
 	$(MAKE) e-check-routed
 	$(MAKE) e-port-clock
 	$(MAKE) e-scan-shift e-xcheck e-xcheck-stitched
+	$(MAKE) e-reset-arcs-routed
 	$(MAKE) e-trace-compare e-trace-compare-test
 	$(MAKE) reset-spoiled DESIGN=$(E_DESIGN) BENCH_DIR=$(E_ROOT)/tb BENCH_PERIOD=+period_ns=8.87784
 	$(MAKE) handoff-e-compare handoff-e-compare-test
@@ -387,6 +395,7 @@ f-checks:
 	python3 scripts/tie_loads.py $(F_FLOW_FINAL)/bragg.v
 	$(MAKE) f-check-routed f-spares-routed f-stacks-routed
 	$(MAKE) f-scan-shift f-xcheck f-xcheck-stitched
+	$(MAKE) f-reset-arcs-routed
 	$(MAKE) f-trace-compare f-trace-compare-test
 	$(MAKE) reset-spoiled DESIGN=$(F_DESIGN) BENCH_DIR=$(F_ROOT)/tb BENCH_PERIOD=+period_ns=8.87784
 	status=0; $(MAKE) handoff-f-compare || status=$$?; \
@@ -417,6 +426,7 @@ metal-checks:
 		echo "signoff: metal revision 2 changes held masks where signoff/pending lists"; }
 	$(MAKE) gds-layers-test
 	$(MAKE) metal-scan metal-scan-test
+	$(MAKE) metal-reset-arcs-routed
 	$(MAKE) reset-spoiled DESIGN=$(METAL_DESIGN) BENCH_FILES=$(METAL_BENCH) BENCH_CASES=$(METAL_CASES)/ \
 		BENCH_DIR=$(METAL_ECO_ROOT)/tb BENCH_PERIOD=+period_ns=8.87784
 	signoff run signoff/bragg_f_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -434,12 +444,14 @@ g-checks:
 	$(MAKE) g-copies g-cases
 	$(MAKE) g-copies-test g-cases-test
 	$(MAKE) g-unit g-faults-test
+	$(MAKE) unit-solver-gate UNIT_SOLVER_GATE_DESIGN=$(G_DESIGN)
 	$(MAKE) g-trace-compare g-trace-compare-test
 	$(MAKE) g-check g-check-test g-check-test-f g-spares g-stacks
 	$(MAKE) g-spares-test g-stacks-test
 	python3 scripts/tie_loads.py $(G_FLOW_FINAL)/bragg.v
 	$(MAKE) g-check-routed g-spares-routed g-stacks-routed
 	$(MAKE) g-scan-shift g-xcheck g-xcheck-stitched
+	$(MAKE) g-reset-arcs-routed
 	$(MAKE) reset-spoiled DESIGN=$(G_DESIGN) MACROS="$(G_MACROS)" BENCH_FILES=$(G_BENCH) BENCH_CASES=$(G_CASES)/ \
 		BENCH_DIR=$(G_ROOT)/tb BENCH_PERIOD=+period_ns=8.87784
 	$(MAKE) handoff-g-compare

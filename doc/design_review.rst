@@ -531,11 +531,78 @@ The plan of revision F and of metal revision 2 (specification, Revision F and Me
      - ``pattern_halves`` makes those writes and reads, and the planted fault ``ingest_busy_stuck`` shows ``ingest_gate_closed`` catching the busy term.
      - Sign-off's bench, mutants and fault checks on revision G
    * - G9
-     - A four-state run of the workload reports ``scan_gate_closed`` failed once in each solver at the second edge of their gated clock, where ``$past(scan_value_valid, 2)`` has no sample and reads unknown. It is in revision C's solver file, which revisions D to G keep as released.
+     - A four-state run of the workload reports ``scan_gate_closed`` failed once in each solver at the second edge of their gated clock, where ``$past(scan_value_valid, 2)`` has no sample and reads unknown. It is in revision C's solver file, which revisions D to G take.
      - minor
-     - None in revision G, whose released files stay as they are. The hardware loads nothing at that edge, and the two-state bench and sign-off's checks pass.
-     - The four-state run of the workload (verification, Revision G)
+     - Mended with the reset mends (R3 below): the check's history is kept in registers cleared at reset.
+     - ``make unit-solver-gate``; the four-state run of the workload (verification, Revision G)
 
 The review also recomputed and found sound the limits files (figures equal to revision E's, with four zero goals and the frozen table in the ECO's), the die (2,984,120 um²), the stacks' current (about 3.9 uA a stack against 1.2 mA for three cuts at 0.4 mA, and a rail at about 60 uA for one stack against 0.44 mA), the register cases (a clear with an error at the same edge, a reset during a read, a read with ``s_axis_tlast`` low, and the ID change) and scan and hold around the new gates.
 
 The review of revision G recomputed and found consistent the 126.14 um that band B keeps over PAT and the 1,562.24 um of the south row that it gains, the east edge that a PAT flush east would cover up to about 358 um, the 1024x64's pins on one long edge as the 512x64's, each table's wrap within its own half at any start address and length with a load for table 3 malformed, table writes and pattern reads that cannot meet, two reads in each four-cycle step issued about two cycles earlier that keep ``pat_valid`` at slot cycle 2,048 + 4b + 3, and the 1024x64's hold figures, equal to the 512x64's, with a fast clock-to-output of about 2.64 ns.
+
+Review of the reset mends
+-------------------------
+
+The reset mends change the reset of every level (specification, Clocks, reset and test): the table-write registers, the memories' request registers, the east port registers and the ingest's ready register take no reset, the east port and the table writes take the ``rst_n`` pin on their data inputs, the solvers' gate checks keep a history cleared at reset, release 1.2's level takes revision B's solver, and the scan outputs are held low in functional mode. R1 to R4 are the faults that the change mends. The change was then reviewed by a reviewer who had no part in it, given the requirements, the RTL change and the documents, who worked resets at each cycle around a table beat, a record, a trailer and a readback, power-up from unknown states, scan, and the clear-arc paths through the RTL, and found R5 to R10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A table data beat accepted at edge E, with ``rst_n`` first sampled low at E + 1 or E + 2, is never written: the ingest's write registers and the wrappers' request registers, which hold the write until the macro's edge, were cleared by the reset. The range cell after the reset uses the old word.
+     - serious
+     - The write registers and the request registers take no reset. The clocks of COS, PAT and SPEC stay open in reset, so the write completes.
+     - ``test=reset``, whose last part loads one word of COS, PAT0 and PAT1 with resets first sampled at E + 1, E + 2 and E + 3, then checks a range cell that uses the words
+   * - R2
+     - The east port registers were cleared from ``rst_n`` through the synchronizer, the reset tree and their clear, a path that no check times. With ``rst_n`` at its 4.0 ns budget and the port's 4.9 ns, it has 0.566 ns at 102.4 MHz and -0.322 ns at 8.87784 ns before any delay of its own, so ``m_rec_valid`` falls inside the packer's setup window. The macros' pins moved the same way.
+     - serious
+     - The port registers take no clear and load zero at each edge that samples the ``rst_n`` pin low, through a timed AND. The record on the port in the cycle in which ``rst_n`` falls is transferred (interface, Reset).
+     - ``make reset-arcs-test`` and the reset arc check of each routed level (clear arcs enabled); the output unit bench (``make unit-back``); the regenerated ``reset`` run
+   * - R3
+     - ``scan_gate_closed`` fires on legal input: its ``$past`` history runs on the solver's gated clock, which does not tick in reset, so the first two ticks after power-up or a reset read values from before it.
+     - minor
+     - The history of every check on a gated clock is kept in registers cleared at reset, outside synthesis.
+     - ``make unit-solver-gate`` (one to three solvers, four-state and random power-up over 32 seeds, resets at slot cycles 2,630, 2,747, 3,019 and 3,158, and a planted history that survives reset); ``test=reset``, whose last part cuts four range cells with NULL_SHIFT 0 by resets in the bearing scan
+   * - R4
+     - Release 1.2's two-source scan forms Q(b) from PAT0's four separately rounded products, whose ripple gives second bearings that a MUSIC on the same covariance does not have.
+     - serious
+     - The levels ``bragg`` and ``bragg_eco`` take revision B's solver, which forms Q(b) from PAT1 alone.
+     - ``make unit-solver-reference`` (17 bins of the sea cases against the double-precision reference; release 1.2's solver misses 11 of them); ``make bearing-b``
+   * - R5
+     - With the write registers free of reset, a reset that falls in a cycle in which the DMA offers a table beat clears ``table_select`` and the parser's state on untimed paths that reach ``cos_write`` after its setup at the slow corner. During a PAT load the beat, which the port did not transfer, could be written into COS.
+     - serious
+     - Each write decision is the AND of the parser's and the ``rst_n`` pin, which holds it low on a timed path before the clears change it.
+     - Reasoning and the reset arc check's figures for the write registers' inputs; no simulation with delays shows it
+   * - R6
+     - The AND at each scan output breaks the project's chain tracers, which follow only buffers and inverters.
+     - serious
+     - The tracers pass one AND whose other input comes from ``test_mode`` and refuse any other gate.
+     - The scan shift simulation and the floorplan check with their bad inputs
+   * - R7
+     - The unit benches of the output and control units left the new pin input unconnected.
+     - minor
+     - Connected, and the output bench checks that the port holds its record until the edge that samples the reset.
+     - ``make unit-back``
+   * - R8
+     - At power-up COS and PAT can take up to two writes of undefined words, and at the edge at which the clears arrive the SPEC and HOLD request registers can load a partly cleared request.
+     - minor
+     - Stated in the specification. The tables are undefined at power-up, and the buffers are rewritten by every range cell before they are read.
+     - None
+   * - R9
+     - The east port is undefined from power-up until the first ``clk`` edge with ``rst_n`` low, where the clear used to act at once.
+     - minor
+     - The integration notes ask for ``clk`` through the power-up reset.
+     - None
+   * - R10
+     - ``product_gate_idle`` and ``acc_gate_idle`` compare a stage register with a copy of it that has the same input, clock and reset, so they fail only when the stage register's own logic changes.
+     - minor
+     - Kept, because that is the change they guard against (the mutant of ``live_operand`` stuck at 1).
+     - Sign-off's mutants on revision C's files
+
+The review also found sound: every table word with ``rst_n`` first sampled at E + 1 to E + 3, because the memory gates stay open and the other users are idle during a load; the east port at each cycle of a record, a trailer and a readback, with the model's rules; ``s_axis_tready`` and the test-mode reset; the pending HOLD write, made before the next accumulation writes every address; the clock-gate enables, reached through clear arcs 2.6 to 6.2 ns before their setup at slow on release 1.2's routed layout; and the solvers' scan history.

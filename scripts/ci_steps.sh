@@ -35,6 +35,8 @@ step() {
 # Released levels, bragg to bragg_f_eco, held to release 6.0, which holds the earlier releases' inputs too
 step ci-release-inputs "inputs of every released level as in release 6.0" make release-inputs
 step ci-bad-inputs "checks refuse bad inputs" make test
+step ci-solver-units "solver unit tests: bearings against the double-precision reference, gate checks from power-up and after resets" \
+    make unit-solver-reference unit-solver-gate UNIT_SOLVER_GATE_DESIGN=design_g.json
 
 # Revision G, its synthesis first, which makes the kit's cell Liberty that sign-off reads
 # The bands' comparison with revision F's placed area (make g-bands) runs in
