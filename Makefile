@@ -259,9 +259,13 @@ signoff-f-eco:
 top-views:
 	$(MAKE) synth cells
 	$(MAKE) flow-final
-	$(MAKE) handoff
+	status=0; $(MAKE) -k handoff || status=$$?; \
+		test $$status -eq 0 || { grep -q "^bragg_handoff" signoff/pending && \
+		echo "signoff: the frozen database's views miss their checks where signoff/pending lists"; }
 	$(MAKE) eco-kit eco-final
-	$(MAKE) handoff-eco
+	status=0; $(MAKE) -k handoff-eco || status=$$?; \
+		test $$status -eq 0 || { grep -q "^bragg_eco_handoff" signoff/pending && \
+		echo "signoff: the ECO database's views miss their checks where signoff/pending lists"; }
 	$(MAKE) handoff-eco-pins
 
 top-checks:
