@@ -267,8 +267,11 @@ if {$stage eq "split"} {
 # gate that it replaces, so it stays where that gate stood. A resized cell
 # that does not fit where it stood takes its old size back, because no start
 # cell may move.
+# Each round takes back the sizes that did not fit and repairs again, which
+# can resize other cells, so rounds go on until one fits in full.
 set reverted 0
-for {set round 1} {$round <= 4} {incr round} {
+set rounds 8
+for {set round 1} {$round <= $rounds} {incr round} {
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -311,16 +314,15 @@ for {set round 1} {$round <= 4} {incr round} {
         set_dont_touch [get_cells [$inst getName]]
         incr reverted
     }
-    # Repair again while rounds remain; the last round keeps the old sizes
-    # that it took back, which fit where they stood.
     if {$stage eq "repair"} {
         timing_line "after reverting sizes"
-        if {$round < 4} {
-            repair_setup
-            repair_hold
-            timing_line "after repair round [expr {$round + 1}]"
-        }
+        repair_setup
+        repair_hold
+        timing_line "after repair round [expr {$round + 1}]"
     }
+}
+if {$round > $rounds} {
+    fail "resized cells still do not fit in place after $rounds rounds"
 }
 puts "eco: $reverted resized cells took their old size back"
 
