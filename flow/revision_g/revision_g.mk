@@ -175,7 +175,7 @@ g-finish: g-route
 
 # Overflow of the router's last pass, against revision E's layer adjustments
 # The congestion table is the first pass's, which the repair passes do not print again.
-G_GRT_OVERFLOW = awk '/GRT-9010/ { last = $$0 } \
+G_GRT_OVERFLOW = awk '/GRT-90(10|16)/ { last = $$0 } \
 	/^Layer +Resource/ { table = ""; metal24 = 0; reading = 1; next } \
 	reading && /^(Metal[0-9]|TopMetal[0-9]|Total) / { table = table "\n    " $$0; if ($$1 ~ /^Metal[234]$$/) metal24 += $$NF } \
 	reading && /^Total / { reading = 0 } \
