@@ -346,6 +346,7 @@ foreach inst [$block getInsts] {
         }
         if {[lrange [dict get $start $name] 1 end] ne [lrange $now 1 end]} {
             incr moved
+            puts "eco: $name moved from [dict get $start $name] to $now"
         }
     }
 }
