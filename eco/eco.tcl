@@ -290,30 +290,37 @@ for {set round 1} {$round <= $rounds} {incr round} {
         $inst setPlacementStatus PLACED
     }
 
-    # Find resized cells that had to move
+    # Find resized cells that had to move, and start cells that were pushed
+    # A start cell of its old size that legalization moved all the same goes
+    # back to its place, and the next round legalizes the new cells around it.
     set outgrown {}
+    set pushed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $start $name]} {
             continue
         }
         lassign [dict get $start $name] master x y orient
-        if {[[$inst getMaster] getName] ne $master && [list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
-            lappend outgrown $inst
+        if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+            if {[[$inst getMaster] getName] ne $master} {
+                lappend outgrown $inst
+            } else {
+                lappend pushed $inst
+            }
         }
     }
-    puts "eco: legalization round $round, [llength $outgrown] resized cells did not fit in place"
-    if {[llength $outgrown] == 0} {
+    puts "eco: legalization round $round, [llength $outgrown] resized cells did not fit in place, [llength $pushed] start cells were pushed"
+    if {[llength $outgrown] + [llength $pushed] == 0} {
         break
     }
-    foreach inst $outgrown {
+    foreach inst [concat $outgrown $pushed] {
         lassign [dict get $start [$inst getName]] master x y orient
         $inst swapMaster [$db findMaster $master]
         $inst setOrient $orient
         $inst setLocation $x $y
         set_dont_touch [get_cells [$inst getName]]
-        incr reverted
     }
+    incr reverted [llength $outgrown]
     if {$stage eq "repair"} {
         timing_line "after reverting sizes"
         repair_setup
