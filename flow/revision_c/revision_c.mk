@@ -157,8 +157,11 @@ c-close: $(C_CLOSE)/6_final.def
 # target C_FINAL_STAGE writes. A stage that works on the closed database
 # goes in here by naming its own target and results folder, which must lie
 # beside C_CLOSE.
-C_FINAL_STAGE ?= c-recover
-C_FINAL_DIR   ?= $(C_RECOVER)
+# The recovery stage's extracted result missed setup in each of its three
+# rounds on the layout of the reset mends (-0.327 ns at slow in the first),
+# so the closed database is the last one; the stage stays for trials.
+C_FINAL_STAGE ?= c-close
+C_FINAL_DIR   ?= $(C_CLOSE)
 C_FINAL_ODB    = $(C_FINAL_DIR)/6_final.odb
 
 # Merge the GDS of the last database and copy the views where sign-off reads them
