@@ -315,7 +315,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     foreach inst [concat $outgrown $pushed] {
         lassign [dict get $start [$inst getName]] master x y orient
-        $inst swapMaster [$db findMaster $master]
+        if {[[$inst getMaster] getName] ne $master} {
+            $inst swapMaster [$db findMaster $master]
+        }
         $inst setOrient $orient
         $inst setLocation $x $y
         set_dont_touch [get_cells [$inst getName]]
