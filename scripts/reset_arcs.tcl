@@ -176,9 +176,32 @@ if {[given RESET_ARCS_SPEF]} {
       || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     fail "no parasitic annotation count in: $text"
   }
-  if {$missing > 0 || $partial > 0} {
+  # A driver whose net has no load, such as a spare cell's output, has no wire
+  set loaded 0
+  set pathless_drivers 0
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0
+        || [llength [get_ports -quiet -of_objects $net]] > 0)} {
+      incr loaded
+    } else {
+      incr pathless_drivers
+    }
+  }
+  if {$loaded > 0 || $partial > 0 || $loaded + $pathless_drivers != $missing} {
     puts [string range $text 0 2000]
-    fail "[file tail $::env(RESET_ARCS_SPEF)] leaves $missing drivers without wires and $partial in part"
+    fail "[file tail $::env(RESET_ARCS_SPEF)] leaves $loaded loaded drivers without wires and $partial in part"
+  }
+  if {$missing > 0} {
+    puts "reset arcs: $missing drivers without a load have no wires"
   }
   set wires "extracted [file tail $::env(RESET_ARCS_SPEF)]"
 } else {
