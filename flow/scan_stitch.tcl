@@ -152,9 +152,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect $gated_net
   [$buffer findITerm X] connect $out_net
+  # Keep both cells as they are, since repair would otherwise remap the gate
+  # with the buffer into other gates that the chain checks do not follow.
   foreach inst [list $gate $buffer] {
     $inst setLocation {*}[[lindex $order end] getLocation]
     $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
   }
   if { $tie_net ne "NULL" } {
     remove_unloaded $block [$tie_net getName]
