@@ -152,12 +152,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect $gated_net
   [$buffer findITerm X] connect $out_net
-  # Keep both cells as they are, since repair would otherwise remap the gate
-  # with the buffer into other gates that the chain checks do not follow.
+  # Keep both cells as they are where the flow asks for it, since the repair
+  # of the frozen database's and revision C's flows remapped the gate with the
+  # buffer into gates that the chain checks do not follow. The later flows
+  # keep port buffers of their own, which a held cell would refuse.
   foreach inst [list $gate $buffer] {
     $inst setLocation {*}[[lindex $order end] getLocation]
     $inst setPlacementStatus PLACED
-    $inst setDoNotTouch 1
+    if { [info exists ::env(SCAN_OUTPUTS_KEEP)] && $::env(SCAN_OUTPUTS_KEEP) } {
+      $inst setDoNotTouch 1
+    }
   }
   if { $tie_net ne "NULL" } {
     remove_unloaded $block [$tie_net getName]

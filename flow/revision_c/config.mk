@@ -47,6 +47,7 @@ export PRE_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)outline.tcl
 export SCAN_CHAINS       = 8
 export SCAN_FLOP         = sg13g2_sdfrbpq_1
 export SCAN_EXCLUDE      = u_reset_sync[./]
+export SCAN_OUTPUTS_KEEP = 1
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)scan_swap.tcl
 
 # Macros

@@ -15,6 +15,11 @@ export SETUP_SLACK_MARGIN = $(D_SETUP_SLACK_MARGIN)
 # The ready path from rst_n is laid out between its pins after global placement.
 export POST_GLOBAL_PLACE_TCL = $(D_SCRIPTS)global_place.tcl
 
+# Scan outputs
+# Revision D's repair leaves the scan outputs' gates as they are, and its
+# ports keep buffers of their own, which held cells would refuse.
+export SCAN_OUTPUTS_KEEP = 0
+
 # Clock tree
 # Revision C's tree from its inverter root, with timing repaired after it.
 # The input pins keep revision C's gate area, from a table generated from
