@@ -57,6 +57,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped after the floorplan and stitched after global placement"
 
+# rst_n as data
+# The chip drives rst_n from its reset synchronizer in the clk domain, and
+# the specification times it with 4.0 ns of input delay. The east port
+# registers and the table-write registers take it on their data inputs
+# through an AND, on paths that the slack check times.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_output.m_rec_*", "u_ingest.table_data*", "u_ingest.cos_write*", "u_ingest.pat0_write*", "u_ingest.pat1_write*"]
+modes = ["func"]
+reason = "rst_n is timed as an input of clk with 4.0 ns of input delay, and these registers take it as data through an AND on timed paths"
+
 # reset synchronizer
 [[crossing]]
 scheme = "reset"
