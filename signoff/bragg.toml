@@ -53,4 +53,4 @@ reason = "rst_n is asserted asynchronously and released through the two-stage re
 [[fault]]
 name = "trailer_late"
 patch = "tests/faults/trailer_late.patch"
-fails = "bench:run/test=workload"
+fails = "bench:run/test=workload,cases="
