@@ -188,7 +188,7 @@ G_CLOSE         = $(G_FLOW_WORK)/results/ihp-sg13g2/bragg/revision_g_close
 G_CLOSE_SETUP  ?= $(F_CLOSE_SETUP)
 G_CLOSE_HOLD   ?= $(F_CLOSE_HOLD)
 G_CLOSE_LEFS    = $(ECO_PLATFORM)/lef/sg13g2_tech.lef $(ECO_PLATFORM)/lef/sg13g2_stdcell.lef $(G_MACRO_LEFS)
-G_CLOSE_HOOK   ?= $(F_CLOSE_HOOK)
+G_CLOSE_HOOK   ?= $(CURDIR)/tools/eco_repair_g.tcl
 G_CLOSE_SDC     = $(F_CLOSE_SDC)
 G_CLOSE_SESSION = ECO_KIT_CELLS=$(ECO_KIT)/kit_cells.tcl ECO_REVISION=$(ECO_REVISION) \
 	ECO_SLOW_LIBS="$(G_SLOW_LIBS)" ECO_FAST_LIBS="$(G_FAST_LIBS)" ECO_FILL_CELLS="$(ECO_FILL)" ECO_THREADS=$(G_THREADS)
