@@ -101,12 +101,14 @@ test: flow-test flow-test-stops
 endif
 test: eco-test
 
-# Inputs of every released level, bragg to bragg_f_eco, held to release 6.0
-# Release 6.0's lists hold every row of release 5.0's unchanged, and the
-# earlier releases' lists themselves.
-RELEASE_INPUTS = signoff/release_6_0.sha256 tools/release_6_0.sha256
+# Inputs of every level, held to those of the layouts of the reset mends
+# The reset mends changed every level's inputs, so the released lists no
+# longer hold. These lists are taken from the commit whose files built the
+# record runs of every level's new layout; the released lists stay beside
+# them as the record of each release.
+RELEASE_INPUTS = signoff/reset_mends_inputs.sha256 tools/reset_mends_inputs.sha256
 
-.PHONY: release-inputs release-inputs-test release-4-0-lists release-5-0-lists release-6-0-lists
+.PHONY: release-inputs release-inputs-test release-4-0-lists release-5-0-lists release-6-0-lists reset-mends-lists
 release-inputs:
 	python3 scripts/release_inputs.py $(RELEASE_INPUTS)
 
@@ -142,6 +144,14 @@ RELEASE_6_0_COMMIT = c142246
 release-6-0-lists:
 	python3 scripts/release_inputs.py signoff/release_6_0.sha256 --write $(RELEASE_6_0_COMMIT) --outside 'tools/*'
 	python3 scripts/release_inputs.py tools/release_6_0.sha256 --write $(RELEASE_6_0_COMMIT) --part 'tools/*' \
+		--outside 'tools/*.rst'
+
+# Write the lists of the reset mends' layouts
+RESET_MENDS_COMMIT = 8b8358c
+
+reset-mends-lists:
+	python3 scripts/release_inputs.py signoff/reset_mends_inputs.sha256 --write $(RESET_MENDS_COMMIT) --outside 'tools/*'
+	python3 scripts/release_inputs.py tools/reset_mends_inputs.sha256 --write $(RESET_MENDS_COMMIT) --part 'tools/*' \
 		--outside 'tools/*.rst'
 
 # Show the check refusing a tree with a solver file and a search file of revision D changed

@@ -32,8 +32,8 @@ step() {
     fi
 }
 
-# Released levels, bragg to bragg_f_eco, held to release 6.0, which holds the earlier releases' inputs too
-step ci-release-inputs "inputs of every released level as in release 6.0" make release-inputs
+# Every level held to the inputs of its layout of the reset mends
+step ci-release-inputs "inputs of every level as in the layouts of the reset mends" make release-inputs
 step ci-bad-inputs "checks refuse bad inputs" make test
 step ci-solver-units "solver unit tests: bearings against the double-precision reference, gate checks from power-up and after resets" \
     make unit-solver-reference unit-solver-gate UNIT_SOLVER_GATE_DESIGN=design_g.json
