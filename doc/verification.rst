@@ -103,11 +103,13 @@ Runs
    * - ``reset``
      - Resets of 8 cycles during the FFT of interval 2 (the DMA then offers interval 3), after sample beat 500 (the rest of the packet and the later intervals follow), and in the solve phase two cycles before the records of the third slot (the records of the first two slots must have left, the rest and the trailer must not come, and a register read waiting at the input is taken as soon as the block is out of reset). The registers are written again after each reset, and a complete range cell whose holding fields saturate follows.
 
-       Three more resets follow. The first comes 21,800 cycles after the last beat of interval 1, in the accumulation, and the DMA then offers intervals 2 and 3, which are discarded with two errors. The second falls in the cycle in which the bin record of slot 20, solver 0 is on the port, so that this record and the one of solver 1 behind it are lost, and the waiting packet is a load of PAT1 with the antenna pattern turned by 20 degrees. The third comes after 180 of its 360 words, and the rest of the load is discarded as one malformed packet. The DMA pauses for four cycles before this reset, so that the last word accepted is in its table. A last range cell runs on the half-loaded PAT1, which changes all 56 of its bin records against the old table and 15 against the whole new one.
+       Three more resets follow. The first comes 21,800 cycles after the last beat of interval 1, in the accumulation, and the DMA then offers intervals 2 and 3, which are discarded with two errors. The second falls in the cycle in which the bin record of slot 20, solver 0 is on the port, so that this record is transferred at the first edge that samples ``rst_n`` low and the one of solver 1 behind it is lost, and the waiting packet is a load of PAT1 with the antenna pattern turned by 20 degrees. The third comes after 180 of its 360 words, and the rest of the load is discarded as one malformed packet. The DMA pauses for four cycles before this reset, so that the last word accepted is in its table. A last range cell runs on the half-loaded PAT1, which changes all 56 of its bin records against the old table and 15 against the whole new one.
 
-       Two more resets follow. The first falls in the cycle in which the trailer of that last range cell is on the port, so that its 56 bin records leave and the trailer is lost. The read of CELLS that waits at the input is the first beat after the reset and reads zero. VSCALE is then written with 0x1234 and read, and LINE0 is read at the full rate behind it. The second reset falls in the cycle in which the readback of LINE0 is on the port, so that the readback of VSCALE leaves with 0x1234 and the one of LINE0 is lost. The read of VSCALE that waits at the input returns the reset value of 0x1000.
+       Two more resets follow. The first falls in the cycle in which the trailer of that last range cell is on the port, so that its 56 bin records and the trailer leave. The read of CELLS that waits at the input is the first beat after the reset and reads zero. VSCALE is then written with 0x1234 and read, and LINE0 is read at the full rate behind it. The second reset falls in the cycle in which the readback of LINE0 is on the port, so that the readbacks of VSCALE (0x1234) and of LINE0 both leave. The read of VSCALE that waits at the input returns the reset value of 0x1000.
 
-       The last reset is placed one cycle later than the one at the bin record of slot 20. The registers are written again, a range cell runs into its solve phase, and ``rst_n`` falls in the cycle in which the bin record of slot 20, solver 1 is on the port. The record of solver 0 is transferred at the last edge that samples ``rst_n`` high, so it must leave at its exact edge, and the record of solver 1, every later record and the trailer are lost. The read of CELLS that waits at the input reads zero.
+       The last reset is placed one cycle later than the one at the bin record of slot 20. The registers are written again, a range cell runs into its solve phase, and ``rst_n`` falls in the cycle in which the bin record of slot 20, solver 1 is on the port. The record of solver 0 is transferred at the last edge that samples ``rst_n`` high, so it must leave at its exact edge, and the record of solver 1, which is on the port as ``rst_n`` falls, is transferred at the first edge that samples it low. Every later record and the trailer are lost. The read of CELLS that waits at the input reads zero.
+
+       The run ends with the reset mends' cases. After COS, PAT0 and PAT1 are loaded in full, each table gets three loads of one word, each followed by an 8-cycle reset first sampled at edge E + 1, E + 2 or E + 3 after the edge E that accepts the data beat. A range cell at full rate with the registers at reset follows, whose records change without each of the nine words (46, 32, 30, 1, 1, 3, 5, 5 and 9 of its 50 bin records). Four range cells with NULL_SHIFT 0, so that both solvers are busy in one slot, are then cut by resets first sampled at slot cycles 2,631, 2,747, 3,019 and 3,159 of their first slot, in the bearing scan, and a whole one follows. Before the mends the run failed at the east port, at the table words and at ``scan_gate_closed``.
      - R6, S1, reset rules of the interface document
    * - ``framing``
      - A truncated interval 0, an interval header with ``s_axis_tlast`` high, a long interval 1 whose extra beats include a read header, intervals out of sequence with and without a range cell in progress, a truncated interval 3, an interval 0 that restarts a range cell, idle cycles inside sample packets, and then a complete range cell whose FFT saturates and whose velocities in window 0 saturate (LINE0 of 0x7FFF and VSCALE of 0xFFFF).
@@ -572,7 +574,6 @@ Not covered
 - ``NUM_SOLVERS`` other than 2. The trailer edge and the bin record edges follow it, and the cases are generated for 2.
 - CELLS wrapping at 65,536 range cells.
 - Scan. ``scan_en``, ``test_mode`` and ``scan_in`` are held low, and the scan chains are checked by their own simulation.
-- A reset within four edges of a table word's beat. The interface document does not say whether a word whose write is still in flight reaches its table, so the DMA pauses before the reset during the table load.
 - Table words that no case reads back through a record, such as PAT0 and PAT1 above address 359.
 - The gap of at least five edges between a sample interval's header and its first sample beat, which no check measures directly.
 - Unknown values in sign-off. The assertion on the outputs acts only in four-state runs (``make bench-4state``), which the sign-off bench check does not make. All seven runs passed four-state on the simulator after the resets in the accumulation, at a bin record and in a table load were added, each in under 9 seconds. After the resets at the trailer and the readback, and again after the reset at the last edge, only the reset run was repeated four-state (``make bench-4state BENCH_RUNS=reset``), and it passed.
@@ -613,3 +614,24 @@ Revision G is verified on copies of the locked testbench and of the model with m
 - Sign-off's coverage and mutants on revision G's RTL: lines 99.84% and branches 99.70%, the uncovered lines in revision D's search unit and revision C's solver, and 30 of 30 and 20 of 20 mutants killed. Three other draws of mutants (seeds 1 to 3) left survivors in revision G's files. The gaps that a port can show got the two new parts of ``pattern_halves`` and the busy fault above. Six survivors remain, which no port shows: three reset values that the reset synchronizer's two edges load anyway (``hold_req_en``, ``pat_capture_clock_enable``, ``first_word``), a parser state changed for one cycle while the ingest unit is closed, and two changes of the ingest unit's busy term that change only power. Mutants run without assertions, so the busy term stuck at 1 survives its draw, and the planted busy fault shows its assertion catching it.
 
 A four-state run of the workload (``make bench-4state`` on revision G, metal revision 2 and revision D) ends in BENCH PASS but reports ``scan_gate_closed`` failed once in each solver, at the second edge of the solvers' gated clock. The assertion reads ``$past(scan_value_valid, 2)``, which has no sample then and is unknown in a four-state simulator. It is in revision C's solver file, which every later revision keeps as released, and the hardware loads nothing at that edge. It stands listed.
+
+Reset mends
+-----------
+
+The reset mends change every level's RTL (specification, Clocks, reset and test), and each fault that they close has a test that failed on the RTL before them and passes on the RTL now:
+
+==========================================  ==============================================================================  ==========================================
+Fault                                       Test                                                                            Before the mends
+==========================================  ==============================================================================  ==========================================
+Table word lost at a reset                  ``test=reset``, its table words with resets at E + 1, E + 2 and E + 3           Records of the old words (record 221 on)
+East port cleared between clock edges       ``test=reset``; ``make unit-back`` (the port holds its record until the edge)   Record 113 missing; port cleared at once
+Untimed path from ``rst_n`` to the port     ``make reset-arcs-test`` and the reset arc check of each routed level           549 failing pins on revision G's netlist
+``scan_gate_closed`` on legal input         ``test=reset``, its four resets in the bearing scan; ``make unit-solver-gate``  Assertion failed after each reset
+False second bearings of release 1.2        ``make unit-solver-reference``                                                  11 of 17 bins miss the reference
+==========================================  ==============================================================================  ==========================================
+
+``make unit-solver-gate`` runs revision C's solvers, one to three of them, each on its own gate as in the top, from a four-state power-up, from a random two-state power-up over 32 seeds and with resets at slot cycles 2,630, 2,747, 3,019 and 3,158, and a planted copy whose scan history survives a reset must fail. ``make unit-solver-reference`` takes the 17 bins of the sea cases in which the count rule chose two sources and a MUSIC in double precision keeps one minimum, and holds the design's solver to the reference's count and, within one degree, its bearing. Release 1.2's solver misses 11 of them, 5 by the count.
+
+The reset arc check (``scripts/reset_arcs.tcl``) times every path from ``rst_n`` with the timer's clear arcs enabled and fails on an output port or macro input pin that misses setup or ends no timed path. A port that is the AND of the ``rst_n`` pin and other logic, ``s_axis_tready``, is held low by the pin whenever a clear acts and is reported apart, and the testbench fails any cycle in which ``s_axis_tready`` is high while ``rst_n`` is low. Its bad inputs (``make reset-arcs-test``) are a port register cleared from ``rst_n``, SRAM pins with no timed path and a netlist whose SRAM has no Liberty. The paths through the clears to the table-write registers' inputs are held by their AND with the ``rst_n`` pin, which no simulation with delays checks.
+
+The scan tracers pass the AND with ``test_mode`` at each scan output and refuse any other gate there (``make scan-shift-test``, ``make flow-test``), and the hand-off model check refuses a delay arc to a scan output, which functional mode holds low (``make handoff-test``).
