@@ -613,7 +613,7 @@ Revision G is verified on copies of the locked testbench and of the model with m
 - ``make g-trace-compare`` runs revision G and metal revision 2's patched RTL, each with its own testbench and cases, on the ten runs that both have. The traces are equal but for the ID readbacks, which read 3 against 2 in bits [15:8], and ``make g-trace-compare-test`` sees the compare fail on a readback one cycle late and on ID readbacks with bit 16 changed or bits [15:8] reading 4 or 2.
 - Sign-off's coverage and mutants on revision G's RTL: lines 99.84% and branches 99.70%, the uncovered lines in revision D's search unit and revision C's solver, and 30 of 30 and 20 of 20 mutants killed. Three other draws of mutants (seeds 1 to 3) left survivors in revision G's files. The gaps that a port can show got the two new parts of ``pattern_halves`` and the busy fault above. Six survivors remain, which no port shows: three reset values that the reset synchronizer's two edges load anyway (``hold_req_en``, ``pat_capture_clock_enable``, ``first_word``), a parser state changed for one cycle while the ingest unit is closed, and two changes of the ingest unit's busy term that change only power. Mutants run without assertions, so the busy term stuck at 1 survives its draw, and the planted busy fault shows its assertion catching it.
 
-A four-state run of the workload (``make bench-4state`` on revision G, metal revision 2 and revision D) ends in BENCH PASS but reports ``scan_gate_closed`` failed once in each solver, at the second edge of the solvers' gated clock. The assertion reads ``$past(scan_value_valid, 2)``, which has no sample then and is unknown in a four-state simulator. It is in revision C's solver file, which every later revision keeps as released, and the hardware loads nothing at that edge. It stands listed.
+A four-state run of the workload and of the reset run on revision D's RTL, whose solver files revisions E to G share (``make bench-4state DESIGN=design_d.json BENCH_RUNS="workload reset"``), ends in BENCH PASS with no assertion failing. The solvers' gate checks keep their history in registers cleared at reset, so the second tick of the gated clock after power-up reads the reset values.
 
 Reset mends
 -----------
