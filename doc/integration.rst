@@ -455,7 +455,7 @@ Revision G (level ``bragg_g``) holds the two pattern tables in one 1024x64 macro
 
 Software sees metal revision 2's registers, in which ERRORS (0x10) clears when it is read, with ID bits [15:8] reading 3 (interface, Revision G). With two solvers ID reads 0x4252_0302. Every packet, record and record time is metal revision 2's, and table loads keep their behaviour at every start address and length.
 
-You put revision G in revision F's place and re-close the interface arcs that moved, which ``signoff/bragg_g.interface.csv`` lists with both figures (1,372 of 2,184 beyond 0.1 ns). Revision G keeps revision F's tree rules, but band B now fills the south row's east part, so the tree's sinks lie further east and its trunk runs further before it branches. The registers' clock arrives 0.145 ns later on average at slow than in revision F. The table gives the largest move of each class and its cause, from the final layouts timed with each revision's parasitics.
+You put revision G in revision F's place and re-close the interface arcs that moved, which ``signoff/bragg_g.interface.csv`` lists with both figures (1,694 of 2,094 beyond 0.1 ns in the layout of the reset mends, whose models have no arc to the scan outputs, held low in functional mode). Revision G keeps revision F's tree rules, but band B now fills the south row's east part, so the tree's sinks lie further east and its trunk runs further before it branches. The registers' clock arrives 0.145 ns later on average at slow than in revision F. The table gives the largest move of each class and its cause in release 7.0's layout (1,372 of 2,184 arcs beyond 0.1 ns), from the final layouts timed with each revision's parasitics.
 
 .. list-table::
    :header-rows: 1
