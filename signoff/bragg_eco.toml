@@ -54,15 +54,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped after the floorplan and stitched after global placement"
 
-# HOLD1's and HOLD2's request registers
-# Both memories take the same request, and their request registers have no
-# reset. The reference of the RTL check joins them, so HOLD2's pins differ
-# from the netlist's in the first cycle alone, while the registers hold
-# their power-up values; from the first clock edge on they are equal.
-[[retimed]]
-registers = ["u_hold2.*"]
-reason = "HOLD2's request registers have no reset and take HOLD1's request, which the reference joins; they differ only in their power-up values before the first clock edge"
-
 # rst_n as data
 # The chip drives rst_n from its reset synchronizer in the clk domain, and
 # the specification times it with 4.0 ns of input delay. The east port
