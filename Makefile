@@ -147,12 +147,13 @@ release-6-0-lists:
 		--outside 'tools/*.rst'
 
 # Write the lists of the reset mends' layouts
-RESET_MENDS_COMMIT = 8b8358c
+RESET_MENDS_COMMIT = d15e5df
 
 reset-mends-lists:
-	python3 scripts/release_inputs.py signoff/reset_mends_inputs.sha256 --write $(RESET_MENDS_COMMIT) --outside 'tools/*'
+	python3 scripts/release_inputs.py signoff/reset_mends_inputs.sha256 --write $(RESET_MENDS_COMMIT) --outside 'tools/*' \
+		--outside '*/reset_mends_inputs.sha256'
 	python3 scripts/release_inputs.py tools/reset_mends_inputs.sha256 --write $(RESET_MENDS_COMMIT) --part 'tools/*' \
-		--outside 'tools/*.rst'
+		--outside 'tools/*.rst' --outside '*/reset_mends_inputs.sha256'
 
 # Show the check refusing a tree with a solver file and a search file of revision D changed
 release-inputs-test:
