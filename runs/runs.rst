@@ -826,3 +826,13 @@ One row for each run of the layout flow that decided something. Slack figures ar
      - 49,393, 49,807, 55,796, 55,443, 56,387, 55,760, 57,721, 57,721 and 58,122 placed
      - not read
      - release_7_0
+   * - Reset mends, every level laid out again (record runs)
+     - sign-off, nine databases
+     - -0.103, -0.035, -0.075, +0.065, +0.020, -0.908, +0.093, +0.085 and +0.085 (bragg to bragg_g)
+     - -0.275 (bragg), -0.074 (bragg_eco), -0.075 (bragg_b), -7.8 (bragg_e), 0 elsewhere
+     - +0.099, +0.024, +0.067, +0.026, +0.026, +0.026, +0.041, +0.037 and +0.041
+     - 2,641 (bragg_b), 216 (bragg_d), 7,032 (bragg_e), 4,350 (bragg_f), 12,764 (bragg_g)
+     - 0 but bragg_f_eco (a Via4 short)
+     - not read
+     - 772,795 to 831,402
+     - reset_mends
