@@ -56,6 +56,46 @@ Two of the failures were the configuration's and were mended during the runs, an
 
 Revision B's and the ECO database's setup misses, revision E's setup and energy misses, revision G's energy miss, the frozen database's setup and slew misses and metal revision 2's faults are each one layout's result, and stand in ``signoff/pending`` with their figures.
 
+Revision G's record run, excerpt::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 19 s
+    PASS  structure    6 of 6 items passed, 56 s
+    PASS  placement    3 of 3 items passed, 118 s
+    PASS  grid         7 of 7 items passed, 149 s
+    PASS  antenna      1 of 1 items passed, 659 s
+    PASS  bench        15 of 15 items passed, 909 s
+    PASS  parasitics   3 of 3 items passed, 982 s
+    PASS  electrical   19 of 19 items passed, 988 s
+    PASS  corners      15 of 15 items passed, 1039 s
+    PASS  slack        42 of 42 items passed, 1070 s
+    PASS  crossings    4 of 4 items passed, 1114 s
+    PASS  routing      6 of 6 items passed, 1131 s
+    PASS  exceptions   3 of 3 items passed, 1244 s
+    PASS  clocks       10 of 10 items passed, 1244 s
+    PASS  constrained  19 of 19 items passed, 1244 s
+    PASS  sdc          20 of 20 items passed, 1244 s
+    PASS  coverage     3 of 3 items passed, 1245 s
+    PASS  lvs          13 of 13 items passed, 1566 s
+    PASS  power        3 of 3 items passed, 2560 s
+    PASS  drc          3 of 3 items passed, 3092 s
+    PASS  macros       19 of 19 items passed, 3097 s
+    PASS  ir           2 of 2 items passed, 3183 s
+    PASS  equiv        6 of 6 items passed, 3195 s
+    PASS  gatesim      24 of 24 items passed, 3200 s
+    FAIL  rtl          6 of 7 items passed, 3539 s
+    PASS  mutants      2 of 2 items passed, 3774 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    FAIL  goals        6 of 7 items passed, 0 s
+    PASS  faults       32 of 32 items passed, 491 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+            fail random: 17 differences from the RTL in 64 random runs of 20000 cycles: u_hold2.u_macro/A_ADDR[0] in cycle 0, u_hold2.u_macro/A_ADDR[1] in cycle 0, u_hold2.u_macro/A_ADDR[2] in cycle 0, u_
+            fail workload_energy_nj: 1.8408e+05 (at most 1.814e+05)
+    SIGNOFF FAIL bragg_g (not signed off): 28 passed; failed: rtl, goals; not applicable: frozen, rebuilt, levels, record
+
 Reset arc check
 ---------------
 
