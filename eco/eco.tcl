@@ -269,6 +269,15 @@ if {$stage eq "split"} {
 # cell may move.
 # Each round takes back the sizes that did not fit and repairs again, which
 # can resize other cells, so rounds go on until one fits in full.
+# A closure stage on a layout that no frozen check holds may set
+# ECO_RESIZED_MAY_MOVE to 1. A resized cell that has no room where it stood
+# then keeps the place that legalization gives it nearby, provided that no
+# start cell had to make room for it, and its nets are routed again.
+set resized_may_move [expr {[info exists ::env(ECO_RESIZED_MAY_MOVE)] && $::env(ECO_RESIZED_MAY_MOVE) eq "1"}]
+if {[info exists ::env(ECO_RESIZED_MAY_MOVE)] && $::env(ECO_RESIZED_MAY_MOVE) ni {"" 0 1}} {
+    fail "ECO_RESIZED_MAY_MOVE is $::env(ECO_RESIZED_MAY_MOVE), not 0 or 1"
+}
+set kept [dict create]
 set reverted 0
 set rounds 8
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -313,6 +322,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {[llength $outgrown] + [llength $pushed] == 0} {
         break
     }
+    if {$resized_may_move && [llength $pushed] == 0} {
+        foreach inst $outgrown {
+            dict set kept [$inst getName] 1
+        }
+        puts "eco: legalization round $round, [llength $outgrown] resized cells keep their new places"
+        break
+    }
     foreach inst [concat $outgrown $pushed] {
         lassign [dict get $start [$inst getName]] master x y orient
         if {[[$inst getMaster] getName] ne $master} {
@@ -354,8 +370,12 @@ foreach inst [$block getInsts] {
             puts $changes "resized $name [lindex [dict get $start $name] 0] [lindex $now 0]"
         }
         if {[lrange [dict get $start $name] 1 end] ne [lrange $now 1 end]} {
-            incr moved
-            puts "eco: $name moved from [dict get $start $name] to $now"
+            if {[dict exists $kept $name] && [lindex [dict get $start $name] 0] ne [lindex $now 0]} {
+                puts "eco: $name resized in a new place, from [dict get $start $name] to $now"
+            } else {
+                incr moved
+                puts "eco: $name moved from [dict get $start $name] to $now"
+            }
         }
     }
 }

@@ -116,6 +116,9 @@ b-finish: b-route
 B_CLOSE         = $(B_FLOW_WORK)/results/ihp-sg13g2/bragg/revision_b_close
 B_CLOSE_SETUP  ?= 0.1
 B_CLOSE_HOLD   ?= 0.02
+# No frozen check holds this layout, so a resized cell with no room where it
+# stood may take the place that legalization gives it
+B_CLOSE_MOVES  ?= 1
 B_CLOSE_LEFS    = $(ECO_LEFS)
 
 $(B_CLOSE)/6_final_nominal.spef: $(B_FLOW_RESULTS)/6_final.odb $(CURDIR)/flow/handoff_spef.tcl | b-platform
@@ -138,7 +141,7 @@ $(B_CLOSE)/6_final.def: $(B_CLOSE)/6_final_slow.spef $(B_CLOSE)/6_final_fast.spe
 	ECO_STAGE=repair ECO_NAME=6_final ECO_ODB=$(B_FLOW_RESULTS)/6_final.odb ECO_SDC=$(ECO_REPAIR_SDC) \
 		ECO_SPEF_SLOW=$(B_CLOSE)/6_final_slow.spef ECO_SPEF_FAST=$(B_CLOSE)/6_final_fast.spef \
 		ECO_SETUP_MARGIN=$(B_CLOSE_SETUP) ECO_HOLD_MARGIN=$(B_CLOSE_HOLD) ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) \
-		$(ECO_SESSION) ECO_OUT=$(B_CLOSE) \
+		$(ECO_SESSION) ECO_OUT=$(B_CLOSE) ECO_RESIZED_MAY_MOVE=$(B_CLOSE_MOVES) \
 		$(PNR_EXE) -exit -no_init -threads $(B_THREADS) $(CURDIR)/eco/eco.tcl > $(B_CLOSE)/close.log 2>&1 \
 		|| { tail -30 $(B_CLOSE)/close.log; exit 1; }
 	grep '^eco:' $(B_CLOSE)/close.log
