@@ -604,6 +604,10 @@ puts "metal_eco: the clear is taken off the feedback of 16 count bits"
 # ID bits [15:8] read 2
 # The record register's bits 8 and 9 take a readback of ID only at address
 # 0x00, where bit 8 is cleared and bit 9 set.
+# The record register's data input already takes the rst_n pin, so that it
+# loads zero at an edge that samples rst_n low. The decode therefore takes
+# the pin too: bit 9's OR then passes a zero at such an edge, and bit 8's
+# AND passes the zero that its data input brings.
 # Each bit's gate is taken first, the spare nearest the midpoint of the
 # bit's data driver and its flip-flop, since the data arrive late; the
 # decode's gates then come from what is left.
@@ -620,7 +624,13 @@ foreach {bit kind} {8 and 9 or} {
   }
   dict set bit_gates $bit [take_spare $kind [mean_point [list $source [centre $flop]]] "ID bit $bit"]
 }
-set id_tree [and_tree [address_literals $record_point {}] "ID read decode" id $record_point]
+set reset_net [$block findNet rst_n]
+if { $reset_net eq "NULL" } {
+  fail "no net rst_n"
+}
+set id_literals [address_literals $record_point {}]
+lappend id_literals [nearest_copy $reset_net $record_point]
+set id_tree [and_tree $id_literals "ID read decode" id $record_point]
 lassign [both $id_tree "ID read decode" id] id id_n
 foreach {bit kind literal} [list 8 and $id_n 9 or $id] {
   set flop [dict get $record $bit]
@@ -630,7 +640,7 @@ foreach {bit kind literal} [list 8 and $id_n 9 or $id] {
   [$flop findITerm D] disconnect
   [$flop findITerm D] connect $net
 }
-puts "metal_eco: ID bit 8 cleared and bit 9 set on a read of address 0x00"
+puts "metal_eco: ID bit 8 cleared and bit 9 set on a read of address 0x00 outside reset"
 
 # Hold every cell's master and place
 set moved 0
