@@ -82,11 +82,13 @@ proc driver_of {pin} {
 }
 
 # Driver of a pin's net, followed back through buffers
+# A delay cell that hold repair puts in is a buffer too.
 proc through_buffers {pin} {
   set driver [driver_of $pin]
   while {$driver ne "" && ![string match port:* $driver]} {
     set instance [$driver instance]
-    if {![string match sg13g2_buf_* [[$instance liberty_cell] name]]} {
+    set cell [[$instance liberty_cell] name]
+    if {![string match sg13g2_buf_* $cell] && ![string match sg13g2_dlygate* $cell]} {
       break
     }
     set driver [driver_of [get_pins [get_full_name $instance]/A]]
