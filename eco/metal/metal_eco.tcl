@@ -231,6 +231,7 @@ proc arrival {net} {
 }
 
 # Nearest copy of a signal to a point that can take one more load, as a literal
+# A net held by dont_touch (the rst_n pin's own net) takes no new load.
 # A literal is a net, its polarity against the signal, and the place of
 # its nearest pin.
 # A copy with wire on a held layer counts METAL_ECO_HELD_PENALTY um farther,
@@ -241,7 +242,7 @@ proc nearest_copy {net point} {
   set least 1e30
   foreach copy [copies $net] {
     lassign $copy candidate polarity
-    if { [llength [signal_loads $candidate]] >= $::fanout_limit } {
+    if { [llength [signal_loads $candidate]] >= $::fanout_limit || [$candidate isDoNotTouch] } {
       continue
     }
     lassign [net_nearest $candidate $point] near place
@@ -294,6 +295,64 @@ set used [dict create]
 set report {}
 
 # Take the nearest free spare of a kind and free its pins from their ties
+# Macros, in um, as the boxes that a new wire must go round
+# A macro blocks Metal1 to Metal4, and the change adds no Via4, so a spare
+# across a macro from its point is reached only round the macro's corners.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] eq "BLOCK" } {
+    set box [$inst getBBox]
+    lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $::dbu} }]
+  }
+}
+if { [llength $macro_boxes] == 0 } {
+  fail "the database holds no macros"
+}
+
+# Whether the straight line between two points crosses a box
+proc crosses {a b box} {
+  lassign $a x0 y0
+  lassign $b x1 y1
+  lassign $box left bottom right top
+  set low 0.0
+  set high 1.0
+  foreach {p q} [list [expr {$x0 - $x1}] [expr {$x0 - $left}] [expr {$x1 - $x0}] [expr {$right - $x0}] \
+      [expr {$y0 - $y1}] [expr {$y0 - $bottom}] [expr {$y1 - $y0}] [expr {$top - $y0}]] {
+    if { $p == 0 } {
+      if { $q < 0 } {
+        return 0
+      }
+      continue
+    }
+    set t [expr {double($q) / $p}]
+    if { $p < 0 } {
+      set low [expr {max($low, $t)}]
+    } else {
+      set high [expr {min($high, $t)}]
+    }
+    if { $low > $high } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Length of the way from a point to a spare, round any macro between them
+proc reach {a b} {
+  set way [distance $a $b]
+  foreach box $::macro_boxes {
+    if { [crosses $a $b $box] } {
+      lassign $box left bottom right top
+      set round 1e30
+      foreach corner [list [list $left $bottom] [list $left $top] [list $right $bottom] [list $right $top]] {
+        set round [expr {min($round, [distance $a $corner] + [distance $corner $b])}]
+      }
+      set way [expr {max($way, $round)}]
+    }
+  }
+  return $way
+}
+
 proc take_spare {kind point purpose} {
   set best ""
   set least 1e30
@@ -301,7 +360,7 @@ proc take_spare {kind point purpose} {
     if { [dict exists $::used [$inst getName]] } {
       continue
     }
-    set gap [distance [centre $inst] $point]
+    set gap [reach [centre $inst] $point]
     if { $gap < $least } {
       set least $gap
       set best $inst
@@ -321,7 +380,7 @@ proc spare_gap {kind point} {
   set least 1e30
   foreach inst [dict get $::spares $kind] {
     if { ![dict exists $::used [$inst getName]] } {
-      set least [expr {min($least, [distance [centre $inst] $point])}]
+      set least [expr {min($least, [reach [centre $inst] $point])}]
     }
   }
   return $least
