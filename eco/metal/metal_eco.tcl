@@ -586,7 +586,7 @@ foreach bit [lsort -integer [dict keys $feedback]] {
     if { $kind in {nand aoi} && [free_inverter $inst] eq "" } {
       continue
     }
-    set gap [distance [centre $inst] [centre [dict get $errors $bit]]]
+    set gap [reach [centre $inst] [centre [dict get $errors $bit]]]
     if { $gap < $least } {
       set least $gap
       set best $form
