@@ -187,12 +187,6 @@ G_GRT_OVERFLOW = awk '/GRT-90(10|16)/ { last = $$0 } \
 G_CLOSE         = $(G_FLOW_WORK)/results/ihp-sg13g2/bragg/revision_g_close
 G_CLOSE_SETUP  ?= $(F_CLOSE_SETUP)
 G_CLOSE_HOLD   ?= $(F_CLOSE_HOLD)
-# No frozen check holds this layout, so a resized cell with no room where it
-# stood may take the place that legalization gives it
-G_CLOSE_MOVES  ?= 1
-# The layout with the reset mends read 184,080 nJ against at most 181,400,
-# so the closure sizes down the cells on paths with slack to spare
-G_CLOSE_RECOVER ?= 100
 G_CLOSE_LEFS    = $(ECO_PLATFORM)/lef/sg13g2_tech.lef $(ECO_PLATFORM)/lef/sg13g2_stdcell.lef $(G_MACRO_LEFS)
 G_CLOSE_HOOK   ?= $(CURDIR)/tools/eco_repair_g.tcl
 G_CLOSE_SDC     = $(F_CLOSE_SDC)
@@ -219,7 +213,7 @@ $(G_CLOSE)/6_final.def: $(G_CLOSE)/6_final_slow.spef $(G_CLOSE)/6_final_fast.spe
 	ECO_STAGE=repair ECO_NAME=6_final ECO_ODB=$(G_FLOW_RESULTS)/6_final.odb ECO_SDC=$(G_CLOSE_SDC) \
 		ECO_SPEF_SLOW=$(G_CLOSE)/6_final_slow.spef ECO_SPEF_FAST=$(G_CLOSE)/6_final_fast.spef \
 		ECO_SETUP_MARGIN=$(G_CLOSE_SETUP) ECO_HOLD_MARGIN=$(G_CLOSE_HOLD) ECO_REPAIR_HOOK=$(G_CLOSE_HOOK) \
-		$(G_CLOSE_SESSION) ECO_OUT=$(G_CLOSE) ECO_RESIZED_MAY_MOVE=$(G_CLOSE_MOVES) ECO_RECOVER_POWER=$(G_CLOSE_RECOVER) \
+		$(G_CLOSE_SESSION) ECO_OUT=$(G_CLOSE) \
 		$(PNR_EXE) -exit -no_init -threads $(G_THREADS) $(CURDIR)/eco/eco.tcl > $(G_CLOSE)/close.log 2>&1 \
 		|| { tail -30 $(G_CLOSE)/close.log; exit 1; }
 	grep '^eco:' $(G_CLOSE)/close.log
