@@ -259,22 +259,6 @@ if {$stage eq "split"} {
     repair_setup
     timing_line "after setup repair"
 
-    # Recover power on the slack to spare
-    # With ECO_RECOVER_POWER above 0, cells on paths with more setup slack
-    # than the margin are sized down, and setup is repaired again after it.
-    if {[info exists ::env(ECO_RECOVER_POWER)] && $::env(ECO_RECOVER_POWER) ne "" && $::env(ECO_RECOVER_POWER) ne "0"} {
-        set recover [setting ECO_RECOVER_POWER]
-        if {$recover < 0 || $recover > 100} {
-            fail "ECO_RECOVER_POWER is $recover, not 0 to 100"
-        }
-        puts [format "eco: power of the slow corner before recovery %.4f mW" [expr {1e3 * [lindex [sta::design_power [sta::cmd_scene]] 3]}]]
-        repair_timing -recover_power $recover -setup_margin $setup_margin {*}$setup_options
-        timing_line "after power recovery"
-        repair_setup
-        timing_line "after setup repair again"
-        puts [format "eco: power of the slow corner after recovery %.4f mW" [expr {1e3 * [lindex [sta::design_power [sta::cmd_scene]] 3]}]]
-    }
-
     # Repair hold at the fast corner
     repair_hold
     timing_line "after hold repair"

@@ -125,9 +125,6 @@ E_CLOSE_HOLD   ?= 0.02
 # No frozen check holds this layout, so a resized cell with no room where it
 # stood may take the place that legalization gives it
 E_CLOSE_MOVES  ?= 1
-# The layout with the reset mends read 179,590 nJ against at most 177,700,
-# so the closure sizes down the cells on paths with slack to spare
-E_CLOSE_RECOVER ?= 100
 E_CLOSE_LEFS    = $(ECO_LEFS)
 E_CLOSE_HOOK   ?= $(CURDIR)/tools/eco_repair_e.tcl
 E_CLOSE_SDC     = $(CURDIR)/constraints/revision_e/close.sdc
@@ -152,7 +149,7 @@ $(E_CLOSE)/6_final.def: $(E_CLOSE)/6_final_slow.spef $(E_CLOSE)/6_final_fast.spe
 	ECO_STAGE=repair ECO_NAME=6_final ECO_ODB=$(E_FLOW_RESULTS)/6_final.odb ECO_SDC=$(E_CLOSE_SDC) \
 		ECO_SPEF_SLOW=$(E_CLOSE)/6_final_slow.spef ECO_SPEF_FAST=$(E_CLOSE)/6_final_fast.spef \
 		ECO_SETUP_MARGIN=$(E_CLOSE_SETUP) ECO_HOLD_MARGIN=$(E_CLOSE_HOLD) ECO_REPAIR_HOOK=$(E_CLOSE_HOOK) \
-		$(ECO_SESSION) ECO_OUT=$(E_CLOSE) ECO_RESIZED_MAY_MOVE=$(E_CLOSE_MOVES) ECO_RECOVER_POWER=$(E_CLOSE_RECOVER) \
+		$(ECO_SESSION) ECO_OUT=$(E_CLOSE) ECO_RESIZED_MAY_MOVE=$(E_CLOSE_MOVES) \
 		$(PNR_EXE) -exit -no_init -threads $(E_THREADS) $(CURDIR)/eco/eco.tcl > $(E_CLOSE)/close.log 2>&1 \
 		|| { tail -30 $(E_CLOSE)/close.log; exit 1; }
 	grep '^eco:' $(E_CLOSE)/close.log
