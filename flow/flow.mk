@@ -69,6 +69,7 @@ FLOW_CLOSE        = $(FLOW_WORK)/results/ihp-sg13g2/bragg/base_close
 FLOW_CLOSE_SETUP ?= 0.05
 FLOW_CLOSE_HOLD  ?= 0.02
 FLOW_CLOSE_MOVES ?= 1
+FLOW_CLOSE_HOOK  ?= $(CURDIR)/tools/eco_repair_top.tcl
 FLOW_CLOSE_SPREAD = 1.12 0.88
 FLOW_CLOSE_RULES  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 FLOW_CLOSE_CELLS  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -96,12 +97,12 @@ $(FLOW_CLOSE)/6_final_%.spef: $(FLOW_CLOSE)/6_final_nominal.spef
 	mv $@.part $@
 
 $(FLOW_CLOSE)/6_final.def: $(FLOW_CLOSE)/6_final_slow.spef $(FLOW_CLOSE)/6_final_fast.spef $(CURDIR)/eco/eco.tcl \
-		$(CURDIR)/eco/stock_cells.tcl $(CURDIR)/constraints/func.sdc
+		$(CURDIR)/eco/stock_cells.tcl $(CURDIR)/constraints/func.sdc $(FLOW_CLOSE_HOOK)
 	@test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set"; exit 1; }
 	cp $(FLOW_RESULTS)/6_final.sdc $(@D)/6_final.sdc
 	ECO_STAGE=repair ECO_NAME=6_final ECO_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(CURDIR)/constraints/func.sdc \
 		ECO_SPEF_SLOW=$(FLOW_CLOSE)/6_final_slow.spef ECO_SPEF_FAST=$(FLOW_CLOSE)/6_final_fast.spef \
-		ECO_SETUP_MARGIN=$(FLOW_CLOSE_SETUP) ECO_HOLD_MARGIN=$(FLOW_CLOSE_HOLD) ECO_RESIZED_MAY_MOVE=$(FLOW_CLOSE_MOVES) \
+		ECO_SETUP_MARGIN=$(FLOW_CLOSE_SETUP) ECO_HOLD_MARGIN=$(FLOW_CLOSE_HOLD) ECO_RESIZED_MAY_MOVE=$(FLOW_CLOSE_MOVES) ECO_REPAIR_HOOK=$(FLOW_CLOSE_HOOK) \
 		$(FLOW_CLOSE_SESSION) ECO_OUT=$(FLOW_CLOSE) \
 		$(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) $(CURDIR)/eco/eco.tcl > $(FLOW_CLOSE)/close.log 2>&1 \
 		|| { tail -30 $(FLOW_CLOSE)/close.log; exit 1; }
