@@ -117,7 +117,7 @@ eco-test: eco-count-cases eco-cells-test
 # build/flow is never written. The first stage splits the banned gates, and
 # the second repairs, on the first stage's extracted wires, what the PDK's
 # cell Liberty breaks. Each stage writes its own database.
-ECO_FROZEN   ?= $(CURDIR)/build/flow/results/ihp-sg13g2/bragg/base_close
+ECO_FROZEN   ?= $(CURDIR)/build/flow/results/ihp-sg13g2/bragg/base
 ECO_START    ?= $(CURDIR)/build/flow/final/bragg.def
 ECO_RUN       = $(ECO_WORK)/run
 ECO_RESULTS   = $(ECO_RUN)/results/ihp-sg13g2/bragg/eco

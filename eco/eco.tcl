@@ -139,9 +139,7 @@ set start [cell_places $block]
 # Take out the fill and open the incremental route
 remove_fillers
 global_route -start_incremental
-if {[llength $eco_banned] > 0} {
-    set_dont_use $eco_banned
-}
+set_dont_use $eco_banned
 set ::touched_nets [dict create]
 
 if {$stage eq "split"} {
@@ -321,6 +319,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
         }
     }
     puts "eco: legalization round $round, [llength $outgrown] resized cells did not fit in place, [llength $pushed] start cells were pushed"
+    foreach inst $pushed {
+        puts "eco: pushed [$inst getName] [[$inst getMaster] getName] [$inst getPlacementStatus] from [lrange [dict get $start [$inst getName]] 1 end] to [$inst getLocation] [$inst getOrient]"
+    }
     if {[llength $outgrown] + [llength $pushed] == 0} {
         break
     }
