@@ -543,7 +543,7 @@ The review of revision G recomputed and found consistent the 126.14 um that band
 Review of the reset mends
 -------------------------
 
-The reset mends change the reset of every level (specification, Clocks, reset and test): the table-write registers, the memories' request registers, the east port registers and the ingest's ready register take no reset, the east port and the table writes take the ``rst_n`` pin on their data inputs, the solvers' gate checks keep a history cleared at reset, release 1.2's level takes revision B's solver, and the scan outputs are held low in functional mode. R1 to R4 are the faults that the change mends. The change was then reviewed by a reviewer who had no part in it, given the requirements, the RTL change and the documents, who worked resets at each cycle around a table beat, a record, a trailer and a readback, power-up from unknown states, scan, and the clear-arc paths through the RTL, and found R5 to R10.
+The reset mends change the reset of every level (specification, Clocks, reset and test): the table-write registers, the memories' request registers, the east port registers and the ingest's ready register take no reset, the east port and the table writes take the ``rst_n`` pin on their data inputs, the solvers' gate checks keep a history cleared at reset, release 1.2's level takes revision B's solver, and the scan outputs are held low in functional mode. R1 to R4 are the faults that the change mends. A review of the change, made from the requirements, the RTL change and the documents alone, then worked resets at each cycle around a table beat, a record, a trailer and a readback, power-up from unknown states, scan, and the clear-arc paths through the RTL, and found R5 to R10.
 
 .. list-table::
    :header-rows: 1

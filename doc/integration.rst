@@ -381,7 +381,7 @@ Views of 5.0
 Interface timing
 ~~~~~~~~~~~~~~~~
 
-939 arcs move beyond 0.1 ns against revision D's models: 409 at the slow corner, 302 at the typical and 228 at the fast one. The clock insertion on ``clk`` stays within 0.025 ns of revision D's at every corner. The moves by pin class (ns, revision E less revision D, median and range of the arcs beyond 0.1 ns):
+939 arcs move beyond 0.1 ns against revision D's models in release 5.0's layout: 409 at the slow corner, 302 at the typical and 228 at the fast one; in the second layout of the reset mends ``signoff/bragg_e.interface.csv`` lists 1,150 of 2,094 beyond 0.1 ns. The clock insertion on ``clk`` stays within 0.025 ns of revision D's at every corner. The moves by pin class (ns, revision E less revision D, median and range of the arcs beyond 0.1 ns):
 
 =============================  ============================  ============================
 Arcs                           Slow                          Fast
@@ -437,7 +437,7 @@ The chain lengths are unchanged, but the order of the flip-flops follows the new
 Revision F
 ----------
 
-Revision F (level ``bragg_f``) is revision E with spare cells and thinner grid stacks, a drop-in for revision E (specification, Revision F). The die, every pin's place, the pin order, the TopMetal1 straps, the feed points (``signoff/bragg_e.feeds.toml``) and the 1.9344 um² of gate on ``clk`` are revision E's, and every port carries revision E's values in the same cycles. You put revision F in revision E's place and re-close the interface arcs that moved, which ``signoff/bragg_f.interface.csv`` lists with both figures (1,852 of 2,184 beyond 0.1 ns). Revision F's clock tree is built from inverters and small buffers for its energy goal, and reaches the registers later: the slow model's insertion runs from 1.314 to 2.782 ns against revision E's 1.195 to 2.458 ns. So every east output leaves later, by 0.21 to 0.84 ns at slow (+0.839 ns on ``m_rec_data[20]``), the west inputs need less setup and more hold (-0.900 ns on the setup of ``s_axis_tdata[50]``, +0.595 ns on the hold of ``s_axis_tdata[20]``), and ``scan_out[1]`` leaves 2.279 ns later in shift mode (runs record "Revision F drop-in").
+Revision F (level ``bragg_f``) is revision E with spare cells and thinner grid stacks, a drop-in for revision E (specification, Revision F). The die, every pin's place, the pin order, the TopMetal1 straps, the feed points (``signoff/bragg_e.feeds.toml``) and the 1.9344 um² of gate on ``clk`` are revision E's, and every port carries revision E's values in the same cycles. You put revision F in revision E's place and re-close the interface arcs that moved, which ``signoff/bragg_f.interface.csv`` lists with both figures (1,852 of 2,184 beyond 0.1 ns in release 6.0's layout; 955 of 2,094 against revision E's second layout of the reset mends, whose models have no arc to the scan outputs). Revision F's clock tree is built from inverters and small buffers for its energy goal, and reaches the registers later: the slow model's insertion runs from 1.314 to 2.782 ns against revision E's 1.195 to 2.458 ns. So every east output leaves later, by 0.21 to 0.84 ns at slow (+0.839 ns on ``m_rec_data[20]``), the west inputs need less setup and more hold (-0.900 ns on the setup of ``s_axis_tdata[50]``, +0.595 ns on the hold of ``s_axis_tdata[20]``), and ``scan_out[1]`` leaves 2.279 ns later in shift mode (runs record "Revision F drop-in").
 
 The block holds 80 clusters of spare cells, one about every 147 um in x and two or more in each band, for later changes in metal and vias alone. Each holds two inverters, a NAND, a NOR, an AND, an OR, an AOI, an OAI, a multiplexer, an XOR, two buffers, two reset flip-flops behind a clock gate of their own and four tie cells. Their inputs are tied and their outputs open, and they draw leakage only, apart from the clock gates' clock pins. The spares are in the netlist and the GDS like any cell, and the hand-off netlist names them ``spare_*``. Static IR drop rises with the thinner stacks but stays well within the block's share of the limit (Power).
 

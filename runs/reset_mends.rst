@@ -1,7 +1,7 @@
 Reset mends
 ===========
 
-The reset mends change the RTL of every level (specification, Clocks, reset and test; design review, Review of the reset mends), so every level was laid out again and signed off with ``--record``. The layouts and checks ran in a clone of the project beside it, with ``build/`` linked to an empty folder and each level at its own pinned thread count, two to four lanes side by side on 15 cores. The layouts were built on commits febc0cf to c79acd7 as the faults below were found; the commits after each layout changed no input of it in effect, and the files were given one date so that make took them as built. A release run rebuilds them all from one commit, and has not been made.
+The reset mends change the RTL of every level (specification, Clocks, reset and test; design review, Review of the reset mends), so every level was laid out again and signed off with ``--record``. The layouts and checks ran in a clone of the project beside it, with ``build/`` linked to an empty folder and each level at its own pinned thread count, two to four lanes side by side on 15 cores. The layouts were built on commits febc0cf to c79acd7 as the faults below were found; the commits after each layout changed no input of it in effect, and the files were given one date so that make took them as built. The second layouts of revisions B and E and metal revision 2's new mapping were built on commits 98f17ae to 9cdf3cb (section Second layouts). A release run rebuilds them all from one commit, and has not been made.
 
 Layout
 ------
@@ -54,7 +54,78 @@ Two of the failures were the configuration's and were mended during the runs, an
 - faults: the frozen database's planted trailer fault named the workload run as release 1.2's cases did; revision B's cases name it ``run/test=workload,cases=``.
 - rtl: the random runs find HOLD2's macro pins different from the RTL in cycle 0 alone, before the first clock edge, on every level but revision E and metal revision 2, which fails it otherwise. HOLD2's request registers have no reset and take HOLD1's request, so their power-up value is free, and the check does not judge power-up state. A ``[[retimed]]`` entry for ``u_hold2.*`` did not change this on revision C's second run and was taken out. Revision E passes. This stands as a tool row in ``signoff/pending``; the equiv check of each netlist passes.
 
-Revision B's and the ECO database's setup misses, revision E's setup and energy misses, revision G's energy miss, the frozen database's setup and slew misses and metal revision 2's faults are each one layout's result, and stand in ``signoff/pending`` with their figures.
+The frozen database's setup and slew misses and the ECO database's setup miss are one layout's result; revision B's and revision E's setup misses and metal revision 2's faults were taken up in a second attempt (section Second layouts), and revision E's and revision G's energy misses stand after it. What is still missed stands in ``signoff/pending`` with its figures.
+
+Second layouts
+--------------
+
+A second attempt took up the misses of the first record runs, each from its cause. The layouts ran in the same clone; the first records above stay as they were.
+
+- Revision E's setup miss: the closure's repair reached +0.063 ns on the extracted wires, but 15 resized cells on the FFT's address path to the SPEC wrappers did not fit where they stood, and taking their sizes back left -1.016 ns (-0.908 ns in sign-off). The repair sizes cells in place and legalization then found each a free place beside it, with no start cell pushed; only the rule that no start cell may move, which the kit update's ECO needs, sent them back. Revisions B and E, which no frozen check holds, now let such a cell keep its nearby place (``ECO_RESIZED_MAY_MOVE``); revision B had lost its repair the same way (9 cells, -0.663 ns after the closure). A ``--only timing`` run of each in its own folder then met setup: revision E +0.015 ns and hold +0.027 ns, revision B +0.103 ns and +0.062 ns.
+- Revision B's closure then kept a delay cell that its hold repair had put between the ``rst_n`` pin's input buffer and ``s_axis_tready``'s AND, and the reset arc check no longer saw the port as held by the pin, because it followed buffers only. It now follows delay cells too; its bad input still fails.
+- Revision E's energy: a power recovery step in the closure (sizing down cells with slack to spare, then repairing setup again) added 1,064 cells and resized 1,865, and sign-off's power rose from 15.832 to 15.855 mW (179,860 nJ; ``--only timing,power,goals`` in its own folder). On revision G's routed database the same step sized nothing down (107.1695 and 107.1689 mW at the closure's default activity). The step was taken out again.
+- Metal revision 2: the decode of an ID read now ANDs in a copy of ``rst_n``, so that record bit 9 is ``rst_n & (data | id)`` and bit 8 ``rst_n & data & ~id``, the patched RTL's next states; the pin's own net is dont_touch, so the nearest copy behind its input buffer is taken. The first remap still left 48 violations in the held-layer route, all on one net: ERRORS bit 11's feedback gate had been taken below HOLD0 while the bit's wire runs above it, and with no new Via4 the router could not get round the macro. The spares are now chosen by the length of the way round any macro between, and the route of all 191 changed and released nets ends with no violation. ``make metal-masks``: Via4, Metal5, TopVia1 and TopMetal1 unchanged. The mapping takes 58 spares and changes 131 nets.
+- The frozen database: a closure stage on its routed layout, timed with the kit's cell Liberty 0.1.3, met setup (+0.101 ns before routing; a ``--only timing`` run in its own folder passed slack) and a hook buffered the nets near the slew limit, but the kit update's ECO on the closed database then stopped: from round 6 on, one start cell (``load_slew13294``) stood 0.96 um from its place after every round, with no resized cell left out of place. A firm or fixed status of the start cells during legalization, or setup repair without cell moves, changed no figure of the run, so what moves the cell was not found in the time, and both stages were taken out. The frozen database and its ECO keep the layouts of their first record runs, which the make rules rebuild: the ECO's final DEF has the same components as its record run's.
+- Revision G's energy: against release 7.0 its clock network takes 3.791 mW (3.284) and its logic 4.816 mW (4.328). The control unit stands in the strip between HOLD0 and PAT (mean x 1,054 um; revision F's at 1,904 um), with 1,182 solver cells beside it, where global routing overflows most (the tightest area at 676.8, 374.4 um). A density limit of 35% on that strip, tried through global route in a scratch clone, gave 10,162 tracks over against 12,764 and was not pursued. The miss stays open.
+
+Revisions C, D and F and revision G keep their first record runs: the closures of C, D and F, run again with the present closure script into scratch folders, write DEFs equal to their builds', and revision G's rebuilt layout has the same components as its record run's.
+
+The second record runs, each ``make X-checks SIGNOFF_FLAGS=--record`` on its new layout, the sign-off command at ``-j 3`` (``runs/signoff.csv``):
+
+==============  ==================  =============  =============  ===========  ==========================================
+Level           Verdict             Setup, slow    Hold, fast     power_mw     Failed
+==============  ==================  =============  =============  ===========  ==========================================
+bragg_b         SIGNOFF PASS        +0.103 ns      +0.062 ns      18.554       none; 30 checks passed
+bragg_e         SIGNOFF FAIL        +0.015 ns      +0.027 ns      15.832       rtl (HOLD2's pins in cycle 0); goals open (179,590 nJ)
+bragg_f_eco     SIGNOFF FAIL        +0.077 ns      +0.011 ns      15.532       rtl (HOLD2's pins in cycle 0); 30 checks passed, frozen among them
+==============  ==================  =============  =============  ===========  ==========================================
+
+Revision B's first run on its second layout had read the row ``bragg_b:slack`` before the row was taken out, and its slack check failed on that row alone, so the run was stopped and made again. The RTL check's miss on HOLD2's pins came and went between layouts of the same RTL: revision E's first layout passed it and its second fails it, revision B's first failed it and its second passes it, and metal revision 2 shows it now that its own difference is mended. Revision E and metal revision 2 now have the tool row too, with which these two runs' failures are all listed; neither was run again with it.
+
+Revision B's second record run, excerpt::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 11 s
+    PASS  structure    6 of 6 items passed, 34 s
+    PASS  antenna      1 of 1 items passed, 79 s
+    PASS  placement    3 of 3 items passed, 140 s
+    PASS  crossings    4 of 4 items passed, 162 s
+    PASS  grid         7 of 7 items passed, 361 s
+    PASS  bench        11 of 11 items passed, 414 s
+    PASS  parasitics   3 of 3 items passed, 482 s
+    PASS  electrical   19 of 19 items passed, 483 s
+    PASS  corners      15 of 15 items passed, 483 s
+    PASS  slack        42 of 42 items passed, 483 s
+    PASS  coverage     3 of 3 items passed, 575 s
+    PASS  lvs          12 of 12 items passed, 830 s
+    PASS  power        3 of 3 items passed, 1003 s
+    PASS  routing      6 of 6 items passed, 1368 s
+    PASS  constrained  19 of 19 items passed, 2050 s
+    PASS  exceptions   3 of 3 items passed, 2051 s
+    PASS  clocks       10 of 10 items passed, 2051 s
+    PASS  sdc          20 of 20 items passed, 2051 s
+    PASS  ir           2 of 2 items passed, 2649 s
+    PASS  drc          3 of 3 items passed, 2658 s
+    PASS  macros       15 of 15 items passed, 2713 s
+    PASS  equiv        6 of 6 items passed, 2907 s
+    PASS  gatesim      16 of 16 items passed, 2971 s
+    PASS  rtl          7 of 7 items passed, 3268 s
+    PASS  mutants      2 of 2 items passed, 3300 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 156 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bragg_b: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Metal revision 2's second record run, excerpt::
+
+    PASS  frozen       10 of 10 items passed, 312 s
+    FAIL  rtl          6 of 7 items passed, 3347 s
+            fail random: 17 differences from the RTL in 64 random runs of 20000 cycles: u_hold2.u_macro/A_ADDR[0] in cycle 0, u_hold2.u_macro/A_ADDR[1] in cycle 0, u_hold2.u_macro/A_ADDR[2] in cycle 0, u_
+    SIGNOFF FAIL bragg_f_eco (not signed off): 30 passed; failed: rtl; not applicable: rebuilt, levels, record
 
 Revision G's record run, excerpt::
 
@@ -107,12 +178,12 @@ Level           ``s_axis_tready``,     Clock-gate enables     Data of registers
 ==============  =====================  =====================  =========================
 bragg           -6.658                 13, -6.590, 13         634, -7.859, 628
 bragg_eco       -6.899                 13, -7.228, 13         634, -8.701, 634
-bragg_b         -4.445                 13, -6.201, 13         644, -8.872, 623
+bragg_b         -4.344                 13, -6.204, 13         644, -8.875, 623
 bragg_c         -5.282                 25, -7.446, 25         633, -8.433, 629
 bragg_d         -6.591                 25, -9.297, 25         686, -9.744, 686
-bragg_e         -4.191                 25, -9.244, 25         706, -9.681, 706
+bragg_e         -4.187                 25, -8.834, 25         706, -8.706, 706
 bragg_f         -4.120                 25, -8.365, 25         728, -8.460, 728
-bragg_f_eco     -4.123                 25, -8.377, 25         728, -8.462, 728
+bragg_f_eco     -4.123                 25, -8.428, 25         728, -8.463, 728
 bragg_g         -4.679                 27, -7.812, 27         646, -8.285, 646
 ==============  =====================  =====================  =========================
 

@@ -836,3 +836,63 @@ One row for each run of the layout flow that decided something. Slack figures ar
      - not read
      - 772,795 to 831,402
      - reset_mends
+   * - Revision E, closure keeping resized cells in nearby places (``--only timing``)
+     - sign-off timing, own folder
+     - +0.015
+     - 0
+     - +0.027
+     - 7,032 (adjusted, unchanged)
+     - not run
+     - not read
+     - not read
+     - reset_mends
+   * - Revision B, the same closure (``--only timing``)
+     - sign-off timing, own folder
+     - +0.103
+     - 0
+     - +0.062
+     - 2,641 (adjusted, unchanged)
+     - not run
+     - not read
+     - not read
+     - reset_mends
+   * - Revision E, closure with power recovery (``--only timing,power,goals``)
+     - sign-off timing and power, own folder
+     - +0.088
+     - 0
+     - +0.033
+     - not read
+     - not run
+     - not read
+     - not read
+     - reset_mends
+   * - Frozen database, closure stage on the routed layout (``--only timing``)
+     - sign-off timing, own folder; the ECO on it then stopped
+     - met (slack passed)
+     - 0
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - reset_mends
+   * - Revision G, 35% density over the strip between HOLD0 and PAT (scratch clone)
+     - global route
+     - not read
+     - not read
+     - not read
+     - 10,162 (adjusted)
+     - not run
+     - not read
+     - not read
+     - reset_mends
+   * - Reset mends, second layouts of revisions B and E and metal revision 2 mapped again (record runs)
+     - sign-off, three databases
+     - +0.103, +0.015 and +0.077 (bragg_b, bragg_e, bragg_f_eco)
+     - 0
+     - +0.062, +0.027 and +0.011
+     - 2,641 and 7,032 (unchanged by the closure); metal revision 2's held-layer route with no violation
+     - 0
+     - not read
+     - 794,816, 809,638 and 831,122
+     - reset_mends

@@ -15,18 +15,18 @@ bragg,timed_endpoints,31086
 bragg,wire_length_um,3.57003e+06
 bragg_b,bench_range_cell_cycles,637426
 bragg_b,bench_trailer_latency_cycles,560000
-bragg_b,cell_area_um2,794818
+bragg_b,cell_area_um2,794816
 bragg_b,core_area_um2,3.42405e+06
 bragg_b,die_area_um2,3.51284e+06
 bragg_b,excepted_endpoints,0
 bragg_b,exceptions,4
-bragg_b,hold_slack_ns,0.067167
+bragg_b,hold_slack_ns,0.062046
 bragg_b,period_ns,9.76562
-bragg_b,power_mw,18.5568
-bragg_b,setup_slack_ns,-0.075314
+bragg_b,power_mw,18.5545
+bragg_b,setup_slack_ns,0.10265
 bragg_b,synth_cells,46338
 bragg_b,timed_endpoints,31086
-bragg_b,wire_length_um,4.46367e+06
+bragg_b,wire_length_um,4.4637e+06
 bragg_c,bench_range_cell_cycles,637426
 bragg_c,bench_trailer_latency_cycles,560000
 bragg_c,cell_area_um2,809714
@@ -57,18 +57,18 @@ bragg_d,timed_endpoints,31272
 bragg_d,wire_length_um,4.42906e+06
 bragg_e,bench_range_cell_cycles,637426
 bragg_e,bench_trailer_latency_cycles,560000
-bragg_e,cell_area_um2,809571
+bragg_e,cell_area_um2,809638
 bragg_e,core_area_um2,2.90069e+06
 bragg_e,die_area_um2,2.98412e+06
 bragg_e,excepted_endpoints,0
 bragg_e,exceptions,4
-bragg_e,hold_slack_ns,0.026418
+bragg_e,hold_slack_ns,0.027071
 bragg_e,period_ns,8.87784
-bragg_e,power_mw,15.8319
-bragg_e,setup_slack_ns,-0.908075
+bragg_e,power_mw,15.8316
+bragg_e,setup_slack_ns,0.015405
 bragg_e,synth_cells,47070
 bragg_e,timed_endpoints,31272
-bragg_e,wire_length_um,4.76687e+06
+bragg_e,wire_length_um,4.76852e+06
 bragg_eco,bench_range_cell_cycles,637426
 bragg_eco,bench_trailer_latency_cycles,560000
 bragg_eco,cell_area_um2,782313
@@ -105,13 +105,13 @@ bragg_f_eco,core_area_um2,2.90069e+06
 bragg_f_eco,die_area_um2,2.98412e+06
 bragg_f_eco,excepted_endpoints,0
 bragg_f_eco,exceptions,4
-bragg_f_eco,hold_slack_ns,0.036581
+bragg_f_eco,hold_slack_ns,0.010844
 bragg_f_eco,period_ns,8.87784
-bragg_f_eco,power_mw,15.5305
-bragg_f_eco,setup_slack_ns,0.085134
+bragg_f_eco,power_mw,15.5317
+bragg_f_eco,setup_slack_ns,0.077481
 bragg_f_eco,synth_cells,46961
 bragg_f_eco,timed_endpoints,31272
-bragg_f_eco,wire_length_um,4.73163e+06
+bragg_f_eco,wire_length_um,4.73095e+06
 bragg_g,bench_range_cell_cycles,637426
 bragg_g,bench_trailer_latency_cycles,560000
 bragg_g,cell_area_um2,832135
