@@ -356,10 +356,10 @@ ECO script
 1. It finds the 16 flip-flops of ERRORS, the readback's address and valid registers and the record register by a name query, and stops if a bit is missing or has more than one register.
 2. It splits the loads of each count bit. Those inside the count's own data cone (the increment and the saturation) are its feedback, and the rest read it back.
 3. It decodes the read of ERRORS (address 0x10 and readback valid) with an AND tree of two-input spare NAND and NOR gates near the count register, and inverts one input where the polarities of a pair differ. It takes each input from the copy of the signal, behind buffers or inverters, that is nearest and has fewer than 8 loads.
-4. It takes the clear off each feedback with the spare nearest the count bit among four forms: an AND with the low-true clear, a multiplexer whose other input stays tied low, or a NAND or AOI with the low-true clear followed by an inverter of the same cluster.
+4. It takes the clear off each feedback with the spare nearest the count bit, by the way round any macro between them, among four forms: an AND with the low-true clear, a multiplexer whose other input stays tied low, or a NAND or AOI with the low-true clear followed by an inverter of the same cluster.
 5. It drives the clear's loads through spare buffers in groups of at most four, grouped by place.
-6. It clears bit 8 and sets bit 9 at the record register's inputs on a read of 0x00, with a second decode of the same form, an AND and an OR. This is exact because bits 8 and 9 of a record come only from a readback.
+6. It clears bit 8 and sets bit 9 at the record register's inputs on a read of 0x00, with a second decode of the same form, an AND and an OR. This is exact because bits 8 and 9 of a record come only from a readback. Since the reset mends the record register's data input also takes the ``rst_n`` pin, so that it loads zero at an edge that samples the pin low; the second decode therefore ANDs in the nearest copy of ``rst_n`` behind its input buffer (the pin's own net is dont_touch), and bit 9 loads ``rst_n & (data | id)``, bit 8 ``rst_n & data & ~id``.
 7. It stops if any cell was added, removed, resized or moved.
 8. It removes the wires of the changed nets only, routes them again with guides on Metal2 to Metal4, and leaves every other net as routed.
 
-A spare's pins are freed from their ties only where the ECO joins them. The script lists each spare used, its purpose and its distance from the logic that it joins in ``spares.csv``, and each changed net with its pins and wire length in ``nets.csv``. The detailed router's top layer stays Metal5, because a lower one would reroute every net that has wire on Metal5. A net that only gains a load keeps its wire (``METAL_ECO_KEEP_WIRES``), and a copy with wire on a held layer counts 300 um farther when an input is picked (``METAL_ECO_HELD_PENALTY``). ``make metal-masks`` shows whether Metal5 and the other held layers stayed unchanged.
+Every spare is taken by the length of the way from the point it serves, round the corners of any macro that lies between: a macro blocks Metal1 to Metal4, and the change adds no Via4, so a spare across a macro from its nets cannot be reached otherwise. A spare's pins are freed from their ties only where the ECO joins them. The script lists each spare used, its purpose and its distance from the logic that it joins in ``spares.csv``, and each changed net with its pins and wire length in ``nets.csv``. The detailed router's top layer stays Metal5, because a lower one would reroute every net that has wire on Metal5. A net that only gains a load keeps its wire (``METAL_ECO_KEEP_WIRES``), and a copy with wire on a held layer counts 300 um farther when an input is picked (``METAL_ECO_HELD_PENALTY``). ``make metal-masks`` shows whether Metal5 and the other held layers stayed unchanged.
