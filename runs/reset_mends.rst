@@ -64,6 +64,7 @@ A second attempt took up the misses of the first record runs, each from its caus
 - Revision E's setup miss: the closure's repair reached +0.063 ns on the extracted wires, but 15 resized cells on the FFT's address path to the SPEC wrappers did not fit where they stood, and taking their sizes back left -1.016 ns (-0.908 ns in sign-off). The repair sizes cells in place and legalization then found each a free place beside it, with no start cell pushed; only the rule that no start cell may move, which the kit update's ECO needs, sent them back. Revisions B and E, which no frozen check holds, now let such a cell keep its nearby place (``ECO_RESIZED_MAY_MOVE``); revision B had lost its repair the same way (9 cells, -0.663 ns after the closure). A ``--only timing`` run of each in its own folder then met setup: revision E +0.015 ns and hold +0.027 ns, revision B +0.103 ns and +0.062 ns.
 - Revision B's closure then kept a delay cell that its hold repair had put between the ``rst_n`` pin's input buffer and ``s_axis_tready``'s AND, and the reset arc check no longer saw the port as held by the pin, because it followed buffers only. It now follows delay cells too; its bad input still fails.
 - Revision E's energy: a power recovery step in the closure (sizing down cells with slack to spare, then repairing setup again) added 1,064 cells and resized 1,865, and sign-off's power rose from 15.832 to 15.855 mW (179,860 nJ; ``--only timing,power,goals`` in its own folder). On revision G's routed database the same step sized nothing down (107.1695 and 107.1689 mW at the closure's default activity). The step was taken out again.
+- Revision E's energy, second trial: revision F's clock tree cells (inverters and buffers no larger than ``sg13g2_buf_2``, which brought revision F within its goal) in revision E's flow, laid out in a scratch clone from the same commit. A ``--only timing,power,goals`` run in its own folder read 15.564 mW (176,553 nJ, within the goal of 177,700) and hold +0.055 ns, but setup -0.205 ns at the slow corner from ``rst_n`` to ``u_output.m_rec_data[26]``, where the closure had read +0.058 ns. It was not taken into revision E's flow: a closure of that path and a new record run did not fit in this attempt.
 - Metal revision 2: the decode of an ID read now ANDs in a copy of ``rst_n``, so that record bit 9 is ``rst_n & (data | id)`` and bit 8 ``rst_n & data & ~id``, the patched RTL's next states; the pin's own net is dont_touch, so the nearest copy behind its input buffer is taken. The first remap still left 48 violations in the held-layer route, all on one net: ERRORS bit 11's feedback gate had been taken below HOLD0 while the bit's wire runs above it, and with no new Via4 the router could not get round the macro. The spares are now chosen by the length of the way round any macro between, and the route of all 191 changed and released nets ends with no violation. ``make metal-masks``: Via4, Metal5, TopVia1 and TopMetal1 unchanged. The mapping takes 58 spares and changes 131 nets.
 - The frozen database: a closure stage on its routed layout, timed with the kit's cell Liberty 0.1.3, met setup (+0.101 ns before routing; a ``--only timing`` run in its own folder passed slack) and a hook buffered the nets near the slew limit, but the kit update's ECO on the closed database then stopped: from round 6 on, one start cell (``load_slew13294``) stood 0.96 um from its place after every round, with no resized cell left out of place. A firm or fixed status of the start cells during legalization, or setup repair without cell moves, changed no figure of the run, so what moves the cell was not found in the time, and both stages were taken out. The frozen database and its ECO keep the layouts of their first record runs, which the make rules rebuild: the ECO's final DEF has the same components as its record run's.
 - Revision G's energy: against release 7.0 its clock network takes 3.791 mW (3.284) and its logic 4.816 mW (4.328). The control unit stands in the strip between HOLD0 and PAT (mean x 1,054 um; revision F's at 1,904 um), with 1,182 solver cells beside it, where global routing overflows most (the tightest area at 676.8, 374.4 um). A density limit of 35% on that strip, tried through global route in a scratch clone, gave 10,162 tracks over against 12,764 and was not pursued. The miss stays open.

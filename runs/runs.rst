@@ -896,3 +896,13 @@ One row for each run of the layout flow that decided something. Slack figures ar
      - not read
      - 794,816, 809,638 and 831,122
      - reset_mends
+   * - Revision E, revision F's clock tree cells (scratch clone, ``--only timing,power,goals``)
+     - sign-off timing and power, own folder
+     - -0.205 (``rst_n`` to ``u_output.m_rec_data[26]``)
+     - -0.205
+     - +0.055
+     - not read
+     - not run
+     - not read
+     - not read
+     - reset_mends
