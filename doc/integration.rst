@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The block is a flat hard macro, ``bragg``, with one clock, one reset and no asynchronous inputs. It comes as two databases with the same outline, pins and macros: the frozen database, which signed off first, and the ECO database of the late kit update. Release 2.0 adds revision B, a new layout in the same outline, which the chip takes in place of the ECO database (section Revision B). These notes give what you need to place any of them in the receiver SoC and to close timing and power around it. Figures marked as from the hand-off run were read from the views of a clean checkout's ``make signoff`` at commit 5c91a67, which built both databases and ran ``make handoff`` and ``make handoff-eco`` on them.
+The block is a flat hard macro, ``bragg``, with one clock, one reset and no asynchronous inputs. It comes as two databases with the same outline, pins and macros: the frozen database, which signed off first, and the ECO database of the late kit update. Release 2.0 adds revision B, a new layout in the same outline, which the chip takes in place of the ECO database (section Revision B). These notes give what you need to place any of them in the receiver SoC and to close timing and power around it. After release 7.0 the reset mends gave every level a new layout (README); a figure below is of its own release's layout unless it names the layout of the reset mends. Figures marked as from the hand-off run were read from the views of a clean checkout's ``make signoff`` at commit 5c91a67, which built both databases and ran ``make handoff`` and ``make handoff-eco`` on them.
 
 Views
 -----
@@ -188,7 +188,7 @@ Revision B
 
 Release 2.0 adds revision B (level ``bragg_b``), a new layout of the block with the revised two-source scan, built on the updated kit from synthesis on (specification, Revision B). It takes the place of the ECO database ``bragg_eco`` in the chip. The die, the pins and their order, the TopMetal1 straps, the feed points of the IR analysis, the ports and the SRAM places are those of release 1.2, so your floorplan, grid and wiring around the block stay as they are. Everything inside the outline is laid out anew, so you take the 2.0 views as one set and re-close the items of this section.
 
-``bragg`` and ``bragg_eco`` remain as released. Their builds read the same files as in release 1.2, and ``make signoff`` checks both against their recorded sign-off figures in the run that builds revision B. Their views from ``make handoff`` and ``make handoff-eco`` and the sections above stay valid for them.
+``bragg`` and ``bragg_eco`` take revision B's solver, and their views from ``make handoff`` and ``make handoff-eco`` come from their layouts of the reset mends (README).
 
 Views of 2.0
 ~~~~~~~~~~~~
@@ -247,8 +247,6 @@ Revision C
 
 Release 3.0 adds revision C (level ``bragg_c``), a new layout of revision B's function with finer clock gates in the solvers, built on the updated kit (specification, Revision C). It draws less power on the workload than revision B and is meant to take its place in the chip. The die, the pins and their order, the TopMetal1 straps, the feed points, the ports, the SRAM places and the eight scan chains are revision B's, so your floorplan, grid and wiring stay as they are. Every port carries revision B's values in the same cycles, so your verification of the chip's traffic with revision B stands.
 
-``bragg``, ``bragg_eco`` and ``bragg_b`` remain as released. The files that their builds read are held to release 2.0 by checksum (``make release-inputs``), and ``make signoff`` checks each against its recorded sign-off figures in the run that builds revision C.
-
 Views of 3.0
 ~~~~~~~~~~~~
 
@@ -289,8 +287,6 @@ Revision D
 ----------
 
 Release 4.0 adds revision D (level ``bragg_d``), the 112.64 MHz speed grade of revision C (specification, Revision D). Run ``clk`` at 8.87784 ns. The die, the pins and their order, the TopMetal1 straps, the feed points, the ports, the SRAM places and the eight scan chains are revision C's, so your floorplan, grid and wiring stay as they are. Every port carries revision C's values, and so revision B's, in the same cycles, so your verification of the chip's traffic stands, counted in cycles. The port budgets keep their nanoseconds: 3.9 ns in and out on the west interface, 4.9 ns out on the east, 4.0 ns on ``rst_n``. From ``rst_n`` to ``s_axis_tready`` the block leaves your DMA 7.9 ns of the 8.878 ns period.
-
-``bragg``, ``bragg_eco``, ``bragg_b`` and ``bragg_c`` remain as released. The files that their builds read are held to release 3.0 by checksum (``make release-inputs``), and ``make signoff`` checks each against its recorded sign-off figures in the run that builds revision D.
 
 Views of 4.0
 ~~~~~~~~~~~~
@@ -341,8 +337,6 @@ Revision E
 ----------
 
 Revision E (level ``bragg_e``) is revision D, cycle for cycle and at the same 8.87784 ns clock, in a die of 2,370.72 x 1,258.74 um, which keeps revision D's width and has 15% less area (specification, Revision E). It is not a drop-in for revision D. The outline and every pin's place change, so you place the block again in the chip's floorplan and re-close the items of this section. The pins keep their names, edges, layer and order, the TopMetal1 straps keep their x positions, and every port carries revision D's values in the same cycles, so your verification of the chip's traffic stands. The port budgets are revision D's.
-
-``bragg`` to ``bragg_d`` remain as released. The files that their builds read are held to release 4.0 by checksum (``make release-inputs``), and ``make signoff`` checks each against its recorded sign-off figures.
 
 The figures in this section are from the record build of commit b4fc721.
 

@@ -216,11 +216,11 @@ The placed count moves by a few percent between layout runs of the same netlist.
 Revision B
 ----------
 
-Revision B, the level ``bragg_b``, carries the revised two-source scan (solver section, Revision of the two-source scan) in a new layout built on the updated kit. It is meant to replace the ECO database ``bragg_eco`` in the chip. The outline, pins, supply straps and ports are those of release 1.2, so you keep the chip's floorplan, grid and wiring and re-close only what the integration notes list (section Revision B). The sections above describe ``bragg`` and ``bragg_eco`` and stay valid for those databases. This section gives what revision B changes.
+Revision B, the level ``bragg_b``, carries the revised two-source scan (solver section, Revision of the two-source scan) in a new layout built on the updated kit. It is meant to replace the ECO database ``bragg_eco`` in the chip. The outline, pins, supply straps and ports are those of release 1.2, so you keep the chip's floorplan, grid and wiring and re-close only what the integration notes list (section Revision B). This section gives what revision B changes from release 1.2.
 
-The RTL is the released RTL with two revised modules, ``rtl/revision_b/bragg_solver.sv`` and ``rtl/revision_b/bragg_solver_scan.sv``, which the file list ``design_b.json`` takes in place of the released ones. The top module is ``bragg`` with ``NUM_SOLVERS`` = 2, so the chip's instance and views keep their names. The function is that of the scan revision, and no port, register, memory or record time changes. The tests and the size gate of ``bragg_scan`` run on the same two files, so the revision has one source.
+The RTL is the released RTL with two revised modules, ``rtl/revision_b/bragg_solver.sv`` and ``rtl/revision_b/bragg_solver_scan.sv``, which the file list ``design_b.json`` takes in place of the released ones. The top module is ``bragg`` with ``NUM_SOLVERS`` = 2, so the chip's instance and views keep their names. The function is that of the scan revision, and no port, register, memory or record time changes. ``bragg`` and ``bragg_eco`` take the same two files, so every level has one source for the solver.
 
-Revision B is built from settings, hooks and a make include of its own in ``flow/revision_b/`` (``config.mk``, ``revision_b.mk``), into the build root ``build/bragg_b``, which holds its synthesis, the layout flow of variant ``revision_b``, the platform copy, the hand-off and the sign-off. The files that the builds of ``bragg`` and ``bragg_eco`` read are left as released, so that both rebuild as in release 1.2.
+Revision B is built from settings, hooks and a make include of its own in ``flow/revision_b/`` (``config.mk``, ``revision_b.mk``), into the build root ``build/bragg_b``, which holds its synthesis, the layout flow of variant ``revision_b``, the platform copy, the hand-off and the sign-off.
 
 Kept from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~

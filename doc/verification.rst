@@ -47,7 +47,7 @@ Block model and cases
 
 ``model/bragg/top.py`` takes the transferred beats one at a time and a reset between any two of them. It parses packets and keeps the registers, ERRORS, CELLS and the tables as the interface document and the ingest section of the specification state, copies the cell registers at the header of interval 0, and passes each completed interval through the unit models (``ingest.window``, ``fft.fft``, ``fft.accumulate``). After interval 3 it runs ``search.search_window`` on both windows, ``solver.solve_bin`` on every bin of the regions, and packs the records with ``output``, together with the edge of each.
 
-A reset clears the registers and the range cell in progress but not the tables. The record that is on the port in the cycle in which ``rst_n`` falls is lost together with every later one, because the interface document keeps ``m_rec_valid`` low from the first edge that samples ``rst_n`` low, and the specification asserts the internal reset at once. This holds for a trailer and a readback as well. The generator places a readback at the second edge after its read header, as the output section of the specification gives. When a reset takes a readback, the generator also clears the read flag of that read in the stimulus, so that the testbench does not wait for its answer.
+A reset clears the registers and the range cell in progress but not the tables. The record that is on the port in the cycle in which ``rst_n`` falls is transferred at the first edge that samples ``rst_n`` low, and every later one is lost. This holds for a trailer and a readback as well. The generator places a readback at the second edge after its read header, as the output section of the specification gives. When a reset takes a readback, the generator also clears the read flag of that read in the stimulus, so that the testbench does not wait for its answer.
 
 ``model/gen_cases.py`` writes every file in ``tests/cases/`` and checks that each run still shows what it is meant to show (for example, that both regions of the workload's range cells are capped). Run it with ``make cases`` after any change to the model. The files it writes are the same on every run. The simulated range cells contain:
 
@@ -423,7 +423,7 @@ The count rule chooses the same number of sources in the solver and the referenc
 Weakness of the fixed point
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The fixed-point solver reports a spurious second bearing in 5 of the 791 checked bins (0.6%), from a scan minimum 13 to 25 degrees from the first that the double-precision scan does not have, and its two-source bearings differ from the reference by a median of up to 2.0 degrees (3.3 degrees at the 90th percentile in strong_231). The runs record "Bearing scan revision" traces both to the rounding of the PAT0 products. The released databases keep this behaviour.
+The fixed-point solver reports a spurious second bearing in 5 of the 791 checked bins (0.6%), from a scan minimum 13 to 25 degrees from the first that the double-precision scan does not have, and its two-source bearings differ from the reference by a median of up to 2.0 degrees (3.3 degrees at the 90th percentile in strong_231). The runs record "Bearing scan revision" traces both to the rounding of the PAT0 products. No level builds this solver now.
 
 Revision B revises the two-source scan (solver section, Revision of the two-source scan), first made as the functional ECO ``bragg_scan``. The model gives both solvers (``--revision b`` of the generator and of ``model/bearing_accuracy.py``), and revision B's cases are committed in ``tests/cases/revision_b/``. ``make bearing-b`` (also ``make scan-bearing``) runs the same comparison on revision B and fails unless every checked bin has the reference's source count and the two-source loss stays within 1.0 degree at the 90th percentile of every range cell. No bin's count differs from the reference's (from 5 of 791), and the two-source loss has a median of 0.0 degrees in every range cell but lines_261 (0.5 over two bins) and a 90th percentile of at most 1.0 degree. With the reference's pattern turned by one bearing, the loss reaches 2.0 degrees and the run fails.
 

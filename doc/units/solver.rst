@@ -183,9 +183,9 @@ The unit testbench (``make unit-solver``) runs 325 bins drawn from the model, am
 Revision of the two-source scan
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Everything above describes the solver of the released databases ``bragg`` and ``bragg_eco``. The functional ECO ``bragg_scan`` revises the bearing scan for two sources and leaves the decomposition, the source count, the one-source scan, the suppression distance and the slot schedule as they are. The revised modules are ``rtl/revision_b/bragg_solver.sv`` and ``rtl/revision_b/bragg_solver_scan.sv``, which revision B builds and ``bragg_scan`` measures against its size gate. The runs record "Bearing scan revision" gives the analysis behind it, and the ECO stopped at its size gate.
+Everything above describes release 1.2's solver, which no level builds now. Every level has the revised two-source scan below, which leaves the decomposition, the source count, the one-source scan, the suppression distance and the slot schedule as they are. The revised modules are ``rtl/revision_b/bragg_solver.sv`` and ``rtl/revision_b/bragg_solver_scan.sv``; ``bragg``, ``bragg_eco`` and revision B build them, and revisions C to G build them with their own clock gates. It was first made as the functional ECO ``bragg_scan``, which is no longer built. The runs record "Bearing scan revision" gives the analysis behind it, and the ECO stopped at its size gate.
 
-The released two-source scan forms Q(b) from the eight pattern fields. The four fields of PAT0 are products of the loop patterns, each rounded on its own to 2^-14, so their sum is not the squared magnitude of a rounded steering vector. The rounding adds up to about ±10 units of 2^-17 to each Q(b), a different amount at each bearing. Where the noise-subspace curve falls by less than that per degree, the ripple makes local minima that a double-precision MUSIC does not have, 13 to 25 degrees from the true one. The revision forms the two-source value from PAT1 alone, so that Q(b) is the squared magnitude of one rounded complex number.
+Release 1.2's two-source scan formed Q(b) from the eight pattern fields. The four fields of PAT0 are products of the loop patterns, each rounded on its own to 2^-14, so their sum is not the squared magnitude of a rounded steering vector. The rounding adds up to about ±10 units of 2^-17 to each Q(b), a different amount at each bearing. Where the noise-subspace curve falls by less than that per degree, the ripple makes local minima that a double-precision MUSIC does not have, 13 to 25 degrees from the true one. The revision forms the two-source value from PAT1 alone, so that Q(b) is the squared magnitude of one rounded complex number.
 
 Scan value
 """"""""""
