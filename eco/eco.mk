@@ -117,7 +117,7 @@ eco-test: eco-count-cases eco-cells-test
 # build/flow is never written. The first stage splits the banned gates, and
 # the second repairs, on the first stage's extracted wires, what the PDK's
 # cell Liberty breaks. Each stage writes its own database.
-ECO_FROZEN   ?= $(CURDIR)/build/flow/results/ihp-sg13g2/bragg/base
+ECO_FROZEN   ?= $(CURDIR)/build/flow/results/ihp-sg13g2/bragg/base_close
 ECO_START    ?= $(CURDIR)/build/flow/final/bragg.def
 ECO_RUN       = $(ECO_WORK)/run
 ECO_RESULTS   = $(ECO_RUN)/results/ihp-sg13g2/bragg/eco
@@ -165,11 +165,14 @@ $(ECO_SPLIT)_%.spef: $(ECO_SPLIT)_nominal.spef
 	mv $@.part $@
 
 # Repair what the PDK's cell Liberty breaks
+# On the closed frozen database, repair shifted one start cell beside a new
+# buffer in every round, and the cell put back overlapped it again; new cells
+# are therefore settled around the start cells put back (ECO_SETTLE_PUSHED).
 $(ECO_RESULTS)/6_final.def: $(ECO_SPLIT).odb $(ECO_SPLIT)_slow.spef $(ECO_SPLIT)_fast.spef $(CURDIR)/eco/eco.tcl \
 		$(ECO_REPAIR_SDC) $(ECO_REPAIR_HOOK) | eco-cells
 	cp $(ECO_FROZEN)/6_final.sdc $(@D)/6_final.sdc
 	$(call eco_stage,ECO_STAGE=repair ECO_NAME=6_final ECO_ODB=$(ECO_SPLIT).odb ECO_SDC=$(ECO_REPAIR_SDC) \
-		ECO_SPEF_SLOW=$(ECO_SPLIT)_slow.spef ECO_SPEF_FAST=$(ECO_SPLIT)_fast.spef \
+		ECO_SPEF_SLOW=$(ECO_SPLIT)_slow.spef ECO_SPEF_FAST=$(ECO_SPLIT)_fast.spef ECO_SETTLE_PUSHED=1 \
 		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK),repair)
 
 # Merge the GDS, copy the views where sign-off reads them and count the changes

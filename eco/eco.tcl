@@ -139,7 +139,9 @@ set start [cell_places $block]
 # Take out the fill and open the incremental route
 remove_fillers
 global_route -start_incremental
-set_dont_use $eco_banned
+if {[llength $eco_banned] > 0} {
+    set_dont_use $eco_banned
+}
 set ::touched_nets [dict create]
 
 if {$stage eq "split"} {
@@ -277,17 +279,22 @@ set resized_may_move [expr {[info exists ::env(ECO_RESIZED_MAY_MOVE)] && $::env(
 if {[info exists ::env(ECO_RESIZED_MAY_MOVE)] && $::env(ECO_RESIZED_MAY_MOVE) ni {"" 0 1}} {
     fail "ECO_RESIZED_MAY_MOVE is $::env(ECO_RESIZED_MAY_MOVE), not 0 or 1"
 }
-set kept [dict create]
-set reverted 0
-set rounds 8
-for {set round 1} {$round <= $rounds} {incr round} {
+set settle_pushed [expr {[info exists ::env(ECO_SETTLE_PUSHED)] && $::env(ECO_SETTLE_PUSHED) eq "1"}]
+if {[info exists ::env(ECO_SETTLE_PUSHED)] && $::env(ECO_SETTLE_PUSHED) ni {"" 0 1}} {
+    fail "ECO_SETTLE_PUSHED is $::env(ECO_SETTLE_PUSHED), not 0 or 1"
+}
+
+# Legalize with every start cell of its start width locked
+proc legalize_around_start {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $start $name] || [$inst getPlacementStatus] ne "PLACED"} {
+        if {![dict exists $::start $name] || [$inst getPlacementStatus] ne "PLACED"} {
             continue
         }
-        set width [[$db findMaster [lindex [dict get $start $name] 0]] getWidth]
+        set width [[$db findMaster [lindex [dict get $::start $name] 0]] getWidth]
         if {[[$inst getMaster] getWidth] <= $width} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
@@ -298,6 +305,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+}
+
+set kept [dict create]
+set reverted 0
+set rounds 8
+for {set round 1} {$round <= $rounds} {incr round} {
+    legalize_around_start
 
     # Find resized cells that had to move, and start cells that were pushed
     # A start cell of its old size that legalization moved all the same goes
@@ -342,6 +356,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
         set_dont_touch [get_cells [$inst getName]]
     }
     incr reverted [llength $outgrown]
+
+    # Settle the new cells around the start cells put back
+    # Repair makes room for a new buffer by shifting the cells beside it,
+    # start cells too. A start cell put back then overlaps the new cell, and
+    # the next repair shifts it again, round after round. With
+    # ECO_SETTLE_PUSHED set to 1, the new and resized cells are legalized
+    # around the locked start cells before the next repair.
+    if {$settle_pushed && [llength $pushed] > 0} {
+        puts "eco: legalization round $round, new cells settled around [llength $pushed] start cells put back"
+        legalize_around_start
+    }
     if {$stage eq "repair"} {
         timing_line "after reverting sizes"
         repair_setup

@@ -58,12 +58,68 @@ flow-route: flow-grt
 # Write the final DEF and the merged GDS where sign-off reads them
 FLOW_FINAL = $(FLOW_WORK)/final
 
+# Close the last misses on the routed database
+# With revision B's solver the flow's repair left -0.116 ns after the tree
+# and -0.084 ns at global route, and sign-off read -0.103 ns on the routed
+# layout. As revisions B to G do, the closure sizes and buffers on the
+# extracted wires, timed with the kit's cell Liberty that sign-off of this
+# level reads. No frozen check holds this layout; the kit update's ECO
+# starts from the closed database.
+FLOW_CLOSE        = $(FLOW_WORK)/results/ihp-sg13g2/bragg/base_close
+FLOW_CLOSE_SETUP ?= 0.05
+FLOW_CLOSE_HOLD  ?= 0.02
+FLOW_CLOSE_MOVES ?= 1
+FLOW_CLOSE_HOOK  ?= $(CURDIR)/tools/eco_repair_top.tcl
+FLOW_CLOSE_SPREAD = 1.12 0.88
+FLOW_CLOSE_RULES  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+FLOW_CLOSE_CELLS  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+FLOW_CLOSE_SRAMS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+FLOW_CLOSE_MACROS = RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+FLOW_CLOSE_LEFS   = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(FLOW_CLOSE_MACROS),$(FLOW_CLOSE_SRAMS)/lef/$(macro).lef)
+FLOW_CLOSE_SESSION = ECO_KIT_CELLS=$(CURDIR)/eco/stock_cells.tcl ECO_REVISION=0.1.3 \
+	ECO_SLOW_LIBS="$(FLOW_CLOSE_CELLS)/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(FLOW_CLOSE_MACROS),$(FLOW_CLOSE_SRAMS)/lib/$(macro)_slow_1p08V_125C.lib)" \
+	ECO_FAST_LIBS="$(FLOW_CLOSE_CELLS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach macro,$(FLOW_CLOSE_MACROS),$(FLOW_CLOSE_SRAMS)/lib/$(macro)_fast_1p32V_m55C.lib)" \
+	ECO_FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" ECO_THREADS=$(FLOW_THREADS)
+
+$(FLOW_CLOSE)/6_final_nominal.spef: $(FLOW_RESULTS)/6_final.odb $(CURDIR)/flow/handoff_spef.tcl
+	mkdir -p $(FLOW_CLOSE)
+	HANDOFF_LEFS="$(FLOW_CLOSE_LEFS)" HANDOFF_DEF=$(FLOW_RESULTS)/6_final.def HANDOFF_RULES=$(FLOW_CLOSE_RULES) HANDOFF_SPEF=$@.part \
+		openroad -exit -no_init -threads $(FLOW_THREADS) $(CURDIR)/flow/handoff_spef.tcl > $(FLOW_CLOSE)/extract.log 2>&1 \
+		|| { tail -20 $(FLOW_CLOSE)/extract.log; exit 1; }
+	mv $@.part $@
+
+$(FLOW_CLOSE)/6_final_slow.spef: FLOW_UNIT = $(word 1,$(FLOW_CLOSE_SPREAD))
+$(FLOW_CLOSE)/6_final_fast.spef: FLOW_UNIT = $(word 2,$(FLOW_CLOSE_SPREAD))
+$(FLOW_CLOSE)/6_final_%.spef: $(FLOW_CLOSE)/6_final_nominal.spef
+	awk '!done && $$0 == "*C_UNIT 1 PF" {print "*C_UNIT $(FLOW_UNIT) PF"; done = 1; next} {print}' $< > $@.part
+	grep -qx '\*C_UNIT $(FLOW_UNIT) PF' $@.part
+	mv $@.part $@
+
+$(FLOW_CLOSE)/6_final.def: $(FLOW_CLOSE)/6_final_slow.spef $(FLOW_CLOSE)/6_final_fast.spef $(CURDIR)/eco/eco.tcl \
+		$(CURDIR)/eco/stock_cells.tcl $(CURDIR)/constraints/func.sdc $(FLOW_CLOSE_HOOK)
+	@test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set"; exit 1; }
+	cp $(FLOW_RESULTS)/6_final.sdc $(@D)/6_final.sdc
+	ECO_STAGE=repair ECO_NAME=6_final ECO_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(CURDIR)/constraints/func.sdc \
+		ECO_SPEF_SLOW=$(FLOW_CLOSE)/6_final_slow.spef ECO_SPEF_FAST=$(FLOW_CLOSE)/6_final_fast.spef \
+		ECO_SETUP_MARGIN=$(FLOW_CLOSE_SETUP) ECO_HOLD_MARGIN=$(FLOW_CLOSE_HOLD) ECO_RESIZED_MAY_MOVE=$(FLOW_CLOSE_MOVES) ECO_REPAIR_HOOK=$(FLOW_CLOSE_HOOK) \
+		$(FLOW_CLOSE_SESSION) ECO_OUT=$(FLOW_CLOSE) \
+		$(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) $(CURDIR)/eco/eco.tcl > $(FLOW_CLOSE)/close.log 2>&1 \
+		|| { tail -30 $(FLOW_CLOSE)/close.log; exit 1; }
+	grep '^eco:' $(FLOW_CLOSE)/close.log
+
+.PHONY: flow-close
+flow-close: $(FLOW_CLOSE)/6_final.def
+
 flow-final: flow-route
 	$(FLOW_MAKE) finish
+	$(MAKE) --no-print-directory flow-close
+	mkdir -p $(FLOW_WORK)/logs/ihp-sg13g2/bragg/base_close $(FLOW_WORK)/reports/ihp-sg13g2/bragg/base_close
+	$(FLOW_MAKE) FLOW_VARIANT=base_close do-gds > $(FLOW_CLOSE)/gds.log 2>&1 || { tail -30 $(FLOW_CLOSE)/gds.log; exit 1; }
 	mkdir -p $(FLOW_FINAL)
-	cp $(FLOW_RESULTS)/6_final.def $(FLOW_FINAL)/bragg.def
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_FINAL)/bragg.gds
-	cp $(FLOW_RESULTS)/6_final.v $(FLOW_FINAL)/bragg.v
+	cp $(FLOW_CLOSE)/6_final.def $(FLOW_FINAL)/bragg.def
+	cp $(FLOW_CLOSE)/6_final.gds $(FLOW_FINAL)/bragg.gds
+	cp $(FLOW_CLOSE)/6_final.v $(FLOW_FINAL)/bragg.v
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_FINAL)/bragg.def FLOW_IMAGE=$(FLOW_FINAL)/bragg.png \
 		$(FLOW_VIEWER) -exit -no_init $(CURDIR)/flow/picture.tcl
 
