@@ -129,7 +129,10 @@ ECO_REPAIR_SDC ?= $(CURDIR)/constraints/func.sdc
 # The repair aims past zero because its new wires are estimated until routed,
 # and because its timer picks the reference register of the port budgets
 # over both corners at once, where sign-off picks it at each corner alone.
-ECO_SETUP_MARGIN ?= 0.05
+# On the closed frozen database the repair met 0.05 ns by its own timing,
+# and sign-off read -0.049 ns on the solver's path from less12 to
+# value_two[20], so it aims 0.15 ns past zero.
+ECO_SETUP_MARGIN ?= 0.15
 ECO_HOLD_MARGIN  ?= 0.02
 
 ECO_SESSION = ECO_KIT_CELLS=$(ECO_KIT)/kit_cells.tcl ECO_REVISION=$(ECO_REVISION) \

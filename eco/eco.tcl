@@ -309,7 +309,7 @@ proc legalize_around_start {} {
 
 set kept [dict create]
 set reverted 0
-set rounds 8
+set rounds 12
 for {set round 1} {$round <= $rounds} {incr round} {
     legalize_around_start
 
