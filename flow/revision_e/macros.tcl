@@ -226,10 +226,22 @@ set split [expr {$core_bottom + (($split - $core_bottom) / $site_height) * $site
 set edge [expr {round($::env(BAND_EDGE) * $dbu)}]
 set output_west [snap_to_grid [expr {round($::env(OUTPUT_WEST) * $dbu)}] $site_width $core_left]
 set south_top [tcl::mathfunc::max {*}[lmap inst $south { [$inst getBBox] yMax }]]
+# With BAND_B_WEST_UNITS set, band B is split at the south row's west edge
+# into a west part for those units and an east part for the rest (below).
+set split_band [expr {[info exists ::env(BAND_B_WEST_UNITS)] && $::env(BAND_B_WEST_UNITS) ne ""}]
+set band_b_west_edge [expr {$core_left + $edge}]
+if { $split_band } {
+  set band_b_west_edge [tcl::mathfunc::min {*}[lmap inst $south { [$inst getBBox] xMin }]]
+}
 set region [odb::dbRegion_create $block band_b]
-odb::dbBox_create $region [expr {$core_left + $edge}] $core_bottom $output_west $split
+odb::dbBox_create $region $band_b_west_edge $core_bottom $output_west $split
 odb::dbBox_create $region $output_west $core_bottom [expr {$core_right - $edge}] [expr {$south_top + $halo}]
 odb::dbGroup_create $region band_b
+if { $split_band } {
+  set region [odb::dbRegion_create $block band_b_west]
+  odb::dbBox_create $region [expr {$core_left + $edge}] $core_bottom $band_b_west_edge $split
+  odb::dbGroup_create $region band_b_west
+}
 
 # Hold the output sequencer at the east end of band B
 # Its record registers then sit beside the east pins, as in release 1.2,
@@ -268,6 +280,25 @@ source [file join [file dirname [info script]] .. revision_b bands.tcl]
 set count [assign_bands]
 puts [format "Band B region up to y %.2f um: %d cells, %d left outside" [expr {$split / double($dbu)}] \
   [dict get $count B] [dict get $count A]]
+
+# Hold one solver west of the south row and the other over it
+# In revision E's layout of the reset mends, global placement put each
+# solver's bearing scan at the east end of band B beside the output
+# sequencer, 1.4 mm from the rest of solver 1 in the west part, and the
+# workload's energy missed its goal in both layouts of the reset mends
+# (runs record "Reset mends"). A scan exchanges its partial sums with the rest of
+# its solver at every bearing, and only its final bearings with the output
+# sequencer. With BAND_B_WEST_UNITS set (revision E's make include sets
+# it), those units go to the west part, every other band B cell whose
+# grouped neighbours all lie there joins them, and the rest stay in the
+# east part with the control unit and the pattern tables' wrappers.
+if { $split_band } {
+  source [file join [file dirname [info script]] band_split.tcl]
+  set west_joined [split_band_b $::env(BAND_B_WEST_UNITS)]
+  puts [format "Band B split at x %.2f um: %d cells in the west part (%d joined), %d in the east part" \
+    [expr {$band_b_west_edge / double($dbu)}] [llength [[$block findGroup band_b_west] getInsts]] $west_joined \
+    [llength [[$block findGroup band_b] getInsts]]]
+}
 
 # Hold the FFT east of the ingest
 # The region takes band A's full height, between the middle row's halo and

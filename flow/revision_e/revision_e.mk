@@ -58,10 +58,31 @@ E_FLOW_SOURCES = $(wildcard $(CURDIR)/flow/*.tcl $(CURDIR)/flow/revision_b/*.tcl
 	$(CURDIR)/flow/revision_e/config.mk $(CURDIR)/signoff/bragg_eco.pin_gates.csv $(CURDIR)/signoff/bragg_d.pin_gates.csv
 E_FLOW_SDC     = $(E_ROOT)/flow.sdc
 
+# Cells of the clock tree: inverters, and buffers no larger than sg13g2_buf_2
+# These are revision F's tree cells. With revision E's stock list the tree's
+# sg13g2_buf_8 and sg13g2_buf_16 took the clock network to 3.50 mW, and
+# revision E missed its energy goal by 1,890 nJ in both layouts of the reset
+# mends; a layout with these cells read 176,553 nJ (runs record "Reset
+# mends"). The list is set here, not in the settings that revisions F and G
+# include, and a stamp file starts the layout again when it changes.
+E_CTS_BUF_LIST ?= sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_1 sg13g2_buf_2
+
+# Units that global placement holds west of the south row
+# Each solver then keeps its bearing scan beside it (macros.tcl). Revisions
+# F and G, which include revision E's settings, do not take this one.
+E_BAND_B_WEST_UNITS ?= g_solver[0].u_solver
+E_FLOW_STAMP    = $(E_ROOT)/flow_settings.txt
+E_FLOW_SETTINGS = CTS_BUF_LIST=$(E_CTS_BUF_LIST) BAND_B_WEST_UNITS=$(E_BAND_B_WEST_UNITS)
+
+$(E_FLOW_STAMP): FORCE
+	@mkdir -p $(@D)
+	@echo "$(E_FLOW_SETTINGS)" | cmp -s - $@ || echo "$(E_FLOW_SETTINGS)" > $@
+
 E_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/revision_e/config.mk WORK_HOME=$(E_FLOW_WORK) FLOW_VARIANT=revision_e \
 	PLATFORM_HOME=$(E_ROOT)/platforms C_KIT_DIR=$(ECO_KIT) RCX_RULES=$(E_PLATFORM)/rcx_patterns.rules \
-	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(E_THREADS) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(E_THREADS) CTS_BUF_LIST="$(E_CTS_BUF_LIST)" \
+	BAND_B_WEST_UNITS="$(E_BAND_B_WEST_UNITS)" \
 	SYNTH_NETLIST_FILES=$(E_NETLIST) SDC_FILE=$(E_FLOW_SDC) FLOW_SDC=$(E_FLOW_SDC) \
 	-o $(E_FLOW_RESULTS)/1_2_yosys.v -o $(E_FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -69,7 +90,7 @@ E_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Layout's constraints: the block's at revision D's period, then revision E's port constraints
 E_FUNC_SDC      = $(CURDIR)/constraints/revision_d/func.sdc
-E_LAYOUT_PORTS ?= constraints/revision_e/layout_ports.sdc
+E_LAYOUT_PORTS ?= constraints/revision_e/layout_ports_reference.sdc
 
 $(E_FLOW_SDC): constraints/revision_d/bragg.sdc $(E_LAYOUT_PORTS) FORCE
 	mkdir -p $(@D)
@@ -77,7 +98,7 @@ $(E_FLOW_SDC): constraints/revision_d/bragg.sdc $(E_LAYOUT_PORTS) FORCE
 	cmp -s $@.part $@ && rm $@.part || mv $@.part $@
 
 # Take in the netlist and constraints, and start every later stage again
-$(E_FLOW_RESULTS)/1_2_yosys.v: $(E_NETLIST) $(E_FLOW_SDC) $(E_FLOW_SOURCES)
+$(E_FLOW_RESULTS)/1_2_yosys.v: $(E_NETLIST) $(E_FLOW_SDC) $(E_FLOW_SOURCES) $(E_FLOW_STAMP)
 	@test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set"; exit 1; }
 	rm -rf $(E_FLOW_RESULTS) $(E_FLOW_LOGS) $(E_FLOW_REPORTS) $(E_FLOW_WORK)/objects
 	mkdir -p $(E_FLOW_RESULTS)
@@ -127,7 +148,7 @@ E_CLOSE_HOLD   ?= 0.02
 E_CLOSE_MOVES  ?= 1
 E_CLOSE_LEFS    = $(ECO_LEFS)
 E_CLOSE_HOOK   ?= $(CURDIR)/tools/eco_repair_e.tcl
-E_CLOSE_SDC     = $(CURDIR)/constraints/revision_e/close.sdc
+E_CLOSE_SDC     = $(CURDIR)/constraints/revision_e/close_reference.sdc
 
 $(E_CLOSE)/6_final_nominal.spef: $(E_FLOW_RESULTS)/6_final.odb $(CURDIR)/flow/handoff_spef.tcl | e-platform
 	mkdir -p $(E_CLOSE)
