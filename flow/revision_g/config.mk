@@ -23,6 +23,13 @@ SRAM_MASTERS = RM_IHPSG13_1P_1024x32_c2_bm_bist \
 export MIDDLE_ROW_TOP      = 665.28
 export MACRO_PLACEMENT_TCL = $(G_SCRIPTS)macros.tcl
 
+# Solvers in band B
+# Global placement holds band B's units west and east of PAT's middle: the
+# units named here in the west part, the other solver, the control unit and
+# PAT's wrapper in the east part, so that neither solver is placed on both
+# sides of PAT (runs record "Reset mends").
+export BAND_B_WEST_UNITS   = g_solver[0].u_solver
+
 # Pattern macro
 # PAT stands alone in the south row in MX, its pins facing band B. With
 # G_PAT_PLACE = released it takes PAT0's x in revision F (PAT_RELEASED_X),

@@ -222,10 +222,17 @@ set split [expr {$core_bottom + (($split - $core_bottom) / $site_height) * $site
 set edge [expr {round($::env(BAND_EDGE) * $dbu)}]
 set output_west [snap_to_grid [expr {round($::env(OUTPUT_WEST) * $dbu)}] $site_width $core_left]
 set output_bottom [expr {$core_bottom + round($::env(SOUTH_ROW_RELEASED_HEIGHT) * $dbu) + $halo}]
+# Band B is split at PAT's middle into a west part for the units of
+# BAND_B_WEST_UNITS and an east part for the rest (below).
+set pat_box [$pat getBBox]
+set west_east [snap_to_grid [expr {([$pat_box xMin] + [$pat_box xMax]) / 2}] $site_width $core_left]
 set region [odb::dbRegion_create $block band_b]
-odb::dbBox_create $region [expr {$core_left + $edge}] $core_bottom $output_west $split
+odb::dbBox_create $region $west_east $core_bottom $output_west $split
 odb::dbBox_create $region $output_west $core_bottom [expr {$core_right - $edge}] $output_bottom
 odb::dbGroup_create $region band_b
+set region [odb::dbRegion_create $block band_b_west]
+odb::dbBox_create $region [expr {$core_left + $edge}] $core_bottom $west_east $split
+odb::dbGroup_create $region band_b_west
 
 # Hold the output sequencer at the east end of band B, beside the east pins
 set region [odb::dbRegion_create $block output]
@@ -257,6 +264,27 @@ source [file join [file dirname [info script]] .. revision_b bands.tcl]
 set count [assign_bands]
 puts [format "Band B region up to y %.2f um: %d cells, %d left outside" [expr {$split * $um}] \
   [dict get $count B] [dict get $count A]]
+
+# Hold one solver in the west part of band B and the other in the east part
+# In the layout of the reset mends, global placement put solver 1's body west
+# of PAT and its bearing scan at the east end beside the output sequencer,
+# solver 0 east of PAT, and the control unit over PAT between them. The
+# strip between HOLD0 and PAT then carried solver 1's 81 nets between its
+# scan and the rest of it, and global routing overflowed by 12,764 tracks,
+# most of them there, with the workload's energy 184,080 nJ against release
+# 7.0's 172,104 (runs record "Reset mends"). A scan exchanges its partial
+# sums with the rest of its solver at every bearing, and only its final
+# bearings with the output sequencer. The units of BAND_B_WEST_UNITS go to
+# the west part, and every
+# other band B cell whose grouped neighbours all lie there joins them, in
+# passes until none joins; the rest stay in the east part with the control
+# unit and PAT's wrapper.
+source [file join [file dirname [info script]] .. revision_e band_split.tcl]
+set west_joined [split_band_b $::env(BAND_B_WEST_UNITS)]
+set west_group [$block findGroup band_b_west]
+set east_group [$block findGroup band_b]
+puts [format "Band B split at x %.2f um: %d cells in the west part (%d joined), %d in the east part" \
+  [expr {$west_east * $um}] [llength [$west_group getInsts]] $west_joined [llength [$east_group getInsts]]]
 
 # Hold the FFT east of the ingest
 # The region takes band A's full height, between the middle row's halo and

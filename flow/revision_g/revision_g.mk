@@ -107,7 +107,7 @@ G_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Layout's constraints: the block's at revision D's period, then revision E's port constraints
 G_FUNC_SDC      = $(CURDIR)/constraints/revision_d/func.sdc
-G_LAYOUT_PORTS ?= constraints/revision_e/layout_ports.sdc
+G_LAYOUT_PORTS ?= constraints/revision_e/layout_ports_reference.sdc
 
 $(G_FLOW_SDC): constraints/revision_d/bragg.sdc $(G_LAYOUT_PORTS) FORCE
 	mkdir -p $(@D)
@@ -189,7 +189,7 @@ G_CLOSE_SETUP  ?= $(F_CLOSE_SETUP)
 G_CLOSE_HOLD   ?= $(F_CLOSE_HOLD)
 G_CLOSE_LEFS    = $(ECO_PLATFORM)/lef/sg13g2_tech.lef $(ECO_PLATFORM)/lef/sg13g2_stdcell.lef $(G_MACRO_LEFS)
 G_CLOSE_HOOK   ?= $(CURDIR)/tools/eco_repair_g.tcl
-G_CLOSE_SDC     = $(F_CLOSE_SDC)
+G_CLOSE_SDC     = $(CURDIR)/constraints/revision_e/close_reference.sdc
 G_CLOSE_SESSION = ECO_KIT_CELLS=$(ECO_KIT)/kit_cells.tcl ECO_REVISION=$(ECO_REVISION) \
 	ECO_SLOW_LIBS="$(G_SLOW_LIBS)" ECO_FAST_LIBS="$(G_FAST_LIBS)" ECO_FILL_CELLS="$(ECO_FILL)" ECO_THREADS=$(G_THREADS)
 
