@@ -1,7 +1,7 @@
 Reset mends
 ===========
 
-The reset mends change the RTL of every level (specification, Clocks, reset and test; design review, Review of the reset mends), so every level was laid out again and signed off with ``--record``. The layouts and checks ran in a clone of the project beside it, with ``build/`` linked to an empty folder and each level at its own pinned thread count, two to four lanes side by side on 15 cores. The layouts were built on commits febc0cf to c79acd7 as the faults below were found; the commits after each layout changed no input of it in effect, and the files were given one date so that make took them as built. The second layouts of revisions B and E and metal revision 2's new mapping were built on commits 98f17ae to 9cdf3cb (section Second layouts). A release run rebuilds them all from one commit, and has not been made.
+The reset mends change the RTL of every level (specification, Clocks, reset and test; design review, Review of the reset mends), so every level was laid out again and signed off with ``--record``. The layouts and checks ran in a clone of the project beside it, with ``build/`` linked to an empty folder and each level at its own pinned thread count, two to four lanes side by side on 15 cores. The layouts were built on commits febc0cf to c79acd7 as the faults below were found; the commits after each layout changed no input of it in effect, and the files were given one date so that make took them as built. The second layouts of revisions B and E and metal revision 2's new mapping were built on commits 98f17ae to 9cdf3cb (section Second layouts), and the third layouts of the frozen database, its ECO and revisions E and G on commits bcf5da1 to 4303833 (section Third layouts). A release run rebuilds them all from one commit, and has not been made.
 
 Layout
 ------
@@ -54,7 +54,7 @@ Two of the failures were the configuration's and were mended during the runs, an
 - faults: the frozen database's planted trailer fault named the workload run as release 1.2's cases did; revision B's cases name it ``run/test=workload,cases=``.
 - rtl: the random runs find HOLD2's macro pins different from the RTL in cycle 0 alone, before the first clock edge, on every level but revision E and metal revision 2, which fails it otherwise. HOLD2's request registers have no reset and take HOLD1's request, so their power-up value is free, and the check does not judge power-up state. A ``[[retimed]]`` entry for ``u_hold2.*`` did not change this on revision C's second run and was taken out. Revision E passes. This stands as a tool row in ``signoff/pending``; the equiv check of each netlist passes.
 
-The frozen database's setup and slew misses and the ECO database's setup miss are one layout's result; revision B's and revision E's setup misses and metal revision 2's faults were taken up in a second attempt (section Second layouts), and revision E's and revision G's energy misses stand after it. What is still missed stands in ``signoff/pending`` with its figures.
+Revision B's and revision E's setup misses and metal revision 2's faults were taken up in a second attempt (section Second layouts), and the frozen database's setup and slew misses, the ECO database's setup miss and revision E's and revision G's energy misses in a third (section Third layouts). What is still missed stands in ``signoff/pending`` with its figures.
 
 Second layouts
 --------------
@@ -168,24 +168,94 @@ Revision G's record run, excerpt::
             fail workload_energy_nj: 1.8408e+05 (at most 1.814e+05)
     SIGNOFF FAIL bragg_g (not signed off): 28 passed; failed: rtl, goals; not applicable: frozen, rebuilt, levels, record
 
+Third layouts
+-------------
+
+A third attempt took up the misses that the second left open: the frozen database's setup and slew, its ECO's setup, and the energy goals of revisions E and G. It ran in the same clone, on commits bcf5da1 to 4303833; the record runs below are of these layouts. The first and second records above stay as they were.
+
+The frozen database and its ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The closure stage of the second attempt came back into the frozen database's flow unchanged. On the extracted wires it took setup from -0.103 to +0.101 ns and buffered the two nets near the slew limit, adding 2 cells and resizing 1. A ``--only timing`` run of sign-off in its own folder read setup +0.101 ns and hold +0.099 ns, and passed electrical.
+- The kit update's ECO on the closed database had stopped with ``load_slew13294`` (``sg13g2_buf_8``) 0.96 um from its place after every round. The ECO's repair stage was run again in a scratch clone with the cells beside that one printed in each round. Legalization moved no cell in the failing round (total displacement 0.0 um); the repair had placed a new ``sg13g2_inv_2`` (``rebuffer18070``) at 359.52 um, beside the buffer at 360.48 um, and shifted the buffer by two sites to make room. Put back, the buffer overlapped the inverter, and the next repair shifted it again. With ``ECO_SETTLE_PUSHED``, which the kit update's repair stage now sets, the new and resized cells are legalized around the locked start cells as soon as pushed start cells are put back. The stage then ended in its eighth round with no start cell moved.
+- A ``--only timing,frozen`` run on that ECO database passed frozen and electrical and read setup -0.049 ns on five of solver 0's endpoints (``less12`` to ``value_two[20]``), where the stage's own timer read +0.053 ns. The stage now aims at 0.15 ns (``ECO_SETUP_MARGIN``): it ended in its fifth round with 677 cells added and 187 resized, 1,721 changes of the budget of 2,696 in all, and the same run passed slack, electrical and frozen. The closure stages may now run up to 12 rounds; none of the other levels' stages ran more than 8.
+
+Revision E
+~~~~~~~~~~
+
+- The trial of the second attempt, revision F's tree cells in revision E's flow, had met ``rst_n`` to ``m_rec_data[26]`` by 0.058 ns in its closure and missed it by 0.205 ns in sign-off. Its database, timed again in the router with the closure's constraints, read +0.097 ns on that path: the layout counted the late budget of ``rst_n`` from the mean clock arrival at slow, 2.942 ns, and sign-off from its reference register's late arrival, 3.233 ns. With both late budgets of the ready path counted from that arrival (``layout_ports_reference.sdc``, ``close_reference.sdc``), the same database read -0.194 ns, as sign-off does.
+- With the tree cells and these budgets, the closure took the extracted setup from -1.477 ns (the FFT's slot count to ``u_spec0.addr_q[6]``, as in the first layout) to +0.052 ns with 168 resized and 30 added cells. A ``--only timing,power,goals`` run in its own folder read 15.756 mW, 178,730 nJ against at most 177,700, and setup -0.005 ns on one endpoint. Against revision F's record run, the power by instance (sign-off's) was 0.227 mW higher, most of it in cells that repair had added or remapped (the ``load_slew``, ``rebuffer`` and ``remap`` cells, +0.27 mW) and in solver 0's multiplier unit (+0.10 mW). The placement showed why: both bearing scans stood at band B's east end beside the output sequencer, solver 1's 1.4 mm from the rest of it. A scan exchanges its partial sums with its own solver at every bearing (81 nets in the floorplan's netlist) and sends only its final bearings to the output sequencer (31 nets).
+- With band B split at the south row's west edge, solver 0 and the cells that connect only to it west, solver 0 kept its scan beside it, and solver 1's scan stood about 700 um east of the rest of it. The same run then read 15.549 mW, 176,382 nJ, within the goal, setup +0.037 ns and hold +0.022 ns. Global routing ended 12,953 tracks over, against 7,566 without the split, every edge with free tracks.
+
+Revision G
+~~~~~~~~~~
+
+- Band B's region, split at PAT's middle with solver 0 west, placed each solver in one piece with its scan, and the control unit and PAT's wrapper east of the split over PAT. Global routing ended 7,382 tracks over, against 12,764, with 5.69 against 5.86 m of wire, every edge with free tracks; the tightest area is at PAT's north-west corner. A ``--only timing,power,goals`` run read 15.504 mW, 175,870 nJ against at most 181,400, setup +0.093 ns and hold +0.047 ns.
+- The split's procedure was then moved into a file that revisions E and G share. Revision G's layout built again with it gave a routed DEF equal to the first.
+
+Revisions B, C, D and F and metal revision 2 keep their records. Commit 4303833 changed files that their flows read (the closure script, and revision E's floorplan script, which revision F includes), each only behind a setting that those levels leave off. The closures of C, D and F, run again from their routed databases with that commit's files into scratch folders, wrote DEFs equal to their builds'; C's and D's had put pushed start cells back in four and two rounds.
+
+Interface lists
+~~~~~~~~~~~~~~~
+
+From the new views: revision E against revision D 1,142 of 2,094 arcs beyond 0.1 ns, revision F against the new revision E 684 (955 before, since revision E's tree now takes revision F's cells), revision G against revision F 804 (1,694 before), and revision B against the new ECO database 2,043 re-closure items. ``make handoff-e-compare``, ``handoff-f-compare`` and ``handoff-g-compare`` pass with them, and ``handoff-b-compare`` fails only on the clock pin's gate area (``bragg_b_dropin``). The models of ``s_axis_tready`` of both released databases now pass the hand-off check, so their rows went.
+
+Record runs
+~~~~~~~~~~~
+
+Each level's checks ran as ``make X-checks SIGNOFF_FLAGS=--record`` (the frozen database's and its ECO's as the two halves of ``make top-checks`` side by side), the sign-off command at ``-j 3``, on the layouts above, with the open items of ``signoff/pending`` that the ``--only`` runs had left (``runs/signoff.csv``):
+
+==============  ==================  =============  =============  ===========  ==================  ==========================================
+Level           Verdict             Setup, slow    Hold, fast     power_mw     workload_energy_nj  Failed
+==============  ==================  =============  =============  ===========  ==================  ==========================================
+bragg           SIGNOFF OPEN        +0.101 ns      +0.099 ns      17.368       216,723             rtl (HOLD2's pins in cycle 0, listed)
+bragg_eco       SIGNOFF OPEN        +0.034 ns      +0.020 ns      17.986       224,429             rtl (HOLD2's pins in cycle 0, listed)
+bragg_e         SIGNOFF OPEN        +0.037 ns      +0.022 ns      15.549       176,377             rtl (HOLD2's pins in cycle 0, listed)
+bragg_g         SIGNOFF PASS        +0.093 ns      +0.047 ns      15.504       175,867             none; 30 checks passed
+==============  ==================  =============  =============  ===========  ==================  ==========================================
+
+Every other check of the four passed: the ECO's frozen check, revision E's and revision G's energy goals, and the frozen database's slack, electrical, crossings and faults. The ECO changes 3.19% of the cells, with no banned instance. The project's own checks of the four levels passed, among them the reset arc check of each routed layout, the drop-in comparisons and the spoiled reset cases. Revision G's RTL check passed on this layout, and its row went; on the frozen database, its ECO and revision E it failed as before, on HOLD2's pins in cycle 0 alone.
+
+Revision G's record run, excerpt::
+
+    PASS  crossings    4 of 4 items passed, 206 s
+    PASS  slack        42 of 42 items passed, 753 s
+    PASS  power        3 of 3 items passed, 1212 s
+    PASS  ir           2 of 2 items passed, 2366 s
+    PASS  drc          3 of 3 items passed, 2458 s
+    PASS  equiv        6 of 6 items passed, 2749 s
+    PASS  rtl          7 of 7 items passed, 3144 s
+    PASS  mutants      2 of 2 items passed, 3419 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       32 of 32 items passed, 556 s
+    SIGNOFF PASS bragg_g: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The frozen database's record run, excerpt::
+
+    PASS  electrical   19 of 19 items passed, 774 s
+    PASS  slack        42 of 42 items passed, 776 s
+    OPEN  rtl          6 of 7 items passed, 2935 s
+            fail random: 17 differences from the RTL in 64 random runs of 20000 cycles: u_hold2.u_macro/A_ADDR[0] in cycle 0, ...
+    SIGNOFF OPEN bragg (not signed off): 29 passed; open: rtl; not applicable: frozen, rebuilt, levels, record
+
 Reset arc check
 ---------------
 
-``make X-reset-arcs-routed`` on each final layout with the slow corner's hand-off parasitics, clear arcs enabled. Every level passes: no output port or macro input pin is reached from ``rst_n`` through a clear. The classes that the check reports (worst slack in ns, endpoints reached through a clear, failing):
+``make X-reset-arcs-routed`` on each final layout with the slow corner's hand-off parasitics, clear arcs enabled. The rows of the ECO database and revisions E and G are of the third attempt's layouts, the frozen database's of its first and third alike. Every level passes: no output port or macro input pin is reached from ``rst_n`` through a clear. The classes that the check reports (worst slack in ns, endpoints reached through a clear, failing):
 
 ==============  =====================  =====================  =========================
 Level           ``s_axis_tready``,     Clock-gate enables     Data of registers
                 held by the pin                               without reset
 ==============  =====================  =====================  =========================
 bragg           -6.658                 13, -6.590, 13         634, -7.859, 628
-bragg_eco       -6.899                 13, -7.228, 13         634, -8.701, 634
+bragg_eco       -6.897                 13, -7.012, 13         634, -8.715, 634
 bragg_b         -4.344                 13, -6.204, 13         644, -8.875, 623
 bragg_c         -5.282                 25, -7.446, 25         633, -8.433, 629
 bragg_d         -6.591                 25, -9.297, 25         686, -9.744, 686
-bragg_e         -4.187                 25, -8.834, 25         706, -8.706, 706
+bragg_e         -6.063                 25, -9.125, 25         707, -9.356, 707
 bragg_f         -4.120                 25, -8.365, 25         728, -8.460, 728
 bragg_f_eco     -4.123                 25, -8.428, 25         728, -8.463, 728
-bragg_g         -4.679                 27, -7.812, 27         646, -8.285, 646
+bragg_g         -5.085                 27, -8.626, 27         645, -9.142, 645
 ==============  =====================  =====================  =========================
 
 Before the mends, revision G's synthesized netlist failed the check on 549 pins: ``m_rec_valid``, ``m_rec_data``, ``s_axis_tready`` and the request pins of all eight macros. The worst path of the data class on revision F runs from ``rst_n`` (6.56 ns with the clock's 2.56 ns) through the synchronizer's clear (7.97 ns), the reset tree (11.35 ns at a configuration register's clear), the window's address logic and into ``u_spec0.addr_q[7]``, 8.460 ns after its required time.
@@ -195,7 +265,6 @@ The clock-gate enables and the data inputs of the registers with and without res
 Not run
 -------
 
-- The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of one commit, on the mended head.
-- A second layout of revisions B and E, of the frozen database with its ECO, and a mapping of metal revision 2 that takes the port registers' new data input.
-- The full sign-off runs of the frozen database, revision E and metal revision 2 with the configuration's crossing entry.
+- The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of one commit, on the mended head. With the RTL check's rows open it could not pass.
+- A rebuild of revisions B, C, D and F and metal revision 2 from commit 4303833's files: their layouts were built on earlier commits. The closures of C, D and F were run again with that commit's files in scratch folders (section Third layouts); revision B's closure and metal revision 2's mapping were not.
 - A simulation with delays of a reset that falls in the cycle of a table beat.

@@ -1,18 +1,18 @@
 name,figure,value
 bragg,bench_range_cell_cycles,637426
 bragg,bench_trailer_latency_cycles,560000
-bragg,cell_area_um2,772795
+bragg,cell_area_um2,772826
 bragg,core_area_um2,3.42405e+06
 bragg,die_area_um2,3.51284e+06
 bragg,excepted_endpoints,0
 bragg,exceptions,4
 bragg,hold_slack_ns,0.099499
 bragg,period_ns,9.76562
-bragg,power_mw,17.3677
-bragg,setup_slack_ns,-0.10261
+bragg,power_mw,17.368
+bragg,setup_slack_ns,0.101013
 bragg,synth_cells,46320
 bragg,timed_endpoints,31086
-bragg,wire_length_um,3.57003e+06
+bragg,wire_length_um,3.57002e+06
 bragg_b,bench_range_cell_cycles,637426
 bragg_b,bench_trailer_latency_cycles,560000
 bragg_b,cell_area_um2,794816
@@ -57,33 +57,33 @@ bragg_d,timed_endpoints,31272
 bragg_d,wire_length_um,4.42906e+06
 bragg_e,bench_range_cell_cycles,637426
 bragg_e,bench_trailer_latency_cycles,560000
-bragg_e,cell_area_um2,809638
+bragg_e,cell_area_um2,806307
 bragg_e,core_area_um2,2.90069e+06
 bragg_e,die_area_um2,2.98412e+06
 bragg_e,excepted_endpoints,0
 bragg_e,exceptions,4
-bragg_e,hold_slack_ns,0.027071
+bragg_e,hold_slack_ns,0.022339
 bragg_e,period_ns,8.87784
-bragg_e,power_mw,15.8316
-bragg_e,setup_slack_ns,0.015405
+bragg_e,power_mw,15.5486
+bragg_e,setup_slack_ns,0.037105
 bragg_e,synth_cells,47070
 bragg_e,timed_endpoints,31272
-bragg_e,wire_length_um,4.76852e+06
+bragg_e,wire_length_um,4.91871e+06
 bragg_eco,bench_range_cell_cycles,637426
 bragg_eco,bench_trailer_latency_cycles,560000
-bragg_eco,cell_area_um2,782313
+bragg_eco,cell_area_um2,781600
 bragg_eco,core_area_um2,3.42405e+06
 bragg_eco,die_area_um2,3.51284e+06
-bragg_eco,eco_changed_pct,3.30752
+bragg_eco,eco_changed_pct,3.18881
 bragg_eco,excepted_endpoints,0
 bragg_eco,exceptions,4
-bragg_eco,hold_slack_ns,0.02431
+bragg_eco,hold_slack_ns,0.020465
 bragg_eco,period_ns,9.76562
-bragg_eco,power_mw,18.0131
-bragg_eco,setup_slack_ns,-0.035194
+bragg_eco,power_mw,17.9856
+bragg_eco,setup_slack_ns,0.033825
 bragg_eco,synth_cells,46320
 bragg_eco,timed_endpoints,31086
-bragg_eco,wire_length_um,3.58615e+06
+bragg_eco,wire_length_um,3.58401e+06
 bragg_f,bench_range_cell_cycles,637426
 bragg_f,bench_trailer_latency_cycles,560000
 bragg_f,cell_area_um2,831122
@@ -114,15 +114,15 @@ bragg_f_eco,timed_endpoints,31272
 bragg_f_eco,wire_length_um,4.73095e+06
 bragg_g,bench_range_cell_cycles,637426
 bragg_g,bench_trailer_latency_cycles,560000
-bragg_g,cell_area_um2,832135
+bragg_g,cell_area_um2,830594
 bragg_g,core_area_um2,2.90069e+06
 bragg_g,die_area_um2,2.98412e+06
 bragg_g,excepted_endpoints,0
 bragg_g,exceptions,4
-bragg_g,hold_slack_ns,0.040927
+bragg_g,hold_slack_ns,0.046698
 bragg_g,period_ns,8.87784
-bragg_g,power_mw,16.2275
-bragg_g,setup_slack_ns,0.085414
+bragg_g,power_mw,15.5036
+bragg_g,setup_slack_ns,0.093222
 bragg_g,synth_cells,47142
 bragg_g,timed_endpoints,31616
-bragg_g,wire_length_um,4.72384e+06
+bragg_g,wire_length_um,4.58368e+06
