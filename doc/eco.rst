@@ -170,6 +170,8 @@ To bound the fringe part from above, the what-if was run once more on the ECO da
 ECO
 ---
 
+Since the reset mends, the frozen database's level ends with a closure stage of its own (``flow-close`` in ``flow/flow.mk``): ``eco/eco.tcl``'s repair stage on the routed layout's extracted wires, timed with the flow platform's cell Liberty 0.1.3 with which that level is signed off and under which no cell is banned (``eco/stock_cells.tcl``), aiming at 0.05 ns of setup, with a hook that buffers every net within 5% of its slew limit (``tools/eco_repair_top.tcl``). Its database, ``build/flow/results/ihp-sg13g2/bragg/base_close/6_final.odb``, is the frozen database that the ECO starts from.
+
 ``make eco-kit eco-final`` runs ``eco/eco.tcl`` in the router on the frozen ``6_final.odb`` and writes ``build/eco/final/bragg.{def,v,gds,png}``. It reads ``build/flow`` and never writes there. The ECO has two stages, each of which writes its own database under ``build/eco/run``, so a change to the second stage restarts from the first stage's result. Both stages time the cells with the PDK's cell Liberty (revision 0.1.4), which the ECO database is signed off with.
 
 The first stage (``6_split``) applies the kit update:
@@ -182,14 +184,14 @@ The first stage (``6_split``) applies the kit update:
 The split database is then extracted in ``openroad`` with the updated rules, as sign-off extracts it, and its slow and fast copies get the capacitance units 1.12 and 0.88. The second stage (``6_final``) repairs what the capacitance ranges of the newer Liberty break:
 
 1. It reads the split database, the two SPEF files and then the mode's SDC (``constraints/func.sdc``), so that the port budgets count from a reference register picked on extracted wires.
-2. It repairs setup at the slow corner to a margin of 0.05 ns (``ECO_SETUP_MARGIN``) with sizes and new buffers only: no cell moves, no buffer removal, no pin swap, no new logic and no change to the clock tree.
+2. It repairs setup at the slow corner to a margin of 0.15 ns (``ECO_SETUP_MARGIN``) with sizes and new buffers only: no cell moves, no buffer removal, no pin swap, no new logic and no change to the clock tree.
 3. It repairs hold at the fast corner to a margin of 0.02 ns (``ECO_HOLD_MARGIN``) at the ends that miss it, and pads no others.
 
-The margins cover what this timer sees differently from sign-off. It picks the port budgets' reference register over both corners at once, where sign-off picks it at each corner alone, which read 6 ps worse on hold, and the wires of new cells are estimated until they are routed.
+The margins cover what this timer sees differently from sign-off. It picks the port budgets' reference register over both corners at once, where sign-off picks it at each corner alone, which read 6 ps worse on hold, and the wires of new cells are estimated until they are routed. On the closed frozen database of the reset mends a margin of 0.05 ns left -0.049 ns in sign-off on five of solver 0's endpoints (``less12`` to ``value_two[20]``), so the stage aims at 0.15 ns.
 
 Both stages then do the following:
 
-1. They lock every cell that fits its old site and legalize the rest. A resized cell that does not fit where it stood takes its old size back and is marked dont_touch, and the repair runs again, because no start cell may move. The stage stops if any cell of its start moved.
+1. They lock every cell that fits its old site and legalize the rest. A resized cell that does not fit where it stood takes its old size back and is marked dont_touch, a start cell that was pushed goes back to its place, and the repair runs again, because no start cell may move; up to 12 rounds, and the stage stops if any cell of its start moved. The repair makes room for a new buffer by shifting the cells beside it, start cells too, so the second stage (``ECO_SETTLE_PUSHED``) legalizes the new and resized cells around the locked start cells as soon as it puts pushed start cells back. Without that, one start cell of the closed frozen database was shifted by 0.96 um in every round and the stage stopped after its eighth.
 2. They list every added and resized cell in ``6_split.changes`` or ``6_final.changes``.
 3. They remove the wires of every net on a new or resized cell, end the incremental global route, route in detail, fill the rows and join the supplies.
 

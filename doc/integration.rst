@@ -211,7 +211,7 @@ Every hand-off session of revision B checks the cell Liberty's revision against 
 Interface timing
 ~~~~~~~~~~~~~~~~
 
-At each corner, the clock insertion on ``clk`` and every pin's setup, hold and output delay in the 2.0 models must lie within 0.1 ns of the 1.2 ECO models. ``make handoff-b-compare`` compares them. A pin that moves further is an item that the chip re-closes. Revision B's clock tree reaches the port registers later than release 1.2's, and its port registers stand elsewhere, so most arcs move: 594 of the 728 arcs at the slow corner, 508 at the typical and 425 at the fast one. ``signoff/bragg_b.reclosure.csv`` lists each of them with the 1.2 and the 2.0 figure, and the comparison fails on any arc beyond 0.1 ns that the list does not hold with both figures. The summary, from the run of commit 80cf130 (ns, 2.0 less 1.2, median and range):
+At each corner, the clock insertion on ``clk`` and every pin's setup, hold and output delay in the 2.0 models must lie within 0.1 ns of the 1.2 ECO models. ``make handoff-b-compare`` compares them. A pin that moves further is an item that the chip re-closes. Revision B's clock tree reaches the port registers later than release 1.2's, and its port registers stand elsewhere, so most arcs move: 594 of the 728 arcs at the slow corner, 508 at the typical and 425 at the fast one. ``signoff/bragg_b.reclosure.csv`` lists each of them with the 1.2 and the 2.0 figure, and the comparison fails on any arc beyond 0.1 ns that the list does not hold with both figures; since the reset mends it lists the 2,043 arcs that move between the new layouts of revision B and of the ECO database. The summary, from the run of commit 80cf130 (ns, 2.0 less 1.2, median and range):
 
 ==================================  ===============================  ===============================
 Arcs                                Slow                             Fast
@@ -375,7 +375,7 @@ Views of 5.0
 Interface timing
 ~~~~~~~~~~~~~~~~
 
-939 arcs move beyond 0.1 ns against revision D's models in release 5.0's layout: 409 at the slow corner, 302 at the typical and 228 at the fast one; in the second layout of the reset mends ``signoff/bragg_e.interface.csv`` lists 1,150 of 2,094 beyond 0.1 ns. The clock insertion on ``clk`` stays within 0.025 ns of revision D's at every corner. The moves by pin class (ns, revision E less revision D, median and range of the arcs beyond 0.1 ns):
+939 arcs move beyond 0.1 ns against revision D's models in release 5.0's layout: 409 at the slow corner, 302 at the typical and 228 at the fast one; in the layout of the reset mends ``signoff/bragg_e.interface.csv`` lists 1,142 of 2,094 beyond 0.1 ns. In release 5.0's layout the clock insertion on ``clk`` stays within 0.025 ns of revision D's at every corner. The layout of the reset mends builds its tree from revision F's cells, inverters and buffers up to ``sg13g2_buf_2``, for the energy goal: its latest insertion at slow is 0.182 ns later than revision D's (2.634 against 2.452 ns) and its earliest 0.083 ns earlier (1.074 against 1.157 ns). The moves by pin class (ns, revision E less revision D, median and range of the arcs beyond 0.1 ns):
 
 =============================  ============================  ============================
 Arcs                           Slow                          Fast
@@ -431,7 +431,7 @@ The chain lengths are unchanged, but the order of the flip-flops follows the new
 Revision F
 ----------
 
-Revision F (level ``bragg_f``) is revision E with spare cells and thinner grid stacks, a drop-in for revision E (specification, Revision F). The die, every pin's place, the pin order, the TopMetal1 straps, the feed points (``signoff/bragg_e.feeds.toml``) and the 1.9344 um² of gate on ``clk`` are revision E's, and every port carries revision E's values in the same cycles. You put revision F in revision E's place and re-close the interface arcs that moved, which ``signoff/bragg_f.interface.csv`` lists with both figures (1,852 of 2,184 beyond 0.1 ns in release 6.0's layout; 955 of 2,094 against revision E's second layout of the reset mends, whose models have no arc to the scan outputs). Revision F's clock tree is built from inverters and small buffers for its energy goal, and reaches the registers later: the slow model's insertion runs from 1.314 to 2.782 ns against revision E's 1.195 to 2.458 ns. So every east output leaves later, by 0.21 to 0.84 ns at slow (+0.839 ns on ``m_rec_data[20]``), the west inputs need less setup and more hold (-0.900 ns on the setup of ``s_axis_tdata[50]``, +0.595 ns on the hold of ``s_axis_tdata[20]``), and ``scan_out[1]`` leaves 2.279 ns later in shift mode (runs record "Revision F drop-in").
+Revision F (level ``bragg_f``) is revision E with spare cells and thinner grid stacks, a drop-in for revision E (specification, Revision F). The die, every pin's place, the pin order, the TopMetal1 straps, the feed points (``signoff/bragg_e.feeds.toml``) and the 1.9344 um² of gate on ``clk`` are revision E's, and every port carries revision E's values in the same cycles. You put revision F in revision E's place and re-close the interface arcs that moved, which ``signoff/bragg_f.interface.csv`` lists with both figures (1,852 of 2,184 beyond 0.1 ns in release 6.0's layout; 684 of 2,094 against revision E's layout of the reset mends, whose models have no arc to the scan outputs and whose tree takes revision F's cells). Revision F's clock tree is built from inverters and small buffers for its energy goal, and reaches the registers later: the slow model's insertion runs from 1.314 to 2.782 ns against revision E's 1.195 to 2.458 ns. So every east output leaves later, by 0.21 to 0.84 ns at slow (+0.839 ns on ``m_rec_data[20]``), the west inputs need less setup and more hold (-0.900 ns on the setup of ``s_axis_tdata[50]``, +0.595 ns on the hold of ``s_axis_tdata[20]``), and ``scan_out[1]`` leaves 2.279 ns later in shift mode (runs record "Revision F drop-in").
 
 The block holds 80 clusters of spare cells, one about every 147 um in x and two or more in each band, for later changes in metal and vias alone. Each holds two inverters, a NAND, a NOR, an AND, an OR, an AOI, an OAI, a multiplexer, an XOR, two buffers, two reset flip-flops behind a clock gate of their own and four tie cells. Their inputs are tied and their outputs open, and they draw leakage only, apart from the clock gates' clock pins. The spares are in the netlist and the GDS like any cell, and the hand-off netlist names them ``spare_*``. Static IR drop rises with the thinner stacks but stays well within the block's share of the limit (Power).
 
@@ -449,7 +449,7 @@ Revision G (level ``bragg_g``) holds the two pattern tables in one 1024x64 macro
 
 Software sees metal revision 2's registers, in which ERRORS (0x10) clears when it is read, with ID bits [15:8] reading 3 (interface, Revision G). With two solvers ID reads 0x4252_0302. Every packet, record and record time is metal revision 2's, and table loads keep their behaviour at every start address and length.
 
-You put revision G in revision F's place and re-close the interface arcs that moved, which ``signoff/bragg_g.interface.csv`` lists with both figures (1,694 of 2,094 beyond 0.1 ns in the layout of the reset mends, whose models have no arc to the scan outputs, held low in functional mode). Revision G keeps revision F's tree rules, but band B now fills the south row's east part, so the tree's sinks lie further east and its trunk runs further before it branches. The registers' clock arrives 0.145 ns later on average at slow than in revision F. The table gives the largest move of each class and its cause in release 7.0's layout (1,372 of 2,184 arcs beyond 0.1 ns), from the final layouts timed with each revision's parasitics.
+You put revision G in revision F's place and re-close the interface arcs that moved, which ``signoff/bragg_g.interface.csv`` lists with both figures (804 of 2,094 beyond 0.1 ns in the layout of the reset mends, whose models have no arc to the scan outputs, held low in functional mode). Revision G keeps revision F's tree rules, but band B now fills the south row's east part, so the tree's sinks lie further east and its trunk runs further before it branches. The registers' clock arrives 0.145 ns later on average at slow than in revision F. The table gives the largest move of each class and its cause in release 7.0's layout (1,372 of 2,184 arcs beyond 0.1 ns), from the final layouts timed with each revision's parasitics.
 
 .. list-table::
    :header-rows: 1

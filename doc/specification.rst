@@ -611,12 +611,15 @@ Region       x (um)                  y (um)                 Units
 ===========  ======================  =====================  ==========================================
 Ingest       32.00 to 900.00         567.00 to 900.94       ``u_ingest``, ``u_cos``, ``u_spec0``, ``u_spec1``
 FFT          900.00 to 2,337.60      675.28 to 900.94       ``u_fft``, ``u_spec2``, ``u_hold0``, ``u_hold1``, and top-level cells that connect only to them
-Band B       32.00 to 2,080.00       up to 567.00               the solvers, ``u_pat``, ``u_control`` and the cells that connect mostly to them
+Band B west  32.00 to 685.92          up to 567.00           solver 0 and the band B cells that connect only to it
+Band B       685.92 to 2,080.00      up to 567.00           solver 1, ``u_pat``, ``u_control`` and the other cells that connect mostly to them
              2,080.00 to 2,338.72    up to 212.68
 Output       2,080.00 to 2,338.72    212.68 to 567.00       ``u_output``
 ===========  ======================  =====================  ==========================================
 
 The ingest region reaches from the middle of the middle row, through the gap beside the cosine table, to the north row's halo. The FFT region lies between the middle and north rows' halos, under SPEC2's pins and over HOLD0's and HOLD1's. The output region keeps the record registers beside the east pins.
+
+Band B is split at the south row's west edge since the reset mends (``E_BAND_B_WEST_UNITS`` in revision E's make include, which revisions F and G do not read). Release 5.0's layout had one band B region from 32.00 um. In both layouts of the reset mends with it, global placement put each solver's bearing scan at the east end of band B beside the output sequencer, up to 1.4 mm from the rest of its solver, with which a scan exchanges its partial sums at every bearing, while only its final bearings go to the output sequencer; the workload then missed its energy goal (runs record "Reset mends").
 
 Middle row crossings
 ~~~~~~~~~~~~~~~~~~~~
@@ -649,6 +652,8 @@ Port constraints for layout
 
 The layout's port constraints (``constraints/revision_e/layout_ports.sdc``) are revision D's with one change. As in revision D, the west inputs' hold is repaired against the specification's 0 ns, the scan controls are timed from the pin's edge, and once the tree is built the late budgets of ``rst_n`` and ``s_axis_tready`` and the early budget of ``s_axis_tready`` count from the mean clock arrival as a number (the slow corner's for late budgets, the fast corner's for the early one).
 
+Since the reset mends, revision E's layout and closure read ``constraints/revision_e/layout_ports_reference.sdc`` and ``close_reference.sdc``, in which the two late budgets count from the late clock arrival at sign-off's reference register as a number instead, as sign-off counts them. The ready path keeps its 0.678 ns, because both of its ends move alike, and the paths from ``rst_n`` into the east port registers, which now take the pin on their data inputs, are timed as sign-off times them: with the later tree of revision F's cells, the reference register's late arrival lay 0.29 ns after the mean at slow, and a layout timed from the mean met ``rst_n`` to ``m_rec_data[26]`` by 0.058 ns where sign-off missed it by 0.205 ns (runs record "Reset mends"). Revision G reads the same files; revision F reads the first.
+
 The earliest arrival of ``rst_n`` now keeps the block's reference register, as sign-off times it. Revision D gave it the fast corner's mean as a number, which the layout's two-corner session also put against the slow corner's later clock at the reset synchronizer. Hold repair then laid five delay cells (3.2 ns at the slow corner) ahead of the synchronizer for a removal miss that sign-off does not see, and the chip must deliver ``rst_n`` 1.479 ns before the clock at the slow corner (runs record "Revision E reset synchronizer"). The synchronizer's removal in the kit is at most 0.034 ns. Revision E also places the synchronizer's two flip-flops beside the ``rst_n`` pin. The hold arc of +1.486 ns at slow counts from the ``clk`` pin, and the chip's reset synchronizer, clocked at the block's mean arrival, meets it by its own clock arrival (integration notes, Revision E).
 
 =========================================  ==============  ==================
@@ -678,7 +683,7 @@ Overflow at global route         9,702 tracks, 3.5% of the die above 100%
 Clock tree and repair
 ~~~~~~~~~~~~~~~~~~~~~
 
-The tree is revision D's: an ``sg13g2_inv_8`` root (``clk`` drives 1.9344 um² of gate), the SRAMs' clocks 0.8 ns early, and the solvers' phase gates behind the solvers' own gates. ``make e-port-clock`` reports the clock arrival at the port registers against revision D's after the tree and routed, without a limit. The flow repairs setup to zero and hold 0.1 ns past zero, with 15% of every load limit in hand (``CAP_MARGIN``), and the closure stage on the routed database repairs the last misses on extracted wires aiming at 0.05 ns, as in revision D. Revision D's setup margin of 0.08 ns missed the energy goal in every layout tried. Of two layouts that differ only in the margin, zero drew 15.557 mW against 16.029 mW and kept setup at +0.059 against +0.067 ns, so it is better in energy and 0.008 ns worse in setup, which the plan's rule does not allow and the review table lists (E9). The closure stage also buffers every net whose driver is loaded beyond 90% of its limit on the extracted wires, because three configuration nets across band A came out 3 to 4% over 300 fF (runs record "Revision E closure").
+The tree is revision D's: an ``sg13g2_inv_8`` root (``clk`` drives 1.9344 um² of gate), the SRAMs' clocks 0.8 ns early, and the solvers' phase gates behind the solvers' own gates. Since the reset mends its cells are revision F's, inverters and buffers no larger than ``sg13g2_buf_2`` (``E_CTS_BUF_LIST`` in revision E's make include), which draw less internal power than the larger buffers of the same drive (section Revision F). ``make e-port-clock`` reports the clock arrival at the port registers against revision D's after the tree and routed, without a limit. The flow repairs setup to zero and hold 0.1 ns past zero, with 15% of every load limit in hand (``CAP_MARGIN``), and the closure stage on the routed database repairs the last misses on extracted wires aiming at 0.05 ns, as in revision D. Revision D's setup margin of 0.08 ns missed the energy goal in every layout tried. Of two layouts that differ only in the margin, zero drew 15.557 mW against 16.029 mW and kept setup at +0.059 against +0.067 ns, so it is better in energy and 0.008 ns worse in setup, which the plan's rule does not allow and the review table lists (E9). The closure stage also buffers every net whose driver is loaded beyond 90% of its limit on the extracted wires, because three configuration nets across band A came out 3 to 4% over 300 fF (runs record "Revision E closure").
 
 Power
 ~~~~~
@@ -936,7 +941,7 @@ Routed, sign-off                            +0.897 ns
 Floorplan
 ~~~~~~~~~
 
-Revision G keeps revision F's die, pins, pin order, TopMetal1 straps and feed points, and its north and middle macro rows. PAT stands alone in the south row at PAT0's released x (685.92 um), in MX with its pins facing band B, and clear of the east edge and its pins. Over PAT's width band B keeps 126.14 um between the macro halos, and the south row's other 1,562.24 um become band B. Of the two places that the plan names, PAT0's x gave the broadcast 72 mm of wire against 122 mm flush west and a clock tree of 1,223 cells against 1,638, with the read path's slack alike (runs record "Revision G trial of the two PAT places"). The bands and regions are derived again from revision F's placed area, 311,282 um² in band A and 464,169 um² in band B without the spares, on revision G's free rows: band A keeps its height and fill (0.485), and band B falls from 0.622 to 0.574. No unit changes band. ``make g-check`` holds the eight macros, PAT's place and orientation and each pin class within its band's span, and ``make g-check-test`` shows it failing on a bad floorplan.
+Revision G keeps revision F's die, pins, pin order, TopMetal1 straps and feed points, and its north and middle macro rows. PAT stands alone in the south row at PAT0's released x (685.92 um), in MX with its pins facing band B, and clear of the east edge and its pins. Over PAT's width band B keeps 126.14 um between the macro halos, and the south row's other 1,562.24 um become band B. Of the two places that the plan names, PAT0's x gave the broadcast 72 mm of wire against 122 mm flush west and a clock tree of 1,223 cells against 1,638, with the read path's slack alike (runs record "Revision G trial of the two PAT places"). The bands and regions are derived again from revision F's placed area, 311,282 um² in band A and 464,169 um² in band B without the spares, on revision G's free rows: band A keeps its height and fill (0.485), and band B falls from 0.622 to 0.574. No unit changes band. Since the reset mends, band B's region is split at PAT's middle (x = 1,078.08 um) during global placement: solver 0 (``BAND_B_WEST_UNITS``) and the band B cells that connect only to it take the west part, and solver 1, the control unit, PAT's wrapper and the broadcast the east part. The first layout of the reset mends, with one band B region, put solver 1's body west of PAT and its bearing scan beside the output sequencer at the east end, solver 0 east of PAT and the control unit over PAT between them, and its global route ended 12,764 tracks over with the workload's energy above the goal (runs record "Reset mends"). ``make g-check`` holds the eight macros, PAT's place and orientation and each pin class within its band's span, and ``make g-check-test`` shows it failing on a bad floorplan.
 
 Spare cells and grid
 ~~~~~~~~~~~~~~~~~~~~
@@ -957,7 +962,7 @@ That gives 82 clusters (``SPARE_CLUSTERS``) of 1,558 cells and 21,871 um², 2.81
 Global routing
 ~~~~~~~~~~~~~~
 
-Global routing must end with no overflow against revision E's layer adjustments before detailed routing, with Metal2 to Metal4 apart, because a later metal change needs free tracks there beside the spares. The router is given 100 rounds instead of 30 (``GLOBAL_ROUTE_ARGS``), which took the overflow from 1,268 to 838 tracks. Zero was not reached in three attempts: what is left lies where the ingest unit's configuration and readback wires, the holding buffers' read data and the FFT's wires cross from band A's west half to band B's east half at the channel between HOLD0 and HOLD1, and no layout setting moves that traffic (runs record "Revision G trial of the two PAT places"). The 838 tracks stand listed beside revision F's 5,728. Detailed routing ends with no violation.
+Global routing must end with no overflow against revision E's layer adjustments before detailed routing, with Metal2 to Metal4 apart, because a later metal change needs free tracks there beside the spares. The router is given 100 rounds instead of 30 (``GLOBAL_ROUTE_ARGS``), which took the overflow from 1,268 to 838 tracks. Zero was not reached in three attempts: what is left lies where the ingest unit's configuration and readback wires, the holding buffers' read data and the FFT's wires cross from band A's west half to band B's east half at the channel between HOLD0 and HOLD1, and no layout setting moves that traffic (runs record "Revision G trial of the two PAT places"). The 838 tracks stand listed beside revision F's 5,728. The layout of the reset mends, with band B split at PAT's middle, ends 7,382 tracks over, every edge with free tracks, the tightest area at PAT's north-west corner. Detailed routing ends with no violation.
 
 Energy
 ~~~~~~
