@@ -72,7 +72,7 @@ D_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Layout's constraints: the block's at revision D's period, then revision D's port hold target
 D_FUNC_SDC      = $(CURDIR)/constraints/revision_d/func.sdc
-D_LAYOUT_PORTS ?= constraints/revision_d/layout_ports.sdc
+D_LAYOUT_PORTS ?= constraints/revision_d/layout_ports_reference.sdc
 
 $(D_FLOW_SDC): constraints/revision_d/bragg.sdc $(D_LAYOUT_PORTS) FORCE
 	mkdir -p $(@D)
@@ -127,7 +127,7 @@ D_CLOSE_SETUP  ?= 0.05
 D_CLOSE_HOLD   ?= 0.02
 D_CLOSE_LEFS    = $(ECO_LEFS)
 D_CLOSE_HOOK   ?= $(CURDIR)/tools/eco_repair_d.tcl
-D_CLOSE_SDC     = $(CURDIR)/constraints/revision_d/close.sdc
+D_CLOSE_SDC     = $(CURDIR)/constraints/revision_d/close_reference.sdc
 
 $(D_CLOSE)/6_final_nominal.spef: $(D_FLOW_RESULTS)/6_final.odb $(CURDIR)/flow/handoff_spef.tcl | d-platform
 	mkdir -p $(D_CLOSE)
