@@ -141,7 +141,11 @@ e-finish: e-route
 
 # Close the last misses on the routed database, as revision D does
 E_CLOSE         = $(E_FLOW_WORK)/results/ihp-sg13g2/bragg/revision_e_close
-E_CLOSE_SETUP  ?= 0.05
+# The closure aims at 0.09 ns, as revision F's does: on the third layout of
+# the reset mends it met 0.05 ns by its own timer and sign-off read +0.037 ns
+# on solver 1's path from the multiplier's accumulator into the CORDIC, under
+# the plan's 0.044 ns (runs record "Reset mends").
+E_CLOSE_SETUP  ?= 0.09
 E_CLOSE_HOLD   ?= 0.02
 # No frozen check holds this layout, so a resized cell with no room where it
 # stood may take the place that legalization gives it
@@ -164,8 +168,16 @@ $(E_CLOSE)/6_final_%.spef: $(E_CLOSE)/6_final_nominal.spef
 	grep -qx '\*C_UNIT $(E_UNIT) PF' $@.part
 	mv $@.part $@
 
+# A stamp file starts the closure again when its margins change
+E_CLOSE_STAMP    = $(E_ROOT)/close_settings.txt
+E_CLOSE_SETTINGS = SETUP=$(E_CLOSE_SETUP) HOLD=$(E_CLOSE_HOLD) MOVES=$(E_CLOSE_MOVES)
+
+$(E_CLOSE_STAMP): FORCE
+	@mkdir -p $(@D)
+	@echo "$(E_CLOSE_SETTINGS)" | cmp -s - $@ || echo "$(E_CLOSE_SETTINGS)" > $@
+
 $(E_CLOSE)/6_final.def: $(E_CLOSE)/6_final_slow.spef $(E_CLOSE)/6_final_fast.spef $(CURDIR)/eco/eco.tcl \
-		$(E_CLOSE_SDC) $(E_LAYOUT_PORTS) $(E_CLOSE_HOOK) | eco-cells
+		$(E_CLOSE_SDC) $(E_LAYOUT_PORTS) $(E_CLOSE_HOOK) $(E_CLOSE_STAMP) | eco-cells
 	cp $(E_FLOW_RESULTS)/6_final.sdc $(@D)/6_final.sdc
 	ECO_STAGE=repair ECO_NAME=6_final ECO_ODB=$(E_FLOW_RESULTS)/6_final.odb ECO_SDC=$(E_CLOSE_SDC) \
 		ECO_SPEF_SLOW=$(E_CLOSE)/6_final_slow.spef ECO_SPEF_FAST=$(E_CLOSE)/6_final_fast.spef \
