@@ -141,11 +141,14 @@ e-finish: e-route
 
 # Close the last misses on the routed database, as revision D does
 E_CLOSE         = $(E_FLOW_WORK)/results/ihp-sg13g2/bragg/revision_e_close
-# The closure aims at 0.09 ns, as revision F's does: on the third layout of
-# the reset mends it met 0.05 ns by its own timer and sign-off read +0.037 ns
-# on solver 1's path from the multiplier's accumulator into the CORDIC, under
-# the plan's 0.044 ns (runs record "Reset mends").
-E_CLOSE_SETUP  ?= 0.09
+# The closure aims at 0.05 ns. On the third layout of the reset mends it met
+# that by its own timer and sign-off read +0.037 ns on solver 1's path from
+# the multiplier's accumulator into the CORDIC, under the plan's 0.044 ns.
+# Aimed at 0.09 ns, as revision F's is, it read +0.094 ns, and sign-off read
+# -0.344 ns on the FFT's path from its slot count to the SPEC wrappers'
+# addresses, which crosses the middle row twice, with the path's cells in
+# the same places and sizes as at 0.05 ns (runs record "Reset mends").
+E_CLOSE_SETUP  ?= 0.05
 E_CLOSE_HOLD   ?= 0.02
 # No frozen check holds this layout, so a resized cell with no room where it
 # stood may take the place that legalization gives it
