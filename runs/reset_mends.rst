@@ -1,7 +1,7 @@
 Reset mends
 ===========
 
-The reset mends change the RTL of every level (specification, Clocks, reset and test; design review, Review of the reset mends), so every level was laid out again and signed off with ``--record``. The layouts and checks ran in a clone of the project beside it, with ``build/`` linked to an empty folder and each level at its own pinned thread count, two to four lanes side by side on 15 cores. The layouts were built on commits febc0cf to c79acd7 as the faults below were found; the commits after each layout changed no input of it in effect, and the files were given one date so that make took them as built. The second layouts of revisions B and E and metal revision 2's new mapping were built on commits 98f17ae to 9cdf3cb (section Second layouts), and the third layouts of the frozen database, its ECO and revisions E and G on commits bcf5da1 to 4303833 (section Third layouts). A release run rebuilds them all from one commit, and has not been made.
+The reset mends change the RTL of every level (specification, Clocks, reset and test; design review, Review of the reset mends), so every level was laid out again and signed off with ``--record``. The layouts and checks ran in a clone of the project beside it, with ``build/`` linked to an empty folder and each level at its own pinned thread count, two to four lanes side by side on 15 cores. The layouts were built on commits febc0cf to c79acd7 as the faults below were found; the commits after each layout changed no input of it in effect, and the files were given one date so that make took them as built. The second layouts of revisions B and E and metal revision 2's new mapping were built on commits 98f17ae to 9cdf3cb (section Second layouts), and the third layouts of the frozen database, its ECO and revisions D, E and G on commits bcf5da1 to 3a9acd4 (section Third layouts). A release run rebuilds them all from one commit, and has not been made.
 
 Layout
 ------
@@ -171,7 +171,7 @@ Revision G's record run, excerpt::
 Third layouts
 -------------
 
-A third attempt took up the misses that the second left open: the frozen database's setup and slew, its ECO's setup, and the energy goals of revisions E and G. It ran in the same clone, on commits bcf5da1 to 4303833; the record runs below are of these layouts. The first and second records above stay as they were.
+A third attempt took up the misses that the second left open: the frozen database's setup and slew, its ECO's setup, the energy goals of revisions E and G, and revision D's setup margin under the plan's 0.044 ns. It ran in the same clone, on commits bcf5da1 to 3a9acd4; the record runs below are of these layouts. The first and second records above stay as they were.
 
 The frozen database and its ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -193,12 +193,20 @@ Revision G
 - Band B's region, split at PAT's middle with solver 0 west, placed each solver in one piece with its scan, and the control unit and PAT's wrapper east of the split over PAT. Global routing ended 7,382 tracks over, against 12,764, with 5.69 against 5.86 m of wire, every edge with free tracks; the tightest area is at PAT's north-west corner. A ``--only timing,power,goals`` run read 15.504 mW, 175,870 nJ against at most 181,400, setup +0.093 ns and hold +0.047 ns.
 - The split's procedure was then moved into a file that revisions E and G share. Revision G's layout built again with it gave a routed DEF equal to the first.
 
-Revisions B, C, D and F and metal revision 2 keep their records. Commit 4303833 changed files that their flows read (the closure script, and revision E's floorplan script, which revision F includes), each only behind a setting that those levels leave off. The closures of C, D and F, run again from their routed databases with that commit's files into scratch folders, wrote DEFs equal to their builds'; C's and D's had put pushed start cells back in four and two rounds.
+Revisions B, C and F and metal revision 2 keep their records. The third attempt changed files that their flows read (the closure script, and revision E's floorplan script, which revision F includes), each only behind a setting that those levels leave off. The closures of C, D and F, run again from their routed databases with commit 4303833's files into scratch folders, wrote DEFs equal to their builds'; C's and D's had put pushed start cells back in four and two rounds. The later commits up to 3a9acd4 change only revision D's and revision E's own files.
+
+Setup margins of revisions D and E
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan wants +0.044 ns of setup at slow from revisions B to G. Revision D's record run of the reset mends read +0.020 ns and revision E's third layout +0.037 ns.
+
+- Revision D's worst paths ran from ``rst_n`` into the table-write registers (``u_ingest.table_data[43]`` +0.020 ns), which take the pin on their data inputs: its layout still counted the late budget of ``rst_n`` from the mean arrival. With the late budgets from the reference register, as revision E's (``constraints/revision_d/layout_ports_reference.sdc``, ``close_reference.sdc``), revision D was laid out again (commit 7df5300).
+- Revision E's worst path ran inside solver 1, from the multiplier's accumulator into the CORDIC (+0.037 ns), where the closure had read +0.050 ns. Its closure was run again on the same routed database aiming at 0.09 ns, as revision F's does. It read +0.094 ns and resized 156 cells, and the record run's slack check then read -0.344 ns from the FFT's slot count to ``u_spec0.addr_q[6]`` on five endpoints, a path that crosses the middle row twice and read +0.102 ns after the closure at 0.05 ns. Its 13 cells stood in the same places with the same sizes in both databases, so the difference lies in the wires or loads of its nets after the closure's incremental route, which was not traced further. The record run was stopped after its slack check, the margin went back to 0.05 ns, and the closure at 0.05 ns, run again, wrote a DEF equal to the third layout's. Revision E keeps the third layout and its record run, +0.037 ns.
 
 Interface lists
 ~~~~~~~~~~~~~~~
 
-From the new views: revision E against revision D 1,142 of 2,094 arcs beyond 0.1 ns, revision F against the new revision E 684 (955 before, since revision E's tree now takes revision F's cells), revision G against revision F 804 (1,694 before), and revision B against the new ECO database 2,043 re-closure items. ``make handoff-e-compare``, ``handoff-f-compare`` and ``handoff-g-compare`` pass with them, and ``handoff-b-compare`` fails only on the clock pin's gate area (``bragg_b_dropin``). The models of ``s_axis_tready`` of both released databases now pass the hand-off check, so their rows went.
+From the new views: revision E against revision D's new layout 1,181 of 2,094 arcs beyond 0.1 ns, revision F against the new revision E 684 (955 before, since revision E's tree now takes revision F's cells), revision G against revision F 804 (1,694 before), revision D against revision C 1,547 re-closure items, and revision B against the new ECO database 2,043. ``make handoff-d-compare``, ``handoff-e-compare``, ``handoff-f-compare`` and ``handoff-g-compare`` pass with them, and ``handoff-b-compare`` fails only on the clock pin's gate area (``bragg_b_dropin``). The models of ``s_axis_tready`` of both released databases now pass the hand-off check, so their rows went.
 
 Record runs
 ~~~~~~~~~~~
@@ -211,10 +219,11 @@ Level           Verdict             Setup, slow    Hold, fast     power_mw     w
 bragg           SIGNOFF OPEN        +0.101 ns      +0.099 ns      17.368       216,723             rtl (HOLD2's pins in cycle 0, listed)
 bragg_eco       SIGNOFF OPEN        +0.034 ns      +0.020 ns      17.986       224,429             rtl (HOLD2's pins in cycle 0, listed)
 bragg_e         SIGNOFF OPEN        +0.037 ns      +0.022 ns      15.549       176,377             rtl (HOLD2's pins in cycle 0, listed)
+bragg_d         SIGNOFF OPEN        +0.053 ns      +0.025 ns      15.873       180,052             rtl (HOLD2's pins in cycle 0, listed)
 bragg_g         SIGNOFF PASS        +0.093 ns      +0.047 ns      15.504       175,867             none; 30 checks passed
 ==============  ==================  =============  =============  ===========  ==================  ==========================================
 
-Every other check of the four passed: the ECO's frozen check, revision E's and revision G's energy goals, and the frozen database's slack, electrical, crossings and faults. The ECO changes 3.19% of the cells, with no banned instance. The project's own checks of the four levels passed, among them the reset arc check of each routed layout, the drop-in comparisons and the spoiled reset cases. Revision G's RTL check passed on this layout, and its row went; on the frozen database, its ECO and revision E it failed as before, on HOLD2's pins in cycle 0 alone.
+Every other check of the five passed: the ECO's frozen check, revision E's and revision G's energy goals, and the frozen database's slack, electrical, crossings and faults. The ECO changes 3.19% of the cells, with no banned instance. The project's own checks of the five levels passed, among them the reset arc check of each routed layout, the drop-in comparisons and the spoiled reset cases. Revision G's RTL check passed on this layout, and its row went; on the frozen database, its ECO and revisions D and E it failed as before, on HOLD2's pins in cycle 0 alone. Revision D's run was made after its new layout (section Setup margins of revisions D and E); the other four ran side by side before it.
 
 Revision G's record run, excerpt::
 
@@ -241,7 +250,7 @@ The frozen database's record run, excerpt::
 Reset arc check
 ---------------
 
-``make X-reset-arcs-routed`` on each final layout with the slow corner's hand-off parasitics, clear arcs enabled. The rows of the ECO database and revisions E and G are of the third attempt's layouts, the frozen database's of its first and third alike. Every level passes: no output port or macro input pin is reached from ``rst_n`` through a clear. The classes that the check reports (worst slack in ns, endpoints reached through a clear, failing):
+``make X-reset-arcs-routed`` on each final layout with the slow corner's hand-off parasitics, clear arcs enabled. The rows of the ECO database and revisions D, E and G are of the third attempt's layouts, the frozen database's of its first and third alike. Every level passes: no output port or macro input pin is reached from ``rst_n`` through a clear. The classes that the check reports (worst slack in ns, endpoints reached through a clear, failing):
 
 ==============  =====================  =====================  =========================
 Level           ``s_axis_tready``,     Clock-gate enables     Data of registers
@@ -251,7 +260,7 @@ bragg           -6.658                 13, -6.590, 13         634, -7.859, 628
 bragg_eco       -6.897                 13, -7.012, 13         634, -8.715, 634
 bragg_b         -4.344                 13, -6.204, 13         644, -8.875, 623
 bragg_c         -5.282                 25, -7.446, 25         633, -8.433, 629
-bragg_d         -6.591                 25, -9.297, 25         686, -9.744, 686
+bragg_d         -8.209                 25, -10.850, 25        686, -12.296, 686
 bragg_e         -6.063                 25, -9.125, 25         707, -9.356, 707
 bragg_f         -4.120                 25, -8.365, 25         728, -8.460, 728
 bragg_f_eco     -4.123                 25, -8.428, 25         728, -8.463, 728
@@ -266,5 +275,5 @@ Not run
 -------
 
 - The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of one commit, on the mended head. With the RTL check's rows open it could not pass.
-- A rebuild of revisions B, C, D and F and metal revision 2 from commit 4303833's files: their layouts were built on earlier commits. The closures of C, D and F were run again with that commit's files in scratch folders (section Third layouts); revision B's closure and metal revision 2's mapping were not.
+- A rebuild of revisions B, C and F and metal revision 2 from commit 3a9acd4's files: their layouts were built on earlier commits. The closures of C and F were run again with commit 4303833's files in scratch folders (section Third layouts); revision B's closure and metal revision 2's mapping were not.
 - A simulation with delays of a reset that falls in the cycle of a table beat.

@@ -43,18 +43,18 @@ bragg_c,timed_endpoints,31134
 bragg_c,wire_length_um,4.29493e+06
 bragg_d,bench_range_cell_cycles,637426
 bragg_d,bench_trailer_latency_cycles,560000
-bragg_d,cell_area_um2,819203
+bragg_d,cell_area_um2,810667
 bragg_d,core_area_um2,3.42405e+06
 bragg_d,die_area_um2,3.51284e+06
 bragg_d,excepted_endpoints,0
 bragg_d,exceptions,4
-bragg_d,hold_slack_ns,0.026253
+bragg_d,hold_slack_ns,0.024536
 bragg_d,period_ns,8.87784
-bragg_d,power_mw,16.1109
-bragg_d,setup_slack_ns,0.020234
+bragg_d,power_mw,15.8726
+bragg_d,setup_slack_ns,0.052594
 bragg_d,synth_cells,47070
 bragg_d,timed_endpoints,31272
-bragg_d,wire_length_um,4.42906e+06
+bragg_d,wire_length_um,4.41824e+06
 bragg_e,bench_range_cell_cycles,637426
 bragg_e,bench_trailer_latency_cycles,560000
 bragg_e,cell_area_um2,806307
