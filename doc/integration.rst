@@ -296,7 +296,7 @@ Views of 4.0
 Interface timing
 ~~~~~~~~~~~~~~~~
 
-1,448 arcs move beyond 0.1 ns against revision C's models: 520 at the slow corner, 477 at the typical and 451 at the fast one. ``signoff/bragg_d.reclosure.csv`` lists each with revision C's and revision D's figure, and the comparison fails on any arc beyond 0.1 ns that the list does not hold with both figures. The moves by pin class (ns, revision D less revision C, median and range of the listed arcs):
+1,448 arcs move beyond 0.1 ns against revision C's models in release 4.0's layout: 520 at the slow corner, 477 at the typical and 451 at the fast one. ``signoff/bragg_d.reclosure.csv`` lists each with revision C's and revision D's figure, and the comparison fails on any arc beyond 0.1 ns that the list does not hold with both figures; between the layouts of the reset mends of revisions C and D it lists 1,547. The moves by pin class (ns, revision D less revision C, median and range of the listed arcs):
 
 =============================  ============================  ============================
 Arcs                           Slow                          Fast
@@ -375,7 +375,7 @@ Views of 5.0
 Interface timing
 ~~~~~~~~~~~~~~~~
 
-939 arcs move beyond 0.1 ns against revision D's models in release 5.0's layout: 409 at the slow corner, 302 at the typical and 228 at the fast one; in the layout of the reset mends ``signoff/bragg_e.interface.csv`` lists 1,142 of 2,094 beyond 0.1 ns. In release 5.0's layout the clock insertion on ``clk`` stays within 0.025 ns of revision D's at every corner. The layout of the reset mends builds its tree from revision F's cells, inverters and buffers up to ``sg13g2_buf_2``, for the energy goal: its latest insertion at slow is 0.182 ns later than revision D's (2.634 against 2.452 ns) and its earliest 0.083 ns earlier (1.074 against 1.157 ns). The moves by pin class (ns, revision E less revision D, median and range of the arcs beyond 0.1 ns):
+939 arcs move beyond 0.1 ns against revision D's models in release 5.0's layout: 409 at the slow corner, 302 at the typical and 228 at the fast one; in the layout of the reset mends ``signoff/bragg_e.interface.csv`` lists 1,181 of 2,094 beyond 0.1 ns, against revision D's layout of the reset mends. In release 5.0's layout the clock insertion on ``clk`` stays within 0.025 ns of revision D's at every corner. The layout of the reset mends builds its tree from revision F's cells, inverters and buffers up to ``sg13g2_buf_2``, for the energy goal: its latest insertion at slow is 0.175 ns later than revision D's (2.634 against 2.459 ns) and its earliest 0.078 ns earlier (1.074 against 1.152 ns). The moves by pin class (ns, revision E less revision D, median and range of the arcs beyond 0.1 ns):
 
 =============================  ============================  ============================
 Arcs                           Slow                          Fast

@@ -484,7 +484,7 @@ Register to the east outputs      4.9 ns     3.678 ns     across the die to the 
 
 Each block figure is 8.878 ns less the outside delays and the 0.3 ns of uncertainty, before the 5% derate and each register's offset from the mean arrival.
 
-The ready output stays the AND of the ingest's ready register and ``rst_n``, because a registered ``rst_n`` would accept a beat in the first cycle of a reset. Its 0.678 ns must hold an input buffer, the AND gate and an output buffer, since sign-off wants a buffer at every port. The layout gives the AND gate an input buffer of its own on the pin's net, the buffer that ``rst_n`` had keeps the synchronizer and the test-mode reset select, the AND gate and both port buffers are placed between the two pins, which are neighbours in the pin order, and repair leaves the path alone. Hold repair would otherwise put delay on it. The layout's timer reads this path about 0.45 ns worse than sign-off does, because it gives the reference register's clock its on-chip variation at both ends, and its repair, which weighs each step against the worst path, then stops. Once the tree is built, the layout's constraints (``constraints/revision_d/layout_ports.sdc``) therefore count these two ports from the mean arrival as a number, the slow corner's for the late budgets and the fast corner's for the early ones, which leaves the path its 0.678 ns. Sign-off times it with the specification's constraints.
+The ready output stays the AND of the ingest's ready register and ``rst_n``, because a registered ``rst_n`` would accept a beat in the first cycle of a reset. Its 0.678 ns must hold an input buffer, the AND gate and an output buffer, since sign-off wants a buffer at every port. The layout gives the AND gate an input buffer of its own on the pin's net, the buffer that ``rst_n`` had keeps the synchronizer and the test-mode reset select, the AND gate and both port buffers are placed between the two pins, which are neighbours in the pin order, and repair leaves the path alone. Hold repair would otherwise put delay on it. The layout's timer reads this path about 0.45 ns worse than sign-off does, because it gives the reference register's clock its on-chip variation at both ends, and its repair, which weighs each step against the worst path, then stops. Once the tree is built, the layout's constraints (``constraints/revision_d/layout_ports.sdc``) therefore count these two ports from the mean arrival as a number, the slow corner's for the late budgets and the fast corner's for the early ones, which leaves the path its 0.678 ns. Sign-off times it with the specification's constraints. Since the reset mends, the east port and table-write registers take the ``rst_n`` pin on their data inputs, and the layout and closure read ``constraints/revision_d/layout_ports_reference.sdc`` and ``close_reference.sdc``, in which the two late budgets count from the late clock arrival at sign-off's reference register as a number instead, as sign-off counts them; the ready path keeps its 0.678 ns. Counted from the mean, revision D's first layout of the reset mends met the paths from ``rst_n`` into the table-write registers where sign-off read +0.020 ns (runs record "Reset mends").
 
 The west inputs carried revision B's hold target of -0.25 ns into revision C's layout. At the new period that delay costs 0.40 ns of their setup (runs record "Revision D trial"), so revision D's layout repairs their hold against the specification's 0 ns (``constraints/revision_d/layout_ports.sdc``), with the flow's hold margin of 0.1 ns. The hold arcs that move are drop-in items. The layout times ``scan_en`` and ``test_mode`` in the functional clock from the pin's edge. Sign-off's functional mode holds them constant and its shift mode gives them 29.7 ns, so the west interface's 3.9 ns would only have buffered a static net.
 
@@ -683,7 +683,7 @@ Overflow at global route         9,702 tracks, 3.5% of the die above 100%
 Clock tree and repair
 ~~~~~~~~~~~~~~~~~~~~~
 
-The tree is revision D's: an ``sg13g2_inv_8`` root (``clk`` drives 1.9344 um² of gate), the SRAMs' clocks 0.8 ns early, and the solvers' phase gates behind the solvers' own gates. Since the reset mends its cells are revision F's, inverters and buffers no larger than ``sg13g2_buf_2`` (``E_CTS_BUF_LIST`` in revision E's make include), which draw less internal power than the larger buffers of the same drive (section Revision F). ``make e-port-clock`` reports the clock arrival at the port registers against revision D's after the tree and routed, without a limit. The flow repairs setup to zero and hold 0.1 ns past zero, with 15% of every load limit in hand (``CAP_MARGIN``), and the closure stage on the routed database repairs the last misses on extracted wires aiming at 0.05 ns, as in revision D. Revision D's setup margin of 0.08 ns missed the energy goal in every layout tried. Of two layouts that differ only in the margin, zero drew 15.557 mW against 16.029 mW and kept setup at +0.059 against +0.067 ns, so it is better in energy and 0.008 ns worse in setup, which the plan's rule does not allow and the review table lists (E9). The closure stage also buffers every net whose driver is loaded beyond 90% of its limit on the extracted wires, because three configuration nets across band A came out 3 to 4% over 300 fF (runs record "Revision E closure").
+The tree is revision D's: an ``sg13g2_inv_8`` root (``clk`` drives 1.9344 um² of gate), the SRAMs' clocks 0.8 ns early, and the solvers' phase gates behind the solvers' own gates. Since the reset mends its cells are revision F's, inverters and buffers no larger than ``sg13g2_buf_2`` (``E_CTS_BUF_LIST`` in revision E's make include), which draw less internal power than the larger buffers of the same drive (section Revision F). ``make e-port-clock`` reports the clock arrival at the port registers against revision D's after the tree and routed, without a limit. The flow repairs setup to zero and hold 0.1 ns past zero, with 15% of every load limit in hand (``CAP_MARGIN``), and the closure stage on the routed database repairs the last misses on extracted wires aiming at 0.05 ns, as in revision D. On the third layout of the reset mends sign-off read +0.037 ns, under the plan's 0.044 ns; aimed at 0.09 ns, as revision F's is, the closure left -0.344 ns on the FFT's path from its slot count to the SPEC wrappers' addresses, and 0.05 ns was kept (runs record "Reset mends"). Revision D's setup margin of 0.08 ns missed the energy goal in every layout tried. Of two layouts that differ only in the margin, zero drew 15.557 mW against 16.029 mW and kept setup at +0.059 against +0.067 ns, so it is better in energy and 0.008 ns worse in setup, which the plan's rule does not allow and the review table lists (E9). The closure stage also buffers every net whose driver is loaded beyond 90% of its limit on the extracted wires, because three configuration nets across band A came out 3 to 4% over 300 fF (runs record "Revision E closure").
 
 Power
 ~~~~~
@@ -813,7 +813,7 @@ The repair margin of zero and the port constraints are revision E's. Revision F 
 Sign-off
 ~~~~~~~~
 
-Revision F must pass sign-off on the locked limits of ``bragg_f`` at 8.87784 ns with the updated rules and the cell Liberty 0.1.4: setup at least +0.044 ns at slow, hold met in both modes at every corner, no banned instance, IR drop within 3%, the die at most 2,985,000 um², and ``workload_energy_nj`` at most 177,700. A first timing run on its first routed database showed that sign-off's constrained and electrical checks accept the tied spares (runs record "Revision F spare plan"). The record run gives SIGNOFF PASS: setup +0.060 ns and hold +0.063 ns, IR drop 0.244%, no banned instance, 15.568 mW and 176,598 nJ on the workload, within the energy goal (runs record "Revision F closure").
+Revision F must pass sign-off on the locked limits of ``bragg_f`` at 8.87784 ns with the updated rules and the cell Liberty 0.1.4: setup at least +0.044 ns at slow, hold met in both modes at every corner, no banned instance, IR drop within 3%, the die at most 2,985,000 um², and ``workload_energy_nj`` at most 177,700. A first timing run on its first routed database showed that sign-off's constrained and electrical checks accept the tied spares (runs record "Revision F spare plan"). Release 6.0's record run gave SIGNOFF PASS: setup +0.060 ns and hold +0.063 ns, IR drop 0.244%, no banned instance, 15.568 mW and 176,598 nJ on the workload, within the energy goal (runs record "Revision F closure"). The record run of the reset mends' layout fails only the RTL check's cycle 0 on HOLD2's pins, which stands as the command's (runs record "Reset mends").
 
 Metal revision 2
 ----------------
@@ -978,4 +978,4 @@ It is checked by sign-off's power on the routed database, beside the pattern tab
 Sign-off
 ~~~~~~~~
 
-Revision G must pass sign-off on the locked limits of ``bragg_g`` at 8.87784 ns with the updated rules and the cell Liberty 0.1.4: setup at least +0.044 ns at slow, hold met in both modes at every corner, no banned instance, IR drop within 3%, the die at most 2,985,000 um², and ``workload_energy_nj`` at most 181,400. The placed and final netlists must be proven equal to the RTL, scan must shift through every chain, and the four-state check and the spoiled reset cases must pass. The record run gives SIGNOFF PASS: setup +0.097 ns and hold +0.038 ns, IR drop 0.266%, no banned instance, 15.172 mW and 172,104 nJ on the workload (runs record "Revision G closure").
+Revision G must pass sign-off on the locked limits of ``bragg_g`` at 8.87784 ns with the updated rules and the cell Liberty 0.1.4: setup at least +0.044 ns at slow, hold met in both modes at every corner, no banned instance, IR drop within 3%, the die at most 2,985,000 um², and ``workload_energy_nj`` at most 181,400. The placed and final netlists must be proven equal to the RTL, scan must shift through every chain, and the four-state check and the spoiled reset cases must pass. Release 7.0's record run gave SIGNOFF PASS: setup +0.097 ns and hold +0.038 ns, IR drop 0.266%, no banned instance, 15.172 mW and 172,104 nJ on the workload (runs record "Revision G closure"). The record run of the reset mends' third layout gives SIGNOFF PASS: setup +0.093 ns and hold +0.047 ns, IR drop 0.296%, no banned instance, 15.504 mW and 175,867 nJ (runs record "Reset mends").
