@@ -382,7 +382,7 @@ e-views:
 
 e-checks:
 	test -f $(HANDOFF_D_OUT)/bragg.lef -a -f $(D_CLOSE)/6_final.odb || { echo "e-checks: build revision D's views first"; exit 1; }
-	$(MAKE) e-check e-check-test
+	$(MAKE) e-check e-check-test e-close-test
 	python3 scripts/tie_loads.py $(E_FLOW_FINAL)/bragg.v
 	$(MAKE) e-check-routed
 	$(MAKE) e-port-clock

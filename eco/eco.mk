@@ -147,6 +147,59 @@ define eco_stage
 	grep '^eco:' $(ECO_RUN)/$(2).log
 endef
 
+# Extract a routed DEF as sign-off does, at each corner's capacitance
+# $(1) is the DEF, $(2) the path of the SPEF files without the corner,
+# $(3) the thread count, $(4) the LEFs and $(5) the rules.
+routed_extract = HANDOFF_LEFS="$(4)" HANDOFF_DEF=$(1) HANDOFF_RULES=$(5) HANDOFF_SPEF=$(2)_nominal.spef.part \
+	openroad -exit -no_init -threads $(3) $(CURDIR)/flow/handoff_spef.tcl > $(2)_extract.log 2>&1 \
+	&& mv $(2)_nominal.spef.part $(2)_nominal.spef \
+	&& awk '!done && $$0 == "*C_UNIT 1 PF" {print "*C_UNIT $(word 1,$(ECO_SPREAD)) PF"; done = 1; next} {print}' \
+		$(2)_nominal.spef > $(2)_slow.spef \
+	&& awk '!done && $$0 == "*C_UNIT 1 PF" {print "*C_UNIT $(word 2,$(ECO_SPREAD)) PF"; done = 1; next} {print}' \
+		$(2)_nominal.spef > $(2)_fast.spef \
+	&& grep -qx '\*C_UNIT $(word 1,$(ECO_SPREAD)) PF' $(2)_slow.spef \
+	&& grep -qx '\*C_UNIT $(word 2,$(ECO_SPREAD)) PF' $(2)_fast.spef
+
+# Close a routed database in rounds
+# Each round repairs on extracted wires, routes, and is extracted and checked
+# again, because the incremental route also moves nets that the repair did
+# not touch. A round that misses CLOSE_SETUP_FLOOR or CLOSE_HOLD_FLOOR on its
+# own extraction starts the next round from its result. The closure rule
+# sets CLOSE_DIR, CLOSE_ODB (the routed database), CLOSE_SPEF (its SPEF
+# files without the corner), CLOSE_THREADS, CLOSE_LEFS, CLOSE_RULES,
+# CLOSE_ROUNDS and CLOSE_STAGE, the stage's own ECO_ settings. An empty
+# CLOSE_HOLD_FLOOR leaves hold to sign-off.
+define close_rounds
+	@test -n "$(PNR_EXE)" || { echo "close: PNR_EXE is not set"; exit 1; }
+	rm -rf $(CLOSE_DIR)/round_* $(CLOSE_DIR)/6_final.def $(CLOSE_DIR)/6_final.odb $(CLOSE_DIR)/6_final.v
+	@odb=$(CLOSE_ODB); spef=$(CLOSE_SPEF); : > $(CLOSE_DIR)/6_final.changes; : > $(CLOSE_DIR)/close.log; \
+	for round in $$(seq 1 $(CLOSE_ROUNDS)); do \
+		work=$(CLOSE_DIR)/round_$$round; mkdir -p $$work; \
+		echo "close: round $$round from $$odb"; \
+		$(CLOSE_STAGE) ECO_STAGE=repair ECO_NAME=6_final ECO_ODB=$$odb ECO_SPEF_SLOW=$${spef}_slow.spef \
+			ECO_SPEF_FAST=$${spef}_fast.spef ECO_OUT=$$work \
+			$(PNR_EXE) -exit -no_init -threads $(CLOSE_THREADS) $(CURDIR)/eco/eco.tcl > $$work/close.log 2>&1 \
+			|| { tail -30 $$work/close.log; exit 1; }; \
+		grep '^eco:' $$work/close.log | grep -v 'resized in a new place'; \
+		cat $$work/close.log >> $(CLOSE_DIR)/close.log; \
+		cat $$work/6_final.changes >> $(CLOSE_DIR)/6_final.changes; \
+		$(call routed_extract,$$work/6_final.def,$$work/6_final,$(CLOSE_THREADS),$(CLOSE_LEFS),$(CLOSE_RULES)) \
+			|| { tail -20 $$work/6_final_extract.log; exit 1; }; \
+		status=0; $(CLOSE_STAGE) ECO_STAGE=check ECO_ODB=$$work/6_final.odb ECO_SPEF_SLOW=$$work/6_final_slow.spef \
+			ECO_SPEF_FAST=$$work/6_final_fast.spef ECO_OUT=$$work \
+			ECO_CHECK_SETUP=$(CLOSE_SETUP_FLOOR) ECO_CHECK_HOLD=$(CLOSE_HOLD_FLOOR) \
+			$(PNR_EXE) -exit -no_init -threads $(CLOSE_THREADS) $(CURDIR)/eco/eco.tcl > $$work/check.log 2>&1 || status=$$?; \
+		grep '^eco:' $$work/check.log; \
+		if [ $$status -eq 0 ]; then \
+			for kind in odb v def; do cp $$work/6_final.$$kind $(CLOSE_DIR)/6_final.$$kind || exit 1; done; \
+			exit 0; \
+		fi; \
+		test $$status -eq 2 || { tail -30 $$work/check.log; exit 1; }; \
+		odb=$$work/6_final.odb; spef=$$work/6_final; \
+	done; \
+	echo "close: FAIL the routed timing still misses after $(CLOSE_ROUNDS) rounds"; exit 1
+endef
+
 eco-run: $(ECO_RESULTS)/6_final.def
 
 # Split the banned gates

@@ -89,8 +89,8 @@ proc cell_places {block} {
 }
 
 set stage [value ECO_STAGE]
-if {$stage ni {split repair}} {
-    fail "ECO_STAGE is $stage, not split or repair"
+if {$stage ni {split repair check}} {
+    fail "ECO_STAGE is $stage, not split, repair or check"
 }
 set out [value ECO_OUT]
 source [input ECO_KIT_CELLS]
@@ -125,13 +125,58 @@ foreach lib $fast_libs {
 # Read the extracted wires ahead of the constraints
 # The port budgets count from a reference register that the constraints pick
 # from the clock arrivals, which sign-off takes with its parasitics read.
-if {$stage eq "repair"} {
+if {$stage in {repair check}} {
     read_spef -corner slow [input ECO_SPEF_SLOW]
     read_spef -corner fast [input ECO_SPEF_FAST]
 }
 set ::clock_tree_built 1
 read_sdc [input ECO_SDC]
 set_propagated_clock [all_clocks]
+
+# Check a routed stage on the extraction of its own wires
+# Repair times the nets that it changes on estimates, and the incremental
+# route moves nets that it did not change, so each round of a closure is
+# extracted again and checked here. Exit 2 asks for another round.
+if {$stage eq "check"} {
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"} {
+            incr unrouted
+        }
+    }
+    with_output_to_variable annotation { report_parasitic_annotation }
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]
+        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+        fail "no parasitic annotation count in: $annotation"
+    }
+    puts "eco: $missing drivers without parasitics ($unrouted nets without wires), $partial in part"
+    if {$partial > 0 || $missing > $unrouted} {
+        fail "the extracted wires do not fit [file tail $::env(ECO_ODB)]"
+    }
+    # A stage whose timer reads hold at the ports unlike sign-off leaves
+    # ECO_CHECK_HOLD empty, and sign-off's hold check alone judges hold.
+    set setup_floor [setting ECO_CHECK_SETUP]
+    set hold_floor ""
+    if {[info exists ::env(ECO_CHECK_HOLD)] && $::env(ECO_CHECK_HOLD) ne ""} {
+        set hold_floor [setting ECO_CHECK_HOLD]
+    }
+    lassign [timing_line "routed, extracted"] setup hold
+    set missed [expr {$setup < $setup_floor || ($hold_floor ne "" && $hold < $hold_floor)}]
+    set floors [format "setup %.3f ns" $setup_floor]
+    if {$hold_floor ne ""} {
+        append floors [format " and hold %.3f ns" $hold_floor]
+    }
+    if {!$missed} {
+        puts "eco: routed timing meets the floor of $floors"
+        exit 0
+    }
+    report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -format end
+    if {$hold_floor ne ""} {
+        report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -format end
+    }
+    puts "eco: MISS routed timing is under the floor of $floors"
+    exit 2
+}
 
 # Record where every cell stood
 set start [cell_places $block]

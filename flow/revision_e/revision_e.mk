@@ -140,16 +140,16 @@ e-finish: e-route
 	$(E_FLOW_MAKE) finish
 
 # Close the last misses on the routed database, as revision D does
+# The closure aims at 0.05 ns on the extracted wires. Its incremental route
+# also moves nets whose cells it did not change, so each round is extracted
+# again and checked against the specification's +0.044 ns plus the router's
+# spread against sign-off (0.006 ns), and a round under that floor starts
+# the next one from its result.
 E_CLOSE         = $(E_FLOW_WORK)/results/ihp-sg13g2/bragg/revision_e_close
-# The closure aims at 0.05 ns. On the third layout of the reset mends it met
-# that by its own timer and sign-off read +0.037 ns on solver 1's path from
-# the multiplier's accumulator into the CORDIC, under the plan's 0.044 ns.
-# Aimed at 0.09 ns, as revision F's is, it read +0.094 ns, and sign-off read
-# -0.344 ns on the FFT's path from its slot count to the SPEC wrappers'
-# addresses, which crosses the middle row twice, with the path's cells in
-# the same places and sizes as at 0.05 ns (runs record "Reset mends").
 E_CLOSE_SETUP  ?= 0.05
 E_CLOSE_HOLD   ?= 0.02
+E_CLOSE_SETUP_FLOOR ?= 0.05
+E_CLOSE_ROUNDS ?= 4
 # No frozen check holds this layout, so a resized cell with no room where it
 # stood may take the place that legalization gives it
 E_CLOSE_MOVES  ?= 1
@@ -171,26 +171,55 @@ $(E_CLOSE)/6_final_%.spef: $(E_CLOSE)/6_final_nominal.spef
 	grep -qx '\*C_UNIT $(E_UNIT) PF' $@.part
 	mv $@.part $@
 
-# A stamp file starts the closure again when its margins change
+# A stamp file starts the closure again when its settings change
 E_CLOSE_STAMP    = $(E_ROOT)/close_settings.txt
-E_CLOSE_SETTINGS = SETUP=$(E_CLOSE_SETUP) HOLD=$(E_CLOSE_HOLD) MOVES=$(E_CLOSE_MOVES)
+E_CLOSE_SETTINGS = SETUP=$(E_CLOSE_SETUP) HOLD=$(E_CLOSE_HOLD) MOVES=$(E_CLOSE_MOVES) FLOOR=$(E_CLOSE_SETUP_FLOOR) ROUNDS=$(E_CLOSE_ROUNDS)
 
 $(E_CLOSE_STAMP): FORCE
 	@mkdir -p $(@D)
 	@echo "$(E_CLOSE_SETTINGS)" | cmp -s - $@ || echo "$(E_CLOSE_SETTINGS)" > $@
 
+# The closure's timer reads the ready output's hold about 0.03 ns under
+# sign-off, because it picks the port budgets' reference register over both
+# corners at once, so the rounds check setup alone and sign-off judges hold.
+$(E_CLOSE)/6_final.def: CLOSE_DIR = $(E_CLOSE)
+$(E_CLOSE)/6_final.def: CLOSE_ODB = $(E_FLOW_RESULTS)/6_final.odb
+$(E_CLOSE)/6_final.def: CLOSE_SPEF = $(E_CLOSE)/6_final
+$(E_CLOSE)/6_final.def: CLOSE_THREADS = $(E_THREADS)
+$(E_CLOSE)/6_final.def: CLOSE_LEFS = $(E_CLOSE_LEFS)
+$(E_CLOSE)/6_final.def: CLOSE_RULES = $(ECO_RULES)
+$(E_CLOSE)/6_final.def: CLOSE_ROUNDS = $(E_CLOSE_ROUNDS)
+$(E_CLOSE)/6_final.def: CLOSE_SETUP_FLOOR = $(E_CLOSE_SETUP_FLOOR)
+$(E_CLOSE)/6_final.def: CLOSE_HOLD_FLOOR =
+$(E_CLOSE)/6_final.def: CLOSE_STAGE = ECO_SDC=$(E_CLOSE_SDC) ECO_SETUP_MARGIN=$(E_CLOSE_SETUP) ECO_HOLD_MARGIN=$(E_CLOSE_HOLD) \
+	ECO_REPAIR_HOOK=$(E_CLOSE_HOOK) ECO_RESIZED_MAY_MOVE=$(E_CLOSE_MOVES) $(ECO_SESSION)
 $(E_CLOSE)/6_final.def: $(E_CLOSE)/6_final_slow.spef $(E_CLOSE)/6_final_fast.spef $(CURDIR)/eco/eco.tcl \
 		$(E_CLOSE_SDC) $(E_LAYOUT_PORTS) $(E_CLOSE_HOOK) $(E_CLOSE_STAMP) | eco-cells
 	cp $(E_FLOW_RESULTS)/6_final.sdc $(@D)/6_final.sdc
-	ECO_STAGE=repair ECO_NAME=6_final ECO_ODB=$(E_FLOW_RESULTS)/6_final.odb ECO_SDC=$(E_CLOSE_SDC) \
-		ECO_SPEF_SLOW=$(E_CLOSE)/6_final_slow.spef ECO_SPEF_FAST=$(E_CLOSE)/6_final_fast.spef \
-		ECO_SETUP_MARGIN=$(E_CLOSE_SETUP) ECO_HOLD_MARGIN=$(E_CLOSE_HOLD) ECO_REPAIR_HOOK=$(E_CLOSE_HOOK) \
-		$(ECO_SESSION) ECO_OUT=$(E_CLOSE) ECO_RESIZED_MAY_MOVE=$(E_CLOSE_MOVES) \
-		$(PNR_EXE) -exit -no_init -threads $(E_THREADS) $(CURDIR)/eco/eco.tcl > $(E_CLOSE)/close.log 2>&1 \
-		|| { tail -30 $(E_CLOSE)/close.log; exit 1; }
-	grep '^eco:' $(E_CLOSE)/close.log
+	$(close_rounds)
 
 e-close: $(E_CLOSE)/6_final.def
+
+# Show the closure's routed check refusing a SPEF without one net, and
+# asking for another round below a floor over the first round's setup
+E_CLOSE_TEST = $(E_ROOT)/close_test
+E_CLOSE_CHECK = $(ECO_SESSION) ECO_STAGE=check ECO_SDC=$(E_CLOSE_SDC) ECO_ODB=$(E_CLOSE)/round_1/6_final.odb \
+	ECO_SPEF_FAST=$(E_CLOSE)/round_1/6_final_fast.spef ECO_OUT=$(E_CLOSE_TEST) \
+	$(PNR_EXE) -exit -no_init -threads $(E_THREADS) $(CURDIR)/eco/eco.tcl
+
+.PHONY: e-close-test
+e-close-test: $(E_CLOSE)/6_final.def | eco-cells
+	mkdir -p $(E_CLOSE_TEST)
+	awk '!done && /^\*D_NET/ {skip = 1} skip && /^\*END/ {skip = 0; done = 1; next} !skip {print}' \
+		$(E_CLOSE)/round_1/6_final_slow.spef > $(E_CLOSE_TEST)/one_net_less.spef
+	status=0; ECO_SPEF_SLOW=$(E_CLOSE_TEST)/one_net_less.spef ECO_CHECK_SETUP=$(E_CLOSE_SETUP_FLOOR) \
+		$(E_CLOSE_CHECK) > $(E_CLOSE_TEST)/one_net_less.log 2>&1 || status=$$?; test $$status -eq 1
+	grep "^eco: FAIL the extracted wires do not fit 6_final.odb" $(E_CLOSE_TEST)/one_net_less.log
+	@echo "test: the routed check refused a SPEF without one of the database's nets"
+	status=0; ECO_SPEF_SLOW=$(E_CLOSE)/round_1/6_final_slow.spef ECO_CHECK_SETUP=1.0 \
+		$(E_CLOSE_CHECK) > $(E_CLOSE_TEST)/high_floor.log 2>&1 || status=$$?; test $$status -eq 2
+	grep "^eco: MISS routed timing is under the floor of setup 1.000 ns" $(E_CLOSE_TEST)/high_floor.log
+	@echo "test: the routed check asked for another round under a floor of 1 ns"
 
 # Last stage before the GDS
 # The GDS is merged from the 6_final database in E_FINAL_DIR, which the
