@@ -163,12 +163,11 @@ routed_extract = HANDOFF_LEFS="$(4)" HANDOFF_DEF=$(1) HANDOFF_RULES=$(5) HANDOFF
 # Close a routed database in rounds
 # Each round repairs on extracted wires, routes, and is extracted and checked
 # again, because the incremental route also moves nets that the repair did
-# not touch. A round that misses CLOSE_SETUP_FLOOR or CLOSE_HOLD_FLOOR on its
-# own extraction starts the next round from its result. The closure rule
+# not touch. A round whose setup on its own extraction is under
+# CLOSE_SETUP_FLOOR starts the next round from its result. The closure rule
 # sets CLOSE_DIR, CLOSE_ODB (the routed database), CLOSE_SPEF (its SPEF
 # files without the corner), CLOSE_THREADS, CLOSE_LEFS, CLOSE_RULES,
-# CLOSE_ROUNDS and CLOSE_STAGE, the stage's own ECO_ settings. An empty
-# CLOSE_HOLD_FLOOR leaves hold to sign-off.
+# CLOSE_ROUNDS and CLOSE_STAGE, the stage's own ECO_ settings.
 define close_rounds
 	@test -n "$(PNR_EXE)" || { echo "close: PNR_EXE is not set"; exit 1; }
 	rm -rf $(CLOSE_DIR)/round_* $(CLOSE_DIR)/6_final.def $(CLOSE_DIR)/6_final.odb $(CLOSE_DIR)/6_final.v
@@ -187,7 +186,7 @@ define close_rounds
 			|| { tail -20 $$work/6_final_extract.log; exit 1; }; \
 		status=0; $(CLOSE_STAGE) ECO_STAGE=check ECO_ODB=$$work/6_final.odb ECO_SPEF_SLOW=$$work/6_final_slow.spef \
 			ECO_SPEF_FAST=$$work/6_final_fast.spef ECO_OUT=$$work \
-			ECO_CHECK_SETUP=$(CLOSE_SETUP_FLOOR) ECO_CHECK_HOLD=$(CLOSE_HOLD_FLOOR) \
+			ECO_CHECK_SETUP=$(CLOSE_SETUP_FLOOR) \
 			$(PNR_EXE) -exit -no_init -threads $(CLOSE_THREADS) $(CURDIR)/eco/eco.tcl > $$work/check.log 2>&1 || status=$$?; \
 		grep '^eco:' $$work/check.log; \
 		if [ $$status -eq 0 ]; then \
@@ -197,7 +196,7 @@ define close_rounds
 		test $$status -eq 2 || { tail -30 $$work/check.log; exit 1; }; \
 		odb=$$work/6_final.odb; spef=$$work/6_final; \
 	done; \
-	echo "close: FAIL the routed timing still misses after $(CLOSE_ROUNDS) rounds"; exit 1
+	echo "close: FAIL routed setup is still under $(CLOSE_SETUP_FLOOR) ns after $(CLOSE_ROUNDS) rounds"; exit 1
 endef
 
 eco-run: $(ECO_RESULTS)/6_final.def
@@ -224,12 +223,25 @@ $(ECO_SPLIT)_%.spef: $(ECO_SPLIT)_nominal.spef
 # On the closed frozen database, repair shifted one start cell beside a new
 # buffer in every round, and the cell put back overlapped it again; new cells
 # are therefore settled around the start cells put back (ECO_SETTLE_PUSHED).
+# Each round is extracted again and checked against the specification's
+# setup of zero plus the router's spread against sign-off (0.006 ns).
+ECO_SETUP_FLOOR ?= 0.006
+ECO_ROUNDS      ?= 4
+
+$(ECO_RESULTS)/6_final.def: CLOSE_DIR = $(ECO_RESULTS)
+$(ECO_RESULTS)/6_final.def: CLOSE_ODB = $(ECO_SPLIT).odb
+$(ECO_RESULTS)/6_final.def: CLOSE_SPEF = $(ECO_SPLIT)
+$(ECO_RESULTS)/6_final.def: CLOSE_THREADS = $(ECO_RUN_THREADS)
+$(ECO_RESULTS)/6_final.def: CLOSE_LEFS = $(ECO_LEFS)
+$(ECO_RESULTS)/6_final.def: CLOSE_RULES = $(ECO_RULES)
+$(ECO_RESULTS)/6_final.def: CLOSE_ROUNDS = $(ECO_ROUNDS)
+$(ECO_RESULTS)/6_final.def: CLOSE_SETUP_FLOOR = $(ECO_SETUP_FLOOR)
+$(ECO_RESULTS)/6_final.def: CLOSE_STAGE = ECO_SDC=$(ECO_REPAIR_SDC) ECO_SETTLE_PUSHED=1 ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) $(ECO_SESSION)
 $(ECO_RESULTS)/6_final.def: $(ECO_SPLIT).odb $(ECO_SPLIT)_slow.spef $(ECO_SPLIT)_fast.spef $(CURDIR)/eco/eco.tcl \
 		$(ECO_REPAIR_SDC) $(ECO_REPAIR_HOOK) | eco-cells
 	cp $(ECO_FROZEN)/6_final.sdc $(@D)/6_final.sdc
-	$(call eco_stage,ECO_STAGE=repair ECO_NAME=6_final ECO_ODB=$(ECO_SPLIT).odb ECO_SDC=$(ECO_REPAIR_SDC) \
-		ECO_SPEF_SLOW=$(ECO_SPLIT)_slow.spef ECO_SPEF_FAST=$(ECO_SPLIT)_fast.spef ECO_SETTLE_PUSHED=1 \
-		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK),repair)
+	$(close_rounds)
 
 # Merge the GDS, copy the views where sign-off reads them and count the changes
 ECO_GDS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \

@@ -144,37 +144,39 @@ if {$stage eq "check"} {
             incr unrouted
         }
     }
+
+    # Count open outputs, such as those of spare cells, which the timer
+    # lists as drivers without parasitics
+    set open 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+                incr open
+            }
+        }
+    }
     with_output_to_variable annotation { report_parasitic_annotation }
     if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]
         || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
         fail "no parasitic annotation count in: $annotation"
     }
-    puts "eco: $missing drivers without parasitics ($unrouted nets without wires), $partial in part"
-    if {$partial > 0 || $missing > $unrouted} {
+    puts "eco: $missing drivers without parasitics ($unrouted nets without wires, $open open outputs), $partial in part"
+    if {$partial > 0 || $missing > $unrouted + $open} {
         fail "the extracted wires do not fit [file tail $::env(ECO_ODB)]"
     }
-    # A stage whose timer reads hold at the ports unlike sign-off leaves
-    # ECO_CHECK_HOLD empty, and sign-off's hold check alone judges hold.
+
+    # Check setup alone
+    # With both corners loaded the timer picks the port budgets' reference
+    # register over both at once, and reads the ready output's hold up to
+    # 0.03 ns under sign-off, so sign-off's own check judges hold.
     set setup_floor [setting ECO_CHECK_SETUP]
-    set hold_floor ""
-    if {[info exists ::env(ECO_CHECK_HOLD)] && $::env(ECO_CHECK_HOLD) ne ""} {
-        set hold_floor [setting ECO_CHECK_HOLD]
-    }
     lassign [timing_line "routed, extracted"] setup hold
-    set missed [expr {$setup < $setup_floor || ($hold_floor ne "" && $hold < $hold_floor)}]
-    set floors [format "setup %.3f ns" $setup_floor]
-    if {$hold_floor ne ""} {
-        append floors [format " and hold %.3f ns" $hold_floor]
-    }
-    if {!$missed} {
-        puts "eco: routed timing meets the floor of $floors"
+    if {$setup >= $setup_floor} {
+        puts [format "eco: routed setup meets the floor of %.3f ns" $setup_floor]
         exit 0
     }
     report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -format end
-    if {$hold_floor ne ""} {
-        report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -format end
-    }
-    puts "eco: MISS routed timing is under the floor of $floors"
+    puts [format "eco: MISS routed setup is under the floor of %.3f ns" $setup_floor]
     exit 2
 }
 

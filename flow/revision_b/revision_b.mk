@@ -116,6 +116,8 @@ b-finish: b-route
 B_CLOSE         = $(B_FLOW_WORK)/results/ihp-sg13g2/bragg/revision_b_close
 B_CLOSE_SETUP  ?= 0.1
 B_CLOSE_HOLD   ?= 0.02
+B_CLOSE_SETUP_FLOOR ?= 0.05
+B_CLOSE_ROUNDS ?= 4
 # No frozen check holds this layout, so a resized cell with no room where it
 # stood may take the place that legalization gives it
 B_CLOSE_MOVES  ?= 1
@@ -135,16 +137,20 @@ $(B_CLOSE)/6_final_%.spef: $(B_CLOSE)/6_final_nominal.spef
 	grep -qx '\*C_UNIT $(B_UNIT) PF' $@.part
 	mv $@.part $@
 
+$(B_CLOSE)/6_final.def: CLOSE_DIR = $(B_CLOSE)
+$(B_CLOSE)/6_final.def: CLOSE_ODB = $(B_FLOW_RESULTS)/6_final.odb
+$(B_CLOSE)/6_final.def: CLOSE_SPEF = $(B_CLOSE)/6_final
+$(B_CLOSE)/6_final.def: CLOSE_THREADS = $(B_THREADS)
+$(B_CLOSE)/6_final.def: CLOSE_LEFS = $(B_CLOSE_LEFS)
+$(B_CLOSE)/6_final.def: CLOSE_RULES = $(ECO_RULES)
+$(B_CLOSE)/6_final.def: CLOSE_ROUNDS = $(B_CLOSE_ROUNDS)
+$(B_CLOSE)/6_final.def: CLOSE_SETUP_FLOOR = $(B_CLOSE_SETUP_FLOOR)
+$(B_CLOSE)/6_final.def: CLOSE_STAGE = ECO_SDC=$(ECO_REPAIR_SDC) ECO_SETUP_MARGIN=$(B_CLOSE_SETUP) ECO_HOLD_MARGIN=$(B_CLOSE_HOLD) \
+	ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) ECO_RESIZED_MAY_MOVE=$(B_CLOSE_MOVES) $(ECO_SESSION)
 $(B_CLOSE)/6_final.def: $(B_CLOSE)/6_final_slow.spef $(B_CLOSE)/6_final_fast.spef $(CURDIR)/eco/eco.tcl \
 		$(ECO_REPAIR_SDC) $(ECO_REPAIR_HOOK) | eco-cells
 	cp $(B_FLOW_RESULTS)/6_final.sdc $(@D)/6_final.sdc
-	ECO_STAGE=repair ECO_NAME=6_final ECO_ODB=$(B_FLOW_RESULTS)/6_final.odb ECO_SDC=$(ECO_REPAIR_SDC) \
-		ECO_SPEF_SLOW=$(B_CLOSE)/6_final_slow.spef ECO_SPEF_FAST=$(B_CLOSE)/6_final_fast.spef \
-		ECO_SETUP_MARGIN=$(B_CLOSE_SETUP) ECO_HOLD_MARGIN=$(B_CLOSE_HOLD) ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) \
-		$(ECO_SESSION) ECO_OUT=$(B_CLOSE) ECO_RESIZED_MAY_MOVE=$(B_CLOSE_MOVES) \
-		$(PNR_EXE) -exit -no_init -threads $(B_THREADS) $(CURDIR)/eco/eco.tcl > $(B_CLOSE)/close.log 2>&1 \
-		|| { tail -30 $(B_CLOSE)/close.log; exit 1; }
-	grep '^eco:' $(B_CLOSE)/close.log
+	$(close_rounds)
 
 b-close: $(B_CLOSE)/6_final.def
 

@@ -123,6 +123,8 @@ c-finish: c-route
 C_CLOSE         = $(C_FLOW_WORK)/results/ihp-sg13g2/bragg/revision_c_close
 C_CLOSE_SETUP  ?= 0.05
 C_CLOSE_HOLD   ?= 0.02
+C_CLOSE_SETUP_FLOOR ?= 0.05
+C_CLOSE_ROUNDS ?= 4
 C_CLOSE_LEFS    = $(ECO_LEFS)
 
 $(C_CLOSE)/6_final_nominal.spef: $(C_FLOW_RESULTS)/6_final.odb $(CURDIR)/flow/handoff_spef.tcl | c-platform
@@ -139,16 +141,20 @@ $(C_CLOSE)/6_final_%.spef: $(C_CLOSE)/6_final_nominal.spef
 	grep -qx '\*C_UNIT $(C_UNIT) PF' $@.part
 	mv $@.part $@
 
+$(C_CLOSE)/6_final.def: CLOSE_DIR = $(C_CLOSE)
+$(C_CLOSE)/6_final.def: CLOSE_ODB = $(C_FLOW_RESULTS)/6_final.odb
+$(C_CLOSE)/6_final.def: CLOSE_SPEF = $(C_CLOSE)/6_final
+$(C_CLOSE)/6_final.def: CLOSE_THREADS = $(C_THREADS)
+$(C_CLOSE)/6_final.def: CLOSE_LEFS = $(C_CLOSE_LEFS)
+$(C_CLOSE)/6_final.def: CLOSE_RULES = $(ECO_RULES)
+$(C_CLOSE)/6_final.def: CLOSE_ROUNDS = $(C_CLOSE_ROUNDS)
+$(C_CLOSE)/6_final.def: CLOSE_SETUP_FLOOR = $(C_CLOSE_SETUP_FLOOR)
+$(C_CLOSE)/6_final.def: CLOSE_STAGE = ECO_SDC=$(ECO_REPAIR_SDC) ECO_SETUP_MARGIN=$(C_CLOSE_SETUP) ECO_HOLD_MARGIN=$(C_CLOSE_HOLD) \
+	ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) $(ECO_SESSION)
 $(C_CLOSE)/6_final.def: $(C_CLOSE)/6_final_slow.spef $(C_CLOSE)/6_final_fast.spef $(CURDIR)/eco/eco.tcl \
 		$(ECO_REPAIR_SDC) $(ECO_REPAIR_HOOK) | eco-cells
 	cp $(C_FLOW_RESULTS)/6_final.sdc $(@D)/6_final.sdc
-	ECO_STAGE=repair ECO_NAME=6_final ECO_ODB=$(C_FLOW_RESULTS)/6_final.odb ECO_SDC=$(ECO_REPAIR_SDC) \
-		ECO_SPEF_SLOW=$(C_CLOSE)/6_final_slow.spef ECO_SPEF_FAST=$(C_CLOSE)/6_final_fast.spef \
-		ECO_SETUP_MARGIN=$(C_CLOSE_SETUP) ECO_HOLD_MARGIN=$(C_CLOSE_HOLD) ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) \
-		$(ECO_SESSION) ECO_OUT=$(C_CLOSE) \
-		$(PNR_EXE) -exit -no_init -threads $(C_THREADS) $(CURDIR)/eco/eco.tcl > $(C_CLOSE)/close.log 2>&1 \
-		|| { tail -30 $(C_CLOSE)/close.log; exit 1; }
-	grep '^eco:' $(C_CLOSE)/close.log
+	$(close_rounds)
 
 c-close: $(C_CLOSE)/6_final.def
 

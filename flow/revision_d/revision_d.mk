@@ -125,6 +125,8 @@ d-finish: d-route
 D_CLOSE         = $(D_FLOW_WORK)/results/ihp-sg13g2/bragg/revision_d_close
 D_CLOSE_SETUP  ?= 0.05
 D_CLOSE_HOLD   ?= 0.02
+D_CLOSE_SETUP_FLOOR ?= 0.05
+D_CLOSE_ROUNDS ?= 4
 D_CLOSE_LEFS    = $(ECO_LEFS)
 D_CLOSE_HOOK   ?= $(CURDIR)/tools/eco_repair_d.tcl
 D_CLOSE_SDC     = $(CURDIR)/constraints/revision_d/close_reference.sdc
@@ -143,16 +145,20 @@ $(D_CLOSE)/6_final_%.spef: $(D_CLOSE)/6_final_nominal.spef
 	grep -qx '\*C_UNIT $(D_UNIT) PF' $@.part
 	mv $@.part $@
 
+$(D_CLOSE)/6_final.def: CLOSE_DIR = $(D_CLOSE)
+$(D_CLOSE)/6_final.def: CLOSE_ODB = $(D_FLOW_RESULTS)/6_final.odb
+$(D_CLOSE)/6_final.def: CLOSE_SPEF = $(D_CLOSE)/6_final
+$(D_CLOSE)/6_final.def: CLOSE_THREADS = $(D_THREADS)
+$(D_CLOSE)/6_final.def: CLOSE_LEFS = $(D_CLOSE_LEFS)
+$(D_CLOSE)/6_final.def: CLOSE_RULES = $(ECO_RULES)
+$(D_CLOSE)/6_final.def: CLOSE_ROUNDS = $(D_CLOSE_ROUNDS)
+$(D_CLOSE)/6_final.def: CLOSE_SETUP_FLOOR = $(D_CLOSE_SETUP_FLOOR)
+$(D_CLOSE)/6_final.def: CLOSE_STAGE = ECO_SDC=$(D_CLOSE_SDC) ECO_SETUP_MARGIN=$(D_CLOSE_SETUP) ECO_HOLD_MARGIN=$(D_CLOSE_HOLD) \
+	ECO_REPAIR_HOOK=$(D_CLOSE_HOOK) $(ECO_SESSION)
 $(D_CLOSE)/6_final.def: $(D_CLOSE)/6_final_slow.spef $(D_CLOSE)/6_final_fast.spef $(CURDIR)/eco/eco.tcl \
 		$(D_CLOSE_SDC) $(D_LAYOUT_PORTS) $(D_CLOSE_HOOK) | eco-cells
 	cp $(D_FLOW_RESULTS)/6_final.sdc $(@D)/6_final.sdc
-	ECO_STAGE=repair ECO_NAME=6_final ECO_ODB=$(D_FLOW_RESULTS)/6_final.odb ECO_SDC=$(D_CLOSE_SDC) \
-		ECO_SPEF_SLOW=$(D_CLOSE)/6_final_slow.spef ECO_SPEF_FAST=$(D_CLOSE)/6_final_fast.spef \
-		ECO_SETUP_MARGIN=$(D_CLOSE_SETUP) ECO_HOLD_MARGIN=$(D_CLOSE_HOLD) ECO_REPAIR_HOOK=$(D_CLOSE_HOOK) \
-		$(ECO_SESSION) ECO_OUT=$(D_CLOSE) \
-		$(PNR_EXE) -exit -no_init -threads $(D_THREADS) $(CURDIR)/eco/eco.tcl > $(D_CLOSE)/close.log 2>&1 \
-		|| { tail -30 $(D_CLOSE)/close.log; exit 1; }
-	grep '^eco:' $(D_CLOSE)/close.log
+	$(close_rounds)
 
 d-close: $(D_CLOSE)/6_final.def
 

@@ -179,9 +179,6 @@ $(E_CLOSE_STAMP): FORCE
 	@mkdir -p $(@D)
 	@echo "$(E_CLOSE_SETTINGS)" | cmp -s - $@ || echo "$(E_CLOSE_SETTINGS)" > $@
 
-# The closure's timer reads the ready output's hold about 0.03 ns under
-# sign-off, because it picks the port budgets' reference register over both
-# corners at once, so the rounds check setup alone and sign-off judges hold.
 $(E_CLOSE)/6_final.def: CLOSE_DIR = $(E_CLOSE)
 $(E_CLOSE)/6_final.def: CLOSE_ODB = $(E_FLOW_RESULTS)/6_final.odb
 $(E_CLOSE)/6_final.def: CLOSE_SPEF = $(E_CLOSE)/6_final
@@ -190,7 +187,6 @@ $(E_CLOSE)/6_final.def: CLOSE_LEFS = $(E_CLOSE_LEFS)
 $(E_CLOSE)/6_final.def: CLOSE_RULES = $(ECO_RULES)
 $(E_CLOSE)/6_final.def: CLOSE_ROUNDS = $(E_CLOSE_ROUNDS)
 $(E_CLOSE)/6_final.def: CLOSE_SETUP_FLOOR = $(E_CLOSE_SETUP_FLOOR)
-$(E_CLOSE)/6_final.def: CLOSE_HOLD_FLOOR =
 $(E_CLOSE)/6_final.def: CLOSE_STAGE = ECO_SDC=$(E_CLOSE_SDC) ECO_SETUP_MARGIN=$(E_CLOSE_SETUP) ECO_HOLD_MARGIN=$(E_CLOSE_HOLD) \
 	ECO_REPAIR_HOOK=$(E_CLOSE_HOOK) ECO_RESIZED_MAY_MOVE=$(E_CLOSE_MOVES) $(ECO_SESSION)
 $(E_CLOSE)/6_final.def: $(E_CLOSE)/6_final_slow.spef $(E_CLOSE)/6_final_fast.spef $(CURDIR)/eco/eco.tcl \
@@ -218,7 +214,7 @@ e-close-test: $(E_CLOSE)/6_final.def | eco-cells
 	@echo "test: the routed check refused a SPEF without one of the database's nets"
 	status=0; ECO_SPEF_SLOW=$(E_CLOSE)/round_1/6_final_slow.spef ECO_CHECK_SETUP=1.0 \
 		$(E_CLOSE_CHECK) > $(E_CLOSE_TEST)/high_floor.log 2>&1 || status=$$?; test $$status -eq 2
-	grep "^eco: MISS routed timing is under the floor of setup 1.000 ns" $(E_CLOSE_TEST)/high_floor.log
+	grep "^eco: MISS routed setup is under the floor of 1.000 ns" $(E_CLOSE_TEST)/high_floor.log
 	@echo "test: the routed check asked for another round under a floor of 1 ns"
 
 # Last stage before the GDS

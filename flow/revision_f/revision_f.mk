@@ -127,6 +127,8 @@ F_CLOSE         = $(F_FLOW_WORK)/results/ihp-sg13g2/bragg/revision_f_close
 # revision F closes to 0.09 ns.
 F_CLOSE_SETUP  ?= 0.09
 F_CLOSE_HOLD   ?= 0.02
+F_CLOSE_SETUP_FLOOR ?= 0.05
+F_CLOSE_ROUNDS ?= 4
 F_CLOSE_LEFS    = $(ECO_LEFS)
 F_CLOSE_HOOK   ?= $(CURDIR)/tools/eco_repair_e.tcl
 F_CLOSE_SDC     = $(CURDIR)/constraints/revision_e/close.sdc
@@ -145,16 +147,20 @@ $(F_CLOSE)/6_final_%.spef: $(F_CLOSE)/6_final_nominal.spef
 	grep -qx '\*C_UNIT $(F_UNIT) PF' $@.part
 	mv $@.part $@
 
+$(F_CLOSE)/6_final.def: CLOSE_DIR = $(F_CLOSE)
+$(F_CLOSE)/6_final.def: CLOSE_ODB = $(F_FLOW_RESULTS)/6_final.odb
+$(F_CLOSE)/6_final.def: CLOSE_SPEF = $(F_CLOSE)/6_final
+$(F_CLOSE)/6_final.def: CLOSE_THREADS = $(F_THREADS)
+$(F_CLOSE)/6_final.def: CLOSE_LEFS = $(F_CLOSE_LEFS)
+$(F_CLOSE)/6_final.def: CLOSE_RULES = $(ECO_RULES)
+$(F_CLOSE)/6_final.def: CLOSE_ROUNDS = $(F_CLOSE_ROUNDS)
+$(F_CLOSE)/6_final.def: CLOSE_SETUP_FLOOR = $(F_CLOSE_SETUP_FLOOR)
+$(F_CLOSE)/6_final.def: CLOSE_STAGE = ECO_SDC=$(F_CLOSE_SDC) ECO_SETUP_MARGIN=$(F_CLOSE_SETUP) ECO_HOLD_MARGIN=$(F_CLOSE_HOLD) \
+	ECO_REPAIR_HOOK=$(F_CLOSE_HOOK) $(ECO_SESSION)
 $(F_CLOSE)/6_final.def: $(F_CLOSE)/6_final_slow.spef $(F_CLOSE)/6_final_fast.spef $(CURDIR)/eco/eco.tcl \
 		$(F_CLOSE_SDC) $(F_LAYOUT_PORTS) $(F_CLOSE_HOOK) | eco-cells
 	cp $(F_FLOW_RESULTS)/6_final.sdc $(@D)/6_final.sdc
-	ECO_STAGE=repair ECO_NAME=6_final ECO_ODB=$(F_FLOW_RESULTS)/6_final.odb ECO_SDC=$(F_CLOSE_SDC) \
-		ECO_SPEF_SLOW=$(F_CLOSE)/6_final_slow.spef ECO_SPEF_FAST=$(F_CLOSE)/6_final_fast.spef \
-		ECO_SETUP_MARGIN=$(F_CLOSE_SETUP) ECO_HOLD_MARGIN=$(F_CLOSE_HOLD) ECO_REPAIR_HOOK=$(F_CLOSE_HOOK) \
-		$(ECO_SESSION) ECO_OUT=$(F_CLOSE) \
-		$(PNR_EXE) -exit -no_init -threads $(F_THREADS) $(CURDIR)/eco/eco.tcl > $(F_CLOSE)/close.log 2>&1 \
-		|| { tail -30 $(F_CLOSE)/close.log; exit 1; }
-	grep '^eco:' $(F_CLOSE)/close.log
+	$(close_rounds)
 
 f-close: $(F_CLOSE)/6_final.def
 

@@ -187,6 +187,8 @@ G_GRT_OVERFLOW = awk '/GRT-90(10|16)/ { last = $$0 } \
 G_CLOSE         = $(G_FLOW_WORK)/results/ihp-sg13g2/bragg/revision_g_close
 G_CLOSE_SETUP  ?= $(F_CLOSE_SETUP)
 G_CLOSE_HOLD   ?= $(F_CLOSE_HOLD)
+G_CLOSE_SETUP_FLOOR ?= 0.05
+G_CLOSE_ROUNDS ?= 4
 G_CLOSE_LEFS    = $(ECO_PLATFORM)/lef/sg13g2_tech.lef $(ECO_PLATFORM)/lef/sg13g2_stdcell.lef $(G_MACRO_LEFS)
 G_CLOSE_HOOK   ?= $(CURDIR)/tools/eco_repair_g.tcl
 G_CLOSE_SDC     = $(CURDIR)/constraints/revision_e/close_reference.sdc
@@ -207,16 +209,20 @@ $(G_CLOSE)/6_final_%.spef: $(G_CLOSE)/6_final_nominal.spef
 	grep -qx '\*C_UNIT $(G_UNIT) PF' $@.part
 	mv $@.part $@
 
+$(G_CLOSE)/6_final.def: CLOSE_DIR = $(G_CLOSE)
+$(G_CLOSE)/6_final.def: CLOSE_ODB = $(G_FLOW_RESULTS)/6_final.odb
+$(G_CLOSE)/6_final.def: CLOSE_SPEF = $(G_CLOSE)/6_final
+$(G_CLOSE)/6_final.def: CLOSE_THREADS = $(G_THREADS)
+$(G_CLOSE)/6_final.def: CLOSE_LEFS = $(G_CLOSE_LEFS)
+$(G_CLOSE)/6_final.def: CLOSE_RULES = $(ECO_RULES)
+$(G_CLOSE)/6_final.def: CLOSE_ROUNDS = $(G_CLOSE_ROUNDS)
+$(G_CLOSE)/6_final.def: CLOSE_SETUP_FLOOR = $(G_CLOSE_SETUP_FLOOR)
+$(G_CLOSE)/6_final.def: CLOSE_STAGE = ECO_SDC=$(G_CLOSE_SDC) ECO_SETUP_MARGIN=$(G_CLOSE_SETUP) ECO_HOLD_MARGIN=$(G_CLOSE_HOLD) \
+	ECO_REPAIR_HOOK=$(G_CLOSE_HOOK) $(G_CLOSE_SESSION)
 $(G_CLOSE)/6_final.def: $(G_CLOSE)/6_final_slow.spef $(G_CLOSE)/6_final_fast.spef $(CURDIR)/eco/eco.tcl \
 		$(G_CLOSE_SDC) $(G_LAYOUT_PORTS) $(G_CLOSE_HOOK) | eco-cells
 	cp $(G_FLOW_RESULTS)/6_final.sdc $(@D)/6_final.sdc
-	ECO_STAGE=repair ECO_NAME=6_final ECO_ODB=$(G_FLOW_RESULTS)/6_final.odb ECO_SDC=$(G_CLOSE_SDC) \
-		ECO_SPEF_SLOW=$(G_CLOSE)/6_final_slow.spef ECO_SPEF_FAST=$(G_CLOSE)/6_final_fast.spef \
-		ECO_SETUP_MARGIN=$(G_CLOSE_SETUP) ECO_HOLD_MARGIN=$(G_CLOSE_HOLD) ECO_REPAIR_HOOK=$(G_CLOSE_HOOK) \
-		$(G_CLOSE_SESSION) ECO_OUT=$(G_CLOSE) \
-		$(PNR_EXE) -exit -no_init -threads $(G_THREADS) $(CURDIR)/eco/eco.tcl > $(G_CLOSE)/close.log 2>&1 \
-		|| { tail -30 $(G_CLOSE)/close.log; exit 1; }
-	grep '^eco:' $(G_CLOSE)/close.log
+	$(close_rounds)
 
 g-close: $(G_CLOSE)/6_final.def
 
