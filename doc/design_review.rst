@@ -463,8 +463,8 @@ The plan of revision F and of metal revision 2 (specification, Revision F and Me
    * - F11
      - Sign-off's setup read 0.007 to 0.034 ns below the closure stage's timer on paths that end in a long net behind a small gate, so a closure that aims at revision E's 0.05 ns can end below +0.044 ns at sign-off.
      - serious
-     - Revision F's closure aims at 0.09 ns.
-     - Revision F's sign-off timing
+     - Revision F's closure aims at 0.09 ns. The closure stages of revisions B to G and the kit ECO's repair stage run in rounds: each round's routed DEF is extracted as sign-off extracts it and timed again, and a round under the specification's setup target plus 0.006 ns starts another, because the incremental route also moves nets whose cells did not change.
+     - Revision F's sign-off timing; ``make e-close-test``, in which the routed check refuses a SPEF without one net and asks for another round under a floor of 1 ns; revision E's record run of the reset mends' fourth layout
    * - F12
      - Four more rows in band A cut global routing's overflow from 5,934 to 3,173 tracks, but the pin script spreads the pins along the bands, so every pin moved by up to 14.7 um and revision F was no longer a drop-in. With the pins held at revision E's places the routed layout read -1.08 ns and the closure stage failed.
      - serious

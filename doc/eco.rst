@@ -195,6 +195,8 @@ Both stages then do the following:
 2. They list every added and resized cell in ``6_split.changes`` or ``6_final.changes``.
 3. They remove the wires of every net on a new or resized cell, end the incremental global route, route in detail, fill the rows and join the supplies.
 
+The second stage runs in rounds, as the levels' closure stages do (specification, Revision B, Closure). Each round's routed DEF is extracted as the split database was and timed again, because the incremental route also moves nets whose cells did not change, and a round whose setup at the slow corner is under 0.006 ns (``ECO_SETUP_FLOOR``, the specification's zero plus the router's spread against sign-off) starts the next round from its result, up to four. The ECO database passes in its first round: the check reads +0.031 ns and sign-off +0.034 ns, where the stage's own timer had read +0.153 ns before routing.
+
 ``make eco-count`` then runs ``eco/eco_count.py``, which compares the ECO's DEF with the frozen DEF. It prints the added, removed and resized standard cells against the budget of 5% of the frozen design's standard cells, and the same count for the kit update (frozen to split) and the Liberty repair (split to final), and the banned instances left. It exits with 1 when the total or the banned count is over or a macro changed. ``make eco-count-test`` shows it refusing the cases in ``tests/cases/eco_count`` and the frozen DEF itself.
 
 Sign-off of the ECO

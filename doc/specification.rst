@@ -311,6 +311,11 @@ Ports
 
 Revision B keeps release 1.2's interface as closely as its new layout allows (integration notes, Revision B). Every input port buffer is sized to the smallest buffer whose gate reaches release 1.2's gate area behind that pin, from a table generated from the 1.2 abstract (``signoff/bragg_eco.pin_gates.csv``). The cells and nets on every port are then kept from repair, so that hold delay goes behind the port buffers and each output keeps a buffer as its driver. Revision B's clock tree reaches the port registers later than release 1.2's, so layout repairs the west inputs' hold against an earliest arrival of -0.25 ns (``constraints/revision_b_ports.sdc``). Sign-off keeps the specification's 0 ns.
 
+Closure
+~~~~~~~
+
+The flow estimates wires until routing ends, so the last setup misses are repaired on the routed database by the ECO script's repair stage (``eco/eco.tcl``): sizes and buffers on the extracted wires, new cells legalized around locked ones, and the nets on changed cells routed again. The incremental route also moves nets whose cells did not change, and a long net behind a small gate can then lose several tenths of a nanosecond, so the stage runs in rounds. Each round's routed DEF is extracted as sign-off extracts it and timed again (stage ``check``). A round whose setup at the slow corner is under the level's floor starts the next round from its result, up to four rounds, and the stage fails if the last one is still under. The floor is the specification's setup target plus the router's spread against sign-off, 0.006 ns: 0.05 ns for revisions B to G, and 0.006 ns for the kit ECO's repair stage (late kit update, section ECO). On internal paths the check reads the setup that sign-off reads. On port paths it follows the level's closure constraints, which read revision D's ``rst_n`` path 0.007 ns and revision F's west inputs 0.014 ns better than sign-off. The check judges setup alone, because with both corners loaded the stage's timer reads the ready output's hold up to 0.03 ns below sign-off. The frozen database's own closure stage keeps a single round.
+
 Size
 ~~~~
 
@@ -683,7 +688,7 @@ Overflow at global route         9,702 tracks, 3.5% of the die above 100%
 Clock tree and repair
 ~~~~~~~~~~~~~~~~~~~~~
 
-The tree is revision D's: an ``sg13g2_inv_8`` root (``clk`` drives 1.9344 um² of gate), the SRAMs' clocks 0.8 ns early, and the solvers' phase gates behind the solvers' own gates. Since the reset mends its cells are revision F's, inverters and buffers no larger than ``sg13g2_buf_2`` (``E_CTS_BUF_LIST`` in revision E's make include), which draw less internal power than the larger buffers of the same drive (section Revision F). ``make e-port-clock`` reports the clock arrival at the port registers against revision D's after the tree and routed, without a limit. The flow repairs setup to zero and hold 0.1 ns past zero, with 15% of every load limit in hand (``CAP_MARGIN``), and the closure stage on the routed database repairs the last misses on extracted wires aiming at 0.05 ns, as in revision D. On the third layout of the reset mends sign-off read +0.037 ns, under the plan's 0.044 ns; aimed at 0.09 ns, as revision F's is, the closure left -0.344 ns on the FFT's path from its slot count to the SPEC wrappers' addresses, and 0.05 ns was kept (runs record "Reset mends"). Revision D's setup margin of 0.08 ns missed the energy goal in every layout tried. Of two layouts that differ only in the margin, zero drew 15.557 mW against 16.029 mW and kept setup at +0.059 against +0.067 ns, so it is better in energy and 0.008 ns worse in setup, which the plan's rule does not allow and the review table lists (E9). The closure stage also buffers every net whose driver is loaded beyond 90% of its limit on the extracted wires, because three configuration nets across band A came out 3 to 4% over 300 fF (runs record "Revision E closure").
+The tree is revision D's: an ``sg13g2_inv_8`` root (``clk`` drives 1.9344 um² of gate), the SRAMs' clocks 0.8 ns early, and the solvers' phase gates behind the solvers' own gates. Since the reset mends its cells are revision F's, inverters and buffers no larger than ``sg13g2_buf_2`` (``E_CTS_BUF_LIST`` in revision E's make include), which draw less internal power than the larger buffers of the same drive (section Revision F). ``make e-port-clock`` reports the clock arrival at the port registers against revision D's after the tree and routed, without a limit. The flow repairs setup to zero and hold 0.1 ns past zero, with 15% of every load limit in hand (``CAP_MARGIN``), and the closure stage on the routed database repairs the last misses on extracted wires aiming at 0.05 ns, in rounds checked against a floor of 0.05 ns (section Revision B, Closure). Revision D's setup margin of 0.08 ns missed the energy goal in every layout tried. Of two layouts that differ only in the margin, zero drew 15.557 mW against 16.029 mW and kept setup at +0.059 against +0.067 ns, so it is better in energy and 0.008 ns worse in setup, which the plan's rule does not allow and the review table lists (E9). The closure stage also buffers every net whose driver is loaded beyond 90% of its limit on the extracted wires, because three configuration nets across band A came out 3 to 4% over 300 fF (runs record "Revision E closure").
 
 Power
 ~~~~~
