@@ -147,7 +147,7 @@ release-6-0-lists:
 		--outside 'tools/*.rst'
 
 # Write the lists of the reset mends' layouts
-RESET_MENDS_COMMIT = 3a9acd4
+RESET_MENDS_COMMIT = 6c619a9
 
 reset-mends-lists:
 	python3 scripts/release_inputs.py signoff/reset_mends_inputs.sha256 --write $(RESET_MENDS_COMMIT) --outside 'tools/*' \
