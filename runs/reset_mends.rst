@@ -1,7 +1,7 @@
 Reset mends
 ===========
 
-The reset mends change the RTL of every level (specification, Clocks, reset and test; design review, Review of the reset mends), so every level was laid out again and signed off with ``--record``. The layouts and checks ran in a clone of the project beside it, with ``build/`` linked to an empty folder and each level at its own pinned thread count, two to four lanes side by side on 15 cores. The layouts were built on commits febc0cf to c79acd7 as the faults below were found; the commits after each layout changed no input of it in effect, and the files were given one date so that make took them as built. The second layouts of revisions B and E and metal revision 2's new mapping were built on commits 98f17ae to 9cdf3cb (section Second layouts), and the third layouts of the frozen database, its ECO and revisions D, E and G on commits bcf5da1 to 3a9acd4 (section Third layouts). A release run rebuilds them all from one commit, and has not been made.
+The reset mends change the RTL of every level (specification, Clocks, reset and test; design review, Review of the reset mends), so every level was laid out again and signed off with ``--record``. The layouts and checks ran in a clone of the project beside it, with ``build/`` linked to an empty folder and each level at its own pinned thread count, two to four lanes side by side on 15 cores. The layouts were built on commits febc0cf to c79acd7 as the faults below were found; the commits after each layout changed no input of it in effect, and the files were given one date so that make took them as built. The second layouts of revisions B and E and metal revision 2's new mapping were built on commits 98f17ae to 9cdf3cb (section Second layouts), and the third layouts of the frozen database, its ECO and revisions D, E and G on commits bcf5da1 to 3a9acd4 (section Third layouts). Revision E's fourth layout, whose closure runs in rounds, was built on commit dd19637, and commit 6c619a9 builds it and every other layout alike (section Revision E's fourth layout: closure in rounds). A release run rebuilds them all from one commit, and has not been made.
 
 Layout
 ------
@@ -54,7 +54,7 @@ Two of the failures were the configuration's and were mended during the runs, an
 - faults: the frozen database's planted trailer fault named the workload run as release 1.2's cases did; revision B's cases name it ``run/test=workload,cases=``.
 - rtl: the random runs find HOLD2's macro pins different from the RTL in cycle 0 alone, before the first clock edge, on every level but revision E and metal revision 2, which fails it otherwise. HOLD2's request registers have no reset and take HOLD1's request, so their power-up value is free, and the check does not judge power-up state. A ``[[retimed]]`` entry for ``u_hold2.*`` did not change this on revision C's second run and was taken out. Revision E passes. This stands as a tool row in ``signoff/pending``; the equiv check of each netlist passes.
 
-Revision B's and revision E's setup misses and metal revision 2's faults were taken up in a second attempt (section Second layouts), and the frozen database's setup and slew misses, the ECO database's setup miss and revision E's and revision G's energy misses in a third (section Third layouts). What is still missed stands in ``signoff/pending`` with its figures.
+Revision B's and revision E's setup misses and metal revision 2's faults were taken up in a second attempt (section Second layouts), and the frozen database's setup and slew misses, the ECO database's setup miss and revision E's and revision G's energy misses in a third (section Third layouts), and revision E's setup miss in its fourth layout. What is still missed stands in ``signoff/pending`` with its figures.
 
 Second layouts
 --------------
@@ -203,6 +203,71 @@ The plan wants +0.044 ns of setup at slow from revisions B to G. Revision D's re
 - Revision D's worst paths ran from ``rst_n`` into the table-write registers (``u_ingest.table_data[43]`` +0.020 ns), which take the pin on their data inputs: its layout still counted the late budget of ``rst_n`` from the mean arrival. With the late budgets from the reference register, as revision E's (``constraints/revision_d/layout_ports_reference.sdc``, ``close_reference.sdc``), revision D was laid out again (commit 7df5300).
 - Revision E's worst path ran inside solver 1, from the multiplier's accumulator into the CORDIC (+0.037 ns), where the closure had read +0.050 ns. Its closure was run again on the same routed database aiming at 0.09 ns, as revision F's does. It read +0.094 ns and resized 156 cells, and the record run's slack check then read -0.344 ns from the FFT's slot count to ``u_spec0.addr_q[6]`` on five endpoints, a path that crosses the middle row twice and read +0.102 ns after the closure at 0.05 ns. Its 13 cells stood in the same places with the same sizes in both databases, so the difference lies in the wires or loads of its nets after the closure's incremental route, which was not traced further. The record run was stopped after its slack check, the margin went back to 0.05 ns, and the closure at 0.05 ns, run again, wrote a DEF equal to the third layout's. Revision E keeps the third layout and its record run, +0.037 ns.
 
+Revision E's fourth layout: closure in rounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The closure at 0.09 ns was run again on the third layout's routed database in a scratch clone, and a ``--only slack`` run in its own folder read -0.3435 ns from ``u_fft.slot[2]`` to ``u_spec0.addr_q[6]``, as in the stopped record run. The same run on the closure at 0.05 ns read +0.1023 ns on that path. The path crosses the middle row four times, and four of its 14 nets run 800 to 1,300 um behind small gates. Timed in sign-off's extraction and constraints, the arrival grew by 0.433 ns and the setup time by 0.012 ns, all of it on those four nets:
+
+=================================  ====================================  =====================  ===============  =========================
+Net (driver)                       Routed length, 0.05 / 0.09 ns         Load, 0.05 / 0.09 ns   Stage delay      Changed at 0.09 ns
+=================================  ====================================  =====================  ===============  =========================
+``net118158`` (``sg13g2_a21oi_2``)   823 / 919 um                          225 / 265 fF           +0.268 ns        rerouted, cells unchanged
+``_1693_`` (``sg13g2_nand2_2``)      1,015 / 1,015 um                      193 / 210 fF           +0.084 ns        neighbours rerouted
+``net118556`` (``sg13g2_buf_1``)     978 / 1,028 um                        184 / 192 fF           +0.040 ns        rerouted, cells unchanged
+``net118787`` (``sg13g2_buf_4``)     1,279 / 1,325 um                      327 / 299 fF           +0.070 ns        rerouted
+=================================  ====================================  =====================  ===============  =========================
+
+The stage delay counts the driver, the wire and the next gate's input slew; ``net118787``'s rise is in its wire to the D pin, whose slew went from 0.62 to 0.69 ns. Neither the driver nor the load of ``net118158`` or ``net118556`` was touched by the repair. A comparison of the routed nets in the DEFs before and after the stage found 724 nets changed where the repair had touched 436: global routing of the touched nets left 197 tracks over and rerouted the nets around them, and the detailed router moved further wires to make way. The closure timed its result on the extraction of the database before the stage, with estimates for the nets that it changed, and never on what it routed, so it read +0.094 ns. At 0.05 ns the same happened on a smaller scale: the stage read +0.050 ns, and the routed database +0.037 ns on solver 1's path into the CORDIC.
+
+The closure stage now runs in rounds (``close_rounds`` in ``eco/eco.mk``). Each round's routed DEF is extracted with ``flow/handoff_spef.tcl`` as the stage's input was, and ``eco/eco.tcl``'s new stage ``check`` times it with the stage's constraints. A round whose setup at the slow corner is under the floor starts the next from its result, up to four; for revision E the floor is 0.05 ns, the specification's +0.044 ns plus the router's spread of 0.006 ns. The check read +0.037 ns on the third layout and -0.343 ns on the closure at 0.09 ns, sign-off's figures to 1 ps. ``make e-close-test`` shows it refusing a SPEF without one net and asking for another round under a floor of 1 ns.
+
+Revision E's closure at 0.05 ns then ran two rounds (commit dd19637). Round 1 wrote the third layout's DEF again and read +0.037 ns. Round 2 resized ``g_solver[1].u_solver.u_cordic._2420_`` from ``sg13g2_a21o_1`` to ``sg13g2_a21o_2``, routed 4 nets again and read +0.054 ns. With commit 6c619a9's files the closure writes the same DEF.
+
+The other closure stages, and the kit ECO's repair stage with a floor of 0.006 ns (the specification's zero plus the spread), now run in rounds too. Each was run again in a scratch build from its level's routed database with commit 6c619a9's files, passed in round 1 and wrote the same DEF as its record layout, so those levels keep their layouts and record runs:
+
+==============  ==================  =======================  =====================  ======================================
+Level           Stage's own timer   Routed check             Sign-off record        Sign-off's worst path
+==============  ==================  =======================  =====================  ======================================
+``bragg_b``     +0.103 ns           +0.102 ns                +0.103 ns              internal
+``bragg_c``     +0.053 ns           +0.063 ns                +0.065 ns              internal
+``bragg_d``     +0.059 ns           +0.060 ns                +0.053 ns              ``rst_n`` to ``m_rec_data[16]``
+``bragg_f``     +0.091 ns           +0.107 ns                +0.093 ns              ``s_axis_tdata[77]`` to ``errors[15]``
+``bragg_g``     +0.094 ns           +0.091 ns                +0.093 ns              internal
+``bragg_eco``   +0.153 ns           +0.031 ns                +0.034 ns              internal
+==============  ==================  =======================  =====================  ======================================
+
+On internal paths the routed check reads within 3 ps of sign-off. On port paths it follows each level's closure constraints, which read revision D's ``rst_n`` path 0.007 ns and revision F's west input 0.014 ns better than sign-off; both levels still meet +0.044 ns in sign-off. The kit ECO lost 0.119 ns between its own timer and its routed database, the same cause as revision E's, and keeps its layout because its target is zero. The frozen database's closure stage keeps one round; its timer and sign-off both read +0.101 ns. Revisions F and G have spare cells, whose open outputs the timer lists as drivers without parasitics (1,120 and 1,148), so the check allows one for each open output beside the unrouted nets.
+
+The views of revision E were written again from the fourth layout. ``make handoff-e-interface`` and ``handoff-f-interface`` wrote lists equal to the committed ones, and ``handoff-e-compare`` and ``handoff-f-compare`` pass: revision F stays a drop-in for revision E.
+
+Revision E's fourth record run, ``make e-checks SIGNOFF_FLAGS=--record`` in the clone on commit dd19637's layout, the sign-off command at ``-j 3`` (``runs/signoff.csv``):
+
+==============================  ======================  ======================
+Figure                          Third layout            Fourth layout
+==============================  ======================  ======================
+Closure rounds                  1                       2
+Cells added / resized           15 / 142                15 / 143
+Closure's routed check          +0.037 ns               +0.054 ns
+Setup WNS, slow                 +0.037 ns               +0.054 ns
+Hold WNS, fast                  +0.022 ns               +0.022 ns
+``power_mw``                    15.549                  15.549
+``workload_energy_nj``          176,377                 176,378
+Verdict                         SIGNOFF OPEN, rtl       SIGNOFF OPEN, rtl
+==============================  ======================  ======================
+
+Every check but rtl passed, slack, electrical, goals, ir, drc, lvs and faults among them. The RTL check failed as on the second and third layouts, on HOLD2's pins in cycle 0 alone, and its row in ``signoff/pending`` stands as the command's. The project's own checks of revision E passed, the reset arc check among them with the third layout's figures. Excerpt::
+
+    PASS  slack        42 of 42 items passed, 1086 s
+    PASS  ir           2 of 2 items passed, 2528 s
+    PASS  drc          3 of 3 items passed, 2760 s
+    PASS  equiv        6 of 6 items passed, 2887 s
+    OPEN  rtl          6 of 7 items passed, 3282 s
+            fail random: 17 differences from the RTL in 64 random runs of 20000 cycles: u_hold2.u_macro/A_ADDR[0] in cycle 0, ...
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       25 of 25 items passed, 334 s
+    figures: ... power_mw=15.549 period_ns=8.8778 setup_slack_ns=0.05428 hold_slack_ns=0.022339 ...
+    SIGNOFF OPEN bragg_e (not signed off): 29 passed; open: rtl; not applicable: frozen, rebuilt, levels, record
+
 Interface lists
 ~~~~~~~~~~~~~~~
 
@@ -275,5 +340,5 @@ Not run
 -------
 
 - The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of one commit, on the mended head. With the RTL check's rows open it could not pass.
-- A rebuild of revisions B, C and F and metal revision 2 from commit 3a9acd4's files: their layouts were built on earlier commits. The closures of C and F were run again with commit 4303833's files in scratch folders (section Third layouts); revision B's closure and metal revision 2's mapping were not.
+- A rebuild of revisions B, C and F and metal revision 2 from commit 6c619a9's files: their layouts were built on earlier commits. The closures of revisions B, C, D, F and G and the kit ECO's repair stage were run again from their routed databases with commit 6c619a9's files in a scratch build (section Revision E's fourth layout: closure in rounds); metal revision 2's mapping was not.
 - A simulation with delays of a reset that falls in the cycle of a table beat.

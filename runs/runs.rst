@@ -906,3 +906,33 @@ One row for each run of the layout flow that decided something. Slack figures ar
      - not read
      - not read
      - reset_mends
+   * - Reset mends, third layouts of the frozen database, its ECO and revisions D, E and G (record runs)
+     - sign-off, five databases
+     - +0.101, +0.034, +0.053, +0.037 and +0.093 (bragg, bragg_eco, bragg_d, bragg_e, bragg_g)
+     - 0
+     - +0.099, +0.020, +0.025, +0.022 and +0.047
+     - 12,953 (bragg_e) and 7,382 (bragg_g); others not read
+     - 0
+     - not read
+     - not read
+     - reset_mends
+   * - Revision E, third layout's closure at 0.09 ns (scratch clone, ``--only slack``)
+     - sign-off slack, own folder
+     - -0.344 (``u_fft.slot[2]`` to ``u_spec0.addr_q[6]``)
+     - -0.928
+     - +0.024
+     - 12,953 (unchanged by the closure)
+     - not run
+     - not read
+     - not read
+     - reset_mends
+   * - Revision E, fourth layout, closure in two rounds (record run)
+     - sign-off
+     - +0.054
+     - 0
+     - +0.022
+     - 12,953 (unchanged by the closure)
+     - 0
+     - not read
+     - 806,308
+     - reset_mends

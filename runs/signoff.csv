@@ -57,7 +57,7 @@ bragg_d,timed_endpoints,31272
 bragg_d,wire_length_um,4.41824e+06
 bragg_e,bench_range_cell_cycles,637426
 bragg_e,bench_trailer_latency_cycles,560000
-bragg_e,cell_area_um2,806307
+bragg_e,cell_area_um2,806308
 bragg_e,core_area_um2,2.90069e+06
 bragg_e,die_area_um2,2.98412e+06
 bragg_e,excepted_endpoints,0
@@ -65,7 +65,7 @@ bragg_e,exceptions,4
 bragg_e,hold_slack_ns,0.022339
 bragg_e,period_ns,8.87784
 bragg_e,power_mw,15.5486
-bragg_e,setup_slack_ns,0.037105
+bragg_e,setup_slack_ns,0.05428
 bragg_e,synth_cells,47070
 bragg_e,timed_endpoints,31272
 bragg_e,wire_length_um,4.91871e+06
