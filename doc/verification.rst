@@ -566,7 +566,7 @@ Revision E takes revision D's RTL unchanged (``design_e.json`` lists the same fi
 - ``make reset-spoiled`` with revision E's design refused all 7 spoiled reset cases at its period.
 - Coverage and mutants are revision D's: the record run's mutant check named the same three survivors.
 
-The floorplan check (``make e-check``), the feed check and the crossing count each fail once on a bad input (``make e-check-test``, ``make e-crossings-test``), and the interface compare on four (``make handoff-e-compare-test``).
+The floorplan check (``make e-check``), the feed check and the crossing count each fail once on a bad input (``make e-check-test``, ``make e-crossings-test``), and the interface compare on four (``make handoff-e-compare-test``). The closure's routed check refuses a SPEF without one net and asks for another round under a floor of 1 ns (``make e-close-test``, part of ``make e-checks``).
 
 Not covered
 -----------
