@@ -170,6 +170,7 @@ release-inputs-test:
 test: release-inputs-test
 test: handoff-e-compare-test
 test: handoff-f-compare-test metal-copies-test
+test: hold-registers-test
 
 # Steps of continuous integration
 ci:
@@ -295,6 +296,29 @@ top-checks:
 	$(MAKE) unit-solver-b bearing-b unit-solver-reference
 	$(MAKE) reset-spoiled
 
+# Request registers that the RTL, as Yosys reads it, joins into one
+# HOLD1 and HOLD2 take the same request; synthesis keeps both sets of
+# request registers under their own names. The test names a register that
+# no unit has, which must fail.
+HOLD_REGISTER_READ = python3 scripts/joined_registers.py --pair u_hold1:u_hold2 --pair u_hold0:u_hold1
+HOLD_REGISTERS = --register addr_q --register enable_q --register write_q --register wdata_q
+.PHONY: hold-registers hold-registers-test
+hold-registers: eco-kit
+	$(HOLD_REGISTER_READ) --design $(B_DESIGN) $(addprefix --lib ,$(B_SLOW_LIBS)) $(HOLD_REGISTERS)
+	$(HOLD_REGISTER_READ) --design $(G_DESIGN) $(addprefix --lib ,$(G_SLOW_LIBS)) $(HOLD_REGISTERS)
+
+hold-registers-test: eco-kit
+	@if $(HOLD_REGISTER_READ) --design $(B_DESIGN) $(addprefix --lib ,$(B_SLOW_LIBS)) --register read_q; then \
+		echo "hold-registers-test: a register that no unit has was not refused"; exit 1; \
+	else echo "hold-registers-test: a register that no unit has is refused"; fi
+
+# Revision B's synthesized netlist against the RTL
+# Sign-off's equivalence check proves the final netlist equal to the
+# synthesized one, so the two proofs together reach the final netlist.
+.PHONY: b-equivalence
+b-equivalence:
+	$(MAKE) --no-print-directory equivalence $(B_SYNTH_VARS)
+
 # Revision B, whose drop-in comparison reads the views of the frozen database's ECO
 b-views:
 	$(MAKE) b-synth
@@ -303,6 +327,8 @@ b-views:
 
 b-checks:
 	$(MAKE) b-check
+	$(MAKE) b-equivalence
+	$(MAKE) hold-registers
 	python3 scripts/tie_loads.py $(B_FLOW_FINAL)/bragg.v
 	$(MAKE) b-check-routed
 	$(MAKE) b-scan-shift b-xcheck b-xcheck-stitched
