@@ -635,3 +635,5 @@ False second bearings of release 1.2        ``make unit-solver-reference``      
 The reset arc check (``scripts/reset_arcs.tcl``) times every path from ``rst_n`` with the timer's clear arcs enabled and fails on an output port or macro input pin that misses setup or ends no timed path. A port that is the AND of the ``rst_n`` pin and other logic, ``s_axis_tready``, is held low by the pin whenever a clear acts and is reported apart, and the testbench fails any cycle in which ``s_axis_tready`` is high while ``rst_n`` is low. Its bad inputs (``make reset-arcs-test``) are a port register cleared from ``rst_n``, SRAM pins with no timed path and a netlist whose SRAM has no Liberty. The paths through the clears to the table-write registers' inputs are held by their AND with the ``rst_n`` pin, which no simulation with delays checks.
 
 The scan tracers pass the AND with ``test_mode`` at each scan output and refuse any other gate there (``make scan-shift-test``, ``make flow-test``), and the hand-off model check refuses a delay arc to a scan output, which functional mode holds low (``make handoff-test``).
+
+Sign-off's RTL check fails HOLD2's request pins in cycle 0 alone, before the first clock edge, in runs that compare with its second read of the RTL, whose Yosys optimisation joins HOLD1's and HOLD2's address, enable and write registers that synthesis keeps apart, and passes in runs that compare with its first read (runs record "Reset mends", section The RTL check's second read of the RTL); every level has a ``tool:`` row for it. ``make hold-registers`` reports the joined registers, and ``make hold-registers-test`` shows it refusing a register name that no unit has. In the check's place, ``make b-equivalence``, ``d-equivalence``, ``e-equivalence``, ``f-equivalence`` and ``g-equivalence`` prove each level's synthesized netlist equal to its RTL with the macros compared at their pins, and sign-off's equiv check proves each final netlist equal to its synthesized one. The frozen database, its ECO and revision C have no such proof among their steps.

@@ -312,6 +312,36 @@ The frozen database's record run, excerpt::
             fail random: 17 differences from the RTL in 64 random runs of 20000 cycles: u_hold2.u_macro/A_ADDR[0] in cycle 0, ...
     SIGNOFF OPEN bragg (not signed off): 29 passed; open: rtl; not applicable: frozen, rebuilt, levels, record
 
+The RTL check's second read of the RTL
+--------------------------------------
+
+Runs of ``make signoff`` from a clean checkout of commit f0bfbbd on two machines failed sign-off's RTL check on revisions B and G, whose record runs above had passed it, with the item of the other levels: ``17 differences from the RTL in 64 random runs of 20000 cycles: u_hold2.u_macro/A_ADDR[0] in cycle 0`` to ``A_ADDR[4]`` "and 12 more".
+
+On a third machine, with ``build/`` linked to an empty folder, revisions B, C and G were built again from commit f0bfbbd (``make b-synth b-final``, ``make c-synth c-final``, ``make g-netlist g-final``; ``g-synth``'s band check needs revision F's placed layout, which was not built). Their timing equals their record runs' to the last digit: ``signoff run --only slack`` read setup +0.10265 ns and hold +0.062046 ns on revision B and +0.064538 and +0.025581 ns on revision C, and the whole run of revision G below +0.093222 and +0.046698 ns. The RTL check then ran as ``signoff run signoff/NAME.toml --only rtl -j 3`` (``-j 2`` on two cores), each run with its own ``--out``:
+
+==========  ===============================================================================  ===========  =================================
+Level       Conditions                                                                        Verdict      Compare points on random cycles
+==========  ===============================================================================  ===========  =================================
+bragg_b     alone, twice side by side                                                         PASS, 2      445 of 17,738
+bragg_b     with 14 and with 40 busy processes on the 15 cores                                PASS, 2      445 of 17,738
+bragg_b     from a clone at another path; with an empty environment and HOME                  PASS, 2      445 of 17,738
+bragg_b     with equiv, gatesim and mutants in the same run                                   PASS         445 of 17,738
+bragg_b     on two cores (``taskset -c 0,1``, ``nproc`` 2)                                    PASS         445 of 17,738
+bragg_b     with ``patience`` 0.1 and 0.02 in a scratch copy of the configuration             PASS, 2      445 of 17,738
+bragg_c     alone                                                                             PASS         442 of 17,750
+bragg_g     alone, twice side by side                                                         PASS, 2      462 of 17,708
+bragg_g     on four cores (``taskset -c 2-5``)                                                PASS         462 of 17,708
+bragg_g     whole run (``signoff run signoff/bragg_g.toml -j 3``), beside the runs above      **FAIL**     460 of 17,663
+==========  ===============================================================================  ===========  =================================
+
+The ``--only`` runs took 521 to 1,494 s. In each of them the points left to random cycles (the check's ``points.txt``) are the products of the solvers, the FFT, the window and the output, and one write-data register bit of each HOLD; the registers that feed HOLD2's address, enable and write pins are not among them, and the random runs find no difference.
+
+Revision G's whole run failed the RTL check with the item above, 17 differences in cycle 0 on HOLD2's pins, after 5,894 s; its proof items passed (1,766 of 1,766 macro inputs). Its other checks that had their inputs passed (slack, equiv, lvs, drc and 16 more); those that need revision G's testbench copies (``make g-copies``, not built) ended in ERROR. Each read of the RTL leaves a folder in the check's output. The ``--only`` runs have two, ``read_slang-written`` and ``read_verilog-written`` (the second stops at a syntax error in ``rtl/bragg_fft_datapath.sv`` in every run). The whole run has a third, ``read_slang-optimised``, made 85 minutes into the run, whose script runs Yosys's ``synth -run coarse:fine`` and ``opt -full``, and the check compared against that read: 5,283 registers where the ``--only`` runs compare 5,298. What made the check read the RTL again was not found; the check's help does not say.
+
+``make hold-registers`` reads the RTL of revisions B and G with ``read_slang`` (assertions left out), ``proc`` and ``flatten``, and compares the request registers' nets before and after ``opt_merge``, the step of Yosys's ``opt`` that joins cells with the same inputs: HOLD1's and HOLD2's ``addr_q`` (9 bits), ``enable_q`` and ``write_q`` become one register, and so do HOLD0's and HOLD1's ``write_q``; their ``wdata_q`` and HOLD0's address and enable stay apart. Synthesis keeps all of them under their own names (its register report lists HOLD2's 138 registers as kept and ``rdata[63]`` as removed, unused), so against the second read the netlist has two sets of registers where the RTL has one, and the random runs start one set apart from the RTL's register, which shows in cycle 0 alone. In a small case, ``(* keep *)`` on the ``always_ff`` block kept both registers through the same ``synth`` and ``opt`` steps; the RTL has no such attribute, since it would change every level's RTL.
+
+``make b-equivalence`` proved revision B's synthesized netlist equal to the RTL in 19 s, with the nine macros compared at their pins and the RTL powering up in whatever state serves; it is now among revision B's checks, as ``g-equivalence`` is among revision G's steps.
+
 Reset arc check
 ---------------
 
@@ -340,5 +370,5 @@ Not run
 -------
 
 - The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of one commit, on the mended head. With the RTL check's rows open it could not pass.
-- A rebuild of revisions B, C and F and metal revision 2 from commit 6c619a9's files: their layouts were built on earlier commits. The closures of revisions B, C, D, F and G and the kit ECO's repair stage were run again from their routed databases with commit 6c619a9's files in a scratch build (section Revision E's fourth layout: closure in rounds); metal revision 2's mapping was not.
+- A rebuild of revision F and metal revision 2 from commit 6c619a9's files: their layouts were built on earlier commits. Revisions B, C and G were rebuilt from commit f0bfbbd, whose files that every level reads equal commit 6c619a9's, with their record runs' setup and hold figures (section The RTL check's second read of the RTL). The closures of revisions B, C, D, F and G and the kit ECO's repair stage were run again from their routed databases with commit 6c619a9's files in a scratch build (section Revision E's fourth layout: closure in rounds); metal revision 2's mapping was not.
 - A simulation with delays of a reset that falls in the cycle of a table beat.
