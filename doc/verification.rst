@@ -636,4 +636,4 @@ The reset arc check (``scripts/reset_arcs.tcl``) times every path from ``rst_n``
 
 The scan tracers pass the AND with ``test_mode`` at each scan output and refuse any other gate there (``make scan-shift-test``, ``make flow-test``), and the hand-off model check refuses a delay arc to a scan output, which functional mode holds low (``make handoff-test``).
 
-Sign-off's RTL check fails HOLD2's request pins in cycle 0 alone, before the first clock edge, in runs that compare with its second read of the RTL, whose Yosys optimisation joins HOLD1's and HOLD2's address, enable and write registers that synthesis keeps apart, and passes in runs that compare with its first read (runs record "Reset mends", section The RTL check's second read of the RTL); every level has a ``tool:`` row for it. ``make hold-registers`` reports the joined registers, and ``make hold-registers-test`` shows it refusing a register name that no unit has. In the check's place, ``make b-equivalence``, ``d-equivalence``, ``e-equivalence``, ``f-equivalence`` and ``g-equivalence`` prove each level's synthesized netlist equal to its RTL with the macros compared at their pins, and sign-off's equiv check proves each final netlist equal to its synthesized one. The frozen database, its ECO and revision C have no such proof among their steps.
+Sign-off's RTL check fails HOLD2's request pins in cycle 0 alone, before the first clock edge, in runs that compare with its second read of the RTL, whose Yosys optimisation joins HOLD1's and HOLD2's address, enable and write registers that synthesis keeps apart, which also leaves the four instantiated clock gates without a partner on revision B, and passes in runs that compare with its first read (runs record "Reset mends", section The RTL check's second read of the RTL); every level has a ``tool:`` row for it. ``make hold-registers`` reports the joined registers, and ``make hold-registers-test`` shows it refusing a register name that no unit has. In the check's place, ``make b-equivalence``, ``d-equivalence``, ``e-equivalence``, ``f-equivalence`` and ``g-equivalence`` prove each level's synthesized netlist equal to its RTL with the macros compared at their pins, and sign-off's equiv check proves each final netlist equal to its synthesized one. The frozen database, its ECO and revision C have no such proof among their steps.

@@ -332,11 +332,14 @@ bragg_c     alone                                                               
 bragg_g     alone, twice side by side                                                         PASS, 2      462 of 17,708
 bragg_g     on four cores (``taskset -c 2-5``)                                                PASS         462 of 17,708
 bragg_g     whole run (``signoff run signoff/bragg_g.toml -j 3``), beside the runs above      **FAIL**     460 of 17,663
+bragg_b     whole run (``signoff run signoff/bragg_b.toml -j 3``), beside CI                  **FAIL**     443 registers undecided
 ==========  ===============================================================================  ===========  =================================
 
 The ``--only`` runs took 521 to 1,494 s. In each of them the points left to random cycles (the check's ``points.txt``) are the products of the solvers, the FFT, the window and the output, and one write-data register bit of each HOLD; the registers that feed HOLD2's address, enable and write pins are not among them, and the random runs find no difference.
 
-Revision G's whole run failed the RTL check with the item above, 17 differences in cycle 0 on HOLD2's pins, after 5,894 s; its proof items passed (1,766 of 1,766 macro inputs). Its other checks that had their inputs passed (slack, equiv, lvs, drc and 16 more); those that need revision G's testbench copies (``make g-copies``, not built) ended in ERROR. Each read of the RTL leaves a folder in the check's output. The ``--only`` runs have two, ``read_slang-written`` and ``read_verilog-written`` (the second stops at a syntax error in ``rtl/bragg_fft_datapath.sv`` in every run). The whole run has a third, ``read_slang-optimised``, made 85 minutes into the run, whose script runs Yosys's ``synth -run coarse:fine`` and ``opt -full``, and the check compared against that read: 5,283 registers where the ``--only`` runs compare 5,298. What made the check read the RTL again was not found; the check's help does not say.
+Revision G's whole run, without its testbench copies, failed the RTL check with the item above, 17 differences in cycle 0 on HOLD2's pins, after 5,894 s; its proof items passed (1,766 of 1,766 macro inputs). Its other checks that had their inputs passed (slack, equiv, lvs, drc and 16 more); those that need revision G's testbench copies (``make g-copies``, not built) ended in ERROR. Each read of the RTL leaves a folder in the check's output. The ``--only`` runs have two, ``read_slang-written`` and ``read_verilog-written`` (the second stops at a syntax error in ``rtl/bragg_fft_datapath.sv`` in every run). The whole run has a third, ``read_slang-optimised``, made 85 minutes into the run, whose script runs Yosys's ``synth -run coarse:fine`` and ``opt -full``, and the check compared against that read: 5,283 registers where the ``--only`` runs compare 5,298. What made the check read the RTL again was not found; the check's help does not say.
+
+Revision B's whole run, with the rows of commit 55fa745, ended in SIGNOFF OPEN with 30 checks passed (record, goals, faults, slack +0.10265 ns and hold +0.062046 ns among them) and rtl open under its row. It too read the RTL a second time, 53 minutes into the run, and its proof used a lower conflict limit (``-C 100`` against 3,000 in the first read's). That read failed other items than revision G's: the ``A_CLK`` pins of all nine macros differ from the RTL, 443 of 5,205 registers' next states are undecided "with differences elsewhere", and the cells of the four instantiated clock gates (``u_spec_gate.u_cell_sram`` and the gates of COS, HOLD and PAT) have no partner. Every ``--only`` run of revision B proves all 2,048 macro inputs, the clock pins among them, from the first read.
 
 ``make hold-registers`` reads the RTL of revisions B and G with ``read_slang`` (assertions left out), ``proc`` and ``flatten``, and compares the request registers' nets before and after ``opt_merge``, the step of Yosys's ``opt`` that joins cells with the same inputs: HOLD1's and HOLD2's ``addr_q`` (9 bits), ``enable_q`` and ``write_q`` become one register, and so do HOLD0's and HOLD1's ``write_q``; their ``wdata_q`` and HOLD0's address and enable stay apart. Synthesis keeps all of them under their own names (its register report lists HOLD2's 138 registers as kept and ``rdata[63]`` as removed, unused), so against the second read the netlist has two sets of registers where the RTL has one, and the random runs start one set apart from the RTL's register, which shows in cycle 0 alone. In a small case, ``(* keep *)`` on the ``always_ff`` block kept both registers through the same ``synth`` and ``opt`` steps; the RTL has no such attribute, since it would change every level's RTL.
 
